@@ -43,8 +43,8 @@ empty :=
 space := $(empty) $(empty)
 quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence-check
+equivalence-check: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(SYNTH_TOP) --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) -G FLOWS=$(SYNTH_FLOWS) \
@@ -88,3 +88,37 @@ XCHECK_DESIGN = $(if $(XCHECK_NETLIST),-nospecify $(XCHECK_NETLIST),$(SYNTH_RTL)
 reset-xcheck:
 	poppy sim --top reset_xcheck_tb -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
 	  $(SRAM_MODELS) $(XCHECK_DESIGN) tests/cases/reset_xcheck_tb.sv | tail -n 5
+
+# SCAN SHIFT
+# Each chain of the stitched netlist must return a random, an all-zero and an all-one pattern
+# after as many cycles as the stitching log gives it flops. The broken copy shortens one chain,
+# and that chain alone must fail.
+SCAN_NETLIST ?= $(LAYOUT)/scan_stitch.v
+SCAN_LOG ?= $(LAYOUT)/scan_stitch.log
+SCAN_DIR ?= $(BUILD)/$(DESIGN)/scan
+SCAN_WALL ?= 600
+SCAN_BAD_CHAIN ?= 5
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	@mkdir -p $(SCAN_DIR) && rm -f $(SCAN_DIR)/scan_shift.log
+	@lengths=$$(sed -n 's/^scan_stitch: chain \([0-9]*\) has \([0-9]*\) flops$$/+chain\1=\2/p' $(SCAN_LOG)) && \
+	  chained=$$(echo "$$lengths" | awk -F= '{total += $$2} END {print total}') && \
+	  flops=$$(grep -cE '^[[:space:]]*sg13g2_sdf[a-z0-9_]+[[:space:]]' $(SCAN_NETLIST)) && \
+	  { test "$$chained" -eq "$$flops" || { echo "scan_shift: FAIL, $$flops scan flops but $$chained on the chains"; exit 1; }; } && \
+	  timeout $(SCAN_WALL) poppy sim --top scan_shift_tb --threads $(THREADS) -DFUNCTIONAL \
+	  $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v $(SRAM_MODELS) -nospecify $(SCAN_NETLIST) \
+	  tests/cases/scan_shift_tb.sv $$lengths > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
+	  grep -h "^scan_shift:" $(SCAN_DIR)/scan_shift.log; \
+	  test $$status -eq 0 && grep -q "^scan_shift: PASS$$" $(SCAN_DIR)/scan_shift.log || \
+	  { echo "scan-shift: FAIL (exit $$status)"; exit 1; }
+
+scan-shift-bad:
+	@mkdir -p $(SCAN_DIR)/broken
+	@python3 scripts/break_scan_chain.py $(SCAN_NETLIST) $(SCAN_DIR)/broken/scan_stitch.v --chain $(SCAN_BAD_CHAIN)
+	@! $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/broken/scan_stitch.v SCAN_DIR=$(SCAN_DIR)/broken
+	@log=$(SCAN_DIR)/broken/scan_shift.log; \
+	  grep -q "^scan_shift: chain $(SCAN_BAD_CHAIN) FAIL" $$log && grep -q "^scan_shift: FAIL$$" $$log && \
+	  test $$(grep -c "^scan_shift: chain [0-9]* FAIL" $$log) -eq 1 || \
+	  { echo "scan-shift-bad: FAIL (chain $(SCAN_BAD_CHAIN) not caught alone)"; exit 1; }
+	@echo "scan-shift-bad: PASS (chain $(SCAN_BAD_CHAIN) caught)"
