@@ -31,7 +31,7 @@ $(LAYOUT)/scan_stitch.v: $(LAYOUT)/scan_stitch.odb flow/write_netlist.tcl
 	IN_DB=$< OUT_NETLIST=$@ $(PNR) flow/write_netlist.tcl > $(LAYOUT)/write_netlist.log 2>&1
 
 ci-step-equivalence: $(LAYOUT)/scan_stitch.v
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(LAYOUT)/scan_stitch.v EQ_SCAN=1
+	$(MAKE) --no-print-directory equivalence-check EQ_NETLIST=$(LAYOUT)/scan_stitch.v EQ_SCAN=1
 
 # Constraints and taps of the placed design at every mode and corner.
 ci-step-signoff-early: $(LAYOUT)/scan_stitch.def
