@@ -53,8 +53,8 @@ $(eval $(call stage,place,$(LAYOUT)/pdn.odb,IN_DB=$(LAYOUT)/pdn.odb))
 $(eval $(call stage,scan_stitch,$(LAYOUT)/place.odb,IN_DB=$(LAYOUT)/place.odb))
 $(eval $(call stage,detail_place,$(LAYOUT)/scan_stitch.odb flow/buffer_tree.tcl flow/report.tcl,IN_DB=$(LAYOUT)/scan_stitch.odb))
 
-$(eval $(call stage,cts,$(LAYOUT)/detail_place.odb flow/report.tcl,IN_DB=$(LAYOUT)/detail_place.odb CORNERS="slow fast"))
-$(eval $(call stage,global_route,$(LAYOUT)/cts.odb flow/report.tcl,IN_DB=$(LAYOUT)/cts.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
+$(eval $(call stage,cts,$(LAYOUT)/detail_place.odb flow/report.tcl flow/buffer_tree.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/detail_place.odb CORNERS="slow fast"))
+$(eval $(call stage,global_route,$(LAYOUT)/cts.odb flow/report.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/cts.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,route,$(LAYOUT)/global_route.odb flow/report.tcl,IN_DB=$(LAYOUT)/global_route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,final,$(LAYOUT)/route.odb flow/report.tcl,IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT) OUT_SPEF=$(LAYOUT)/final.spef))
 
@@ -93,6 +93,29 @@ $(FINAL)/$(DESIGN).gds: $(LAYOUT)/final.odb scripts/merge_gds.py
 
 final: $(FINAL)/$(DESIGN).gds
 
+$(FINAL)/$(DESIGN).v: $(FINAL)/$(DESIGN).gds flow/write_netlist.tcl
+	IN_DB=$(FINAL)/$(DESIGN).odb OUT_NETLIST=$@ $(PNR) flow/write_netlist.tcl > $(FINAL)/write_netlist.log 2>&1
+
+# HAND-OFF VIEWS
+# The GDS, abstract, netlist, SPEF and functional constraints, and a Liberty view for each corner.
+VIEWS := $(BUILD)/$(DESIGN)/views
+VIEW_CORNERS := slow typ fast
+
+.PHONY: views
+views: $(FINAL)/$(DESIGN).gds flow/views.tcl
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	@for corner in $(VIEW_CORNERS); do \
+	  IN_DB=$(FINAL)/$(DESIGN).odb IN_SPEF=$(FINAL)/$(DESIGN).spef OUT_DIR=$(VIEWS) CORNERS=$$corner \
+	    VIEW_CORNER=$$corner SDC=constraints/$(DESIGN)_func.sdc $(PNR) flow/views.tcl \
+	    > $(VIEWS)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	@cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).spef $(VIEWS)/
+	@for view in $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN).sdc \
+	  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib); do \
+	  test -s $(VIEWS)/$$view || { echo "views: $$view missing"; exit 1; }; \
+	done
+	@echo "views: $$(ls $(VIEWS) | grep -v log | tr '\n' ' ')"
+
 # OWN CHECKS
 # Targets that sign-off does not measure, on the final layout: trunk layers and widths, clock
 # skew and insertion delay, SRAM to capture flop skew, utilization and the aging derates.
@@ -125,6 +148,26 @@ picture: $(FINAL)/$(DESIGN).gds
 	@QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(FINAL)/$(DESIGN).def WIDTH=520 \
 	  IMAGE=runs/layout.png $(OPENROAD) flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
 	@echo "picture: runs/layout.png ($$(stat -c %s runs/layout.png) bytes)"
+
+# SIGN-OFF
+# Everything from the checkout to the GDS, then the sign-off command and the project's own checks
+# on that layout. Each part runs whatever the others gave, and any failure fails the target.
+SIGNOFF_OUT := $(BUILD)/signoff/whole
+
+.PHONY: signoff
+signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
+	@status=0; \
+	  signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v SCAN_DIR=$(FINAL)/scan || status=1; \
+	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FINAL)/$(DESIGN).v || status=1; \
+	  exit $$status
+
+# MODELS
+# The Murphi models of the link protocol and the release loop run outside CI.
+.PHONY: model
+model:
+	MODEL_BUILD=$(abspath $(BUILD))/model MODEL_THREADS=2 sh model/run.sh
 
 clean-layout:
 	rm -rf $(LAYOUT)

@@ -42,7 +42,7 @@ proc build_buffer_tree {net_name cell fanout prefix} {
       set dbu [$block getDbUnitsPerMicron]
       insert_buffer -buffer_cell $cell -load_pins $pins \
         -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name ${prefix}_${level}_${index} -net_name ${prefix}_${level}_${index}
+        -buffer_name ${prefix}_${level}_${index} -net_name ${prefix}_${level}_${index}_net
       incr index
     }
     incr buffers $index

@@ -29,6 +29,42 @@ foreach net $tree_nets {
   incr index
 }
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own. The scan outputs have theirs from stitching, so
+# their nets are held out of buffer_ports, which skips clock inputs and constant outputs by itself.
+set scan_out_nets {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    lappend scan_out_nets [$bterm getNet]
+    set_dont_touch [sta::db_net_to_sta [$bterm getNet]]
+  }
+}
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach net $scan_out_nets {
+  unset_dont_touch [sta::db_net_to_sta $net]
+}
+
+# An input that buffer_ports passed over (one under case analysis, say) gets its buffer here.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" ||
+      [$bterm getName] in $clock_pins} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare || [llength [$net getITerms]] > 1} {
+    set label [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+      -buffer_name ${label}_port_buffer -net_name ${label}_port
+    utl::report "Port [$bterm getName] buffered by hand"
+  }
+}
+
 # REPAIR
 # The stitched chains are new long nets too, so the design is buffered for slew, capacitance
 # and fanout before it is legalized.

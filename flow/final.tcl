@@ -20,7 +20,9 @@ write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
-read_spef $::env(OUT_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(OUT_SPEF)
+}
 
 # REPORTS
 report_design_area
@@ -28,5 +30,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_units final max
-report_units final min
+foreach corner $corners {
+  report_units final max $corner
+  report_units final min $corner
+}

@@ -40,6 +40,13 @@ set die_height [expr {$core_height + 2.0 * $margin_y}]
 set core_width [expr {round(($aspect_ratio * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 
+# The outline is fixed at RTL freeze, and the utilization it gives is reported below.
+if {[llength $die_size]} {
+  lassign $die_size die_width die_height
+  set core_width [expr {$die_width - 2.0 * $margin_x}]
+  set core_height [expr {$die_height - 2.0 * $margin_y}]
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

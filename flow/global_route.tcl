@@ -4,7 +4,43 @@ source [file join [file dirname [info script]] report.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] sram_hold.tcl]
 set_dont_use $dont_use
+
+# SRAM INPUT DIODES
+# The SRAM LEFs carry no antenna values, so the router cannot see a long net into an SRAM input.
+# Each connected input pin gets a diode beside it, placed just outside the halo in front of the pin.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set halo [expr {round($macro_halo * $dbu)}]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      set y [expr {[$box yMin] - $halo - [$diode_master getHeight]}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    set diode [odb::dbInst_create $block $diode_master "[string map {. _ / _} [$inst getName]]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_diode"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+global_connect
+detailed_placement
+check_placement
+utl::report "SRAM inputs: $diodes diodes"
 
 # LAYER ADJUSTMENTS
 # Crowding Metal2 slows detailed routing most, so it keeps the widest reserve.

@@ -15,9 +15,30 @@ proc assign_clock_trunk_rule {{rule clock_trunk}} {
       -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
   }
 
+  # Clock nets are found from the clock ports through buffers, inverters and clock gates, so that
+  # buffers put in by hand count too.
+  set clock_nets {}
+  set pending [lmap port {clk axi_clk} {[$block findBTerm $port] getNet}]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || $net in $clock_nets} continue
+    lappend clock_nets $net
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+          [string match sg13g2_slgcp_* $master])} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+
   set trunks 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+  foreach net $clock_nets {
     set loads 0
     set other 0
     foreach iterm [$net getITerms] {

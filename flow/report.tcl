@@ -1,10 +1,11 @@
 # Worst and total negative slack by unit, taken from the worst path into every endpoint. The unit
 # is the first level of the endpoint's instance name, and ports count to the top.
-proc report_units {stage {delay max}} {
+proc report_units {stage {delay max} {corner ""}} {
   set worst [dict create]
   set total [dict create]
   set failing [dict create]
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1000000 \
+  set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set paths [find_timing_paths -path_delay $delay {*}$option -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 1e6]
   foreach path $paths {
     set slack [get_property $path slack]
@@ -25,11 +26,15 @@ proc report_units {stage {delay max}} {
     }
   }
   set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+  set stage [string trim "$stage $corner"]
   utl::report [format "%-14s %-14s %10s %10s %8s" $stage unit "WNS $kind" TNS failing]
   foreach unit [lsort [dict keys $worst]] {
     utl::report [format "%-14s %-14s %10.3f %10.2f %8d" $stage $unit [dict get $worst $unit] \
       [dict get $total $unit] [dict get $failing $unit]]
   }
+  utl::report [format "%-14s %-14s %10.3f %10.2f %8d" $stage all \
+    [tcl::mathfunc::min {*}[dict values $worst]] [tcl::mathop::+ {*}[dict values $total]] \
+    [tcl::mathop::+ {*}[dict values $failing]]]
 }
 
 # Late clock arrival at a register's clock pin; with propagated clocks the pin holds only

@@ -94,6 +94,7 @@ for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
 lappend chains [chain_order $axi_flops]
 
 # STITCH
+set scan_out_master [[ord::get_db] findMaster $scan_out_buffer]
 set chain 0
 foreach flops $chains {
   # A chain must not end on a synchronizer's first stage, so such a flop swaps with its
@@ -113,15 +114,23 @@ foreach flops $chains {
     [[lindex $flops $i] findITerm SCD] connect [$previous getNet]
   }
 
-  # The scan output port leaves its tie-off for the last flop's output.
+  # The scan output port leaves its tie-off for a buffer of its own behind the last flop. The
+  # flop's output may also be a functional port or feed logic, which must not share the port's net.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$port getNet]
   set last [[lindex $flops end] findITerm Q]
   if {[$last getNet] eq "NULL"} {
     $last connect [odb::dbNet_create $block "scan_chain${chain}_out"]
   }
+  set buffer [odb::dbInst_create $block $scan_out_master "scan_out${chain}_buffer"]
+  [$buffer findITerm A] connect [$last getNet]
+  lassign [[lindex $flops end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   $port disconnect
-  $port connect [$last getNet]
+  set port_net [odb::dbNet_create $block "scan_out${chain}_port"]
+  [$buffer findITerm X] connect $port_net
+  $port connect $port_net
   while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     set loads 0
     set driver ""

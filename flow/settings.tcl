@@ -2,6 +2,7 @@
 set core_utilization 0.53
 set aspect_ratio     1.3
 set core_margin      10.0       ;# die edge to core, for the pins
+set die_size         {2545.44 1958.04}  ;# um, fixed at RTL freeze (53% of the core)
 set site             CoreSite
 set track_pitch_x    0.48
 set track_pitch_y    0.42
@@ -44,18 +45,22 @@ set place_density    0.60
 set channel_density  0.65       ;# share of a channel that the placer may fill
 set tree_buffer      sg13g2_buf_4
 set tree_fanout      8          ;# the library's fanout limit
+set port_buffer      sg13g2_buf_2
 set place_setup_margin 0.0
 
 # CLOCK TREE
 set clock_root_buffer  sg13g2_buf_16
 set clock_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8          ;# the library's fanout limit
-set clock_max_slew     0.45       ;# under the 0.5 ns clock transition limit
-set clock_max_skew     0.3        ;# half the 0.6 ns limit, the rest for routing
+set clock_max_slew     0.28       ;# 150 ps at the typical corner is about 0.3 ns here
+set clock_max_skew     0.15       ;# a quarter of the 0.6 ns limit, the rest for the SRAM leaves and routing
 set cts_setup_margin   0.05
 set hold_margin        0.1        ;# hold into the SRAM inputs
+set sram_hold_uncertainty 0.3     ;# the constraints' 0.05 ns and 0.25 ns of routing drift
 set balance_buffer     sg13g2_buf_4
 set balance_step       0.15       ;# about one such buffer at the slow corner
+set sram_root_buffer   sg13g2_buf_8
+set sram_leaf_buffer   sg13g2_buf_8
 set sram_clock_buffer  sg13g2_buf_2
 set sram_clock_step    0.1        ;# about one such buffer at an SRAM clock pin
 
@@ -69,3 +74,4 @@ set fill_cells         {sg13g2_fill_1 sg13g2_fill_2}
 # SCAN
 set scan_chains      16
 set scan_chains_core 15         ;# chains 0..14 core_clk, chain 15 axi_clk
+set scan_out_buffer  sg13g2_buf_2

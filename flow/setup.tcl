@@ -16,8 +16,8 @@ set corners slow
 if {[info exists ::env(CORNERS)]} {
   set corners $::env(CORNERS)
 }
-set cell_views {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }

@@ -67,21 +67,21 @@ def near_pin(point, boxes, reach):
 # SEGMENTS
 # Each straight piece of wire between two points of a path, with its layer and width; vias are
 # not segments. Pieces of pin access are listed too, and counted apart.
-report = open(os.environ["REPORT"], "w")
-report.write("clock net kind layer width_um length_um x0 y0 x1 y1\n")
-segments = 0
-access = 0
-bad_layer = 0
-bad_width = 0
-unrouted = 0
-length_on = {}
-for port, net in trunks:
-    wire = net.getWire()
-    if wire is None:
-        unrouted += 1
-        report.write(f"{port} {net.getName()} unrouted\n")
-        continue
-    boxes = pin_boxes(net)
+# Where a via meets a double-width piece a little off its end, the router writes the gap as a
+# single-width taper piece. A gap no longer than half the double width lies inside the end
+# extension of that piece, so the drawn metal there is double width; such landings are counted
+# apart and do not fail.
+def landing(piece, pieces):
+    layer, width, start, end = piece
+    length = abs(end[0] - start[0]) + abs(end[1] - start[1])
+    if length > layer.getWidth():
+        return False
+    return any(other[0] == layer and other[1] >= WIDTH_FACTOR * layer.getWidth() and
+               ({tuple(start), tuple(end)} & {tuple(other[2]), tuple(other[3])}) for other in pieces)
+
+
+def net_pieces(wire):
+    pieces = []
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     layer = None
@@ -106,30 +106,54 @@ for port, net in trunks:
             point = decoder.getPoint()[:2] if opcode == odb.dbWireDecoder.POINT else decoder.getPoint_ext()[:2]
             if last is not None and tuple(point) != tuple(last):
                 width = rule.getWidth() if rule is not None else layer.getWidth()
-                length = abs(point[0] - last[0]) + abs(point[1] - last[1])
-                name = layer.getName()
-                reach = round(ACCESS_UM * dbu)
-                kind = "trunk"
-                if length <= reach and (near_pin(point, boxes, reach) or near_pin(last, boxes, reach)):
-                    kind = "access"
-                    access += 1
-                else:
-                    segments += 1
-                    length_on[name] = length_on.get(name, 0) + length
-                    if name not in TRUNK_LAYERS:
-                        bad_layer += 1
-                    if width < WIDTH_FACTOR * layer.getWidth():
-                        bad_width += 1
-                report.write(f"{port} {net.getName()} {kind} {name} {width / dbu:.3f} {length / dbu:.2f} "
-                             f"{last[0] / dbu:.2f} {last[1] / dbu:.2f} {point[0] / dbu:.2f} {point[1] / dbu:.2f}\n")
+                pieces.append((layer, width, last, point))
             last = point
-        elif opcode == odb.dbWireDecoder.RECT or opcode == odb.dbWireDecoder.ITERM or opcode == odb.dbWireDecoder.BTERM:
-            pass
+    return pieces
+
+
+report = open(os.environ["REPORT"], "w")
+report.write("clock net kind layer width_um length_um x0 y0 x1 y1\n")
+segments = 0
+access = 0
+landings = 0
+bad_layer = 0
+bad_width = 0
+unrouted = 0
+length_on = {}
+for port, net in trunks:
+    wire = net.getWire()
+    if wire is None:
+        unrouted += 1
+        report.write(f"{port} {net.getName()} unrouted\n")
+        continue
+    boxes = pin_boxes(net)
+    pieces = net_pieces(wire)
+    reach = round(ACCESS_UM * dbu)
+    for layer, width, last, point in pieces:
+        length = abs(point[0] - last[0]) + abs(point[1] - last[1])
+        name = layer.getName()
+        kind = "trunk"
+        if length <= reach and (near_pin(point, boxes, reach) or near_pin(last, boxes, reach)):
+            kind = "access"
+            access += 1
+        elif width < WIDTH_FACTOR * layer.getWidth() and landing((layer, width, last, point), pieces):
+            kind = "landing"
+            landings += 1
+        else:
+            segments += 1
+            length_on[name] = length_on.get(name, 0) + length
+            if name not in TRUNK_LAYERS:
+                bad_layer += 1
+            if width < WIDTH_FACTOR * layer.getWidth():
+                bad_width += 1
+        report.write(f"{port} {net.getName()} {kind} {name} {width / dbu:.3f} {length / dbu:.2f} "
+                     f"{last[0] / dbu:.2f} {last[1] / dbu:.2f} {point[0] / dbu:.2f} {point[1] / dbu:.2f}\n")
 report.close()
 
 lengths = ", ".join(f"{name} {length / dbu:.0f} um" for name, length in sorted(length_on.items()))
 figures = (f"{len(trunks)} trunk nets, {segments} segments ({lengths}), {bad_layer} off Metal4/Metal5, "
-           f"{bad_width} under double width, {unrouted} unrouted, {access} pin access pieces under {ACCESS_UM} um")
+           f"{bad_width} under double width, {unrouted} unrouted, {access} pin access pieces under {ACCESS_UM} um, "
+           f"{landings} via landings inside a double-width end")
 if trunks and segments and bad_layer == 0 and bad_width == 0 and unrouted == 0:
     print("check_trunk_layers: PASS " + figures)
     sys.exit(0)
