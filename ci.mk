@@ -2,7 +2,7 @@
 # Each step records PASS or FAIL in $(CI_DIR)/results; the summary line counts them, and ci fails
 # when any step failed. A step that cannot run counts as failed.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := signoff-function flow equivalence signoff-early reset-xcheck
+CI_STEPS := signoff-function flow equivalence signoff-early reset-xcheck scan-shift
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
@@ -18,9 +18,10 @@ ci:
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# Sign-off checks of the sources: lock, design description, bench and mutants.
+# Sign-off checks of the sources: lock, design description, bench, mutants and, since the RTL
+# freeze, coverage.
 ci-step-signoff-function:
-	signoff run signoff/srio_trunk.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci-function
+	signoff run signoff/srio_trunk.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci-function
 
 # The flow through global placement and scan stitching with its constraint, macro, supply,
 # floorplan and scan checks.
@@ -39,3 +40,8 @@ ci-step-signoff-early: $(LAYOUT)/scan_stitch.def
 
 # No control output unknown after reset, in four states.
 ci-step-reset-xcheck: reset-xcheck
+
+# Every chain of the stitched netlist shifts, and a copy with one chain cut short fails.
+ci-step-scan-shift: $(LAYOUT)/scan_stitch.v
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory scan-shift-bad
