@@ -1135,6 +1135,68 @@ module srio_trunk_tb;
                               model.out_log[first_log + i].seq_number, packets[i].id));
   endtask
 
+  // A fault toward the design is answered by one packet-not-accepted with the expected ackID and its cause
+  localparam int FAULT_STRAY_WORD  = 0;
+  localparam int FAULT_ACKID       = 1;
+  localparam int FAULT_SYMBOL_CRC  = 2;
+  localparam int FAULT_CHARACTER   = 3;
+  localparam int FAULT_PACKET_CRC  = 4;
+
+  task automatic reject_probe(input int link, input int fault, input int flow);
+    logic [31:0] status;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    logic [4:0]  cause;
+    int          seen;
+    longint      start;
+    reg_read(REG_LINK_STATUS + 12'(4 * link), status);
+    reg_read(REG_RX_ERRORS + 12'(16 * link), errors_before);
+    seen = stat_tx_not_accepted_seen[link];
+    case (fault)
+      FAULT_STRAY_WORD: begin
+        cmd_stray_tx[link] = 1;
+        cause = CAUSE_CHARACTER;
+      end
+      FAULT_ACKID: begin
+        cmd_wrong_ackid_tx[link] = 1;
+        cause = CAUSE_ACKID;
+      end
+      FAULT_SYMBOL_CRC: begin
+        cmd_corrupt_tx_symbol[link] = 1;
+        cause = CAUSE_SYMBOL;
+      end
+      FAULT_CHARACTER: begin
+        cmd_illegal_tx[link] = 1;
+        cause = CAUSE_CHARACTER;
+      end
+      default: begin
+        cmd_corrupt_tx_packet[link] = 1;
+        cause = CAUSE_CRC;
+      end
+    endcase
+    if (fault != FAULT_STRAY_WORD)
+      void'(direct(link, flow, model.receive_next[flow], 32, 0));
+    start = bench_cycle;
+    while (stat_tx_not_accepted_seen[link] == seen && bench_cycle - start < 1000)
+      wait_cycles(1);
+    if (stat_tx_not_accepted_seen[link] != seen + 1)
+      bench_error($sformatf("link %0d fault %0d: %0d packet-not-accepted answers", link, fault,
+                            stat_tx_not_accepted_seen[link] - seen));
+    else if (stat_tx_reject_cause[link] != cause || stat_tx_reject_ackid[link] != status[20:16])
+      bench_error($sformatf("link %0d fault %0d: packet-not-accepted(%0d, %0d), expected (%0d, %0d)", link,
+                            fault, stat_tx_reject_ackid[link], stat_tx_reject_cause[link], status[20:16],
+                            cause));
+    wait_delivered(2000, "packet after a refused fault");
+    wait_partners_idle(1000);
+    reg_read(REG_RX_ERRORS + 12'(16 * link), errors_after);
+    if (errors_after != errors_before + 1)
+      bench_error($sformatf("link %0d fault %0d: RX_ERRORS went from %0d to %0d", link, fault, errors_before,
+                            errors_after));
+    reg_read(REG_LINK_STATUS + 12'(4 * link), status);
+    if (status[27:26] != 2'b00)
+      bench_error($sformatf("link %0d fault %0d: receiver still stopped, status %h", link, fault, status));
+  endtask
+
   task automatic run_direct_rx();
     trk_packet expected[$];
     trk_packet shuffled[4][$];
@@ -1149,6 +1211,11 @@ module srio_trunk_tb;
 
     bring_up(16'h0100, 20'h00400, 16'h0000);
     route_mode = ROUTE_OFF;
+
+    // refusal causes
+    for (int l = 0; l < 4; l++)
+      for (int fault = FAULT_STRAY_WORD; fault <= FAULT_PACKET_CRC; fault++)
+        reject_probe(l, fault, 14);
 
     // out of order across links
     first_log = model.out_log.size();
@@ -1209,6 +1276,22 @@ module srio_trunk_tb;
     expect_out_order(expected, first_log, "gap with an earlier descriptor");
     reg_expect(REG_GAP_RELEASES, 1, "gap with an earlier descriptor");
     reg_expect(REG_LATE_DROPS, 1, "gap with an earlier descriptor");
+
+    // safe head forced first
+    // The fifth flow 2 packet on link 0 waits in the descriptor table behind the four head slots.
+    // Its later sequence keeps the flow 2 head safe, so that head goes before the flow 4 head of
+    // link 1, which is safe too but further ahead.
+    reg_write(REG_GAP_RELEASES, 0);
+    reg_write(REG_LATE_DROPS, 0);
+    first_log = model.out_log.size();
+    expected.delete();
+    for (int s = 5; s <= 9; s++)
+      expected.push_back(direct(0, 2, s, 16, bench_cycle + 5));
+    expected.push_back(direct(1, 4, 100, 16, bench_cycle + 5));
+    wait_delivered(4000, "safe head forced first");
+    expect_out_order(expected, first_log, "safe head forced first");
+    reg_expect(REG_GAP_RELEASES, 2, "safe head forced first");
+    reg_expect(REG_LATE_DROPS, 0, "safe head forced first");
   endtask
 
   // RUN 5: BUFFER FILL, ONE FLOW ON FOUR LINKS
@@ -1219,6 +1302,9 @@ module srio_trunk_tb;
     int          first_log;
     int          accepted_base[3];
     int          retry_base[3];
+    int          limit_link[2];
+    int          limit_flow[2];
+    int          limit_base[2];
     int          pause;
     int          pause_seq;
     longint      start;
@@ -1305,6 +1391,43 @@ module srio_trunk_tb;
     expect_out_order(expected, first_log, "late link");
     reg_expect(REG_GAP_RELEASES, 0, "late link");
     reg_expect(REG_LATE_DROPS, 0, "late link");
+
+    // ADMISSION LIMIT OF 53 DESCRIPTORS
+    // Links 1 and 3 each carry one flow whose first packet is held back, so no descriptor leaves
+    // and each link takes exactly 53 packets before it answers packet-retry. The packets are
+    // spaced so that every admission sees the descriptors of the packets before it.
+    reg_write(REG_LINK_ENABLE, 32'hF);
+    wait_links_up(4'h8, 4000);
+    partner_checks[3] = 1;
+    reg_write(REG_GAP_TIMEOUT, 32'h4000);
+    first_log = model.out_log.size();
+    start = bench_cycle;
+    for (int i = 0; i < 2; i++) begin
+      limit_link[i] = 2 * i + 1;
+      limit_flow[i] = model.flows - 3 - i;
+      limit_base[i] = model.receive_next[limit_flow[i]];
+      accepted_base[i] = stat_tx_released[limit_link[i]];
+      retry_base[i] = stat_tx_retry_seen[limit_link[i]];
+      for (int s = 1; s <= 60; s++)
+        void'(direct(limit_link[i], limit_flow[i], limit_base[i] + s, 8, start + 10 + 24 * s));
+    end
+    while (!(stat_tx_retry_seen[1] > retry_base[0] && stat_tx_retry_seen[3] > retry_base[1]) &&
+           bench_cycle - start < 4000)
+      wait_cycles(8);
+    wait_cycles(100);
+    for (int i = 0; i < 2; i++) begin
+      $display("admission limit: link %0d took %0d packets, then saw %0d retries", limit_link[i],
+               stat_tx_released[limit_link[i]] - accepted_base[i],
+               stat_tx_retry_seen[limit_link[i]] - retry_base[i]);
+      if (stat_tx_released[limit_link[i]] - accepted_base[i] != 53 ||
+          stat_tx_retry_seen[limit_link[i]] == retry_base[i])
+        bench_error($sformatf("admission limit: link %0d took %0d packets of a waiting flow before packet-retry, expected 53",
+                              limit_link[i], stat_tx_released[limit_link[i]] - accepted_base[i]));
+      void'(direct(0, limit_flow[i], limit_base[i], 8, 0));
+    end
+    wait_delivered(8000, "admission limit");
+    reg_expect(REG_GAP_RELEASES, 0, "admission limit");
+    reg_expect(REG_LATE_DROPS, 0, "admission limit");
   endtask
 
   // RUN 6: CORE RESET ALONE
@@ -1668,6 +1791,78 @@ module srio_trunk_tb;
       end
   endtask
 
+  // LINK PICK
+  int pick_backlog[4];
+  int pick_held[4];
+
+  function automatic int predicted_link(input int hashed, input int bias);
+    int best;
+    int best_cost;
+    int cost;
+    best = -1;
+    best_cost = 0;
+    for (int l = 0; l < 4; l++)
+      if (pick_held[l] < 31 && pick_backlog[l] <= 256 - 18) begin
+        cost = pick_backlog[l] - ((l == hashed) ? bias : 0);
+        if (best < 0 || cost < best_cost) begin
+          best = l;
+          best_cost = cost;
+        end
+      end
+    return best;
+  endfunction
+
+  function automatic trk_packet hashed_packet(input int hashed, input int length);
+    logic [1:0] prio;
+    logic [7:0] destination;
+    logic [7:0] source;
+    do begin
+      prio = 2'($urandom_range(3));
+      destination = 8'($urandom_range(255));
+      source = 8'($urandom_range(255));
+    end while (hashed_link_of(prio, destination, source, model.salt) != 2'(hashed));
+    return model.make_packet(prio, destination, source, length);
+  endfunction
+
+  // Every partner holds its acknowledgements, so each backlog grows by exactly the words of the
+  // packets picked for it and the pick of every packet follows from the ones before.
+  task automatic pick_sequence(input int hashed[$], input int lengths[$], input int bias, input string what);
+    trk_packet packets[$];
+    int        expected_link[$];
+    longint    start;
+    bit        all_seen;
+    for (int l = 0; l < 4; l++) begin
+      pick_backlog[l] = 0;
+      pick_held[l] = 0;
+      partner_ack_hold[l] = 1;
+    end
+    foreach (lengths[i]) begin
+      packets.push_back(hashed_packet(hashed[i], lengths[i]));
+      expected_link.push_back(predicted_link(hashed[i], bias));
+      pick_backlog[expected_link[i]] += (lengths[i] + 15) / 16;
+      pick_held[expected_link[i]]++;
+      fabric_in_queue.push_back(packets[i]);
+    end
+    start = bench_cycle;
+    do begin
+      wait_cycles(8);
+      all_seen = 1;
+      foreach (packets[i])
+        all_seen &= arrival_link.exists(packets[i].id);
+    end while (!all_seen && bench_cycle - start < 3000);
+    foreach (packets[i])
+      if (!arrival_link.exists(packets[i].id))
+        bench_error($sformatf("%s: packet %0d never left on a link", what, i));
+      else if (arrival_link[packets[i].id] != expected_link[i])
+        bench_error($sformatf("%s: packet %0d (hashed link %0d, %0d bytes) left on link %0d, expected link %0d",
+                              what, i, hashed[i], lengths[i], arrival_link[packets[i].id], expected_link[i]));
+    for (int l = 0; l < 4; l++)
+      partner_ack_hold[l] = 0;
+    wait_delivered(4000, what);
+    wait_partners_idle(1000);
+    wait_cycles(30);
+  endtask
+
   // RUN 10: REGISTERS
   task automatic run_registers();
     logic [11:0] rw_registers[5];
@@ -1683,6 +1878,8 @@ module srio_trunk_tb;
     int          previous;
     int          result;
     longint      start;
+    int          pick_hashed[$];
+    int          pick_lengths[$];
 
     // reset values
     for (int a = 0; a < 12'h100; a += 4) begin
@@ -1746,6 +1943,35 @@ module srio_trunk_tb;
     reg_expect(REG_FABRIC_OUT_PACKETS, 5, "fabric_out packet count");
     reg_write(REG_FABRIC_OUT_PACKETS, 32'h1234, 4'h0);
     reg_expect(REG_FABRIC_OUT_PACKETS, 0, "counter clear with no strobes");
+
+    // link pick against known backlogs
+    wait_partners_idle(1000);
+    wait_cycles(30);
+    for (int h = 0; h < 4; h++)
+      for (int r = 0; r < 2; r++) begin
+        pick_hashed = '{h};
+        pick_lengths = '{8 + 4 * r};
+        pick_sequence(pick_hashed, pick_lengths, 16, "link pick on idle links");
+      end
+    // the third packet ties links 0 and 3, the fourth finds link 3 alone cheapest
+    pick_hashed = '{1, 2, 1, 1, 3, 0};
+    pick_lengths = '{276, 276, 64, 64, 128, 276};
+    for (int i = 0; i < 10; i++) begin
+      pick_hashed.push_back($urandom_range(3));
+      pick_lengths.push_back(random_length(8, 276));
+    end
+    pick_sequence(pick_hashed, pick_lengths, 16, "link pick with bias 16");
+    reg_write(REG_LINK_BIAS, 32'h0);
+    pick_hashed.delete();
+    pick_lengths.delete();
+    for (int i = 0; i < 14; i++) begin
+      pick_hashed.push_back($urandom_range(3));
+      pick_lengths.push_back(random_length(8, 276));
+    end
+    pick_sequence(pick_hashed, pick_lengths, 0, "link pick with no bias");
+    reg_write(REG_LINK_BIAS, 32'h60);
+    pick_sequence(pick_hashed, pick_lengths, 'h60, "link pick with bias 96");
+    reg_write(REG_LINK_BIAS, 32'h10);
 
     // counter clear against a stream of counted events, one each cycle
     wait_partners_idle(1000);

@@ -222,21 +222,32 @@ package trk_bench_pkg;
   endfunction
 
   // FLOW HASH
-  function automatic logic [6:0] flow_of(input logic [1:0] prio, input logic [7:0] destination,
-                                        input logic [7:0] source, input logic [15:0] salt,
-                                        input int flows);
+  function automatic logic [15:0] hash_of(input logic [1:0] prio, input logic [7:0] destination,
+                                         input logic [7:0] source, input logic [15:0] salt);
     logic [17:0] key;
     logic [15:0] hash;
     logic [15:0] shifted_left;
     logic [15:0] shifted_right;
-    logic [31:0] product;
     key = {prio, destination, source};
     hash = key[15:0] ^ {key[17:16], 14'b0} ^ salt;
     shifted_left = hash << 5;
     shifted_right = hash >> 7;
-    hash = hash ^ shifted_left ^ shifted_right;
-    product = 32'(hash) * 32'(flows);
+    return hash ^ shifted_left ^ shifted_right;
+  endfunction
+
+  function automatic logic [6:0] flow_of(input logic [1:0] prio, input logic [7:0] destination,
+                                        input logic [7:0] source, input logic [15:0] salt,
+                                        input int flows);
+    logic [31:0] product;
+    product = 32'(hash_of(prio, destination, source, salt)) * 32'(flows);
     return product[22:16];
+  endfunction
+
+  function automatic logic [1:0] hashed_link_of(input logic [1:0] prio, input logic [7:0] destination,
+                                                input logic [7:0] source, input logic [15:0] salt);
+    logic [15:0] hash;
+    hash = hash_of(prio, destination, source, salt);
+    return hash[1:0];
   endfunction
 
   // STATE COMMON TO BENCH AND PARTNERS
@@ -265,6 +276,8 @@ package trk_bench_pkg;
   int  cmd_corrupt_tx_packet[4];
   int  cmd_corrupt_tx_symbol[4];
   int  cmd_illegal_tx[4];
+  int  cmd_stray_tx[4];           // data word outside a packet
+  int  cmd_wrong_ackid_tx[4];
   int  cmd_drop_tx_ack[4];
   int  cmd_corrupt_rx_packet[4];
   int  cmd_corrupt_rx_symbol[4];
@@ -279,6 +292,8 @@ package trk_bench_pkg;
   int  stat_tx_accepted_seen[4];
   int  stat_tx_retry_seen[4];
   int  stat_tx_not_accepted_seen[4];
+  logic [4:0] stat_tx_reject_ackid[4];   // parameters of the last packet-not-accepted
+  logic [4:0] stat_tx_reject_cause[4];
   int  stat_tx_link_requests[4];
   int  stat_tx_adoptions[4];
   int  stat_tx_sent[4];
@@ -311,6 +326,8 @@ package trk_bench_pkg;
     cmd_corrupt_tx_packet[link] = 0;
     cmd_corrupt_tx_symbol[link] = 0;
     cmd_illegal_tx[link] = 0;
+    cmd_stray_tx[link] = 0;
+    cmd_wrong_ackid_tx[link] = 0;
     cmd_drop_tx_ack[link] = 0;
     cmd_corrupt_rx_packet[link] = 0;
     cmd_corrupt_rx_symbol[link] = 0;
@@ -326,6 +343,8 @@ package trk_bench_pkg;
     stat_tx_accepted_seen[link] = 0;
     stat_tx_retry_seen[link] = 0;
     stat_tx_not_accepted_seen[link] = 0;
+    stat_tx_reject_ackid[link] = '0;
+    stat_tx_reject_cause[link] = '0;
     stat_tx_link_requests[link] = 0;
     stat_tx_adoptions[link] = 0;
     stat_tx_sent[link] = 0;

@@ -70,7 +70,8 @@ module trk_link_partner #(
   endfunction
 
   // ACKNOWLEDGE SIDE OF A RECEIVED SYMBOL
-  function automatic void handle_stype0(input logic [2:0] stype0, input logic [4:0] parameter0);
+  function automatic void handle_stype0(input logic [2:0] stype0, input logic [4:0] parameter0,
+                                        input logic [4:0] parameter1);
     int offset;
     offset = int'(ackid_offset(parameter0));
     case (stype0)
@@ -101,6 +102,8 @@ module trk_link_partner #(
       end
       STYPE0_NOT_ACCEPTED: begin
         stat_tx_not_accepted_seen[LINK]++;
+        stat_tx_reject_ackid[LINK] = parameter0;
+        stat_tx_reject_cause[LINK] = parameter1;
         if (!waiting_response)
           request_link_status();
       end
@@ -240,7 +243,7 @@ module trk_link_partner #(
         enter_error(CAUSE_SYMBOL);
         return;
       end
-      handle_stype0(symbol[23:21], symbol[20:16]);
+      handle_stype0(symbol[23:21], symbol[20:16], symbol[15:11]);
       handle_stype1(symbol[10:8], symbol[7:5]);
       return;
     end
@@ -310,9 +313,15 @@ module trk_link_partner #(
   endfunction
 
   function automatic void load_packet();
-    trk_packet packet;
+    trk_packet  packet;
+    logic [4:0] ackid;
     packet = held[send_index];
-    frame_packet(packet.data, oldest_ackid + 5'(send_index), tx_words);
+    ackid = oldest_ackid + 5'(send_index);
+    if (cmd_wrong_ackid_tx[LINK] > 0) begin
+      cmd_wrong_ackid_tx[LINK]--;
+      ackid = ackid + 5'd9;
+    end
+    frame_packet(packet.data, ackid, tx_words);
     if (cmd_corrupt_tx_packet[LINK] > 0) begin
       cmd_corrupt_tx_packet[LINK]--;
       tx_words[tx_words.size() - 2][8] = ~tx_words[tx_words.size() - 2][8];
@@ -349,6 +358,13 @@ module trk_link_partner #(
       illegal_pending = 0;
       k = 4'b0010;
       word = 32'hDEAD_BC00;
+      return 1;
+    end
+
+    if (cmd_stray_tx[LINK] > 0 && !tx_in_packet) begin
+      cmd_stray_tx[LINK]--;
+      k = 4'b0000;
+      word = 32'h0BAD_F00D;
       return 1;
     end
 
