@@ -372,8 +372,7 @@ A link qualifies when it is enabled, holds fewer than 31 packets and has store r
 18-word packet. Among those the packet takes the one with the lowest cost,
 ``backlog_words - (link == hashed_link ? LINK_BIAS : 0)``, signed, ties to the lower link number.
 ``backlog_words`` counts the words held for the link, from their store write until acceptance.
-While no link qualifies, ``fabric_in_ready`` stays low. The pick is not checked by the
-testbench, which checks order within each flow and that every packet arrives.
+While no link qualifies, ``fabric_in_ready`` stays low.
 
 Reorder buffer and release
 --------------------------
@@ -433,7 +432,8 @@ Registers
 ---------
 
 The registers sit behind a 32-bit AXI4-Lite slave with 12-bit byte addresses. Only word
-accesses are meant, and ``addr[1:0]`` is ignored. Writes honour ``WSTRB`` per byte. Every
+accesses are meant, and ``addr[1:0]`` is ignored, as are ``AWPROT`` and ``ARPROT``. Writes honour
+``WSTRB`` per byte. Every
 response is OKAY, except the SLVERR described under resets. Reserved addresses read 0 and
 ignore writes. AW and W may come in either order or together.
 
@@ -465,7 +465,7 @@ ignore writes. AW and W may come in either order or together.
      - ACK_TIMEOUT
      - RW
      - 0x800
-     - bits 15:0, core cycles, 0 acts as 1
+     - bits 15:0, core cycles. The compare is registered, so 0 to 2 act as 2
    * - 0x010
      - GAP_TIMEOUT
      - RW

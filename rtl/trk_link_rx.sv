@@ -107,7 +107,10 @@ module trk_link_rx (
             judge        = receiving && packet_active;
             begin_packet = receiving;
           end
-          S1_EOP:          judge   = receiving && packet_active;
+          S1_EOP: begin
+            judge = receiving && packet_active;
+            error = receiving && !packet_active;
+          end
           S1_STOMP:        discard = packet_active;
           S1_RESTART: begin
             discard     = packet_active;
@@ -138,7 +141,6 @@ module trk_link_rx (
           end
         end else if (word_count == 7'd70) begin
           error = 1'b1;
-          cause = CAUSE_CRC;
         end else begin
           accept_word = 1'b1;
         end
