@@ -205,8 +205,8 @@ A control symbol fills one word. Character 0 is the delimiter with ``k = 4'b1000
 
 The delimiter is /PD/ (K28.3, 8'h7C) when stype1 is start-of-packet, stomp, end-of-packet,
 restart-from-retry or link-request, and /SC/ (K28.0, 8'h1C) when stype1 is NOP. A received word
-with ``k[3]`` set and character 0 equal to 8'h1C or 8'h7C is a control symbol. Any other word
-with a ``k`` bit set is treated like a symbol with a bad CRC-5.
+with ``k = 4'b1000`` and character 0 equal to 8'h1C or 8'h7C is a control symbol. Any other word
+with a ``k`` bit set holds an illegal character.
 
 .. list-table:: stype0, sent on behalf of the receiver
    :header-rows: 1
@@ -315,8 +315,10 @@ input-retry-stopped or input-error-stopped.
      - packet-not-accepted(expected, 1), packet discarded, input-error-stopped
    * - bad CRC-16 (at the end)
      - packet-not-accepted(expected, 4), blocks returned, input-error-stopped
-   * - bad CRC-5, or a word with a ``k`` bit that is no control symbol
-     - packet-not-accepted(expected, 2 or 5), input-error-stopped
+   * - bad CRC-5
+     - packet-not-accepted(expected, 2), input-error-stopped
+   * - a word with a ``k`` bit that is no control symbol
+     - packet-not-accepted(expected, 5), input-error-stopped
    * - data word or end-of-packet outside a packet, packet longer than 70 link words
      - packet-not-accepted(expected, 5), input-error-stopped
    * - no room at the packet's start (see admission)
@@ -345,8 +347,10 @@ accepted or not yet sent. The distributor keeps that limit.
   when e is outstanding or equals the next ackID, and sending resumes at e. When e lies outside
   that range the partner has been reset: e becomes the ackID of the oldest held packet, the held
   packets are renumbered and all are sent again, and those already sent count in ``TX_LOST``.
-* Acknowledge timeout: when the oldest outstanding packet or a link-request has waited
-  ``ACK_TIMEOUT`` cycles, link-request/input-status is sent again.
+* Acknowledge timeout: a timer runs while packets are outstanding or a link-response is awaited.
+  It starts when a packet's start-of-packet or a link-request leaves and starts again at every
+  acceptance, retry or link-response. When it has counted ``ACK_TIMEOUT`` cycles,
+  link-request/input-status leaves in the next cycle.
 * Link start: after a core reset and whenever the link's ``LINK_ENABLE`` bit goes from 0 to 1,
   the transmitter sends link-request/input-status and sends no packet until the link-response
   arrives. It takes that ackID as its next ackID and renumbers any held packets from there.

@@ -521,6 +521,19 @@ module srio_trunk_tb;
     end
   end
 
+  // START-OF-PACKET AND LINK-REQUEST TIMES ON THE TRANSMIT LINKS
+  longint sop_sent[4][$];
+  longint request_sent[4][$];
+
+  always @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (link_tx_valid[l] === 1'b1 && link_tx_ready[l] && is_symbol_word(link_tx_data[l], link_tx_k[l]))
+        case (link_tx_data[l][10:8])
+          STYPE1_SOP:          sop_sent[l].push_back(bench_cycle);
+          STYPE1_LINK_REQUEST: request_sent[l].push_back(bench_cycle);
+          default: ;
+        endcase
+
   // RESET WINDOW CHECKS
   always @(posedge clk) begin
     core_reset_age = rst_n ? 0 : core_reset_age + 1;
@@ -1141,6 +1154,8 @@ module srio_trunk_tb;
   localparam int FAULT_SYMBOL_CRC  = 2;
   localparam int FAULT_CHARACTER   = 3;
   localparam int FAULT_PACKET_CRC  = 4;
+  localparam int FAULT_LONG_PACKET = 5;
+  localparam int FAULT_STRAY_EOP   = 6;
 
   task automatic reject_probe(input int link, input int fault, input int flow);
     logic [31:0] status;
@@ -1148,10 +1163,15 @@ module srio_trunk_tb;
     logic [31:0] errors_after;
     logic [4:0]  cause;
     int          seen;
+    int          accepted;
+    int          sent;
+    bit          with_packet;
     longint      start;
+    with_packet = fault != FAULT_STRAY_WORD && fault != FAULT_STRAY_EOP;
     reg_read(REG_LINK_STATUS + 12'(4 * link), status);
     reg_read(REG_RX_ERRORS + 12'(16 * link), errors_before);
     seen = stat_tx_not_accepted_seen[link];
+    partner_request_hold[link] = 1;
     case (fault)
       FAULT_STRAY_WORD: begin
         cmd_stray_tx[link] = 1;
@@ -1169,13 +1189,21 @@ module srio_trunk_tb;
         cmd_illegal_tx[link] = 1;
         cause = CAUSE_CHARACTER;
       end
-      default: begin
+      FAULT_PACKET_CRC: begin
         cmd_corrupt_tx_packet[link] = 1;
         cause = CAUSE_CRC;
       end
+      FAULT_LONG_PACKET: begin
+        cmd_long_tx[link] = 1;
+        cause = CAUSE_CHARACTER;
+      end
+      default: begin
+        cmd_stray_eop_tx[link] = 1;
+        cause = CAUSE_CHARACTER;
+      end
     endcase
-    if (fault != FAULT_STRAY_WORD)
-      void'(direct(link, flow, model.receive_next[flow], 32, 0));
+    if (with_packet)
+      void'(direct(link, flow, model.receive_next[flow], (fault == FAULT_LONG_PACKET) ? MAX_PACKET_BYTES : 32, 0));
     start = bench_cycle;
     while (stat_tx_not_accepted_seen[link] == seen && bench_cycle - start < 1000)
       wait_cycles(1);
@@ -1186,6 +1214,38 @@ module srio_trunk_tb;
       bench_error($sformatf("link %0d fault %0d: packet-not-accepted(%0d, %0d), expected (%0d, %0d)", link,
                             fault, stat_tx_reject_ackid[link], stat_tx_reject_cause[link], status[20:16],
                             cause));
+
+    // input-error-stopped until the link-request
+    // The partner holds back its link-request and sends a stray word, a stray end-of-packet and a
+    // whole packet meanwhile. The design must drop all three without an answer.
+    if (stat_tx_not_accepted_seen[link] == seen + 1) begin
+      accepted = stat_tx_accepted_seen[link];
+      sent = stat_tx_sent[link];
+      cmd_stray_tx[link] = 1;
+      cmd_stray_eop_tx[link] = 1;
+      void'(direct(link, flow, model.receive_next[flow] + int'(with_packet), 32, 0));
+      start = bench_cycle;
+      while (!(stat_tx_sent[link] > sent && !partner_in_packet[link] && cmd_stray_tx[link] == 0 &&
+               cmd_stray_eop_tx[link] == 0) && bench_cycle - start < 1000)
+        wait_cycles(1);
+      wait_cycles(20);
+      reg_read(REG_LINK_STATUS + 12'(4 * link), status);
+      reg_read(REG_RX_ERRORS + 12'(16 * link), errors_after);
+      if (stat_tx_sent[link] == sent || cmd_stray_tx[link] != 0 || cmd_stray_eop_tx[link] != 0)
+        bench_error($sformatf("link %0d fault %0d: the partner did not send its words while stopped", link, fault));
+      if (status[27:26] != 2'b10)
+        bench_error($sformatf("link %0d fault %0d: receiver not input-error-stopped before the link-request, status %h",
+                              link, fault, status));
+      if (errors_after != errors_before + 1)
+        bench_error($sformatf("link %0d fault %0d: RX_ERRORS went from %0d to %0d", link, fault, errors_before,
+                              errors_after));
+      if (stat_tx_not_accepted_seen[link] != seen + 1 || stat_tx_accepted_seen[link] != accepted)
+        bench_error($sformatf("link %0d fault %0d: %0d packet-not-accepted and %0d packet-accepted while input-error-stopped",
+                              link, fault, stat_tx_not_accepted_seen[link] - seen - 1,
+                              stat_tx_accepted_seen[link] - accepted));
+    end
+    partner_request_hold[link] = 0;
+
     wait_delivered(2000, "packet after a refused fault");
     wait_partners_idle(1000);
     reg_read(REG_RX_ERRORS + 12'(16 * link), errors_after);
@@ -1214,7 +1274,7 @@ module srio_trunk_tb;
 
     // refusal causes
     for (int l = 0; l < 4; l++)
-      for (int fault = FAULT_STRAY_WORD; fault <= FAULT_PACKET_CRC; fault++)
+      for (int fault = FAULT_STRAY_WORD; fault <= FAULT_STRAY_EOP; fault++)
         reject_probe(l, fault, 14);
 
     // out of order across links
@@ -1863,6 +1923,93 @@ module srio_trunk_tb;
     wait_cycles(30);
   endtask
 
+  // ACKNOWLEDGE TIMEOUT
+  // At full rate a link-request leaves ACK_TIMEOUT + 1 cycles after the symbol it waited on, a
+  // start-of-packet or the previous link-request: the wait counts from the cycle after that
+  // symbol, and the link-request follows in the cycle after the wait.
+  task automatic request_repeat(input int link, input logic [15:0] timeout);
+    int expected;
+    partner_ack_hold[link] = 1;
+    partner_checks[link] = 0;
+    reg_write(REG_ACK_TIMEOUT, 32'(timeout));
+    reg_write(REG_LINK_ENABLE, 32'h0);
+    request_sent[link].delete();
+    reg_write(REG_LINK_ENABLE, 32'(1 << link));
+    wait_cycles(60);
+    expected = ((timeout < 2) ? 2 : int'(timeout)) + 1;
+    if (request_sent[link].size() < 4)
+      bench_error($sformatf("ACK_TIMEOUT %0d: %0d link-requests in 60 cycles without a link-response", timeout,
+                            request_sent[link].size()));
+    for (int i = 1; i < request_sent[link].size(); i++)
+      if (request_sent[link][i] - request_sent[link][i - 1] != expected) begin
+        bench_error($sformatf("ACK_TIMEOUT %0d: link-request %0d followed the one before after %0d cycles, expected %0d",
+                              timeout, i, request_sent[link][i] - request_sent[link][i - 1], expected));
+        break;
+      end
+    partner_ack_hold[link] = 0;
+    wait_links_up(4'(1 << link), 2000);
+    wait_partners_idle(1000);
+    partner_checks[link] = 1;
+  endtask
+
+  // Sends packets of 8 bytes with their acknowledgements held until the first start-of-packet
+  // plus offset, and returns whether a link-request followed.
+  task automatic acknowledge_at(input int link, input int packets, input int offset, input int timeout,
+                                output bit timed_out);
+    longint start;
+    sop_sent[link].delete();
+    request_sent[link].delete();
+    partner_ack_release[link] = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int i = 0; i < packets; i++)
+      void'(offer(0, 8));
+    start = bench_cycle;
+    while (sop_sent[link].size() == 0 && bench_cycle - start < 500)
+      wait_cycles(1);
+    if (sop_sent[link].size() == 0) begin
+      bench_error($sformatf("acknowledge timeout: no packet left on link %0d", link));
+      timed_out = 0;
+      return;
+    end
+    partner_ack_release[link] = sop_sent[link][0] + offset;
+    while (bench_cycle < sop_sent[link][0] + 2 * timeout + 40)
+      wait_cycles(1);
+    timed_out = request_sent[link].size() > 0;
+    if (!timed_out && sop_sent[link].size() != packets)
+      bench_error($sformatf("acknowledge timeout: %0d packets started, %0d offered", sop_sent[link].size(), packets));
+    if (timed_out && request_sent[link][0] - sop_sent[link][0] != timeout + 1)
+      bench_error($sformatf("ACK_TIMEOUT %0d: link-request %0d cycles after the start of the unacknowledged packet, expected %0d",
+                            timeout, request_sent[link][0] - sop_sent[link][0], timeout + 1));
+    partner_ack_release[link] = 0;
+    wait_partners_idle(1000);
+    wait_cycles(10);
+  endtask
+
+  // An acceptance in the last cycle before the timeout must not let the timer expire on the
+  // packet behind it, so the sweep with two packets out must turn where the one with one does.
+  task automatic acknowledge_sweep(input int link, input int timeout);
+    bit timed_out;
+    int turn[2];
+    reg_write(REG_ACK_TIMEOUT, 32'(timeout));
+    for (int packets = 1; packets <= 2; packets++) begin
+      turn[packets - 1] = -1;
+      for (int offset = timeout - 8; offset <= timeout + 2; offset++) begin
+        acknowledge_at(link, packets, offset, timeout, timed_out);
+        if (timed_out && turn[packets - 1] < 0)
+          turn[packets - 1] = offset;
+        else if (!timed_out && turn[packets - 1] >= 0)
+          bench_error($sformatf("ACK_TIMEOUT %0d, %0d packets out: acceptance at offset %0d timed out, at %0d not",
+                                timeout, packets, turn[packets - 1], offset));
+      end
+      $display("ACK_TIMEOUT %0d, %0d packets out: first acceptance offset that times out %0d", timeout, packets,
+               turn[packets - 1]);
+    end
+    if (turn[0] < 0 || turn[0] == timeout - 8)
+      bench_error($sformatf("ACK_TIMEOUT %0d: the sweep does not span the timeout (turn at %0d)", timeout, turn[0]));
+    if (turn[1] != turn[0])
+      bench_error($sformatf("ACK_TIMEOUT %0d: with two packets out the timeout starts at acceptance offset %0d, with one at %0d",
+                            timeout, turn[1], turn[0]));
+  endtask
+
   // RUN 10: REGISTERS
   task automatic run_registers();
     logic [11:0] rw_registers[5];
@@ -2002,6 +2149,14 @@ module srio_trunk_tb;
     end
     if (previous != 8)
       bench_error($sformatf("counter clear before every event reads %0d", previous));
+    partner_ack_release[1] = 0;
+    wait_partners_idle(1000);
+
+    // acknowledge timeout at small settings, then an acceptance swept across it
+    for (int timeout = 0; timeout <= 4; timeout++)
+      request_repeat(1, 16'(timeout));
+    acknowledge_sweep(1, 16);
+    reg_write(REG_ACK_TIMEOUT, 32'hFFFF);
     model.write_off_pending();
     partner_ack_release[1] = 0;
   endtask

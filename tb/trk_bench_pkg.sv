@@ -267,6 +267,7 @@ package trk_bench_pkg;
   int  partner_timeout[4];
   bit  partner_hold[4];
   bit  partner_ack_hold[4];
+  bit  partner_request_hold[4];   // link-requests wait, and packets may start meanwhile
   longint partner_ack_release[4];   // acknowledgements wait for this cycle
   bit  partner_checks[4];
   bit  partner_strict[4];
@@ -278,6 +279,8 @@ package trk_bench_pkg;
   int  cmd_illegal_tx[4];
   int  cmd_stray_tx[4];           // data word outside a packet
   int  cmd_wrong_ackid_tx[4];
+  int  cmd_long_tx[4];            // one link word more than the packet has
+  int  cmd_stray_eop_tx[4];       // end-of-packet outside a packet
   int  cmd_drop_tx_ack[4];
   int  cmd_corrupt_rx_packet[4];
   int  cmd_corrupt_rx_symbol[4];
@@ -319,6 +322,7 @@ package trk_bench_pkg;
     partner_timeout[link] = 1500;
     partner_hold[link] = 0;
     partner_ack_hold[link] = 0;
+    partner_request_hold[link] = 0;
     partner_ack_release[link] = 0;
     partner_checks[link] = 0;
     partner_strict[link] = 1;
@@ -328,6 +332,8 @@ package trk_bench_pkg;
     cmd_illegal_tx[link] = 0;
     cmd_stray_tx[link] = 0;
     cmd_wrong_ackid_tx[link] = 0;
+    cmd_long_tx[link] = 0;
+    cmd_stray_eop_tx[link] = 0;
     cmd_drop_tx_ack[link] = 0;
     cmd_corrupt_rx_packet[link] = 0;
     cmd_corrupt_rx_symbol[link] = 0;

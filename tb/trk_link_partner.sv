@@ -195,10 +195,12 @@ module trk_link_partner #(
         end
       end
       STYPE1_EOP: begin
-        if (rx_in_packet)
+        if (rx_in_packet) begin
           finish_packet();
-        else if (rx_state == RX_OK)
+        end else if (rx_state == RX_OK) begin
           peer_error("end-of-packet outside a packet");
+          enter_error(CAUSE_CHARACTER);
+        end
       end
       STYPE1_STOMP: begin
         rx_in_packet = 0;
@@ -283,7 +285,7 @@ module trk_link_partner #(
     rx_words.push_back(word);
     if (rx_words.size() > MAX_LINK_WORDS) begin
       peer_error("packet longer than 70 link words");
-      enter_error(CAUSE_CRC);
+      enter_error(CAUSE_CHARACTER);
     end
   endfunction
 
@@ -307,8 +309,13 @@ module trk_link_partner #(
     return ack_queue.size() > 0 && !partner_ack_hold[LINK] && bench_cycle >= partner_ack_release[LINK];
   endfunction
 
+  function automatic bit request_held();
+    return partner_request_hold[LINK] && control_queue.size() > 0 &&
+           control_queue[0] == STYPE1_LINK_REQUEST;
+  endfunction
+
   function automatic bit can_start_packet();
-    return !waiting_response && control_queue.size() == 0 && !partner_hold[LINK] &&
+    return !waiting_response && (control_queue.size() == 0 || request_held()) && !partner_hold[LINK] &&
            send_index < held.size() && bench_cycle >= held[send_index].start_at;
   endfunction
 
@@ -322,6 +329,10 @@ module trk_link_partner #(
       ackid = ackid + 5'd9;
     end
     frame_packet(packet.data, ackid, tx_words);
+    if (cmd_long_tx[LINK] > 0) begin
+      cmd_long_tx[LINK]--;
+      tx_words.insert(tx_words.size() - 1, 32'h0000_0000);
+    end
     if (cmd_corrupt_tx_packet[LINK] > 0) begin
       cmd_corrupt_tx_packet[LINK]--;
       tx_words[tx_words.size() - 2][8] = ~tx_words[tx_words.size() - 2][8];
@@ -343,7 +354,7 @@ module trk_link_partner #(
       void'(ack_queue.pop_front());
     end
 
-    if (control_queue.size() > 0) begin
+    if (control_queue.size() > 0 && !request_held()) begin
       stype1 = control_queue.pop_front();
       word = next_symbol(stype1, acks_ready());
       if (stype1 == STYPE1_LINK_REQUEST) begin
@@ -365,6 +376,12 @@ module trk_link_partner #(
       cmd_stray_tx[LINK]--;
       k = 4'b0000;
       word = 32'h0BAD_F00D;
+      return 1;
+    end
+
+    if (cmd_stray_eop_tx[LINK] > 0 && !tx_in_packet) begin
+      cmd_stray_eop_tx[LINK]--;
+      word = next_symbol(STYPE1_EOP, acks_ready());
       return 1;
     end
 
