@@ -24,7 +24,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/layers.tcl flow/aging.tcl \
 export PLATFORM_DIR SRAM_DIR THREADS
 export SDC := $(LAYOUT_SDC)
 
-.PHONY: all synth floorplan place cts global_route route final ci-flow picture own-checks clean-layout FORCE
+.PHONY: all synth floorplan place cts global_route route eco final ci-flow picture own-checks clean-layout FORCE
 all: place
 
 # LAYOUT STAGES
@@ -56,13 +56,15 @@ $(eval $(call stage,detail_place,$(LAYOUT)/scan_stitch.odb flow/buffer_tree.tcl 
 $(eval $(call stage,cts,$(LAYOUT)/detail_place.odb flow/report.tcl flow/buffer_tree.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/detail_place.odb CORNERS="slow fast"))
 $(eval $(call stage,global_route,$(LAYOUT)/cts.odb flow/report.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/cts.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,route,$(LAYOUT)/global_route.odb flow/report.tcl,IN_DB=$(LAYOUT)/global_route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
-$(eval $(call stage,final,$(LAYOUT)/route.odb flow/report.tcl,IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT) OUT_SPEF=$(LAYOUT)/final.spef))
+$(eval $(call stage,eco,$(LAYOUT)/route.odb flow/report.tcl,IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
+$(eval $(call stage,final,$(LAYOUT)/eco.odb flow/report.tcl,IN_DB=$(LAYOUT)/eco.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT) OUT_SPEF=$(LAYOUT)/final.spef))
 
 floorplan: $(LAYOUT)/pdn.odb
 place: $(LAYOUT)/detail_place.odb
 cts: $(LAYOUT)/cts.odb
 global_route: $(LAYOUT)/global_route.odb
 route: $(LAYOUT)/route.odb
+eco: $(LAYOUT)/eco.odb
 
 # CI
 # The flow through global placement and stitching, then the constraint, macro and supply checks

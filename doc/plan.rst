@@ -338,6 +338,39 @@ The outline is a rectangle at 1.3:1 (width to height) at 53% starting utilizatio
 - Pins: links west in lane order, fabric east, AXI4-Lite, clocks, resets and scan south, with
   ``clk`` and ``axi_clk`` on Metal4 at the middle of the south edge.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5616b02. Synthesis of that RTL at FLOWS = 32 gives 54,963 logic cells
+and 12,412 registers. With the flops counted at their scan size (1,238,537 um2 of cells) and the ten
+macros (1,356,797 um2), 53% utilization gives the outline below, and the floorplan takes it as fixed
+from here on. Later RTL changes need a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 2,545.44 um
+     - 1,958.04 um
+     - 4,984,073 um2
+   * - Core
+     - 2,525.28 um
+     - 1,935.36 um
+     - 4,887,325 um2
+
+The die is 1.300:1, and the core's starting utilization is 53.10%.
+
+Changes after the freeze:
+
+- Commit f095519: the link receiver answers a packet longer than 70 words and an end-of-packet
+  outside a packet with packet-not-accepted cause 5, as *Lenzspitze-TRK interface* (Link
+  behaviour) states. Two directed cases of the bench failed before it. Synthesis then gives
+  55,090 logic cells, and the fixed outline gives 53.09% starting utilization.
+
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps,
 with the block's supply pins on TopMetal1, and TopMetal2 is left to the chip. The Metal5 straps over
 the macros leave room for signals and for the double-width clock trunks. Static IR drop is held to

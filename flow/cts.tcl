@@ -4,6 +4,141 @@ source [file join [file dirname [info script]] report.tcl]
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
+# SRAM CAPTURE QUERIES
+proc pin_named {cell name} {
+  return [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
+}
+proc capture_flops {net} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_buf_* $master]} {
+      set found [concat $found [capture_flops [get_nets -of_objects [pin_named $cell X]]]]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set found [concat $found [capture_flops [get_nets -of_objects [pin_named $cell Y]]]]
+    } elseif {[get_property $pin lib_pin_name] eq "D" && [llength [pin_named $cell CLK]]} {
+      lappend found [pin_named $cell CLK]
+    }
+  }
+  return $found
+}
+proc read_port {cell} {
+  return [expr {[string match *_1P_* [get_property $cell ref_name]] ? "A" : "B"}]
+}
+proc capture_clock_pins {cell} {
+  set pins {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[string match [read_port $cell]_DOUT* [get_property $pin lib_pin_name]]} {
+      set pins [concat $pins [capture_flops [get_nets -of_objects $pin]]]
+    }
+  }
+  return $pins
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc center {iterms} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc new_cell {master name location} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc load_count {net} {
+  return [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+}
+# The input net of the buffer that drives a net, or nothing at the top of the tree.
+proc upstream {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+    return ""
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+# The net one level up from a net of the tree, or another net of that level with a load to spare,
+# or the net itself where there is none.
+proc level_above {net} {
+  set up [upstream $net]
+  if {$up eq ""} {
+    return $net
+  }
+  if {[load_count $up] < $::clock_cluster_size} {
+    return $up
+  }
+  set top [upstream $up]
+  if {$top ne ""} {
+    foreach iterm [$top getITerms] {
+      set output [[$iterm getInst] findITerm X]
+      if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL" &&
+          [load_count [$output getNet]] < $::clock_cluster_size} {
+        return [$output getNet]
+      }
+    }
+  }
+  return $net
+}
+# Buffers of the tree that are left with no loads go, and so do their drivers.
+proc remove_idle {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# SRAM CAPTURE GATES
+# Each 512-deep SRAM reads into flops at its pins with under half a nanosecond to spare, so its
+# read clock and its capture flops' clocks must lie within 0.15 ns of each other. The four reorder
+# banks share one capture gate, whose branch would spread their flops across the die, so each
+# macro's gated capture flops get a copy of their gate beside them and a compact branch of their
+# own from the tree builder. After the tree, buffers in front of each SRAM's clock pin bring it to
+# the middle of its flops.
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
+  set name [string map {. _} [get_full_name $cell]]
+  set groups {}
+  foreach pin [capture_clock_pins $cell] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      dict lappend groups [$driver getInst] $iterm
+    }
+  }
+  dict for {gate iterms} $groups {
+    set copy [new_cell sg13g2_slgcp_1 "[$gate getName]_${name}" [center $iterms]]
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [new_clock_net ${name}_capture_clock]
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::report "[get_full_name $cell]: [llength $iterms] capture flops behind a copy of [$gate getName]"
+  }
+}
+
 # CLOCK TREES
 # Leaves hold at most eight sinks, the library's fanout limit, which binds clock nets too. The
 # tree is built without regard to the data paths: timed, it clocks the SRAMs about 1 ns ahead of
@@ -49,244 +184,64 @@ while {$gap > $balance_step / 2.0 && $stages < 20} {
 }
 utl::report [format "axi_clk delayed by %d buffers, mean arrivals %.3f ns apart" $stages $gap]
 
-# SRAM LEAVES
-# Each 512-deep SRAM reads into flops at its pins with under half a nanosecond to spare, so its
-# read clock and its capture flops' clocks must lie within 0.15 ns of each other and share as much
-# of the tree as they can. Each such macro gets a sub-tree of its own. One buffer beside the macro
-# drives the macro's clock pin and a local driver of the capture flops: a copy of their clock gate
-# with the same enable, or a plain buffer for flops without a gate. The root starts where the tree
-# fed the flops' gate and moves up while that brings them nearer their old latency, and buffers in
-# front of the macro's pin then bring it to the middle of its flops.
+# The buffer at the port is fixed on the site and row that put its input straight above the pin,
+# because legalization and mirroring would otherwise move the input aside and the router would
+# leave the port along the die edge at single width.
+set port_load [lindex [$root_net getITerms] 0]
+set port_buffer [$port_load getInst]
+set site [[lindex [$block getRows] 0] getSite]
+set core [$block getCoreArea]
+set column [expr {round((([$pin_box xMin] + [$pin_box xMax]) / 2.0 - ([$input_box xMin] + [$input_box xMax]) / 2.0 -
+  [$core xMin]) / [$site getWidth])}]
+set x [expr {[$core xMin] + $column * [$site getWidth]}]
+set floor [expr {[$pin_box yMax] + round(20.0 * $dbu)}]
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y >= $floor && (![info exists port_row] || $y < [lindex [$port_row getOrigin] 1])} {
+    set port_row $row
+  }
+}
+$port_buffer setOrient [$port_row getOrient]
+$port_buffer setLocation $x [lindex [$port_row getOrigin] 1]
+$port_buffer setPlacementStatus FIRM
+
+# SRAM CAPTURE LEAVES
+# The retransmit stores' capture flops have no gate, and the tree spreads them over several
+# leaves. They move to a branch of their own: a root buffer amid them and leaf buffers of eight
+# flops each. The root hangs one level above the net that fed most of their old leaves, on a net
+# of that level with a load to spare, so the flops keep their depth in the tree.
 source [file join [file dirname [info script]] buffer_tree.tcl]
-
-proc pin_named {cell name} {
-  return [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
-}
-proc capture_flops {net} {
-  set found {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match sg13g2_buf_* $master]} {
-      set found [concat $found [capture_flops [get_nets -of_objects [pin_named $cell X]]]]
-    } elseif {[string match sg13g2_inv_* $master]} {
-      set found [concat $found [capture_flops [get_nets -of_objects [pin_named $cell Y]]]]
-    } elseif {[get_property $pin lib_pin_name] eq "D" && [llength [pin_named $cell CLK]]} {
-      lappend found [pin_named $cell CLK]
-    }
-  }
-  return $found
-}
-proc read_port {cell} {
-  return [expr {[string match *_1P_* [get_property $cell ref_name]] ? "A" : "B"}]
-}
-proc capture_clock_pins {cell} {
-  set pins {}
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    if {[string match [read_port $cell]_DOUT* [get_property $pin lib_pin_name]]} {
-      set pins [concat $pins [capture_flops [get_nets -of_objects $pin]]]
-    }
-  }
-  return $pins
-}
-proc mean_of {pins} {
-  set values [lmap pin $pins {clock_arrival $pin}]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-# The input net of the buffer that drives a net, or nothing at the top of the tree.
-proc upstream {net} {
-  set driver [net_driver $net]
-  if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
-    return ""
-  }
-  return [[[$driver getInst] findITerm A] getNet]
-}
-proc center {iterms} {
-  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-proc new_cell {master name location} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-proc new_clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  return $net
-}
-proc load_count {net} {
-  return [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
-}
-# A net at the same level of the tree with a load to spare, since each clock net keeps to the
-# library's fanout limit.
-proc with_spare_fanout {net} {
-  if {[load_count $net] < $::clock_cluster_size || [set up [upstream $net]] eq ""} {
-    return $net
-  }
-  set best $net
-  foreach iterm [$up getITerms] {
-    set output [[$iterm getInst] findITerm X]
-    if {![$iterm isInputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    if {[load_count [$output getNet]] < [load_count $best]} {
-      set best [$output getNet]
-    }
-  }
-  return $best
-}
-# Where every net at that level is full, a joint buffer takes the root off the net together with
-# another load, preferably another SRAM's root, which the balance below evens out.
-set joints 0
-proc attach_root {root net} {
-  set net [with_spare_fanout $net]
-  if {[load_count $net] < $::clock_cluster_size} {
-    [$root findITerm A] connect $net
-    return
-  }
-  set other ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ($other eq "" || [string match *_clock_root [[$iterm getInst] getName]])} {
-      set other $iterm
-    }
-  }
-  set joint [new_cell $::sram_root_buffer clock_joint_$::joints [[$other getInst] getLocation]]
-  set joint_net [new_clock_net clock_joint_${::joints}_net]
-  incr ::joints
-  [$joint findITerm A] connect $net
-  [$joint findITerm X] connect $joint_net
-  $other disconnect
-  $other connect $joint_net
-  [$root findITerm A] connect $joint_net
-}
-# Buffers and gates of the old tree that are left with no loads go, and so do their drivers.
-proc remove_idle {net} {
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    set master [[$driver getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] &&
-        $master ne "sg13g2_slgcp_1"} {
-      return
-    }
-    set next [[$driver findITerm [expr {$master eq "sg13g2_slgcp_1" ? "CLK" : "A"}]] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
+  set flops [lmap pin [capture_clock_pins $cell] {sta::sta_to_db_pin $pin}]
+  set source [[lindex $flops 0] getNet]
+  while {[upstream $source] ne ""} {
+    set source [upstream $source]
+  }
+  if {[llength [$source getBTerms]] == 0} {
+    continue
+  }
   set name [string map {. _} [get_full_name $cell]]
-  set port [read_port $cell]
-  set macro_pin [sta::sta_to_db_pin [pin_named $cell ${port}_CLK]]
-  set target [mean_of [capture_clock_pins $cell]]
-  set flop_pins [lmap pin [capture_clock_pins $cell] {sta::sta_to_db_pin $pin}]
-
-  # Capture flops behind a copy of their clock gate, or behind a plain buffer. The root starts on
-  # the net that feeds the first such gate, or the flops' leaf buffer, as the tree built it.
-  set gates {}
-  set feed ""
-  foreach iterm $flop_pins {
-    set source [$iterm getNet]
-    while {[set driver [net_driver $source]] ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
-      if {$feed eq ""} {
-        set feed [[[$driver getInst] findITerm A] getNet]
-      }
-      set source [[[$driver getInst] findITerm A] getNet]
-    }
-    set gate ""
-    if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
-      set gate [$driver getInst]
-    }
-    dict lappend gates $gate $iterm
+  set parents {}
+  foreach iterm $flops {
+    dict incr parents [upstream [$iterm getNet]]
   }
-  foreach gate [dict keys $gates] {
-    if {$gate ne ""} {
-      set feed [[$gate findITerm CLK] getNet]
-      break
-    }
+  set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]
+  set root [new_cell $sram_capture_buffer ${name}_capture_root [center $flops]]
+  set leaf_net [new_clock_net ${name}_capture_clock]
+  [$root findITerm X] connect $leaf_net
+  set old_nets {}
+  foreach iterm $flops {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
   }
-  set old_nets [list [$macro_pin getNet]]
-  set root [new_cell $sram_root_buffer ${name}_clock_root [center [list $macro_pin {*}$flop_pins]]]
-  set root_net [new_clock_net ${name}_clock]
-  attach_root $root $feed
-  [$root findITerm X] connect $root_net
-  $macro_pin disconnect
-  $macro_pin connect $root_net
-
-  set index 0
-  dict for {gate iterms} $gates {
-    set leaf_net [new_clock_net ${name}_capture_${index}_clock]
-    if {$gate eq ""} {
-      set local [new_cell $sram_root_buffer ${name}_capture_$index [center $iterms]]
-      [$local findITerm A] connect $root_net
-      [$local findITerm X] connect $leaf_net
-    } else {
-      set local [new_cell sg13g2_slgcp_1 "[$gate getName]_${name}" [center $iterms]]
-      foreach pin {GATE SCE} {
-        [$local findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      [$local findITerm CLK] connect $root_net
-      [$local findITerm GCLK] connect $leaf_net
-    }
-    foreach iterm $iterms {
-      lappend old_nets [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-    build_buffer_tree [$leaf_net getName] $sram_leaf_buffer $clock_cluster_size ${name}_capture_${index}_tree
-
-    # The gate copy is the library's only clock gate, too weak for the wires to its tree, so a
-    # buffer beside it drives them.
-    if {$gate ne "" && [load_count $leaf_net] > 1} {
-      lassign [$local getLocation] x y
-      insert_buffer -net [$leaf_net getName] -buffer_cell $sram_root_buffer \
-        -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-        -buffer_name ${name}_capture_${index}_drive -net_name ${name}_capture_${index}_drive_net
-    }
-    incr index
-  }
+  build_buffer_tree [$leaf_net getName] $sram_capture_buffer $clock_cluster_size ${name}_capture_tree
   foreach net [lsort -unique $old_nets] {
     remove_idle $net
   }
-
-  # The root moves up the tree while that brings the flops nearer their old latency.
-  estimate_parasitics -placement
-  set pins [capture_clock_pins $cell]
-  set error [expr {abs([mean_of $pins] - $target)}]
-  while {[upstream $feed] ne ""} {
-    set previous [[$root findITerm A] getNet]
-    set feed [upstream $feed]
-    [$root findITerm A] disconnect
-    attach_root $root $feed
-    estimate_parasitics -placement
-    set moved [expr {abs([mean_of $pins] - $target)}]
-    if {$moved >= $error} {
-      set upper [[$root findITerm A] getNet]
-      [$root findITerm A] disconnect
-      [$root findITerm A] connect $previous
-      remove_idle $upper
-      estimate_parasitics -placement
-      break
-    }
-    set error $moved
-    remove_idle $previous
-  }
-  utl::report [format "%s: sub-tree fed from %s (%d loads), flops at %.3f ns, before %.3f ns" \
-    $name [[[$root findITerm A] getNet] getName] [load_count [[$root findITerm A] getNet]] [mean_of $pins] $target]
+  set feed [level_above $parent]
+  [$root findITerm A] connect $feed
+  utl::report "[get_full_name $cell]: [llength $flops] capture flops on a branch fed from [$feed getName] ([load_count $feed] loads)"
 }
 
 # SRAM BALANCE

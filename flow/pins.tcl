@@ -59,7 +59,7 @@ place_row $pins $side_pin_layer east $core_bottom $core_top
 
 # CLOCKS
 set middle [expr {$die_width / 2.0}]
-set clock_spacing 10.0
+set clock_spacing 40.0   ;# um, room for the double-width trunks to leave the pins upright
 place_pin -pin_name clk -layer $clock_pin_layer \
   -location [list [expr {$middle - $clock_spacing / 2.0}] 0] -force_to_die_boundary
 place_pin -pin_name axi_clk -layer $clock_pin_layer \

@@ -52,21 +52,22 @@ set place_setup_margin 0.0
 set clock_root_buffer  sg13g2_buf_16
 set clock_buffers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8          ;# the library's fanout limit
-set clock_max_slew     0.28       ;# 150 ps at the typical corner is about 0.3 ns here
+set clock_max_slew     0.27       ;# 150 ps at the typical corner is about 0.28 ns here
 set clock_max_skew     0.15       ;# a quarter of the 0.6 ns limit, the rest for the SRAM leaves and routing
 set cts_setup_margin   0.05
 set hold_margin        0.1        ;# hold into the SRAM inputs
 set sram_hold_uncertainty 0.3     ;# the constraints' 0.05 ns and 0.25 ns of routing drift
 set balance_buffer     sg13g2_buf_4
 set balance_step       0.15       ;# about one such buffer at the slow corner
-set sram_root_buffer   sg13g2_buf_8
-set sram_leaf_buffer   sg13g2_buf_8
+set sram_capture_buffer sg13g2_buf_8
 set sram_clock_buffer  sg13g2_buf_2
 set sram_clock_step    0.1        ;# about one such buffer at an SRAM clock pin
 
 # ROUTING
 set route_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set route_setup_margin 0.0
+set route_setup_margin 0.1        ;# detailed routing took up to 0.08 ns from paths into the SRAMs
+set eco_setup_margin   0.05       ;# on extracted wires, for the final report's small differences
+set eco_hold_margin    0.03
 set antenna_diode      sg13g2_antennanp
 set antenna_margin     10
 set fill_cells         {sg13g2_fill_1 sg13g2_fill_2}

@@ -59,3 +59,30 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.1]
 output_ns = [0.0, 2.1]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "only word accesses are meant and address bits 1:0 are ignored (Lenzspitze-TRK interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the register slave ignores the protection type (Lenzspitze-TRK interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable field lies above bit 19, and a write clears a counter whatever its data and strobes (Lenzspitze-TRK interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["fabric_in_empty[0]", "fabric_in_empty[1]"]
+reason = "packets are a multiple of 4 bytes, so empty is 0, 4, 8 or 12 and its two low bits are always 0 (Lenzspitze-TRK interface, Packets)"
+
+[[allow]]
+what = "constant_output"
+names = ["link0_tx_k[0]", "link0_tx_k[1]", "link0_tx_k[2]", "link1_tx_k[0]", "link1_tx_k[1]", "link1_tx_k[2]", "link2_tx_k[0]", "link2_tx_k[1]", "link2_tx_k[2]", "link3_tx_k[0]", "link3_tx_k[1]", "link3_tx_k[2]"]
+reason = "a control symbol's delimiter is character 0, so a link word carries k = 4'b1000 or 4'b0000 and bits 2:0 are always 0 (Lenzspitze-TRK interface, Link words and control symbols)"
+
