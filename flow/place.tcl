@@ -88,6 +88,7 @@ foreach bterm [$block getBTerms] {
   [$cell findITerm [[$tie getMTerm] getName]] connect $own
   incr ties
 }
+global_connect
 puts "place: $ties constant outputs get their own tie cell"
 
 global_placement -density $place_density -routability_driven

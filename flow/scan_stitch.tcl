@@ -159,4 +159,5 @@ foreach flops $chains {
   incr chain
 }
 
+global_connect
 save_stage
