@@ -1,0 +1,249 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Layout runs are numbered in the order they were
+made. Slack is the flow's own final report at the slow corner (setup) and the fast corner (hold),
+with extracted parasitics, OCV and the aging derates, unless the row names the sign-off run.
+Overflow is global routing's count against the real track capacity. DRC is the router's marker
+count after detailed routing; the kit's deck runs only in the whole sign-off runs. Area is the
+standard-cell area after routing, without fill and macros, and the core utilization it gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 12 9 8 9 9 9 14
+
+   * - Run
+     - What changed
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - trial 64
+     - first synthesis, FLOWS = 64
+     - synthesis
+     - -0.77 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.982 mm2
+   * - trial 32
+     - FLOWS = 32
+     - synthesis
+     - -0.58 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0.936 mm2
+   * - 5
+     - first flow to GDS (commit 1063696)
+     - GDS
+     - -0.11
+     - not kept
+     - -0.012
+     - 0
+     - 0
+     - not kept, 56.9%
+   * - whole 1
+     - sign-off of run 5
+     - sign-off
+     - met
+     - 0
+     - -0.0127
+     - 0
+     - unfinished
+     - as run 5
+   * - 6
+     - own port and scan-out buffers, tie cells per constant output, capture flops at the SRAM pins, SRAM sub-trees, SRAM input diodes
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - 1.482 mm2, 58.1%
+   * - 7
+     - a buffer behind each gate copy, sub-tree roots kept to fanout 8
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - 1.477 mm2, 58.0%
+   * - 8
+     - tree skew bound 0.15 ns, roots move up while that helps
+     - global route
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 9
+     - sub-tree feed chosen by arrival within 250 um
+     - clock tree
+     - -0.05 after the tree
+     - -0.33
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 10
+     - feed candidates of the same clock source, timed
+     - GDS
+     - +0.196
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 1.469 mm2, 57.8%
+   * - 11 to 13
+     - feed aimed at the tree's mean latency, by timing, by prediction, and without a root buffer
+     - clock tree
+     - -0.21 to -0.76 after the tree
+     - -2.3 to -12.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 14
+     - feed starts at the capture gate's own net and moves up
+     - GDS
+     - +0.153
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 1.474 mm2, 57.9%
+   * - 15
+     - outline fixed at freeze (run 14 repeated)
+     - GDS
+     - +0.153
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - same as run 14
+   * - 16
+     - receiver fix (RTL of f095519) with run 14's flow
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - 1.489 mm2, 58.2%
+   * - 17
+     - sub-tree roots never displace a branch of the tree
+     - clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 18
+     - gate copies for the banks before the tree, no sub-trees
+     - GDS
+     - -0.039
+     - -0.05
+     - +0.041
+     - 0
+     - 0
+     - 1.477 mm2, 58.0%
+   * - 19, 20
+     - own leaves for the stores' capture flops, tree slew bound 0.25 ns
+     - global route
+     - +0.01 at global route
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - 21
+     - tree slew bound 0.27 ns
+     - GDS
+     - -0.039
+     - -0.05
+     - not kept
+     - 0
+     - 0
+     - not kept
+   * - 22
+     - routing repair margin 0.1 ns, trunks routed first
+     - GDS
+     - +0.097
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - not kept
+   * - 23
+     - axi_clk port buffer fixed above its pin
+     - GDS
+     - +0.080
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 1.482 mm2, 58.1%
+   * - 24
+     - clock pins 40 um apart
+     - GDS
+     - -0.013
+     - -0.04
+     - +0.044
+     - 0
+     - 0
+     - 1.481 mm2, 58.1%
+   * - 25
+     - ECO stage on extracted wires
+     - GDS
+     - +0.089
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 1.481 mm2, 58.1%
+   * - whole 2
+     - sign-off of run 15, stopped in DRC after 60 minutes of the extra rules
+     - sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - main deck clean so far
+     - as run 15
+   * - whole 3
+     - sign-off of run 25
+     - sign-off
+     - met
+     - 0
+     - -0.026 at fast (5 endpoints behind link0 inputs)
+     - 0
+     - WHOLE3_DRC_ROW
+     - as run 25
+   * - 26
+     - ECO split in a setup stage at slow and a hold stage at fast, each with one corner and its parasitics read back
+     - GDS
+     - +0.137
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - not kept
+   * - 27
+     - run 26 with 0.1 ns more hold margin behind the data inputs
+     - GDS, and sign-off's slack and electrical checks
+     - -0.071 at sign-off (+0.034 in the flow)
+     - -0.74 at sign-off
+     - -0.002 at sign-off
+     - 0
+     - 0
+     - not kept
+
