@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it. They worked concrete cases
-through the requirements and the plan and reported each fault with its failing case. The first
+The plan was reviewed twice before RTL. Each review worked concrete cases through the
+requirements and the plan and reported each fault with its failing case. The first
 review gave eleven findings (F1 to F11) and the second six cases (C1 to C6). Every entry below
 was fixed in the plan or the specification before RTL, except C2, whose rule is written down
 but not built.
@@ -88,9 +88,11 @@ buffer manager cycle by cycle), both run by ``make model``.
      - A reorder bank read takes 7.44 ns derated and leaves 0.51 ns, which the allowed
        0.6 ns clock skew can break.
      - high
-     - Each 512-deep macro and its capture flops share a clock leaf within 0.15 ns, and DOUT
-       goes straight to flops at the pins.
-     - own clock report of macro-to-capture skew; sign-off setup at the slow corner
+     - Each 512-deep macro and its capture flops are clocked within 0.15 ns, and DOUT goes
+       straight to flops at the pins. The banks' capture flops get a copy of their clock gate
+       and the stores' an own branch, so each macro's flops lie within 11 ps of each other.
+     - own clock report of macro-to-capture skew (0.103 ns in layout run 25); sign-off setup at
+       the slow corner (met in whole run 3)
    * - F10
      - Capturing bank DOUT in a ``fabric_out`` register 830 um away leaves about 0.2 ns for
        skew, and the receive budget had no spare cycle.
