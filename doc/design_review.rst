@@ -113,8 +113,9 @@ buffer manager cycle by cycle), both run by ``make model``.
      - high
      - A link holds at most 31 packets, sent or not, and a link queue at most 53
        descriptors, so a head is at most 3 x (31 + 53) = 252 ahead.
-     - ``release_loop.m`` checks that no good packet is dropped as late at its own scale. No
-       bench run enables a link late into a filled buffer yet; this is listed as open.
+     - ``release_loop.m`` checks that no good packet is dropped as late at its own scale.
+       ``+test=fill`` fills links 0 and 2 with one flow behind a stalled ``fabric_out``, then
+       enables link 1 and checks that nothing is dropped as late and the flow leaves in order.
    * - C2
      - After a core reset at one end the far end still expects X100 and drops X0 to X99 as
        late, and the reset end drops 212 packets of the other direction.
