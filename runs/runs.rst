@@ -220,13 +220,13 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - main deck clean so far
      - as run 15
    * - whole 3
-     - sign-off of run 25
+     - sign-off of run 25, stopped in DRC after 155 minutes of extra rule groups 0 and 4
      - sign-off
      - met
      - 0
      - -0.026 at fast (5 endpoints behind link0 inputs)
      - 0
-     - WHOLE3_DRC_ROW
+     - groups 0 and 4 unfinished after 155 min, the rest clean
      - as run 25
    * - 26
      - ECO split in a setup stage at slow and a hold stage at fast, each with one corner and its parasitics read back
