@@ -47,7 +47,7 @@ command run whole on that layout. "Synthesis" is the synthesis log at commit f09
 | bench on the final netlist, random start | passes | 24 of 24 items | whole run 3 |
 | coverage, lines and branches | >= 90% | passed | whole run 3 |
 | mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 17 of 20 | bench runs at commit 937e3a3 |
-| scan shift through all 16 chains | every chain | 16 of 16 (821 or 822 flops on core_clk, 84 on axi_clk) | `make scan-shift`, layout run 25 |
+| scan shift through all 16 chains | every chain | 16 of 16 (821 or 822 flops on core_clk, 84 on axi_clk) | `make scan-shift` on the stitched netlist in a clean-clone CI run at commit 5ccda13; not yet run on the final netlist |
 
 The cell estimate of 31,000 is missed at every setting of FLOWS, and `runs/trial-synthesis.rst`
 gives the cause. The locked ceiling of 62,000 cells holds.
@@ -60,7 +60,10 @@ gives the cause. The locked ceiling of 62,000 cells holds.
 - The flow runs from the checkout to GDS and hand-off views. `runs/runs.rst` lists every layout
   run, and `runs/sram-leaves.rst` records how the SRAM clock leaves were closed, `runs/eco-port-hold.rst`
   the hold miss, and `runs/whole-signoff.rst` the whole sign-off runs.
-- Open items stand in `signoff/pending` with their figures. Trunk restart after a core reset at one
+- Open items stand in `signoff/pending` with their figures: the hold miss, the unfinished DRC and
+  two short Metal3 jogs in clock trunks. The ECO stage of run 25 timed the routed wires without
+  reading its parasitics back; two attempts at a cure (runs 26 and 27) did worse at sign-off and
+  were not kept. Trunk restart after a core reset at one
   end (second review case 2) is not built, and the bench's `core_reset` run prints it as a known
   miss.
 - The block is one level, so flat timing across a hierarchy does not apply.
