@@ -89,3 +89,16 @@ max = 5
 [[goal]]
 figure = "bench_rx_latency_cycles"
 max = 8
+
+# OUTLINE
+# Fixed at RTL freeze: 2545.44 x 1958.04 um, 53% starting utilization at 1.3:1.
+[[goal]]
+figure = "die_area_um2"
+min = 4984000.0
+max = 4984150.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.299
+max = 1.301

@@ -8,6 +8,13 @@ synth = "build/srio_trunk/synth/srio_trunk.v"
 def = "build/srio_trunk/final/srio_trunk.def"
 gds = "build/srio_trunk/final/srio_trunk.gds"
 
+# DRC DECKS
+# The release bars leave the kit's extra rule groups out for a block of over 10,000 cells, and on
+# this 5 mm2 die groups 0 and 4 alone ran for more than 2.5 hours. Whole runs therefore use the
+# main, front-end and well rules, and the extra groups are run once on the release layout.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
