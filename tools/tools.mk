@@ -14,7 +14,14 @@ SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
 CELL_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-$(SYNTH_NETLIST): $(SYNTH_DEPENDS)
+# The netlist is rebuilt when the content of its inputs or its settings change, never for a date.
+SYNTH_STAMP := $(SYNTH_DIR).stamp
+$(SYNTH_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(SYNTH_DEPENDS); echo "$(SYNTH_TOP) $(SYNTH_FLOWS) $(SYNTH_UNITS)"; } | cmp -s - $@ || \
+	  { sha256sum $(SYNTH_DEPENDS); echo "$(SYNTH_TOP) $(SYNTH_FLOWS) $(SYNTH_UNITS)"; } > $@
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(SYNTH_TOP) SYNTH_FLOWS=$(SYNTH_FLOWS) SYNTH_THREADS=$(SYNTH_THREADS) \
