@@ -56,8 +56,39 @@ $(eval $(call stage,detail_place,$(LAYOUT)/scan_stitch.odb flow/buffer_tree.tcl 
 $(eval $(call stage,cts,$(LAYOUT)/detail_place.odb flow/report.tcl flow/buffer_tree.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/detail_place.odb CORNERS="slow fast"))
 $(eval $(call stage,global_route,$(LAYOUT)/cts.odb flow/report.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/cts.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,route,$(LAYOUT)/global_route.odb flow/report.tcl,IN_DB=$(LAYOUT)/global_route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
-$(eval $(call stage,eco,$(LAYOUT)/route.odb flow/report.tcl,IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
-$(eval $(call stage,final,$(LAYOUT)/eco.odb flow/report.tcl,IN_DB=$(LAYOUT)/eco.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT) OUT_SPEF=$(LAYOUT)/final.spef))
+$(eval $(call stage,eco,$(LAYOUT)/route.odb $(LAYOUT)/route_rc.spef flow/report.tcl flow/scenes.tcl,IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(LAYOUT)/route_rc_slow.spef SPEF_FAST=$(LAYOUT)/route_rc_fast.spef OUT_DIR=$(LAYOUT)))
+$(eval $(call stage,final,$(LAYOUT)/eco.odb flow/report.tcl,IN_DB=$(LAYOUT)/eco.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
+
+# EXTRACTION AND FINAL TIMING
+# Routed layouts are extracted by OpenROAD from their DEF (extract.tcl), and the final timing
+# session reads that extraction in one scene for each mode and corner (scenes.tcl).
+RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+define rc
+$(LAYOUT)/$(1)_rc.stamp: $(LAYOUT)/$(1).odb FORCE
+	@sha256sum $(LAYOUT)/$(1).def flow/extract.tcl | cmp -s - $$@ || \
+	  sha256sum $(LAYOUT)/$(1).def flow/extract.tcl > $$@
+
+$(LAYOUT)/$(1)_rc.spef: $(LAYOUT)/$(1)_rc.stamp
+	@echo "layout: $(1) extraction"
+	@LEFS="$$(LEFS)" DEF=$(LAYOUT)/$(1).def RULES=$(RC_RULES) OUT_SPEF=$$@ \
+	  $(OPENROAD) -threads $(THREADS) flow/extract.tcl > $(LAYOUT)/$(1)_rc.log 2>&1 || \
+	  { tail -n 20 $(LAYOUT)/$(1)_rc.log; exit 1; }
+endef
+
+$(eval $(call rc,route))
+$(eval $(call rc,final))
+
+TIMING_INPUTS := $(LAYOUT)/final.odb $(LAYOUT)/final_rc.spef flow/timing.tcl flow/scenes.tcl $(FLOW_COMMON)
+$(LAYOUT)/timing.stamp: $(LAYOUT)/final_rc.spef FORCE
+	@sha256sum $(TIMING_INPUTS) | cmp -s - $@ || sha256sum $(TIMING_INPUTS) > $@
+
+$(LAYOUT)/timing.rpt: $(LAYOUT)/timing.stamp
+	@echo "layout: final timing"
+	@IN_DB=$(LAYOUT)/final.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(LAYOUT)/final_rc_slow.spef \
+	  SPEF_FAST=$(LAYOUT)/final_rc_fast.spef $(PNR) flow/timing.tcl > $(LAYOUT)/timing.log 2>&1 || \
+	  { tail -n 30 $(LAYOUT)/timing.log; exit 1; }
+	@grep "^final \|^timing:" $(LAYOUT)/timing.log | tee $@
 
 floorplan: $(LAYOUT)/pdn.odb
 place: $(LAYOUT)/detail_place.odb
@@ -84,11 +115,13 @@ ci-flow: $(LAYOUT)/scan_stitch.odb
 FINAL := $(BUILD)/$(DESIGN)/final
 GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-$(FINAL)/$(DESIGN).gds: $(LAYOUT)/final.odb scripts/merge_gds.py
+$(FINAL)/$(DESIGN).gds: $(LAYOUT)/final.odb $(LAYOUT)/timing.rpt scripts/merge_gds.py
 	@mkdir -p $(FINAL)
 	@cp $(LAYOUT)/final.odb $(FINAL)/$(DESIGN).odb
 	@cp $(LAYOUT)/final.def $(FINAL)/$(DESIGN).def
-	@cp $(LAYOUT)/final.spef $(FINAL)/$(DESIGN).spef
+	@cp $(LAYOUT)/final_rc.spef $(FINAL)/$(DESIGN).spef
+	@cp $(LAYOUT)/final_rc_slow.spef $(FINAL)/$(DESIGN)_slow.spef
+	@cp $(LAYOUT)/final_rc_fast.spef $(FINAL)/$(DESIGN)_fast.spef
 	@DEF=$(FINAL)/$(DESIGN).def GDS_OUT=$@ LEFS="$(LEFS)" GDS_CELLS="$(GDS_CELLS)" \
 	  MAP=$(PLATFORM_DIR)/sg13g2.map klayout -zz -r scripts/merge_gds.py 2>&1 | tee $(FINAL)/merge_gds.log
 	@grep -q "merge_gds: PASS" $(FINAL)/merge_gds.log
@@ -99,24 +132,45 @@ $(FINAL)/$(DESIGN).v: $(FINAL)/$(DESIGN).gds flow/write_netlist.tcl
 	IN_DB=$(FINAL)/$(DESIGN).odb OUT_NETLIST=$@ $(PNR) flow/write_netlist.tcl > $(FINAL)/write_netlist.log 2>&1
 
 # HAND-OFF VIEWS
-# The GDS, abstract, netlist, SPEF and functional constraints, and a Liberty view for each corner.
+# GDS, abstract, netlists, Liberty and SPEF at each sign-off corner, the SDC of each mode, the
+# aging and layer scripts and the trunk-layer report, then a check that every item is there and
+# not empty. VIEW_CORNERS and VIEW_MODES choose the sessions that run, and the check always asks
+# for the full set. The trunk-layer check fails on the open Metal3 jogs, but its report is shipped
+# either way, so only a missing verdict stops the target.
 VIEWS := $(BUILD)/$(DESIGN)/views
 VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+HAND_OFF := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pg.v \
+            $(foreach corner,slow typ fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+            $(DESIGN)_func.sdc $(DESIGN)_shift.sdc aging.tcl layers.tcl trunk_segments.txt
 
 .PHONY: views
-views: $(FINAL)/$(DESIGN).gds flow/views.tcl
-	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+views: $(FINAL)/$(DESIGN).gds flow/views.tcl flow/aging.tcl flow/layers.tcl scripts/check_trunk_layers.py
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
+	@cp $(FINAL)/$(DESIGN)_slow.spef $(FINAL)/$(DESIGN)_fast.spef $(VIEWS)/
+	@cp $(FINAL)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_typ.spef
 	@for corner in $(VIEW_CORNERS); do \
-	  IN_DB=$(FINAL)/$(DESIGN).odb IN_SPEF=$(FINAL)/$(DESIGN).spef OUT_DIR=$(VIEWS) CORNERS=$$corner \
-	    VIEW_CORNER=$$corner SDC=constraints/$(DESIGN)_func.sdc $(PNR) flow/views.tcl \
-	    > $(VIEWS)/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	  VIEW=timing VIEW_CORNER=$$corner CORNERS=$$corner IN_DB=$(FINAL)/$(DESIGN).odb IN_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	    OUT_DIR=$(VIEWS) SDC=constraints/$(DESIGN)_func.sdc $(PNR) flow/views.tcl \
+	    > $(VIEWS)/logs/timing_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/logs/timing_$$corner.log; exit 1; }; \
 	done
-	@cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).spef $(VIEWS)/
-	@for view in $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN).sdc \
-	  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib); do \
-	  test -s $(VIEWS)/$$view || { echo "views: $$view missing"; exit 1; }; \
+	@for mode in $(VIEW_MODES); do \
+	  VIEW=constraints VIEW_MODE=$$mode VIEW_CORNER=slow CORNERS=slow IN_DB=$(FINAL)/$(DESIGN).odb \
+	    IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef OUT_DIR=$(VIEWS) SDC=constraints/$(DESIGN)_$$mode.sdc $(PNR) flow/views.tcl \
+	    > $(VIEWS)/logs/constraints_$$mode.log 2>&1 || { tail -n 20 $(VIEWS)/logs/constraints_$$mode.log; exit 1; }; \
 	done
-	@echo "views: $$(ls $(VIEWS) | grep -v log | tr '\n' ' ')"
+	@cp $(FINAL)/$(DESIGN).gds flow/aging.tcl flow/layers.tcl $(VIEWS)/
+	@LEFS="$(LEFS)" DEF=$(FINAL)/$(DESIGN).def REPORT=$(VIEWS)/trunk_segments.txt \
+	  $(OPENROAD) -python scripts/check_trunk_layers.py > $(VIEWS)/logs/trunk_layers.log 2>&1; \
+	  grep -h "^check_trunk_layers: \(PASS\|FAIL\)" $(VIEWS)/logs/trunk_layers.log || \
+	  { echo "views: the trunk-layer check gave no verdict"; exit 1; }
+	@missing=0; \
+	  for view in $(HAND_OFF); do \
+	    test -s $(VIEWS)/$$view || { echo "views: $$view missing or empty"; missing=1; }; \
+	  done; \
+	  test $$missing -eq 0 || { echo "views: FAIL"; exit 1; }
+	@cd $(VIEWS) && ls -l $(HAND_OFF) | awk '{print "views: " $$5 " " $$9}'
+	@echo "views: PASS, $(words $(HAND_OFF)) items in $(VIEWS)"
 
 # OWN CHECKS
 # Targets that sign-off does not measure, on the final layout: trunk layers and widths, clock

@@ -1,16 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] scenes.tcl]
 set_dont_use $dont_use
 
 # TIMING ON THE ROUTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_scenes eco
 
 # REPAIR
 # Only new and resized cells may move, and only their nets are routed again. Fill comes out first
@@ -70,5 +64,6 @@ global_connect
 check_placement
 set antennas [check_antennas]
 utl::report "eco: $antennas antenna violations"
+report_scenes repaired
 
 save_stage

@@ -14,23 +14,7 @@ set antennas [check_antennas]
 set wiring [check_wiring]
 utl::report "final: $markers router markers, $antennas antenna violations, $wiring wiring faults"
 
-# PARASITICS
-# The database and the DEF are written before extraction, which drops the router's patches.
-write_db $::env(OUT_DB)
-write_def $::env(OUT_DEF)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT_SPEF)
-foreach corner $corners {
-  read_spef -corner $corner $::env(OUT_SPEF)
-}
-
-# REPORTS
+# DATABASE
+# Extraction and timing follow in sessions of their own (extract.tcl, timing.tcl).
 report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-foreach corner $corners {
-  report_units final max $corner
-  report_units final min $corner
-}
+save_stage

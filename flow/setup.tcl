@@ -18,15 +18,22 @@ if {[info exists ::env(CORNERS)]} {
 }
 set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-if {[llength $corners] > 1} {
+# After routing each corner is a scene of its own (scenes.tcl), which names its libraries itself.
+set scenes [info exists ::env(SCENES)]
+if {[llength $corners] > 1 && !$scenes} {
   define_corners {*}$corners
 }
+set scene_libraries [dict create]
 foreach corner $corners {
-  set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  read_liberty {*}$option $platform/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
+  set option [expr {[llength $corners] > 1 && !$scenes ? [list -corner $corner] : {}}]
+  set files [list $platform/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib]
   foreach master $sram_masters {
-    read_liberty {*}$option $sram_dir/lib/${master}_[dict get $sram_views $corner].lib
+    lappend files $sram_dir/lib/${master}_[dict get $sram_views $corner].lib
   }
+  foreach file $files {
+    read_liberty {*}$option $file
+  }
+  dict set scene_libraries $corner $files
 }
 
 # DESIGN
@@ -45,9 +52,11 @@ if {[info exists ::env(IN_DB)]} {
 if {[llength $corners] == 1} {
   set aging_corner $corners
 }
-utl::teeStringBegin
-read_sdc $::env(SDC)
-set sdc_log [utl::teeStringEnd]
+if {!$scenes} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC)
+  set sdc_log [utl::teeStringEnd]
+}
 
 # Wire values and layers need the tracks, which the floorplan makes.
 if {[info exists ::env(IN_DB)]} {
