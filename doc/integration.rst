@@ -1,0 +1,413 @@
+Integration
+===========
+
+``srio_trunk`` is one flat block in IHP SG13G2 with ten SRAM macros, clocked at 118 MHz
+(``core_clk``, 8.474 ns) with its AXI4-Lite slave on ``axi_clk`` at half that rate. It joins four
+Serial RapidIO links on its west edge to the switch fabric on its east edge. Behaviour at the ports
+and registers is specified in *Lenzspitze-TRK interface*, and the structure behind it in
+*Lenzspitze-TRK plan*.
+
+The figures here come from layout run 25, the layout of the committed flow, and from whole run 3,
+the sign-off run on that layout. The block is not signed off yet, and its open items are listed at
+the end.
+
+Outline and placement
+---------------------
+
+The die is 2,545.44 by 1,958.04 um (4,984,073 um2, 1.300:1). Its origin is the lower left corner,
+and the LEF gives no offset (``FOREIGN srio_trunk 0 0``).
+
+The block should be placed unrotated or mirrored. Its supply pins run upright on TopMetal1, the
+layer's preferred direction, and the chip's TopMetal2 straps are expected to cross them. A 90-degree
+turn would also put the Metal3 side pins on edges where Metal3 runs along the edge.
+
+Pins
+----
+
+Every signal pin is a 0.20 um by 0.72 um rectangle that reaches 0.72 um into the die from its edge.
+The north edge has no pins. Positions below are pin centres along the edge, in um from the origin,
+read from the final DEF of layout run 25 (the LEF of the hand-off agrees with it on every pin).
+Pins are spread at an even pitch over each stretch and snapped to the routing tracks, so the pitch
+varies by one track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 37 8 6 18 10 12
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Pins
+     - Centres (um)
+     - Pitch (um)
+     - Budget
+   * - west
+     - ``link0_*``: ``rx_valid``, ``rx_k[3:0]``, ``rx_data[31:0]``, ``tx_ready``, ``tx_valid``,
+       ``tx_k[3:0]``, ``tx_data[31:0]``, north to south
+     - Metal3
+     - 75
+     - y 1,943.34 to 1,466.22
+     - 6.30 to 6.72
+     - 3.4 ns, ``core_clk``
+   * - west
+     - ``link1_*``, same order
+     - Metal3
+     - 75
+     - y 1,459.50 to 982.38
+     - 6.30 to 6.72
+     - 3.4 ns, ``core_clk``
+   * - west
+     - ``link2_*``, same order
+     - Metal3
+     - 75
+     - y 975.66 to 498.54
+     - 6.30 to 6.72
+     - 3.4 ns, ``core_clk``
+   * - west
+     - ``link3_*``, same order
+     - Metal3
+     - 75
+     - y 491.82 to 14.70
+     - 6.30 to 6.72
+     - 3.4 ns, ``core_clk``
+   * - east
+     - ``fabric_in_valid``, ``fabric_in_ready``, ``fabric_in_sop``, ``fabric_in_eop``, the same
+       four of ``fabric_out``, then ``fabric_in_empty`` and ``fabric_out_empty`` alternating bit by
+       bit, then ``fabric_in_data`` and ``fabric_out_data`` alternating bit by bit, most
+       significant bits first, north to south
+     - Metal3
+     - 272
+     - y 1,943.34 to 14.70
+     - 6.72 to 7.14
+     - 4.2 ns, ``core_clk``
+   * - south
+     - ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_out[15]``, then ``test_mode``,
+       ``scan_en``, ``rst_n``, west to east
+     - Metal2
+     - 35
+     - x 27.36 to 1,215.36
+     - 34.56 to 35.04
+     - see below
+   * - south
+     - ``clk``
+     - Metal4
+     - 1
+     - x 1,252.80
+     -
+     - clock
+   * - south
+     - ``axi_clk``
+     - Metal4
+     - 1
+     - x 1,292.64
+     -
+     - clock
+   * - south
+     - ``axi_rst_n``, then the AXI4-Lite write address, write data, write response, read address
+       and read data channels in the order of *Lenzspitze-TRK interface* (Ports), west to east
+     - Metal2
+     - 113
+     - x 1,318.08 to 2,530.08
+     - 10.56 to 11.04
+     - 7.6 ns, ``axi_clk``
+
+The budget is the input and output delay that the chip's side may take, counted from the mean
+clock arrival at the block's registers, so that the block's own insertion delay cancels out. The
+minimum delay is 0 everywhere. What is left inside the block for setup is 4.82 ns behind the link
+ports, 4.02 ns behind the fabric ports and 9.10 ns behind the AXI4-Lite ports.
+
+The test and reset pins have budgets of their own:
+
+* ``scan_in[14:0]`` and ``scan_out[14:0]`` take 2.1 ns on ``core_clk`` in functional mode, and
+  ``scan_in[15]`` and ``scan_out[15]`` 4.2 ns on ``axi_clk``, because the stitched chains reach
+  them in that mode too.
+* ``rst_n`` and ``axi_rst_n`` reach only the first stage of their synchronizers in functional mode.
+  Their paths are bounded at 4.2 ns without clock latency and have no hold check.
+* ``scan_en`` and ``test_mode`` are held at 0 in functional mode and at 1 in shift mode.
+* In shift mode every port takes 10 ns of the 40 ns period.
+
+The budgets assume that every input is driven by an ``sg13g2_buf_2``, each clock by an
+``sg13g2_buf_8``, and that every output drives 20 fF. Transitions must stay within 1.0 ns on data
+pins and 0.5 ns on clock pins. Every input enters a port buffer, and every output comes from a flop
+through a buffer.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS at 1.2 V nominal. The grid runs on Metal1 rails,
+Metal5 straps and TopMetal1 straps, and the TopMetal1 straps are the block's supply pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps
+     - Width
+     - Centres (x)
+     - Extent (y)
+   * - VDD
+     - TopMetal1
+     - 33
+     - 2.2 um
+     - 85.68 um to 2,504.88 um, every 75.6 um
+     - 11.12 um to 1,946.92 um
+   * - VSS
+     - TopMetal1
+     - 33
+     - 2.2 um
+     - 47.88 um to 2,467.08 um, every 75.6 um
+     - 10.71 um to 1,947.33 um
+
+The straps alternate, 37.8 um apart. The grid expects to be fed from above. The chip's TopMetal2
+straps should cross the block horizontally and join each strap they cross by TopVia2. TopMetal2 is
+left entirely to the chip, and the abstract has no shape on it.
+TopMetal1 is taken by the block across its whole outline, so the chip routes nothing on it there.
+
+Static IR drop in whole run 3 was 1.08 mV (0.09%) on VDD and 1.84 mV (0.15%) on VSS, at the
+workload power below, with ideal supplies at all 33 pin shapes of each net. The block therefore
+takes 3% of the 3% rail limit on VDD and 5% of it on VSS. The chip's drop down to the pins comes on
+top, and must stay under 34.9 mV on VDD and 34.2 mV on VSS for the rail limit to hold at the
+cells.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Period
+     - Insertion delay in the block
+   * - ``clk``
+     - ``core_clk``
+     - 8.474 ns
+     - 1.892 ns (skew 0.352 ns)
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 16.948 ns
+     - 1.862 ns (skew 0.009 ns)
+
+Insertion delay and skew are from the own clock tree check on layout run 25, at the slow corner.
+
+``axi_clk`` is ``clk`` divided by two, and the divider sits outside the block. The block times the
+two clocks as related, with no synchronizers between them, and it was signed off with no offset
+between them at its pins. The chip must therefore bring both to the block's pins with their rising
+edges aligned. The two trees inside the block are balanced to each
+other. The paths between the two domains lie wholly inside the block, and the Liberty views do not
+show them. An offset between the clocks at the pins must therefore be judged by flat timing with
+the netlist and the SPEF, not by the views.
+
+The Liberty views give each clock pin's tree delay (``min_clock_tree_path`` and
+``max_clock_tree_path``), so the chip's tree builder can balance the block against its own sinks.
+Their arcs count from the clock pins and include the block's tree.
+
+Resets
+------
+
+``rst_n`` passes a two-flop synchronizer in the core domain, for assertion and release, then
+three more flops, and the core logic uses the last. The AXI slave takes the second stage as its
+warning and sees the core reset end only when the last stage has released, so it stops taking
+addresses three core cycles before the core enters reset and resumes after the core has left
+it. ``axi_rst_n`` passes a two-flop synchronizer in the ``axi_clk`` domain and resets only the
+AXI slave. In ``test_mode`` both pins drive their reset nets directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset alone
+     - Effect
+   * - core (``rst_n``)
+     - Every datapath structure, the configuration and the counters clear. ``LINK_ENABLE`` is 0,
+       so the links stop until software enables them again. While the reset lasts
+       ``fabric_in_ready``, ``fabric_out_valid`` and every ``linkN_tx_valid`` are low, received
+       link words are dropped and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+       are low. An access taken before the reset and not yet answered by the core gets SLVERR,
+       with read data 0.
+   * - AXI (``axi_rst_n``)
+     - The AXI slave returns to idle between whole accesses. A request already passed to the
+       registers completes or not as a whole. Traffic and configuration are untouched.
+
+A core reset at one end does not yet restart the trunk (see the open items).
+
+Scan
+----
+
+Every flop is a scan flop, on one of 16 chains. No chain crosses a clock, and none ends on a
+synchronizer's first stage. The lengths are those of the stitching in layout run 25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Ports
+   * - 0 to 14
+     - ``core_clk`` (``clk``)
+     - 822, except chains 0 and 7 with 821
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 15
+     - ``axi_clk``
+     - 84
+     - ``scan_in[15]``, ``scan_out[15]``
+
+In shift, ``scan_en`` and ``test_mode`` are held at 1 for the whole shift, and both clocks are
+timed at a period of 40 ns with rising edges aligned. A pattern therefore takes 822 shift cycles.
+``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flops directly and
+must be held high while shifting. ``scan_en`` also drives the test enable of every clock gate, and
+the SRAM enables are forced off while it is high. In functional mode both are held at 0.
+
+Timing views
+------------
+
+Sign-off times both modes at three corners, and the hand-off has a Liberty view and a SPEF for
+each. Every view was written in a session with its corner alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Cells
+     - SRAMs
+     - Capacitance
+     - Cell derate (early, late)
+     - Net derate (early, late)
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 times nominal
+     - 0.95, 1.12
+     - 0.95, 1.05
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+     - 0.95, 1.05
+     - 0.95, 1.05
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88 times nominal
+     - 0.91, 1.05
+     - 0.95, 1.05
+
+The derates are 5% of on-chip variation, with end-of-life aging added on the late side at the slow
+corner and on the early side at the fast corner. They are folded into the Liberty views. A chip that
+derates every cell must leave the block's instance out, or its arcs are derated twice. The SDC of
+each mode holds the slow corner's derates. The aging script sets those of any corner whose name is
+given in the Tcl variable ``aging_corner`` or the environment variable ``SIGNOFF_CORNER``, and the
+widest of all three when neither is set.
+
+The extraction rules of the kit are nominal only, so the slow and fast SPEF are the nominal
+extraction with the capacitance unit scaled by 1.12 and 0.88, as sign-off takes its extraction
+corners. The Liberty views leave out the driving cells of the ports, so the chip's own drivers time
+them. The SDC files keep the drivers and loads given above.
+
+Power
+-----
+
+Whole run 3's power check ran the bench's workload on the final netlist at the functional period,
+at the typical corner with extracted parasitics. It passed all four items. The run was stopped
+before its summary was written, so the figures below are summed from its table of instances, in
+its own grouping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - total
+     - 60.2 mW
+   * - clock tree (3,255 buffers and gates)
+     - 12.0 mW
+   * - registers
+     - 26.6 mW
+   * - SRAM macros (10)
+     - 11.7 mW
+   * - other logic
+     - 9.9 mW
+   * - leakage, in the total
+     - 0.022 mW
+
+The activity comes from a run without cell delays, so glitch power is left out.
+
+Hand-off files
+--------------
+
+``make views`` writes every item into ``build/srio_trunk/views`` (``VIEWS`` names another folder),
+and fails when one is missing or empty. Its session logs go to ``logs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - File
+     - Contents
+     - Made by
+   * - ``srio_trunk.gds``
+     - the layout, merged with the cells' and SRAMs' own layouts
+     - ``make final``, copied by ``make views``
+   * - ``srio_trunk.lef``
+     - abstract: signal pins on their edges and layers, the TopMetal1 supply pins, obstructions
+       over the whole outline on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2
+     - ``make views``
+   * - ``srio_trunk.v``
+     - final netlist, without fill cells
+     - ``make views``
+   * - ``srio_trunk.pg.v``
+     - final netlist with supply connections, without fill cells
+     - ``make views``
+   * - ``srio_trunk_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing views of the functional mode, aging derates included
+     - ``make views``
+   * - ``srio_trunk_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics at the three extraction corners (``typ`` is the final stage's extraction)
+     - ``make views``
+   * - ``srio_trunk_func.sdc``, ``srio_trunk_shift.sdc``
+     - constraints of each mode, written by the timer at the slow corner after the clock tree,
+       with the port budgets counted from a register near the mean clock arrival
+     - ``make views``
+   * - ``aging.tcl``
+     - derates of each corner
+     - ``make views`` (copy)
+   * - ``layers.tcl``
+     - routing layers and the clock trunk rule
+     - ``make views`` (copy)
+   * - ``trunk_segments.txt``
+     - every clock trunk segment with its layer, width and length
+     - ``make views`` and ``make own-checks``
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Item
+     - Figure
+     - Run
+   * - hold at the fast corner
+     - -0.026 ns on 5 of 25,717 endpoints in functional mode and 5 of 25,086 in shift, all from
+       ``link0_rx_data`` into their first registers (worst ``link0_rx_data[16]``). The fast view
+       carries the hold requirement of those pins, so chip timing with it shows how much hold the
+       link 0 receive data must give.
+     - whole run 3
+   * - DRC
+     - the kit's main, front-end and well rules and extra groups 1, 2, 3 and 5 clean; extra groups
+       0 and 4 unfinished after 155 minutes, and the run stopped, so goals and record did not run
+     - whole run 3
+   * - clock trunks
+     - two single-width Metal3 jogs (3.84 um beside bank 2, 3.12 um between the ``axi_clk`` delay
+       buffers), 2 of 7,712 trunk segments
+     - layout run 25
+   * - scan shift
+     - 16 of 16 chains on the stitched netlist, not yet run on the final netlist
+     - CI run at commit 5ccda13
+   * - trunk restart
+     - a core reset at one end does not restart the trunk, and the far end can then drop packets
+       of every flow as late (*Lenzspitze-TRK interface*, Resets)
+     - not built
