@@ -204,7 +204,8 @@ A control symbol fills one word. Character 0 is the delimiter with ``k = 4'b1000
      - CRC-5
 
 The delimiter is /PD/ (K28.3, 8'h7C) when stype1 is start-of-packet, stomp, end-of-packet,
-restart-from-retry or link-request, and /SC/ (K28.0, 8'h1C) when stype1 is NOP. A received word
+restart-from-retry or link-request, and /SC/ (K28.0, 8'h1C) when stype1 is NOP or
+trunk-restart. A received word
 with ``k = 4'b1000`` and character 0 equal to 8'h1C or 8'h7C is a control symbol. Any other word
 with a ``k`` bit set holds an illegal character.
 
@@ -263,10 +264,13 @@ with a ``k`` bit set holds an illegal character.
    * - 100
      - link-request
      - 100 (input-status, the only one used)
+   * - 110
+     - trunk-restart (see *Trunk restart*)
+     - 000 request, 001 acknowledge, 010 done
    * - 111
      - NOP
      - 000
-   * - 101, 110
+   * - 101
      - not sent, ignored on receive
      -
 
@@ -486,13 +490,20 @@ ignore writes. AW and W may come in either order or together.
      - RO
      - ``FLOWS``
      - bits 7:0, flows of this build
+   * - 0x01C
+     - RESTART_STATUS
+     - RO
+     - 0x3
+     - 0 restarting, 1 initiator, 2 last restart ended by the restart timeout, 7:4 links still
+       awaited (one bit per link)
    * - 0x040 + 4n
      - LINK_STATUS n
      - RO
      - 
      - 4:0 next transmit ackID, 12:8 oldest unaccepted ackID, 20:16 receive expected ackID,
        24 link up, 25 enabled, 26 input-retry-stopped, 27 input-error-stopped, 28 waiting for
-       link-response
+       link-response, 29 partner's restart symbol seen, 30 partner's done received,
+       31 restart request acknowledged (29 to 31 clear when the restart ends)
    * - 0x080 + 16n
      - TX_PACKETS n
      - RC
@@ -533,6 +544,26 @@ ignore writes. AW and W may come in either order or together.
      - RC
      - 0
      - packets sent on ``fabric_out``
+   * - 0x0D0
+     - RESTARTS
+     - RC
+     - 0
+     - trunk restarts ended, in either role and by either way
+   * - 0x0D4
+     - RESTART_DISCARDS
+     - RC
+     - 0
+     - packets accepted and discarded during a restart
+   * - 0x0D8
+     - RESTART_FLUSHES
+     - RC
+     - 0
+     - descriptors and packets in progress dropped from the reorder buffer when a restart began
+   * - 0x0DC
+     - RESTART_TIMEOUTS
+     - RC
+     - 0
+     - trunk restarts ended by the restart timeout
 
 RC counters are 32 bits, wrap, and clear on any write to their address, whatever ``WSTRB`` is.
 
@@ -563,9 +594,143 @@ AXI slave. In ``test_mode`` both pins drive their reset nets directly.
      - The AXI slave returns to idle between whole accesses. A request already passed to the
        registers completes or not as a whole. Traffic and configuration are untouched.
 
-A core reset at one end does not yet restart the trunk. The far end keeps its expected
-sequences, so packets of every flow can be dropped as late after it. The planned trunk restart
-exchange is not built in this version.
+A core reset ends with the trunk restart below, in which this end is the initiator. The rule
+needs ``rst_n`` to stay low for at least 128 ``clk`` cycles, far longer than a link's flight
+time through both PCS and SerDes, so that nothing sent before the reset is still on the wire
+when the first link starts again.
+
+Trunk restart
+-------------
+
+After a core reset at one end the far end still holds the transmit and expected sequences of
+every flow, packets stamped by both and a filled reorder buffer. The trunk restart brings both
+ends back to sequence 0 on every flow, with nothing stamped before it left in either direction.
+It runs between the two ends of the trunk only, with the trunk-restart control symbol (stype1
+110, delimiter /SC/). Its cmd field is request (000), acknowledge (001) or done (010). Other cmd
+values are ignored. The symbol's stype0 half is used as in any other symbol. A trunk-restart
+symbol is never sent inside a packet. A receiver acts on it in every state, and it neither ends
+nor disturbs a packet in progress.
+
+An end is either running or restarting. It restarts as the *initiator* when its core reset ends,
+and as the *responder* when a running end receives a request. While an end is restarting:
+
+* ``fabric_in_ready`` is low. A responder first takes the rest of a packet whose first word it
+  has already taken, and that packet is released from the store like the others.
+* No packet is sent on any link. Control symbols and link-layer answers go on as usual.
+* ``fabric_out`` completes a packet it has already started and then stays idle, because the
+  reorder buffer takes nothing in.
+* The gap timer is held at 0.
+
+Starting a restart
+~~~~~~~~~~~~~~~~~~
+
+The initiator has just left reset, so its sequences, store and reorder buffer are empty. Each of
+its links starts as usual when software enables it.
+
+The responder acts in the cycle after the request, once a packet taken from ``fabric_in`` has
+ended:
+
+* Every queued descriptor is dropped and its blocks return to the free list. A packet being
+  written to the reorder buffer is dropped, and its link goes on receiving it as a discarded
+  packet. Each of these counts in ``RESTART_FLUSHES``.
+* The transmit sequence and the expected sequence of every flow are set to 0.
+* Every enabled link restarts its transmitter as at link start. A packet in progress is ended
+  with stomp, every held packet is released from the store and counts in ``TX_LOST``, and
+  link-request/input-status is sent. The link is down until its link-response arrives, and
+  it takes that ackID as its next one.
+
+After this, nothing the responder sends carries a sequence stamped before the restart, so the
+initiator can tell old packets from new ones by their position relative to the responder's first
+trunk-restart symbol on each link.
+
+The exchange on each link
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For every link, each end keeps a few flags that are cleared when the restart begins and when it
+ends. They show in ``LINK_STATUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Symbol
+     - Sent by, and when
+   * - request
+     - The initiator, on a link that is up, before any packet. It is sent after every
+       link-response and after every link-request the link receives, until that link has
+       received the acknowledge.
+   * - acknowledge
+     - Either end, to answer a request received on a link that is up, before any packet. A
+       request counts only when no link-request has arrived on the link after it, so an
+       acknowledge always answers the last request the partner sent.
+   * - done
+     - The initiator, on a link once its request there has been acknowledged, and again after
+       every link-request or link-response on that link. It goes on doing so after the restart
+       has ended, until its next core reset, so a link that comes up late sends done before
+       its first packet.
+
+The done tells the partner that no further request will follow on that link, so a request that
+arrives at a running end always comes from a new core reset of the partner.
+
+Packets received on a link while the end is restarting are handled as follows:
+
+* At an initiator, before the first trunk-restart symbol from the partner on that link: the
+  packet is checked and acknowledged as usual (packet-accepted), then discarded and counted in
+  ``RESTART_DISCARDS``. The responder sent it before its own restart.
+* In every other case: the packet is answered with packet-retry, as when the reorder buffer is
+  full, and counts in ``RETRIES n``. It was stamped after the partner's restart and is sent
+  again when this end runs. A responder therefore never discards a received packet, because
+  nothing the initiator sent before its reset is still on the wire.
+
+Ending the restart
+~~~~~~~~~~~~~~~~~~
+
+An end stops restarting in the first cycle in which all of the following hold:
+
+* the flush has finished and the packet on ``fabric_out`` has ended;
+* as initiator, every enabled link has received its acknowledge;
+* as responder, done has arrived on every enabled link, and as initiator, on every enabled link
+  on which a request has arrived;
+* at least one link has received an acknowledge or a done.
+
+It then counts in ``RESTARTS``, clears its flags, takes ``fabric_in`` and stamps every flow from
+sequence 0. Both ends wait for every enabled link, whether it is up or not, because a responder
+whose own link restart has not yet finished on a link would otherwise end early and take the
+initiator's late request there for a new reset. A link enabled only after the end runs again
+starts as usual. Its done reaches the partner before its first packet.
+
+The restart timer counts ``GAP_TIMEOUT`` cycles from the first cycle in which a link of the
+restarting end is up, and clears whenever the end receives an acknowledge or a done. When it
+expires the end ends the restart as if every awaited symbol had arrived, counts in
+``RESTART_TIMEOUTS`` and sets ``RESTART_STATUS`` bit 2. This covers a partner that does not take
+part (a partner that never answers a request) and a link enabled at one end only. Packets
+stamped before the restart can then arrive late and be dropped as such, so the timeout is a
+fallback and never part of normal operation.
+
+Special cases
+~~~~~~~~~~~~~
+
+* Both ends reset together. Both are initiators. On each link each end sends a request and
+  answers the partner's with an acknowledge, and each waits for the partner's done on every link
+  on which it was asked. The order in which software enables the links does not matter.
+* Links enabled at different times. Each end waits for every link enabled at it, so the
+  restart ends once software has enabled the same links at both ends. A link enabled only after
+  the restart ends starts as usual.
+* A link that goes down (disabled or never answering). A disabled link takes no part. A link that
+  is enabled at one end only holds that end until the restart timer expires.
+* A trunk-restart symbol corrupted on the link is caught by its CRC-5 and starts the usual
+  link-request recovery, after which the request or the done is sent again. A lost acknowledge is
+  recovered by the acknowledge timeout, which also runs while a request is unanswered or a done
+  is awaited.
+* A request at a running end always starts a new restart, in which that end again flushes and
+  releases its held packets. Because every request on a link comes before the done on it, this
+  happens only after a further core reset of the partner.
+* The C3 rule of the link layer stays as it is. The running end adopts the link-response ackID
+  of a reset partner, sends every held packet again and counts those already sent in ``TX_LOST``.
+  The initiator discards those packets, and the responder's link restart then releases the rest.
+
+The sequence window is unchanged, because each link still holds at most 31 packets at the far
+transmitter and 53 descriptors here after the restart.
 
 Latency
 -------

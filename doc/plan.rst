@@ -271,6 +271,18 @@ synchronizer in the ``axi_clk`` domain. In ``test_mode`` both chains are bypasse
 - An AXI reset alone returns ``u_axi`` to idle between whole accesses. Traffic and configuration
   are untouched.
 
+A core reset at one end leaves the far end with its old sequences, store and reorder buffer, so
+every core reset ends with a trunk restart (*Lenzspitze-TRK interface*, Trunk restart). The reset
+end asks on each link with a trunk-restart symbol, a stype1 code that LP-Serial reserves and that
+only our two ends exchange. The far end flushes its reorder buffer, clears both sequence tables
+and restarts every link transmitter as at link start, which releases its held packets. It then
+acknowledges on each link, and the reset end reports on each link when it has no further
+request to make. The reset end throws away packets that arrive on a link before the far end's
+first restart symbol there, and both ends retry every other packet until they run again. The
+controller sits in the top level beside the reset synchronizers and keeps a few flags per link.
+The links decode and send the symbols, the distributor and the resequencer take a clear, and
+the ``link_reseq.m`` model checks the exchange with a core reset at either end or at both.
+
 The modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high, both clocks at
 40 ns). Every flop is a scan flop. There are 16 chains: chains 0 to 14 hold the ``core_clk`` flops
 balanced by count and chain 15 the ``axi_clk`` flops, so no chain crosses a clock, and no chain ends

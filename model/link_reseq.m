@@ -15,11 +15,14 @@ const
   SEQS        : 8;                              -- sequence numbers, compared as serial numbers
   HALF        : SEQS / 2;
   FAULTS      : 1;                              -- corrupted symbols and resets, together
+  EPOCHS      : 4;                              -- trunk restarts of A counted per run
 
   -- Rules as first written, kept to reproduce their counterexamples
   GAP_CHECKS_EARLIER : true;                    -- false: force the head with the smallest d
   LATE_DROP          : true;                    -- false: a late head waits like any other
   ADOPT_AFTER_RESET  : true;                    -- false: a running end never adopts a new ackID
+  LINK_FAULTS        : true;                    -- corrupted symbols, link disable, link-layer reset of B
+  CORE_RESETS        : false;                   -- core reset of A, of B or of both (run separately)
 
 type
   link_t   : 0..LINKS-1;
@@ -31,8 +34,12 @@ type
   held_t   : 0..HELD;
   queue_t  : 0..QUEUE;
   channel_t: 0..CHANNEL;
+  epoch_t  : 0..EPOCHS-1;
+  end_t    : enum { END_A, END_B };
 
-  forward_kind : enum { SOP, EOP, STOMP, RESTART, LINK_REQUEST, BAD_SYMBOL };
+  -- Trunk-restart symbols travel both ways, as does the link-request/link-response pair.
+  forward_kind : enum { SOP, EOP, STOMP, RESTART, LINK_REQUEST, BAD_SYMBOL,
+                        LINK_RESPONSE_A, TRUNK_REQUEST, TRUNK_ACK, TRUNK_DONE };
   forward_symbol : record
     kind    : forward_kind;
     ackid   : ackid_t;                          -- SOP only
@@ -40,7 +47,8 @@ type
     corrupt : boolean;                          -- SOP only: data words hit, CRC-16 fails at EOP
   end;
 
-  reverse_kind : enum { ACCEPTED, RETRY, NOT_ACCEPTED, LINK_RESPONSE };
+  reverse_kind : enum { ACCEPTED, RETRY, NOT_ACCEPTED, LINK_RESPONSE,
+                        LINK_REQUEST_B, TRUNK_REQUEST_B, TRUNK_ACK_B, TRUNK_DONE_B };
   reverse_symbol : record
     kind  : reverse_kind;
     ackid : ackid_t;
@@ -59,6 +67,16 @@ type
     stomp     : boolean;
     restart   : boolean;
     request   : boolean;                        -- link-request pending
+    respond   : boolean;                        -- link-response to B pending
+    quiet     : boolean;                        -- disabled by a core reset
+  end;
+
+  -- B sends no packets, so its transmitter is the link start and the restart symbols.
+  control_transmitter : record
+    enabled : boolean;
+    up      : boolean;                          -- link-response received since the link start
+    request : boolean;                          -- link-request pending
+    quiet   : boolean;
   end;
 
   rx_state : enum { RX_OK, RX_RETRY_STOPPED, RX_ERROR_STOPPED };
@@ -67,6 +85,7 @@ type
     state    : rx_state;
     expected : ackid_t;
     active   : boolean;
+    drop     : boolean;                         -- accepted and discarded during a restart
     packet   : packet_t;
     ackid    : ackid_t;
     block    : block_t;
@@ -84,14 +103,38 @@ type
     stamped   : boolean;
     flow      : flow_t;
     seq       : seq_t;
+    epoch     : epoch_t;                        -- restarts of A before the stamp
     delivered : boolean;
     lost      : boolean;                        -- counted in TX_LOST
-    at_risk   : boolean;                        -- held by A when B was reset
+    at_risk   : boolean;                        -- held by A when B's link layer was reset
     skipped   : boolean;                        -- passed over by a gap release
+    discarded : boolean;                        -- removed by a trunk restart
+    barred    : boolean;                        -- stamped before a restart that B has completed
+  end;
+
+  end_mode : enum { RUNNING, RESTARTING };
+
+  -- Restart state of one link at one end
+  handshake : record
+    seen      : boolean;                        -- a restart symbol of the partner arrived
+    fresh     : boolean;                        -- request to answer, none cancelled by a link-request
+    requested : boolean;                        -- the partner asked on this link in this episode
+    acked     : boolean;                        -- our request was acknowledged
+    done      : boolean;                        -- the partner reported its requests on this link over
+    send_request : boolean;
+    send_done : boolean;
+  end;
+
+  trunk_end : record
+    mode      : end_mode;
+    initiator : boolean;                        -- restarting after its own core reset
+    announce  : boolean;                        -- restarted as initiator, answers link-requests with done
+    link      : array [link_t] of handshake;
   end;
 
 var
   tx       : array [link_t] of transmitter;
+  btx      : array [link_t] of control_transmitter;
   rx       : array [link_t] of receiver;
   forward  : array [link_t] of record slot : array [0..CHANNEL-1] of forward_symbol; count : channel_t; end;
   reverse  : array [link_t] of record slot : array [0..CHANNEL-1] of reverse_symbol; count : channel_t; end;
@@ -102,6 +145,8 @@ var
   packets  : array [packet_t] of packet_info;
   stamped_count : 0..PACKETS;
   faults   : 0..FAULTS;
+  ends     : array [end_t] of trunk_end;
+  epoch    : epoch_t;                           -- restarts of A so far
 
 -- CHANNELS
 
@@ -119,7 +164,7 @@ end;
 
 procedure pop_forward(l : link_t);
 begin
-  for i : 0..CHANNEL-2 do
+  for i : 0..CHANNEL-1 do
     if i + 1 < forward[l].count then
       forward[l].slot[i] := forward[l].slot[i+1];
     end;
@@ -132,13 +177,15 @@ procedure send_reverse(l : link_t; k : reverse_kind; a : ackid_t);
 begin
   assert reverse[l].count < CHANNEL "reverse channel overflow";
   reverse[l].slot[reverse[l].count].kind := k;
-  reverse[l].slot[reverse[l].count].ackid := a;
+  if k = ACCEPTED | k = RETRY | k = NOT_ACCEPTED | k = LINK_RESPONSE then
+    reverse[l].slot[reverse[l].count].ackid := a;
+  end;
   reverse[l].count := reverse[l].count + 1;
 end;
 
 procedure remove_reverse(l : link_t; i : 0..CHANNEL-1);
 begin
-  for j : 0..CHANNEL-2 do
+  for j : 0..CHANNEL-1 do
     if j >= i & j + 1 < reverse[l].count then
       reverse[l].slot[j] := reverse[l].slot[j+1];
     end;
@@ -163,7 +210,7 @@ function blocks_of(l : link_t) : 0..BLOCKS;
 var n : 0..BLOCKS;
 begin
   n := queue[l].count;
-  if rx[l].active then n := n + 1; end;
+  if rx[l].active & !rx[l].drop then n := n + 1; end;
   return n;
 end;
 
@@ -206,7 +253,7 @@ var n : 0..BLOCKS * 2;
 begin
   n := 0;
   for l : link_t do
-    if rx[l].active & rx[l].block = b then n := n + 1; end;
+    if rx[l].active & !rx[l].drop & rx[l].block = b then n := n + 1; end;
     for i : 0..QUEUE-1 do
       if i < queue[l].count & queue[l].slot[i].block = b then n := n + 1; end;
     end;
@@ -219,6 +266,7 @@ end;
 procedure rx_idle(l : link_t);
 begin
   rx[l].active := false;
+  rx[l].drop := false;
   undefine rx[l].packet;
   undefine rx[l].ackid;
   undefine rx[l].block;
@@ -228,7 +276,9 @@ end;
 procedure rx_discard(l : link_t);
 begin
   if rx[l].active then
-    release_block(rx[l].block, rx[l].packet);
+    if !rx[l].drop then
+      release_block(rx[l].block, rx[l].packet);
+    end;
     rx_idle(l);
   end;
 end;
@@ -250,6 +300,17 @@ begin
   queue[l].slot[n].seq := packets[p].seq;
   queue[l].slot[n].block := rx[l].block;
   queue[l].count := n + 1;
+end;
+
+procedure pop_queue(l : link_t);
+begin
+  for i : 0..QUEUE-2 do
+    if i + 1 < queue[l].count then
+      queue[l].slot[i] := queue[l].slot[i+1];
+    end;
+  end;
+  undefine queue[l].slot[QUEUE-1];
+  queue[l].count := queue[l].count - 1;
 end;
 
 -- TRANSMITTER AT A
@@ -276,6 +337,20 @@ begin
   end;
 end;
 
+-- Held packets leave the store, counted in TX_LOST, and the link starts again.
+procedure tx_drop_held(l : link_t);
+begin
+  for i : 0..HELD-1 do
+    if i < tx[l].count then
+      packets[tx[l].held[i]].discarded := true;
+    end;
+  end;
+  undefine tx[l].held;
+  tx[l].count := 0;
+  tx[l].sent := 0;
+  tx[l].restart := false;
+end;
+
 -- SEQUENCES
 
 function distance(s : seq_t; f : flow_t) : seq_t;
@@ -290,21 +365,18 @@ begin
   assert owner[d.block] = d.packet "descriptor points at a block it does not own";
   assert packets[d.packet].flow = d.flow & packets[d.packet].seq = d.seq "packet data changed";
   assert !packets[d.packet].delivered "packet delivered twice";
+  assert !packets[d.packet].barred "packet stamped before the restart delivered after it";
+  assert ends[END_B].mode = RUNNING "delivery during a restart";
   for q : packet_t do
-    if packets[q].stamped & packets[q].flow = d.flow & packets[q].seq > d.seq then
+    if packets[q].stamped & packets[q].flow = d.flow & packets[q].epoch = packets[d.packet].epoch
+       & packets[q].seq > d.seq then
       assert !packets[q].delivered "flow delivered out of order";
     end;
   end;
   packets[d.packet].delivered := true;
   expected[d.flow] := (d.seq + 1) % SEQS;
   release_block(d.block, d.packet);
-  for i : 0..QUEUE-2 do
-    if i + 1 < queue[l].count then
-      queue[l].slot[i] := queue[l].slot[i+1];
-    end;
-  end;
-  undefine queue[l].slot[QUEUE-1];
-  queue[l].count := queue[l].count - 1;
+  pop_queue(l);
 end;
 
 -- A packet that can still reach a queue at B
@@ -372,6 +444,7 @@ begin
       any := true;
       for p : packet_t do
         if packets[p].stamped & packets[p].flow = queue[l].slot[0].flow
+           & packets[p].epoch = packets[queue[l].slot[0].packet].epoch
            & distance(packets[p].seq, packets[p].flow) < distance(queue[l].slot[0].seq, queue[l].slot[0].flow)
            & in_transit(p) then
           return false;
@@ -382,9 +455,243 @@ begin
   return any & !eligible_head() & !late_head();
 end;
 
+-- TRUNK RESTART
+
+function link_up(e : end_t; l : link_t) : boolean;
+begin
+  if e = END_A then
+    return tx[l].enabled & tx[l].mode != TX_START;
+  else
+    return btx[l].enabled & btx[l].up;
+  end;
+end;
+
+function link_enabled(e : end_t; l : link_t) : boolean;
+begin
+  if e = END_A then
+    return tx[l].enabled;
+  else
+    return btx[l].enabled;
+  end;
+end;
+
+procedure clear_handshakes(e : end_t);
+begin
+  for l : link_t do
+    ends[e].link[l].seen := false;
+    ends[e].link[l].fresh := false;
+    ends[e].link[l].requested := false;
+    ends[e].link[l].acked := false;
+    ends[e].link[l].done := false;
+    ends[e].link[l].send_request := false;
+    ends[e].link[l].send_done := false;
+  end;
+end;
+
+-- Every stamped packet now belongs to an earlier epoch of A.
+procedure new_epoch_at_a();
+begin
+  assert epoch < EPOCHS - 1 "too many restarts for the model";
+  epoch := epoch + 1;
+  for f : flow_t do
+    tx_seq[f] := 0;
+  end;
+end;
+
+-- A request reached a running end: it restarts as the responder.
+procedure start_episode(e : end_t);
+var d : descriptor;
+begin
+  ends[e].mode := RESTARTING;
+  ends[e].initiator := false;
+  clear_handshakes(e);
+  if e = END_A then
+    new_epoch_at_a();
+    for l : link_t do
+      if tx[l].enabled then
+        tx_drop_held(l);
+        tx_stop(l);
+        tx[l].mode := TX_START;
+        tx[l].request := true;
+      end;
+    end;
+  else
+    for l : link_t do
+      if rx[l].active & !rx[l].drop then
+        release_block(rx[l].block, rx[l].packet);
+        undefine rx[l].block;
+        rx[l].drop := true;
+      end;
+      while queue[l].count > 0 do
+        d := queue[l].slot[0];
+        packets[d.packet].discarded := true;
+        release_block(d.block, d.packet);
+        pop_queue(l);
+      end;
+      if btx[l].enabled then
+        btx[l].up := false;
+        btx[l].request := true;
+      end;
+    end;
+    for f : flow_t do
+      expected[f] := 0;
+    end;
+  end;
+end;
+
+-- A link-request or link-response passed on the link: pending restart symbols go again. An
+-- end that restarted as initiator keeps sending done after every exchange, for a responder
+-- that lost the first one or whose link came up late.
+procedure after_exchange(e : end_t; l : link_t);
+begin
+  if ends[e].mode = RESTARTING & ends[e].initiator & !ends[e].link[l].acked then
+    ends[e].link[l].send_request := true;
+  end;
+  if (ends[e].mode = RESTARTING & ends[e].link[l].acked) | (ends[e].mode = RUNNING & ends[e].announce) then
+    ends[e].link[l].send_done := true;
+  end;
+end;
+
+procedure link_request_seen(e : end_t; l : link_t);
+begin
+  ends[e].link[l].fresh := false;
+  after_exchange(e, l);
+end;
+
+procedure restart_request_seen(e : end_t; l : link_t);
+begin
+  if ends[e].mode = RUNNING then
+    start_episode(e);
+  end;
+  ends[e].link[l].seen := true;
+  ends[e].link[l].fresh := true;
+  ends[e].link[l].requested := true;
+end;
+
+procedure restart_ack_seen(e : end_t; l : link_t);
+begin
+  if ends[e].mode = RESTARTING then
+    ends[e].link[l].seen := true;
+    if ends[e].initiator & !ends[e].link[l].acked then
+      ends[e].link[l].acked := true;
+      ends[e].link[l].send_done := true;
+    end;
+  end;
+end;
+
+procedure restart_done_seen(e : end_t; l : link_t);
+begin
+  if ends[e].mode = RESTARTING then
+    ends[e].link[l].seen := true;
+    ends[e].link[l].done := true;
+  end;
+end;
+
+function ack_due(e : end_t; l : link_t) : boolean;
+begin
+  return ends[e].mode = RESTARTING & ends[e].link[l].fresh & link_up(e, l);
+end;
+
+function request_due(e : end_t; l : link_t) : boolean;
+begin
+  return ends[e].mode = RESTARTING & ends[e].initiator & ends[e].link[l].send_request
+         & !ends[e].link[l].acked & link_up(e, l);
+end;
+
+function done_due(e : end_t; l : link_t) : boolean;
+begin
+  return ends[e].link[l].send_done & link_up(e, l);
+end;
+
+function symbol_due(e : end_t; l : link_t) : boolean;
+begin
+  return ack_due(e, l) | request_due(e, l) | done_due(e, l);
+end;
+
+-- An end waits on a link for the partner's restart symbols
+function awaiting(e : end_t; l : link_t) : boolean;
+begin
+  if ends[e].mode != RESTARTING | !link_up(e, l) then return false; end;
+  if ends[e].initiator & !ends[e].link[l].acked then return true; end;
+  return (!ends[e].initiator | ends[e].link[l].requested) & !ends[e].link[l].done;
+end;
+
+function restart_complete(e : end_t) : boolean;
+var any : boolean;
+begin
+  any := false;
+  for l : link_t do
+    if ends[e].initiator & link_enabled(e, l) & !ends[e].link[l].acked then return false; end;
+    if link_enabled(e, l) & (!ends[e].initiator | ends[e].link[l].requested)
+       & !ends[e].link[l].done then
+      return false;
+    end;
+    if ends[e].link[l].acked | ends[e].link[l].done then
+      any := true;
+    end;
+  end;
+  return any;
+end;
+
+-- CORE RESETS
+
+procedure reset_a();
+begin
+  for l : link_t do
+    for i : 0..HELD-1 do
+      if i < tx[l].count then
+        packets[tx[l].held[i]].discarded := true;
+      end;
+    end;
+    undefine tx[l].held;
+    tx[l].count := 0;
+    tx[l].base := 0;
+    tx[l].sent := 0;
+    tx[l].in_packet := false;
+    tx[l].stomp := false;
+    tx[l].restart := false;
+    tx[l].request := false;
+    tx[l].respond := false;
+    tx[l].enabled := false;
+    tx[l].quiet := true;
+    tx[l].mode := TX_START;
+  end;
+  new_epoch_at_a();
+  ends[END_A].mode := RESTARTING;
+  ends[END_A].initiator := true;
+  clear_handshakes(END_A);
+end;
+
+procedure reset_b();
+var d : descriptor;
+begin
+  for l : link_t do
+    rx_discard(l);
+    rx[l].state := RX_OK;
+    rx[l].expected := 0;
+    while queue[l].count > 0 do
+      d := queue[l].slot[0];
+      packets[d.packet].discarded := true;
+      release_block(d.block, d.packet);
+      pop_queue(l);
+    end;
+    btx[l].enabled := false;
+    btx[l].up := false;
+    btx[l].request := false;
+    btx[l].quiet := true;
+  end;
+  for f : flow_t do
+    expected[f] := 0;
+  end;
+  -- Packets held at A and stamped before A restarts are thrown away by the exchange.
+  ends[END_B].mode := RESTARTING;
+  ends[END_B].initiator := true;
+  clear_handshakes(END_B);
+end;
+
 -- INITIAL STATE
 
-startstate "core reset at both ends"
+startstate "links starting after a completed restart"
   for l : link_t do
     tx[l].enabled := true;
     tx[l].mode := TX_START;
@@ -396,6 +703,12 @@ startstate "core reset at both ends"
     tx[l].stomp := false;
     tx[l].restart := false;
     tx[l].request := true;
+    tx[l].respond := false;
+    tx[l].quiet := false;
+    btx[l].enabled := true;
+    btx[l].up := true;
+    btx[l].request := false;
+    btx[l].quiet := false;
     rx[l].state := RX_OK;
     rx[l].expected := 0;
     rx_idle(l);
@@ -415,20 +728,30 @@ startstate "core reset at both ends"
     packets[p].stamped := false;
     undefine packets[p].flow;
     undefine packets[p].seq;
+    undefine packets[p].epoch;
     packets[p].delivered := false;
     packets[p].lost := false;
     packets[p].at_risk := false;
     packets[p].skipped := false;
+    packets[p].discarded := false;
+    packets[p].barred := false;
   end;
   stamped_count := 0;
   faults := 0;
+  epoch := 0;
+  for e : end_t do
+    ends[e].mode := RUNNING;
+    ends[e].initiator := false;
+    ends[e].announce := false;
+    clear_handshakes(e);
+  end;
 end;
 
 -- DISTRIBUTOR AT A
 
 ruleset f : flow_t; l : link_t do
   rule "stamp a packet and give it to a link"
-    stamped_count < PACKETS & tx[l].enabled & tx[l].count < HELD
+    stamped_count < PACKETS & ends[END_A].mode = RUNNING & tx[l].enabled & tx[l].count < HELD
   ==>
   var p : packet_t;
   begin
@@ -436,6 +759,7 @@ ruleset f : flow_t; l : link_t do
     packets[p].stamped := true;
     packets[p].flow := f;
     packets[p].seq := tx_seq[f];
+    packets[p].epoch := epoch;
     tx_seq[f] := (tx_seq[f] + 1) % SEQS;
     tx[l].held[tx[l].count] := p;
     tx[l].count := tx[l].count + 1;
@@ -448,7 +772,8 @@ end;
 ruleset l : link_t do
   rule "transmit a symbol"
     tx[l].enabled & forward[l].count < CHANNEL
-    & (tx[l].stomp | tx[l].request | tx[l].restart
+    & (tx[l].stomp | tx[l].request | tx[l].respond | tx[l].restart
+       | (!tx[l].in_packet & symbol_due(END_A, l))
        | (tx[l].mode = TX_RUN & (tx[l].in_packet | tx[l].sent < tx[l].count)))
   ==>
   begin
@@ -458,6 +783,9 @@ ruleset l : link_t do
     elsif tx[l].request then
       send_forward(l, LINK_REQUEST, 0, 0);
       tx[l].request := false;
+    elsif tx[l].respond then
+      send_forward(l, LINK_RESPONSE_A, 0, 0);
+      tx[l].respond := false;
     elsif tx[l].restart then
       send_forward(l, RESTART, 0, 0);
       tx[l].restart := false;
@@ -465,17 +793,27 @@ ruleset l : link_t do
       send_forward(l, EOP, 0, 0);
       tx[l].in_packet := false;
       tx[l].sent := tx[l].sent + 1;
+    elsif ack_due(END_A, l) then
+      send_forward(l, TRUNK_ACK, 0, 0);
+      ends[END_A].link[l].fresh := false;
+    elsif request_due(END_A, l) then
+      send_forward(l, TRUNK_REQUEST, 0, 0);
+      ends[END_A].link[l].send_request := false;
+    elsif done_due(END_A, l) then
+      send_forward(l, TRUNK_DONE, 0, 0);
+      ends[END_A].link[l].send_done := false;
     else
       send_forward(l, SOP, (tx[l].base + tx[l].sent) % ACKIDS, tx[l].held[tx[l].sent]);
       tx[l].in_packet := true;
     end;
   end;
 
-  -- The acknowledge timer expires only when nothing is in flight on the link.
+  -- The acknowledge timer expires only when nothing is in flight on the link. It also runs
+  -- while a restart symbol of the partner is awaited.
   rule "acknowledge timeout"
-    tx[l].enabled & !tx[l].request & !tx[l].in_packet
+    tx[l].enabled & !tx[l].request & !tx[l].in_packet & !tx[l].respond & !symbol_due(END_A, l)
     & forward[l].count = 0 & reverse[l].count = 0
-    & (tx[l].sent > 0 | tx[l].mode != TX_RUN)
+    & (tx[l].sent > 0 | tx[l].mode != TX_RUN | awaiting(END_A, l))
   ==>
   begin
     tx[l].request := true;
@@ -484,7 +822,7 @@ ruleset l : link_t do
     end;
   end;
 
-  rule "acknowledge symbol at A"
+  rule "symbol at A"
     reverse[l].count > 0
   ==>
   var s : reverse_symbol; k : ackid_t; outstanding : held_t;
@@ -492,13 +830,14 @@ ruleset l : link_t do
     s := reverse[l].slot[0];
     remove_reverse(l, 0);
     if tx[l].enabled then
-      k := (s.ackid + ACKIDS - tx[l].base) % ACKIDS;
       switch s.kind
       case ACCEPTED:
+        k := (s.ackid + ACKIDS - tx[l].base) % ACKIDS;
         if k < tx[l].sent then
           tx_accept(l, k + 1);
         end;
       case RETRY:
+        k := (s.ackid + ACKIDS - tx[l].base) % ACKIDS;
         outstanding := tx[l].sent;
         if tx[l].in_packet then outstanding := outstanding + 1; end;
         if tx[l].mode != TX_RUN then
@@ -519,16 +858,19 @@ ruleset l : link_t do
           tx[l].mode := TX_RECOVER;
         end;
       case LINK_RESPONSE:
+        k := (s.ackid + ACKIDS - tx[l].base) % ACKIDS;
         if tx[l].mode = TX_RUN | tx[l].request then
           -- answer to an earlier link-request, already settled or about to be asked again
         elsif tx[l].mode = TX_START then
           tx[l].base := s.ackid;
           tx[l].sent := 0;
           tx[l].mode := TX_RUN;
+          after_exchange(END_A, l);
         elsif k <= tx[l].sent then
           tx_accept(l, k);
           tx[l].sent := 0;
           tx[l].mode := TX_RUN;
+          after_exchange(END_A, l);
         else
           assert ADOPT_AFTER_RESET "link-response outside the outstanding range: link stops";
           for i : 0..HELD-1 do
@@ -539,9 +881,51 @@ ruleset l : link_t do
           tx[l].base := s.ackid;
           tx[l].sent := 0;
           tx[l].mode := TX_RUN;
+          after_exchange(END_A, l);
         end;
+      case LINK_REQUEST_B:
+        tx[l].respond := true;
+        link_request_seen(END_A, l);
+      case TRUNK_REQUEST_B:
+        restart_request_seen(END_A, l);
+      case TRUNK_ACK_B:
+        restart_ack_seen(END_A, l);
+      case TRUNK_DONE_B:
+        restart_done_seen(END_A, l);
       end;
     end;
+  end;
+end;
+
+-- TRANSMITTER AT B (control symbols only)
+
+ruleset l : link_t do
+  rule "control symbol from B"
+    btx[l].enabled & reverse[l].count < CHANNEL & (btx[l].request | symbol_due(END_B, l))
+  ==>
+  begin
+    if btx[l].request then
+      send_reverse(l, LINK_REQUEST_B, 0);
+      btx[l].request := false;
+    elsif ack_due(END_B, l) then
+      send_reverse(l, TRUNK_ACK_B, 0);
+      ends[END_B].link[l].fresh := false;
+    elsif request_due(END_B, l) then
+      send_reverse(l, TRUNK_REQUEST_B, 0);
+      ends[END_B].link[l].send_request := false;
+    else
+      send_reverse(l, TRUNK_DONE_B, 0);
+      ends[END_B].link[l].send_done := false;
+    end;
+  end;
+
+  rule "link-request timeout at B"
+    btx[l].enabled & !btx[l].request & !symbol_due(END_B, l)
+    & forward[l].count = 0 & reverse[l].count = 0
+    & (!btx[l].up | awaiting(END_B, l))
+  ==>
+  begin
+    btx[l].request := true;
   end;
 end;
 
@@ -555,10 +939,24 @@ ruleset l : link_t do
   begin
     s := forward[l].slot[0];
     pop_forward(l);
-    if s.kind = LINK_REQUEST then
+    if !btx[l].enabled then
+      -- a disabled link drops every received word
+    elsif s.kind = LINK_REQUEST then
       rx_discard(l);
       send_reverse(l, LINK_RESPONSE, rx[l].expected);
       rx[l].state := RX_OK;
+      link_request_seen(END_B, l);
+    elsif s.kind = LINK_RESPONSE_A then
+      if !btx[l].request then
+        btx[l].up := true;
+        after_exchange(END_B, l);
+      end;
+    elsif s.kind = TRUNK_REQUEST then
+      restart_request_seen(END_B, l);
+    elsif s.kind = TRUNK_ACK then
+      restart_ack_seen(END_B, l);
+    elsif s.kind = TRUNK_DONE then
+      restart_done_seen(END_B, l);
     elsif rx[l].state = RX_RETRY_STOPPED then
       if s.kind = RESTART then
         rx[l].state := RX_OK;
@@ -571,7 +969,14 @@ ruleset l : link_t do
         assert !rx[l].active "SOP inside a packet";
         if s.ackid != rx[l].expected then
           rx_error(l);
-        elsif !admit(l) then
+        elsif ends[END_B].mode = RESTARTING & ends[END_B].initiator & !ends[END_B].link[l].seen then
+          -- sent before the partner restarted: accepted and thrown away
+          rx[l].active := true;
+          rx[l].drop := true;
+          rx[l].packet := s.packet;
+          rx[l].ackid := s.ackid;
+          rx[l].corrupt := s.corrupt;
+        elsif ends[END_B].mode = RESTARTING | !admit(l) then
           send_reverse(l, RETRY, s.ackid);
           rx[l].state := RX_RETRY_STOPPED;
         else
@@ -588,7 +993,11 @@ ruleset l : link_t do
         else
           send_reverse(l, ACCEPTED, rx[l].ackid);
           rx[l].expected := (rx[l].expected + 1) % ACKIDS;
-          enqueue(l);
+          if rx[l].drop then
+            packets[rx[l].packet].discarded := true;
+          else
+            enqueue(l);
+          end;
           rx_idle(l);
         end;
       case STOMP:
@@ -597,6 +1006,33 @@ ruleset l : link_t do
         -- Seen after a reset of B cut a retry exchange short. The receiver is already running.
       case BAD_SYMBOL:
         rx_error(l);
+      end;
+    end;
+  end;
+end;
+
+-- END OF A RESTART
+
+ruleset e : end_t do
+  rule "restart complete"
+    ends[e].mode = RESTARTING & restart_complete(e)
+  ==>
+  begin
+    ends[e].mode := RUNNING;
+    ends[e].announce := ends[e].initiator;
+    for l : link_t do
+      ends[e].link[l].seen := false;
+      ends[e].link[l].fresh := false;
+      ends[e].link[l].requested := false;
+      ends[e].link[l].acked := false;
+      ends[e].link[l].done := false;
+      ends[e].link[l].send_request := false;
+    end;
+    if e = END_B then
+      for p : packet_t do
+        if packets[p].stamped & packets[p].epoch != epoch then
+          packets[p].barred := true;
+        end;
       end;
     end;
   end;
@@ -620,11 +1056,7 @@ ruleset l : link_t do
     d := queue[l].slot[0];
     assert packets[d.packet].delivered | packets[d.packet].skipped "good packet dropped as late";
     release_block(d.block, d.packet);
-    for i : 0..QUEUE-2 do
-      queue[l].slot[i] := queue[l].slot[i+1];
-    end;
-    undefine queue[l].slot[QUEUE-1];
-    queue[l].count := queue[l].count - 1;
+    pop_queue(l);
   end;
 end;
 
@@ -648,8 +1080,10 @@ begin
   assert found "gap timeout finds no head to force";
   f := queue[pick].slot[0].flow;
   for p : packet_t do
-    if packets[p].stamped & packets[p].flow = f & distance(packets[p].seq, f) < best then
-      assert packets[p].lost | packets[p].at_risk | packets[p].delivered "gap release skips a good packet";
+    if packets[p].stamped & packets[p].flow = f & packets[p].epoch = packets[queue[pick].slot[0].packet].epoch
+       & distance(packets[p].seq, f) < best then
+      assert packets[p].lost | packets[p].at_risk | packets[p].delivered | packets[p].discarded
+        "gap release skips a good packet";
       packets[p].skipped := true;
     end;
   end;
@@ -661,7 +1095,7 @@ end;
 
 ruleset l : 0..0; i : 0..CHANNEL-1; data : boolean do
   rule "corrupt a symbol toward B"
-    faults < FAULTS & i < forward[l].count & (forward[l].slot[i].kind = SOP | !data)
+    LINK_FAULTS & faults < FAULTS & i < forward[l].count & (forward[l].slot[i].kind = SOP | !data)
   ==>
   begin
     if data then
@@ -678,7 +1112,7 @@ end;
 -- other direction, which carries no packets here, so the symbol is simply lost.
 ruleset l : 0..0; i : 0..CHANNEL-1 do
   rule "corrupt a symbol toward A"
-    faults < FAULTS & i < reverse[l].count
+    LINK_FAULTS & faults < FAULTS & i < reverse[l].count
   ==>
   begin
     remove_reverse(l, i);
@@ -690,7 +1124,7 @@ end;
 -- link 1 still carries either flow.
 ruleset l : 0..0 do
   rule "disable the link at A"
-    faults < FAULTS & tx[l].enabled
+    LINK_FAULTS & faults < FAULTS & tx[l].enabled
   ==>
   begin
     for i : 0..HELD-1 do
@@ -705,23 +1139,15 @@ ruleset l : 0..0 do
     tx[l].stomp := false;
     tx[l].restart := false;
     tx[l].request := false;
+    tx[l].respond := false;
     tx[l].enabled := false;
     faults := faults + 1;
   end;
 
-  rule "enable the link at A"
-    !tx[l].enabled
-  ==>
-  begin
-    tx[l].enabled := true;
-    tx[l].mode := TX_START;
-    tx[l].request := true;
-  end;
-
-  -- The link layer of B restarts. The trunk restart that a core reset also needs is not
-  -- built, so the reorder buffer and the expected sequences are kept here.
+  -- The link layer of B restarts alone, as after a loss of sync. The reorder buffer and the
+  -- expected sequences are kept.
   rule "reset the link at B"
-    faults < FAULTS
+    LINK_FAULTS & faults < FAULTS
   ==>
   begin
     for i : 0..HELD-1 do
@@ -734,6 +1160,57 @@ ruleset l : 0..0 do
     rx[l].expected := 0;
     faults := faults + 1;
   end;
+end;
+
+-- A core reset lasts far longer than a link's flight time, so nothing that the reset end sent
+-- before it is still on its way, on any link, when the first link is enabled again.
+ruleset l : link_t do
+  rule "enable the link at A"
+    !tx[l].enabled
+    & (!tx[l].quiet | (reverse[l].count = 0 & forall k : link_t do forward[k].count = 0 end))
+  ==>
+  begin
+    tx[l].enabled := true;
+    tx[l].quiet := false;
+    tx[l].mode := TX_START;
+    tx[l].request := true;
+  end;
+
+  rule "enable the link at B"
+    !btx[l].enabled
+    & (!btx[l].quiet | (forward[l].count = 0 & forall k : link_t do reverse[k].count = 0 end))
+  ==>
+  begin
+    btx[l].enabled := true;
+    btx[l].quiet := false;
+    btx[l].up := false;
+    btx[l].request := true;
+  end;
+end;
+
+rule "core reset at A"
+  CORE_RESETS & faults < FAULTS
+==>
+begin
+  reset_a();
+  faults := faults + 1;
+end;
+
+rule "core reset at B"
+  CORE_RESETS & faults < FAULTS
+==>
+begin
+  reset_b();
+  faults := faults + 1;
+end;
+
+rule "core reset at both ends"
+  CORE_RESETS & faults < FAULTS
+==>
+begin
+  reset_a();
+  reset_b();
+  faults := faults + 1;
 end;
 
 -- PROPERTIES
@@ -755,12 +1232,22 @@ invariant "a packet is held in one store row at most"
 invariant "descriptors within the queue limit"
   forall l : link_t do blocks_of(l) <= QUEUE end;
 
-invariant "a dropped or skipped packet was counted lost or cut by the reset"
+invariant "a dropped or skipped packet was counted lost or cut by a reset"
   forall p : packet_t do
     !packets[p].skipped | packets[p].lost | packets[p].at_risk | packets[p].delivered
+    | packets[p].discarded
+  end;
+
+invariant "a packet of the current epoch is never thrown away once A runs"
+  forall p : packet_t do
+    !(packets[p].stamped & packets[p].discarded & packets[p].epoch = epoch
+      & ends[END_A].mode = RUNNING & ends[END_B].mode = RUNNING)
   end;
 
 liveness "every packet is delivered or accounted for"
   stamped_count = PACKETS
+  & ends[END_A].mode = RUNNING & ends[END_B].mode = RUNNING
   & (forall l : link_t do queue[l].count = 0 & !rx[l].active & tx[l].count = 0 end)
-  & (forall p : packet_t do packets[p].delivered | packets[p].lost | packets[p].at_risk end);
+  & (forall p : packet_t do
+       packets[p].delivered | packets[p].lost | packets[p].at_risk | packets[p].discarded
+     end);

@@ -11,13 +11,13 @@ if [ $# -eq 0 ]; then
   set -- "$here"/*.m
 fi
 
-status=0
-for model in "$@"; do
-  name=$(basename "$model" .m)
+check() {
+  name=$1
+  source=$2
 
   # Deadlock shows as a failed liveness property, so the stuck-state check is off: a finished
   # run has no rule left to fire.
-  rumur --deadlock-detection off --threads "$threads" --output "$build/$name.c" "$model"
+  rumur --deadlock-detection off --threads "$threads" --output "$build/$name.c" "$source"
   cc -std=c11 -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 
   echo "== $name"
@@ -28,6 +28,26 @@ for model in "$@"; do
   end=$(date +%s)
   grep -E "states|rules fired|error|Error|failed|passed|violated" "$build/$name.log" | tail -n 12
   echo "time: $((end - start)) s"
+}
+
+status=0
+for model in "$@"; do
+  name=$(basename "$model" .m)
+  check "$name" "$model"
+
+  # The core resets of link_reseq.m take the place of its link faults in a second run, cut to
+  # one flow, two packets, one held packet a link and one symbol in flight each way to stay
+  # inside five minutes.
+  if [ "$name" = link_reseq ]; then
+    sed -e 's/^\( *LINK_FAULTS *: *\)true;/\1false;/' \
+        -e 's/^\( *CORE_RESETS *: *\)false;/\1true;/' \
+        -e 's/^\( *FLOWS *: *\)2;/\11;/' \
+        -e 's/^\( *PACKETS *: *\)3;/\12;/' \
+        -e 's/^\( *HELD *: *\)2;/\11;/' \
+        -e 's/^\( *CHANNEL *: *\)2;/\11;/' \
+        "$model" > "$build/link_reseq_resets.m"
+    check link_reseq_resets "$build/link_reseq_resets.m"
+  fi
 done
 
 exit $status
