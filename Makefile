@@ -53,10 +53,10 @@ $(eval $(call stage,place,$(LAYOUT)/pdn.odb,IN_DB=$(LAYOUT)/pdn.odb))
 $(eval $(call stage,scan_stitch,$(LAYOUT)/place.odb,IN_DB=$(LAYOUT)/place.odb))
 $(eval $(call stage,detail_place,$(LAYOUT)/scan_stitch.odb flow/buffer_tree.tcl flow/report.tcl,IN_DB=$(LAYOUT)/scan_stitch.odb))
 
-$(eval $(call stage,cts,$(LAYOUT)/detail_place.odb flow/report.tcl flow/buffer_tree.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/detail_place.odb CORNERS="slow fast"))
+$(eval $(call stage,cts,$(LAYOUT)/detail_place.odb flow/report.tcl flow/buffer_tree.tcl flow/sram_hold.tcl flow/sram_clock.tcl,IN_DB=$(LAYOUT)/detail_place.odb CORNERS="slow fast"))
 $(eval $(call stage,global_route,$(LAYOUT)/cts.odb flow/report.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/cts.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,route,$(LAYOUT)/global_route.odb flow/report.tcl,IN_DB=$(LAYOUT)/global_route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
-$(eval $(call stage,eco,$(LAYOUT)/route.odb $(LAYOUT)/route_rc.spef flow/report.tcl flow/scenes.tcl,IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(LAYOUT)/route_rc_slow.spef SPEF_FAST=$(LAYOUT)/route_rc_fast.spef OUT_DIR=$(LAYOUT)))
+$(eval $(call stage,eco,$(LAYOUT)/route.odb $(LAYOUT)/route_rc.spef flow/report.tcl flow/scenes.tcl flow/sram_clock.tcl,IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(LAYOUT)/route_rc_slow.spef SPEF_FAST=$(LAYOUT)/route_rc_fast.spef OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,final,$(LAYOUT)/eco.odb flow/report.tcl,IN_DB=$(LAYOUT)/eco.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 
 # EXTRACTION AND FINAL TIMING
@@ -185,9 +185,9 @@ own-checks: $(FINAL)/$(DESIGN).gds
 	@status=0; \
 	  $(CHECK_ENV) REPORT=$(CHECKS)/trunk_segments.txt $(OPENROAD) -python scripts/check_trunk_layers.py \
 	    > $(CHECKS)/trunk_layers.log 2>&1 || status=1; \
-	  $(CHECK_ENV) SPEF=$(FINAL)/$(DESIGN).spef SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
+	  $(CHECK_ENV) SPEF=$(FINAL)/$(DESIGN)_slow.spef SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
 	    $(OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1 || status=1; \
-	  $(CHECK_ENV) SPEF=$(FINAL)/$(DESIGN).spef SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
+	  $(CHECK_ENV) SPEF=$(FINAL)/$(DESIGN)_slow.spef SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
 	    $(OPENROAD) scripts/check_macro_skew.tcl > $(CHECKS)/macro_skew.log 2>&1 || status=1; \
 	  $(CHECK_ENV) START_DEF=$(LAYOUT)/scan_swap.def $(OPENROAD) -python scripts/check_utilization.py \
 	    > $(CHECKS)/utilization.log 2>&1 || status=1; \

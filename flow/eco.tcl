@@ -15,6 +15,38 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# SRAM LEAVES ON EXTRACTED WIRES
+# The tree step balanced each 512-deep SRAM against its capture flops on estimated wires, and
+# routing moved them up to 0.17 ns apart. Where the read clock lies more than half a buffer step
+# from the middle of its flops, one buffer goes in front of the macro's clock pin (macro early)
+# or in front of the root of its capture branch (macro late).
+source [file join [file dirname [info script]] sram_clock.tcl]
+foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
+  set clock_pin [pin_named $cell [read_port $cell]_CLK]
+  set arrivals [lsort -real [lmap pin [capture_clock_pins $cell] {clock_arrival $pin}]]
+  set middle [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+  set offset [expr {[clock_arrival $clock_pin] - $middle}]
+  set name [string map {. _} [get_full_name $cell]]
+  set load ""
+  if {$offset < -$sram_clock_step / 2.0} {
+    set load $clock_pin
+    set buffer ${name}_clock_delay_eco
+  } elseif {$offset > $sram_clock_step / 2.0 && [$block findInst ${name}_capture_root] ne "NULL"} {
+    set load [get_pins ${name}_capture_root/A]
+    set buffer ${name}_capture_delay_eco
+  }
+  if {$load ne ""} {
+    set pin_box [[sta::sta_to_db_pin $load] getBBox]
+    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $load -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+  }
+  utl::report [format "%s: clock %+.3f ns from the middle of its capture flops%s" [get_full_name $cell] \
+    $offset [expr {$load eq "" ? "" : ", $buffer added"}]]
+}
+assign_clock_trunk_rule
 repair_timing -setup -setup_margin $eco_setup_margin -few_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst [$block getInsts] {
