@@ -222,7 +222,7 @@ standard-cell area after routing, without fill and macros, and the core utilizat
    * - whole 3
      - sign-off of run 25, stopped in DRC after 155 minutes of extra rule groups 0 and 4
      - sign-off
-     - met
+     - +0.127
      - 0
      - -0.026 at fast (5 endpoints behind link0 inputs)
      - 0
@@ -246,4 +246,23 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - not kept
-
+   * - 28
+     - OpenROAD extraction of the routed DEF with per-corner capacitance, ECO and final report in
+       one scene per mode and corner (``runs/correlation.rst``)
+     - GDS, and sign-off's slack and electrical checks
+     - +0.084 (+0.085 at sign-off)
+     - 0
+     - +0.092 (+0.092 at sign-off)
+     - 0
+     - 0
+     - 1.483 mm2, 58.11%
+   * - 29
+     - SRAM clock leaves balanced again in the ECO on the extracted wires; own clock checks on the
+       slow-corner SPEF (``runs/sram-leaves.rst``)
+     - GDS
+     - +0.085
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 1.483 mm2, 58.11%

@@ -157,3 +157,51 @@ and an ECO stage on extracted wires).
 The two jogs of run 25 stay open: both lie within 4 um of a pin of their net, just past the 3 um
 that the trunk check counts as pin access.
 
+
+Extracted wires (runs 28 and 29)
+--------------------------------
+
+The figures above were timed on the router's own extraction. Once the flow took OpenROAD's
+extraction with the slow corner's capacitance, as sign-off reads it (``runs/correlation.rst``),
+the same DEF of run 25 read differently:
+
+.. code-block:: text
+
+   router's extraction:    core_clk skew 0.352 ns insertion 1.892 ns, worst macro 0.103 ns
+   sign-off's, slow:        core_clk skew 0.531 ns insertion 2.159 ns
+   run 28, sign-off's:      u_store.u_ram3.u_macro clock 1.788 ns, skew +0.146 to +0.173 ns (FAIL)
+
+The tree step balances each macro against its flops on estimated wires, and routing had moved
+store macro 3 0.16 ns ahead of the middle of its flops and macro 1 0.13 ns behind. The ECO stage
+now measures each 512-deep macro on the extracted wires and, where the macro's clock lies more
+than half a buffer step (0.05 ns) from the middle of its capture flops, puts one ``sg13g2_buf_2``
+in front of the macro's clock pin (macro early) or in front of the root of its capture branch
+(macro late). Skew here is the capture flops' clock minus the macro's, as the own check prints it. Run 29 added four such buffers (stores 0 and 3 at the macro, stores 1 and 2 at the
+branch root):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Run 28 (ns)
+     - Run 29 (ns)
+   * - ``u_store.u_ram0``
+     - +0.072 to +0.091
+     - -0.078 to -0.059
+   * - ``u_store.u_ram1``
+     - -0.132 to -0.117
+     - +0.005 to +0.020
+   * - ``u_store.u_ram2``
+     - -0.095 to -0.080
+     - +0.044 to +0.059
+   * - ``u_store.u_ram3``
+     - +0.146 to +0.173
+     - +0.013 to +0.040
+   * - ``u_reseq.u_bank1``
+     - -0.123 to -0.105
+     - -0.123 to -0.105
+
+The reorder banks' capture flops hang behind gate copies with no branch root of their own, so a
+late bank cannot be corrected this way. Bank 1 stays at -0.123 ns, inside the bound. Run 29's
+core_clk skew on the slow extraction is 0.551 ns against the 0.6 ns limit, and its insertion
+delay 2.177 ns.
