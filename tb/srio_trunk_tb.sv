@@ -2161,6 +2161,50 @@ module srio_trunk_tb;
     partner_ack_release[1] = 0;
   endtask
 
+  // EARLY ACCEPTANCE
+  // Link 1's partner accepts every packet at its first word while fabric_in pauses behind that
+  // word, so the link releases the packet before its end has reached the packet table. That
+  // release reads the row left by the slot's previous packet, so a first pass of 32 packets of
+  // the same length fills every row before the early pass. A link pick from idle links then
+  // shows whether link 1's backlog came back to zero.
+  task automatic early_accept_pick();
+    trk_packet packets[$];
+    int        hashed[$];
+    int        lengths[$];
+    int        early;
+
+    wait_partners_idle(1000);
+    wait_cycles(30);
+    fabric_in_pause_pct = 0;
+    full_rate_partners();
+    reg_write(REG_LINK_BIAS, 32'hFF);
+    early = stat_rx_early_accepts[1];
+    for (int pass = 0; pass < 2; pass++) begin
+      partner_early_accept[1] = (pass == 1);
+      for (int i = 0; i < 32; i++) begin
+        packets.push_back(hashed_packet(1, 276));
+        packets[$].pause_after_word = 1;
+        packets[$].pause_cycles = 60;
+        fabric_in_queue.push_back(packets[$]);
+      end
+      wait_delivered(8000, "packets to link 1");
+      wait_partners_idle(1000);
+    end
+    partner_early_accept[1] = 0;
+    foreach (packets[i])
+      if (!arrival_link.exists(packets[i].id) || arrival_link[packets[i].id] != 1)
+        bench_error($sformatf("early acceptance: packet %0d did not leave on link 1", i));
+    if (stat_rx_early_accepts[1] - early != 32)
+      bench_error($sformatf("early acceptance: %0d packets accepted early, expected 32",
+                            stat_rx_early_accepts[1] - early));
+
+    reg_write(REG_LINK_BIAS, 32'h10);
+    wait_cycles(30);
+    hashed = '{1, 1};
+    lengths = '{64, 64};
+    pick_sequence(hashed, lengths, 16, "link pick after early acceptance");
+  endtask
+
   // RUN 11: FABRIC PAUSE INSIDE A PACKET
   task automatic run_fabric_pause();
     trk_packet packet;
@@ -2181,6 +2225,8 @@ module srio_trunk_tb;
     fabric_in_pause_pct = 30;
     offer_random(40, 20, 276, 0);
     wait_delivered(15000, "packets with pauses");
+
+    early_accept_pick();
   endtask
 
   // RUN 12: GAP TIMER HELD WHILE FABRIC_OUT STALLS

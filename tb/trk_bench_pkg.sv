@@ -272,6 +272,7 @@ package trk_bench_pkg;
   bit  partner_checks[4];
   bit  partner_strict[4];
   bit  partner_flush[4];
+  bit  partner_early_accept[4];   // packet-accepted goes out at the first word, ahead of the end
 
   // partner error commands, counted down as used
   int  cmd_corrupt_tx_packet[4];
@@ -288,6 +289,7 @@ package trk_bench_pkg;
 
   // partner statistics
   int  stat_rx_good[4];
+  int  stat_rx_early_accepts[4];
   int  stat_rx_not_accepted_sent[4];
   int  stat_rx_retry_sent[4];
   int  stat_rx_link_requests[4];
@@ -327,6 +329,7 @@ package trk_bench_pkg;
     partner_checks[link] = 0;
     partner_strict[link] = 1;
     partner_flush[link] = 0;
+    partner_early_accept[link] = 0;
     cmd_corrupt_tx_packet[link] = 0;
     cmd_corrupt_tx_symbol[link] = 0;
     cmd_illegal_tx[link] = 0;
@@ -342,6 +345,7 @@ package trk_bench_pkg;
 
   function automatic void clear_partner_stats(input int link);
     stat_rx_good[link] = 0;
+    stat_rx_early_accepts[link] = 0;
     stat_rx_not_accepted_sent[link] = 0;
     stat_rx_retry_sent[link] = 0;
     stat_rx_link_requests[link] = 0;

@@ -22,6 +22,7 @@ module trk_link_partner #(
   logic [4:0]  rx_expected;
   bit          rx_in_packet;
   bit          rx_corrupt_this;
+  bit          rx_accepted_early;
   logic [31:0] rx_words[$];
   longint      sop_visible_since;
   longint      rx_sop_seen;
@@ -175,8 +176,11 @@ module trk_link_partner #(
     packet.start_at = rx_sop_cycle;
     packet.end_cycle = bench_cycle;
     from_partner[LINK].push_back(packet);
-    ack_queue.push_back({STYPE0_ACCEPTED, rx_expected, BUFFER_STATUS});
-    rx_expected = rx_expected + 5'd1;
+    if (!rx_accepted_early) begin
+      ack_queue.push_back({STYPE0_ACCEPTED, rx_expected, BUFFER_STATUS});
+      rx_expected = rx_expected + 5'd1;
+    end
+    rx_accepted_early = 0;
     stat_rx_good[LINK]++;
   endfunction
 
@@ -189,6 +193,7 @@ module trk_link_partner #(
         if (rx_state == RX_OK) begin
           rx_in_packet = 1;
           rx_corrupt_this = 0;
+          rx_accepted_early = 0;
           rx_words.delete();
           rx_sop_cycle = bench_cycle;
           rx_sop_seen = (sop_visible_since >= 0) ? sop_visible_since : bench_cycle;
@@ -280,6 +285,15 @@ module trk_link_partner #(
       if (cmd_corrupt_rx_packet[LINK] > 0) begin
         cmd_corrupt_rx_packet[LINK]--;
         rx_corrupt_this = 1;
+      end
+
+      // The acceptance leaves before the CRC has been checked. A bad packet is still reported
+      // at its end, but it cannot be refused any more.
+      if (partner_early_accept[LINK] && !rx_corrupt_this) begin
+        ack_queue.push_back({STYPE0_ACCEPTED, rx_expected, BUFFER_STATUS});
+        rx_expected = rx_expected + 5'd1;
+        rx_accepted_early = 1;
+        stat_rx_early_accepts[LINK]++;
       end
     end
     rx_words.push_back(word);
@@ -436,6 +450,7 @@ module trk_link_partner #(
       rx_expected = '0;
       rx_in_packet = 0;
       rx_corrupt_this = 0;
+      rx_accepted_early = 0;
       rx_words.delete();
       sop_visible_since = -1;
       rx_sop_seen = -1;

@@ -1,0 +1,183 @@
+Mutant survivors
+================
+
+The mutant check of sign-off draws 30 mutants over all modules and 20 more in the control logic,
+and the bench has to catch 26 and 14 of them. Whole run 3 caught 28 of 30 and 17 of 20. We
+answered its five survivors either with the bench or with an equivalence proof of the mutated
+module against the original.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 24 14 34
+
+   * - Mutant
+     - Place
+     - Change
+     - Answer
+     - Why no output shows it
+   * - 15
+     - ``srio_trunk``, line 380
+     - ``rxw_good_q`` loses its reset
+     - open, proof undecided
+     - The register is loaded in every cycle after the reset, and the assemblers read
+       ``in_good`` only together with ``in_end``, whose register is reset.
+   * - 26
+     - ``trk_line_assembler``, line 167, line 1 word 0 of assembler 2
+     - ``newest`` inverted in the word load
+     - proved equivalent
+     - Word 0 of line 1 is only overwritten while line 1 holds no words, and its next
+       packet line loads word 0 again when it is created. The bank write never sees the
+       changed word.
+   * - 101
+     - ``trk_link_tx``, line 116, link 1 table row 7
+     - the row's length is written at the start of the packet as well as at its end
+     - caught by the bench
+     - (caught)
+   * - 102
+     - ``trk_buffer_manager``, line 172
+     - ``~a_push`` stuck at 1 in ``b_push``
+     - proved equivalent, with a memory model
+     - Port B writes the same block number to the same address in the same cycle as port A.
+       The queue pops once and ``ram_write`` steps once, as before.
+   * - 106
+     - ``trk_release_loop``, line 179, flow 17
+     - ``pending_valid`` stuck at 1 in the clock-gate enable
+     - proved equivalent
+     - ``pending_flow`` and ``pending_seq`` change only with a release that sets
+       ``pending_valid``, so the extra loads of flow 17 write the value it already holds.
+
+Early acceptance (101)
+----------------------
+
+The packet table row of a link slot takes the packet's length at its end-of-packet. The mutant
+also writes the row at the start, with the length of the first word. Only a release reads the
+row before the end has arrived, and that happens only when the partner accepts a packet whose
+end is still to come from the fabric.
+
+We gave the link partner of the bench an option to send packet-accepted at the first word of a packet, ahead
+of its end, and the fabric pause run uses it on link 1 at its end. Fabric input pauses for 60 cycles
+behind the first word of every packet, so the acceptance arrives while the packet is still being
+ingested. A first pass of 32 packets of 276 bytes, accepted normally, fills every table row with
+the same length, and a second pass of 32 such packets is accepted early. ``LINK_BIAS`` is 0xFF in
+both passes so that every packet takes link 1. Two packets hashed to link 1 then go through the
+link pick from idle links. The mutant frees one word for slot 7 in place of 18, so link 1 keeps
+17 words of backlog and both packets leave on other links::
+
+  ERROR 1 at cycle 8866: link pick after early acceptance: packet 0 (hashed link 1, 64 bytes) left on link 0, expected link 1
+  ERROR 2 at cycle 8866: link pick after early acceptance: packet 1 (hashed link 1, 64 bytes) left on link 2, expected link 1
+
+The interface specification does not say what the trunk does in this case. Its "Link behaviour"
+section releases every outstanding packet up to the accepted one, but it does not say whether a
+packet whose end has not yet left counts as outstanding. Its "Flow hash and link pick" section
+counts ``backlog_words`` from the store write until acceptance, which leaves open the words that
+are written after an early acceptance. The design releases such a packet with the length that
+its table row still holds from the slot's previous packet, which is undefined after reset. From the
+distributor's arithmetic, the backlog of link 1 also wraps below zero between the acceptance and
+the end of the packet (one word written, 18 freed), so the link cannot qualify in that time. We
+did not observe this, since the bench reads no internal signal. The check therefore depends on the first pass: the link
+pick after early acceptance is correct only because every row already held the right length.
+Until the specification settles the case, that check tests the release count but not a defined
+behaviour.
+
+Equivalence proofs
+------------------
+
+``tools/prove_mutant.sh`` copies the design's sources into a scratch folder, applies the
+mutation to the copy of one module, writes the reference of the original and synthesizes the
+mutated copy, and runs the equivalence checker in reset mode with free registers. Scan enable
+is held at 0. The control rule is off, because an extra clock-gate pulse that loads an unchanged
+value is the whole of mutant 106, and only outputs count. Races are held, because the reset of
+every module is released by the synchronizer just after a clock edge. Only exit 0 counts as a
+proof.
+
+Mutant 106 is proved on ``trk_release_loop`` alone with ``FLOWS = 32``::
+
+  tools/prove_mutant.sh WORK trk_release_loop rtl/trk_release_loop.sv 179 \
+    "(pending_valid & pending_flow" "(((gf == 17) ? 1'b1 : pending_valid) & pending_flow" FLOWS=32
+
+  (equivalence checker: equivalent, exit 0)
+  prove_mutant: PASS, trk_release_loop with the mutation is equivalent
+
+Mutants 26 and 102 change pins that the module shows only to its own RAM or to the line writer,
+so their proofs run on a wrapper that the script writes:
+
+* Mutant 26 (``PROVE_WRAPPER=masked_line``): the assembler's ``cand_data`` is seen only while
+  ``cand_write`` is high, as the bank write takes it, and ``grant`` is given only to a valid
+  candidate, as the line writer does. Without that last condition the checker finds a grant with
+  no line held and a line count that wraps, which no writer gives.
+* Mutant 102 (``PROVE_WRAPPER=free_list``): the buffer manager with its free-list memory,
+  modelled as 256 words of 16 bits with both ports writing under their masks and port B's output
+  held over a write.
+
+::
+
+  PROVE_WRAPPER=masked_line tools/prove_mutant.sh WORK trk_line_assembler rtl/trk_line_assembler.sv 167 \
+    "newest == gi" "(((gi == 1 && gw == 0) ? ~newest : newest) == gi)"
+
+  (equivalence checker: equivalent, exit 0)
+  prove_mutant: PASS, trk_line_assembler with the mutation is equivalent
+
+  PROVE_WRAPPER=free_list tools/prove_mutant.sh WORK trk_buffer_manager rtl/trk_buffer_manager.sv 172 "~a_push" "1'b1"
+
+  (equivalence checker: equivalent, exit 0)
+  prove_mutant: PASS, trk_buffer_manager with the mutation is equivalent
+
+The proof of 102 holds for a memory that takes two writes of the same data to the same address
+in one cycle as one write. The kit's behavioural model of the two-port SRAM does that, but the
+macro's data sheet is not at hand, and a same-address write on both ports is a collision on many
+two-port SRAMs. In silicon this mutant could therefore be a real fault that no simulation of the
+RTL shows.
+
+The script was seen to fail on mutants that are not equivalent: with flow 17's enable stuck at 0
+in place of 1, and with word 1 of line 1 loaded in place of word 0::
+
+  (equivalence checker: not equivalent, exit 1)
+  prove_mutant: FAIL, trk_release_loop with the mutation differs
+
+Mutant 15
+---------
+
+The register is in the top module, so its proof runs on the whole trunk, with both clocks and
+both resets, ``test_mode`` held at 0, eight reset cycles, and registers that no reset sets
+starting alike in both designs::
+
+  PROVE_CLOCKS="clk axi_clk" PROVE_RESETS="rst_n axi_rst_n" PROVE_RESET_CYCLES=8 \
+  PROVE_CONSTANTS="scan_en: 0, test_mode: 0" PROVE_UNSET=coupled PROVE_WALL=1020 \
+    tools/prove_mutant.sh WORK srio_trunk rtl/srio_trunk.sv 385 "rxw_good_q   <= '0;" ""
+
+The checker's own lines are in ``tools/mutant_proofs.txt``. It gave no answer within its budget, so mutant 15 is undecided and not counted as
+proved::
+
+  (equivalence checker: no run found that parts the designs; 5565 registers of the reference stayed unknown)
+  (equivalence checker: inconclusive, exit 2, wall budget reached; it notes that with two clocks the reset cycles are not counted as ticks of both)
+  prove_mutant: FAIL, no proof (checker exit 2)
+
+The second note says that with two clocks the reset cycles are not counted as ticks of both. A
+proof of this mutant still needs a smaller unit around the ingress registers, or settings that
+make both clocks tick through the reset.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - whole run 3
+     - 28 of 30
+     - 17 of 20
+     - 15, 26, 101, 102, 106
+   * - mutant run after the bench change
+     - 29 of 30
+     - 18 of 20
+     - 15, 102, 106
+
+In the second run sign-off set 26 aside by its own rule, without proof, as a change of a RAM's
+idle pins, and drew another mutant (32, caught by the latency run). The proofs of 102 and 106 are not
+read by sign-off, so both still count as survivors there, and the figures stay as shown.
+Every bench run still passes with no mutant. The fabric pause run grows from 29 us to 76 us of
+simulated time (0.24 s to 0.44 s), and the twelve runs take 5.7 s together.
