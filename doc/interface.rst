@@ -499,7 +499,7 @@ ignore writes. AW and W may come in either order or together.
    * - 0x040 + 4n
      - LINK_STATUS n
      - RO
-     - 
+     - 0
      - 4:0 next transmit ackID, 12:8 oldest unaccepted ackID, 20:16 receive expected ackID,
        24 link up, 25 enabled, 26 input-retry-stopped, 27 input-error-stopped, 28 waiting for
        link-response, 29 partner's restart symbol seen, 30 partner's done received,
@@ -637,7 +637,9 @@ ended:
 * Every enabled link restarts its transmitter as at link start. A packet in progress is ended
   with stomp, every held packet is released from the store and counts in ``TX_LOST``, and
   link-request/input-status is sent. The link is down until its link-response arrives, and
-  it takes that ackID as its next one.
+  it takes that ackID as its next one. A packet that the C3 rule below already sent again and
+  counted is counted again when this release drops it, so in a restart that follows a
+  link-request exchange ``TX_LOST`` can count a packet twice.
 
 After this, nothing the responder sends carries a sequence stamped before the restart, so the
 initiator can tell old packets from new ones by their position relative to the responder's first
@@ -704,8 +706,9 @@ restarting end is up, and clears whenever the end receives an acknowledge or a d
 expires the end ends the restart as if every awaited symbol had arrived, counts in
 ``RESTART_TIMEOUTS`` and sets ``RESTART_STATUS`` bit 2. This covers a partner that does not take
 part (a partner that never answers a request) and a link enabled at one end only. Packets
-stamped before the restart can then arrive late and be dropped as such, so the timeout is a
-fallback and never part of normal operation.
+stamped before the restart can still arrive after a timeout. Such a packet can be delivered
+among new ones of its flow, or make a new one look late so that the new one is dropped. The
+timeout is therefore a fallback and never part of normal operation.
 
 Special cases
 ~~~~~~~~~~~~~
@@ -725,6 +728,13 @@ Special cases
 * A request at a running end always starts a new restart, in which that end again flushes and
   releases its held packets. Because every request on a link comes before the done on it, this
   happens only after a further core reset of the partner.
+* Two cases end a responder's restart too early: a link that is enabled at the initiator while
+  it is still disabled at the responder, and a second core reset of the initiator while the
+  responder still restarts. The responder then runs, and when the initiator's next request
+  reaches it, it restarts again and loses what it took from ``fabric_in`` in between. Software
+  must therefore enable the same links at both ends before either end takes traffic, and must
+  not reset an end again before its previous restart has ended (``RESTART_STATUS`` bit 0 low).
+  A fourth command that would end both roles together is not built in this version.
 * The C3 rule of the link layer stays as it is. The running end adopts the link-response ackID
   of a reset partner, sends every held packet again and counts those already sent in ``TX_LOST``.
   The initiator discards those packets, and the responder's link restart then releases the rest.
