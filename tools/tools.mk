@@ -91,10 +91,20 @@ SRAM_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 XCHECK_NETLIST ?=
 XCHECK_DESIGN = $(if $(XCHECK_NETLIST),-nospecify $(XCHECK_NETLIST),$(SYNTH_RTL))
 
-.PHONY: reset-xcheck
+XCHECK_DEFINES ?=
+
+.PHONY: reset-xcheck reset-xcheck-bad
 reset-xcheck:
-	poppy sim --top reset_xcheck_tb -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
+	poppy sim --top reset_xcheck_tb -DFUNCTIONAL $(XCHECK_DEFINES) $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
 	  $(SRAM_MODELS) $(XCHECK_DESIGN) tests/cases/reset_xcheck_tb.sv | tail -n 5
+
+# With axi_rst_n never driven the AXI slave's outputs stay unknown, and the check must fail.
+reset-xcheck-bad:
+	@if $(MAKE) --no-print-directory reset-xcheck XCHECK_DEFINES=-DXCHECK_BAD; then \
+	  echo "reset-xcheck-bad: FAIL, the check passed with axi_rst_n never driven"; exit 1; \
+	else \
+	  echo "reset-xcheck-bad: PASS, the check failed on the bad input"; \
+	fi
 
 # SCAN SHIFT
 # Each chain of the stitched netlist must return a random, an all-zero and an all-one pattern
