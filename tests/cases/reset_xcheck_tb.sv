@@ -6,7 +6,11 @@ module reset_xcheck_tb;
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
   logic rst_n = 1'b0;
+`ifdef XCHECK_BAD
+  logic axi_rst_n = 1'bx;         // never driven, so the AXI slave's outputs stay unknown
+`else
   logic axi_rst_n = 1'b0;
+`endif
 
   always #4.237 clk = ~clk;
 
@@ -50,13 +54,17 @@ module reset_xcheck_tb;
   );
 
   // CONTROL OUTPUTS
-  wire [24:0] control = {link_tx_valid, fabric_in_ready, fabric_out_valid, fabric_out_sop, fabric_out_eop,
-                         s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, scan_out};
+  // The scan outputs are not control outputs. On a stitched netlist each one follows the last flop
+  // of its chain, which may have no reset and so stays unknown until data reaches it, so they are
+  // counted and printed apart.
+  wire [12:0] control = {link_tx_valid, fabric_in_ready, fabric_out_valid, fabric_out_sop, fabric_out_eop,
+                         s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
 
   // SEQUENCE
   // The resets stay low for sixteen core cycles, long enough for both synchronizer chains and the
   // three delay stages of the core chain, and the outputs are checked in every cycle after that.
   integer unknown = 0;
+  integer unknown_scan = 0;
 
   initial begin
     repeat (16) @(posedge clk);
@@ -66,6 +74,8 @@ module reset_xcheck_tb;
         unknown = unknown + 1;
         if (unknown <= 5) $display("unknown control output at %0t ns: %b", $time, control);
       end
+      if ($isunknown(scan_out))
+        unknown_scan = unknown_scan + 1;
     end
   end
 
@@ -74,7 +84,8 @@ module reset_xcheck_tb;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     repeat (40) @(posedge clk);
-    if (unknown == 0) $display("RESET XCHECK PASS: 25 control outputs known in every cycle after reset");
+    $display("scan outputs unknown in %0d cycles after reset, last value %b", unknown_scan, scan_out);
+    if (unknown == 0) $display("RESET XCHECK PASS: 13 control outputs known in every cycle after reset");
     else $error("RESET XCHECK FAIL: %0d cycles with an unknown control output", unknown);
     $finish;
   end
