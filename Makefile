@@ -209,11 +209,12 @@ picture: $(FINAL)/$(DESIGN).gds
 # Everything from the checkout to the GDS, then the sign-off command and the project's own checks
 # on that layout. Each part runs whatever the others gave, and any failure fails the target.
 SIGNOFF_OUT := $(BUILD)/signoff/whole
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
 	@status=0; \
-	  signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	  signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v SCAN_DIR=$(FINAL)/scan || status=1; \
 	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FINAL)/$(DESIGN).v || status=1; \
