@@ -46,3 +46,52 @@ Setup at the slow corner is +0.127 ns, and
 static IR drop is 0.09% on VDD and 0.15% on VSS with the supplies fed at the block's TopMetal1
 pins. The hold miss is recorded in ``eco-port-hold.rst``. Not run to the end: extra DRC rule
 groups 0 and 4, goals and record.
+
+Whole sign-off run 4
+--------------------
+
+Whole run 4 judged layout run 28 (commit 7f95f50, RTL of commit f095519) with the kit's extra DRC
+rule groups left out, as the release bars do for a block of over 10,000 cells. It was run from a
+scratch checkout of that commit beside the build, so ``lock`` had no locked folder to compare
+and printed N/A; every other check ran. It took 41 minutes on eight jobs and ended in SIGNOFF
+PASS, and its figures were recorded in ``runs/signoff.csv`` (``--record``):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 722 s
+   PASS  electrical   19 of 19 items passed, 672 s
+   PASS  ir           2 of 2 items passed, 1745 s
+   PASS  lvs          13 of 13 items passed, 2005 s
+   PASS  drc          3 of 3 items passed, 2457 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS srio_trunk: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run 3 (layout run 25)
+     - Whole run 4 (layout run 28)
+   * - setup slack, slow
+     - +0.127 ns
+     - +0.085 ns
+   * - hold slack, fast
+     - -0.026 ns
+     - +0.092 ns
+   * - power, workload at typical
+     - 60.2 mW (summed from its instance table)
+     - 60.3 mW (clock 12.0, registers 26.6, logic 10.0, macros 11.7, leakage 0.022)
+   * - static IR drop, worst rail
+     - 0.15%
+     - 0.15%
+   * - DRC
+     - extra groups 0 and 4 unfinished
+     - clean without the extra groups
+   * - mutants, all and control
+     - 28 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+
+Not checked in this run: the locked limits against the lock folder (checked in CI), the kit's
+extra DRC groups, and the project's own scripts, which ran on layout run 29 instead.
