@@ -266,3 +266,12 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - 1.483 mm2, 58.11%
+   * - whole 4
+     - sign-off of run 28, extra DRC groups left out
+     - sign-off, SIGNOFF PASS
+     - +0.085
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - as run 28
