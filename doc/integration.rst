@@ -230,7 +230,13 @@ AXI slave. In ``test_mode`` both pins drive their reset nets directly.
      - The AXI slave returns to idle between whole accesses. A request already passed to the
        registers completes or not as a whole. Traffic and configuration are untouched.
 
-A core reset at one end does not yet restart the trunk (see the open items).
+Every core reset ends with a trunk restart with the far end (*Lenzspitze-TRK interface*, Trunk
+restart), in which both ends return every flow to sequence 0. The chip must hold ``rst_n`` low for
+at least 128 ``clk`` cycles (1.085 us), and a link's flight time through both PCS and SerDes, one
+way, must stay under that, so that nothing sent before the reset is still on a link when the
+first link starts again. Software must enable the same links at both ends before either end takes
+traffic, and must not reset an end again before its previous restart has ended
+(``RESTART_STATUS`` bit 0 low).
 
 Scan
 ----
