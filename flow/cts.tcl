@@ -120,6 +120,43 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew -max_skew $clock_max_skew \
   -apply_ndr none -no_timing
 
+# PORT BUFFERS
+# Each clock port feeds one buffer that stands straight above it, input pin over the pin, on a
+# fixed site and row, so that the trunk leaves the port upright on Metal4. Left to the tree
+# builder, the core clock's root stood 100 um along the edge from its pin, and the router ran the
+# port net along the die edge at single width.
+proc port_buffer_location {port master} {
+  set pin_box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+  set input_box [[[[ord::get_db] findMaster $master] findMTerm A] getBBox]
+  return [list [expr {(([$pin_box xMin] + [$pin_box xMax]) - ([$input_box xMin] + [$input_box xMax])) / 2.0 / $::dbu}] \
+    [expr {[$pin_box yMax] / double($::dbu) + 20.0}]]
+}
+proc fix_port_buffer {port} {
+  set net [[$::block findBTerm $port] getNet]
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set pin_box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+  set input_box [[[$buffer getMaster] findMTerm A] getBBox]
+  set site [[lindex [$::block getRows] 0] getSite]
+  set core [$::block getCoreArea]
+  set column [expr {round((([$pin_box xMin] + [$pin_box xMax]) / 2.0 - ([$input_box xMin] + [$input_box xMax]) / 2.0 -
+    [$core xMin]) / [$site getWidth])}]
+  set x [expr {[$core xMin] + $column * [$site getWidth]}]
+  set floor [expr {[$pin_box yMax] + round(20.0 * $::dbu)}]
+  foreach row [$::block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y >= $floor && (![info exists port_row] || $y < [lindex [$port_row getOrigin] 1])} {
+      set port_row $row
+    }
+  }
+  $buffer setOrient [$port_row getOrient]
+  $buffer setLocation $x [lindex [$port_row getOrigin] 1]
+  $buffer setPlacementStatus FIRM
+}
+
+insert_buffer -net clk -buffer_cell $clock_root_buffer -location [port_buffer_location clk $clock_root_buffer] \
+  -buffer_name clk_port_buffer -net_name clk_port_net
+fix_port_buffer clk
+
 # TREE BALANCE
 # The two clocks are timed as one synchronous pair, so the small axi_clk tree is delayed at its
 # root until its registers' mean late arrival meets that of core_clk.
@@ -136,12 +173,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set root_net [[$block findBTerm axi_clk] getNet]
-# The delay buffers stand straight above the port, input pin over the pin, so that the trunk
-# leaves the port upright on Metal4 and the router has no need to taper it along the die edge.
-set pin_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
-set input_box [[[[ord::get_db] findMaster $balance_buffer] findMTerm A] getBBox]
-set delay_location [list [expr {(([$pin_box xMin] + [$pin_box xMax]) - ([$input_box xMin] + [$input_box xMax])) / 2.0 / $dbu}] \
-  [expr {[$pin_box yMax] / double($dbu) + 20.0}]]
+set delay_location [port_buffer_location axi_clk $balance_buffer]
 set core_mean [mean_arrival core_clk]
 set gap [expr {$core_mean - [mean_arrival axi_clk]}]
 utl::report [format "Mean arrivals: core_clk %.3f ns, axi_clk %.3f ns earlier" $core_mean $gap]
@@ -154,27 +186,7 @@ while {$gap > $balance_step / 2.0 && $stages < 20} {
   incr stages
 }
 utl::report [format "axi_clk delayed by %d buffers, mean arrivals %.3f ns apart" $stages $gap]
-
-# The buffer at the port is fixed on the site and row that put its input straight above the pin,
-# because legalization and mirroring would otherwise move the input aside and the router would
-# leave the port along the die edge at single width.
-set port_load [lindex [$root_net getITerms] 0]
-set port_buffer [$port_load getInst]
-set site [[lindex [$block getRows] 0] getSite]
-set core [$block getCoreArea]
-set column [expr {round((([$pin_box xMin] + [$pin_box xMax]) / 2.0 - ([$input_box xMin] + [$input_box xMax]) / 2.0 -
-  [$core xMin]) / [$site getWidth])}]
-set x [expr {[$core xMin] + $column * [$site getWidth]}]
-set floor [expr {[$pin_box yMax] + round(20.0 * $dbu)}]
-foreach row [$block getRows] {
-  set y [lindex [$row getOrigin] 1]
-  if {$y >= $floor && (![info exists port_row] || $y < [lindex [$port_row getOrigin] 1])} {
-    set port_row $row
-  }
-}
-$port_buffer setOrient [$port_row getOrient]
-$port_buffer setLocation $x [lindex [$port_row getOrigin] 1]
-$port_buffer setPlacementStatus FIRM
+fix_port_buffer axi_clk
 
 # SRAM CAPTURE LEAVES
 # The retransmit stores' capture flops have no gate, and the tree spreads them over several
