@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed twice before RTL. Each review worked concrete cases through the
 requirements and the plan and reported each fault with its failing case. The first
-review gave eleven findings (F1 to F11) and the second six cases (C1 to C6). Every entry below
-was fixed in the plan or the specification before RTL, except C2, whose rule is written down
-but not built.
+review gave eleven findings (F1 to F11) and the second six cases (C1 to C6). Every entry of
+these two was fixed in the plan or the specification before RTL, except C2, the trunk restart
+after a core reset at one end, which was built later. That change was reviewed the same way
+before its RTL (R1 to R6, at the end of the table).
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -120,9 +121,11 @@ buffer manager cycle by cycle), both run by ``make model``.
      - After a core reset at one end the far end still expects X100 and drops X0 to X99 as
        late, and the reset end drops 212 packets of the other direction.
      - high
-     - Not built. The planned rule is a trunk restart exchange in which both ends discard
-       packets in flight and clear the transmit and expected sequences of every flow.
-     - listed miss in ``+test=core_reset``
+     - A core reset ends with a trunk restart (*Lenzspitze-TRK interface*, Trunk restart):
+       request, acknowledge and done symbols on every link, after which both ends start every
+       flow at sequence 0 and nothing stamped before the restart is delivered after it.
+     - ``link_reseq.m`` (core reset at either end); ``+test=core_reset`` (each end alone in
+       mid-traffic, both ends, C2 step by step)
    * - C3
      - The partner's core is reset while we have ackIDs 14 to 16 outstanding. Its
        link-response gives 0, which lies outside our range, and that direction stops.
@@ -155,3 +158,47 @@ buffer manager cycle by cycle), both run by ``make model``.
      - The AXI slave reads the second stage. The core enters reset three core cycles later
        and the slave resumes only after the core has left reset.
      - ``+test=core_reset``, ``+test=axi_reset`` with accesses at both reset edges
+   * - R1
+     - A link is enabled at the reset end but not yet at the far end. The far end ends its
+       restart on the links it has, runs, and later, when the link is enabled there, takes the
+       reset end's repeated request for a new reset and loses what it took in between.
+     - medium
+     - Not built: a fourth command that ends both roles together was proposed. The
+       specification makes it a rule for software to enable the same links at both ends
+       before either takes traffic.
+     - stated as a limit in the specification (Trunk restart, Special cases); no bench case
+   * - R2
+     - A second core reset of the reset end while the far end still restarts lets the far end
+       end on a done of the first run and lose packets when the second run's request arrives.
+     - medium
+     - Not built, as R1. Software must not reset an end again before its previous restart
+       has ended (``RESTART_STATUS`` bit 0 low).
+     - stated as a limit in the specification; the model leaves out a second reset
+   * - R3
+     - Packets already sent again under the C3 rule are counted in ``TX_LOST`` a second time
+       when the restart releases them.
+     - low
+     - Kept, and stated in the specification, because the count then matches what each rule
+       did to the store.
+     - specification text only
+   * - R4
+     - After a restart that ended by its timer, stale packets are not always dropped as late:
+       one can be delivered among new packets of its flow, or push a new one out as late.
+     - low
+     - The specification now says so, and the timeout stays a fallback.
+     - specification text only
+   * - R5
+     - The integration notes still said the trunk did not restart, and gave the chip no
+       minimum reset length.
+     - low
+     - The notes give the 128-cycle minimum (1.085 us), the flight-time bound and the rules
+       for software.
+     - integration notes
+   * - R6
+     - ``LINK_STATUS`` had no reset value, and a packet released but not started on
+       ``fabric_out`` when a request arrives had no stated outcome.
+     - low
+     - The register table gives 0. The packet leaves on ``fabric_out`` before the restart
+       ends, because the end waits for the egress side to be idle.
+     - register table; ``+test=core_reset``
+

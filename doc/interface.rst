@@ -617,8 +617,9 @@ and as the *responder* when a running end receives a request. While an end is re
 * ``fabric_in_ready`` is low. A responder first takes the rest of a packet whose first word it
   has already taken, and that packet is released from the store like the others.
 * No packet is sent on any link. Control symbols and link-layer answers go on as usual.
-* ``fabric_out`` completes a packet it has already started and then stays idle, because the
-  reorder buffer takes nothing in.
+* ``fabric_out`` completes every packet that the release loop has already picked, started on
+  ``fabric_out`` or not, and then stays idle, because the reorder buffer takes nothing in. The
+  restart ends only after the last of these has left.
 * The gap timer is held at 0.
 
 Starting a restart
