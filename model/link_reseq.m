@@ -23,6 +23,9 @@ const
   ADOPT_AFTER_RESET  : true;                    -- false: a running end never adopts a new ackID
   LINK_FAULTS        : true;                    -- corrupted symbols, link disable, link-layer reset of B
   CORE_RESETS        : false;                   -- core reset of A, of B or of both (run separately)
+  RESET_BOTH         : true;                    -- false: no core reset of both ends together
+  RESET_WINDOW       : false;                   -- true: core resets only between the first and second stamp
+  LINKS_UP           : false;                   -- true: every link starts up, its link start done
 
 type
   link_t   : 0..LINKS-1;
@@ -329,6 +332,13 @@ begin
   tx[l].base := (tx[l].base + n) % ACKIDS;
 end;
 
+-- A link-response sets base when a link starts after a restart, so base is read only once the
+-- link runs or has packets outstanding.
+function offset(l : link_t; a : ackid_t) : ackid_t;
+begin
+  return (a + ACKIDS - tx[l].base) % ACKIDS;
+end;
+
 procedure tx_stop(l : link_t);
 begin
   if tx[l].in_packet then
@@ -512,6 +522,7 @@ begin
         tx_drop_held(l);
         tx_stop(l);
         tx[l].mode := TX_START;
+        undefine tx[l].base;
         tx[l].request := true;
       end;
     end;
@@ -552,6 +563,21 @@ begin
   end;
 end;
 
+-- Only an initiator at B throws packets away until the partner's first restart symbol, and
+-- only an initiator waits for requests. Elsewhere seen and requested keep their cleared value,
+-- so that states differing in them alone are merged.
+function discards_until_seen(e : end_t) : boolean;
+begin
+  return e = END_B & ends[e].initiator;
+end;
+
+procedure mark_seen(e : end_t; l : link_t);
+begin
+  if discards_until_seen(e) then
+    ends[e].link[l].seen := true;
+  end;
+end;
+
 procedure link_request_seen(e : end_t; l : link_t);
 begin
   ends[e].link[l].fresh := false;
@@ -563,15 +589,17 @@ begin
   if ends[e].mode = RUNNING then
     start_episode(e);
   end;
-  ends[e].link[l].seen := true;
+  mark_seen(e, l);
   ends[e].link[l].fresh := true;
-  ends[e].link[l].requested := true;
+  if ends[e].initiator then
+    ends[e].link[l].requested := true;
+  end;
 end;
 
 procedure restart_ack_seen(e : end_t; l : link_t);
 begin
   if ends[e].mode = RESTARTING then
-    ends[e].link[l].seen := true;
+    mark_seen(e, l);
     if ends[e].initiator & !ends[e].link[l].acked then
       ends[e].link[l].acked := true;
       ends[e].link[l].send_done := true;
@@ -582,7 +610,7 @@ end;
 procedure restart_done_seen(e : end_t; l : link_t);
 begin
   if ends[e].mode = RESTARTING then
-    ends[e].link[l].seen := true;
+    mark_seen(e, l);
     ends[e].link[l].done := true;
   end;
 end;
@@ -645,7 +673,7 @@ begin
     end;
     undefine tx[l].held;
     tx[l].count := 0;
-    tx[l].base := 0;
+    undefine tx[l].base;
     tx[l].sent := 0;
     tx[l].in_packet := false;
     tx[l].stomp := false;
@@ -694,7 +722,11 @@ end;
 startstate "links starting after a completed restart"
   for l : link_t do
     tx[l].enabled := true;
-    tx[l].mode := TX_START;
+    if LINKS_UP then
+      tx[l].mode := TX_RUN;
+    else
+      tx[l].mode := TX_START;
+    end;
     undefine tx[l].held;
     tx[l].count := 0;
     tx[l].base := 0;
@@ -702,7 +734,7 @@ startstate "links starting after a completed restart"
     tx[l].in_packet := false;
     tx[l].stomp := false;
     tx[l].restart := false;
-    tx[l].request := true;
+    tx[l].request := !LINKS_UP;
     tx[l].respond := false;
     tx[l].quiet := false;
     btx[l].enabled := true;
@@ -832,20 +864,21 @@ ruleset l : link_t do
     if tx[l].enabled then
       switch s.kind
       case ACCEPTED:
-        k := (s.ackid + ACKIDS - tx[l].base) % ACKIDS;
-        if k < tx[l].sent then
-          tx_accept(l, k + 1);
+        if tx[l].sent > 0 then
+          k := offset(l, s.ackid);
+          if k < tx[l].sent then
+            tx_accept(l, k + 1);
+          end;
         end;
       case RETRY:
-        k := (s.ackid + ACKIDS - tx[l].base) % ACKIDS;
         outstanding := tx[l].sent;
         if tx[l].in_packet then outstanding := outstanding + 1; end;
         if tx[l].mode != TX_RUN then
           -- a link-response is awaited and settles the link
-        elsif k < outstanding then
+        elsif offset(l, s.ackid) < outstanding then
           tx_stop(l);
           tx[l].restart := true;
-          tx[l].sent := k;
+          tx[l].sent := offset(l, s.ackid);
         else
           tx_stop(l);
           tx[l].request := true;
@@ -858,7 +891,6 @@ ruleset l : link_t do
           tx[l].mode := TX_RECOVER;
         end;
       case LINK_RESPONSE:
-        k := (s.ackid + ACKIDS - tx[l].base) % ACKIDS;
         if tx[l].mode = TX_RUN | tx[l].request then
           -- answer to an earlier link-request, already settled or about to be asked again
         elsif tx[l].mode = TX_START then
@@ -866,8 +898,8 @@ ruleset l : link_t do
           tx[l].sent := 0;
           tx[l].mode := TX_RUN;
           after_exchange(END_A, l);
-        elsif k <= tx[l].sent then
-          tx_accept(l, k);
+        elsif offset(l, s.ackid) <= tx[l].sent then
+          tx_accept(l, offset(l, s.ackid));
           tx[l].sent := 0;
           tx[l].mode := TX_RUN;
           after_exchange(END_A, l);
@@ -969,7 +1001,7 @@ ruleset l : link_t do
         assert !rx[l].active "SOP inside a packet";
         if s.ackid != rx[l].expected then
           rx_error(l);
-        elsif ends[END_B].mode = RESTARTING & ends[END_B].initiator & !ends[END_B].link[l].seen then
+        elsif ends[END_B].mode = RESTARTING & discards_until_seen(END_B) & !ends[END_B].link[l].seen then
           -- sent before the partner restarted: accepted and thrown away
           rx[l].active := true;
           rx[l].drop := true;
@@ -1091,7 +1123,7 @@ begin
   deliver(pick);
 end;
 
--- FAULTS
+-- LINK FAULTS
 
 ruleset l : 0..0; i : 0..CHANNEL-1; data : boolean do
   rule "corrupt a symbol toward B"
@@ -1162,6 +1194,8 @@ ruleset l : 0..0 do
   end;
 end;
 
+-- LINK ENABLE AND CORE RESETS
+
 -- A core reset lasts far longer than a link's flight time, so nothing that the reset end sent
 -- before it is still on its way, on any link, when the first link is enabled again.
 ruleset l : link_t do
@@ -1189,7 +1223,7 @@ ruleset l : link_t do
 end;
 
 rule "core reset at A"
-  CORE_RESETS & faults < FAULTS
+  CORE_RESETS & faults < FAULTS & (!RESET_WINDOW | stamped_count = 1)
 ==>
 begin
   reset_a();
@@ -1197,7 +1231,7 @@ begin
 end;
 
 rule "core reset at B"
-  CORE_RESETS & faults < FAULTS
+  CORE_RESETS & faults < FAULTS & (!RESET_WINDOW | stamped_count = 1)
 ==>
 begin
   reset_b();
@@ -1205,7 +1239,7 @@ begin
 end;
 
 rule "core reset at both ends"
-  CORE_RESETS & faults < FAULTS
+  CORE_RESETS & RESET_BOTH & faults < FAULTS & (!RESET_WINDOW | stamped_count = 1)
 ==>
 begin
   reset_a();

@@ -36,16 +36,31 @@ for model in "$@"; do
   check "$name" "$model"
 
   # The core resets of link_reseq.m take the place of its link faults in a second run, cut to
-  # one flow, two packets, one held packet a link and one symbol in flight each way to stay
-  # inside five minutes.
+  # stay inside five minutes. The link-fault rules name link 0, so they are deleted before the
+  # links become a scalarset.
   if [ "$name" = link_reseq ]; then
     sed -e 's/^\( *LINK_FAULTS *: *\)true;/\1false;/' \
         -e 's/^\( *CORE_RESETS *: *\)false;/\1true;/' \
+        -e 's/^\( *RESET_BOTH *: *\)true;/\1false;/' \
+        -e 's/^\( *RESET_WINDOW *: *\)false;/\1true;/' \
+        -e 's/^\( *LINKS_UP *: *\)false;/\1true;/' \
         -e 's/^\( *FLOWS *: *\)2;/\11;/' \
+        -e 's/^\( *ACKIDS *: *\)4;/\13;/' \
         -e 's/^\( *PACKETS *: *\)3;/\12;/' \
         -e 's/^\( *HELD *: *\)2;/\11;/' \
         -e 's/^\( *CHANNEL *: *\)2;/\11;/' \
+        -e 's/^\( *link_t *: *\)0\.\.LINKS-1;/\1scalarset(LINKS);/' \
+        -e '/^-- LINK FAULTS$/,/^-- LINK ENABLE/{/^-- LINK ENABLE/!d;}' \
         "$model" > "$build/link_reseq_resets.m"
+
+    # A setting that the edits miss would leave a different model to check.
+    edits=$(diff "$model" "$build/link_reseq_resets.m" | grep -c '^>' || true)
+    if [ "$edits" -ne 11 ] || grep -q 'ruleset l : 0\.\.0' "$build/link_reseq_resets.m"; then
+      echo "== link_reseq_resets: $edits of 11 lines changed, or link-fault rules left in" >&2
+      status=1
+      continue
+    fi
+
     check link_reseq_resets "$build/link_reseq_resets.m"
   fi
 done
