@@ -382,6 +382,11 @@ Changes after the freeze:
   outside a packet with packet-not-accepted cause 5, as *Lenzspitze-TRK interface* (Link
   behaviour) states. Two directed cases of the bench failed before it. Synthesis then gives
   55,090 logic cells, and the fixed outline gives 53.09% starting utilization.
+- The trunk restart after a core reset (second review case C2, and the review of the change, R1
+  to R6): a controller beside the reset synchronizers, the trunk-restart symbols in the links, a
+  flush in the resequencer, a sequence clear in the distributor and five new registers.
+  Synthesis then gives 56,738 logic cells, and the fixed outline gives 53.68% starting
+  utilization.
 
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps,
 with the block's supply pins on TopMetal1, and TopMetal2 is left to the chip. The Metal5 straps over
@@ -391,6 +396,16 @@ the macros leave room for signals and for the double-width clock trunks. Static 
 The 128-bit egress path crosses from the east input to the store's write port, and the four 32-bit
 ingress paths cross back to the line assemblers. Every crossing is flop to flop with repeaters and
 no logic at the receiving end, about 1.6 mm.
+
+Power
+-----
+
+Sign-off's power check runs the bench's workload on the final netlist at the typical corner
+(1.20 V, 25 C) with extracted wires. In whole run 4 (layout run 28) the block took 60.3 mW: 12.0 mW
+in the clock tree, 26.6 mW in the registers, 10.0 mW in the other logic and 11.7 mW in the ten
+SRAMs, with 0.022 mW of leakage. Glitch power is left out, because the activity comes from a run
+without cell delays. At that power the static IR drop is 0.15% on the worst rail, fed at the
+block's TopMetal1 pins, a twentieth of the 3% limit.
 
 Verification
 ------------
