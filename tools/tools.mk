@@ -106,6 +106,14 @@ reset-xcheck-bad:
 	  echo "reset-xcheck-bad: PASS, the check failed on the bad input"; \
 	fi
 
+# LINK RESTART UNIT TEST
+# One trk_link against a store model and a small controller model, in four states.
+.PHONY: link-restart-test
+link-restart-test:
+	poppy sim --top trk_link_restart_tb -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
+	  rtl/trk_link_pkg.sv rtl/trk_clock_gate.sv rtl/trk_link_tx.sv rtl/trk_link_rx.sv rtl/trk_link.sv \
+	  tests/cases/trk_link_restart_tb.sv | tail -n 3
+
 # SCAN SHIFT
 # Each chain of the stitched netlist must return a random, an all-zero and an all-one pattern
 # after as many cycles as the stitching log gives it flops. The broken copy shortens one chain,
