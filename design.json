@@ -19,6 +19,7 @@
     "rtl/trk_ram_2p_512x32.sv",
     "rtl/trk_release_loop.sv",
     "rtl/trk_resequencer.sv",
+    "rtl/trk_restart.sv",
     "rtl/trk_ram_1p_512x64.sv",
     "rtl/trk_retry_store.sv",
     "rtl/trk_sync.sv",

@@ -675,6 +675,10 @@ ends. They show in ``LINK_STATUS``.
 The done tells the partner that no further request will follow on that link, so a request that
 arrives at a running end always comes from a new core reset of the partner.
 
+When a request and an acknowledge are due together on a link, the request goes first. Sent the
+other way round, a partner that was reset too could hold every acknowledgement it waits for, end
+its restart before the request reaches it, and then take the request for a new reset.
+
 Packets received on a link while the end is restarting are handled as follows:
 
 * At an initiator, before the first trunk-restart symbol from the partner on that link: the

@@ -28,12 +28,19 @@ module trk_csr #(
   input  logic [3:0][4:0] ev_lost,
   input  logic            ev_gap,
   input  logic            ev_late,
-  input  logic            ev_out_packet
+  input  logic            ev_out_packet,
+
+  input  logic [7:0]      restart_status,
+  input  logic [3:0][2:0] restart_flags,
+  input  logic            ev_restart,
+  input  logic [3:0]      ev_restart_discard,
+  input  logic [2:0]      ev_restart_flush,
+  input  logic            ev_restart_timeout
 );
 
   localparam logic [31:0] ID_VALUE   = 32'h5254_0100;
-  localparam int          COUNTERS   = 20;
-  localparam logic [31:0] STATUS_USED = 32'h1F1F_1F1F;  // defined LINK_STATUS bits
+  localparam int          COUNTERS   = 24;
+  localparam logic [31:0] STATUS_USED = 32'h1F1F_1F1F;  // LINK_STATUS bits driven by the link
 
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_value,
                                               input logic [31:0] new_value,
@@ -56,10 +63,11 @@ module trk_csr #(
   assign hit_gap_timeout = addr == 10'h004;
   assign hit_link_bias   = addr == 10'h005;
 
-  // Counters occupy byte addresses 0x080 to 0x0CC in index order.
+  // Counters occupy byte addresses 0x080 to 0x0DC in index order.
   logic        counter_window;
   logic [4:0]  counter_index;
-  assign counter_window = (addr[11:8] == 4'h0) && (addr[7:6] == 2'b10 || addr[7:4] == 4'hC);
+  assign counter_window = (addr[11:8] == 4'h0) &&
+                          (addr[7:6] == 2'b10 || addr[7:4] == 4'hC || addr[7:4] == 4'hD);
   assign counter_index  = {addr[6], addr[5:2]};
 
   // HANDSHAKE
@@ -140,6 +148,11 @@ module trk_csr #(
       event_amount[17] <= {6'h0, ev_late};
       event_amount[18] <= 7'(ev_lost[0]) + 7'(ev_lost[1]) + 7'(ev_lost[2]) + 7'(ev_lost[3]);
       event_amount[19] <= {6'h0, ev_out_packet};
+      event_amount[20] <= {6'h0, ev_restart};
+      event_amount[21] <= 7'(ev_restart_discard[0]) + 7'(ev_restart_discard[1]) +
+                          7'(ev_restart_discard[2]) + 7'(ev_restart_discard[3]);
+      event_amount[22] <= {4'h0, ev_restart_flush};
+      event_amount[23] <= {6'h0, ev_restart_timeout};
     end
 
   // COUNTERS
@@ -181,9 +194,11 @@ module trk_csr #(
         6'h04: read_value = {12'h0, gap_timeout};
         6'h05: read_value = {24'h0, link_bias};
         6'h06: read_value = {24'h0, 8'(FLOWS)};
+        6'h07: read_value = {24'h0, restart_status};
         6'h10, 6'h11, 6'h12, 6'h13: begin
           read_value = link_status[addr[3:2]] & STATUS_USED;
           read_value[25] = link_enable[addr[3:2]];
+          read_value[31:29] = restart_flags[addr[3:2]];
         end
         default: if (counter_window) read_value = count[counter_index];
       endcase

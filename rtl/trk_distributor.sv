@@ -20,6 +20,10 @@ module trk_distributor #(
   input  logic [3:0]       free_valid,
   input  logic [3:0][4:0]  free_words,
 
+  input  logic             hold,
+  input  logic             sequence_clear,
+  output logic             idle,
+
   output logic             dist_valid,
   output logic [1:0]       dist_link,
   output logic [7:0]       dist_addr,
@@ -36,7 +40,8 @@ module trk_distributor #(
 
   // INPUT REGISTER AND SKID
   // The head register feeds the stage. A word taken while the head is held goes to the skid,
-  // and ready drops for as long as the skid is full.
+  // and ready drops for as long as the skid is full. Under the restart hold, ready stays up
+  // only while a packet is open at the pin.
   logic [WORD_BITS-1:0] pin_word;
   logic [WORD_BITS-1:0] head_word;
   logic [WORD_BITS-1:0] skid_word;
@@ -48,6 +53,8 @@ module trk_distributor #(
   logic                 head_load;
   logic                 skid_load;
   logic                 skid_valid_next;
+  logic                 pin_open;             // packet's first word taken, last word not yet
+  logic                 pin_open_next;
   logic                 head_clk;
   logic                 skid_clk;
 
@@ -57,16 +64,19 @@ module trk_distributor #(
   assign head_load = head_free & (skid_valid | take);
   assign skid_load = take & ~head_free;
   assign skid_valid_next = ~head_free & (skid_valid | take);
+  assign pin_open_next   = take ? ~fabric_in_eop : pin_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid      <= 1'b0;
       skid_valid      <= 1'b0;
+      pin_open        <= 1'b0;
       fabric_in_ready <= 1'b0;
     end else begin
       head_valid      <= ~head_free | skid_valid | take;
       skid_valid      <= skid_valid_next;
-      fabric_in_ready <= ~skid_valid_next;
+      pin_open        <= pin_open_next;
+      fabric_in_ready <= ~skid_valid_next & (~hold | pin_open_next);
     end
   end
 
@@ -134,7 +144,7 @@ module trk_distributor #(
   for (genvar f = 0; f < FLOWS; f++) begin : g_flow
     trk_clock_gate u_gate (
       .clk       (clk),
-      .enable    ((stamp & flow_select[f]) | ~rst_n),
+      .enable    ((stamp & flow_select[f]) | sequence_clear | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (table_clk[f])
     );
@@ -142,8 +152,9 @@ module trk_distributor #(
     logic [8:0] entry;
 
     always_ff @(posedge table_clk[f] or negedge rst_n) begin
-      if (!rst_n) entry <= '0;
-      else        entry <= flow_sequence + 9'd1;
+      if (!rst_n)              entry <= '0;
+      else if (sequence_clear) entry <= '0;
+      else                     entry <= flow_sequence + 9'd1;
     end
 
     assign sequence_table[f] = entry;
@@ -154,6 +165,28 @@ module trk_distributor #(
   logic [3:0][4:0] held;                      // packets held, 0 to 31
   logic [3:0][7:0] write_pointer;
   logic [1:0]      current_link;              // link of the packet in progress
+
+  // RESTART HOLD
+  // Once every stamped packet has left the stage under hold, no packet is stamped until the
+  // hold ends. A first word already taken then waits in the head register, so the sequence
+  // clear never meets a stamp and a responder never waits for a link to qualify.
+  logic in_packet;                            // stamped packet whose last word has not left
+  logic in_packet_next;
+  logic quiet;
+
+  assign in_packet_next = advance ? ~head_eop : in_packet;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_packet <= 1'b0;
+      quiet     <= 1'b0;
+    end else begin
+      in_packet <= in_packet_next;
+      quiet     <= hold & (quiet | ~in_packet_next);
+    end
+  end
+
+  assign idle = quiet & ~dist_valid;
 
   // ELIGIBILITY
   logic [3:0] qualify;
@@ -167,7 +200,7 @@ module trk_distributor #(
   end
 
   assign link_found = |qualify;
-  assign advance    = head_valid & (~head_sop | link_found);
+  assign advance    = head_valid & (~head_sop | (link_found & ~quiet));
 
   // COST COMPARISON
   // Every pair is compared three ways from the registered backlog, once unbiased and once with

@@ -27,7 +27,8 @@ module trk_egress_reader (
   output logic [3:0]      fabric_out_empty,
   output logic [127:0]    fabric_out_data,
   output logic            ev_out_packet,
-  output logic            out_stalled
+  output logic            out_stalled,
+  output logic            idle
 );
 
   // ADDRESS STAGE
@@ -228,5 +229,8 @@ module trk_egress_reader (
       out_stalled   <= fabric_out_valid & ~fabric_out_ready;
     end
   end
+
+  // No packet in any stage and none on fabric_out
+  assign idle = ~address_valid & ~read_valid & ~capture_valid & ~skid_valid & ~fabric_out_valid;
 
 endmodule

@@ -8,6 +8,7 @@ module trk_line_assembler (
   input  logic         in_first,
   input  logic         in_end,
   input  logic         in_good,
+  input  logic         discard,
   input  logic         spare_valid,
   input  logic [7:0]   spare_block,
   input  logic         grant,
@@ -25,7 +26,8 @@ module trk_line_assembler (
   output logic [31:0]  cand_desc_data,
   output logic         spare_take,
   output logic [1:0]   open_packets,
-  output logic [3:0]   open_blocks
+  output logic [3:0]   open_blocks,
+  output logic         ev_flush
 );
 
   // LINE REGISTERS
@@ -35,6 +37,7 @@ module trk_line_assembler (
   logic [1:0]            line_first;    // first line of its packet
   logic [1:0]            line_end;
   logic [1:0]            line_bad;
+  logic [1:0]            line_flushed;  // ends a packet that a restart turned into a discard
   logic [1:0][6:0]       line_flow;
   logic [1:0][8:0]       line_seq;
   logic [6:0]            oldest_flow;   // copy of the oldest register's flow and sequence
@@ -48,6 +51,7 @@ module trk_line_assembler (
   logic       filling;                  // newest line belongs to the packet being received
   logic       packet_lines;             // the packet has a line
   logic       overrun;
+  logic       packet_flushed;
   logic       next_odd;
   logic [6:0] packet_flow;
   logic [8:0] packet_seq;
@@ -69,8 +73,11 @@ module trk_line_assembler (
   logic       fast_empty;
   logic       fast;
   logic       bad_now;
+  logic       flush_now;
   logic       line_leaves;
   logic       oldest_end;
+  logic       oldest_broken;
+  logic       oldest_flushed;
   logic       oldest_bad;
   logic       oldest_first;
   logic       oldest_odd;
@@ -85,17 +92,24 @@ module trk_line_assembler (
   assign fast_empty  = end_now & (count == 2'd0) & packet_lines;
   assign fast        = fast_line | fast_empty;
   assign bad_now     = ~in_good | overrun;
+  assign flush_now   = discard | (packet_flushed & ~in_first);
   assign line_leaves = grant & ~fast_empty;
 
-  assign oldest_end    = line_end[oldest_copy] | fast;
-  assign oldest_bad    = fast ? bad_now : line_bad[oldest];
-  assign oldest_first  = ~fast_empty & line_first[oldest];
-  assign oldest_odd    = ~fast_empty & line_odd[oldest];
-  assign oldest_empty  = fast_empty | line_words[oldest] == 3'd0;
-  assign oldest_length = fast ? {packet_words, 1'b0} : line_length[oldest];
-  assign bad_end       = oldest_end & oldest_bad;
-  assign takes_spare   = ~bad_end & ~oldest_empty & ~oldest_odd;
-  assign desc_first    = oldest_first ? spare_block : first_block;
+  // RESTART DISCARD
+  // While the discard input is high, every packet that ends is dropped, and so is a packet
+  // that was open at any time while it was high. An ended packet still waiting for its last
+  // write is caught at the write, so no packet received before a restart is queued after it.
+  assign oldest_end     = line_end[oldest_copy] | fast;
+  assign oldest_broken  = fast ? bad_now : line_bad[oldest];
+  assign oldest_flushed = discard | (fast ? flush_now : line_flushed[oldest]);
+  assign oldest_bad     = oldest_broken | oldest_flushed;
+  assign oldest_first   = ~fast_empty & line_first[oldest];
+  assign oldest_odd     = ~fast_empty & line_odd[oldest];
+  assign oldest_empty   = fast_empty | line_words[oldest] == 3'd0;
+  assign oldest_length  = fast ? {packet_words, 1'b0} : line_length[oldest];
+  assign bad_end        = oldest_end & oldest_bad;
+  assign takes_spare    = ~bad_end & ~oldest_empty & ~oldest_odd;
+  assign desc_first     = oldest_first ? spare_block : first_block;
 
   assign cand_valid = (count != 2'd0 | fast_empty) &
                       (oldest_end | line_words[oldest_copy] == 3'd4) &
@@ -218,9 +232,10 @@ module trk_line_assembler (
       line_words  <= '0;
       line_odd    <= '0;
       line_first  <= '0;
-      line_end    <= '0;
-      line_bad    <= '0;
-      line_length <= '0;
+      line_end     <= '0;
+      line_bad     <= '0;
+      line_flushed <= '0;
+      line_length  <= '0;
     end else begin
       oldest      <= oldest ^ line_leaves;
       oldest_copy <= oldest_copy ^ line_leaves;
@@ -230,8 +245,9 @@ module trk_line_assembler (
         line_words[new_index] <= 3'd1;
         line_odd[new_index]   <= in_first ? 1'b0 : next_odd;
         line_first[new_index] <= in_first;
-        line_end[new_index]   <= 1'b0;
-        line_bad[new_index]   <= 1'b0;
+        line_end[new_index]     <= 1'b0;
+        line_bad[new_index]     <= 1'b0;
+        line_flushed[new_index] <= 1'b0;
       end
       if (append)
         line_words[newest] <= line_words[newest] + 3'd1;
@@ -242,9 +258,10 @@ module trk_line_assembler (
       end
 
       if (end_mark | end_alone) begin
-        line_end[end_index]    <= 1'b1;
-        line_bad[end_index]    <= ~in_good | overrun | overrun_now;
-        line_length[end_index] <= {words_now, 1'b0};
+        line_end[end_index]     <= 1'b1;
+        line_bad[end_index]     <= ~in_good | overrun | overrun_now;
+        line_flushed[end_index] <= flush_now;
+        line_length[end_index]  <= {words_now, 1'b0};
       end
     end
   end
@@ -252,14 +269,15 @@ module trk_line_assembler (
   // RECEIVE STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      packet_active <= 1'b0;
-      filling       <= 1'b0;
-      packet_lines  <= 1'b0;
-      overrun       <= 1'b0;
-      next_odd      <= 1'b0;
-      packet_flow   <= '0;
-      packet_seq    <= '0;
-      packet_words  <= '0;
+      packet_active  <= 1'b0;
+      filling        <= 1'b0;
+      packet_lines   <= 1'b0;
+      overrun        <= 1'b0;
+      packet_flushed <= 1'b0;
+      next_odd       <= 1'b0;
+      packet_flow    <= '0;
+      packet_seq     <= '0;
+      packet_words   <= '0;
     end else begin
       if (in_valid & in_first) begin
         packet_active <= 1'b1;
@@ -277,6 +295,10 @@ module trk_line_assembler (
         end else if (newest_leaving)
           filling <= 1'b0;
       end
+      if (in_valid & in_first)
+        packet_flushed <= discard;
+      else if (discard)
+        packet_flushed <= 1'b1;
       if (word_take)
         packet_words <= words_now;
       if (create_ok)
@@ -295,6 +317,7 @@ module trk_line_assembler (
       first_block    <= '0;
       written_blocks <= '0;
       open_packets   <= '0;
+      ev_flush       <= 1'b0;
     end else begin
       if (spare_take) begin
         current_block <= spare_block;
@@ -307,6 +330,7 @@ module trk_line_assembler (
         written_blocks <= oldest_first ? 4'd1 : written_blocks + 4'd1;
       open_packets <= open_packets + {1'b0, in_valid & in_first & create_ok}
                                    - {1'b0, grant & oldest_end};
+      ev_flush     <= grant & oldest_end & ~oldest_broken & oldest_flushed;
     end
   end
 

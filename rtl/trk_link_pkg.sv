@@ -18,9 +18,14 @@ package trk_link_pkg;
   localparam logic [2:0] S1_EOP          = 3'b010;
   localparam logic [2:0] S1_RESTART      = 3'b011;
   localparam logic [2:0] S1_LINK_REQUEST = 3'b100;
+  localparam logic [2:0] S1_TRUNK        = 3'b110;
   localparam logic [2:0] S1_NOP          = 3'b111;
 
-  localparam logic [2:0] CMD_INPUT_STATUS = 3'b100;
+  // CMD VALUES
+  localparam logic [2:0] CMD_INPUT_STATUS  = 3'b100;
+  localparam logic [2:0] CMD_TRUNK_REQUEST = 3'b000;
+  localparam logic [2:0] CMD_TRUNK_ACK     = 3'b001;
+  localparam logic [2:0] CMD_TRUNK_DONE    = 3'b010;
 
   // PARAMETER1 VALUES
   localparam logic [4:0] BUFFER_STATUS = 5'h1F;
@@ -71,7 +76,7 @@ package trk_link_pkg;
                                               input logic [2:0] cmd);
     logic [18:0] body;
     body = {stype0, param0, param1, stype1, cmd};
-    return {(stype1 == S1_NOP) ? DELIM_SC : DELIM_PD, body, crc5(body)};
+    return {(stype1 == S1_NOP || stype1 == S1_TRUNK) ? DELIM_SC : DELIM_PD, body, crc5(body)};
   endfunction
 
 endpackage

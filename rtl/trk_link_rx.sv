@@ -8,6 +8,8 @@ module trk_link_rx (
   input  logic [31:0] rx_data,
   input  logic [3:0]  rx_k,
   input  logic        room,
+  input  logic        rx_hold,         // retry every packet that starts
+  input  logic        rx_discard,      // accept every packet that starts, then drop it
 
   output logic        rxw_valid,
   output logic [31:0] rxw_data,
@@ -28,7 +30,12 @@ module trk_link_rx (
   output logic        error_stopped,
   output logic        ev_rx_packet,
   output logic        ev_rx_error,
-  output logic        ev_retry
+  output logic        ev_retry,
+  output logic        ev_link_request,
+  output logic        ev_trunk_request,
+  output logic        ev_trunk_ack,
+  output logic        ev_trunk_done,
+  output logic        ev_restart_discard
 );
 
   import trk_link_pkg::*;
@@ -57,7 +64,9 @@ module trk_link_rx (
   logic       is_data;
   logic [2:0] stype0;
   logic [2:0] stype1;
+  logic [2:0] cmd;
   logic       receiving;
+  logic       trunk_symbol;
 
   assign live        = word_valid && enable;
   assign is_symbol   = word_k == 4'b1000 && (word[31:24] == DELIM_SC || word[31:24] == DELIM_PD);
@@ -65,7 +74,11 @@ module trk_link_rx (
   assign is_data     = word_k == 4'b0000;
   assign stype0      = word[23:21];
   assign stype1      = word[10:8];
+  assign cmd         = word[7:5];
   assign receiving   = !retry_stopped && !error_stopped;
+
+  // Trunk-restart symbols are taken in every state and leave a packet in progress alone
+  assign trunk_symbol = live && symbol_good && stype1 == S1_TRUNK;
 
   // PACKET STATE
   logic        packet_active;
@@ -74,6 +87,7 @@ module trk_link_rx (
   logic [31:0] held;            // previous link word, released when the next one arrives
   logic        started;
   logic        crc_good;
+  logic        dropped;         // accepted under rx_discard, never kept
 
   assign started  = packet_active && word_count >= 7'd2;
   assign crc_good = crc == 16'h0000 && word_count >= 7'd3;
@@ -134,7 +148,7 @@ module trk_link_rx (
           if (word[31:27] != expected) begin
             error = 1'b1;
             cause = CAUSE_ACKID;
-          end else if (!room) begin
+          end else if (!room || rx_hold) begin
             retry = 1'b1;
           end else begin
             accept_word = 1'b1;
@@ -204,6 +218,8 @@ module trk_link_rx (
       crc <= crc16_word(crc, (word_count == 7'd0) ? {6'd0, word[25:0]} : word);
     if (accept_word)
       held <= (word_count == 7'd0) ? {5'd0, word[26:0]} : word;
+    if (accept_word && word_count == 7'd0)
+      dropped <= rx_discard;
   end
 
   // DATA TO THE REORDER BUFFER
@@ -218,7 +234,7 @@ module trk_link_rx (
       rxw_valid <= accept_word && word_count != 7'd0;
       rxw_first <= accept_word && word_count == 7'd1;
       rxw_end   <= started && (packet_good || error || discard || !enable);
-      rxw_good  <= packet_good;
+      rxw_good  <= packet_good && !dropped;
     end
   end
 
@@ -264,6 +280,23 @@ module trk_link_rx (
       ack_type   <= S0_RESPONSE;
       ack_param0 <= expected;
       ack_param1 <= PORT_OK;
+    end
+  end
+
+  // RESTART EVENTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_link_request    <= 1'b0;
+      ev_trunk_request   <= 1'b0;
+      ev_trunk_ack       <= 1'b0;
+      ev_trunk_done      <= 1'b0;
+      ev_restart_discard <= 1'b0;
+    end else begin
+      ev_link_request    <= respond;
+      ev_trunk_request   <= trunk_symbol && cmd == CMD_TRUNK_REQUEST;
+      ev_trunk_ack       <= trunk_symbol && cmd == CMD_TRUNK_ACK;
+      ev_trunk_done      <= trunk_symbol && cmd == CMD_TRUNK_DONE;
+      ev_restart_discard <= packet_good && dropped;
     end
   end
 

@@ -36,6 +36,17 @@ module trk_link_tx (
   input  logic [4:0]   rcv_param,
   input  logic [4:0]   rx_expected,
 
+  input  logic         restart_link,     // start again as after enable, dropping every held packet
+  input  logic         hold_packets,
+  input  logic         await_restart,    // keep the acknowledge timer running
+  input  logic         send_request,     // trunk-restart symbols, each held until sent
+  input  logic         send_ack,
+  input  logic         send_done,
+  output logic         sent_request,
+  output logic         sent_ack,
+  output logic         sent_done,
+  output logic         took_response,
+
   output logic [4:0]   next_ackid,
   output logic [4:0]   oldest_ackid,
   output logic         link_up,
@@ -75,9 +86,13 @@ module trk_link_tx (
   logic [4:0] ingest_words;
   logic [6:0] ingest_length;
   logic [2:0] ingest_words_last;   // link words in the end word
+  logic       ingest_end;
+  logic [4:0] tail_next;
 
   assign ingest_words_last = 3'd4 - 3'(in_empty >> 2);
   assign ingest_length = {ingest_words, 2'b00} + {4'd0, ingest_words_last};
+  assign ingest_end = in_valid && in_eop;
+  assign tail_next  = ingest_end ? tail_q + 5'd1 : tail_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,6 +105,22 @@ module trk_link_tx (
       if (in_eop)
         tail_q <= tail_q + 5'd1;
     end
+  end
+
+  // LINK RESTART
+  // A packet still coming in at a restart was taken before it and is dropped as well. Its end
+  // acts as a second restart, and the link-request waits for it so that the link-response
+  // numbers the first packet after it.
+  logic dropping;
+  logic restart_now;
+
+  assign restart_now = restart_link || (dropping && ingest_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      dropping <= 1'b0;
+    else if (restart_now)
+      dropping <= in_valid ? !in_eop : ingest_active;
   end
 
   // PACKET TABLE
@@ -148,7 +179,7 @@ module trk_link_tx (
   assign got_retry    = enable && rcv_valid && rcv_type == S0_RETRY && rcv_outstanding && !halted;
   assign got_reject   = enable && rcv_valid && !halted &&
                         (rcv_type == S0_NOT_ACCEPTED || (rcv_type == S0_RETRY && !rcv_outstanding));
-  assign got_response = enable && rcv_valid && rcv_type == S0_RESPONSE && wait_response;
+  assign got_response = enable && rcv_valid && rcv_type == S0_RESPONSE && wait_response && !restart_now;
 
   // Acknowledge timer. The compare is registered, so the limit is taken one lower, and limits
   // of 0 to 2 all behave as 2.
@@ -156,11 +187,12 @@ module trk_link_tx (
   logic timer_clear;
 
   assign timer_limit   = (ack_timeout <= 16'd2) ? 16'd0 : ack_timeout - 16'd2;
-  assign timer_run     = enable && !lreq_pending && !restart_pending && (wait_response || acc_q != send_q);
+  assign timer_run     = enable && !lreq_pending && !restart_pending &&
+                         (wait_response || acc_q != send_q || await_restart);
   assign timer_expired = timer_run && timer_hit;
 
   assign stop  = got_reject || (timer_expired && !wait_response);
-  assign flush = !enable || stop || got_retry || got_response;
+  assign flush = !enable || stop || got_retry || got_response || restart_now;
 
   // TRANSMIT FIFO
   logic [31:0] fifo_mem [16];
@@ -250,6 +282,7 @@ module trk_link_tx (
   logic [2:0]  ack_wp;
   logic [2:0]  ack_rp;
   logic [12:0] ack_fifo [4];
+  logic [2:0]  ack_count;
   logic        ack_waiting;
   logic [2:0]  symbol_type0;
   logic [4:0]  symbol_param0;
@@ -261,6 +294,7 @@ module trk_link_tx (
   logic        send_symbol;
   logic        send_word;
   logic [2:0]  symbol_type1;
+  logic [2:0]  symbol_cmd;
   logic        start_now;
   logic        end_packet;
   logic        sent_lreq;
@@ -271,6 +305,7 @@ module trk_link_tx (
   logic [4:0]  cur_ackid;
 
   assign out_space     = !skid_valid;
+  assign ack_count     = ack_wp - ack_rp;
   assign ack_waiting   = ack_wp != ack_rp;
   assign symbol_type0  = ack_waiting ? ack_fifo[ack_rp[1:0]][12:10] : S0_STATUS;
   assign symbol_param0 = ack_waiting ? ack_fifo[ack_rp[1:0]][9:5] : rx_expected;
@@ -279,12 +314,40 @@ module trk_link_tx (
   assign at_final   = cur_complete && word_index == cur_length;
   assign past_final = cur_complete && word_index > cur_length;
   assign word_ready = !fifo_empty || at_final;
-  assign can_start  = link_up && !halted && !fifo_empty;
+
+  // TRUNK-RESTART SYMBOLS
+  // A symbol in the output register is not chosen again, because its request stays up until
+  // the PCS has taken it. The symbol waits for every answer queued before it and carries the
+  // last one. A request goes ahead of an acknowledge due with it, or a partner that was also
+  // reset could hold every acknowledgement, end its restart and take the request for a new one.
+  logic        tx_symbol;
+  logic        out_trunk;
+  logic        trunk_ack;
+  logic        trunk_request;
+  logic        trunk_done;
+  logic        trunk_due;
+  logic        answers_sent;
+  logic [2:0]  trunk_cmd;
+
+  assign out_trunk     = tx_valid && tx_symbol && tx_data[10:8] == S1_TRUNK;
+  assign trunk_ack     = send_ack && !(out_trunk && tx_data[7:5] == CMD_TRUNK_ACK);
+  assign trunk_request = send_request && !(out_trunk && tx_data[7:5] == CMD_TRUNK_REQUEST);
+  assign trunk_done    = send_done && !(out_trunk && tx_data[7:5] == CMD_TRUNK_DONE);
+  assign trunk_due     = trunk_ack || trunk_request || trunk_done;
+  assign answers_sent  = ack_count <= 3'd1 && !ack_valid;
+  assign trunk_cmd     = trunk_request ? CMD_TRUNK_REQUEST : trunk_ack ? CMD_TRUNK_ACK : CMD_TRUNK_DONE;
+
+  assign sent_request = out_trunk && tx_ready && tx_data[7:5] == CMD_TRUNK_REQUEST;
+  assign sent_ack     = out_trunk && tx_ready && tx_data[7:5] == CMD_TRUNK_ACK;
+  assign sent_done    = out_trunk && tx_ready && tx_data[7:5] == CMD_TRUNK_DONE;
+
+  assign can_start  = link_up && !halted && !fifo_empty && !hold_packets && !trunk_due;
 
   always_comb begin
     send_symbol  = 1'b0;
     send_word    = 1'b0;
     symbol_type1 = S1_NOP;
+    symbol_cmd   = 3'b000;
     start_now    = 1'b0;
     end_packet   = 1'b0;
     sent_lreq    = 1'b0;
@@ -305,14 +368,19 @@ module trk_link_tx (
         end else begin
           send_word    = 1'b1;
         end
-      end else if (lreq_pending) begin
+      end else if (lreq_pending && !dropping) begin
         send_symbol  = 1'b1;
         symbol_type1 = S1_LINK_REQUEST;
+        symbol_cmd   = CMD_INPUT_STATUS;
         sent_lreq    = 1'b1;
       end else if (restart_pending) begin
         send_symbol  = 1'b1;
         symbol_type1 = S1_RESTART;
         sent_restart = 1'b1;
+      end else if (trunk_due && !lreq_pending && answers_sent) begin
+        send_symbol  = 1'b1;
+        symbol_type1 = S1_TRUNK;
+        symbol_cmd   = trunk_cmd;
       end else if (can_start) begin
         send_symbol  = 1'b1;
         symbol_type1 = S1_SOP;
@@ -347,24 +415,31 @@ module trk_link_tx (
   // NEXT SEND SLOT
   logic [4:0] send_next;
   logic [4:0] cur_next;
-  logic [4:0] tail_next;
+  logic [4:0] acc_next;
 
   always_comb begin
     send_next = start_now ? send_q + 5'd1 : send_q;
     if (!enable)
       send_next = tail_q;
+    else if (restart_now)
+      send_next = tail_next;
     else if (got_retry)
       send_next = rcv_slot;
     else if (got_response)
       send_next = rcv_in_window ? rcv_slot : acc_q;
   end
 
-  logic       ingest_end;
+  always_comb begin
+    acc_next = acc_q;
+    if (got_accept)
+      acc_next = rcv_slot + 5'd1;
+    else if (got_response && rcv_in_window)
+      acc_next = rcv_slot;
+  end
+
   logic [6:0] send_length;
 
   assign cur_next    = start_now ? send_q : cur_q;
-  assign ingest_end  = in_valid && in_eop;
-  assign tail_next   = ingest_end ? tail_q + 5'd1 : tail_q;
   assign send_length = length_table[send_q];
 
   // LINK CONTROL
@@ -378,6 +453,7 @@ module trk_link_tx (
       restart_pending <= 1'b0;
       wait_response   <= 1'b0;
       link_up         <= 1'b0;
+      took_response   <= 1'b0;
       timer           <= '0;
       timer_hit       <= 1'b0;
     end else begin
@@ -386,35 +462,37 @@ module trk_link_tx (
 
       if (!enable)
         acc_q <= tail_q;
-      else if (got_accept)
-        acc_q <= rcv_slot + 5'd1;
-      else if (got_response && rcv_in_window)
-        acc_q <= rcv_slot;
+      else if (restart_now)
+        acc_q <= tail_next;
+      else
+        acc_q <= acc_next;
 
       // A link-response outside the sent range comes from a restarted partner. Its ackID is
       // adopted for the oldest held packet, and every held packet is sent again.
       if (got_response && !rcv_in_window)
         ack_offset <= rcv_param - acc_q;
 
-      if (!enable || stop || (timer_expired && wait_response))
+      if (!enable || restart_now || stop || (timer_expired && wait_response))
         lreq_pending <= 1'b1;
       else if (got_response || sent_lreq)
         lreq_pending <= 1'b0;
 
-      if (!enable || got_response)
+      if (!enable || restart_now || got_response)
         wait_response <= 1'b0;
       else if (sent_lreq)
         wait_response <= 1'b1;
 
-      if (!enable || sent_restart)
+      if (!enable || restart_now || sent_restart)
         restart_pending <= 1'b0;
       else if (got_retry)
         restart_pending <= 1'b1;
 
-      if (!enable)
+      if (!enable || restart_now)
         link_up <= 1'b0;
       else if (got_response)
         link_up <= 1'b1;
+
+      took_response <= got_response;
 
       if (timer_clear)
         timer <= '0;
@@ -452,13 +530,15 @@ module trk_link_tx (
       if (release_now)
         head_q <= head_q + 5'd1;
 
-      // Packets not accepted when the link is disabled are released as lost
+      // Packets not accepted when the link is disabled or restarted are released as lost
       if (release_lost)
         lost_start <= head_q + 5'd1;
-      else if (!enable && lost_start == lost_end)
-        lost_start <= acc_q;
+      else if ((!enable || restart_now) && lost_start == lost_end)
+        lost_start <= acc_next;
       if (!enable)
         lost_end <= tail_q;
+      else if (restart_now)
+        lost_end <= tail_next;
     end
   end
 
@@ -633,13 +713,11 @@ module trk_link_tx (
   logic [32:0] skid_word;
   logic        out_clk;
   logic        skid_clk;
-  logic        tx_symbol;
 
   assign drain      = !tx_valid || tx_ready;
   assign next_valid = send_symbol || send_word;
   assign next_word  = {send_symbol,
-                       send_symbol ? symbol_word(symbol_type0, symbol_param0, symbol_param1, symbol_type1,
-                                                 (symbol_type1 == S1_LINK_REQUEST) ? CMD_INPUT_STATUS : 3'b000)
+                       send_symbol ? symbol_word(symbol_type0, symbol_param0, symbol_param1, symbol_type1, symbol_cmd)
                                    : packet_word};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -18,6 +18,9 @@ module trk_release_loop #(
   input  logic                  walker_ready,
   input  logic                  gap_hold,
   input  logic [19:0]           gap_timeout,
+  input  logic                  restart_hold,
+  input  logic                  flush,
+  input  logic                  queues_empty,
   output logic [3:0]            pop,
   output logic [3:0]            forward_hit,
   output logic [3:0][8:0]       cand_expected,
@@ -33,7 +36,9 @@ module trk_release_loop #(
   output logic [7:0]            drop_block,
   output logic [7:0]            drop_length,
   output logic                  ev_gap,
-  output logic                  ev_late
+  output logic                  ev_late,
+  output logic                  flush_done,
+  output logic                  ev_flush
 );
 
   // DESCRIPTOR FIELDS
@@ -58,8 +63,30 @@ module trk_release_loop #(
       head_lines[k]   = head_desc[k][0][7:3] - {4'd0, head_desc[k][0][2:0] == 3'd0};
     end
 
+  // FLUSH
+  // Every head is dropped until the queues are empty and the walker is idle. The last cycle
+  // clears the expected sequences, after the last release write has gone in.
+  logic flushing;
+  logic clearing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushing <= 1'b0;
+      clearing <= 1'b0;
+    end else begin
+      clearing <= flushing & ~clearing & queues_empty & walker_ready;
+      if (flush)
+        flushing <= 1'b1;
+      else if (clearing)
+        flushing <= 1'b0;
+    end
+  end
+
+  assign flush_done = clearing;
+
   // HEAD COMPARE
   // The expected sequence of every head's flow is held beside the head, so the loop starts from flops.
+  // The flush term comes from a flop beside the valid bit and stays off the compare.
   logic [3:0]      present;
   logic [3:0]      eligible;
   logic [3:0]      droppable;
@@ -70,9 +97,9 @@ module trk_release_loop #(
     for (int l = 0; l < 4; l++) begin
       distance[l]  = slot_seq[l][0] - head_expected[l];
       present[l]   = head_valid[l][0];
-      eligible[l]  = present[l] & ~slot_bad[l][0] & slot_seq[l][0] == head_expected[l];
+      eligible[l]  = present[l] & ~flushing & ~slot_bad[l][0] & slot_seq[l][0] == head_expected[l];
       late[l]      = present[l] & ~slot_bad[l][0] & distance[l][8];
-      droppable[l] = present[l] & (slot_bad[l][0] | distance[l][8]);
+      droppable[l] = present[l] & (flushing | slot_bad[l][0] | distance[l][8]);
     end
 
   // ROUND ROBIN PICK
@@ -95,7 +122,8 @@ module trk_release_loop #(
 
   // GAP TIMER
   // The count holds while fabric_out stalls. The reader then keeps the blocks of released packets,
-  // and the missing packet may be refused for room although nothing was lost.
+  // and the missing packet may be refused for room although nothing was lost. It stays at 0
+  // during a trunk restart.
   // Once expired, the timer keeps forcing one head after another. Only a normal release, or a
   // moment with no head present, starts a new window, because every head that waited through
   // the whole window waits for a packet that is lost.
@@ -176,12 +204,14 @@ module trk_release_loop #(
       // Reset opens the gate so that the flops clear even with no reset edge.
       trk_clock_gate u_gate (
         .clk       (clk),
-        .enable    ((pending_valid & pending_flow == 7'(gf)) | ~rst_n),
+        .enable    ((pending_valid & pending_flow == 7'(gf)) | clearing | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (flow_clk)
       );
       always_ff @(posedge flow_clk or negedge rst_n) begin
         if (!rst_n)
+          value <= '0;
+        else if (clearing)
           value <= '0;
         else
           value <= pending_seq;
@@ -374,10 +404,14 @@ module trk_release_loop #(
       heads_changed  <= 1'b0;
       ev_gap        <= 1'b0;
       ev_late       <= 1'b0;
+      ev_flush      <= 1'b0;
     end else begin
       if (picked)
         last <= release_link;
-      if (picked | present == 4'd0) begin
+      if (restart_hold) begin
+        gap_count   <= '0;
+        gap_expired <= 1'b0;
+      end else if (picked | present == 4'd0) begin
         gap_count   <= '0;
         gap_expired <= gap_timeout == 20'd0;
       end else if (gap_running & ~gap_hold & ~gap_expired) begin
@@ -393,7 +427,8 @@ module trk_release_loop #(
       changed_before <= (pop != 4'd0) | (append != 4'd0);
       heads_changed  <= (pop != 4'd0) | (append != 4'd0) | changed_before;
       ev_gap        <= forced;
-      ev_late       <= drop_valid & late[drop_link];
+      ev_late       <= drop_valid & late[drop_link] & ~flushing;
+      ev_flush      <= drop_valid & ~slot_bad[drop_link][0] & flushing;
     end
   end
 

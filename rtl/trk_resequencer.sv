@@ -18,10 +18,26 @@ module trk_resequencer #(
   output logic [3:0]           fabric_out_empty,
   output logic [127:0]         fabric_out_data,
   input  logic [19:0]          gap_timeout,
+  input  logic                 restart_hold,
+  input  logic                 flush,
+  output logic                 flush_done,
+  output logic                 out_idle,
   output logic                 ev_gap,
   output logic                 ev_late,
-  output logic                 ev_out_packet
+  output logic                 ev_out_packet,
+  output logic [2:0]           ev_flush
 );
+
+  // RESTART HOLD
+  // Registered here, beside the assemblers, because it comes from across the die.
+  logic hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      hold <= 1'b0;
+    else
+      hold <= restart_hold;
+  end
 
   // LINE ASSEMBLERS
   logic [3:0]          spare_valid;
@@ -42,6 +58,7 @@ module trk_resequencer #(
   logic [3:0][31:0]    cand_desc_data;
   logic [3:0][1:0]     open_packets;
   logic [3:0][3:0]     open_blocks;
+  logic [3:0]          assembler_flush;
 
   genvar gl;
   generate
@@ -55,6 +72,7 @@ module trk_resequencer #(
         .in_first        (rxw_first[gl]),
         .in_end          (rxw_end[gl]),
         .in_good         (rxw_good[gl]),
+        .discard         (hold),
         .spare_valid     (spare_valid[gl]),
         .spare_block     (spare_block[gl]),
         .grant           (grant[gl]),
@@ -72,7 +90,8 @@ module trk_resequencer #(
         .cand_desc_data  (cand_desc_data[gl]),
         .spare_take      (spare_take[gl]),
         .open_packets    (open_packets[gl]),
-        .open_blocks     (open_blocks[gl])
+        .open_blocks     (open_blocks[gl]),
+        .ev_flush        (assembler_flush[gl])
       );
     end
   endgenerate
@@ -174,6 +193,10 @@ module trk_resequencer #(
   logic [1:0]  drop_link;
   logic [7:0]  drop_block;
   logic [7:0]  drop_length;
+  logic        queues_empty;
+  logic        loop_flush;
+
+  assign queues_empty = queued == '0;
 
   trk_release_loop #(.FLOWS(FLOWS)) u_release (
     .clk           (clk),
@@ -192,6 +215,9 @@ module trk_resequencer #(
     .walker_ready  (walker_ready),
     .gap_hold      (reader_stalled),
     .gap_timeout   (gap_timeout),
+    .restart_hold  (hold),
+    .flush         (flush),
+    .queues_empty  (queues_empty),
     .pop           (pop),
     .forward_hit   (forward_hit),
     .cand_expected (cand_expected),
@@ -207,8 +233,19 @@ module trk_resequencer #(
     .drop_block    (drop_block),
     .drop_length   (drop_length),
     .ev_gap        (ev_gap),
-    .ev_late       (ev_late)
+    .ev_late       (ev_late),
+    .flush_done    (flush_done),
+    .ev_flush      (loop_flush)
   );
+
+  // FLUSH COUNT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ev_flush <= '0;
+    else
+      ev_flush <= 3'(loop_flush) + 3'(assembler_flush[0]) + 3'(assembler_flush[1]) +
+                  3'(assembler_flush[2]) + 3'(assembler_flush[3]);
+  end
 
   // BUFFER MANAGER
   logic        reader_link_read;
@@ -302,7 +339,8 @@ module trk_resequencer #(
     .fabric_out_empty (fabric_out_empty),
     .fabric_out_data  (fabric_out_data),
     .ev_out_packet    (ev_out_packet),
-    .out_stalled      (reader_stalled)
+    .out_stalled      (reader_stalled),
+    .idle             (out_idle)
   );
 
   // MEMORIES
