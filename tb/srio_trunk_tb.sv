@@ -436,6 +436,8 @@ module srio_trunk_tb;
       ROUTE_MINIMUM_0: target = (packet.length() == 8) ? 0 : $urandom_range(1, 3);
       default:         target = $urandom_range(3);
     endcase
+    for (int step = 0; step < 4 && !far_link_enable[target]; step++)
+      target = (target + 1) % 4;
     outgoing = packet.copy();
     outgoing.data[0] = 8'h00;
     outgoing.link = target;
@@ -445,6 +447,13 @@ module srio_trunk_tb;
   endfunction
 
   always @(posedge clk) begin
+    if (far_flush_pending) begin
+      far_flush_pending = 0;
+      pool.delete();
+      next_release = model.next_order;
+      pool_wait_since = -1;
+    end
+
     for (int l = 0; l < 4; l++)
       while (from_partner[l].size() > 0) begin
         arrived = from_partner[l].pop_front();
@@ -524,15 +533,60 @@ module srio_trunk_tb;
   // START-OF-PACKET AND LINK-REQUEST TIMES ON THE TRANSMIT LINKS
   longint sop_sent[4][$];
   longint request_sent[4][$];
+  int     dut_accepts_sent[4];
 
   always @(posedge clk)
     for (int l = 0; l < 4; l++)
-      if (link_tx_valid[l] === 1'b1 && link_tx_ready[l] && is_symbol_word(link_tx_data[l], link_tx_k[l]))
+      if (link_tx_valid[l] === 1'b1 && link_tx_ready[l] && is_symbol_word(link_tx_data[l], link_tx_k[l])) begin
         case (link_tx_data[l][10:8])
           STYPE1_SOP:          sop_sent[l].push_back(bench_cycle);
           STYPE1_LINK_REQUEST: request_sent[l].push_back(bench_cycle);
           default: ;
         endcase
+        if (link_tx_data[l][23:21] == STYPE0_ACCEPTED && symbol_crc_good(link_tx_data[l]))
+          dut_accepts_sent[l]++;
+      end
+
+  function automatic int dut_accepts_total();
+    return dut_accepts_sent[0] + dut_accepts_sent[1] + dut_accepts_sent[2] + dut_accepts_sent[3];
+  endfunction
+
+  // FAR END RESTART
+  // The end rules of the specification. The far end's own restart timer is only a fallback, and
+  // no case lets it expire. Flags are set by the partners as the trunk-restart symbols arrive.
+  bit far_all_acked;
+  bit far_done_all;
+  bit far_any_symbol;
+
+  always @(posedge clk) begin
+    if (far_restarting && !far_in_reset) begin
+      far_all_acked = 1;
+      far_done_all = 1;
+      far_any_symbol = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (far_link_awaited(l)) begin
+          if (far_initiator && !far_ack_received[l])
+            far_all_acked = 0;
+          if ((!far_initiator || far_request_received[l]) && !far_done_received[l])
+            far_done_all = 0;
+        end
+        far_any_symbol |= far_ack_received[l] || far_done_received[l];
+      end
+      if (far_initiator && far_all_acked)
+        far_all_acknowledged = 1;
+      for (int l = 0; l < 4; l++)
+        if (far_link_awaited(l) && partner_link_up[l] && far_timer == 0)
+          far_timer = 1;
+      if (far_timer > 0)
+        far_timer++;
+      if ((!far_initiator || far_all_acked) && far_done_all && far_any_symbol) begin
+        far_end_restart(0);
+      end else if (far_timer >= far_restart_timeout) begin
+        bench_error($sformatf("far end restart (%s) timed out", far_initiator ? "initiator" : "responder"));
+        far_end_restart(1);
+      end
+    end
+  end
 
   // RESET WINDOW CHECKS
   always @(posedge clk) begin
@@ -720,6 +774,10 @@ module srio_trunk_tb;
     axi_access(1, address, data, strobes, order, 0, '0, write_response, read_response, read_data, completed);
     if (completed && write_response != 2'b00)
       bench_error($sformatf("write to %h answered %b", address, write_response));
+    if (completed && write_response == 2'b00 && {address[11:2], 2'b00} == REG_LINK_ENABLE)
+      for (int l = 0; l < 4; l++)
+        if (strobes[0])
+          dut_link_enable[l] = data[l];
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
@@ -763,6 +821,7 @@ module srio_trunk_tb;
     axi_rst_n <= 1'b0;
     partner_rst_n <= 1'b0;
     wait_cycles(20);
+    far_defaults();
     for (int l = 0; l < 4; l++) begin
       partner_defaults(l);
       clear_partner_stats(l);
@@ -792,9 +851,35 @@ module srio_trunk_tb;
       bench_error($sformatf("links %b not up after %0d cycles", mask & ~up, timeout));
   endtask
 
+  // TRUNK RESTART
+  task automatic wait_restart_end(input int timeout, input string what, output longint end_cycle);
+    logic [31:0] status;
+    longint      start;
+    start = bench_cycle;
+    reg_read(REG_RESTART_STATUS, status);
+    while (status[0] !== 1'b0 && bench_cycle - start < timeout)
+      reg_read(REG_RESTART_STATUS, status);
+    end_cycle = bench_cycle;
+    if (status[0] !== 1'b0)
+      bench_error($sformatf("%s: trunk restart not ended after %0d cycles, RESTART_STATUS %h", what, timeout, status));
+  endtask
+
+  // Both ends running again
+  task automatic wait_restart_both(input int timeout, input string what);
+    longint start;
+    longint end_cycle;
+    start = bench_cycle;
+    wait_restart_end(timeout, what, end_cycle);
+    while (far_restarting && bench_cycle - start < timeout)
+      wait_cycles(4);
+    if (far_restarting)
+      bench_error($sformatf("%s: far end still restarting after %0d cycles", what, timeout));
+  endtask
+
   task automatic bring_up(input logic [15:0] ack_timeout, input logic [19:0] gap_timeout,
                           input logic [15:0] salt, input logic [3:0] enables = 4'hF);
     logic [31:0] value;
+    longint      end_cycle;
     reg_expect(REG_ID, ID_VALUE, "identification");
     reg_read(REG_FLOWS, value);
     if (value[7:0] < 32 || value[7:0] > 128)
@@ -806,6 +891,12 @@ module srio_trunk_tb;
     model.salt = salt;
     reg_write(REG_LINK_ENABLE, 32'(enables));
     wait_links_up(enables, 4000);
+    wait_restart_end(4000, "restart after reset", end_cycle);
+    reg_read(REG_RESTART_STATUS, value);
+    if (value[2] !== 1'b0 || value[7:4] !== 4'h0)
+      bench_error($sformatf("RESTART_STATUS reads %h after the restart that follows reset", value));
+    reg_expect(REG_RESTARTS, 1, "restart after reset");
+    reg_expect(REG_RESTART_TIMEOUTS, 0, "restart after reset");
     for (int l = 0; l < 4; l++)
       partner_checks[l] = enables[l];
   endtask
@@ -898,6 +989,10 @@ module srio_trunk_tb;
     reg_expect(REG_LATE_DROPS, 0, "lossless run");
     reg_expect(REG_TX_LOST, 0, "lossless run");
     reg_expect(REG_FABRIC_OUT_PACKETS, 32'(model.out_packets), "fabric_out packet count");
+    reg_expect(REG_RESTARTS, 1, "lossless run");
+    reg_expect(REG_RESTART_DISCARDS, 0, "lossless run");
+    reg_expect(REG_RESTART_FLUSHES, 0, "lossless run");
+    reg_expect(REG_RESTART_TIMEOUTS, 0, "lossless run");
   endtask
 
   // DIRECT RECEIVE DRIVE
@@ -1490,7 +1585,7 @@ module srio_trunk_tb;
     reg_expect(REG_LATE_DROPS, 0, "admission limit");
   endtask
 
-  // RUN 6: CORE RESET ALONE
+  // RUN 6: CORE RESET AND TRUNK RESTART
   logic [1:0]  side_write_response;
   logic [1:0]  side_read_response;
   logic [31:0] side_read_data;
@@ -1499,6 +1594,8 @@ module srio_trunk_tb;
   longint      side_taken_cycle;
   longint      reset_fall_cycle;
   longint      reset_rise_cycle;
+  int          accepts_at_reset;
+  int          out_at_reset;
 
   task automatic side_access(input bit do_write, input logic [11:0] address, input logic [31:0] data);
     side_done = 0;
@@ -1506,6 +1603,20 @@ module srio_trunk_tb;
                side_read_data, side_completed);
     side_taken_cycle = do_write ? axi_write_cycle : axi_read_cycle;
     side_done = 1;
+  endtask
+
+  // Bookkeeping once the design is in reset: what it held is gone and it will restart as initiator
+  task automatic core_reset_entered();
+    model.write_off_pending();
+    model.reset_sequences();
+    model.salt = '0;
+    for (int l = 0; l < 4; l++) begin
+      dut_link_enable[l] = 0;
+      dut_done_seen[l] = 0;
+    end
+    dut_may_request = 1;
+    accepts_at_reset = dut_accepts_total();
+    out_at_reset = model.out_packets;
   endtask
 
   // Core reset with an access at the assertion edge, released after 32 cycles
@@ -1526,8 +1637,7 @@ module srio_trunk_tb;
     for (int l = 0; l < 4; l++)
       partner_checks[l] = 0;
     wait_cycles(8);
-    model.write_off_pending();
-    model.reset_sequences();
+    core_reset_entered();
     if (flush_partners)
       reset_route();
     wait_cycles(24);
@@ -1537,6 +1647,163 @@ module srio_trunk_tb;
     reset_rise_cycle = bench_cycle;
   endtask
 
+  // Core reset of 150 cycles, the far end reset with it when both is set
+  task automatic core_reset_long(input bit both);
+    @(posedge axi_clk);
+    rst_n <= 1'b0;
+    fabric_in_abort = 1;
+    for (int l = 0; l < 4; l++)
+      partner_checks[l] = 0;
+    wait_cycles(8);
+    core_reset_entered();
+    if (both) begin
+      far_reset_begin();
+      reset_route();
+    end
+    wait_cycles(142);
+    @(posedge axi_clk);
+    rst_n <= 1'b1;
+    if (both) begin
+      wait_cycles(20);
+      far_reset_end(1'b0);
+    end
+  endtask
+
+  // FAR END CORE RESET
+  // The partners drop every word and everything they hold, then the far end restarts the trunk as
+  // initiator. Its links start again as far_link_enable gives them.
+  task automatic far_reset_begin();
+    far_in_reset = 1;
+    for (int l = 0; l < 4; l++) begin
+      partner_ack_hold[l] = 0;
+      partner_checks[l] = 0;
+      from_partner[l].delete();
+    end
+    pool.delete();
+    pool_wait_since = -1;
+  endtask
+
+  task automatic far_reset_end(input bit links_enabled);
+    far_clear_flags();
+    far_all_acknowledged = 0;
+    far_restarting = 1;
+    far_initiator = 1;
+    far_begin_cycle = bench_cycle;
+    for (int l = 0; l < 4; l++) begin
+      far_done_mode[l] = 0;
+      far_link_enable[l] = links_enabled;
+    end
+    far_in_reset = 0;
+  endtask
+
+  function automatic int accepts_from_far();
+    return stat_rx_accepts_sent[0] + stat_rx_accepts_sent[1] + stat_rx_accepts_sent[2] + stat_rx_accepts_sent[3];
+  endfunction
+
+  // The design's restart as responder has begun once every link has acknowledged, and it takes
+  // no packet from fabric_in until it ends. Everything in flight is written off there, except
+  // a packet that fabric_out has already started. The design then held every packet that it
+  // took from fabric_in after order_base and for which no packet-accepted reached it after
+  // sent_base.
+  task automatic far_reset_alone(input string what, input int order_base, input int sent_base, output int lost);
+    int     leaving;
+    longint start;
+    longint first_request;
+    logic [31:0] status;
+    dut_may_request = 0;
+    far_reset_begin();
+    wait_cycles(150);
+    far_reset_end(1'b1);
+    start = bench_cycle;
+    while (!far_all_acknowledged && far_restarting && bench_cycle - start < 3000)
+      wait_cycles(1);
+    if (!far_all_acknowledged)
+      bench_error($sformatf("%s: the design did not acknowledge the request on every link", what));
+    leaving = -1;
+    if (out_in_packet && out_bytes.size() >= 8)
+      leaving = {out_bytes[6], out_bytes[7]};
+    else if (fabric_out_valid === 1'b1 && fabric_out_sop === 1'b1)
+      leaving = int'(fabric_out_data[79:64]);
+    lost = model.next_order - order_base - (accepts_from_far() - sent_base);
+    first_request = -1;
+    for (int l = 0; l < 4; l++)
+      foreach (request_sent[l][i])
+        if (request_sent[l][i] >= far_begin_cycle && (first_request < 0 || request_sent[l][i] < first_request))
+          first_request = request_sent[l][i];
+    model.write_off_at_restart(leaving);
+    next_release = model.next_order;
+    pool.delete();
+    reg_read(REG_RESTART_STATUS, status);
+    $display("%s: far end reset at cycle %0d, out of reset at %0d, first link-request of the design's restart at %0d, acknowledged on every link at %0d, RESTART_STATUS then %h, %0d packets held by the design",
+             what, far_begin_cycle - 150, far_begin_cycle, first_request, bench_cycle, status, lost);
+    if (status[0] === 1'b1 && status[1] !== 1'b0)
+      bench_error($sformatf("%s: RESTART_STATUS %h shows an initiator while the far end restarts", what, status));
+  endtask
+
+  // Counters after a restart against the bench's count of the design's packet-accepted symbols.
+  // Every packet the design accepts leaves fabric_out, is dropped as late, flushed or discarded.
+  task automatic check_restart_counters(input string what, input int accepts, input int out_packets,
+                                        input int timeouts, input int tx_lost, input bit responder);
+    logic [31:0] lost;
+    logic [31:0] late;
+    logic [31:0] gap;
+    logic [31:0] out;
+    logic [31:0] restarts;
+    logic [31:0] discards;
+    logic [31:0] flushes;
+    logic [31:0] timed_out;
+    reg_read(REG_TX_LOST, lost);
+    reg_read(REG_LATE_DROPS, late);
+    reg_read(REG_GAP_RELEASES, gap);
+    reg_read(REG_FABRIC_OUT_PACKETS, out);
+    reg_read(REG_RESTARTS, restarts);
+    reg_read(REG_RESTART_DISCARDS, discards);
+    reg_read(REG_RESTART_FLUSHES, flushes);
+    reg_read(REG_RESTART_TIMEOUTS, timed_out);
+    $display("%s: RESTARTS %0d, RESTART_DISCARDS %0d, RESTART_FLUSHES %0d, RESTART_TIMEOUTS %0d, TX_LOST %0d, LATE_DROPS %0d, GAP_RELEASES %0d, FABRIC_OUT_PACKETS %0d, packet-accepted sent %0d",
+             what, restarts, discards, flushes, timed_out, lost, late, gap, out, accepts);
+    if (restarts != 1)
+      bench_error($sformatf("%s: RESTARTS reads %0d, expected 1", what, restarts));
+    if (timed_out != 32'(timeouts))
+      bench_error($sformatf("%s: RESTART_TIMEOUTS reads %0d, expected %0d", what, timed_out, timeouts));
+    if (late != 0 || gap != 0)
+      bench_error($sformatf("%s: LATE_DROPS %0d and GAP_RELEASES %0d after a restart", what, late, gap));
+    if (out != 32'(out_packets))
+      bench_error($sformatf("%s: FABRIC_OUT_PACKETS reads %0d, the bench saw %0d", what, out, out_packets));
+    if (tx_lost >= 0 && lost != 32'(tx_lost))
+      bench_error($sformatf("%s: TX_LOST reads %0d, the design held %0d packets", what, lost, tx_lost));
+    if (responder && discards != 0)
+      bench_error($sformatf("%s: RESTART_DISCARDS reads %0d at a responder", what, discards));
+    if (!responder && flushes != 0)
+      bench_error($sformatf("%s: RESTART_FLUSHES reads %0d at an initiator", what, flushes));
+    if (32'(accepts) != out + late + flushes + discards)
+      bench_error($sformatf("%s: %0d packets accepted, but %0d out, %0d late, %0d flushed and %0d discarded",
+                            what, accepts, out, late, flushes, discards));
+  endtask
+
+  task automatic clear_restart_counters();
+    reg_write(REG_TX_LOST, 0);
+    reg_write(REG_LATE_DROPS, 0);
+    reg_write(REG_GAP_RELEASES, 0);
+    reg_write(REG_FABRIC_OUT_PACKETS, 0);
+    reg_write(REG_RESTARTS, 0);
+    reg_write(REG_RESTART_DISCARDS, 0);
+    reg_write(REG_RESTART_FLUSHES, 0);
+    reg_write(REG_RESTART_TIMEOUTS, 0);
+  endtask
+
+  task automatic show_far_end(input string what);
+    $display("%s: far end restarts %0d (%0d by timeout), released %0d %0d %0d %0d, discarded %0d %0d %0d %0d, retried %0d %0d %0d %0d",
+             what, far_restarts, far_restart_timeouts, far_tx_lost[0], far_tx_lost[1], far_tx_lost[2],
+             far_tx_lost[3], far_discards[0], far_discards[1], far_discards[2], far_discards[3], far_retries[0],
+             far_retries[1], far_retries[2], far_retries[3]);
+    $display("%s: design sent %0d %0d %0d %0d requests, %0d %0d %0d %0d acknowledges, %0d %0d %0d %0d dones", what,
+             stat_requests_seen[0], stat_requests_seen[1], stat_requests_seen[2], stat_requests_seen[3],
+             stat_acknowledges_seen[0], stat_acknowledges_seen[1], stat_acknowledges_seen[2],
+             stat_acknowledges_seen[3], stat_dones_seen[0], stat_dones_seen[1], stat_dones_seen[2],
+             stat_dones_seen[3]);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
     logic [31:0] status;
@@ -1544,18 +1811,34 @@ module srio_trunk_tb;
     logic [1:0]  read_response;
     bit          completed;
     int          lost;
-    int          stale;
+    int          far_before;
+    int          flow;
+    int          first_log;
+    int          accepts_base;
+    int          out_base;
+    int          order_base;
+    int          sent_base;
+    int          errors_seen;
+    int          rejects_sent;
+    longint      end_cycle;
+    longint      start;
+    trk_packet   expected[$];
     bring_up(16'h0180, 20'h04000, 16'h2468);
     make_keys(24);
     route_mode = ROUTE_RANDOM;
     offer_random(120, 8, 276, 10);
     wait_cycles(700);
 
-    // write at the assertion edge, read in the first cycle after
+    // FLUSHED PARTNERS, WRITE AT THE ASSERTION EDGE
+    // In the first cycle after the reset a write and a read of RESTART_STATUS go together, and a
+    // counter is read next.
     core_reset_in_traffic(1, 1);
-    axi_access(0, '0, '0, '0, 0, 1, REG_ID, write_response, read_response, value, completed);
-    if (!completed || read_response != 2'b00 || value != ID_VALUE)
-      bench_error($sformatf("read in the first cycle after a core reset: response %b data %h", read_response, value));
+    axi_access(1, REG_ACK_TIMEOUT, 32'h0180, 4'hF, 0, 1, REG_RESTART_STATUS, write_response, read_response, value,
+               completed);
+    if (!completed || write_response != 2'b00 || read_response != 2'b00 || value != RESTART_STATUS_RESET)
+      bench_error($sformatf("write and read in the first cycle after a core reset: responses %b %b, RESTART_STATUS %h",
+                            write_response, read_response, value));
+    reg_expect(REG_RESTARTS, 0, "counter in the first access after a core reset");
     while (!side_done)
       wait_cycles(1);
     $display("write at the core reset edge: taken at cycle %0d (reset from %0d to %0d), response %b",
@@ -1572,13 +1855,15 @@ module srio_trunk_tb;
     end else begin
       reg_expect(REG_LINK_BIAS, 32'h10, "after a core reset");
     end
+    reg_expect(REG_ACK_TIMEOUT, 32'h0180, "write in the first cycle after a core reset");
     reg_expect(REG_LINK_ENABLE, 0, "after a core reset");
     reg_expect(REG_FABRIC_OUT_PACKETS, 0, "after a core reset");
 
-    reg_write(REG_ACK_TIMEOUT, 32'h0180);
     reg_write(REG_HASH_SALT, 32'h0000_2468);
+    model.salt = 16'h2468;
     reg_write(REG_LINK_ENABLE, 32'hF);
     wait_links_up(4'hF, 4000);
+    wait_restart_both(4000, "core reset with flushed partners");
     for (int l = 0; l < 4; l++) begin
       partner_checks[l] = 1;
       reg_read(REG_LINK_STATUS + 12'(4 * l), status);
@@ -1589,15 +1874,35 @@ module srio_trunk_tb;
     offer_random(120, 8, 276, 8);
     wait_delivered(20000, "traffic after a core reset");
     wait_partners_idle(2000);
+    wait_cycles(50);
+    check_restart_counters("core reset with flushed partners", dut_accepts_total() - accepts_at_reset,
+                           model.out_packets - out_at_reset, 0, 0, 0);
     $display("core reset: %0d packets written off, %0d delivered", model.count_state(PKT_WRITTEN_OFF),
              model.count_state(PKT_DELIVERED));
 
-    // read at the assertion edge, write in the first cycle after; the partners keep what they hold
+    // CORE RESET ALONE IN TRAFFIC
+    // Read at the assertion edge, write in the first cycle after. The partners keep what they
+    // hold, so the first packets the design takes in after the reset were stamped before it and
+    // must be discarded until the far end's first trunk-restart symbol on their link.
+    far_before = far_restarts;
+    fabric_out_mode = 2;
     offer_random(100, 8, 276, 8);
-    wait_cycles(500);
-    model.mode = ORDER_KNOWN_MISS;
-    route_skip_cycles = 600;
+    wait_cycles(300);
+    fabric_out_mode = 1;
+    for (int l = 0; l < 4; l++)
+      partner_hold[l] = 1;
+    wait_cycles(200);
+
+    // A short acknowledge timeout keeps the partners asking for link status while the design is
+    // in reset. Their answers to the design's link-requests wait 250 cycles, so the design's links
+    // stay down while the partners adopt its ackID 0 and send old packets again.
+    for (int l = 0; l < 4; l++)
+      partner_timeout[l] = 60;
     core_reset_in_traffic(0, 0);
+    $display("core reset alone: partners hold %0d %0d %0d %0d packets", partner_held_count[0],
+             partner_held_count[1], partner_held_count[2], partner_held_count[3]);
+    for (int l = 0; l < 4; l++)
+      partner_hold[l] = 0;
     reg_write(REG_HASH_SALT, 32'h0000_9A9A);
     reg_expect(REG_HASH_SALT, 32'h0000_9A9A, "write in the first cycle after a core reset");
     model.salt = 16'h9A9A;
@@ -1614,24 +1919,200 @@ module srio_trunk_tb;
       bench_error("read taken after the core reset was not answered OKAY");
     reg_write(REG_ACK_TIMEOUT, 32'h0180);
     reg_write(REG_GAP_TIMEOUT, 32'h0800);
+    for (int l = 0; l < 4; l++)
+      partner_ack_release[l] = bench_cycle + 250;
     reg_write(REG_LINK_ENABLE, 32'hF);
     wait_links_up(4'hF, 4000);
+    wait_restart_both(4000, "core reset alone");
+    for (int l = 0; l < 4; l++) begin
+      partner_checks[l] = 1;
+      partner_timeout[l] = 1500;
+    end
+    offer_random(80, 8, 276, 8);
+    fabric_out_mode = 0;
+    wait_delivered(12000, "traffic after a core reset alone");
+    wait_partners_idle(2000);
+    wait_cycles(50);
+    check_restart_counters("core reset alone", dut_accepts_total() - accepts_at_reset,
+                           model.out_packets - out_at_reset, 0, 0, 0);
+    show_far_end("core reset alone");
+    if (far_restarts != far_before + 1)
+      bench_error($sformatf("core reset alone: the far end restarted %0d times", far_restarts - far_before));
+
+    // FAR END RESET ALONE
+    // The far end holds its acknowledgements, so the design keeps every packet it sent, and
+    // fabric_out stalls, so the reorder buffer holds packets too. Both go at the restart. Short
+    // packets leave several released packets waiting in the egress as the restart begins, and
+    // only the one already on fabric_out may still leave.
+    reg_write(REG_ACK_TIMEOUT, 32'h2000);
+    clear_restart_counters();
+    accepts_base = dut_accepts_total();
+    out_base = model.out_packets;
+    order_base = model.next_order;
+    sent_base = accepts_from_far();
+    far_before = far_restarts;
+    fabric_out_mode = 1;
+    for (int l = 0; l < 4; l++)
+      partner_ack_hold[l] = 1;
+    offer_random(48, 8, 32, 4);
+    start = bench_cycle;
+    while ((fabric_in_queue.size() > 0 || in_packet != null) && bench_cycle - start < 3000)
+      wait_cycles(4);
+    wait_cycles(300);
+    far_reset_alone("far end reset alone", order_base, sent_base, lost);
+    fabric_out_mode = 0;
+    wait_restart_both(4000, "far end reset alone");
     for (int l = 0; l < 4; l++)
       partner_checks[l] = 1;
-    offer_random(80, 8, 276, 8);
-    wait_settled(12000);
-    lost = model.pending();
-    stale = model.miss_stale;
-    reg_read(REG_LATE_DROPS, value);
-    reg_read(REG_GAP_RELEASES, status);
-    if (lost > 0 || model.miss_order > 0 || stale > 0) begin
-      known_miss_count++;
-      $display("KNOWN MISS review case 2, trunk restart after a core reset at one end is not built: of 80 packets offered after the reset %0d were not delivered, %0d packets left fabric_out out of sequence, %0d packets from before the reset left fabric_out after it, LATE_DROPS %0d, GAP_RELEASES %0d",
-               lost, model.miss_order, stale, value, status);
-    end else begin
-      $display("review case 2: no loss or misorder seen after the second core reset");
+    offer_random(60, 8, 276, 6);
+    wait_delivered(12000, "traffic after a far end reset");
+    wait_partners_idle(2000);
+    wait_cycles(50);
+    check_restart_counters("far end reset alone", dut_accepts_total() - accepts_base, model.out_packets - out_base,
+                           0, lost, 1);
+    show_far_end("far end reset alone");
+    if (far_restarts != far_before + 1)
+      bench_error($sformatf("far end reset alone: the far end restarted %0d times", far_restarts - far_before));
+    reg_write(REG_ACK_TIMEOUT, 32'h0180);
+
+    // REVIEW CASE C2
+    // The far end stamps flow X itself. After X0 to X99 the design expects X100, the far end is
+    // reset, and X0 onwards must leave in order with none taken for late.
+    route_mode = ROUTE_OFF;
+    flow = model.flows - 1;
+    while (flow > 0 && model.receive_next[flow] != 0)
+      flow--;
+    for (int s = 0; s < 100; s++)
+      void'(direct(s % 4, flow, s, 16, 0));
+    wait_delivered(6000, "review case C2, X0 to X99");
+    clear_restart_counters();
+    far_reset_alone("review case C2", model.next_order, accepts_from_far(), lost);
+    wait_restart_both(4000, "review case C2");
+    first_log = model.out_log.size();
+    for (int s = 0; s < 20; s++)
+      expected.push_back(direct(s % 4, flow, s, 16, 0));
+    wait_delivered(4000, "review case C2, X0 to X19 after the far end reset");
+    expect_out_order(expected, first_log, "review case C2");
+    reg_expect(REG_LATE_DROPS, 0, "review case C2");
+    reg_expect(REG_GAP_RELEASES, 0, "review case C2");
+    reg_expect(REG_RESTARTS, 1, "review case C2");
+    $display("review case C2: X0 to X19 of flow %0d left in order after the far end reset", flow);
+
+    // BOTH ENDS RESET TOGETHER
+    // Software enables the links in another order at each end. The far end's first request on
+    // link 2 is corrupted on the wire, and so is the design's first trunk-restart symbol on link 1.
+    route_mode = ROUTE_RANDOM;
+    fabric_out_mode = 2;
+    offer_random(60, 8, 276, 6);
+    wait_cycles(400);
+    far_before = far_restarts;
+    far_follows_dut = 0;
+    for (int l = 0; l < 4; l++)
+      partner_timeout[l] = 400;
+    core_reset_long(1);
+    errors_seen = stat_tx_not_accepted_seen[2];
+    rejects_sent = stat_rx_not_accepted_sent[1];
+    cmd_corrupt_tx_trunk[2] = 1;
+    cmd_corrupt_rx_trunk[1] = 1;
+    reg_write(REG_ACK_TIMEOUT, 32'h0100);
+    reg_write(REG_GAP_TIMEOUT, 32'h0800);
+    fork
+      begin
+        reg_write(REG_LINK_ENABLE, 32'h4);
+        wait_cycles(60);
+        reg_write(REG_LINK_ENABLE, 32'h5);
+        wait_cycles(60);
+        reg_write(REG_LINK_ENABLE, 32'hD);
+        wait_cycles(60);
+        reg_write(REG_LINK_ENABLE, 32'hF);
+      end
+      begin
+        wait_cycles(30);
+        far_link_enable[1] = 1;
+        wait_cycles(45);
+        far_link_enable[3] = 1;
+        wait_cycles(45);
+        far_link_enable[0] = 1;
+        wait_cycles(45);
+        far_link_enable[2] = 1;
+      end
+    join
+    wait_links_up(4'hF, 4000);
+    wait_restart_both(6000, "both ends reset");
+    far_follows_dut = 1;
+    if (cmd_corrupt_tx_trunk[2] != 0 || cmd_corrupt_rx_trunk[1] != 0)
+      bench_error("both ends reset: a corrupted trunk-restart symbol was never sent");
+    if (stat_tx_not_accepted_seen[2] == errors_seen || stat_tx_reject_cause[2] != CAUSE_SYMBOL)
+      bench_error($sformatf("both ends reset: corrupted trunk-restart symbol on link 2 answered by %0d packet-not-accepted, last cause %0d",
+                            stat_tx_not_accepted_seen[2] - errors_seen, stat_tx_reject_cause[2]));
+    if (stat_rx_not_accepted_sent[1] == rejects_sent)
+      bench_error("both ends reset: the partner did not refuse the corrupted symbol on link 1");
+    for (int l = 0; l < 4; l++) begin
+      partner_checks[l] = 1;
+      partner_timeout[l] = 1500;
     end
-    model.resolve_lost();
+    offer_random(60, 8, 276, 6);
+    fabric_out_mode = 0;
+    wait_delivered(12000, "traffic after both ends reset");
+    wait_partners_idle(2000);
+    wait_cycles(50);
+    check_restart_counters("both ends reset", dut_accepts_total() - accepts_at_reset,
+                           model.out_packets - out_at_reset, 0, 0, 0);
+    reg_expect(REG_RESTART_DISCARDS, 0, "both ends reset");
+    show_far_end("both ends reset");
+    if (far_restarts != far_before + 1)
+      bench_error($sformatf("both ends reset: the far end restarted %0d times", far_restarts - far_before));
+
+    // LINK ENABLED AT ONE END ONLY
+    // The far end never enables link 3, so the design waits for its acknowledge there until the
+    // restart timer runs out, GAP_TIMEOUT cycles after the last acknowledge or done it received.
+    far_before = far_restarts;
+    far_follows_dut = 0;
+    far_link_enable[3] = 0;
+    core_reset_long(0);
+    reg_write(REG_ACK_TIMEOUT, 32'h0100);
+    reg_write(REG_GAP_TIMEOUT, 32'h0600);
+    reg_write(REG_LINK_ENABLE, 32'hF);
+    wait_links_up(4'h7, 4000);
+    start = bench_cycle;
+    while (far_restarting && bench_cycle - start < 2000)
+      wait_cycles(4);
+    reg_read(REG_RESTART_STATUS, status);
+    if (status[0] !== 1'b1 || status[7:4] !== 4'b1000)
+      bench_error($sformatf("link at one end only: RESTART_STATUS %h while link 3 is awaited", status));
+    for (int l = 0; l < 4; l++) begin
+      reg_read(REG_LINK_STATUS + 12'(4 * l), value);
+      if (value[31] !== (l < 3) || value[29] !== (l < 3))
+        bench_error($sformatf("link at one end only: LINK_STATUS %0d reads %h while link 3 is awaited", l, value));
+    end
+    wait_restart_end(4000, "link at one end only", end_cycle);
+    for (int l = 0; l < 4; l++) begin
+      reg_read(REG_LINK_STATUS + 12'(4 * l), value);
+      if (value[31:29] !== 3'b000)
+        bench_error($sformatf("link at one end only: LINK_STATUS %0d reads %h after the restart", l, value));
+    end
+    $display("link at one end only: last acknowledge or done sent at cycle %0d, restart over by cycle %0d (%0d later)",
+             far_last_symbol_cycle, end_cycle, end_cycle - far_last_symbol_cycle);
+    if (end_cycle - far_last_symbol_cycle < 'h600 || end_cycle - far_last_symbol_cycle > 'h600 + 48)
+      bench_error($sformatf("link at one end only: the restart ended %0d cycles after the last acknowledge or done, GAP_TIMEOUT %0d",
+                            end_cycle - far_last_symbol_cycle, 'h600));
+    reg_read(REG_RESTART_STATUS, status);
+    if (status[0] !== 1'b0 || status[2] !== 1'b1)
+      bench_error($sformatf("link at one end only: RESTART_STATUS %h after the restart timeout", status));
+    reg_expect(REG_RESTART_TIMEOUTS, 1, "link at one end only");
+    reg_expect(REG_RESTARTS, 1, "link at one end only");
+    reg_write(REG_LINK_ENABLE, 32'h7);
+    for (int l = 0; l < 3; l++)
+      partner_checks[l] = 1;
+    offer_random(40, 8, 276, 6);
+    wait_delivered(8000, "traffic after a restart timeout");
+    wait_partners_idle(2000);
+    wait_cycles(50);
+    check_restart_counters("link at one end only", dut_accepts_total() - accepts_at_reset,
+                           model.out_packets - out_at_reset, 1, 0, 0);
+    if (far_restarts != far_before + 1 || far_restart_timeouts != 0)
+      bench_error($sformatf("link at one end only: the far end restarted %0d times, %0d by timeout",
+                            far_restarts - far_before, far_restart_timeouts));
   endtask
 
   // RUN 7: AXI RESET ALONE
@@ -2065,7 +2546,7 @@ module srio_trunk_tb;
     reg_read(REG_FLOWS, value);
     reg_write(REG_FLOWS, 32'hFF);
     reg_expect(REG_FLOWS, value, "read-only");
-    reserved = '{12'h01C, 12'h03C, 12'h050, 12'h0D0, 12'h100, 12'hFFC};
+    reserved = '{12'h020, 12'h03C, 12'h050, 12'h0E0, 12'h100, 12'hFFC};
     foreach (reserved[i]) begin
       reg_write(reserved[i], 32'hFFFF_FFFF);
       reg_expect(reserved[i], 0, "reserved");
@@ -2344,11 +2825,13 @@ module srio_trunk_tb;
     aw_pending = 0;
     w_pending = 0;
     ar_pending = 0;
+    far_defaults();
     for (int l = 0; l < 4; l++) begin
       partner_defaults(l);
       clear_partner_stats(l);
       to_partner[l].delete();
       from_partner[l].delete();
+      dut_accepts_sent[l] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name))
@@ -2358,7 +2841,8 @@ module srio_trunk_tb;
     seed_value = $urandom(seed);
     model = new();
     case (test_name)
-      "workload", "random", "link_errors", "core_reset", "axi_reset", "link_disable": watchdog_cycles = 60000;
+      "workload", "random", "link_errors", "axi_reset", "link_disable": watchdog_cycles = 60000;
+      "core_reset": watchdog_cycles = 150000;
       default: watchdog_cycles = 40000;
     endcase
     $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);

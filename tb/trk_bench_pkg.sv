@@ -14,9 +14,13 @@ package trk_bench_pkg;
   localparam logic [2:0] STYPE1_EOP          = 3'b010;
   localparam logic [2:0] STYPE1_RESTART      = 3'b011;
   localparam logic [2:0] STYPE1_LINK_REQUEST = 3'b100;
+  localparam logic [2:0] STYPE1_TRUNK        = 3'b110;
   localparam logic [2:0] STYPE1_NOP          = 3'b111;
 
   localparam logic [2:0] CMD_INPUT_STATUS = 3'b100;
+  localparam logic [2:0] CMD_REQUEST      = 3'b000;
+  localparam logic [2:0] CMD_ACKNOWLEDGE  = 3'b001;
+  localparam logic [2:0] CMD_DONE         = 3'b010;
 
   localparam logic [4:0] CAUSE_ACKID     = 5'd1;
   localparam logic [4:0] CAUSE_SYMBOL    = 5'd2;
@@ -41,6 +45,7 @@ package trk_bench_pkg;
   localparam logic [11:0] REG_GAP_TIMEOUT        = 12'h010;
   localparam logic [11:0] REG_LINK_BIAS          = 12'h014;
   localparam logic [11:0] REG_FLOWS              = 12'h018;
+  localparam logic [11:0] REG_RESTART_STATUS     = 12'h01C;
   localparam logic [11:0] REG_LINK_STATUS        = 12'h040;
   localparam logic [11:0] REG_TX_PACKETS         = 12'h080;
   localparam logic [11:0] REG_RX_PACKETS         = 12'h084;
@@ -50,8 +55,13 @@ package trk_bench_pkg;
   localparam logic [11:0] REG_LATE_DROPS         = 12'h0C4;
   localparam logic [11:0] REG_TX_LOST            = 12'h0C8;
   localparam logic [11:0] REG_FABRIC_OUT_PACKETS = 12'h0CC;
+  localparam logic [11:0] REG_RESTARTS           = 12'h0D0;
+  localparam logic [11:0] REG_RESTART_DISCARDS   = 12'h0D4;
+  localparam logic [11:0] REG_RESTART_FLUSHES    = 12'h0D8;
+  localparam logic [11:0] REG_RESTART_TIMEOUTS   = 12'h0DC;
 
   localparam logic [31:0] ID_VALUE = 32'h5254_0100;
+  localparam logic [31:0] RESTART_STATUS_RESET = 32'h0000_0003;
 
   // PACKET
   class trk_packet;
@@ -137,7 +147,7 @@ package trk_bench_pkg;
     logic [7:0]  delimiter;
     symbol = {stype0, parameter0, parameter1, stype1, cmd, 5'b00000};
     symbol[4:0] = crc5(symbol);
-    delimiter = (stype1 == STYPE1_NOP || stype1 == 3'b101 || stype1 == 3'b110) ? DELIMITER_SC : DELIMITER_PD;
+    delimiter = (stype1 == STYPE1_NOP || stype1 == 3'b101 || stype1 == STYPE1_TRUNK) ? DELIMITER_SC : DELIMITER_PD;
     return {delimiter, symbol};
   endfunction
 
@@ -286,6 +296,8 @@ package trk_bench_pkg;
   int  cmd_corrupt_rx_packet[4];
   int  cmd_corrupt_rx_symbol[4];
   int  cmd_retry_rx_packet[4];
+  int  cmd_corrupt_tx_trunk[4];   // next trunk-restart symbol sent
+  int  cmd_corrupt_rx_trunk[4];   // next trunk-restart symbol received
 
   // partner statistics
   int  stat_rx_good[4];
@@ -303,12 +315,49 @@ package trk_bench_pkg;
   int  stat_tx_adoptions[4];
   int  stat_tx_sent[4];
   int  stat_peer_errors[4];
+  int  stat_rx_accepts_sent[4];
   int  partner_held_count[4];
   int  partner_ack_backlog[4];
   bit  partner_in_packet[4];
   bit  partner_waiting[4];
   logic [4:0] partner_rx_expected[4];
   logic [4:0] partner_next_ackid[4];
+  bit  partner_link_up[4];
+
+  // FAR END OF THE TRUNK
+  // The four partners and the loopback router act as one far end, which takes part in the trunk
+  // restart in either role. Its links follow the design's LINK_ENABLE while far_follows_dut is
+  // set, as software at both ends would, and far_link_enable gives them otherwise.
+  bit  far_follows_dut;
+  bit  dut_link_enable[4];
+  bit  far_link_enable[4];
+  bit  far_in_reset;
+  bit  far_restarting;
+  bit  far_initiator;
+  bit  far_flush_pending;
+  bit  far_link_restart[4];       // responder restart of the link's transmitter
+  bit  far_ack_received[4];
+  bit  far_done_received[4];
+  bit  far_request_received[4];
+  bit  far_symbol_seen[4];        // first trunk-restart symbol from the design in this restart
+  bit  far_done_mode[4];          // done follows every link-request and link-response
+  bit  far_all_acknowledged;
+  longint far_timer;
+  longint far_restart_timeout;
+  int  far_restarts;
+  int  far_restart_timeouts;
+  longint far_begin_cycle;
+  longint far_last_symbol_cycle;  // last acknowledge or done sent to the design
+  int  far_tx_lost[4];
+  int  far_discards[4];
+  int  far_retries[4];
+
+  // design side of the restart, seen on the links
+  bit  dut_may_request;           // cleared when the design can only be a responder
+  bit  dut_done_seen[4];          // since its core reset, which a packet must not precede
+  int  stat_requests_seen[4];
+  int  stat_acknowledges_seen[4];
+  int  stat_dones_seen[4];
 
   function automatic void bench_error(input string message);
     error_count++;
@@ -341,6 +390,8 @@ package trk_bench_pkg;
     cmd_corrupt_rx_packet[link] = 0;
     cmd_corrupt_rx_symbol[link] = 0;
     cmd_retry_rx_packet[link] = 0;
+    cmd_corrupt_tx_trunk[link] = 0;
+    cmd_corrupt_rx_trunk[link] = 0;
   endfunction
 
   function automatic void clear_partner_stats(input int link);
@@ -359,11 +410,78 @@ package trk_bench_pkg;
     stat_tx_adoptions[link] = 0;
     stat_tx_sent[link] = 0;
     stat_peer_errors[link] = 0;
+    stat_rx_accepts_sent[link] = 0;
+    stat_requests_seen[link] = 0;
+    stat_acknowledges_seen[link] = 0;
+    stat_dones_seen[link] = 0;
+    far_tx_lost[link] = 0;
+    far_discards[link] = 0;
+    far_retries[link] = 0;
+  endfunction
+
+  // FAR END RESTART
+  function automatic void far_clear_flags();
+    for (int l = 0; l < 4; l++) begin
+      far_ack_received[l] = 0;
+      far_done_received[l] = 0;
+      far_request_received[l] = 0;
+      far_symbol_seen[l] = 0;
+    end
+    far_timer = 0;
+  endfunction
+
+  function automatic bit far_link_awaited(input int link);
+    return far_link_enable[link] && (!far_follows_dut || dut_link_enable[link]);
+  endfunction
+
+  // Far end state after partner_rst_n: running, all links enabled and up, no restart pending
+  function automatic void far_defaults();
+    far_follows_dut = 1;
+    far_in_reset = 0;
+    far_restarting = 0;
+    far_initiator = 0;
+    far_flush_pending = 0;
+    far_clear_flags();
+    far_all_acknowledged = 0;
+    for (int l = 0; l < 4; l++) begin
+      dut_link_enable[l] = 0;
+      far_link_enable[l] = 1;
+      far_link_restart[l] = 0;
+      far_done_mode[l] = 0;
+      dut_done_seen[l] = 0;
+    end
+    far_restart_timeout = 20000;
+    far_restarts = 0;
+    far_restart_timeouts = 0;
+    far_begin_cycle = -1;
+    far_last_symbol_cycle = -1;
+    dut_may_request = 1;
+  endfunction
+
+  // A request at a running far end: flush, sequences to 0, and every link restarts its transmitter
+  function automatic void far_begin_responder();
+    far_restarting = 1;
+    far_initiator = 0;
+    far_clear_flags();
+    far_all_acknowledged = 0;
+    far_flush_pending = 1;
+    far_begin_cycle = bench_cycle;
+    for (int l = 0; l < 4; l++)
+      far_link_restart[l] = far_link_enable[l];
+  endfunction
+
+  function automatic void far_end_restart(input bit by_timeout);
+    far_restarting = 0;
+    far_restarts++;
+    if (by_timeout)
+      far_restart_timeouts++;
+    far_clear_flags();
   endfunction
 
   function automatic bit partner_idle(input int link);
     return to_partner[link].size() == 0 && partner_held_count[link] == 0 &&
-           partner_ack_backlog[link] == 0 && !partner_in_packet[link] && !partner_waiting[link];
+           partner_ack_backlog[link] == 0 && !partner_in_packet[link] && !partner_waiting[link] &&
+           !far_restarting;
   endfunction
 
 endpackage

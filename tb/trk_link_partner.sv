@@ -23,6 +23,7 @@ module trk_link_partner #(
   bit          rx_in_packet;
   bit          rx_corrupt_this;
   bit          rx_accepted_early;
+  bit          rx_discard_this;
   logic [31:0] rx_words[$];
   longint      sop_visible_since;
   longint      rx_sop_seen;
@@ -30,6 +31,7 @@ module trk_link_partner #(
 
   // continuity check, from the raw stream
   bit          peer_in_packet;
+  bit          raw_in_packet;
 
   // acknowledgements waiting to go out, {stype0, parameter0, parameter1}
   logic [12:0] ack_queue[$];
@@ -45,6 +47,13 @@ module trk_link_partner #(
   bit          waiting_response;
   int          ack_timer;
   bit          illegal_pending;
+
+  // TRUNK RESTART STATE
+  bit          link_started;
+  bit          trunk_ack_due;
+  bit          trunk_request_due;
+  bit          trunk_request_out;
+  bit          trunk_done_due;
 
   function automatic logic [4:0] ackid_offset(input logic [4:0] ackid);
     return ackid - oldest_ackid;
@@ -68,6 +77,109 @@ module trk_link_partner #(
     abort_packet();
     if (!link_request_pending())
       control_queue.push_back(STYPE1_LINK_REQUEST);
+  endfunction
+
+  // TRUNK RESTART
+  // A request goes out after every link-response and every link-request until the link has its
+  // acknowledge, and a done after each of them for as long as done mode lasts.
+  function automatic void trunk_after_link_symbol();
+    if (far_restarting && far_initiator && !far_ack_received[LINK])
+      trunk_request_due = 1;
+    if (far_done_mode[LINK])
+      trunk_done_due = 1;
+  endfunction
+
+  function automatic void handle_trunk(input logic [2:0] cmd);
+    if (raw_in_packet)
+      bench_error($sformatf("link %0d: trunk-restart symbol (cmd %b) inside a packet", LINK, cmd));
+    case (cmd)
+      CMD_REQUEST: begin
+        stat_requests_seen[LINK]++;
+        if (!dut_may_request)
+          bench_error($sformatf("link %0d: trunk-restart request from a design that is no initiator", LINK));
+        if (!far_restarting)
+          far_begin_responder();
+        far_request_received[LINK] = 1;
+        far_symbol_seen[LINK] = 1;
+        trunk_ack_due = 1;
+      end
+      CMD_ACKNOWLEDGE: begin
+        stat_acknowledges_seen[LINK]++;
+        if (far_restarting) begin
+          far_symbol_seen[LINK] = 1;
+          far_timer = 0;
+        end
+        if (far_restarting && far_initiator) begin
+          far_ack_received[LINK] = 1;
+          trunk_request_due = 0;
+          trunk_request_out = 0;
+          far_done_mode[LINK] = 1;
+          trunk_done_due = 1;
+        end
+      end
+      CMD_DONE: begin
+        stat_dones_seen[LINK]++;
+        dut_done_seen[LINK] = 1;
+        if (far_restarting) begin
+          far_symbol_seen[LINK] = 1;
+          far_done_received[LINK] = 1;
+          far_timer = 0;
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit trunk_symbol_due();
+    return trunk_ack_due || (trunk_request_due && far_restarting && far_initiator && !far_ack_received[LINK]) ||
+           (trunk_done_due && far_done_mode[LINK]);
+  endfunction
+
+  function automatic bit trunk_waiting();
+    if (!far_restarting || !far_link_awaited(LINK))
+      return 0;
+    if (far_initiator && trunk_request_out && !far_ack_received[LINK])
+      return 1;
+    return (!far_initiator || far_request_received[LINK]) && !far_done_received[LINK];
+  endfunction
+
+  // Responder restart of the transmitter: stomp, release every held packet, link-request
+  function automatic void restart_transmitter();
+    abort_packet();
+    far_tx_lost[LINK] += held.size() + to_partner[LINK].size();
+    held.delete();
+    to_partner[LINK].delete();
+    send_index = 0;
+    if (far_link_awaited(LINK))
+      request_link_status();
+  endfunction
+
+  // State of a link that is reset or disabled
+  function automatic void clear_link(input bit receiver_too);
+    far_tx_lost[LINK] += held.size() + to_partner[LINK].size();
+    held.delete();
+    to_partner[LINK].delete();
+    send_index = 0;
+    tx_in_packet = 0;
+    tx_words.delete();
+    tx_position = 0;
+    control_queue.delete();
+    ack_queue.delete();
+    waiting_response = 0;
+    ack_timer = 0;
+    illegal_pending = 0;
+    rx_in_packet = 0;
+    rx_state = RX_OK;
+    raw_in_packet = 0;
+    peer_in_packet = 0;
+    trunk_ack_due = 0;
+    trunk_request_due = 0;
+    trunk_request_out = 0;
+    trunk_done_due = 0;
+    if (receiver_too) begin
+      rx_expected = '0;
+      oldest_ackid = '0;
+    end
   endfunction
 
   // ACKNOWLEDGE SIDE OF A RECEIVED SYMBOL
@@ -123,6 +235,7 @@ module trk_link_partner #(
           send_index = 0;
           waiting_response = 0;
           ack_timer = 0;
+          trunk_after_link_symbol();
         end
       end
       STYPE0_STATUS: begin
@@ -175,7 +288,11 @@ module trk_link_partner #(
     packet.sop_seen_cycle = rx_sop_seen;
     packet.start_at = rx_sop_cycle;
     packet.end_cycle = bench_cycle;
-    from_partner[LINK].push_back(packet);
+    if (rx_discard_this)
+      far_discards[LINK]++;
+    else
+      from_partner[LINK].push_back(packet);
+    rx_discard_this = 0;
     if (!rx_accepted_early) begin
       ack_queue.push_back({STYPE0_ACCEPTED, rx_expected, BUFFER_STATUS});
       rx_expected = rx_expected + 5'd1;
@@ -194,6 +311,7 @@ module trk_link_partner #(
           rx_in_packet = 1;
           rx_corrupt_this = 0;
           rx_accepted_early = 0;
+          rx_discard_this = 0;
           rx_words.delete();
           rx_sop_cycle = bench_cycle;
           rx_sop_seen = (sop_visible_since >= 0) ? sop_visible_since : bench_cycle;
@@ -222,7 +340,10 @@ module trk_link_partner #(
         rx_state = RX_OK;
         ack_queue.push_back({STYPE0_LINK_RESPONSE, rx_expected, PORT_OK});
         stat_rx_link_requests[LINK]++;
+        trunk_ack_due = 0;
+        trunk_after_link_symbol();
       end
+      STYPE1_TRUNK: handle_trunk(cmd);
       STYPE1_NOP: begin
       end
       default: peer_error($sformatf("reserved stype1 %b", stype1));
@@ -240,10 +361,16 @@ module trk_link_partner #(
         peer_error("control symbol CRC-5 error");
       else if (stype1_needs_pd(symbol[10:8]) != (symbol[31:24] == DELIMITER_PD))
         peer_error($sformatf("wrong delimiter %h for stype1 %b", symbol[31:24], symbol[10:8]));
-      else if (symbol[10:8] != STYPE1_LINK_REQUEST && symbol[7:5] != 3'b000)
+      else if (!(symbol[10:8] inside {STYPE1_LINK_REQUEST, STYPE1_TRUNK}) && symbol[7:5] != 3'b000)
         peer_error("nonzero cmd field");
+      else if (symbol[10:8] == STYPE1_TRUNK && !(symbol[7:5] inside {CMD_REQUEST, CMD_ACKNOWLEDGE, CMD_DONE}))
+        peer_error($sformatf("trunk-restart symbol with cmd %b", symbol[7:5]));
       if (cmd_corrupt_rx_symbol[LINK] > 0) begin
         cmd_corrupt_rx_symbol[LINK]--;
+        symbol[0] = ~symbol[0];
+      end
+      if (cmd_corrupt_rx_trunk[LINK] > 0 && symbol[10:8] == STYPE1_TRUNK) begin
+        cmd_corrupt_rx_trunk[LINK]--;
         symbol[0] = ~symbol[0];
       end
       if (!symbol_crc_good(symbol)) begin
@@ -272,6 +399,19 @@ module trk_link_partner #(
     if (rx_words.size() == 0) begin
       if (word[31:27] != rx_expected) begin
         enter_error(CAUSE_ACKID);
+        return;
+      end
+
+      // An initiator takes and drops what the design sent before its first trunk-restart symbol,
+      // and every other packet in a restart is retried.
+      if (far_restarting && far_initiator && !far_symbol_seen[LINK]) begin
+        rx_discard_this = 1;
+      end else if (far_restarting) begin
+        ack_queue.push_back({STYPE0_RETRY, word[31:27], BUFFER_STATUS});
+        stat_rx_retry_sent[LINK]++;
+        far_retries[LINK]++;
+        rx_state = RX_RETRY_STOPPED;
+        rx_in_packet = 0;
         return;
       end
       if (cmd_retry_rx_packet[LINK] > 0) begin
@@ -304,14 +444,17 @@ module trk_link_partner #(
   endfunction
 
   // SYMBOL TO SEND
-  function automatic logic [31:0] next_symbol(input logic [2:0] stype1, input bit use_ack);
+  function automatic logic [31:0] next_symbol(input logic [2:0] stype1, input bit use_ack,
+                                              input logic [2:0] cmd = 3'b000);
     logic [12:0] ack;
     logic [31:0] word;
     ack = {STYPE0_STATUS, rx_expected, BUFFER_STATUS};
     if (use_ack && ack_queue.size() > 0)
       ack = ack_queue.pop_front();
+    if (ack[12:10] == STYPE0_ACCEPTED)
+      stat_rx_accepts_sent[LINK]++;
     word = make_symbol(ack[12:10], ack[9:5], ack[4:0], stype1,
-                       (stype1 == STYPE1_LINK_REQUEST) ? CMD_INPUT_STATUS : 3'b000);
+                       (stype1 == STYPE1_LINK_REQUEST) ? CMD_INPUT_STATUS : cmd);
     if (cmd_corrupt_tx_symbol[LINK] > 0) begin
       cmd_corrupt_tx_symbol[LINK]--;
       word[0] = ~word[0];
@@ -330,6 +473,7 @@ module trk_link_partner #(
 
   function automatic bit can_start_packet();
     return !waiting_response && (control_queue.size() == 0 || request_held()) && !partner_hold[LINK] &&
+           !far_restarting && !trunk_symbol_due() &&
            send_index < held.size() && bench_cycle >= held[send_index].start_at;
   endfunction
 
@@ -375,6 +519,31 @@ module trk_link_partner #(
         waiting_response = 1;
         ack_timer = 0;
         stat_tx_link_requests[LINK]++;
+      end
+      return 1;
+    end
+
+    // Trunk-restart symbols go between packets on a link that is up. A request goes ahead of an
+    // acknowledge: the other way round, the design could take the acknowledge on its last link,
+    // end its restart and then take the request for a new reset of the far end.
+    if (!tx_in_packet && !waiting_response && trunk_symbol_due()) begin
+      if (trunk_request_due && far_restarting && far_initiator && !far_ack_received[LINK]) begin
+        trunk_request_due = 0;
+        trunk_request_out = 1;
+        ack_timer = 0;
+        word = next_symbol(STYPE1_TRUNK, acks_ready(), CMD_REQUEST);
+      end else if (trunk_ack_due) begin
+        trunk_ack_due = 0;
+        word = next_symbol(STYPE1_TRUNK, acks_ready(), CMD_ACKNOWLEDGE);
+        far_last_symbol_cycle = bench_cycle;
+      end else begin
+        trunk_done_due = 0;
+        word = next_symbol(STYPE1_TRUNK, acks_ready(), CMD_DONE);
+        far_last_symbol_cycle = bench_cycle;
+      end
+      if (cmd_corrupt_tx_trunk[LINK] > 0) begin
+        cmd_corrupt_tx_trunk[LINK]--;
+        word[0] = ~word[0];
       end
       return 1;
     end
@@ -446,6 +615,13 @@ module trk_link_partner #(
 
   always @(posedge clk) begin
     if (!partner_rst_n) begin
+      link_started = 1;
+      trunk_ack_due = 0;
+      trunk_request_due = 0;
+      trunk_request_out = 0;
+      trunk_done_due = 0;
+      raw_in_packet = 0;
+      rx_discard_this = 0;
       rx_state = RX_OK;
       rx_expected = '0;
       rx_in_packet = 0;
@@ -471,7 +647,31 @@ module trk_link_partner #(
       peer_rx_valid <= 1'b0;
       peer_rx_data <= '0;
       peer_rx_k <= '0;
+    end else if (far_in_reset || !far_link_enable[LINK]) begin
+      // The far end in core reset, or this link disabled there: nothing is sent, every received
+      // word is dropped and held packets are released.
+      clear_link(far_in_reset);
+      link_started = 0;
+      peer_rx_valid <= 1'b0;
+      peer_rx_data <= '0;
+      peer_rx_k <= '0;
+      peer_tx_ready <= ((bench_cycle + 1 + LINK) % 3) != 0;
+      partner_held_count[LINK] = 0;
+      partner_ack_backlog[LINK] = 0;
+      partner_in_packet[LINK] = 0;
+      partner_waiting[LINK] = 0;
+      partner_link_up[LINK] = 0;
     end else begin
+      // link start when the far end enables the link
+      if (!link_started) begin
+        link_started = 1;
+        request_link_status();
+      end
+      if (far_link_restart[LINK]) begin
+        far_link_restart[LINK] = 0;
+        restart_transmitter();
+      end
+
       // continuity of peer_tx_valid inside a packet
       if (!partner_checks[LINK]) begin
         peer_in_packet = 0;
@@ -491,9 +691,18 @@ module trk_link_partner #(
           else if (peer_tx_data[10:8] inside {STYPE1_EOP, STYPE1_STOMP, STYPE1_RESTART, STYPE1_LINK_REQUEST})
             peer_in_packet = 0;
         end
+        if (is_symbol_word(peer_tx_data, peer_tx_k) && peer_tx_data[10:8] == STYPE1_SOP &&
+            symbol_crc_good(peer_tx_data) && !dut_done_seen[LINK])
+          bench_error($sformatf("link %0d: packet from the design before its done after a core reset", LINK));
         receive_word(peer_tx_data, peer_tx_k);
         if (is_symbol_word(peer_tx_data, peer_tx_k) && peer_tx_data[10:8] == STYPE1_SOP)
           sop_visible_since = -1;
+        if (is_symbol_word(peer_tx_data, peer_tx_k) && symbol_crc_good(peer_tx_data)) begin
+          if (peer_tx_data[10:8] == STYPE1_SOP)
+            raw_in_packet = 1;
+          else if (peer_tx_data[10:8] inside {STYPE1_EOP, STYPE1_STOMP, STYPE1_RESTART, STYPE1_LINK_REQUEST})
+            raw_in_packet = 0;
+        end
       end
 
       // new packets from the bench
@@ -510,8 +719,8 @@ module trk_link_partner #(
         send_index = 0;
       end
 
-      // acknowledge timeout
-      if (send_index > 0 || waiting_response)
+      // acknowledge timeout, also for an unanswered request or an awaited done
+      if (send_index > 0 || waiting_response || trunk_waiting())
         ack_timer++;
       else
         ack_timer = 0;
@@ -549,6 +758,7 @@ module trk_link_partner #(
       partner_waiting[LINK] = waiting_response;
       partner_rx_expected[LINK] = rx_expected;
       partner_next_ackid[LINK] = oldest_ackid + 5'(send_index);
+      partner_link_up[LINK] = !waiting_response && !link_request_pending();
     end
   end
 

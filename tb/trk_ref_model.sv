@@ -3,9 +3,10 @@
 package trk_ref_model;
   import trk_bench_pkg::*;
 
-  typedef enum int {REG_RESERVED, REG_CONSTANT, REG_READ_WRITE, REG_FLOW_COUNT, REG_STATUS, REG_COUNTER} reg_kind_t;
+  typedef enum int {REG_RESERVED, REG_CONSTANT, REG_READ_WRITE, REG_FLOW_COUNT, REG_RESTART, REG_STATUS,
+                    REG_COUNTER} reg_kind_t;
   typedef enum int {PKT_OFFERED, PKT_IN_FLIGHT, PKT_DELIVERED, PKT_DROPPED, PKT_WRITTEN_OFF} packet_state_t;
-  typedef enum int {ORDER_STRICT, ORDER_LOSSY, ORDER_KNOWN_MISS} order_mode_t;
+  typedef enum int {ORDER_STRICT, ORDER_LOSSY} order_mode_t;
 
   // REGISTER MAP
   function automatic reg_kind_t register_kind(input logic [11:0] address);
@@ -17,20 +18,23 @@ package trk_ref_model;
       return REG_READ_WRITE;
     if (word == REG_FLOWS)
       return REG_FLOW_COUNT;
+    if (word == REG_RESTART_STATUS)
+      return REG_RESTART;
     if (word >= 12'h040 && word <= 12'h04C)
       return REG_STATUS;
-    if (word >= 12'h080 && word <= 12'h0CC)
+    if (word >= 12'h080 && word <= REG_RESTART_TIMEOUTS)
       return REG_COUNTER;
     return REG_RESERVED;
   endfunction
 
   function automatic logic [31:0] register_reset(input logic [11:0] address);
     case ({address[11:2], 2'b00})
-      REG_ID:          return ID_VALUE;
-      REG_ACK_TIMEOUT: return 32'h0000_0800;
-      REG_GAP_TIMEOUT: return 32'h0000_4000;
-      REG_LINK_BIAS:   return 32'h0000_0010;
-      default:         return 32'h0;
+      REG_ID:             return ID_VALUE;
+      REG_RESTART_STATUS: return RESTART_STATUS_RESET;
+      REG_ACK_TIMEOUT:    return 32'h0000_0800;
+      REG_GAP_TIMEOUT:    return 32'h0000_4000;
+      REG_LINK_BIAS:      return 32'h0000_0010;
+      default:            return 32'h0;
     endcase
   endfunction
 
@@ -63,6 +67,7 @@ package trk_ref_model;
     packet_state_t state;
     bit            direct;
     bit            expect_drop;
+    bit            may_deliver;   // written off at a restart, but already on its way out
     longint        out_cycle;
 
     function new(trk_packet source);
@@ -72,6 +77,7 @@ package trk_ref_model;
       state = PKT_OFFERED;
       direct = 0;
       expect_drop = 0;
+      may_deliver = 0;
       out_cycle = -1;
     endfunction
   endclass
@@ -87,9 +93,8 @@ package trk_ref_model;
     int           next_id;
     int           next_order;
     order_mode_t  mode;
+    bit           restart_open;   // old packets may still leave until the first new one does
     int           skipped;
-    int           miss_order;
-    int           miss_stale;
     int           out_packets;
 
     function new();
@@ -99,8 +104,6 @@ package trk_ref_model;
       next_order = 0;
       mode = ORDER_STRICT;
       skipped = 0;
-      miss_order = 0;
-      miss_stale = 0;
       out_packets = 0;
       reset_sequences();
     endfunction
@@ -231,20 +234,28 @@ package trk_ref_model;
             break;
           end
 
+      // Its sequence belongs to the time before the restart, so the flow's expected one stays
       if (record.state == PKT_WRITTEN_OFF) begin
-        if (mode == ORDER_KNOWN_MISS)
-          miss_stale++;
+        if (record.may_deliver)
+          $display("packet %0d, on fabric_out as the restart began, was delivered", id);
+        else if (restart_open)
+          $display("packet %0d (flow %0d seq %0d), picked before the restart's flush, was delivered", id,
+                   record.flow, record.seq_number);
         else
-          bench_error($sformatf("fabric_out delivered packet %0d that was written off", id));
+          bench_error($sformatf("fabric_out delivered packet %0d (flow %0d seq %0d) that was written off", id,
+                                record.flow, record.seq_number));
+        record.state = PKT_DELIVERED;
+        record.out_cycle = cycle;
+        out_log.push_back(record);
+        return record;
       end
+      restart_open = 1'b0;
       if (record.expect_drop)
         bench_error($sformatf("late packet %0d (flow %0d seq %0d) was released", id, record.flow, record.seq_number));
 
       distance = (record.seq_number - receive_next[record.flow]) & 511;
       if (distance != 0) begin
-        if (mode == ORDER_KNOWN_MISS)
-          miss_order++;
-        else if (mode == ORDER_STRICT || distance >= 256)
+        if (mode == ORDER_STRICT || distance >= 256)
           bench_error($sformatf("flow %0d released seq %0d, expected seq %0d (packet %0d)", record.flow,
                                 record.seq_number, receive_next[record.flow], id));
         else begin
@@ -274,6 +285,17 @@ package trk_ref_model;
       foreach (records[id])
         if (records[id].state == PKT_IN_FLIGHT)
           records[id].state = PKT_WRITTEN_OFF;
+    endfunction
+
+    // A trunk restart ends everything stamped before it, except a packet already on fabric_out
+    function void write_off_at_restart(input int leaving_id);
+      foreach (records[id])
+        if (records[id].state == PKT_IN_FLIGHT) begin
+          records[id].state = PKT_WRITTEN_OFF;
+          records[id].may_deliver = (id == leaving_id);
+        end
+      restart_open = 1'b1;
+      reset_sequences();
     endfunction
 
     // Lost packets of a lossy run leave the flow's expected seq_number behind
