@@ -2,7 +2,7 @@
 # Each step records PASS or FAIL in $(CI_DIR)/results; the summary line counts them, and ci fails
 # when any step failed. A step that cannot run counts as failed.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := signoff-function flow equivalence signoff-early reset-xcheck scan-shift
+CI_STEPS := signoff-function flow equivalence signoff-early reset-xcheck scan-shift link-restart
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
@@ -38,10 +38,16 @@ ci-step-equivalence: $(LAYOUT)/scan_stitch.v
 ci-step-signoff-early: $(LAYOUT)/scan_stitch.def
 	signoff run signoff/srio_trunk.toml --early $(LAYOUT)/scan_stitch.def --out $(BUILD)/signoff/ci-early
 
-# No control output unknown after reset, in four states.
-ci-step-reset-xcheck: reset-xcheck
+# No control output unknown after reset, in four states, and a run with the AXI reset never
+# driven that must fail.
+ci-step-reset-xcheck:
+	$(MAKE) --no-print-directory reset-xcheck
+	$(MAKE) --no-print-directory reset-xcheck-bad
 
 # Every chain of the stitched netlist shifts, and a copy with one chain cut short fails.
 ci-step-scan-shift: $(LAYOUT)/scan_stitch.v
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory scan-shift-bad
+
+# The trunk-restart ports of one link against a store and controller model.
+ci-step-link-restart: link-restart-test
