@@ -275,3 +275,21 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - as run 28
+   * - 30
+     - trunk restart RTL (56,738 logic cells), flow of run 29, scratch build
+     - GDS
+     - +0.158
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 1.501 mm2, 58.48%
+   * - 31
+     - run 30 with a buffer fixed above the clk port (``runs/trunk-restart.rst``)
+     - GDS
+     - +0.068
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 1.513 mm2, 58.71%
