@@ -293,3 +293,22 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - 1.513 mm2, 58.71%
+   * - 32
+     - trunk restart RTL of commit 8de3828 (request before acknowledge), flow of run 31, from a
+       clean checkout by ``make signoff``
+     - GDS
+     - +0.050 (+0.051 at sign-off)
+     - 0
+     - +0.090 (+0.090 at sign-off)
+     - 0
+     - 0
+     - 1.502 mm2, 58.49%
+   * - whole 5
+     - sign-off of run 32 by ``make signoff`` from a clean checkout, extra DRC groups left out
+     - sign-off, SIGNOFF PASS; own trunk check FAIL
+     - +0.051
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - as run 32

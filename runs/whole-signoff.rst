@@ -95,3 +95,75 @@ PASS, and its figures were recorded in ``runs/signoff.csv`` (``--record``):
 
 Not checked in this run: the locked limits against the lock folder (checked in CI), the kit's
 extra DRC groups, and the project's own scripts, which ran on layout run 29 instead.
+
+Whole sign-off run 5
+--------------------
+
+Whole run 5 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit
+0c81fbb (RTL with the trunk restart) beside the locked limits, with a new, empty build folder. It
+built layout run 32 from the checkout in 12 minutes, ran the sign-off command in 48 minutes and
+then the project's own checks, the scan shift and the reset check on the final netlist:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 440 s
+   PASS  coverage     3 of 3 items passed, 475 s
+   PASS  slack        42 of 42 items passed, 620 s
+   PASS  power        4 of 4 items passed, 1126 s
+   PASS  gatesim      24 of 24 items passed, 1155 s
+   PASS  ir           2 of 2 items passed, 1514 s
+   PASS  mutants      2 of 2 items passed, 2032 s
+   PASS  lvs          13 of 13 items passed, 2236 s
+   PASS  drc          3 of 3 items passed, 2863 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS srio_trunk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check_clock_tree: PASS core_clk skew 0.377 ns insertion 2.144 ns, axi_clk skew 0.010 ns insertion 1.856 ns
+   check_macro_skew: PASS 8 macros, worst skew to a capture flop 0.074 ns (limit 0.15 ns)
+   check_trunk_layers: FAIL 739 trunk nets, 6454 segments (Metal3 6 um, ...), 2 off Metal4/Metal5, 2 under double width
+   check_utilization: PASS start 53.76 % (target 53.0 +- 1.0), final 58.49 %
+   scan_shift: PASS
+   RESET XCHECK PASS: 13 control outputs known in every cycle after reset
+
+Every item of the sign-off command passed, and its figures are in ``runs/signoff.csv``. The make
+target failed on the own trunk-layer check alone (two Metal3 jogs of 3.12 um, ``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run 4 (layout run 28)
+     - Whole run 5 (layout run 32)
+   * - setup slack, slow / hold slack, fast
+     - +0.085 / +0.092 ns
+     - +0.051 / +0.090 ns
+   * - flow's final report against sign-off
+     - 0.5 and 0.2 ps apart
+     - 1.4 and 0.0 ps apart
+   * - logic cells, registers
+     - 55,090, 12,412
+     - 56,715, 12,716
+   * - utilization after routing
+     - 58.11%
+     - 58.49%
+   * - power, workload at typical
+     - 60.3 mW
+     - 61.0 mW (clock 12.1, registers 27.5, logic 9.8, SRAMs 11.6, leakage 0.022)
+   * - static IR drop, worst rail
+     - 0.15%
+     - 0.11%
+   * - coverage, lines and branches
+     - 98.0%, 96.7%
+     - 98.3%, 96.8%
+   * - mutants, all and control
+     - 29 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+
+Survivors in run 5: 13 (``trk_link_rx``, a restart symbol decoded while the link is not live),
+16 (``rxw_good_q`` never reset), 96 (``trk_link_tx``, ``restart_pending`` without the disable
+term) and 103 (``b_push``, proved equivalent in ``runs/mutants.rst``). 13 and 96 are in the new
+restart logic and have no test yet.
+
+Not checked in this run: the kit's extra DRC groups (run separately, below in the README) and the
+release bars (the release check).
