@@ -7,9 +7,9 @@ Serial RapidIO links on its west edge to the switch fabric on its east edge. Beh
 and registers is specified in *Lenzspitze-TRK interface*, and the structure behind it in
 *Lenzspitze-TRK plan*.
 
-The figures here come from layout run 25, the layout of the committed flow, and from whole run 3,
-the sign-off run on that layout. The block is not signed off yet, and its open items are listed at
-the end.
+The figures here come from layout run 32, which ``make signoff`` built from a clean checkout, and
+from whole run 5, the sign-off run on that layout, which ended in SIGNOFF PASS. The open items are
+listed at the end.
 
 Outline and placement
 ---------------------
@@ -26,7 +26,7 @@ Pins
 
 Every signal pin is a 0.20 um by 0.72 um rectangle that reaches 0.72 um into the die from its edge.
 The north edge has no pins. Positions below are pin centres along the edge, in um from the origin,
-read from the final DEF of layout run 25 (the LEF of the hand-off agrees with it on every pin).
+read from the final DEF of layout run 32 (the same as in run 25; the LEF of the hand-off agrees with it on every pin).
 Pins are spread at an even pitch over each stretch and snapped to the routing tracks, so the pitch
 varies by one track.
 
@@ -164,11 +164,11 @@ straps should cross the block horizontally and join each strap they cross by Top
 left entirely to the chip, and the abstract has no shape on it.
 TopMetal1 is taken by the block across its whole outline, so the chip routes nothing on it there.
 
-Static IR drop in whole run 3 was 1.08 mV (0.09%) on VDD and 1.84 mV (0.15%) on VSS, at the
+Static IR drop in whole run 5 was 1.36 mV (0.11%) on VDD and 1.05 mV (0.09%) on VSS, at the
 workload power below, with ideal supplies at all 33 pin shapes of each net. The block therefore
-takes 3% of the 3% rail limit on VDD and 5% of it on VSS. The chip's drop down to the pins comes on
-top, and must stay under 34.9 mV on VDD and 34.2 mV on VSS for the rail limit to hold at the
-cells.
+takes about 4% of the 3% rail limit on VDD and 3% of it on VSS. The chip's drop down to the pins
+comes on top, and must stay under 34.6 mV on VDD and 34.9 mV on VSS for the rail limit to hold at
+the cells.
 
 Clocks
 ------
@@ -183,13 +183,14 @@ Clocks
    * - ``clk``
      - ``core_clk``
      - 8.474 ns
-     - 1.892 ns (skew 0.352 ns)
+     - 2.144 ns (skew 0.377 ns)
    * - ``axi_clk``
      - ``axi_clk``
      - 16.948 ns
-     - 1.862 ns (skew 0.009 ns)
+     - 1.856 ns (skew 0.010 ns)
 
-Insertion delay and skew are from the own clock tree check on layout run 25, at the slow corner.
+Insertion delay and skew are from the own clock tree check on layout run 32, at the slow corner
+with sign-off's extraction.
 
 ``axi_clk`` is ``clk`` divided by two, and the divider sits outside the block. The block times the
 two clocks as related, with no synchronizers between them, and it was signed off with no offset
@@ -242,7 +243,7 @@ Scan
 ----
 
 Every flop is a scan flop, on one of 16 chains. No chain crosses a clock, and none ends on a
-synchronizer's first stage. The lengths are those of the stitching in layout run 25.
+synchronizer's first stage. The lengths are those of the stitching in layout run 32.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +254,7 @@ synchronizer's first stage. The lengths are those of the stitching in layout run
      - Ports
    * - 0 to 14
      - ``core_clk`` (``clk``)
-     - 822, except chains 0 and 7 with 821
+     - 842, except chains 7 and 14 with 843
      - ``scan_in[n]``, ``scan_out[n]``
    * - 15
      - ``axi_clk``
@@ -261,7 +262,7 @@ synchronizer's first stage. The lengths are those of the stitching in layout run
      - ``scan_in[15]``, ``scan_out[15]``
 
 In shift, ``scan_en`` and ``test_mode`` are held at 1 for the whole shift, and both clocks are
-timed at a period of 40 ns with rising edges aligned. A pattern therefore takes 822 shift cycles.
+timed at a period of 40 ns with rising edges aligned. A pattern therefore takes 843 shift cycles.
 ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flops directly and
 must be held high while shifting. ``scan_en`` also drives the test enable of every clock gate, and
 the SRAM enables are forced off while it is high. In functional mode both are held at 0.
@@ -315,10 +316,8 @@ them. The SDC files keep the drivers and loads given above.
 Power
 -----
 
-Whole run 3's power check ran the bench's workload on the final netlist at the functional period,
-at the typical corner with extracted parasitics. It passed all four items. The run was stopped
-before its summary was written, so the figures below are summed from its table of instances, in
-its own grouping.
+Whole run 5's power check ran the bench's workload on the final netlist at the functional period,
+at the typical corner with extracted parasitics. It passed all four items.
 
 .. list-table::
    :header-rows: 1
@@ -326,15 +325,15 @@ its own grouping.
    * - Part
      - Power
    * - total
-     - 60.2 mW
-   * - clock tree (3,255 buffers and gates)
-     - 12.0 mW
+     - 61.0 mW
+   * - clock tree
+     - 12.1 mW
    * - registers
-     - 26.6 mW
+     - 27.5 mW
    * - SRAM macros (10)
-     - 11.7 mW
+     - 11.6 mW
    * - other logic
-     - 9.9 mW
+     - 9.8 mW
    * - leakage, in the total
      - 0.022 mW
 
@@ -344,7 +343,8 @@ Hand-off files
 --------------
 
 ``make views`` writes every item into ``build/srio_trunk/views`` (``VIEWS`` names another folder),
-and fails when one is missing or empty. Its session logs go to ``logs``.
+and fails when one is missing or empty. Its session logs go to ``logs``. It was run in the clean checkout of whole run 5
+on layout run 32 and wrote all 15 items (``views: PASS, 15 items``).
 
 .. list-table::
    :header-rows: 1
@@ -396,24 +396,15 @@ Open items
    * - Item
      - Figure
      - Run
-   * - hold at the fast corner
-     - -0.026 ns on 5 of 25,717 endpoints in functional mode and 5 of 25,086 in shift, all from
-       ``link0_rx_data`` into their first registers (worst ``link0_rx_data[16]``). The fast view
-       carries the hold requirement of those pins, so chip timing with it shows how much hold the
-       link 0 receive data must give.
-     - whole run 3
-   * - DRC
-     - the kit's main, front-end and well rules and extra groups 1, 2, 3 and 5 clean; extra groups
-       0 and 4 unfinished after 155 minutes, and the run stopped, so goals and record did not run
-     - whole run 3
    * - clock trunks
-     - two single-width Metal3 jogs (3.84 um beside bank 2, 3.12 um between the ``axi_clk`` delay
-       buffers), 2 of 7,712 trunk segments
-     - layout run 25
-   * - scan shift
-     - 16 of 16 chains on the stitched netlist, not yet run on the final netlist
-     - CI run at commit 5ccda13
-   * - trunk restart
-     - a core reset at one end does not restart the trunk, and the far end can then drop packets
-       of every flow as late (*Lenzspitze-TRK interface*, Resets)
-     - not built
+     - two single-width Metal3 jogs of 3.12 um (at a link 1 gated-branch root and between two
+       ``axi_clk`` delay buffers), 2 of 6,454 trunk segments; the own trunk check fails
+     - layout run 32
+   * - extra DRC rule groups
+     - not part of whole runs, as the release bars allow for a block of over 10,000 cells; run
+       once on the release layout, with the result in the README
+     - separate run
+   * - trunk restart limits
+     - the same links must be enabled at both ends before traffic, and an end must not be reset
+       again before its previous restart has ended (*Lenzspitze-TRK interface*, Trunk restart)
+     - design review R1, R2
