@@ -7,19 +7,18 @@ at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life 
 
 ![layout](runs/layout.png)
 
-**Status: not signed off as a release.** Whole sign-off run 4 on layout run 28 ended in SIGNOFF
-PASS, with the kit's extra DRC rule groups left out as the release bars allow for a block of this
-size; those groups and the release check are still to run. The project's own trunk-layer check
-fails on two short Metal3 jogs, and the trunk restart after a core reset at one end (second review
-case C2) is specified and model-checked but not yet in the RTL.
+**Status: SIGNOFF PASS in whole sign-off run 5, not yet released.** `make signoff` from a clean
+checkout of commit 0c81fbb built layout run 32 and the sign-off command passed every check, with the
+kit's extra DRC rule groups left out as the release bars allow for a block of this size. The
+project's own trunk-layer check fails on two 3.12 um Metal3 jogs, so the block is not signed off
+in full; every other own check passes. The release check and the extra DRC groups are in the
+release section below.
 
 ## Targets and results
 
-The figures come from the runs named in the last column. "Whole run 4" is the sign-off command run
-whole on layout run 28 (commit 7f95f50, RTL of commit f095519). "Layout run 29" is the flow at
-commit feb5f3e on the same RTL, with the project's own checks on its final database; it differs
-from run 28 only by four SRAM clock buffers. "Bench" is the sign-off command's bench check in whole
-run 4. "Synthesis" is the synthesis log of that RTL.
+"Whole run 5" is the sign-off command in that `make signoff` run; "layout run 32" is the layout it
+built, with the project's own checks on its final database and netlist; "bench" is the bench check
+of whole run 5; "synthesis" is its synthesis log. All figures are at commit 0c81fbb.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -29,45 +28,48 @@ run 4. "Synthesis" is the synthesis log of that RTL.
 | transmit latency, idle link | <= 5 cycles | 4 | bench, workload |
 | receive latency, next in flow | <= 8 cycles | 7 | bench, workload |
 | wait behind other packets on the link | reported | 88 cycles | bench, workload |
-| setup, both modes, every corner | >= 0 | +0.085 ns (func, slow) | whole run 4 |
-| hold, both modes, every corner | >= 0 | +0.092 ns (func, fast) | whole run 4 |
-| flow's final report against sign-off | agree | within 2 ps on every figure compared (`runs/correlation.rst`) | layout run 28, whole run 4 |
-| clock skew | <= 0.6 ns | core_clk 0.551 ns, axi_clk 0.011 ns (slow corner, sign-off's extraction) | layout run 29 |
-| insertion delay | <= 3.0 ns | core_clk 2.177 ns, axi_clk 1.865 ns | layout run 29 |
-| 512-deep SRAM to its capture flops | <= 0.15 ns | 0.123 ns | layout run 29 |
-| clock trunks on Metal4/Metal5 at double width | every segment | 7,717 of 7,719 segments; two Metal3 jogs of 3.84 and 3.12 um (open) | layout run 29 |
-| maximum transition, capacitance, fanout | SDC and kit limits | met, every port buffered | whole run 4 |
-| static IR drop | <= 3% per rail | 0.15% on the worst rail (fed at the block's TopMetal1 supply pins) | whole run 4 |
-| routing, antennas, grid | clean | clean | whole run 4 |
-| DRC (kit deck) | clean | main, front-end and well rules clean; extra rule groups not run in whole runs (groups 1, 2, 3 and 5 were clean in whole run 3, groups 0 and 4 unfinished after 155 minutes) | whole runs 3 and 4 |
-| LVS | clean | clean | whole run 4 |
-| equivalence with synthesis and with the RTL | proved | proved (scan held off, scan outputs not compared) | whole run 4 |
-| outline | 1.3:1, 53% at RTL freeze | 2545.44 x 1958.04 um (1.300:1), 53.09% at start, 58.11% after routing | layout run 29 |
-| cells | about 31,000 (estimate) | 55,090 logic cells at FLOWS = 32 (see below) | synthesis |
-| power, sustained workload at typical | reported | 60.3 mW: clock 12.0, registers 26.6, other logic 10.0, SRAMs 11.7, leakage 0.022 | whole run 4 |
-| bench on the final netlist, random start | passes | passed | whole run 4 |
-| coverage, lines and branches | >= 90% | 98.0% and 96.7% | whole run 4 |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 17 of 20; survivors in `runs/mutants.rst` | whole run 4 |
-| scan shift through all 16 chains | every chain | 16 of 16 on the final netlist (821 or 822 flops on core_clk, 84 on axi_clk) | layout run 29 |
-| control outputs known after reset (four-state) | every cycle | 13 of 13 on the final netlist | layout run 29 |
+| setup, both modes, every corner | >= 0 | +0.051 ns (func, slow) | whole run 5 |
+| hold, both modes, every corner | >= 0 | +0.090 ns (func, fast) | whole run 5 |
+| flow's final report against sign-off | agree | 1.4 ps (setup) and 0.0 ps (hold) apart (`runs/correlation.rst` for the method) | layout run 32, whole run 5 |
+| clock skew | <= 0.6 ns | core_clk 0.377 ns, axi_clk 0.010 ns (slow corner, sign-off's extraction) | layout run 32 |
+| insertion delay | <= 3.0 ns | core_clk 2.144 ns, axi_clk 1.856 ns | layout run 32 |
+| 512-deep SRAM to its capture flops | <= 0.15 ns | 0.074 ns | layout run 32 |
+| clock trunks on Metal4/Metal5 at double width | every segment | 6,452 of 6,454 segments; two Metal3 jogs of 3.12 um (open) | layout run 32 |
+| maximum transition, capacitance, fanout | SDC and kit limits | met, every port buffered | whole run 5 |
+| static IR drop | <= 3% per rail | 0.11% on VDD, 0.09% on VSS (fed at the block's TopMetal1 supply pins) | whole run 5 |
+| routing, antennas, grid | clean | clean | whole run 5 |
+| DRC (kit deck) | clean | main, front-end and well rules clean; extra rule groups in the release section | whole run 5 |
+| LVS | clean | clean | whole run 5 |
+| equivalence with synthesis and with the RTL | proved | proved (scan held off, scan outputs not compared) | whole run 5 |
+| outline | 1.3:1, 53% at RTL freeze | 2545.44 x 1958.04 um (1.300:1), 53.76% at start, 58.49% after routing | layout run 32 |
+| cells | about 31,000 (estimate) | 56,715 logic cells at FLOWS = 32 (see below) | synthesis |
+| power, sustained workload at typical | reported | 61.0 mW: clock 12.1, registers 27.5, other logic 9.8, SRAMs 11.6, leakage 0.022 | whole run 5 |
+| bench on the final netlist, random start | passes | 24 of 24 items | whole run 5 |
+| coverage, lines and branches | >= 90% | 98.3% and 96.8% | whole run 5 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20; survivors in `runs/whole-signoff.rst` and `runs/mutants.rst` | whole run 5 |
+| scan shift through all 16 chains | every chain | 16 of 16 on the final netlist (842 or 843 flops on core_clk, 84 on axi_clk) | layout run 32 |
+| control outputs known after reset (four-state) | every cycle | 13 of 13 on the final netlist | layout run 32 |
+| trunk restart after a core reset (review case C2) | no loss, order kept | each end alone, both ends, C2 step by step: pass | bench, `core_reset` |
 
 The cell estimate of 31,000 is missed at every setting of FLOWS, and `runs/trial-synthesis.rst`
 gives the cause. The locked ceiling of 62,000 cells holds.
 
 ## Closed and open
 
-- The RTL is frozen at commit 5616b02 (`doc/plan.rst`, RTL freeze), with one later fix from a
-  failing bench case (commit f095519). The outline at freeze is 2,545.44 by 1,958.04 um
-  (4,984,073 um2), and the flow takes it as fixed.
-- The flow times routed layouts as sign-off does (OpenROAD extraction per corner, one scene for
-  each mode and corner), and its final report agrees with sign-off within 2 ps; the fast-corner
-  hold miss of whole run 3 is closed at its cause (`runs/correlation.rst`).
+- The RTL was frozen at commit 5616b02 (`doc/plan.rst`, RTL freeze). Two changes followed: a
+  receiver fix from failing bench cases (commit f095519), and the trunk restart after a core reset
+  (commit 8de3828), specified first, model-checked and reviewed (R1 to R6 in
+  `doc/design_review.rst`). The outline at freeze, 2,545.44 by 1,958.04 um, stays fixed.
+- The flow times routed layouts as sign-off does, and its final report agrees with sign-off
+  within 2 ps; the fast-corner hold miss of whole run 3 is closed at its cause
+  (`runs/correlation.rst`). The SRAM clock leaves are balanced again on extracted wires
+  (`runs/sram-leaves.rst`).
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
-  `runs/sram-leaves.rst`, `runs/eco-port-hold.rst`, `runs/correlation.rst` and `runs/mutants.rst`
-  record the deciding ones.
-- Open: the two Metal3 jogs in clock trunks (`signoff/pending`), the kit's extra DRC groups and
-  the release check, the trunk restart in the RTL (specified in `doc/interface.rst`, Trunk
-  restart, and checked by `model/link_reseq.m`), mutant 15 (no proof, no test).
+  `runs/trunk-restart.rst`, `runs/correlation.rst`, `runs/sram-leaves.rst`,
+  `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
+- Open: the two trunk jogs (`signoff/pending`); mutant survivors without a test (`runs/mutants.rst`);
+  two limits of the trunk restart left to software (review R1 and R2); the model's core-reset run
+  leaves out a reset of both ends together (`model/README.rst`).
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Using the repository
