@@ -76,7 +76,7 @@ gives the cause. The locked ceiling of 62,000 cells holds.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks, equivalence of that netlist, the early sign-off run, the four-state reset check and the scan shift check |
+| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks, equivalence of that netlist, the early sign-off run, the four-state reset check and its failing run, the scan shift check and the link restart unit test |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing and the ECO stage, and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
 | `make signoff` | from a clean checkout to GDS, then the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist |
 | `make views` | the hand-off views in `build/srio_trunk/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
