@@ -312,3 +312,12 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - as run 32
+   * - release
+     - ``signoff run --release`` on run 32 in the clean clone of commit 0c81fbb
+     - sign-off, SIGNOFF PASS
+     - +0.051
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - as run 32

@@ -167,3 +167,22 @@ restart logic and have no test yet.
 
 Not checked in this run: the kit's extra DRC groups (run separately, below in the README) and the
 release bars (the release check).
+
+Release check
+-------------
+
+In the same clean clone and on the same layout, ``signoff run signoff/srio_trunk.toml --release``
+ran every check against the release bars in 55 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          13 of 13 items passed, 2527 s
+   PASS  drc          3 of 3 items passed, 3282 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS srio_trunk: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of whole run 5, and the record check found all 22 within 2% of
+``runs/signoff.csv``. The own trunk-layer check is not part of the command and still fails.
