@@ -156,6 +156,50 @@ The second note says that with two clocks the reset cycles are not counted as ti
 proof of this mutant still needs a smaller unit around the ingress registers, or settings that
 make both clocks tick through the reset.
 
+Trunk restart survivors (13 and 96)
+-----------------------------------
+
+Whole run 5 left two survivors in the trunk restart logic, both on link 3. Its survivors 16 and
+103 are the changes 15 and 102 above, renumbered by the new RTL. We answered 13 and 96 with two
+cases at the end of the link disable run, so the draw itself is unchanged.
+
+Mutant 13 (``trk_link_rx``, line 81) sets ``live`` to 1 in ``trunk_symbol``. The receiver then
+decodes a trunk-restart symbol from the input register whether or not the word was valid and
+the link enabled, and a request starts a restart as responder. The "Ports" and "Link behaviour"
+sections of Interface make ``linkN_rx_valid`` qualify every word and have a disabled link drop
+every received word, and its "Trunk restart" section keeps a disabled link out of the restart.
+The partner can now drive a word on ``rx_data`` and ``rx_k`` while ``rx_valid`` is low, and
+send a request outside any restart. The case holds a well-formed request on link 3 with
+``rx_valid`` low for 200 cycles, then disables link 3 and sends two requests with ``rx_valid``
+high. ``RESTART_STATUS`` bit 0 must stay low after each step, and ``RESTARTS`` must read 0 at
+the end::
+
+  ERROR 1 at cycle 17854: request while rx_valid is low: RESTART_STATUS reads 000000f1
+  ERROR 2 at cycle 18098: request on a disabled link: RESTART_STATUS reads 00000071
+
+Each step catches the mutant alone. A scratch build without the first step failed on the
+second error line.
+
+Mutant 96 (``trk_link_tx``, line 485) drops ``!enable`` from the clear of ``restart_pending``,
+so a restart-from-retry that is due when the link is disabled leaves after it is enabled again,
+behind the link-request. Only that symbol shows at the ports, and a receiver in the OK state
+ignores it. The "Link behaviour" section sends restart-from-retry only in answer to a
+packet-retry, and a link that is enabled again starts with link-request alone. The partner now
+counts the packet-retries it sends and reports a restart-from-retry that has none to answer.
+A retry still open when the design's ``LINK_ENABLE`` bit has been low for 16 cycles is
+dropped, which leaves time for the write to reach the link. To hold the symbol back, the
+partner holds ``tx_ready`` low on link 3 inside a 276-byte packet and only then releases its
+packet-retry, so the transmitter has no room to send. The case then disables and enables
+link 3. ``TX_LOST`` must read 1 for the retried packet::
+
+  ERROR 1 at cycle 17555: link 3: restart-from-retry from the design with no packet-retry to answer
+
+Both mutants were first applied to scratch copies of the RTL in which only ``u_link3`` takes
+the mutated module. The bench failed on the lines above, and the sign-off mutant run then
+reported both as caught by the link disable run. The link disable run grows from 148 us to
+154 us of simulated time, and the twelve runs take 6.7 s together, against 5.9 s before, when
+run one after another.
+
 Results
 -------
 
@@ -175,9 +219,21 @@ Results
      - 29 of 30
      - 18 of 20
      - 15, 102, 106
+   * - whole run 5
+     - 28 of 30
+     - 18 of 20
+     - 13, 16, 96, 103
+   * - mutant run after the link 3 cases
+     - 29 of 30
+     - 19 of 20
+     - 16, 103
 
 In the second run sign-off set 26 aside by its own rule, without proof, as a change of a RAM's
 idle pins, and drew another mutant (32, caught by the latency run). The proofs of 102 and 106 are not
 read by sign-off, so both still count as survivors there, and the figures stay as shown.
 Every bench run still passes with no mutant. The fabric pause run grows from 29 us to 76 us of
 simulated time (0.24 s to 0.44 s), and the twelve runs take 5.7 s together.
+
+In whole run 5 and in the run after the link 3 cases, sign-off set 18 and 92 aside by the same
+rule. The mutant run after the link 3 cases used 4 jobs, and gatesim and coverage were not run
+again after the bench change.

@@ -2162,6 +2162,87 @@ module srio_trunk_tb;
     return count;
   endfunction
 
+  // RESTART-FROM-RETRY DUE AT A DISABLE
+  // The partner stalls link 3 inside a packet and only then sends its packet-retry, so the
+  // restart-from-retry is still due when software disables the link. The packet is released as
+  // lost, and a restart-from-retry after the link starts again is an error at the partner.
+  task automatic retry_over_disable();
+    trk_packet   packet;
+    logic [31:0] value;
+    int          retries;
+    longint      start;
+
+    wait_partners_idle(1000);
+    reg_write(REG_TX_LOST, 0);
+    reg_write(REG_LINK_BIAS, 32'hFF);
+    partner_ack_hold[3] = 1;
+    cmd_retry_rx_packet[3] = 1;
+    retries = stat_rx_retry_sent[3];
+    packet = hashed_packet(3, 276);
+    fabric_in_queue.push_back(packet);
+    start = bench_cycle;
+    while (stat_rx_retry_sent[3] == retries && bench_cycle - start < 500)
+      wait_cycles(1);
+    if (stat_rx_retry_sent[3] == retries)
+      bench_error("retry over a disable: no packet reached link 3");
+
+    // stall, then retry
+    partner_ready_hold[3] = 1;
+    wait_cycles(8);
+    partner_ack_hold[3] = 0;
+    wait_cycles(40);
+    if (partner_ack_backlog[3] != 0)
+      bench_error("retry over a disable: the packet-retry did not leave the partner");
+
+    partner_checks[3] = 0;
+    reg_write(REG_LINK_ENABLE, 32'h7);
+    wait_cycles(40);
+    partner_ready_hold[3] = 0;
+    reg_write(REG_LINK_ENABLE, 32'hF);
+    wait_links_up(4'h8, 2000);
+    partner_checks[3] = 1;
+    reg_write(REG_LINK_BIAS, 32'h10);
+    wait_partners_idle(1000);
+    wait_cycles(40);
+    reg_read(REG_TX_LOST, value);
+    if (value != 1)
+      bench_error($sformatf("retry over a disable: TX_LOST reads %0d, expected the retried packet alone", value));
+    $display("retry over a disable: packet %0d retried on link 3 and released at the disable", packet.id);
+    model.resolve_lost();
+  endtask
+
+  // TRUNK-RESTART REQUEST ON A LINK THAT IS NOT LIVE
+  // A request on rx_data while rx_valid is low, and one sent while link 3 is disabled, must both
+  // be dropped. Either one taken would start a restart as responder.
+  task automatic request_not_live();
+    logic [31:0] status;
+
+    reg_write(REG_RESTARTS, 0);
+    partner_idle_data[3] = make_symbol(STYPE0_STATUS, 5'd0, BUFFER_STATUS, STYPE1_TRUNK, CMD_REQUEST);
+    partner_idle_k[3] = 4'b1000;
+    wait_cycles(200);
+    partner_idle_data[3] = '0;
+    partner_idle_k[3] = '0;
+    reg_read(REG_RESTART_STATUS, status);
+    if (status[0] !== 1'b0)
+      bench_error($sformatf("request while rx_valid is low: RESTART_STATUS reads %h", status));
+
+    partner_checks[3] = 0;
+    reg_write(REG_LINK_ENABLE, 32'h7);
+    wait_cycles(20);
+    cmd_stray_request_tx[3] = 2;
+    wait_cycles(200);
+    if (cmd_stray_request_tx[3] != 0)
+      bench_error("request on a disabled link: the partner did not send it");
+    reg_read(REG_RESTART_STATUS, status);
+    if (status[0] !== 1'b0)
+      bench_error($sformatf("request on a disabled link: RESTART_STATUS reads %h", status));
+    reg_write(REG_LINK_ENABLE, 32'hF);
+    wait_links_up(4'h8, 2000);
+    partner_checks[3] = 1;
+    reg_expect(REG_RESTARTS, 0, "requests on link 3 while it was not live");
+  endtask
+
   task automatic run_link_disable();
     logic [31:0] value;
     logic [31:0] lost_count;
@@ -2313,6 +2394,9 @@ module srio_trunk_tb;
     if (stat_rx_good[2] == good_before)
       bench_error("link 2 carried no packet after it was enabled again");
     model.resolve_lost();
+
+    retry_over_disable();
+    request_not_live();
   endtask
 
   // RUN 9: RECEIVE LATENCY, FOUR LINKS TOGETHER

@@ -283,6 +283,9 @@ package trk_bench_pkg;
   bit  partner_strict[4];
   bit  partner_flush[4];
   bit  partner_early_accept[4];   // packet-accepted goes out at the first word, ahead of the end
+  bit  partner_ready_hold[4];     // tx_ready toward the design held low
+  logic [31:0] partner_idle_data[4];   // driven on rx_data and rx_k while rx_valid is low
+  logic [3:0]  partner_idle_k[4];
 
   // partner error commands, counted down as used
   int  cmd_corrupt_tx_packet[4];
@@ -292,6 +295,7 @@ package trk_bench_pkg;
   int  cmd_wrong_ackid_tx[4];
   int  cmd_long_tx[4];            // one link word more than the packet has
   int  cmd_stray_eop_tx[4];       // end-of-packet outside a packet
+  int  cmd_stray_request_tx[4];   // trunk-restart request outside a restart
   int  cmd_drop_tx_ack[4];
   int  cmd_corrupt_rx_packet[4];
   int  cmd_corrupt_rx_symbol[4];
@@ -379,6 +383,9 @@ package trk_bench_pkg;
     partner_strict[link] = 1;
     partner_flush[link] = 0;
     partner_early_accept[link] = 0;
+    partner_ready_hold[link] = 0;
+    partner_idle_data[link] = '0;
+    partner_idle_k[link] = '0;
     cmd_corrupt_tx_packet[link] = 0;
     cmd_corrupt_tx_symbol[link] = 0;
     cmd_illegal_tx[link] = 0;
@@ -386,6 +393,7 @@ package trk_bench_pkg;
     cmd_wrong_ackid_tx[link] = 0;
     cmd_long_tx[link] = 0;
     cmd_stray_eop_tx[link] = 0;
+    cmd_stray_request_tx[link] = 0;
     cmd_drop_tx_ack[link] = 0;
     cmd_corrupt_rx_packet[link] = 0;
     cmd_corrupt_rx_symbol[link] = 0;

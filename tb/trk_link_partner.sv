@@ -35,6 +35,8 @@ module trk_link_partner #(
 
   // acknowledgements waiting to go out, {stype0, parameter0, parameter1}
   logic [12:0] ack_queue[$];
+  int          retries_owed;      // packet-retry sent, restart-from-retry not yet received
+  int          dut_off_cycles;
 
   // TRANSMITTER STATE
   trk_packet   held[$];
@@ -329,6 +331,10 @@ module trk_link_partner #(
         rx_in_packet = 0;
       end
       STYPE1_RESTART: begin
+        if (retries_owed == 0)
+          bench_error($sformatf("link %0d: restart-from-retry from the design with no packet-retry to answer", LINK));
+        else
+          retries_owed--;
         rx_in_packet = 0;
         if (rx_state == RX_RETRY_STOPPED)
           rx_state = RX_OK;
@@ -453,6 +459,8 @@ module trk_link_partner #(
       ack = ack_queue.pop_front();
     if (ack[12:10] == STYPE0_ACCEPTED)
       stat_rx_accepts_sent[LINK]++;
+    if (ack[12:10] == STYPE0_RETRY)
+      retries_owed++;
     word = make_symbol(ack[12:10], ack[9:5], ack[4:0], stype1,
                        (stype1 == STYPE1_LINK_REQUEST) ? CMD_INPUT_STATUS : cmd);
     if (cmd_corrupt_tx_symbol[LINK] > 0) begin
@@ -568,6 +576,12 @@ module trk_link_partner #(
       return 1;
     end
 
+    if (cmd_stray_request_tx[LINK] > 0 && !tx_in_packet) begin
+      cmd_stray_request_tx[LINK]--;
+      word = next_symbol(STYPE1_TRUNK, acks_ready(), CMD_REQUEST);
+      return 1;
+    end
+
     if (tx_in_packet) begin
       if (acks_ready() || ($urandom_range(99) < partner_embed_pct[LINK])) begin
         word = next_symbol(STYPE1_NOP, acks_ready());
@@ -614,8 +628,20 @@ module trk_link_partner #(
   bit          sent;
 
   always @(posedge clk) begin
+    // A packet-retry still unanswered when the design disables its link needs no answer, because
+    // the link starts again with a link-request. The 16 cycles cover the register write's way to
+    // the link.
+    if (dut_link_enable[LINK])
+      dut_off_cycles = 0;
+    else if (dut_off_cycles < 16)
+      dut_off_cycles++;
+    else
+      retries_owed = 0;
+
     if (!partner_rst_n) begin
       link_started = 1;
+      retries_owed = 0;
+      dut_off_cycles = 0;
       trunk_ack_due = 0;
       trunk_request_due = 0;
       trunk_request_out = 0;
@@ -653,8 +679,8 @@ module trk_link_partner #(
       clear_link(far_in_reset);
       link_started = 0;
       peer_rx_valid <= 1'b0;
-      peer_rx_data <= '0;
-      peer_rx_k <= '0;
+      peer_rx_data <= partner_idle_data[LINK];
+      peer_rx_k <= partner_idle_k[LINK];
       peer_tx_ready <= ((bench_cycle + 1 + LINK) % 3) != 0;
       partner_held_count[LINK] = 0;
       partner_ack_backlog[LINK] = 0;
@@ -742,8 +768,8 @@ module trk_link_partner #(
       if (slot)
         sent = transmit_word(out_word, out_k);
       peer_rx_valid <= sent;
-      peer_rx_data <= sent ? out_word : 32'h0;
-      peer_rx_k <= sent ? out_k : 4'h0;
+      peer_rx_data <= sent ? out_word : partner_idle_data[LINK];
+      peer_rx_k <= sent ? out_k : partner_idle_k[LINK];
 
       // ready toward the peer transmitter
       case (partner_ready_mode[LINK])
@@ -751,6 +777,8 @@ module trk_link_partner #(
         2: peer_tx_ready <= $urandom_range(99) < 70;
         default: peer_tx_ready <= ((bench_cycle + 1 + LINK) % 3) != 0;
       endcase
+      if (partner_ready_hold[LINK])
+        peer_tx_ready <= 1'b0;
 
       partner_held_count[LINK] = held.size();
       partner_ack_backlog[LINK] = ack_queue.size() + control_queue.size();
