@@ -46,7 +46,7 @@ of whole run 5; "synthesis" is its synthesis log. All figures are at commit 0c81
 | power, sustained workload at typical | reported | 61.0 mW: clock 12.1, registers 27.5, other logic 9.8, SRAMs 11.6, leakage 0.022 | whole run 5 |
 | bench on the final netlist, random start | passes | 24 of 24 items | whole run 5 |
 | coverage, lines and branches | >= 90% | 98.3% and 96.8% | whole run 5 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20; survivors in `runs/whole-signoff.rst` and `runs/mutants.rst` | whole run 5 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 in whole run 5; 29 of 30, 19 of 20 once two link 3 checks were added to the bench (survivors 16 and 103, `runs/mutants.rst`) | whole run 5; mutant check after the bench change |
 | scan shift through all 16 chains | every chain | 16 of 16 on the final netlist (842 or 843 flops on core_clk, 84 on axi_clk) | layout run 32 |
 | control outputs known after reset (four-state) | every cycle | 13 of 13 on the final netlist | layout run 32 |
 | trunk restart after a core reset (review case C2) | no loss, order kept | each end alone, both ends, C2 step by step: pass | bench, `core_reset` |
@@ -67,10 +67,32 @@ gives the cause. The locked ceiling of 62,000 cells holds.
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-restart.rst`, `runs/correlation.rst`, `runs/sram-leaves.rst`,
   `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: the two trunk jogs (`signoff/pending`); mutant survivors without a test (`runs/mutants.rst`);
+- Open: the two trunk jogs (`signoff/pending`); mutant 16 (a flop without reset), whose proof was
+  undecided (`runs/mutants.rst`);
   two limits of the trunk restart left to software (review R1 and R2); the model's core-reset run
   leaves out a reset of both ends together (`model/README.rst`).
 - The block is one level, so flat timing across a hierarchy does not apply.
+
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) is the design of commit 0c81fbb. The commits after it up to the tag
+change documents, run records and the pending list, and add two bench checks for mutants 13 and
+96, which passed the bench and mutant checks but not a release check. The release check,
+`signoff run signoff/srio_trunk.toml --release`, ran in a clean clone of commit 0c81fbb with a new,
+empty build folder, on layout run 32 as `make signoff` had built it there, and ended in
+SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels, faults; 55 minutes), with the
+record check matching `runs/signoff.csv` on all 22 figures. `make views` in that clone wrote all
+15 hand-off items (`doc/integration.rst`).
+
+The project's own trunk-layer check still fails on two 3.12 um Metal3 jogs (`signoff/pending`),
+so the block is released with that item open and is not signed off in full.
+
+The kit's extra DRC rule groups, which the release bars leave out for a block of over 10,000
+cells, were started once on the release layout (`[decks] extra_rules = true` in a copy of the
+configuration, `signoff run ... --only drc`). It started at 23:30 and had run for 130 minutes when this record
+was written. The main, front-end and well rules and extra groups 1, 2, 3 and 5 found nothing.
+Extra groups 0 and 4, which run on one core each, had not finished after 115 minutes, as in whole
+run 3, where they were stopped after 155 minutes; their result is not known.
 
 ## Using the repository
 
