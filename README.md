@@ -89,10 +89,10 @@ so the block is released with that item open and is not signed off in full.
 
 The kit's extra DRC rule groups, which the release bars leave out for a block of over 10,000
 cells, were started once on the release layout (`[decks] extra_rules = true` in a copy of the
-configuration, `signoff run ... --only drc`). It started at 23:30 and had run for 130 minutes when this record
-was written. The main, front-end and well rules and extra groups 1, 2, 3 and 5 found nothing.
-Extra groups 0 and 4, which run on one core each, had not finished after 115 minutes, as in whole
-run 3, where they were stopped after 155 minutes; their result is not known.
+configuration, `signoff run ... --only drc`). When this record was written it had run for 176 minutes.
+The main, front-end and well rules and extra groups 1, 2, 3 and 5 found nothing. Extra groups 0
+and 4, which run on one core each, had not finished after 163 minutes, as in whole run 3, where
+they were stopped after 155 minutes; their result is not known.
 
 ## Using the repository
 
