@@ -3,7 +3,7 @@ set -u
 
 if [ $# -lt 6 ]; then
   echo "usage: $0 WORK MODULE FILE LINE OLD NEW [PARAM=VALUE ...]" >&2
-  echo "  environment: PROVE_WRAPPER (masked_line, free_list), PROVE_CLOCKS, PROVE_RESETS," >&2
+  echo "  environment: PROVE_WRAPPER (masked_line, free_list, ingress_line), PROVE_CLOCKS, PROVE_RESETS," >&2
   echo "  PROVE_RESET_CYCLES, PROVE_CONSTANTS, PROVE_UNSET, PROVE_THREADS, PROVE_WALL" >&2
   echo "  exit 0 only for a proof of equivalence" >&2
   exit 2
@@ -41,7 +41,9 @@ done
 # OBSERVATION WRAPPERS
 # masked_line: the assembler with cand_data seen only while cand_write is high, as the bank
 # write takes it. free_list: the buffer manager with its free-list memory, modelled with both
-# ports writing, so that only what the memory holds and returns is compared.
+# ports writing, so that only what the memory holds and returns is compared. ingress_line: one
+# link's ingress cross-die registers of the top in front of an assembler, whose outputs are
+# compared as in masked_line; the mutation is then given on the wrapper's own lines.
 top=$module
 held="constants: {${PROVE_CONSTANTS:-scan_en: 0}}"
 case ${PROVE_WRAPPER:-none} in
@@ -58,6 +60,7 @@ module prove_masked_line (
   input  logic         in_first,
   input  logic         in_end,
   input  logic         in_good,
+  input  logic         discard,
   input  logic         spare_valid,
   input  logic [7:0]   spare_block,
   input  logic         grant_request,
@@ -75,7 +78,8 @@ module prove_masked_line (
   output logic [31:0]  cand_desc_data,
   output logic         spare_take,
   output logic [1:0]   open_packets,
-  output logic [3:0]   open_blocks
+  output logic [3:0]   open_blocks,
+  output logic         ev_flush
 );
   logic [127:0] cand_data;
   logic         grant;
@@ -148,6 +152,100 @@ module prove_free_list (
 endmodule
 EOF
     ;;
+  ingress_line)
+    top=prove_ingress_line
+    cat > "$work/golden/wrapper.sv" <<'EOF'
+module prove_ingress_line (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         rx_valid,
+  input  logic [31:0]  rx_data,
+  input  logic         rx_first,
+  input  logic         rx_end,
+  input  logic         rx_good,
+  input  logic         discard,
+  input  logic         spare_valid,
+  input  logic [7:0]   spare_block,
+  input  logic         grant_request,
+  output logic         cand_valid,
+  output logic         cand_end,
+  output logic         cand_urgent,
+  output logic [6:0]   cand_flow,
+  output logic [8:0]   cand_seq,
+  output logic [127:0] cand_written_data,
+  output logic [8:0]   cand_addr,
+  output logic         cand_write,
+  output logic         cand_link,
+  output logic [7:0]   cand_link_block,
+  output logic         cand_desc,
+  output logic [31:0]  cand_desc_data,
+  output logic         spare_take,
+  output logic [1:0]   open_packets,
+  output logic [3:0]   open_blocks,
+  output logic         ev_flush
+);
+  logic         rxw_valid_q, rxw_first_q, rxw_end_q, rxw_good_q;
+  logic [31:0]  rxw_data_q;
+  logic [127:0] cand_data;
+  logic         grant;
+
+  // The top's ingress register statement for one link, with the data register's clock gate
+  // written as its load enable.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rxw_valid_q  <= '0;
+      rxw_first_q  <= '0;
+      rxw_end_q    <= '0;
+      rxw_good_q   <= '0;
+    end else begin
+      rxw_valid_q  <= rx_valid;
+      rxw_first_q  <= rx_first;
+      rxw_end_q    <= rx_end;
+      rxw_good_q   <= rx_good;
+    end
+
+  always_ff @(posedge clk)
+    if (rx_valid)
+      rxw_data_q <= rx_data;
+
+  trk_line_assembler u_assembler (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .in_valid        (rxw_valid_q),
+    .in_data         (rxw_data_q),
+    .in_first        (rxw_first_q),
+    .in_end          (rxw_end_q),
+    .in_good         (rxw_good_q),
+    .discard         (discard),
+    .spare_valid     (spare_valid),
+    .spare_block     (spare_block),
+    .grant           (grant),
+    .cand_valid      (cand_valid),
+    .cand_end        (cand_end),
+    .cand_urgent     (cand_urgent),
+    .cand_flow       (cand_flow),
+    .cand_seq        (cand_seq),
+    .cand_data       (cand_data),
+    .cand_addr       (cand_addr),
+    .cand_write      (cand_write),
+    .cand_link       (cand_link),
+    .cand_link_block (cand_link_block),
+    .cand_desc       (cand_desc),
+    .cand_desc_data  (cand_desc_data),
+    .spare_take      (spare_take),
+    .open_packets    (open_packets),
+    .open_blocks     (open_blocks),
+    .ev_flush        (ev_flush)
+  );
+
+  assign grant = grant_request & cand_valid;
+
+  assign cand_written_data = cand_write ? cand_data : 128'd0;
+endmodule
+EOF
+    ;;
   *)
     echo "prove_mutant: FAIL, unknown wrapper ${PROVE_WRAPPER}" >&2
     exit 2
@@ -161,13 +259,18 @@ fi
 # MUTATION
 # The change must match exactly once on the given line, or the proof would be of something else.
 target=$work/mutant/$(basename "$file")
+original=$work/golden/$(basename "$file")
+if [ ! -f "$original" ]; then
+  echo "prove_mutant: FAIL, $file is not among the sources" >&2
+  exit 2
+fi
 count=$(sed -n "${line}p" "$target" | grep -oF -- "$old" | wc -l)
 if [ "$count" -ne 1 ]; then
   echo "prove_mutant: FAIL, '$old' found $count times on line $line of $file" >&2
   exit 2
 fi
 OLD=$old NEW=$new LINE=$line perl -i -pe 'if ($. == $ENV{LINE}) { s/\Q$ENV{OLD}\E/$ENV{NEW}/ }' "$target"
-if diff "$root/$file" "$target" > "$work/mutation.diff"; then
+if diff "$original" "$target" > "$work/mutation.diff"; then
   echo "prove_mutant: FAIL, the mutation changed nothing" >&2
   exit 2
 fi
@@ -198,7 +301,8 @@ gatesyn --top "$top" --lib "$cell_lib" $sram_libs $params --same-polarity --thre
 # from the first clock after the reset on. The control rule is off because an extra clock-gate
 # pulse that loads an unchanged value is the whole of some mutants, and only outputs count.
 # Races are held because every module's reset is released by the synchronizer just after a
-# clock edge, never on one.
+# clock edge, never on one. Registers that no reset sets power up as the checker's strict
+# setting (fixed) has them, since a pass under chosen_after_reset says less.
 quoted_libs="'$cell_lib'"
 clocks=${PROVE_CLOCKS:-clk}
 resets=${PROVE_RESETS:-rst_n}
@@ -218,7 +322,7 @@ mode: reset
 reset: {${reset_map%, }}
 reset_cycles: ${PROVE_RESET_CYCLES:-2}
 golden_x: free
-unset_registers: ${PROVE_UNSET:-chosen_after_reset}
+unset_registers: ${PROVE_UNSET:-fixed}
 coarse_cells: true
 hints: ['in/stages']
 clock: [${quoted_clocks%, }]
