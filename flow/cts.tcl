@@ -188,6 +188,55 @@ while {$gap > $balance_step / 2.0 && $stages < 20} {
 utl::report [format "axi_clk delayed by %d buffers, mean arrivals %.3f ns apart" $stages $gap]
 fix_port_buffer axi_clk
 
+# The delay buffers stand one row apart, upward from the port buffer, each shifted west so that
+# its input lies over the output of the buffer that drives it. Every link of the chain is then
+# one upright Metal4 piece. Legalized side by side in one row, the chain left no free Metal4
+# column over some of its pins, and the router reached them sideways on Metal3.
+proc stack_delay_chain {port} {
+  set site [[lindex [$::block getRows] 0] getSite]
+  set buffer [[lindex [[[$::block findBTerm $port] getNet] getITerms] 0] getInst]
+  set master [$buffer getMaster]
+  set input_box [[$master findMTerm A] getBBox]
+  set output_box [[$master findMTerm X] getBBox]
+  set shift [expr {int(floor(([$output_box xMax] - ([$input_box xMin] + [$input_box xMax]) / 2.0) /
+    [$site getWidth])) * [$site getWidth]}]
+  set placed 0
+  while 1 {
+    set next ""
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match ${port}_delay_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lassign [$buffer getLocation] x y
+    set x [expr {$x + $shift}]
+    set y [expr {$y + [$site getHeight]}]
+    set row ""
+    foreach candidate [$::block getRows] {
+      set box [$candidate getBBox]
+      if {[$box yMin] == $y && [$box xMin] <= $x && $x + [$master getWidth] <= [$box xMax]} {
+        set row $candidate
+      }
+    }
+    if {$row eq ""} {
+      utl::error FLW 31 "no row above [$buffer getName] for the next delay buffer"
+    }
+    $next setOrient [$row getOrient]
+    $next setLocation $x $y
+    $next setPlacementStatus FIRM
+    set buffer $next
+    incr placed
+  }
+  utl::report "$port: $placed delay buffers stacked above the port buffer"
+}
+stack_delay_chain axi_clk
+estimate_parasitics -placement
+utl::report [format "axi_clk delay chain stacked, mean arrivals %.3f ns apart" \
+  [expr {[mean_arrival core_clk] - [mean_arrival axi_clk]}]]
+
 # SRAM CAPTURE LEAVES
 # The retransmit stores' capture flops have no gate, and the tree spreads them over several
 # leaves. They move to a branch of their own: a root buffer amid them and leaf buffers of eight

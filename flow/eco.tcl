@@ -82,7 +82,7 @@ foreach net $touched {
 global_route -end_incremental
 utl::report "eco: [llength $touched] nets routed again"
 
-# ROUTE AND FILL
+# ROUTE
 set trunks {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -91,6 +91,12 @@ foreach net [$block getNets] {
 }
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -first_nets $trunks \
   -output_drc $::env(OUT_DIR)/eco_drc.rpt -verbose 1
+
+# TRUNK PIN ACCESS
+source [file join [file dirname [info script]] trunk_access.tcl]
+repair_trunk_access 3 $::env(OUT_DIR)/trunk_access_drc.rpt
+
+# FILL
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -1,0 +1,194 @@
+# TRUNK PIN ACCESS
+# Where the Metal4 column over a trunk buffer's pin is taken by another net, the router reaches
+# the pin sideways on Metal3 or Metal2, which the trunk rule does not allow beyond pin access.
+# Such a trunk and every other net with Metal4 or Metal5 wires around that pin lose their wires,
+# and the trunks among them are routed again ahead of the rest, so that the trunk drops straight
+# onto its pin.
+set trunk_access_um 3.0   ;# a lower-layer piece this short that ends at a pin is its access
+
+# Straight pieces of a net's wire as {layer x0 y0 x1 y1 width}, vias left out.
+proc wire_pieces {net} {
+  set pieces {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $pieces
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  set width 0
+  set ruled 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set width [[$decoder getLayer] getWidth]
+      set ruled 0
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+      set width [[$decoder getRule] getWidth]
+      set ruled 1
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set layer [[$via getTopLayer] getName]
+      if {!$ruled} {
+        set width [[$via getTopLayer] getWidth]
+      }
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$last ne "" && $point ne $last} {
+        lappend pieces [list $layer {*}$last {*}$point $width]
+      }
+      set last $point
+    }
+  }
+  return $pieces
+}
+
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# The pin box that a point lies within reach of, or nothing.
+proc pin_at {x y boxes reach} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 - $reach && $x <= $x1 + $reach && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# Each piece of a trunk that the trunk rule does not allow, as {net pin_box piece}: a lower-layer
+# piece that is not pin access, or a Metal4 or Metal5 piece under double width that is not a via
+# landing inside the end of a double-width piece. The pin is the one nearest the piece, or
+# nothing where none is near.
+proc trunk_jogs {} {
+  set reach [expr {round($::trunk_access_um * $::dbu)}]
+  set jogs {}
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set boxes [pin_boxes $net]
+    set pieces [wire_pieces $net]
+    set wide_ends {}
+    foreach piece $pieces {
+      lassign $piece layer x0 y0 x1 y1 width
+      if {$width >= 2 * [[[[ord::get_db] getTech] findLayer $layer] getWidth]} {
+        lappend wide_ends [list $layer $x0 $y0] [list $layer $x1 $y1]
+      }
+    }
+    foreach piece $pieces {
+      lassign $piece layer x0 y0 x1 y1 width
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set pin [pin_at $x0 $y0 $boxes $reach]
+      if {$pin eq ""} {
+        set pin [pin_at $x1 $y1 $boxes $reach]
+      }
+      if {$length <= $reach && $pin ne ""} {
+        continue
+      }
+      if {$layer in {Metal4 Metal5}} {
+        set layer_width [[[[ord::get_db] getTech] findLayer $layer] getWidth]
+        if {$width >= 2 * $layer_width} {
+          continue
+        }
+        if {$length <= $layer_width &&
+            ([list $layer $x0 $y0] in $wide_ends || [list $layer $x1 $y1] in $wide_ends)} {
+          continue
+        }
+      }
+      lappend jogs [list $net $pin $piece]
+    }
+  }
+  return $jogs
+}
+
+# Nets other than the trunks with Metal4 or Metal5 pieces that cross any of the boxes.
+proc nets_across {boxes skip} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {$net in $skip || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach piece [wire_pieces $net] {
+      lassign $piece layer x0 y0 x1 y1
+      if {$layer ni {Metal4 Metal5}} {
+        continue
+      }
+      set crossing 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {max($x0, $x1) >= $bx0 && min($x0, $x1) <= $bx1 && max($y0, $y1) >= $by0 && min($y0, $y1) <= $by1} {
+          set crossing 1
+          break
+        }
+      }
+      if {$crossing} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc repair_trunk_access {rounds drc_report} {
+  set margin [expr {round(6.0 * $::dbu)}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set jogs [trunk_jogs]
+    utl::report "trunk access, round $round: [llength $jogs] trunk pieces off Metal4 and Metal5 or under double width"
+    if {[llength $jogs] == 0} {
+      return 0
+    }
+    set trunks {}
+    set boxes {}
+    foreach jog $jogs {
+      lassign $jog net pin piece
+      lassign $piece layer x0 y0 x1 y1 width
+      utl::report [format "  %s: %s piece from %.2f %.2f to %.2f %.2f" [$net getName] $layer \
+        [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}] [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}]]
+      if {$pin ne ""} {
+        lassign $pin x0 y0 x1 y1
+      }
+      lappend boxes [list [expr {min($x0, $x1) - $margin}] [expr {min($y0, $y1) - $margin}] \
+        [expr {max($x0, $x1) + $margin}] [expr {max($y0, $y1) + $margin}]]
+      lappend trunks $net
+    }
+    set trunks [lsort -unique $trunks]
+    set others [nets_across $boxes $trunks]
+    set first $trunks
+    foreach net $others {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend first $net
+      }
+    }
+    utl::report "  [llength $trunks] trunks and [llength $others] nets around their pins routed again"
+    global_route -start_incremental
+    foreach net [concat $trunks $others] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+      -first_nets [lmap net $first {$net getName}] -output_drc $drc_report -verbose 1
+  }
+  set jogs [trunk_jogs]
+  utl::report "trunk access: [llength $jogs] trunk pieces off Metal4 and Metal5 or under double width after $rounds rounds"
+  return [llength $jogs]
+}
