@@ -1813,6 +1813,8 @@ module srio_trunk_tb;
     int          lost;
     int          far_before;
     int          flow;
+    int          other;
+    int          delivered;
     int          first_log;
     int          accepts_base;
     int          out_base;
@@ -1822,6 +1824,9 @@ module srio_trunk_tb;
     int          rejects_sent;
     longint      end_cycle;
     longint      start;
+    logic [31:0] late_drops;
+    logic [31:0] gap_releases;
+    string       what;
     trk_packet   expected[$];
     bring_up(16'h0180, 20'h04000, 16'h2468);
     make_keys(24);
@@ -1997,6 +2002,54 @@ module srio_trunk_tb;
     reg_expect(REG_GAP_RELEASES, 0, "review case C2");
     reg_expect(REG_RESTARTS, 1, "review case C2");
     $display("review case C2: X0 to X19 of flow %0d left in order after the far end reset", flow);
+
+    // FAR END RESET AFTER A RELEASE OF EACH FLOW
+    // A restart must clear the expected sequence of every flow, the one released last included,
+    // so each flow in turn is released last before a far end reset.
+    for (int last = 0; last < model.flows; last++) begin
+      what = $sformatf("far end reset after a release of flow %0d", last);
+      model.resolve_lost();
+      other = (last + model.flows / 2) % model.flows;
+      for (int s = 0; s < 3; s++) begin
+        void'(direct(s % 4, other, model.receive_next[other] + s, 16, 0));
+        void'(direct((s + 1) % 4, last, model.receive_next[last] + s, 16, 0));
+      end
+      wait_delivered(2000, what);
+      void'(direct(last % 4, last, model.receive_next[last], 16, 0));
+      wait_delivered(1000, what);
+      if (model.out_log[model.out_log.size() - 1].flow != last)
+        bench_error($sformatf("%s: the last packet out before the reset is of flow %0d", what,
+                              model.out_log[model.out_log.size() - 1].flow));
+      reg_write(REG_LATE_DROPS, 0);
+      reg_write(REG_GAP_RELEASES, 0);
+      reg_write(REG_RESTARTS, 0);
+      far_reset_alone(what, model.next_order, accepts_from_far(), lost);
+      wait_restart_both(4000, what);
+      for (int l = 0; l < 4; l++)
+        partner_checks[l] = 1;
+
+      first_log = model.out_log.size();
+      expected.delete();
+      for (int s = 0; s < 6; s++) begin
+        expected.push_back(direct(s % 4, last, s, 16, 0));
+        expected.push_back(direct((s + 2) % 4, other, s, 16, 0));
+      end
+      wait_delivered(2000, what);
+      delivered = 0;
+      foreach (expected[i])
+        if (model.records[expected[i].id].state == PKT_DELIVERED)
+          delivered++;
+      reg_read(REG_LATE_DROPS, late_drops);
+      reg_read(REG_GAP_RELEASES, gap_releases);
+      if (delivered != expected.size() || model.out_log.size() - first_log != expected.size() ||
+          late_drops != 0 || gap_releases != 0)
+        bench_error($sformatf("%s: %0d of %0d packets of flows %0d and %0d from seq 0 delivered, %0d out, LATE_DROPS %0d, GAP_RELEASES %0d",
+                              what, delivered, expected.size(), last, other, model.out_log.size() - first_log,
+                              late_drops, gap_releases));
+      reg_expect(REG_RESTARTS, 1, what);
+    end
+    $display("far end reset after a release of each of the %0d flows: both flows of each case left in order from seq 0",
+             model.flows);
 
     // BOTH ENDS RESET TOGETHER
     // Software enables the links in another order at each end. The far end's first request on
