@@ -46,7 +46,45 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
   utl::report [format "%s: clock %+.3f ns from the middle of its capture flops%s" [get_full_name $cell] \
     $offset [expr {$load eq "" ? "" : ", $buffer added"}]]
 }
+# UNBUFFERED GATES
+# The tree builder leaves a clock gate without a buffer where its flops fit in one leaf. The gate
+# cell alone gave its eight flops a clock edge of 152 ps at the typical corner, past the 150 ps
+# that sign-off allows, so each such gate gets a leaf buffer amid its flops. It goes in here, on
+# the routed layout, because a buffer added in the tree step moved every later stage's result.
+set leaf_buffer [lindex $clock_buffers 0]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set masters [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] == 0 || [lsearch -glob $masters sg13g2_buf_*] >= 0} {
+    continue
+  }
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+  set name [string map {. _} [$inst getName]]_leaf
+  insert_buffer -net [$net getName] -buffer_cell $leaf_buffer -location $location \
+    -buffer_name $name -net_name ${name}_net
+  utl::report "[$inst getName]: [llength $loads] flops behind a leaf buffer"
+}
+
 assign_clock_trunk_rule
+
+# Slew on the extracted wires comes first, because earlier stages judged it on estimates and a
+# 570 um net behind a buf_1 reached 1.005 ns at the slow corner.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -few_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst [$block getInsts] {

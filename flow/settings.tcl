@@ -68,6 +68,7 @@ set route_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_setup_margin 0.1        ;# detailed routing took up to 0.08 ns from paths into the SRAMs
 set eco_setup_margin   0.05       ;# on extracted wires, for the final report's small differences
 set eco_hold_margin    0.03
+set eco_slew_margin    5          ;# percent, for wires that the router changes after the repair
 set antenna_diode      sg13g2_antennanp
 set antenna_margin     10
 set fill_cells         {sg13g2_fill_1 sg13g2_fill_2}
