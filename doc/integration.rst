@@ -7,8 +7,8 @@ Serial RapidIO links on its west edge to the switch fabric on its east edge. Beh
 and registers is specified in *Lenzspitze-TRK interface*, and the structure behind it in
 *Lenzspitze-TRK plan*.
 
-The figures here come from layout run 32, which ``make signoff`` built from a clean checkout, and
-from whole run 5, the sign-off run on that layout, which ended in SIGNOFF PASS. The open items are
+The figures here come from layout run 37, which ``make signoff`` built from a clean checkout, and
+from whole run 7, the sign-off run on that layout, which ended in SIGNOFF PASS. The open items are
 listed at the end.
 
 Outline and placement
@@ -26,7 +26,7 @@ Pins
 
 Every signal pin is a 0.20 um by 0.72 um rectangle that reaches 0.72 um into the die from its edge.
 The north edge has no pins. Positions below are pin centres along the edge, in um from the origin,
-read from the final DEF of layout run 32 (the same as in run 25; the LEF of the hand-off agrees with it on every pin).
+read from the final DEF of layout run 37 (the same as in run 25; the LEF of the hand-off agrees with it on every pin).
 Pins are spread at an even pitch over each stretch and snapped to the routing tracks, so the pitch
 varies by one track.
 
@@ -164,11 +164,10 @@ straps should cross the block horizontally and join each strap they cross by Top
 left entirely to the chip, and the abstract has no shape on it.
 TopMetal1 is taken by the block across its whole outline, so the chip routes nothing on it there.
 
-Static IR drop in whole run 5 was 1.36 mV (0.11%) on VDD and 1.05 mV (0.09%) on VSS, at the
+Static IR drop in whole run 7 was 1.07 mV (0.09%) on VDD and 0.96 mV (0.08%) on VSS, at the
 workload power below, with ideal supplies at all 33 pin shapes of each net. The block therefore
-takes about 4% of the 3% rail limit on VDD and 3% of it on VSS. The chip's drop down to the pins
-comes on top, and must stay under 34.6 mV on VDD and 34.9 mV on VSS for the rail limit to hold at
-the cells.
+takes about 3% of the 3% rail limit on each rail. The chip's drop down to the pins comes on top,
+and must stay under 34.9 mV on VDD and 35.0 mV on VSS for the rail limit to hold at the cells.
 
 Clocks
 ------
@@ -183,13 +182,13 @@ Clocks
    * - ``clk``
      - ``core_clk``
      - 8.474 ns
-     - 2.144 ns (skew 0.377 ns)
+     - 2.193 ns (skew 0.408 ns)
    * - ``axi_clk``
      - ``axi_clk``
      - 16.948 ns
-     - 1.856 ns (skew 0.010 ns)
+     - 1.821 ns (skew 0.012 ns)
 
-Insertion delay and skew are from the own clock tree check on layout run 32, at the slow corner
+Insertion delay and skew are from the own clock tree check on layout run 37, at the slow corner
 with sign-off's extraction.
 
 ``axi_clk`` is ``clk`` divided by two, and the divider sits outside the block. The block times the
@@ -243,7 +242,7 @@ Scan
 ----
 
 Every flop is a scan flop, on one of 16 chains. No chain crosses a clock, and none ends on a
-synchronizer's first stage. The lengths are those of the stitching in layout run 32.
+synchronizer's first stage. The lengths are those of the stitching in layout run 37.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +315,7 @@ them. The SDC files keep the drivers and loads given above.
 Power
 -----
 
-Whole run 5's power check ran the bench's workload on the final netlist at the functional period,
+Whole run 7's power check ran the bench's workload on the final netlist at the functional period,
 at the typical corner with extracted parasitics. It passed all four items.
 
 .. list-table::
@@ -325,7 +324,7 @@ at the typical corner with extracted parasitics. It passed all four items.
    * - Part
      - Power
    * - total
-     - 61.0 mW
+     - 61.1 mW
    * - clock tree
      - 12.1 mW
    * - registers
@@ -333,7 +332,7 @@ at the typical corner with extracted parasitics. It passed all four items.
    * - SRAM macros (10)
      - 11.6 mW
    * - other logic
-     - 9.8 mW
+     - 9.9 mW
    * - leakage, in the total
      - 0.022 mW
 
@@ -396,10 +395,6 @@ Open items
    * - Item
      - Figure
      - Run
-   * - clock trunks
-     - two single-width Metal3 jogs of 3.12 um (at a link 1 gated-branch root and between two
-       ``axi_clk`` delay buffers), 2 of 6,454 trunk segments; the own trunk check fails
-     - layout run 32
    * - extra DRC rule groups
      - not part of whole runs, as the release bars allow for a block of over 10,000 cells; run
        once on the release layout, with the result in the README

@@ -401,11 +401,11 @@ Power
 -----
 
 Sign-off's power check runs the bench's workload on the final netlist at the typical corner
-(1.20 V, 25 C) with extracted wires. In whole run 4 (layout run 28) the block took 60.3 mW: 12.0 mW
-in the clock tree, 26.6 mW in the registers, 10.0 mW in the other logic and 11.7 mW in the ten
+(1.20 V, 25 C) with extracted wires. In whole run 7 (layout run 37) the block took 61.1 mW: 12.1 mW
+in the clock tree, 27.5 mW in the registers, 9.9 mW in the other logic and 11.6 mW in the ten
 SRAMs, with 0.022 mW of leakage. Glitch power is left out, because the activity comes from a run
-without cell delays. At that power the static IR drop is 0.15% on the worst rail, fed at the
-block's TopMetal1 pins, a twentieth of the 3% limit.
+without cell delays. At that power the static IR drop is 0.09% on the worst rail, fed at the
+block's TopMetal1 pins, a thirtieth of the 3% limit.
 
 Verification
 ------------

@@ -18,7 +18,7 @@ module against the original.
    * - 15
      - ``srio_trunk``, line 380
      - ``rxw_good_q`` loses its reset
-     - open, proof undecided
+     - proved equivalent on a unit of the ingress registers
      - The register is loaded in every cycle after the reset, and the assemblers read
        ``in_good`` only together with ``in_end``, whose register is reset.
    * - 26
@@ -42,7 +42,7 @@ module against the original.
    * - 106
      - ``trk_release_loop``, line 179, flow 17
      - ``pending_valid`` stuck at 1 in the clock-gate enable
-     - proved equivalent
+     - proved equivalent on the RTL of whole run 3, differs on the current RTL
      - ``pending_flow`` and ``pending_seq`` change only with a release that sets
        ``pending_valid``, so the extra loads of flow 17 write the value it already holds.
 
@@ -134,27 +134,99 @@ in place of 1, and with word 1 of line 1 loaded in place of word 0::
   (equivalence checker: not equivalent, exit 1)
   prove_mutant: FAIL, trk_release_loop with the mutation differs
 
-Mutant 15
----------
+Mutant 15 (16 in the current draw)
+----------------------------------
 
-The register is in the top module, so its proof runs on the whole trunk, with both clocks and
-both resets, ``test_mode`` held at 0, eight reset cycles, and registers that no reset sets
-starting alike in both designs::
+The register is in the top module. A first proof on the whole trunk, with both clocks and both
+resets, ``test_mode`` held at 0, eight reset cycles, and registers that no reset sets starting
+alike in both designs, gave no answer within 1,020 s::
 
   PROVE_CLOCKS="clk axi_clk" PROVE_RESETS="rst_n axi_rst_n" PROVE_RESET_CYCLES=8 \
   PROVE_CONSTANTS="scan_en: 0, test_mode: 0" PROVE_UNSET=coupled PROVE_WALL=1020 \
     tools/prove_mutant.sh WORK srio_trunk rtl/srio_trunk.sv 385 "rxw_good_q   <= '0;" ""
 
-The checker's own lines are in ``tools/mutant_proofs.txt``. It gave no answer within its budget, so mutant 15 is undecided and not counted as
-proved::
-
   (equivalence checker: no run found that parts the designs; 5565 registers of the reference stayed unknown)
   (equivalence checker: inconclusive, exit 2, wall budget reached; it notes that with two clocks the reset cycles are not counted as ticks of both)
   prove_mutant: FAIL, no proof (checker exit 2)
 
-The second note says that with two clocks the reset cycles are not counted as ticks of both. A
-proof of this mutant still needs a smaller unit around the ingress registers, or settings that
-make both clocks tick through the reset.
+The proof now runs on a smaller unit. ``rxw_good_q`` has one reader: the resequencer passes each
+bit to its own link's line assembler, which reads ``in_good`` only with ``in_end``. The wrapper
+``ingress_line`` of the script holds one link's ingress registers as the top writes them, with the
+data register's clock gate as a load enable, in front of a line assembler whose outputs are
+compared as for mutant 26. The assembler's other inputs are left free, so the proof covers
+whatever the buffer manager and the line writer give it. The mutation is named on the wrapper's
+line. Registers that no reset sets are ``fixed``, the checker's strict setting, and the pass line
+names no let-off on them::
+
+  PROVE_WRAPPER=ingress_line tools/prove_mutant.sh WORK srio_trunk wrapper.sv 43 "rxw_good_q   <= '0;" ""
+
+  (equivalence checker: equivalent, exit 0; 2 ticks of clk with rst_n at 0, scan_en held at 0)
+  prove_mutant: PASS, srio_trunk with the mutation is equivalent
+
+With the mutation, the register keeps its power-up value through the reset. In the first cycle
+after the reset the assembler has no packet open and ``in_end`` is 0 from its own reset, so the
+value is never read, and from the second cycle on the register follows ``rx_good`` as before.
+
+The same wrapper with ``rxw_good_q`` loaded with 1 in place of ``rx_good`` (line 48) differs, so
+the wrapper does show a fault in this register (exit 1). A one-flop module whose output shows its
+register directly was also seen to differ with its reset removed, under each of the checker's
+settings for registers without reset.
+
+Proofs again on the current RTL
+-------------------------------
+
+The trunk restart changed the line numbers of 26 and 106, and the proofs above ran under the
+checker's default for registers that no reset sets, which its pass line names as a let-off. We
+ran them again on the current RTL under ``fixed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 16 40
+
+   * - Mutant
+     - Place
+     - Result
+     - Note
+   * - 102 (103 now)
+     - ``trk_buffer_manager``, line 172, ``free_list`` wrapper
+     - equivalent
+     - as before
+   * - 26
+     - ``trk_line_assembler``, line 181, ``masked_line`` wrapper
+     - equivalent
+     - the wrapper now passes the assembler's ``discard`` input and ``ev_flush`` output
+   * - 106
+     - ``trk_release_loop``, line 207
+     - differs (exit 1), under either setting
+     - see below
+   * - 16
+     - ``ingress_line`` wrapper, line 43
+     - equivalent
+     - above
+
+Mutant 106 is no longer equivalent. The trunk restart added ``clearing`` to the enable of every
+flow's expected-sequence register, which sets it to 0. ``pending_flow`` and ``pending_seq`` keep
+the last release, so with the mutation flow 17 loads that release's stale sequence back in the
+cycle after a restart has cleared it, whenever the last release before the restart was on flow 17.
+Every bench run passed with the mutation applied to a scratch copy (``signoff run --only
+bench``: 16 of 16 items passed). The current draw does not hold this change, but it is a real
+fault, so the bench now looks for it.
+
+A core reset also resets ``pending_flow``, so only a restart as responder shows the change, and
+only when the last release before it belongs to the changed flow. The ``core_reset`` run therefore
+releases each of the 32 flows last in turn before a far end reset. It then checks that this flow
+and a second one both leave in order from sequence 0, with ``LATE_DROPS`` and ``GAP_RELEASES`` at
+0 and ``RESTARTS`` at 1. With the change on flow 17 the run fails in flow 17's pass, where four
+packets are dropped as late::
+
+  ERROR 1 at cycle 16537: flow 17 released seq 4, expected seq 0 (packet 987)
+  ERROR 2 at cycle 18496: far end reset after a release of flow 17: 4 packets not delivered after 2000 cycles
+  ERROR 3 at cycle 18520: far end reset after a release of flow 17: 8 of 12 packets of flows 17 and 1 from seq 0 delivered, 8 out, LATE_DROPS 4, GAP_RELEASES 0
+
+The same change on flow 31 failed in flow 31's pass, and also in review case C2, which uses flow
+31. That try ran before a last edit of the case, and was not repeated. The twelve runs take 7.85 s
+together in the simulator, against 7.30 s before, and the ``core_reset`` run grows from 15,666 to
+27,954 cycles.
 
 Trunk restart survivors (13 and 96)
 -----------------------------------
@@ -227,6 +299,14 @@ Results
      - 29 of 30
      - 19 of 20
      - 16, 103
+   * - whole run 6
+     - 29 of 30
+     - 19 of 20
+     - 16, 103
+   * - whole run 7, with the far end reset after each flow's release
+     - 29 of 30
+     - 19 of 20
+     - 16, 103
 
 In the second run sign-off set 26 aside by its own rule, without proof, as a change of a RAM's
 idle pins, and drew another mutant (32, caught by the latency run). The proofs of 102 and 106 are not
@@ -237,3 +317,7 @@ simulated time (0.24 s to 0.44 s), and the twelve runs take 5.7 s together.
 In whole run 5 and in the run after the link 3 cases, sign-off set 18 and 92 aside by the same
 rule. The mutant run after the link 3 cases used 4 jobs, and gatesim and coverage were not run
 again after the bench change.
+
+Whole runs 6 and 7 left the same two survivors as the run after the link 3 cases, and sign-off
+set 18 and 92 aside by its rule again. Both survivors are now proved equivalent (above), but
+sign-off reads no proof, so they still count as survivors in its figures.

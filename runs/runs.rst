@@ -321,3 +321,69 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - as run 32
+   * - 33
+     - axi_clk delay chain stacked above its port buffer, trunk pin access repair in the ECO stage
+       (``runs/trunk-access.rst``), scratch build of commit d5b5715
+     - GDS
+     - +0.061
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1.504 mm2, 58.53%
+   * - 34
+     - run 33 from a clean checkout by ``make signoff``
+     - GDS
+     - +0.061 (+0.063 at sign-off)
+     - 0
+     - +0.050 (+0.050 at sign-off)
+     - 0
+     - 0
+     - 1.504 mm2, 58.53%
+   * - whole 6
+     - sign-off of run 34 by ``make signoff`` from a clean checkout, extra DRC groups left out
+     - sign-off, SIGNOFF FAIL (clock slew at typical 151.8 ps, data slew 1.005 ns); own checks PASS
+     - +0.063
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - as run 34
+   * - 35
+     - run 33 with a leaf buffer behind the one unbuffered clock gate, added in the tree step;
+       scratch builds at 4 and 8 threads, with equal results
+     - GDS
+     - -0.118 (bank 3 write port)
+     - not read
+     - +0.094
+     - 0
+     - 0
+     - not read
+   * - 36
+     - run 33 with the ECO stage's leaf buffer behind the unbuffered clock gate and slew repair on
+       extracted wires (5% margin), scratch build of commit c38532e at 8 threads
+     - GDS
+     - +0.061
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 1.504 mm2, 58.53%
+   * - 37
+     - run 36 from a clean checkout by ``make signoff``
+     - GDS
+     - +0.061 (+0.063 at sign-off)
+     - 0
+     - +0.050 (+0.050 at sign-off)
+     - 0
+     - 0
+     - 1.504 mm2, 58.53%
+   * - whole 7
+     - sign-off of run 37 by ``make signoff`` from a clean checkout, extra DRC groups left out
+     - sign-off, SIGNOFF PASS; own checks PASS
+     - +0.063
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - as run 37

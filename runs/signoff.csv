@@ -5,17 +5,17 @@ srio_trunk,bench_link_tx_pct,100
 srio_trunk,bench_rx_latency_cycles,7
 srio_trunk,bench_rx_link_wait_cycles,88
 srio_trunk,bench_tx_latency_cycles,4
-srio_trunk,cell_area_um2,1.50204e+06
+srio_trunk,cell_area_um2,1.50381e+06
 srio_trunk,core_area_um2,4.88733e+06
 srio_trunk,die_area_um2,4.98407e+06
 srio_trunk,die_aspect_ratio,1.29999
 srio_trunk,excepted_endpoints,10
 srio_trunk,exceptions,6
-srio_trunk,hold_slack_ns,0.090314
+srio_trunk,hold_slack_ns,0.050045
 srio_trunk,max_delays_ns,4.2
 srio_trunk,period_ns,8.474
-srio_trunk,power_mw,61.0382
-srio_trunk,setup_slack_ns,0.051346
+srio_trunk,power_mw,61.0675
+srio_trunk,setup_slack_ns,0.063283
 srio_trunk,synth_cells,60493
 srio_trunk,timed_endpoints,61400
-srio_trunk,wire_length_um,5.95226e+06
+srio_trunk,wire_length_um,5.98648e+06

@@ -186,3 +186,127 @@ ran every check against the release bars in 55 minutes:
 
 Its figures equal those of whole run 5, and the record check found all 22 within 2% of
 ``runs/signoff.csv``. The own trunk-layer check is not part of the command and still fails.
+
+Whole run 6
+-----------
+
+Whole run 6 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit
+d5b5715, with a new, empty build folder. It built layout run 34 (the stacked ``axi_clk`` delay
+chain and the trunk pin access repair of ``runs/trunk-access.rst``) in 7 minutes, and the whole
+target took 58 minutes. Every own check passed, the trunk-layer check included, but the sign-off
+command failed on two items:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 812 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_link1.u_rx.word[1]$_DFF_P_/D 1.005 ns (at most 1), load_slew6497/X 1.001 ns (at most 1)
+   FAIL  clocks       14 of 16 items passed, 1431 s
+           fail slew/func/typ_1p20V_25C: 151.78 ps (at most 150), u_csr.link_bias[3]$_DFFE_PN0P_/CLK; 8 of 12716 pins over
+   SIGNOFF FAIL srio_trunk (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   check_clock_tree: PASS core_clk skew 0.408 ns insertion 2.193 ns, axi_clk skew 0.012 ns insertion 1.821 ns (limits 0.6 and 3.0 ns)
+   check_trunk_layers: PASS 739 trunk nets, 6611 segments (Metal4 66258 um, Metal5 111920 um), 0 off Metal4/Metal5, 0 under double width, 0 unrouted, 2399 pin access pieces under 3.0 um, 6 via landings inside a double-width end
+   scan_shift: PASS
+   RESET XCHECK PASS: 13 control outputs known in every cycle after reset
+
+Both misses were there in run 32 already, just inside their bars, and small changes of the
+layout pushed them over:
+
+* The eight ``LINK_BIAS`` flops hang directly on their clock gate. The tree builder left that gate
+  without a buffer, because its flops fit in one leaf, and the gate cell drives them alone. Their
+  clock edge at the typical corner was 146.9 ps in whole run 5 and 151.8 ps here; every other
+  clock pin stays under 98 ps. It is the only one of 380 gate nets with no buffer.
+* ``load_slew6497``, a ``sg13g2_buf_1``, drives a 570 um net to a link 1 receive register. The
+  layout stages repair slew on estimated wires, and the ECO stage, which times the extracted
+  wires, repaired only setup and hold.
+
+The ECO stage now puts a leaf buffer behind each clock gate that has none, and repairs slew on
+the extracted wires with a margin of 5% before setup and hold. A first try put the leaf buffer in
+the tree step (layout run 35), which left the reorder bank 3 write port 0.118 ns short at the slow
+corner through a chain of hold buffers, so it moved to the ECO stage, where every earlier stage
+keeps the result of run 34.
+
+Setup and hold at sign-off were +0.063 ns at slow and +0.050 ns at fast; power 61.1 mW, static
+IR drop 0.089% on the worst rail, coverage 98.3% and 96.8%, mutants 29 of 30 and 19 of 20, DRC
+(main, front-end and well rules) and LVS clean. The ``--record`` figures of this failed run were
+not committed.
+
+Whole run 7
+-----------
+
+Whole run 7 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of commit
+c38532e, with a new, empty build folder. It built layout run 37, equal in its figures to the
+scratch run 36, and the whole target took 62 minutes and exited 0:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 785 s
+   PASS  slack        42 of 42 items passed, 888 s
+   PASS  gatesim      24 of 24 items passed, 1066 s
+   PASS  power        4 of 4 items passed, 1221 s
+   PASS  clocks       16 of 16 items passed, 1383 s
+   PASS  ir           2 of 2 items passed, 1647 s
+   PASS  mutants      2 of 2 items passed, 2048 s
+   PASS  lvs          13 of 13 items passed, 2145 s
+   PASS  drc          3 of 3 items passed, 2609 s
+   SIGNOFF PASS srio_trunk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check_clock_tree: PASS core_clk skew 0.408 ns insertion 2.193 ns, axi_clk skew 0.012 ns insertion 1.821 ns (limits 0.6 and 3.0 ns)
+   check_macro_skew: PASS 8 macros, worst skew to a capture flop 0.075 ns (limit 0.15 ns)
+   check_trunk_layers: PASS 740 trunk nets, 6610 segments (Metal4 66262 um, Metal5 111912 um), 0 off Metal4/Metal5, 0 under double width, 0 unrouted, 2401 pin access pieces under 3.0 um, 6 via landings inside a double-width end
+   check_utilization: PASS start 53.76 % (target 53.0 +- 1.0), final 58.53 %
+   scan_shift: PASS
+   RESET XCHECK PASS: 13 control outputs known in every cycle after reset
+
+Every item of the sign-off command and every own check passed, and the figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run 5 (layout run 32)
+     - Whole run 6 (layout run 34)
+     - Whole run 7 (layout run 37)
+   * - setup slack, slow / hold slack, fast
+     - +0.051 / +0.090 ns
+     - +0.063 / +0.050 ns
+     - +0.063 / +0.050 ns
+   * - flow's final report against sign-off
+     - 1.4 and 0.0 ps apart
+     - 2.0 and 0.0 ps apart
+     - 2.0 and 0.0 ps apart
+   * - worst clock pin slew, typical
+     - 146.9 ps
+     - 151.8 ps (over)
+     - 97.8 ps
+   * - worst data slew, slow
+     - under 1.0 ns
+     - 1.005 ns (over)
+     - under 1.0 ns
+   * - trunk pieces off Metal4/Metal5
+     - 2
+     - 0
+     - 0
+   * - utilization after routing
+     - 58.49%
+     - 58.53%
+     - 58.53%
+   * - power, workload at typical
+     - 61.0 mW
+     - 61.1 mW
+     - 61.1 mW (clock 12.1, registers 27.5, logic 9.9, SRAMs 11.6, leakage 0.022)
+   * - static IR drop, worst rail
+     - 0.11%
+     - 0.09%
+     - 0.09% (1.07 mV on VDD, 0.96 mV on VSS)
+   * - coverage, lines and branches
+     - 98.3%, 96.8%
+     - 98.3%, 96.8%
+     - 98.3%, 96.8%
+   * - mutants, all and control
+     - 28 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+The bench of whole run 7 has the far end reset after each flow's release (``runs/mutants.rst``);
+its twelve runs took 10.4 s in the simulator there. Not checked in this run: the kit's extra DRC
+groups (README, release section) and the release bars.

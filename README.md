@@ -7,18 +7,17 @@ at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life 
 
 ![layout](runs/layout.png)
 
-**Status: SIGNOFF PASS in whole sign-off run 5, not yet released.** `make signoff` from a clean
-checkout of commit 0c81fbb built layout run 32 and the sign-off command passed every check, with the
-kit's extra DRC rule groups left out as the release bars allow for a block of this size. The
-project's own trunk-layer check fails on two 3.12 um Metal3 jogs, so the block is not signed off
-in full; every other own check passes. The release check and the extra DRC groups are in the
-release section below.
+**Status: signed off.** `make signoff` from a clean checkout of commit c38532e built layout run 37,
+the sign-off command gave SIGNOFF PASS in whole run 7, with the kit's extra DRC rule groups left out
+as the release bars allow for a block of this size, and every own check passed on the final
+database and netlist, the trunk-layer check included. Release 1.0, below, is the earlier layout
+with two trunk jogs still open.
 
 ## Targets and results
 
-"Whole run 5" is the sign-off command in that `make signoff` run; "layout run 32" is the layout it
+"Whole run 7" is the sign-off command in that `make signoff` run; "layout run 37" is the layout it
 built, with the project's own checks on its final database and netlist; "bench" is the bench check
-of whole run 5; "synthesis" is its synthesis log. All figures are at commit 0c81fbb.
+of whole run 7; "synthesis" is its synthesis log. All figures are at commit c38532e.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -28,28 +27,28 @@ of whole run 5; "synthesis" is its synthesis log. All figures are at commit 0c81
 | transmit latency, idle link | <= 5 cycles | 4 | bench, workload |
 | receive latency, next in flow | <= 8 cycles | 7 | bench, workload |
 | wait behind other packets on the link | reported | 88 cycles | bench, workload |
-| setup, both modes, every corner | >= 0 | +0.051 ns (func, slow) | whole run 5 |
-| hold, both modes, every corner | >= 0 | +0.090 ns (func, fast) | whole run 5 |
-| flow's final report against sign-off | agree | 1.4 ps (setup) and 0.0 ps (hold) apart (`runs/correlation.rst` for the method) | layout run 32, whole run 5 |
-| clock skew | <= 0.6 ns | core_clk 0.377 ns, axi_clk 0.010 ns (slow corner, sign-off's extraction) | layout run 32 |
-| insertion delay | <= 3.0 ns | core_clk 2.144 ns, axi_clk 1.856 ns | layout run 32 |
-| 512-deep SRAM to its capture flops | <= 0.15 ns | 0.074 ns | layout run 32 |
-| clock trunks on Metal4/Metal5 at double width | every segment | 6,452 of 6,454 segments; two Metal3 jogs of 3.12 um (open) | layout run 32 |
-| maximum transition, capacitance, fanout | SDC and kit limits | met, every port buffered | whole run 5 |
-| static IR drop | <= 3% per rail | 0.11% on VDD, 0.09% on VSS (fed at the block's TopMetal1 supply pins) | whole run 5 |
-| routing, antennas, grid | clean | clean | whole run 5 |
-| DRC (kit deck) | clean | main, front-end and well rules clean; extra rule groups in the release section | whole run 5 |
-| LVS | clean | clean | whole run 5 |
-| equivalence with synthesis and with the RTL | proved | proved (scan held off, scan outputs not compared) | whole run 5 |
-| outline | 1.3:1, 53% at RTL freeze | 2545.44 x 1958.04 um (1.300:1), 53.76% at start, 58.49% after routing | layout run 32 |
+| setup, both modes, every corner | >= 0 | +0.063 ns (func, slow) | whole run 7 |
+| hold, both modes, every corner | >= 0 | +0.050 ns (func, fast) | whole run 7 |
+| flow's final report against sign-off | agree | 2.0 ps (setup) and 0.0 ps (hold) apart (`runs/correlation.rst` for the method) | layout run 37, whole run 7 |
+| clock skew | <= 0.6 ns | core_clk 0.408 ns, axi_clk 0.012 ns (slow corner, sign-off's extraction) | layout run 37 |
+| insertion delay | <= 3.0 ns | core_clk 2.193 ns, axi_clk 1.821 ns | layout run 37 |
+| 512-deep SRAM to its capture flops | <= 0.15 ns | 0.075 ns | layout run 37 |
+| clock trunks on Metal4/Metal5 at double width | every segment | 6,610 of 6,610 segments on 740 trunk nets (`runs/trunk-access.rst`) | layout run 37 |
+| maximum transition, capacitance, fanout | SDC and kit limits | met, every port buffered | whole run 7 |
+| static IR drop | <= 3% per rail | 0.09% on VDD, 0.08% on VSS (fed at the block's TopMetal1 supply pins) | whole run 7 |
+| routing, antennas, grid | clean | clean | whole run 7 |
+| DRC (kit deck) | clean | main, front-end and well rules clean; extra rule groups in the release section | whole run 7 |
+| LVS | clean | clean | whole run 7 |
+| equivalence with synthesis and with the RTL | proved | proved (scan held off, scan outputs not compared) | whole run 7 |
+| outline | 1.3:1, 53% at RTL freeze | 2545.44 x 1958.04 um (1.300:1), 53.76% at start, 58.53% after routing | layout run 37 |
 | cells | about 31,000 (estimate) | 56,715 logic cells at FLOWS = 32 (see below) | synthesis |
-| power, sustained workload at typical | reported | 61.0 mW: clock 12.1, registers 27.5, other logic 9.8, SRAMs 11.6, leakage 0.022 | whole run 5 |
-| bench on the final netlist, random start | passes | 24 of 24 items | whole run 5 |
-| coverage, lines and branches | >= 90% | 98.3% and 96.8% | whole run 5 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 in whole run 5; 29 of 30, 19 of 20 once two link 3 checks were added to the bench (survivors 16 and 103, `runs/mutants.rst`) | whole run 5; mutant check after the bench change |
-| scan shift through all 16 chains | every chain | 16 of 16 on the final netlist (842 or 843 flops on core_clk, 84 on axi_clk) | layout run 32 |
-| control outputs known after reset (four-state) | every cycle | 13 of 13 on the final netlist | layout run 32 |
-| trunk restart after a core reset (review case C2) | no loss, order kept | each end alone, both ends, C2 step by step: pass | bench, `core_reset` |
+| power, sustained workload at typical | reported | 61.1 mW: clock 12.1, registers 27.5, other logic 9.9, SRAMs 11.6, leakage 0.022 | whole run 7 |
+| bench on the final netlist, random start | passes | 24 of 24 items | whole run 7 |
+| coverage, lines and branches | >= 90% | 98.3% and 96.8% | whole run 7 |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in control logic; survivors 16 and 103 are proved equivalent, 103 with a model of the memory (`runs/mutants.rst`) | whole run 7 |
+| scan shift through all 16 chains | every chain | 16 of 16 on the final netlist (842 or 843 flops on core_clk, 84 on axi_clk) | layout run 37 |
+| control outputs known after reset (four-state) | every cycle | 13 of 13 on the final netlist | layout run 37 |
+| trunk restart after a core reset (review case C2) | no loss, order kept | each end alone, both ends, C2 step by step, each flow released last before a far end reset: pass | bench, `core_reset` |
 
 The cell estimate of 31,000 is missed at every setting of FLOWS, and `runs/trial-synthesis.rst`
 gives the cause. The locked ceiling of 62,000 cells holds.
@@ -61,16 +60,24 @@ gives the cause. The locked ceiling of 62,000 cells holds.
   (commit 8de3828), specified first, model-checked and reviewed (R1 to R6 in
   `doc/design_review.rst`). The outline at freeze, 2,545.44 by 1,958.04 um, stays fixed.
 - The flow times routed layouts as sign-off does, and its final report agrees with sign-off
-  within 2 ps; the fast-corner hold miss of whole run 3 is closed at its cause
+  within a few picoseconds; the fast-corner hold miss of whole run 3 is closed at its cause
   (`runs/correlation.rst`). The SRAM clock leaves are balanced again on extracted wires
   (`runs/sram-leaves.rst`).
+- The clock trunks are on Metal4 and Metal5 at double width from root to the last buffer level:
+  the `axi_clk` delay chain stands one buffer a row above its port, and the ECO stage routes a
+  trunk again where another net held the Metal4 column over its pin (`runs/trunk-access.rst`).
+  The ECO stage also buffers the one clock gate that the tree builder left without a buffer, and
+  repairs slew on extracted wires, which closed the two misses of whole run 6
+  (`runs/whole-signoff.rst`).
+- Mutant 16 (a flop without reset) is proved equivalent on a unit of the ingress registers, and
+  mutant 106, no longer equivalent since the trunk restart, now fails the `core_reset` run
+  (`runs/mutants.rst`).
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
-  `runs/trunk-restart.rst`, `runs/correlation.rst`, `runs/sram-leaves.rst`,
-  `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: the two trunk jogs (`signoff/pending`); mutant 16 (a flop without reset), whose proof was
-  undecided (`runs/mutants.rst`);
-  two limits of the trunk restart left to software (review R1 and R2); the model's core-reset run
-  leaves out a reset of both ends together (`model/README.rst`).
+  `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
+  `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
+- Open: two limits of the trunk restart left to software (review R1 and R2); the model's
+  core-reset run leaves out a reset of both ends together (`model/README.rst`); the extra DRC rule
+  groups 0 and 4 (release section). `signoff/pending` is empty.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.0
