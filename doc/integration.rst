@@ -342,8 +342,9 @@ Hand-off files
 --------------
 
 ``make views`` writes every item into ``build/srio_trunk/views`` (``VIEWS`` names another folder),
-and fails when one is missing or empty. Its session logs go to ``logs``. It was run in the clean checkout of whole run 5
-on layout run 32 and wrote all 15 items (``views: PASS, 15 items``).
+and fails when one is missing or empty. Its session logs go to ``logs``. It was run in the clean
+checkout of whole run 7 on layout run 37 and wrote all 15 items (``views: PASS, 15 items``), with
+each timing view written in a session of its own corner.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +398,7 @@ Open items
      - Run
    * - extra DRC rule groups
      - not part of whole runs, as the release bars allow for a block of over 10,000 cells; run
-       once on the release layout, with the result in the README
+       on the layouts of releases 1.0 and 1.1, with what finished in the README
      - separate run
    * - trunk restart limits
      - the same links must be enabled at both ends before traffic, and an end must not be reset

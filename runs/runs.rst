@@ -312,7 +312,7 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - as run 32
-   * - release
+   * - release 1.0
      - ``signoff run --release`` on run 32 in the clean clone of commit 0c81fbb
      - sign-off, SIGNOFF PASS
      - +0.051
@@ -381,6 +381,15 @@ standard-cell area after routing, without fill and macros, and the core utilizat
    * - whole 7
      - sign-off of run 37 by ``make signoff`` from a clean checkout, extra DRC groups left out
      - sign-off, SIGNOFF PASS; own checks PASS
+     - +0.063
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - as run 37
+   * - release 1.1
+     - ``signoff run --release`` on run 37 in the clean clone of commit c38532e
+     - sign-off, SIGNOFF PASS
      - +0.063
      - 0
      - +0.050

@@ -10,8 +10,8 @@ at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life 
 **Status: signed off.** `make signoff` from a clean checkout of commit c38532e built layout run 37,
 the sign-off command gave SIGNOFF PASS in whole run 7, with the kit's extra DRC rule groups left out
 as the release bars allow for a block of this size, and every own check passed on the final
-database and netlist, the trunk-layer check included. Release 1.0, below, is the earlier layout
-with two trunk jogs still open.
+database and netlist, the trunk-layer check included. The release check on that layout passed too
+(release 1.1, below).
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ of whole run 7; "synthesis" is its synthesis log. All figures are at commit c385
 | setup, both modes, every corner | >= 0 | +0.063 ns (func, slow) | whole run 7 |
 | hold, both modes, every corner | >= 0 | +0.050 ns (func, fast) | whole run 7 |
 | flow's final report against sign-off | agree | 2.0 ps (setup) and 0.0 ps (hold) apart (`runs/correlation.rst` for the method) | layout run 37, whole run 7 |
-| clock skew | <= 0.6 ns | core_clk 0.408 ns, axi_clk 0.012 ns (slow corner, sign-off's extraction) | layout run 37 |
+| clock skew | <= 0.6 ns | core_clk 0.408 ns, axi_clk 0.012 ns (slow corner, extracted wires) | layout run 37 |
 | insertion delay | <= 3.0 ns | core_clk 2.193 ns, axi_clk 1.821 ns | layout run 37 |
 | 512-deep SRAM to its capture flops | <= 0.15 ns | 0.075 ns | layout run 37 |
 | clock trunks on Metal4/Metal5 at double width | every segment | 6,610 of 6,610 segments on 740 trunk nets (`runs/trunk-access.rst`) | layout run 37 |
@@ -69,37 +69,46 @@ gives the cause. The locked ceiling of 62,000 cells holds.
   The ECO stage also buffers the one clock gate that the tree builder left without a buffer, and
   repairs slew on extracted wires, which closed the two misses of whole run 6
   (`runs/whole-signoff.rst`).
-- Mutant 16 (a flop without reset) is proved equivalent on a unit of the ingress registers, and
-  mutant 106, no longer equivalent since the trunk restart, now fails the `core_reset` run
-  (`runs/mutants.rst`).
+- Mutant 16 (a flop without reset) is proved equivalent on a unit of the ingress registers.
+  Mutant 106 is no longer equivalent since the trunk restart, and the `core_reset` run now fails
+  with it (`runs/mutants.rst`).
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
 - Open: two limits of the trunk restart left to software (review R1 and R2); the model's
-  core-reset run leaves out a reset of both ends together (`model/README.rst`); the extra DRC rule
-  groups 0 and 4 (release section). `signoff/pending` is empty.
+  core-reset run leaves out a reset of both ends together (`model/README.rst`); the specification
+  does not say what a packet accepted before its end has left counts as (mutant 101,
+  `runs/mutants.rst`); the extra DRC rule groups 0 and 4 (release section). `signoff/pending` is
+  empty.
 - The block is one level, so flat timing across a hierarchy does not apply.
+
+## Release 1.1
+
+Release 1.1 (tag `v1.1`) is the design and layout of commit c38532e, layout run 37. The commits
+after it up to the tag change documents and run records only. The release check,
+`signoff run signoff/srio_trunk.toml --release`, ran in the clean clone of whole run 7 on layout
+run 37 as `make signoff` had built it there, and ended in SIGNOFF PASS (30 passed; not applicable:
+frozen, rebuilt, levels, faults; 45 minutes), with the record check matching `runs/signoff.csv` on
+all 22 figures. `make views` in that clone wrote all 15 hand-off items (`doc/integration.rst`),
+and every own check passed on that layout in whole run 7.
+
+The kit's extra DRC rule groups, which the release bars leave out for a block of over 10,000
+cells, were started on layout run 37 (`[decks] extra_rules = true` in a copy of the
+configuration, `signoff run ... --only drc`). When this record was written, groups 1 and 2 had
+found nothing; groups 0, 3, 4 and 5 and the main rules of that run had not finished, and the run
+dies with its session.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) is the design of commit 0c81fbb. The commits after it up to the tag
-change documents, run records and the pending list, and add two bench checks for mutants 13 and
-96, which passed the bench and mutant checks but not a release check. The release check,
-`signoff run signoff/srio_trunk.toml --release`, ran in a clean clone of commit 0c81fbb with a new,
-empty build folder, on layout run 32 as `make signoff` had built it there, and ended in
-SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels, faults; 55 minutes), with the
-record check matching `runs/signoff.csv` on all 22 figures. `make views` in that clone wrote all
-15 hand-off items (`doc/integration.rst`).
+Release 1.0 (tag `v1.0`) is the design of commit 0c81fbb, layout run 32. Its release check ended
+in SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels, faults; 55 minutes), with the
+record check matching `runs/signoff.csv` on all 22 figures. It was released with the own
+trunk-layer check failing on two 3.12 um Metal3 jogs, which release 1.1 closes.
 
-The project's own trunk-layer check still fails on two 3.12 um Metal3 jogs (`signoff/pending`),
-so the block is released with that item open and is not signed off in full.
-
-The kit's extra DRC rule groups, which the release bars leave out for a block of over 10,000
-cells, were started once on the release layout (`[decks] extra_rules = true` in a copy of the
-configuration, `signoff run ... --only drc`). When this record was written it had run for 176 minutes.
-The main, front-end and well rules and extra groups 1, 2, 3 and 5 found nothing. Extra groups 0
-and 4, which run on one core each, had not finished after 163 minutes, as in whole run 3, where
-they were stopped after 155 minutes; their result is not known.
+The extra DRC rule groups ran twice on the release 1.0 layout. In both runs the main, front-end
+and well rules and extra groups 1, 2, 3 and 5 found nothing. In the second run extra group 0 ended
+after 13,700 s with no error. Extra group 4, which also runs on one core, had not finished after
+about four hours when this record was written, so its result is not known.
 
 ## Using the repository
 
