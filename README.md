@@ -94,9 +94,11 @@ and every own check passed on that layout in whole run 7.
 
 The kit's extra DRC rule groups, which the release bars leave out for a block of over 10,000
 cells, were started on layout run 37 (`[decks] extra_rules = true` in a copy of the
-configuration, `signoff run ... --only drc`). When this record was written, groups 1 and 2 had
-found nothing; groups 0, 3, 4 and 5 and the main rules of that run had not finished, and the run
-dies with its session.
+configuration, `signoff run ... --only drc`). When this record was written, extra groups 1, 2, 3
+and 5 had found nothing. Groups 0 and 4, which run on one core each and took over 3.8 hours on
+the release 1.0 layout, had run for 73 minutes, and the run dies with its session, so their
+result on this layout is not known. The main, front-end and well rules are those of the sign-off
+runs, clean in whole run 7 and in the release check.
 
 ## Release 1.0
 
