@@ -234,9 +234,16 @@ Every core reset ends with a trunk restart with the far end (*Lenzspitze-TRK int
 restart), in which both ends return every flow to sequence 0. The chip must hold ``rst_n`` low for
 at least 128 ``clk`` cycles (1.085 us), and a link's flight time through both PCS and SerDes, one
 way, must stay under that, so that nothing sent before the reset is still on a link when the
-first link starts again. Software must enable the same links at both ends before either end takes
-traffic, and must not reset an end again before its previous restart has ended
-(``RESTART_STATUS`` bit 0 low).
+first link starts again.
+
+From release 1.2 the restart ends with a fourth trunk-restart command, finish (cmd 011). The reset
+end sends it once every link enabled at it has been acknowledged, and the far end runs again only
+when it arrives, so software may enable links at the two ends in any order and may reset an end
+again at any time. Release 1.1 had two rules for software here (enable the same links at both
+ends before traffic, and never reset an end again during its restart), and both fall away. A
+release 1.1 end ignores finish, so both ends of a trunk must run the same release. When a link
+stays down after a restart that ended by its timer, software should disable that link, because
+the link pick still counts it while it is enabled.
 
 Scan
 ----
@@ -400,7 +407,11 @@ Open items
      - not part of whole runs, as the release bars allow for a block of over 10,000 cells; run
        on the layouts of releases 1.0 and 1.1, with what finished in the README
      - separate run
-   * - trunk restart limits
-     - the same links must be enabled at both ends before traffic, and an end must not be reset
-       again before its previous restart has ended (*Lenzspitze-TRK interface*, Trunk restart)
-     - design review R1, R2
+   * - link that stays down after a timed-out restart
+     - still counted by the link pick while enabled, so software disables it (*Lenzspitze-TRK
+       interface*, Trunk restart, Special cases)
+     - design review of release 1.2
+   * - packet accepted before its end
+     - outside the link protocol; the outcome, which can corrupt the packet or stall the link,
+       is stated in *Lenzspitze-TRK interface*, Link behaviour
+     - mutant 101, specification

@@ -266,7 +266,7 @@ with a ``k`` bit set holds an illegal character.
      - 100 (input-status, the only one used)
    * - 110
      - trunk-restart (see *Trunk restart*)
-     - 000 request, 001 acknowledge, 010 done
+     - 000 request, 001 acknowledge, 010 done, 011 finish
    * - 111
      - NOP
      - 000
@@ -362,6 +362,38 @@ accepted or not yet sent. The distributor keeps that limit.
 * A disabled link keeps ``linkN_tx_valid`` low, drops every received word and releases every
   packet it held, which count in ``TX_LOST``. The distributor picks no disabled link.
 
+Early acceptance. A receiver accepts a packet only after its end and CRC, so a packet-accepted
+for a packet whose last word has not yet reached the transmitter (its words are still coming
+from ``fabric_in``) is outside the link protocol. The transmitter counts a packet as outstanding
+from its start-of-packet and takes such a symbol as an acceptance, with this outcome:
+
+* The packet is released with the packets before it and counts in ``TX_PACKETS``. Unless
+  something ends it, its remaining words are still sent as they arrive, and it closes with its
+  own CRC and end-of-packet.
+* The release frees as many words as the packet taken for the link 32 packets earlier had, or
+  any number from 0 to 31 for the first 32 packets after a core reset. From the packet's last
+  word until the next core reset, the link's ``backlog_words`` reads higher than the words it
+  holds by the packet's own words less that number, and before the last word it can read below
+  zero. When it reads lower, the figure wraps once the link drains, and the link takes no packet
+  until the next core reset. When it reads higher, the link is picked as if it held that many
+  more words, and it takes no packet once the excess passes 238.
+* The packet's store words count as free from the acceptance on. When later packets for the
+  link fill its store region (256 words) before they have been sent, for example while
+  ``linkN_tx_ready`` holds the link back, they are overwritten and the packet goes out with
+  wrong data under a good CRC. A link whose ``backlog_words`` reads low can overrun its store
+  region in the same way.
+* A packet-not-accepted, or a packet-retry (which then names no outstanding packet), that
+  arrives between the acceptance and the packet's last word puts the transmitter out of step
+  with its packets. The link can then stop inside a packet, or send stale store contents as new
+  packets with good CRCs, which the far end takes as packets of the flow their tag names.
+  Disabling the link puts it back in step. What ``TX_PACKETS`` and ``TX_LOST`` count for the
+  link up to then is undefined, and ``backlog_words`` stays undefined until the next core reset.
+
+In its fabric pause run the testbench has the partner of link 1 accept 32 packets of 276 bytes
+at their first word, after 32 such packets were accepted normally, and checks that all of them
+reach ``fabric_out`` intact and that link 1 then wins the link pick from idle links with
+``LINK_BIAS`` 16, which needs its ``backlog_words`` back under 12.
+
 Flow hash and link pick
 -----------------------
 
@@ -379,7 +411,8 @@ sequence steps by one, modulo 512. The tag ``{flow[6:0], seq[8:0]}`` goes into b
 A link qualifies when it is enabled, holds fewer than 31 packets and has store room for an
 18-word packet. Among those the packet takes the one with the lowest cost,
 ``backlog_words - (link == hashed_link ? LINK_BIAS : 0)``, signed, ties to the lower link number.
-``backlog_words`` counts the words held for the link, from their store write until acceptance.
+``backlog_words`` counts the words held for the link, from their store write until acceptance
+(see *Link behaviour* for a packet accepted before its last word).
 While no link qualifies, ``fabric_in_ready`` stays low.
 
 Reorder buffer and release
@@ -494,8 +527,9 @@ ignore writes. AW and W may come in either order or together.
      - RESTART_STATUS
      - RO
      - 0x3
-     - 0 restarting, 1 initiator, 2 last restart ended by the restart timeout, 7:4 links still
-       awaited (one bit per link)
+     - 0 restarting, 1 initiator, 2 last restart ended by the restart timeout, 3 partner's
+       finish received (clears when the restart ends), 7:4 links still awaiting their
+       acknowledge at an initiator that has not announced (one bit per link)
    * - 0x040 + 4n
      - LINK_STATUS n
      - RO
@@ -606,13 +640,18 @@ After a core reset at one end the far end still holds the transmit and expected 
 every flow, packets stamped by both and a filled reorder buffer. The trunk restart brings both
 ends back to sequence 0 on every flow, with nothing stamped before it left in either direction.
 It runs between the two ends of the trunk only, with the trunk-restart control symbol (stype1
-110, delimiter /SC/). Its cmd field is request (000), acknowledge (001) or done (010). Other cmd
-values are ignored. The symbol's stype0 half is used as in any other symbol. A trunk-restart
-symbol is never sent inside a packet. A receiver acts on it in every state, and it neither ends
-nor disturbs a packet in progress.
+110, delimiter /SC/). Its cmd field is request (000), acknowledge (001), done (010) or finish
+(011). Other cmd values are ignored. The symbol's stype0 half is used as in any other symbol. A
+trunk-restart symbol is never sent inside a packet. A receiver acts on it in every state, and it
+neither ends nor disturbs a packet in progress.
 
 An end is either running or restarting. It restarts as the *initiator* when its core reset ends,
-and as the *responder* when a running end receives a request. While an end is restarting:
+and as the *responder* when a running end takes a request. A running end takes a request on a
+link only when a link-request has arrived on that link since it last sent an acknowledge there or
+since its last restart ended, because every new core reset of the partner starts the link with a
+link-request. Any other request, and every acknowledge, done and finish, is ignored by a running
+end. The initiator decides when the restart is over and tells the partner with finish, so both
+roles end on the same event. While an end is restarting:
 
 * ``fabric_in_ready`` is low. A responder first takes the rest of a packet whose first word it
   has already taken, and that packet is released from the store like the others.
@@ -661,23 +700,26 @@ ends. They show in ``LINK_STATUS``.
    * - request
      - The initiator, on a link that is up, before any packet. It is sent after every
        link-response and after every link-request the link receives, until that link has
-       received the acknowledge.
+       received the acknowledge or the initiator has announced its finish.
    * - acknowledge
      - Either end, to answer a request received on a link that is up, before any packet. A
        request counts only when no link-request has arrived on the link after it, so an
        acknowledge always answers the last request the partner sent.
    * - done
      - The initiator, on a link once its request there has been acknowledged, and again after
-       every link-request or link-response on that link. It goes on doing so after the restart
-       has ended, until its next core reset, so a link that comes up late sends done before
-       its first packet.
-
-The done tells the partner that no further request will follow on that link, so a request that
-arrives at a running end always comes from a new core reset of the partner.
+       every link-request or link-response on that link, until its next core reset or until it
+       restarts as responder. It tells the partner that no further request follows on that link.
+       No end waits for it.
+   * - finish
+     - The initiator, on every link, from the cycle in which it announces its finish (below),
+       and again after every link-request or link-response on a link, until its next core reset
+       or until it restarts as responder. A link that is down sends it once it is up, before
+       any packet.
 
 When a request and an acknowledge are due together on a link, the request goes first. Sent the
 other way round, a partner that was reset too could hold every acknowledgement it waits for, end
-its restart before the request reaches it, and then take the request for a new reset.
+its restart before the request reaches it, and then take the request for a new reset. Done goes
+ahead of finish.
 
 Packets received on a link while the end is restarting are handled as follows:
 
@@ -692,57 +734,104 @@ Packets received on a link while the end is restarting are handled as follows:
 Ending the restart
 ~~~~~~~~~~~~~~~~~~
 
-An end stops restarting in the first cycle in which all of the following hold:
+The initiator *announces* its finish in the first cycle in which every link enabled at it has
+received its acknowledge, and at least one has. From that cycle on it sends no request on any
+link, and it sends finish as the table above gives. A link that software enables after the
+announcement is treated as one enabled after the restart: it sends done and finish after its
+link-response and never a request.
 
-* the flush has finished and the packet on ``fabric_out`` has ended;
-* as initiator, every enabled link has received its acknowledge;
-* as responder, done has arrived on every enabled link, and as initiator, on every enabled link
-  on which a request has arrived;
-* at least one link has received an acknowledge or a done.
+An end stops restarting in the first cycle in which the flush has finished, the packet on
+``fabric_out`` has ended, no request arrives, and its role allows it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Role
+     - Ends
+   * - initiator that has received no request in this restart
+     - in the cycle in which it announces
+   * - initiator that has received a request (both ends were reset)
+     - once it has announced and the partner's finish has arrived
+   * - responder
+     - once the partner's finish has arrived
 
 It then counts in ``RESTARTS``, clears its flags, takes ``fabric_in`` and stamps every flow from
-sequence 0. Both ends wait for every enabled link, whether it is up or not, because a responder
-whose own link restart has not yet finished on a link would otherwise end early and take the
-initiator's late request there for a new reset. A link enabled only after the end runs again
-starts as usual. Its done reaches the partner before its first packet.
+sequence 0. Every enabled link starts again as at link start (link-request/input-status, and no
+packet before the link-response), so that its ackIDs follow a partner that was reset again while
+this end restarted. No packet is held at that point, so nothing is lost or counted. A request that arrives while an end restarts cancels a finish that it has already
+taken, because an initiator sends no request after its finish and every request of one restart
+reaches the partner before the acknowledge that completes it. Such a request comes from a new
+core reset of the partner.
 
-The restart timer counts ``GAP_TIMEOUT`` cycles from the first cycle in which a link of the
-restarting end is up, and clears whenever the end receives an acknowledge or a done. When it
-expires the end ends the restart as if every awaited symbol had arrived, counts in
-``RESTART_TIMEOUTS`` and sets ``RESTART_STATUS`` bit 2. This covers a partner that does not take
-part (a partner that never answers a request) and a link enabled at one end only. Packets
-stamped before the restart can still arrive after a timeout. Such a packet can be delivered
-among new ones of its flow, or make a new one look late so that the new one is dropped. The
-timeout is therefore a fallback and never part of normal operation.
+Because no end waits for done, a link enabled only at the responder does not hold the restart,
+and a link enabled only at the initiator holds both ends until the responder enables it too and
+the exchange there completes. A request can therefore never reach a running end from a restart
+that the end has already taken part in.
+
+The restart timer counts from the first cycle in which a link of the restarting end is up, and at
+a responder from the cycle in which its restart begins. It clears only on progress: a request
+that is not yet being answered, or an acknowledge, done or finish that this restart has not yet
+received on that link. Symbols sent again after a link-request are no progress, because the
+acknowledge timeout below repeats them for as long as an end waits. It expires after
+``GAP_TIMEOUT`` cycles at an initiator that has not announced, and after twice that at an end
+that waits only for the partner's finish (a responder, or an initiator that was asked and has
+announced). The longer limit makes sure that the initiator's own timer expires first and that
+its finish still reaches the partner. When the timer expires, an initiator announces if it has
+not, and the end stops restarting as if every awaited symbol had arrived, counts in
+``RESTART_TIMEOUTS`` and sets ``RESTART_STATUS`` bit 2. This covers a partner that does not
+take part and a link enabled at the initiator only. Packets stamped before the restart can
+still arrive after a timeout. Such a packet can be delivered among new ones of its flow, or make
+a new one look late so that the new one is dropped. The timeout is therefore a fallback and
+never part of normal operation.
+
+The acknowledge timer of a link also runs while an initiator waits there for an acknowledge,
+and while an end that waits for the partner's finish has received a request on that link. When
+it expires the link sends link-request, and the initiator answers with done and finish again.
 
 Special cases
 ~~~~~~~~~~~~~
 
 * Both ends reset together. Both are initiators. On each link each end sends a request and
-  answers the partner's with an acknowledge, and each waits for the partner's done on every link
-  on which it was asked. The order in which software enables the links does not matter.
-* Links enabled at different times. Each end waits for every link enabled at it, so the
-  restart ends once software has enabled the same links at both ends. A link enabled only after
-  the restart ends starts as usual.
-* A link that goes down (disabled or never answering). A disabled link takes no part. A link that
-  is enabled at one end only holds that end until the restart timer expires.
+  answers the partner's with an acknowledge. Each announces when every link enabled at it is
+  acknowledged, and each ends on the other's finish. The order in which software enables the
+  links does not matter.
+* Links enabled at different times. A link enabled at the initiator and not yet at the
+  responder holds both ends until the responder enables it and the exchange completes there, or
+  until the initiator's restart timer expires and its finish ends both. A link enabled only after
+  the restart ends starts as usual, and its done and finish reach the partner before its first
+  packet.
+* A link that is disabled takes no part. An initiator stops waiting for its acknowledge there. A
+  responder whose links are all disabled ends by its timer, which runs from the start of its
+  restart. A link that stays enabled but never answers holds the restart until the timer expires.
+* After a restart that ended by its timer with a link enabled at the initiator only, that link
+  still qualifies for the link pick, because the pick asks only for an enabled link. Packets
+  queued there wait until the link comes up or is disabled, and their flows at the far end wait
+  for the gap timeout. Software should disable a link that stays down.
 * A trunk-restart symbol corrupted on the link is caught by its CRC-5 and starts the usual
-  link-request recovery, after which the request or the done is sent again. A lost acknowledge is
-  recovered by the acknowledge timeout, which also runs while a request is unanswered or a done
-  is awaited.
-* A request at a running end always starts a new restart, in which that end again flushes and
-  releases its held packets. Because every request on a link comes before the done on it, this
-  happens only after a further core reset of the partner.
-* Two cases end a responder's restart too early: a link that is enabled at the initiator while
-  it is still disabled at the responder, and a second core reset of the initiator while the
-  responder still restarts. The responder then runs, and when the initiator's next request
-  reaches it, it restarts again and loses what it took from ``fabric_in`` in between. Software
-  must therefore enable the same links at both ends before either end takes traffic, and must
-  not reset an end again before its previous restart has ended (``RESTART_STATUS`` bit 0 low).
-  A fourth command that would end both roles together is not built in this version.
+  link-request recovery, after which the request, the done or the finish is sent again. A lost
+  acknowledge or finish is recovered by the acknowledge timeout as described above.
+* A second core reset of the initiator while the responder still restarts. The requests of the
+  new restart cancel any finish of the first, so the responder ends only on the finish of the
+  new one. A second reset that follows the initiator's finish is a new restart like any other.
+  What the responder took from ``fabric_in`` in between was sent toward an end in reset, so it
+  is lost and counted in ``TX_LOST`` when the new request releases it, as with any core reset
+  of the partner in mid-traffic.
+* A request that a running end takes always starts a new restart, in which that end again
+  flushes and releases its held packets. It happens only after a further core reset of the
+  partner. A request of a restart that has just ended, still in flight on another link, finds no
+  link-request before it and is dropped.
 * The C3 rule of the link layer stays as it is. The running end adopts the link-response ackID
   of a reset partner, sends every held packet again and counts those already sent in ``TX_LOST``.
   The initiator discards those packets, and the responder's link restart then releases the rest.
+
+Release 1.1 had no finish command. Its responder ended once done had arrived on every link
+enabled at it, so a link enabled at the initiator before the responder, or a second reset of the
+initiator during the responder's restart, let the responder run too early and lose what it took
+from ``fabric_in`` when the next request arrived. Its two rules for software (enable the same
+links at both ends before either end takes traffic, and never reset an end again before its
+previous restart has ended) no longer apply. A 1.1 end that receives finish ignores it, so the
+two releases must not face each other across a trunk.
 
 The sequence window is unchanged, because each link still holds at most 31 packets at the far
 transmitter and 53 descriptors here after the restart.

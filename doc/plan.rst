@@ -8,8 +8,10 @@ link runs at 3.125 Gbaud (2.5 Gb/s of data), so the four together carry 10 Gb/s.
 8b/10b PCS sit outside the block and exchange 32-bit words of four characters with it, synchronous
 to the core clock.
 
-The block is built in IHP SG13G2 at 118 MHz as one flat level with ten SRAM macros and about 31,000
-standard cells, and is signed off at long-life grade (fifteen years). The four links are identical
+The block is built in IHP SG13G2 at 118 MHz as one flat level with ten SRAM macros and a planned
+47,780 standard cells, and is signed off at long-life grade (fifteen years). That is the size that
+trial synthesis measured at FLOWS = 32. The first estimate of 31,000 cells left out most of the
+register-heavy structures (packet tables, transmit FIFOs, line registers and counters). The four links are identical
 but small, so hardening them would add four boundaries of views and antenna work for no gain in
 run time.
 
@@ -277,7 +279,12 @@ end asks on each link with a trunk-restart symbol, a stype1 code that LP-Serial 
 only our two ends exchange. The far end flushes its reorder buffer, clears both sequence tables
 and restarts every link transmitter as at link start, which releases its held packets. It then
 acknowledges on each link, and the reset end reports on each link when it has no further
-request to make. The reset end throws away packets that arrive on a link before the far end's
+request to make there (done). Once every link enabled at the reset end is acknowledged, the reset
+end sends finish (cmd 011, from release 1.2) on every link and runs (when both ends were reset,
+each waits for the other's finish as well), and the far end runs only on that finish, so both
+roles end on the same event. A link enabled at one end before the other, or a
+second reset of the reset end while the far end still restarts, therefore no longer lets the far
+end run early. The reset end throws away packets that arrive on a link before the far end's
 first restart symbol there, and both ends retry every other packet until they run again. The
 controller sits in the top level beside the reset synchronizers and keeps a few flags per link.
 The links decode and send the symbols, the distributor and the resequencer take a clear, and
