@@ -1,6 +1,6 @@
 DESIGN  := srio_trunk
 BUILD   ?= build
-THREADS ?= 4
+THREADS ?= 8
 SHELL   := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -138,29 +138,37 @@ $(FINAL)/$(DESIGN).v: $(FINAL)/$(DESIGN).gds flow/write_netlist.tcl
 # for the full set. The trunk-layer check fails on the open Metal3 jogs, but its report is shipped
 # either way, so only a missing verdict stops the target.
 VIEWS := $(BUILD)/$(DESIGN)/views
+VIEW_FINAL := $(FINAL)
+VIEW_NAME := $(DESIGN)
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 HAND_OFF := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pg.v \
             $(foreach corner,slow typ fast,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
             $(DESIGN)_func.sdc $(DESIGN)_shift.sdc aging.tcl layers.tcl trunk_segments.txt
 
-.PHONY: views
-views: $(FINAL)/$(DESIGN).gds flow/views.tcl flow/aging.tcl flow/layers.tcl scripts/check_trunk_layers.py
+.PHONY: views views-release views-run
+views: views-release eco1-views
+
+views-release: $(FINAL)/$(DESIGN).gds flow/views.tcl flow/aging.tcl flow/layers.tcl scripts/check_trunk_layers.py
+	@$(MAKE) --no-print-directory views-run
+
+# The views of another layout (VIEW_FINAL) go to VIEWS under the name VIEW_NAME.
+views-run:
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
-	@cp $(FINAL)/$(DESIGN)_slow.spef $(FINAL)/$(DESIGN)_fast.spef $(VIEWS)/
-	@cp $(FINAL)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_typ.spef
+	@cp $(VIEW_FINAL)/$(DESIGN)_slow.spef $(VIEW_FINAL)/$(DESIGN)_fast.spef $(VIEWS)/
+	@cp $(VIEW_FINAL)/$(DESIGN).spef $(VIEWS)/$(DESIGN)_typ.spef
 	@for corner in $(VIEW_CORNERS); do \
-	  VIEW=timing VIEW_CORNER=$$corner CORNERS=$$corner IN_DB=$(FINAL)/$(DESIGN).odb IN_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	  VIEW=timing VIEW_CORNER=$$corner CORNERS=$$corner IN_DB=$(VIEW_FINAL)/$(DESIGN).odb IN_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
 	    OUT_DIR=$(VIEWS) SDC=constraints/$(DESIGN)_func.sdc $(PNR) flow/views.tcl \
 	    > $(VIEWS)/logs/timing_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/logs/timing_$$corner.log; exit 1; }; \
 	done
 	@for mode in $(VIEW_MODES); do \
-	  VIEW=constraints VIEW_MODE=$$mode VIEW_CORNER=slow CORNERS=slow IN_DB=$(FINAL)/$(DESIGN).odb \
+	  VIEW=constraints VIEW_MODE=$$mode VIEW_CORNER=slow CORNERS=slow IN_DB=$(VIEW_FINAL)/$(DESIGN).odb \
 	    IN_SPEF=$(VIEWS)/$(DESIGN)_slow.spef OUT_DIR=$(VIEWS) SDC=constraints/$(DESIGN)_$$mode.sdc $(PNR) flow/views.tcl \
 	    > $(VIEWS)/logs/constraints_$$mode.log 2>&1 || { tail -n 20 $(VIEWS)/logs/constraints_$$mode.log; exit 1; }; \
 	done
-	@cp $(FINAL)/$(DESIGN).gds flow/aging.tcl flow/layers.tcl $(VIEWS)/
-	@LEFS="$(LEFS)" DEF=$(FINAL)/$(DESIGN).def REPORT=$(VIEWS)/trunk_segments.txt \
+	@cp $(VIEW_FINAL)/$(DESIGN).gds flow/aging.tcl flow/layers.tcl $(VIEWS)/
+	@LEFS="$(LEFS)" DEF=$(VIEW_FINAL)/$(DESIGN).def REPORT=$(VIEWS)/trunk_segments.txt \
 	  $(OPENROAD) -python scripts/check_trunk_layers.py > $(VIEWS)/logs/trunk_layers.log 2>&1; \
 	  grep -h "^check_trunk_layers: \(PASS\|FAIL\)" $(VIEWS)/logs/trunk_layers.log || \
 	  { echo "views: the trunk-layer check gave no verdict"; exit 1; }
@@ -169,7 +177,10 @@ views: $(FINAL)/$(DESIGN).gds flow/views.tcl flow/aging.tcl flow/layers.tcl scri
 	    test -s $(VIEWS)/$$view || { echo "views: $$view missing or empty"; missing=1; }; \
 	  done; \
 	  test $$missing -eq 0 || { echo "views: FAIL"; exit 1; }
-	@cd $(VIEWS) && ls -l $(HAND_OFF) | awk '{print "views: " $$5 " " $$9}'
+	@cd $(VIEWS) && if [ "$(VIEW_NAME)" != "$(DESIGN)" ]; then \
+	  for view in $(HAND_OFF); do mv $$view $$(echo $$view | sed 's/^$(DESIGN)/$(VIEW_NAME)/'); done; \
+	  fi
+	@cd $(VIEWS) && ls -l $(subst $(DESIGN),$(VIEW_NAME),$(HAND_OFF)) | awk '{print "views: " $$5 " " $$9}'
 	@echo "views: PASS, $(words $(HAND_OFF)) items in $(VIEWS)"
 
 # OWN CHECKS
@@ -177,19 +188,26 @@ views: $(FINAL)/$(DESIGN).gds flow/views.tcl flow/aging.tcl flow/layers.tcl scri
 # skew and insertion delay, SRAM to capture flop skew, utilization and the aging derates.
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
-CHECKS := $(FINAL)/checks
-CHECK_ENV := LEFS="$(LEFS)" LIBS="$(SLOW_LIBS)" DEF=$(FINAL)/$(DESIGN).def
+CHECK_FINAL := $(FINAL)
+CHECK_START := $(LAYOUT)/scan_swap.def
+CHECKS = $(CHECK_FINAL)/checks
+CHECK_ENV = LEFS="$(LEFS)" LIBS="$(SLOW_LIBS)" DEF=$(CHECK_FINAL)/$(DESIGN).def
 
+.PHONY: own-checks-run
 own-checks: $(FINAL)/$(DESIGN).gds
+	@$(MAKE) --no-print-directory own-checks-run
+
+# The checks of another layout (CHECK_FINAL), against the starting utilization of CHECK_START.
+own-checks-run:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	  $(CHECK_ENV) REPORT=$(CHECKS)/trunk_segments.txt $(OPENROAD) -python scripts/check_trunk_layers.py \
 	    > $(CHECKS)/trunk_layers.log 2>&1 || status=1; \
-	  $(CHECK_ENV) SPEF=$(FINAL)/$(DESIGN)_slow.spef SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
+	  $(CHECK_ENV) SPEF=$(CHECK_FINAL)/$(DESIGN)_slow.spef SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
 	    $(OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1 || status=1; \
-	  $(CHECK_ENV) SPEF=$(FINAL)/$(DESIGN)_slow.spef SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
+	  $(CHECK_ENV) SPEF=$(CHECK_FINAL)/$(DESIGN)_slow.spef SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
 	    $(OPENROAD) scripts/check_macro_skew.tcl > $(CHECKS)/macro_skew.log 2>&1 || status=1; \
-	  $(CHECK_ENV) START_DEF=$(LAYOUT)/scan_swap.def $(OPENROAD) -python scripts/check_utilization.py \
+	  $(CHECK_ENV) START_DEF=$(CHECK_START) $(OPENROAD) -python scripts/check_utilization.py \
 	    > $(CHECKS)/utilization.log 2>&1 || status=1; \
 	  $(CHECK_ENV) SDC=constraints/$(DESIGN)_func.sdc $(OPENROAD) scripts/check_aging.tcl \
 	    > $(CHECKS)/aging.log 2>&1 || status=1; \
@@ -206,16 +224,24 @@ picture: $(FINAL)/$(DESIGN).gds
 	@echo "picture: runs/layout.png ($$(stat -c %s runs/layout.png) bytes)"
 
 # SIGN-OFF
-# Everything from the checkout to the GDS, then the sign-off command and the project's own checks
-# on that layout. Each part runs whatever the others gave, and any failure fails the target.
+# Everything from the checkout to the GDS of both releases, then the sign-off command and the
+# project's own checks on each layout. Release 1.1 is the flow's own layout, and release 1.2 the
+# ECO on it (eco/eco1.mk). Each part runs whatever the others gave, and any failure fails the
+# target.
 SIGNOFF_OUT := $(BUILD)/signoff/whole
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
+.PHONY: signoff signoff-release
+signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).v
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-release || status=1; \
+	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
+	  exit $$status
+
+signoff-release: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
 	@status=0; \
 	  signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-checks-run || status=1; \
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v SCAN_DIR=$(FINAL)/scan || status=1; \
 	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FINAL)/$(DESIGN).v || status=1; \
 	  exit $$status
@@ -231,4 +257,5 @@ clean-layout:
 
 FORCE:
 
+include eco/eco1.mk
 include ci.mk

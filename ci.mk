@@ -2,7 +2,7 @@
 # Each step records PASS or FAIL in $(CI_DIR)/results; the summary line counts them, and ci fails
 # when any step failed. A step that cannot run counts as failed.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := signoff-function flow equivalence signoff-early reset-xcheck scan-shift link-restart
+CI_STEPS := signoff-function signoff-function-eco1 flow equivalence signoff-early reset-xcheck scan-shift link-restart
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
@@ -22,6 +22,10 @@ ci:
 # freeze, coverage.
 ci-step-signoff-function:
 	signoff run signoff/srio_trunk.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci-function
+
+# The same checks of the release 1.2 sources, on the copy that the ECO patch makes.
+ci-step-signoff-function-eco1: eco1-sources
+	signoff run signoff/srio_trunk_eco1.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci-function-eco1
 
 # The flow through global placement and scan stitching with its constraint, macro, supply,
 # floorplan and scan checks.

@@ -6,7 +6,9 @@ requirements and the plan and reported each fault with its failing case. The fir
 review gave eleven findings (F1 to F11) and the second six cases (C1 to C6). Every entry of
 these two was fixed in the plan or the specification before RTL, except C2, the trunk restart
 after a core reset at one end, which was built later. That change was reviewed the same way
-before its RTL (R1 to R6, at the end of the table).
+before its RTL (R1 to R6). Release 1.2 built the fix of R1 and R2 as a functional ECO, a fourth
+trunk-restart command (finish), and its specification had a review of its own by a reviewer who
+got only the requirements, the plan and the specification (E1 to E9, at the end of the table).
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -163,17 +165,19 @@ buffer manager cycle by cycle), both run by ``make model``.
        restart on the links it has, runs, and later, when the link is enabled there, takes the
        reset end's repeated request for a new reset and loses what it took in between.
      - medium
-     - Not built: a fourth command that ends both roles together was proposed. The
-       specification makes it a rule for software to enable the same links at both ends
-       before either takes traffic.
-     - stated as a limit in the specification (Trunk restart, Special cases); no bench case
+     - Release 1.1 left it to software. Release 1.2 (functional ECO): the initiator announces
+       finish once every link enabled at it is acknowledged, and a responder runs only on
+       finish, so the late link holds both ends until its exchange completes.
+     - ``link_reseq.m`` (counterexample with release 1.1 rules, pass with finish);
+       ``+test=finish_r1`` (fails on release 1.1, passes on 1.2)
    * - R2
      - A second core reset of the reset end while the far end still restarts lets the far end
        end on a done of the first run and lose packets when the second run's request arrives.
      - medium
-     - Not built, as R1. Software must not reset an end again before its previous restart
-       has ended (``RESTART_STATUS`` bit 0 low).
-     - stated as a limit in the specification; the model leaves out a second reset
+     - Release 1.2 (functional ECO): the responder ends only on the finish of the current
+       run, and a request of a new run cancels a finish already taken.
+     - ``link_reseq.m`` (counterexample with release 1.1 rules, pass with finish);
+       ``+test=finish_r2`` (fails on release 1.1, passes on 1.2)
    * - R3
      - Packets already sent again under the C3 rule are counted in ``TX_LOST`` a second time
        when the restart releases them.
@@ -201,4 +205,70 @@ buffer manager cycle by cycle), both run by ``make model``.
      - The register table gives 0. The packet leaves on ``fabric_out`` before the restart
        ends, because the end waits for the egress side to be idle.
      - register table; ``+test=core_reset``
-
+   * - E1
+     - Both ends reset with a link enabled at one end only. The end that has announced waits
+       for the other's finish, its acknowledge timer forces a link-request every acknowledge
+       timeout, and the done and finish sent again after it clear both restart timers, so
+       neither timer expires and both ends restart for ever.
+     - high
+     - The restart timer clears only on progress (a symbol that sets a flag not yet set), and
+       done is no longer sent after the end restarts as responder.
+     - ``+test=finish_both``; ``link_reseq.m`` (restart timer)
+   * - E2
+     - The partner is reset again while this end still restarts. This end's transmitters keep
+       the ackIDs of the partner's earlier life, and after the restart packets 29 to 31 are
+       taken as accepted by the partner's first link-response and never delivered.
+     - high
+     - Every enabled link starts again as at link start when a restart ends, so its ackIDs
+       follow the partner. No packet is held at that point.
+     - ``+test=finish_r2``; ``+test=finish_both``
+   * - E3
+     - A request sent again on one link after a link-request exchange is still in flight when
+       the acknowledge of its earlier copy completes the run. The responder ends on the finish
+       from another link, then takes the late request for a new reset and loses what it took.
+     - medium
+     - A running end takes a request on a link only behind a link-request received there since
+       it last acknowledged or since its restart ended. Every new core reset of the partner
+       starts the link with one.
+     - ``+test=finish_lost`` (link-request exchanges around the finish); specification
+   * - E4
+     - What a running end does with an acknowledge, done or finish was not stated. If it kept a
+       finish, a later restart would end at once and lose traffic as in R1.
+     - medium
+     - A running end ignores them, and every restart flag clears when a restart begins.
+     - specification; ``+test=finish_r1`` (finish repeated after the restart)
+   * - E5
+     - After a restart ended by its timer with a link enabled at the initiator only, the link
+       pick still takes that link while it is down, and packets queue there.
+     - medium
+     - Not fixed in release 1.2, because the pick is outside the changed logic and the case
+       follows only a timeout, which is a fallback. The specification and the integration notes
+       tell software to disable a link that stays down.
+     - specification (Special cases); integration notes
+   * - E6
+     - The text let a link that never answers both stop the wait for its acknowledge and hold
+       the restart.
+     - low
+     - Only a disabled link takes no part. An enabled link that never answers holds the
+       restart until the timer expires.
+     - specification
+   * - E7
+     - A responder whose links are all disabled before any link-response never starts its
+       restart timer, which counted from the first link up.
+     - low
+     - A responder's timer runs from the start of its restart.
+     - ``+test=finish_disable``
+   * - E8
+     - With done and finish both lost on a one-link trunk, the responder's acknowledge timer,
+       which ran only once done had arrived, never forces a link-request, and only the doubled
+       restart timer ends the wait.
+     - low
+     - The acknowledge timer of an end that waits for finish runs on every link on which a
+       request arrived.
+     - ``+test=finish_lost``
+   * - E9
+     - The plan said that the reset end runs once every link is acknowledged, which does not
+       hold when both ends were reset.
+     - low
+     - The plan now says that each then waits for the other's finish.
+     - plan
