@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow report.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. flow sram_hold.tcl]
 set_dont_use $dont_use
 
 # The release is at 59% after routing, so the new cells may crowd up to 75% where their logic is.
@@ -344,6 +349,17 @@ proc clock_root {net} {
   }
   return ""
 }
+# A leaf takes a new flop only below the fanout limit that sign-off holds clock buffers to.
+set eco_leaf_fanout 8
+proc leaf_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
 set added_names [lmap inst $added_flops {$inst getName}]
 set clock_sinks [dict create]
 foreach inst [$block getInsts] {
@@ -363,10 +379,13 @@ foreach inst $added_flops {
   foreach other [dict get $clock_sinks $root] {
     lassign [$other getLocation] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$distance < $best_distance} {
+    if {$distance < $best_distance && [leaf_loads [[$other findITerm CLK] getNet]] < $eco_leaf_fanout} {
       set best $other
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "eco1_netlist: no leaf of clock $root has room for [$inst getName]"
   }
   set leaf [[$best findITerm CLK] getNet]
   [$inst findITerm CLK] disconnect
@@ -455,6 +474,44 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 utl::report "eco1_netlist: $rerouted nets routed again"
+
+# TIMING REPAIR
+# The new cones come with the sizes that synthesis chose, so they are repaired on the global
+# routes as the release was at its global route stage, before any detailed wire is drawn.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+# Cells of the release are not touched here, so this repair sizes and buffers the new logic only.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_units eco1_netlist max
 
 set trunks {}
 foreach net [$block getNets] {

@@ -113,6 +113,19 @@ def cone_difference(old, new, structure, forced, skipped_ports):
         if value not in old_nets or (old.is_root(net) and not old.is_root(old_nets[value])):
             old_nets[value] = net
 
+    # An input port of the layout feeds its logic through a port buffer, and new cells read the
+    # buffer's output in the same way.
+    for bit, direction in old.netlist.ports.items():
+        if direction != "input":
+            continue
+        for instance, _ in old.loads.get(bit, ()):
+            master = old.master(instance)
+            if master.role == "buffer":
+                output = old.netlist.cells[instance][1].get(master.outputs()[0])
+                if output is not None:
+                    old_nets[old.value_of(bit)] = output
+                    break
+
     def anchors(evaluation):
         return {name for name, (master, _) in evaluation.netlist.cells.items()
                 if library.master(master).role == "anchor"}

@@ -18,6 +18,7 @@ gds = "build/srio_trunk_eco1/final/srio_trunk.gds"
 start = "build/srio_trunk/final/srio_trunk.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
+reason = "netlist, logic, placement, base_layers and clock_tree change with the function: cells of the replaced cones are removed and 19 new flops join the core clock's leaves"
 
 # DRC DECKS
 # The release bars leave the kit's extra rule groups out for a block of over 10,000 cells, and on
@@ -104,3 +105,29 @@ what = "constant_output"
 names = ["link0_tx_k[0]", "link0_tx_k[1]", "link0_tx_k[2]", "link1_tx_k[0]", "link1_tx_k[1]", "link1_tx_k[2]", "link2_tx_k[0]", "link2_tx_k[1]", "link2_tx_k[2]", "link3_tx_k[0]", "link3_tx_k[1]", "link3_tx_k[2]"]
 reason = "a control symbol's delimiter is character 0, so a link word carries k = 4'b1000 or 4'b0000 and bits 2:0 are always 0 (Lenzspitze-TRK interface, Link words and control symbols)"
 
+
+# ECO TARGETS
+# Planned from the change's size (eco/eco1.mk): the cone difference adds 6,964 cells and takes
+# 4,824 out, and repair of the new cones on their global routes adds buffers of the order of a
+# fifth of them. Cells of the release move or change size only where the flow's own ECO stage
+# repairs the nets of the change, so both stay within about 1% of the cells that the change
+# touches. Nets routed again are those of the added and removed cells and of their repair.
+[[goal]]
+figure = "cells_added"
+max = 9000
+
+[[goal]]
+figure = "cells_removed"
+max = 5000
+
+[[goal]]
+figure = "cells_resized"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 22000
