@@ -168,16 +168,18 @@ buffer manager cycle by cycle), both run by ``make model``.
      - Release 1.1 left it to software. Release 1.2 (functional ECO): the initiator announces
        finish once every link enabled at it is acknowledged, and a responder runs only on
        finish, so the late link holds both ends until its exchange completes.
-     - ``link_reseq.m`` (counterexample with release 1.1 rules, pass with finish);
-       ``+test=finish_r1`` (fails on release 1.1, passes on 1.2)
+     - ``link_reseq.m``: copy ``late_1_1`` stops on the counterexample with the release 1.1
+       rules, copies ``late_a`` and ``late_b`` pass with finish; ``+test=finish_r1`` (fails on
+       release 1.1, passes on 1.2, and is part of ``+test=core_reset``)
    * - R2
      - A second core reset of the reset end while the far end still restarts lets the far end
        end on a done of the first run and lose packets when the second run's request arrives.
      - medium
      - Release 1.2 (functional ECO): the responder ends only on the finish of the current
        run, and a request of a new run cancels a finish already taken.
-     - ``link_reseq.m`` (counterexample with release 1.1 rules, pass with finish);
-       ``+test=finish_r2`` (fails on release 1.1, passes on 1.2)
+     - ``link_reseq.m``: copy ``second_1_1`` stops on the counterexample with the release 1.1
+       rules, copy ``second`` passes with finish; ``+test=finish_r2`` (fails on release 1.1,
+       passes on 1.2, and is part of ``+test=core_reset``)
    * - R3
      - Packets already sent again under the C3 rule are counted in ``TX_LOST`` a second time
        when the restart releases them.
@@ -230,7 +232,8 @@ buffer manager cycle by cycle), both run by ``make model``.
      - A running end takes a request on a link only behind a link-request received there since
        it last acknowledged or since its restart ended. Every new core reset of the partner
        starts the link with one.
-     - ``+test=finish_lost`` (link-request exchanges around the finish); specification
+     - ``link_reseq.m``: copy ``any_request`` (the rule as first written) stops on this
+       counterexample, every copy with the guard passes; ``+test=finish_lost``
    * - E4
      - What a running end does with an acknowledge, done or finish was not stated. If it kept a
        finish, a later restart would end at once and lose traffic as in R1.
@@ -272,3 +275,16 @@ buffer manager cycle by cycle), both run by ``make model``.
      - low
      - The plan now says that each then waits for the other's finish.
      - plan
+   * - E10
+     - Both ends reset, link 0 enabled at both, link 1 at the first end only and link 2 at the
+       second only. The first end's timer expires, it announces and runs. Its finish restarts
+       the second end's timer, which has not announced. If software then enables link 2 at the
+       first end, that link starts with link-requests, the guard of E3 lets the second end's
+       request through, and the first end restarts again and loses what it took in between.
+       Found by reasoning on the model, which cannot hold three links.
+     - medium
+     - Not fixed in release 1.2. An initiator that announces as soon as the partner's finish
+       arrives would close it; the change was found after the ECO layout was built and is left
+       for the next release. It needs a link enabled at one end only and a timeout, which the
+       specification already calls a fallback.
+     - none yet; listed as a known weakness in the README

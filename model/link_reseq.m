@@ -16,16 +16,27 @@ const
   HALF        : SEQS / 2;
   FAULTS      : 1;                              -- corrupted symbols and resets, together
   EPOCHS      : 4;                              -- trunk restarts of A counted per run
+  RESETS      : 2;                              -- core resets of one end counted per run
 
   -- Rules as first written, kept to reproduce their counterexamples
   GAP_CHECKS_EARLIER : true;                    -- false: force the head with the smallest d
   LATE_DROP          : true;                    -- false: a late head waits like any other
   ADOPT_AFTER_RESET  : true;                    -- false: a running end never adopts a new ackID
+  FINISH_COMMAND     : true;                    -- false: release 1.1, no finish, no restart timer
+  REQUEST_GUARD      : true;                    -- false: a running end takes every request
+
+  -- Faults and cuts chosen per run
   LINK_FAULTS        : true;                    -- corrupted symbols, link disable, link-layer reset of B
   CORE_RESETS        : false;                   -- core reset of A, of B or of both (run separately)
+  RESET_A            : true;                    -- false: no core reset of A alone
+  RESET_B            : true;                    -- false: no core reset of B alone
   RESET_BOTH         : true;                    -- false: no core reset of both ends together
   RESET_WINDOW       : false;                   -- true: core resets only between the first and second stamp
   LINKS_UP           : false;                   -- true: every link starts up, its link start done
+  LATE_LINK          : false;                   -- true: one link starts disabled at one end
+  SECOND_RESET       : false;                   -- true: A is reset again while B restarts as responder
+  FINISH_FAULTS      : false;                   -- true: one finish lost or corrupted in a reset run
+  CHECK_LIVENESS     : true;                    -- false: safety only, the liveness property holds trivially
 
 type
   link_t   : 0..LINKS-1;
@@ -38,23 +49,26 @@ type
   queue_t  : 0..QUEUE;
   channel_t: 0..CHANNEL;
   epoch_t  : 0..EPOCHS-1;
+  reset_t  : 0..RESETS;
   end_t    : enum { END_A, END_B };
 
   -- Trunk-restart symbols travel both ways, as does the link-request/link-response pair.
   forward_kind : enum { SOP, EOP, STOMP, RESTART, LINK_REQUEST, BAD_SYMBOL,
-                        LINK_RESPONSE_A, TRUNK_REQUEST, TRUNK_ACK, TRUNK_DONE };
+                        LINK_RESPONSE_A, TRUNK_REQUEST, TRUNK_ACK, TRUNK_DONE, TRUNK_FINISH };
   forward_symbol : record
     kind    : forward_kind;
     ackid   : ackid_t;                          -- SOP only
     packet  : packet_t;                         -- SOP only
     corrupt : boolean;                          -- SOP only: data words hit, CRC-16 fails at EOP
+    reset   : reset_t;                          -- TRUNK_REQUEST only: core resets of A before it
   end;
 
   reverse_kind : enum { ACCEPTED, RETRY, NOT_ACCEPTED, LINK_RESPONSE,
-                        LINK_REQUEST_B, TRUNK_REQUEST_B, TRUNK_ACK_B, TRUNK_DONE_B };
+                        LINK_REQUEST_B, TRUNK_REQUEST_B, TRUNK_ACK_B, TRUNK_DONE_B, TRUNK_FINISH_B };
   reverse_symbol : record
     kind  : reverse_kind;
     ackid : ackid_t;
+    reset : reset_t;                            -- TRUNK_REQUEST_B only
   end;
 
   tx_mode : enum { TX_START, TX_RUN, TX_RECOVER };
@@ -126,12 +140,18 @@ type
     done      : boolean;                        -- the partner reported its requests on this link over
     send_request : boolean;
     send_done : boolean;
+    send_finish : boolean;
+    finished  : boolean;                        -- the partner's finish arrived on this link
+    armed     : boolean;                        -- a link-request arrived since the last restart ended
   end;
 
   trunk_end : record
     mode      : end_mode;
     initiator : boolean;                        -- restarting after its own core reset
-    announce  : boolean;                        -- restarted as initiator, answers link-requests with done
+    resend    : boolean;                        -- restarted as initiator, answers link exchanges with done and finish
+    announced : boolean;                        -- finish announced, no further request
+    heard     : reset_t;                        -- partner's resets before the last request in this restart
+    closed    : reset_t;                        -- partner's resets before the restart this end has ended
     link      : array [link_t] of handshake;
   end;
 
@@ -150,6 +170,8 @@ var
   faults   : 0..FAULTS;
   ends     : array [end_t] of trunk_end;
   epoch    : epoch_t;                           -- restarts of A so far
+  resets   : array [end_t] of reset_t;          -- core resets of each end so far
+  finish_hit : boolean;                         -- the one finish fault of a run is used
 
 -- CHANNELS
 
@@ -162,7 +184,21 @@ begin
     forward[l].slot[forward[l].count].packet := p;
     forward[l].slot[forward[l].count].corrupt := false;
   end;
+  if k = TRUNK_REQUEST then
+    forward[l].slot[forward[l].count].reset := resets[END_A];
+  end;
   forward[l].count := forward[l].count + 1;
+end;
+
+procedure remove_forward(l : link_t; i : 0..CHANNEL-1);
+begin
+  for j : 0..CHANNEL-1 do
+    if j >= i & j + 1 < forward[l].count then
+      forward[l].slot[j] := forward[l].slot[j+1];
+    end;
+  end;
+  undefine forward[l].slot[CHANNEL-1];
+  forward[l].count := forward[l].count - 1;
 end;
 
 procedure pop_forward(l : link_t);
@@ -182,6 +218,9 @@ begin
   reverse[l].slot[reverse[l].count].kind := k;
   if k = ACCEPTED | k = RETRY | k = NOT_ACCEPTED | k = LINK_RESPONSE then
     reverse[l].slot[reverse[l].count].ackid := a;
+  end;
+  if k = TRUNK_REQUEST_B then
+    reverse[l].slot[reverse[l].count].reset := resets[END_B];
   end;
   reverse[l].count := reverse[l].count + 1;
 end;
@@ -495,7 +534,12 @@ begin
     ends[e].link[l].done := false;
     ends[e].link[l].send_request := false;
     ends[e].link[l].send_done := false;
+    ends[e].link[l].send_finish := false;
+    ends[e].link[l].finished := false;
+    ends[e].link[l].armed := false;
   end;
+  ends[e].announced := false;
+  undefine ends[e].heard;
 end;
 
 -- Every stamped packet now belongs to an earlier epoch of A.
@@ -551,21 +595,27 @@ begin
 end;
 
 -- A link-request or link-response passed on the link: pending restart symbols go again. An
--- end that restarted as initiator keeps sending done after every exchange, for a responder
--- that lost the first one or whose link came up late.
+-- end that restarted as initiator keeps sending done and finish after every exchange, for a
+-- responder that lost them or whose link came up late. After its finish an initiator treats
+-- every link as one enabled after the restart.
 procedure after_exchange(e : end_t; l : link_t);
+var restarting : boolean;
 begin
-  if ends[e].mode = RESTARTING & ends[e].initiator & !ends[e].link[l].acked then
+  restarting := ends[e].mode = RESTARTING;
+  if restarting & ends[e].initiator & !ends[e].announced & !ends[e].link[l].acked then
     ends[e].link[l].send_request := true;
   end;
-  if (ends[e].mode = RESTARTING & ends[e].link[l].acked) | (ends[e].mode = RUNNING & ends[e].announce) then
+  if (restarting & (ends[e].link[l].acked | ends[e].announced)) | (!restarting & ends[e].resend) then
     ends[e].link[l].send_done := true;
+  end;
+  if FINISH_COMMAND & ((restarting & ends[e].announced) | (!restarting & ends[e].resend)) then
+    ends[e].link[l].send_finish := true;
   end;
 end;
 
--- Only an initiator at B throws packets away until the partner's first restart symbol, and
--- only an initiator waits for requests. Elsewhere seen and requested keep their cleared value,
--- so that states differing in them alone are merged.
+-- Only an initiator at B throws packets away until the partner's first restart symbol. Elsewhere
+-- seen keeps its cleared value, and so does requested at a responder of release 1.1, so that
+-- states differing in them alone are merged.
 function discards_until_seen(e : end_t) : boolean;
 begin
   return e = END_B & ends[e].initiator;
@@ -578,21 +628,37 @@ begin
   end;
 end;
 
+-- A running end takes a request only behind a link-request, because every new core reset of the
+-- partner starts its links with one. A link-request during a restart counts for nothing, as the
+-- acknowledge that follows it and the end of the restart clear it again.
 procedure link_request_seen(e : end_t; l : link_t);
 begin
   ends[e].link[l].fresh := false;
+  if FINISH_COMMAND & REQUEST_GUARD & ends[e].mode = RUNNING then
+    ends[e].link[l].armed := true;
+  end;
   after_exchange(e, l);
 end;
 
-procedure restart_request_seen(e : end_t; l : link_t);
+-- A request at a running end that has already ended the restart of the same partner reset
+-- starts a second restart, which loses what the end took from fabric_in in between.
+procedure restart_request_seen(e : end_t; l : link_t; r : reset_t);
 begin
   if ends[e].mode = RUNNING then
+    if FINISH_COMMAND & REQUEST_GUARD & !ends[e].link[l].armed then return; end;
+    if !isundefined(ends[e].closed) then
+      assert ends[e].closed != r "request of a restart that this end has already ended";
+    end;
     start_episode(e);
   end;
   mark_seen(e, l);
   ends[e].link[l].fresh := true;
-  if ends[e].initiator then
+  if ends[e].initiator | FINISH_COMMAND then
     ends[e].link[l].requested := true;
+  end;
+  ends[e].heard := r;
+  for k : link_t do
+    ends[e].link[k].finished := false;
   end;
 end;
 
@@ -615,6 +681,14 @@ begin
   end;
 end;
 
+procedure restart_finish_seen(e : end_t; l : link_t);
+begin
+  if ends[e].mode = RESTARTING then
+    mark_seen(e, l);
+    ends[e].link[l].finished := true;
+  end;
+end;
+
 function ack_due(e : end_t; l : link_t) : boolean;
 begin
   return ends[e].mode = RESTARTING & ends[e].link[l].fresh & link_up(e, l);
@@ -622,8 +696,8 @@ end;
 
 function request_due(e : end_t; l : link_t) : boolean;
 begin
-  return ends[e].mode = RESTARTING & ends[e].initiator & ends[e].link[l].send_request
-         & !ends[e].link[l].acked & link_up(e, l);
+  return ends[e].mode = RESTARTING & ends[e].initiator & !ends[e].announced
+         & ends[e].link[l].send_request & !ends[e].link[l].acked & link_up(e, l);
 end;
 
 function done_due(e : end_t; l : link_t) : boolean;
@@ -631,22 +705,57 @@ begin
   return ends[e].link[l].send_done & link_up(e, l);
 end;
 
+function finish_due(e : end_t; l : link_t) : boolean;
+begin
+  return ends[e].link[l].send_finish & link_up(e, l);
+end;
+
 function symbol_due(e : end_t; l : link_t) : boolean;
 begin
-  return ack_due(e, l) | request_due(e, l) | done_due(e, l);
+  return ack_due(e, l) | request_due(e, l) | done_due(e, l) | finish_due(e, l);
+end;
+
+function finished(e : end_t) : boolean;
+begin
+  return exists l : link_t do ends[e].link[l].finished end;
+end;
+
+function asked(e : end_t) : boolean;
+begin
+  return ends[e].initiator & exists l : link_t do ends[e].link[l].requested end;
 end;
 
 -- An end waits on a link for the partner's restart symbols
 function awaiting(e : end_t; l : link_t) : boolean;
 begin
   if ends[e].mode != RESTARTING | !link_up(e, l) then return false; end;
-  if ends[e].initiator & !ends[e].link[l].acked then return true; end;
+  if ends[e].initiator & !ends[e].announced & !ends[e].link[l].acked then return true; end;
+  if FINISH_COMMAND then
+    return (!ends[e].initiator | asked(e)) & ends[e].link[l].requested & !finished(e);
+  end;
   return (!ends[e].initiator | ends[e].link[l].requested) & !ends[e].link[l].done;
+end;
+
+function all_acked(e : end_t) : boolean;
+var any : boolean;
+begin
+  any := false;
+  for l : link_t do
+    if link_enabled(e, l) & !ends[e].link[l].acked then return false; end;
+    if ends[e].link[l].acked then any := true; end;
+  end;
+  return any;
 end;
 
 function restart_complete(e : end_t) : boolean;
 var any : boolean;
 begin
+  if FINISH_COMMAND then
+    if ends[e].initiator then
+      return ends[e].announced & (!asked(e) | finished(e));
+    end;
+    return finished(e);
+  end;
   any := false;
   for l : link_t do
     if ends[e].initiator & link_enabled(e, l) & !ends[e].link[l].acked then return false; end;
@@ -659,6 +768,140 @@ begin
     end;
   end;
   return any;
+end;
+
+procedure announce_finish(e : end_t);
+begin
+  ends[e].announced := true;
+  for l : link_t do
+    ends[e].link[l].send_request := false;
+    if link_up(e, l) then
+      ends[e].link[l].send_finish := true;
+    end;
+  end;
+end;
+
+-- Done and finish stay wanted past the end, because the initiator keeps sending them.
+procedure end_restart(e : end_t);
+begin
+  ends[e].mode := RUNNING;
+  ends[e].resend := ends[e].initiator;
+  if isundefined(ends[e].heard) then
+    undefine ends[e].closed;
+  else
+    ends[e].closed := ends[e].heard;
+  end;
+  undefine ends[e].heard;
+  ends[e].announced := false;
+  for l : link_t do
+    ends[e].link[l].finished := false;
+    ends[e].link[l].seen := false;
+    ends[e].link[l].fresh := false;
+    ends[e].link[l].requested := false;
+    ends[e].link[l].acked := false;
+    ends[e].link[l].done := false;
+    ends[e].link[l].send_request := false;
+  end;
+  if e = END_B then
+    for p : packet_t do
+      if packets[p].stamped & packets[p].epoch != epoch then
+        packets[p].barred := true;
+      end;
+    end;
+  end;
+
+  -- Every enabled link starts again, so that its ackIDs follow a partner that was reset again
+  -- meanwhile. Nothing is held at this point.
+  if FINISH_COMMAND then
+    for l : link_t do
+      if e = END_A & tx[l].enabled then
+        assert tx[l].count = 0 & !tx[l].in_packet "packet held at the end of a restart";
+        tx[l].mode := TX_START;
+        undefine tx[l].base;
+        tx[l].request := true;
+      elsif e = END_B & btx[l].enabled then
+        btx[l].up := false;
+        btx[l].request := true;
+      end;
+    end;
+  end;
+end;
+
+-- RESTART TIMER
+
+function partner(e : end_t) : end_t;
+begin
+  if e = END_A then return END_B; end;
+  return END_A;
+end;
+
+function any_link_up(e : end_t) : boolean;
+begin
+  return exists l : link_t do link_up(e, l) end;
+end;
+
+-- The timer outlasts a round trip with its link exchanges, so it expires only when nothing is
+-- in flight or due on any link. An initiator with every link acknowledged announces in that
+-- same cycle, so its finish counts as due.
+function trunk_quiet() : boolean;
+begin
+  for e : end_t do
+    if ends[e].mode = RESTARTING & ends[e].initiator & !ends[e].announced & all_acked(e) then
+      return false;
+    end;
+  end;
+  for l : link_t do
+    if forward[l].count > 0 | reverse[l].count > 0 | tx[l].request | tx[l].respond | btx[l].request
+       | symbol_due(END_A, l) | symbol_due(END_B, l) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- A link exchange on l brings the end progress: a symbol that sets one of its flags not yet set
+-- there. Symbols sent again after a link-request that set nothing new do not hold the timer.
+function exchange_progress(e : end_t; l : link_t) : boolean;
+var p : end_t;
+begin
+  p := partner(e);
+  if ends[p].mode = RUNNING then
+    return ends[p].resend & (!ends[e].link[l].done | !ends[e].link[l].finished);
+  end;
+  return (ends[p].initiator & !ends[p].announced & !ends[p].link[l].acked)
+         | (ends[p].link[l].fresh & ends[e].initiator & !ends[e].link[l].acked)
+         | ((ends[p].link[l].acked | ends[p].announced) & !ends[e].link[l].done)
+         | (ends[p].announced & !ends[e].link[l].finished);
+end;
+
+-- A link start on a link enabled at both ends, or an acknowledge timer that runs there, leads
+-- to a link exchange well inside the restart timer's limit.
+function progress_coming(e : end_t) : boolean;
+begin
+  for l : link_t do
+    if tx[l].enabled & btx[l].enabled
+       & (!link_up(END_A, l) | !link_up(END_B, l) | awaiting(END_A, l) | awaiting(END_B, l))
+       & exchange_progress(e, l) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- An end that waits only for the finish has twice the limit of an initiator that has not
+-- announced. The model takes the rule's claim that the initiator's timer then expires first,
+-- and lets the longer timer expire only when the partner can no longer send a request of the
+-- reset that this end answered. The claim itself is not checked.
+function timer_may_expire(e : end_t) : boolean;
+var p : end_t;
+begin
+  if ends[e].initiator & !ends[e].announced then return true; end;
+  p := partner(e);
+  if ends[p].mode = RESTARTING & ends[p].initiator & !ends[p].announced then
+    if isundefined(ends[e].heard) then return false; end;
+    return ends[e].heard != resets[p];
+  end;
+  return true;
 end;
 
 -- CORE RESETS
@@ -685,8 +928,10 @@ begin
     tx[l].mode := TX_START;
   end;
   new_epoch_at_a();
+  resets[END_A] := resets[END_A] + 1;
   ends[END_A].mode := RESTARTING;
   ends[END_A].initiator := true;
+  undefine ends[END_A].closed;
   clear_handshakes(END_A);
 end;
 
@@ -711,15 +956,22 @@ begin
   for f : flow_t do
     expected[f] := 0;
   end;
+  resets[END_B] := resets[END_B] + 1;
   -- Packets held at A and stamped before A restarts are thrown away by the exchange.
   ends[END_B].mode := RESTARTING;
   ends[END_B].initiator := true;
+  undefine ends[END_B].closed;
   clear_handshakes(END_B);
 end;
 
 -- INITIAL STATE
 
+-- With LATE_LINK one link is enabled at the end that is not reset only, and is enabled at the
+-- other end later.
+ruleset late_end : end_t; late : link_t do
 startstate "links starting after a completed restart"
+  var where : end_t;
+begin
   for l : link_t do
     tx[l].enabled := true;
     if LINKS_UP then
@@ -768,15 +1020,36 @@ startstate "links starting after a completed restart"
     packets[p].discarded := false;
     packets[p].barred := false;
   end;
+  where := late_end;
+  if !RESET_B then where := END_B; end;
+  if !RESET_A then where := END_A; end;
+  if LATE_LINK then
+    if where = END_A then
+      tx[late].enabled := false;
+      tx[late].mode := TX_START;
+      tx[late].request := false;
+      btx[late].up := false;
+      btx[late].request := true;
+    else
+      btx[late].enabled := false;
+      btx[late].up := false;
+      tx[late].mode := TX_START;
+      tx[late].request := true;
+    end;
+  end;
   stamped_count := 0;
   faults := 0;
+  finish_hit := false;
   epoch := 0;
   for e : end_t do
+    resets[e] := 0;
     ends[e].mode := RUNNING;
     ends[e].initiator := false;
-    ends[e].announce := false;
+    ends[e].resend := false;
+    undefine ends[e].closed;
     clear_handshakes(e);
   end;
+end;
 end;
 
 -- DISTRIBUTOR AT A
@@ -825,15 +1098,18 @@ ruleset l : link_t do
       send_forward(l, EOP, 0, 0);
       tx[l].in_packet := false;
       tx[l].sent := tx[l].sent + 1;
-    elsif ack_due(END_A, l) then
-      send_forward(l, TRUNK_ACK, 0, 0);
-      ends[END_A].link[l].fresh := false;
     elsif request_due(END_A, l) then
       send_forward(l, TRUNK_REQUEST, 0, 0);
       ends[END_A].link[l].send_request := false;
+    elsif ack_due(END_A, l) then
+      send_forward(l, TRUNK_ACK, 0, 0);
+      ends[END_A].link[l].fresh := false;
     elsif done_due(END_A, l) then
       send_forward(l, TRUNK_DONE, 0, 0);
       ends[END_A].link[l].send_done := false;
+    elsif finish_due(END_A, l) then
+      send_forward(l, TRUNK_FINISH, 0, 0);
+      ends[END_A].link[l].send_finish := false;
     else
       send_forward(l, SOP, (tx[l].base + tx[l].sent) % ACKIDS, tx[l].held[tx[l].sent]);
       tx[l].in_packet := true;
@@ -919,11 +1195,13 @@ ruleset l : link_t do
         tx[l].respond := true;
         link_request_seen(END_A, l);
       case TRUNK_REQUEST_B:
-        restart_request_seen(END_A, l);
+        restart_request_seen(END_A, l, s.reset);
       case TRUNK_ACK_B:
         restart_ack_seen(END_A, l);
       case TRUNK_DONE_B:
         restart_done_seen(END_A, l);
+      case TRUNK_FINISH_B:
+        restart_finish_seen(END_A, l);
       end;
     end;
   end;
@@ -939,15 +1217,18 @@ ruleset l : link_t do
     if btx[l].request then
       send_reverse(l, LINK_REQUEST_B, 0);
       btx[l].request := false;
-    elsif ack_due(END_B, l) then
-      send_reverse(l, TRUNK_ACK_B, 0);
-      ends[END_B].link[l].fresh := false;
     elsif request_due(END_B, l) then
       send_reverse(l, TRUNK_REQUEST_B, 0);
       ends[END_B].link[l].send_request := false;
-    else
+    elsif ack_due(END_B, l) then
+      send_reverse(l, TRUNK_ACK_B, 0);
+      ends[END_B].link[l].fresh := false;
+    elsif done_due(END_B, l) then
       send_reverse(l, TRUNK_DONE_B, 0);
       ends[END_B].link[l].send_done := false;
+    else
+      send_reverse(l, TRUNK_FINISH_B, 0);
+      ends[END_B].link[l].send_finish := false;
     end;
   end;
 
@@ -984,11 +1265,13 @@ ruleset l : link_t do
         after_exchange(END_B, l);
       end;
     elsif s.kind = TRUNK_REQUEST then
-      restart_request_seen(END_B, l);
+      restart_request_seen(END_B, l, s.reset);
     elsif s.kind = TRUNK_ACK then
       restart_ack_seen(END_B, l);
     elsif s.kind = TRUNK_DONE then
       restart_done_seen(END_B, l);
+    elsif s.kind = TRUNK_FINISH then
+      restart_finish_seen(END_B, l);
     elsif rx[l].state = RX_RETRY_STOPPED then
       if s.kind = RESTART then
         rx[l].state := RX_OK;
@@ -1045,28 +1328,34 @@ end;
 
 -- END OF A RESTART
 
+-- An initiator that was not asked ends in the cycle in which it announces.
 ruleset e : end_t do
+  rule "announce the finish"
+    FINISH_COMMAND & ends[e].mode = RESTARTING & ends[e].initiator & !ends[e].announced & all_acked(e)
+  ==>
+  begin
+    announce_finish(e);
+    if !asked(e) then
+      end_restart(e);
+    end;
+  end;
+
   rule "restart complete"
     ends[e].mode = RESTARTING & restart_complete(e)
   ==>
   begin
-    ends[e].mode := RUNNING;
-    ends[e].announce := ends[e].initiator;
-    for l : link_t do
-      ends[e].link[l].seen := false;
-      ends[e].link[l].fresh := false;
-      ends[e].link[l].requested := false;
-      ends[e].link[l].acked := false;
-      ends[e].link[l].done := false;
-      ends[e].link[l].send_request := false;
+    end_restart(e);
+  end;
+
+  rule "restart timer expires"
+    FINISH_COMMAND & ends[e].mode = RESTARTING & (!ends[e].initiator | any_link_up(e))
+    & trunk_quiet() & !progress_coming(e) & timer_may_expire(e)
+  ==>
+  begin
+    if ends[e].initiator & !ends[e].announced then
+      announce_finish(e);
     end;
-    if e = END_B then
-      for p : packet_t do
-        if packets[p].stamped & packets[p].epoch != epoch then
-          packets[p].barred := true;
-        end;
-      end;
-    end;
+    end_restart(e);
   end;
 end;
 
@@ -1223,7 +1512,7 @@ ruleset l : link_t do
 end;
 
 rule "core reset at A"
-  CORE_RESETS & faults < FAULTS & (!RESET_WINDOW | stamped_count = 1)
+  CORE_RESETS & RESET_A & faults < FAULTS & (!RESET_WINDOW | stamped_count = 1)
 ==>
 begin
   reset_a();
@@ -1231,7 +1520,7 @@ begin
 end;
 
 rule "core reset at B"
-  CORE_RESETS & faults < FAULTS & (!RESET_WINDOW | stamped_count = 1)
+  CORE_RESETS & RESET_B & faults < FAULTS & (!RESET_WINDOW | stamped_count = 1)
 ==>
 begin
   reset_b();
@@ -1245,6 +1534,42 @@ begin
   reset_a();
   reset_b();
   faults := faults + 1;
+end;
+
+rule "second core reset at A"
+  SECOND_RESET & faults = FAULTS & resets[END_A] = 1
+  & ends[END_B].mode = RESTARTING & !ends[END_B].initiator
+==>
+begin
+  reset_a();
+end;
+
+-- FINISH FAULTS
+
+-- A corrupted finish fails its CRC-5 at B, which answers with packet-not-accepted.
+ruleset l : link_t; i : 0..CHANNEL-1; corrupt : boolean do
+  rule "corrupt or lose a finish toward B"
+    FINISH_FAULTS & !finish_hit & i < forward[l].count & forward[l].slot[i].kind = TRUNK_FINISH
+  ==>
+  begin
+    if corrupt then
+      undefine forward[l].slot[i];
+      forward[l].slot[i].kind := BAD_SYMBOL;
+    else
+      remove_forward(l, i);
+    end;
+    finish_hit := true;
+  end;
+end;
+
+ruleset l : link_t; i : 0..CHANNEL-1 do
+  rule "lose a finish toward A"
+    FINISH_FAULTS & !finish_hit & i < reverse[l].count & reverse[l].slot[i].kind = TRUNK_FINISH_B
+  ==>
+  begin
+    remove_reverse(l, i);
+    finish_hit := true;
+  end;
 end;
 
 -- PROPERTIES
@@ -1279,9 +1604,10 @@ invariant "a packet of the current epoch is never thrown away once A runs"
   end;
 
 liveness "every packet is delivered or accounted for"
-  stamped_count = PACKETS
-  & ends[END_A].mode = RUNNING & ends[END_B].mode = RUNNING
-  & (forall l : link_t do queue[l].count = 0 & !rx[l].active & tx[l].count = 0 end)
-  & (forall p : packet_t do
-       packets[p].delivered | packets[p].lost | packets[p].at_risk | packets[p].discarded
-     end);
+  !CHECK_LIVENESS
+  | (stamped_count = PACKETS
+     & ends[END_A].mode = RUNNING & ends[END_B].mode = RUNNING
+     & (forall l : link_t do queue[l].count = 0 & !rx[l].active & tx[l].count = 0 end)
+     & (forall p : packet_t do
+          packets[p].delivered | packets[p].lost | packets[p].at_risk | packets[p].discarded
+        end));

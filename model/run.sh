@@ -11,9 +11,12 @@ if [ $# -eq 0 ]; then
   set -- "$here"/*.m
 fi
 
+# A run given an expected assertion passes only when it stops on that assertion. No error, a
+# different error or a time-out fails it.
 check() {
   name=$1
   source=$2
+  expect=$3
 
   # Deadlock shows as a failed liveness property, so the stuck-state check is off: a finished
   # run has no rule left to fire.
@@ -22,47 +25,94 @@ check() {
 
   echo "== $name"
   start=$(date +%s)
-  if ! timeout 300 "$build/$name" > "$build/$name.log" 2>&1; then
+  result=0
+  timeout 300 "$build/$name" > "$build/$name.log" 2>&1 || result=$?
+  end=$(date +%s)
+  grep -E "states,|error|Error|failed|passed|violated" "$build/$name.log" | grep -v "explored" | tail -n 12
+  echo "time: $((end - start)) s"
+
+  if [ -z "$expect" ]; then
+    if [ "$result" -ne 0 ]; then
+      echo "== $name: failed (exit $result)" >&2
+      status=1
+    fi
+  elif [ "$result" -ne 1 ] || ! grep -q "Assertion failed: .*$expect" "$build/$name.log"; then
+    echo "== $name: counterexample \"$expect\" not found (exit $result)" >&2
     status=1
   fi
-  end=$(date +%s)
-  grep -E "states|rules fired|error|Error|failed|passed|violated" "$build/$name.log" | tail -n 12
-  echo "time: $((end - start)) s"
 }
+
+# Copy of a model with some constants set. A constant that the model does not declare stops the
+# script, so that a renamed setting cannot leave a different model to check.
+derive() {
+  source=$1
+  target=$2
+  shift 2
+  cp "$source" "$target"
+  for setting in "$@"; do
+    constant=${setting%%=*}
+    if ! grep -q "^ *$constant *: *[^;]*;" "$target"; then
+      echo "== $(basename "$target" .m): no constant $constant" >&2
+      exit 1
+    fi
+    sed -i "s/^\( *$constant *: *\)[^;]*;/\1${setting#*=};/" "$target"
+  done
+}
+
+late_request="request of a restart that this end has already ended"
 
 status=0
 for model in "$@"; do
   name=$(basename "$model" .m)
   check "$name" "$model"
+  if [ "$name" != link_reseq ]; then
+    continue
+  fi
 
-  # The core resets of link_reseq.m take the place of its link faults in a second run, cut to
+  # The core resets of link_reseq.m take the place of its link faults in further runs, cut to
   # stay inside five minutes. The link-fault rules name link 0, so they are deleted before the
   # links become a scalarset.
-  if [ "$name" = link_reseq ]; then
-    sed -e 's/^\( *LINK_FAULTS *: *\)true;/\1false;/' \
-        -e 's/^\( *CORE_RESETS *: *\)false;/\1true;/' \
-        -e 's/^\( *RESET_BOTH *: *\)true;/\1false;/' \
-        -e 's/^\( *RESET_WINDOW *: *\)false;/\1true;/' \
-        -e 's/^\( *LINKS_UP *: *\)false;/\1true;/' \
-        -e 's/^\( *FLOWS *: *\)2;/\11;/' \
-        -e 's/^\( *ACKIDS *: *\)4;/\13;/' \
-        -e 's/^\( *PACKETS *: *\)3;/\12;/' \
-        -e 's/^\( *HELD *: *\)2;/\11;/' \
-        -e 's/^\( *CHANNEL *: *\)2;/\11;/' \
-        -e 's/^\( *link_t *: *\)0\.\.LINKS-1;/\1scalarset(LINKS);/' \
-        -e '/^-- LINK FAULTS$/,/^-- LINK ENABLE/{/^-- LINK ENABLE/!d;}' \
-        "$model" > "$build/link_reseq_resets.m"
-
-    # A setting that the edits miss would leave a different model to check.
-    edits=$(diff "$model" "$build/link_reseq_resets.m" | grep -c '^>' || true)
-    if [ "$edits" -ne 11 ] || grep -q 'ruleset l : 0\.\.0' "$build/link_reseq_resets.m"; then
-      echo "== link_reseq_resets: $edits of 11 lines changed, or link-fault rules left in" >&2
-      status=1
-      continue
-    fi
-
-    check link_reseq_resets "$build/link_reseq_resets.m"
+  cut=$build/link_reseq_cut.m
+  derive "$model" "$cut" LINK_FAULTS=false CORE_RESETS=true RESET_BOTH=false RESET_WINDOW=true \
+    LINKS_UP=true FLOWS=1 ACKIDS=3 PACKETS=2 HELD=1 CHANNEL=1 'link_t=scalarset(LINKS)'
+  sed -i '/^-- LINK FAULTS$/,/^-- LINK ENABLE/{/^-- LINK ENABLE/!d;}' "$cut"
+  if grep -q 'ruleset l : 0\.\.0' "$cut" || ! grep -q '^-- LINK ENABLE' "$cut"; then
+    echo "== link_reseq_cut: link-fault rules left in, or too much deleted" >&2
+    status=1
+    continue
   fi
+
+  # RESETS AT EITHER END
+  derive "$cut" "$build/link_reseq_resets_a.m" RESET_B=false
+  check link_reseq_resets_a "$build/link_reseq_resets_a.m"
+
+  derive "$cut" "$build/link_reseq_resets_b.m" RESET_A=false
+  check link_reseq_resets_b "$build/link_reseq_resets_b.m"
+
+  derive "$cut" "$build/link_reseq_any_request.m" REQUEST_GUARD=false
+  check link_reseq_any_request "$build/link_reseq_any_request.m" "$late_request"
+
+  # LINK ENABLED LATE AT ONE END
+  derive "$cut" "$build/link_reseq_late_1_1.m" FINISH_COMMAND=false LATE_LINK=true
+  check link_reseq_late_1_1 "$build/link_reseq_late_1_1.m" "$late_request"
+
+  derive "$cut" "$build/link_reseq_late_a.m" LATE_LINK=true RESET_B=false
+  check link_reseq_late_a "$build/link_reseq_late_a.m"
+
+  derive "$cut" "$build/link_reseq_late_b.m" LATE_LINK=true RESET_A=false PACKETS=1
+  check link_reseq_late_b "$build/link_reseq_late_b.m"
+
+  # SECOND RESET OF THE INITIATOR
+  derive "$cut" "$build/link_reseq_second_1_1.m" FINISH_COMMAND=false SECOND_RESET=true PACKETS=1
+  check link_reseq_second_1_1 "$build/link_reseq_second_1_1.m" "$late_request"
+
+  derive "$cut" "$build/link_reseq_second.m" SECOND_RESET=true RESET_B=false PACKETS=1 \
+    CHECK_LIVENESS=false
+  check link_reseq_second "$build/link_reseq_second.m"
+
+  # RESET OF BOTH ENDS
+  derive "$cut" "$build/link_reseq_both.m" RESET_BOTH=true LINKS=1 CHANNEL=2 FINISH_FAULTS=true
+  check link_reseq_both "$build/link_reseq_both.m"
 done
 
 exit $status
