@@ -348,10 +348,14 @@ The activity comes from a run without cell delays, so glitch power is left out.
 Hand-off files
 --------------
 
-``make views`` writes every item into ``build/srio_trunk/views`` (``VIEWS`` names another folder),
-and fails when one is missing or empty. Its session logs go to ``logs``. It was run in the clean
-checkout of whole run 7 on layout run 37 and wrote all 15 items (``views: PASS, 15 items``), with
-each timing view written in a session of its own corner.
+``make views`` writes the items of both releases and fails when one is missing or empty: those of
+release 1.1 into ``build/srio_trunk/views`` and those of release 1.2, the ECO layout, into
+``build/srio_trunk_eco1/views`` under names that begin with ``srio_trunk_eco1`` in place of
+``srio_trunk`` (``srio_trunk_eco1.gds``, ``srio_trunk_eco1_slow.lib`` and so on). The cell and its
+ports keep the name ``srio_trunk`` in both, and the pins, their order and the outline are the same,
+so the chip takes release 1.2 in place of 1.1 without other change. Session logs go to ``logs``.
+Each timing view is written in a session of its own corner. Release 1.1's views were written in
+the clean checkout of whole run 7 (``views: PASS, 15 items``).
 
 .. list-table::
    :header-rows: 1

@@ -760,9 +760,11 @@ It then counts in ``RESTARTS``, clears its flags, takes ``fabric_in`` and stamps
 sequence 0. Every enabled link starts again as at link start (link-request/input-status, and no
 packet before the link-response), so that its ackIDs follow a partner that was reset again while
 this end restarted. No packet is held at that point, so nothing is lost or counted. A request that arrives while an end restarts cancels a finish that it has already
-taken, because an initiator sends no request after its finish and every request of one restart
-reaches the partner before the acknowledge that completes it. Such a request comes from a new
-core reset of the partner.
+taken, because it may come from a new core reset of the partner. A request of the same restart
+can also arrive late: one sent again after a link-request exchange may still be in flight on its
+link when the finish arrives on another. At an end that still restarts it then costs one
+acknowledge timeout, and at an end that runs again it finds no link-request before it and is
+dropped.
 
 Because no end waits for done, a link enabled only at the responder does not hold the restart,
 and a link enabled only at the initiator holds both ends until the responder enables it too and

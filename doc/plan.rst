@@ -394,6 +394,12 @@ Changes after the freeze:
   flush in the resequencer, a sequence clear in the distributor and five new registers.
   Synthesis then gives 56,738 logic cells, and the fixed outline gives 53.68% starting
   utilization.
+- Release 1.2, the trunk-restart finish command (review R1 and R2, and the review of the change,
+  E1 to E10): a patch in ``eco/`` on a copy of the frozen RTL, built as a functional ECO on the
+  routed layout of release 1.1 with its RTL, constraints and flow scripts unchanged. Synthesis of
+  the patched copy gives 56,809 logic cells and 19 more registers. The layout keeps the outline,
+  the pins and every cell outside the changed logic in place (run record *Release 1.2: the finish command as
+  a functional ECO*).
 
 Signals route on Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps,
 with the block's supply pins on TopMetal1, and TopMetal2 is left to the chip. The Metal5 straps over

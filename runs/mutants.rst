@@ -79,6 +79,22 @@ pick after early acceptance is correct only because every row already held the r
 Until the specification settles the case, that check tests the release count but not a defined
 behaviour.
 
+The specification now settles it (*Lenzspitze-TRK interface*, Link behaviour, early acceptance):
+such an acceptance is outside the link protocol, and the outcome of the frozen RTL is stated with
+its bounds. Simulations of a copy of the bench, made to write that text, showed three defects
+that release 1.2 leaves in place, because a partner that keeps to the protocol never causes them:
+
+* A stalled link can overwrite the words of a packet accepted early before they are sent, and
+  the packet then leaves with wrong data under a good CRC (seen: ``link 1 packet 33 byte 80 is
+  ba, sent e0`` with ``linkN_tx_ready`` held low behind 14 packets of 276 bytes).
+* The link's ``backlog_words`` stays off by the difference between the packet's words and the
+  stale row length until the next core reset, which can keep the link from every pick.
+* A packet-not-accepted or packet-retry between the early acceptance and the packet's end puts
+  the transmitter out of step: it stopped inside a packet, or sent 31 stale store slots as new
+  packets with good CRCs.
+
+The bench's fabric pause run checks only the case with equal lengths and no stall or reject.
+
 Equivalence proofs
 ------------------
 

@@ -396,3 +396,72 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - as run 37
+   * - whole 8
+     - release 1.1 again by ``make signoff-release SIGNOFF_FLAGS=--record`` from a clean checkout of commit fc7affe (``THREADS`` now 8 by default); layout run 37 rebuilt
+     - sign-off, SIGNOFF PASS; own checks PASS
+     - +0.063
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - as run 37
+
+   * - ECO 1
+     - release 1.2 on the routed database of run 37: cone difference (6,964 cells in, 4,824 out), new cells at the middle of their neighbours, scratch build
+     - detailed route of the ECO stage, stopped at 13,307 markers
+     - -23.4 before repair
+     - n/a
+     - n/a
+     - 9,642 (incremental)
+     - 13,307
+     - n/a
+
+   * - ECO 2
+     - incremental global placement of the new cells among the locked cells of run 37
+     - GDS
+     - -1.128
+     - n/a
+     - +0.054
+     - 0
+     - 0
+     - not read
+
+   * - ECO 3
+     - repair of the new cones on their global routes before detailed routing
+     - GDS
+     - +0.150
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 1.539 mm2, 59.25%
+
+   * - ECO 5
+     - leaves below the fanout limit for new flops, port buffers kept, released cells untouched by the stage's repair
+     - GDS
+     - +0.059
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - not read
+   * - ECO 6
+     - ECO run 5 from the clean checkout of whole run 9 (commit a33257a), 8 threads; same figures as ECO 5
+     - GDS
+     - +0.059 (+0.061 at sign-off)
+     - 0
+     - +0.096 (+0.096 at sign-off)
+     - 0
+     - 0
+     - 1.539 mm2, 59.25%
+
+   * - whole 9
+     - sign-off of ECO run 6, ``make eco1-signoff SIGNOFF_FLAGS=--record``, configuration srio_trunk_eco1
+     - sign-off, SIGNOFF PASS (30 passed); own checks PASS but the clock-tree log, overwritten by a second run (PASS there)
+     - +0.061
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - as ECO 6
+

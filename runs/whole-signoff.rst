@@ -328,3 +328,43 @@ In the clean clone of whole run 7 and on its layout, ``signoff run signoff/srio_
 
 Its figures equal those of whole run 7, and the record check found all 22 within 2% of
 ``runs/signoff.csv``.
+
+Whole sign-off run 8 (release 1.1 again)
+----------------------------------------
+
+Whole run 8 rebuilt layout run 37 from a clean checkout of commit fc7affe, the first with the
+ECO files and with ``THREADS`` at 8 by default, and ran the release's part of ``make signoff``
+(``make signoff-release SIGNOFF_FLAGS=--record``) in 47 minutes, exit 0. Every figure came out as
+in whole run 7, and recording left ``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS srio_trunk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=61.067 period_ns=8.474 setup_slack_ns=0.063283 hold_slack_ns=0.050045 ...
+   check_clock_tree: PASS core_clk skew 0.408 ns insertion 2.193 ns, axi_clk skew 0.012 ns insertion 1.821 ns (limits 0.6 and 3.0 ns)
+   check_trunk_layers: PASS 740 trunk nets, 6610 segments (Metal4 66262 um, Metal5 111912 um), 0 off Metal4/Metal5, 0 under double width, 0 unrouted, ...
+   scan_shift: PASS
+   RESET XCHECK PASS: 13 control outputs known in every cycle after reset
+
+Whole sign-off run 9 (release 1.2, the ECO)
+-------------------------------------------
+
+Whole run 9 continued in the same clean checkout at commit a33257a with
+``make eco1-signoff SIGNOFF_FLAGS=--record``: the patched sources, their synthesis (the reference
+build equal to the release netlist), the cone difference proved in one round, ECO run 6 and the
+sign-off command on ``signoff/srio_trunk_eco1.toml``, in 61 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 742 s
+   PASS  goals        14 of 14 items passed, 0 s
+   SIGNOFF PASS srio_trunk_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: ... power_mw=61.888 setup_slack_ns=0.061452 hold_slack_ns=0.096348 ...
+   note: survivor 94 (control): trk_link_tx.sv:339: 'tx_data[7:5] == CMD_TRUNK_FINISH' inverted
+
+The make target ended with exit 2 all the same: ``clock_tree: FAIL (no verdict)``. A second run of
+the own checks on the same database, started by hand while the sign-off command ran, wrote the
+same log folder, and the target read the clock-tree log while it was being rewritten. That second
+run passed every own check (core_clk skew 0.429 ns, insertion 2.219 ns). The scan shift (16 of
+16 chains) and the four-state reset check (13 of 13) passed in the target. The release check of
+release 1.2 was not run in this session.

@@ -7,11 +7,15 @@ at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life 
 
 ![layout](runs/layout.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit c38532e built layout run 37,
-the sign-off command gave SIGNOFF PASS in whole run 7, with the kit's extra DRC rule groups left out
-as the release bars allow for a block of this size, and every own check passed on the final
-database and netlist, the trunk-layer check included. The release check on that layout passed too
-(release 1.1, below).
+**Status: release 1.1 signed off; release 1.2 signed off except for its release check.**
+`make signoff` parts from a clean checkout: release 1.1 (layout run 37) gave SIGNOFF PASS again in
+whole run 8 with every own check passing. Release 1.2, the trunk-restart finish command built as
+a functional ECO on that routed layout (ECO run 6, `runs/eco1.rst`), gave SIGNOFF PASS in whole
+run 9 (30 passed, frozen and the ECO targets included) with the trunk, macro skew, utilization
+and aging checks, the scan shift and the reset check passing. In that run the clock-tree check
+gave no verdict, because a second run of the own checks on the same layout wrote the same log at
+the same time; that second run passed it (core_clk skew 0.429 ns, insertion 2.219 ns). The
+release check of 1.2 (`--release`) and tag `v1.2` are not done yet. The picture is of release 1.1.
 
 ## Targets and results
 
@@ -76,12 +80,38 @@ gives the cause. The locked ceiling of 62,000 cells holds.
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: two limits of the trunk restart left to software (review R1 and R2); the model's
-  core-reset run leaves out a reset of both ends together (`model/README.rst`); the specification
-  does not say what a packet accepted before its end has left counts as (mutant 101,
-  `runs/mutants.rst`); the extra DRC rule groups 0 and 4 (release section). `signoff/pending` is
-  empty.
+- Open: the release check and tag of release 1.2; mutant 94 of the finish logic; review E10; the
+  model's reset of both ends runs on one link only (`model/README.rst`); the extra DRC rule groups
+  0 and 4 (release 1.1 section). R1, R2 and the outcome of early acceptance are closed by
+  release 1.2 and the specification. `signoff/pending` lists the ECO's open items.
 - The block is one level, so flat timing across a hierarchy does not apply.
+
+## Release 1.2 (not yet released)
+
+Release 1.2 adds the fourth trunk-restart command, finish, which ends both roles together, so the
+two rules for software of release 1.1 (review R1 and R2) fall away (`doc/interface.rst`, Trunk
+restart; review E1 to E10 in `doc/design_review.rst`). It is a functional ECO: the RTL, bench and
+flow of release 1.1 are frozen, `eco/eco1.patch` changes a copy, and `eco/eco1.mk` applies the
+proved cone difference to the routed database of layout run 37 (6,964 cells in, 4,824 out,
+19 new flops, every released cell locked). Whole run 9 (clean checkout of commit a33257a,
+`make eco1-signoff SIGNOFF_FLAGS=--record`, 61 minutes) on ECO run 6:
+
+| figure | release 1.1 (whole run 8) | release 1.2 (whole run 9) |
+|---|---|---|
+| setup, func, slow | +0.063 ns | +0.061 ns |
+| hold, func, fast | +0.050 ns | +0.096 ns |
+| power, workload, typical | 61.1 mW | 61.9 mW |
+| cell area, utilization after routing | 1.504 mm2, 58.53% | 1.539 mm2, 59.25% |
+| core clock skew, insertion | 0.408 ns, 2.193 ns | 0.429 ns, 2.219 ns (separate own-check run) |
+| SRAM to capture flop skew | 0.075 ns | 0.090 ns |
+| clock trunks | 740 nets, 6,610 segments, all Metal4/5 double width | 741 nets, 6,613 segments, all Metal4/5 double width |
+| ECO figures (goals) | n/a | cells added 8,429 (<= 9,000), removed 4,824 (<= 5,000), resized 24, moved 89, nets rerouted 20,765 (ECO run 5) |
+| mutants | survivors 16, 103 | survivors 16, 94, 104; 94 is in the new finish logic and needs a better test |
+
+Known weaknesses left in 1.2: review E10 (three links enabled differently at the two ends with
+both ends reset and a timeout); the ID register does not tell 1.1 from 1.2, while the two must not
+face each other across a trunk; mutant 94 (`trk_link_tx` line 339) survives; early acceptance by
+a partner outside the protocol can corrupt a packet or stall a link (`runs/mutants.rst`).
 
 ## Release 1.1
 
@@ -119,14 +149,18 @@ about four hours when this record was written, so its result is not known.
 |---|---|
 | `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks, equivalence of that netlist, the early sign-off run, the four-state reset check and its failing run, the scan shift check and the link restart unit test |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing and the ECO stage, and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
-| `make signoff` | from a clean checkout to GDS, then the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist |
-| `make views` | the hand-off views in `build/srio_trunk/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
+| `make signoff` | from a clean checkout to the GDS of both releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release` and `eco1-signoff` run one release each) |
+| `make eco1-final` | release 1.2: the patch on a copy of the sources, its synthesis, the cone difference and its proof, and the ECO on the routed database of release 1.1, in `build/srio_trunk_eco1` |
+| `make views` | the hand-off views of both releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*`, in `build/srio_trunk_eco1/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
 | `make own-checks` | the project's own checks on the final layout (clock trunks, skew, insertion delay, SRAM capture skew, utilization, aging derates) |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation and the four-state reset check (`-bad` targets show each failing on a broken input) |
 | `make model` | the Murphi models of the link protocol and the release loop (outside CI) |
 
 `build/` is a link to a folder under `/var/cache` that each checkout makes by hand; every stage
-reruns when the content of its inputs changes. Layout runs use eight threads (`THREADS=8`).
+reruns when the content of its inputs changes. `THREADS` defaults to 8, the count of every
+recorded run, so `make signoff` as typed rebuilds layout run 37 exactly (a clean checkout at
+4 threads would not). Synthesis always runs at 8 threads, because its netlist depends on the
+count (`tools/README.rst`).
 
 Required tools: the sign-off command `signoff`, which judges the block and whose verdict is the
 only sign-off; the synthesis, layout, simulation and equivalence tools listed in `tools/README.rst`;
@@ -136,7 +170,8 @@ OpenROAD and KLayout (picture, GDS merge); Verilator; Debian's `rumur` for `make
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL, one module per file |
+| `rtl/` | the SystemVerilog RTL of release 1.1, one module per file (frozen) |
+| `eco/` | release 1.2: the RTL and bench patch, the cone difference and the ECO layout stage |
 | `tb/` | the top-level testbench, the link partner model and the reference model |
 | `tests/cases/` | benches and inputs of the project's own checks |
 | `model/` | the Murphi models |
@@ -144,6 +179,6 @@ OpenROAD and KLayout (picture, GDS merge); Verilator; Debian's `rumur` for `make
 | `flow/` | the layout scripts, one per stage, and the aging and layer scripts |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both releases, the locked limits and the pending list |
 | `doc/` | the plan, the interface specification, the integration notes and the design review |
 | `runs/` | the run table and the records of deciding runs |
