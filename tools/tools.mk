@@ -92,15 +92,21 @@ XCHECK_NETLIST ?=
 XCHECK_DESIGN = $(if $(XCHECK_NETLIST),-nospecify $(XCHECK_NETLIST),$(SYNTH_RTL))
 
 XCHECK_DEFINES ?=
+XCHECK_LOG ?= $(BUILD)/$(SYNTH_TOP)/reset_xcheck/reset_xcheck.log
 
+# The verdict is read from this run's own log, and only its PASS line with exit 0 passes.
 .PHONY: reset-xcheck reset-xcheck-bad
 reset-xcheck:
-	poppy sim --top reset_xcheck_tb -DFUNCTIONAL $(XCHECK_DEFINES) $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
-	  $(SRAM_MODELS) $(XCHECK_DESIGN) tests/cases/reset_xcheck_tb.sv | tail -n 5
+	@mkdir -p $(dir $(XCHECK_LOG)) && rm -f $(XCHECK_LOG)
+	@poppy sim --top reset_xcheck_tb -DFUNCTIONAL $(XCHECK_DEFINES) $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
+	  $(SRAM_MODELS) $(XCHECK_DESIGN) tests/cases/reset_xcheck_tb.sv > $(XCHECK_LOG) 2>&1; status=$$?; \
+	  tail -n 3 $(XCHECK_LOG); \
+	  test $$status -eq 0 && grep -q "^RESET XCHECK PASS" $(XCHECK_LOG) || \
+	  { echo "reset-xcheck: FAIL (exit $$status)"; exit 1; }
 
 # With axi_rst_n never driven the AXI slave's outputs stay unknown, and the check must fail.
 reset-xcheck-bad:
-	@if $(MAKE) --no-print-directory reset-xcheck XCHECK_DEFINES=-DXCHECK_BAD; then \
+	@if $(MAKE) --no-print-directory reset-xcheck XCHECK_DEFINES=-DXCHECK_BAD XCHECK_LOG=$(dir $(XCHECK_LOG))bad.log; then \
 	  echo "reset-xcheck-bad: FAIL, the check passed with axi_rst_n never driven"; exit 1; \
 	else \
 	  echo "reset-xcheck-bad: PASS, the check failed on the bad input"; \
