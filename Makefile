@@ -191,6 +191,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 CHECK_FINAL := $(FINAL)
 CHECK_START := $(LAYOUT)/scan_swap.def
 CHECKS = $(CHECK_FINAL)/checks
+CHECK_SPEF = $(CHECK_FINAL)/$(DESIGN)_slow.spef
 CHECK_ENV = LEFS="$(LEFS)" LIBS="$(SLOW_LIBS)" DEF=$(CHECK_FINAL)/$(DESIGN).def
 
 .PHONY: own-checks-run
@@ -198,14 +199,15 @@ own-checks: $(FINAL)/$(DESIGN).gds
 	@$(MAKE) --no-print-directory own-checks-run
 
 # The checks of another layout (CHECK_FINAL), against the starting utilization of CHECK_START.
+# The folder is emptied first, so that a verdict is only ever read from this run's logs.
 own-checks-run:
-	@mkdir -p $(CHECKS)
+	@rm -rf $(CHECKS) && mkdir -p $(CHECKS)
 	@status=0; \
 	  $(CHECK_ENV) REPORT=$(CHECKS)/trunk_segments.txt $(OPENROAD) -python scripts/check_trunk_layers.py \
 	    > $(CHECKS)/trunk_layers.log 2>&1 || status=1; \
-	  $(CHECK_ENV) SPEF=$(CHECK_FINAL)/$(DESIGN)_slow.spef SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
+	  $(CHECK_ENV) SPEF=$(CHECK_SPEF) SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
 	    $(OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1 || status=1; \
-	  $(CHECK_ENV) SPEF=$(CHECK_FINAL)/$(DESIGN)_slow.spef SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
+	  $(CHECK_ENV) SPEF=$(CHECK_SPEF) SDC=constraints/$(DESIGN)_func.sdc SIGNOFF_CORNER=slow \
 	    $(OPENROAD) scripts/check_macro_skew.tcl > $(CHECKS)/macro_skew.log 2>&1 || status=1; \
 	  $(CHECK_ENV) START_DEF=$(CHECK_START) $(OPENROAD) -python scripts/check_utilization.py \
 	    > $(CHECKS)/utilization.log 2>&1 || status=1; \
@@ -227,24 +229,44 @@ picture: $(FINAL)/$(DESIGN).gds
 # Everything from the checkout to the GDS of both releases, then the sign-off command and the
 # project's own checks on each layout. Release 1.1 is the flow's own layout, and release 1.2 the
 # ECO on it (eco/eco1.mk). Each part runs whatever the others gave, and any failure fails the
-# target.
-SIGNOFF_OUT := $(BUILD)/signoff/whole
+# target. A whole run writes its own folders (WHOLE_OUT for the sign-off command, WHOLE_OWN for
+# the project's checks and the command's console log), empties them first, and reads a verdict
+# only from them. The command passes only on its SIGNOFF PASS line, since a partial run also
+# exits 0.
 SIGNOFF_FLAGS ?=
+WHOLE_OUT = $(BUILD)/signoff/whole
+WHOLE_OWN = $(BUILD)/signoff/whole_own
+WHOLE_NAME = $(DESIGN)
+WHOLE_TOML = signoff/$(DESIGN).toml
+WHOLE_FINAL = $(FINAL)
+WHOLE_SCAN_LOG = $(LAYOUT)/scan_stitch.log
 
-.PHONY: signoff signoff-release
+.PHONY: signoff signoff-release whole-run
 signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).v
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-release || status=1; \
 	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
+	  if [ $$status -eq 0 ]; then echo "signoff: PASS, both releases"; else echo "signoff: FAIL"; fi; \
 	  exit $$status
 
 signoff-release: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
-	@status=0; \
-	  signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
-	  $(MAKE) --no-print-directory own-checks-run || status=1; \
-	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL)/$(DESIGN).v SCAN_DIR=$(FINAL)/scan || status=1; \
-	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FINAL)/$(DESIGN).v || status=1; \
-	  exit $$status
+	@$(MAKE) --no-print-directory whole-run
+
+# One layout's whole run. The names of the failed parts are printed at the end.
+whole-run:
+	@rm -rf $(WHOLE_OWN) && mkdir -p $(WHOLE_OWN)
+	@failed=""; \
+	  signoff run $(WHOLE_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(WHOLE_OUT) 2>&1 | tee $(WHOLE_OWN)/signoff.log || \
+	    failed="$$failed sign-off(exit)"; \
+	  grep -q "^SIGNOFF PASS $(WHOLE_NAME):" $(WHOLE_OWN)/signoff.log || failed="$$failed sign-off"; \
+	  $(MAKE) --no-print-directory own-checks-run CHECK_FINAL=$(WHOLE_FINAL) CHECKS=$(WHOLE_OWN)/checks || \
+	    failed="$$failed own-checks"; \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(WHOLE_FINAL)/$(DESIGN).v SCAN_DIR=$(WHOLE_OWN)/scan \
+	    SCAN_LOG=$(WHOLE_SCAN_LOG) || failed="$$failed scan-shift"; \
+	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(WHOLE_FINAL)/$(DESIGN).v \
+	    XCHECK_LOG=$(WHOLE_OWN)/reset_xcheck.log || failed="$$failed reset-xcheck"; \
+	  if [ -z "$$failed" ]; then echo "whole run $(WHOLE_NAME): PASS"; \
+	  else echo "whole run $(WHOLE_NAME): FAIL:$$failed"; exit 1; fi
 
 # MODELS
 # The Murphi models of the link protocol and the release loop run outside CI.

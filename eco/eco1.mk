@@ -131,20 +131,17 @@ eco1-own-checks: $(ECO1_FINAL)/$(DESIGN).gds
 eco1-views: $(ECO1_FINAL)/$(DESIGN).gds flow/views.tcl flow/aging.tcl flow/layers.tcl scripts/check_trunk_layers.py
 	@$(MAKE) --no-print-directory views-run VIEW_FINAL=$(ECO1_FINAL) VIEWS=$(ECO1_DIR)/views VIEW_NAME=$(ECO1)
 
-eco1-picture: $(ECO1_FINAL)/$(DESIGN).gds
-	@QT_QPA_PLATFORM=offscreen LEFS="$(LEFS)" DEF=$(ECO1_FINAL)/$(DESIGN).def WIDTH=520 \
-	  IMAGE=runs/layout.png $(OPENROAD) flow/picture.tcl > $(ECO1_LAYOUT)/picture.log 2>&1
-	@echo "picture: runs/layout.png ($$(stat -c %s runs/layout.png) bytes)"
+# Cells of the ECO layout against the release's placement: new cells red, resized or moved ones
+# orange, kept ones grey.
+eco1-picture: $(ECO1_FINAL)/$(DESIGN).gds eco/eco1_picture.py
+	@LEFS="$(LEFS)" BEFORE_DEF=$(FINAL)/$(DESIGN).def AFTER_DEF=$(ECO1_FINAL)/$(DESIGN).def WIDTH=520 \
+	  IMAGE=runs/layout_eco1.png python3 eco/eco1_picture.py | tee $(ECO1_LAYOUT)/picture.log
 
 # SIGN-OFF OF THE ECO
-ECO1_SIGNOFF_OUT := $(BUILD)/signoff/whole_eco1
-
+# The same whole run as the release's, in folders of its own. Scan lengths come from the ECO's
+# netlist stage, which stitches the new flops into the chains.
 .PHONY: eco1-signoff
 eco1-signoff: $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).v
-	@status=0; \
-	  signoff run signoff/$(ECO1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
-	  $(MAKE) --no-print-directory own-checks-run CHECK_FINAL=$(ECO1_FINAL) CHECK_START=$(LAYOUT)/scan_swap.def || status=1; \
-	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO1_FINAL)/$(DESIGN).v SCAN_DIR=$(ECO1_FINAL)/scan \
-	    SCAN_LOG=$(ECO1_LAYOUT)/netlist.log || status=1; \
-	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(ECO1_FINAL)/$(DESIGN).v || status=1; \
-	  exit $$status
+	@$(MAKE) --no-print-directory whole-run WHOLE_OUT=$(BUILD)/signoff/whole_eco1 WHOLE_OWN=$(BUILD)/signoff/whole_eco1_own \
+	  WHOLE_NAME=$(ECO1) WHOLE_TOML=signoff/$(ECO1).toml WHOLE_FINAL=$(ECO1_FINAL) CHECK_START=$(LAYOUT)/scan_swap.def \
+	  WHOLE_SCAN_LOG=$(ECO1_LAYOUT)/netlist.log
