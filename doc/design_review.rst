@@ -9,6 +9,7 @@ after a core reset at one end, which was built later. That change was reviewed t
 before its RTL (R1 to R6). Release 1.2 built the fix of R1 and R2 as a functional ECO, a fourth
 trunk-restart command (finish), and its specification had a review of its own by a reviewer who
 got only the requirements, the plan and the specification (E1 to E9, at the end of the table).
+E10 was found later by reasoning on the model. Its fix had the same kind of review (E11 to E13).
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -283,8 +284,43 @@ buffer manager cycle by cycle), both run by ``make model``.
        request through, and the first end restarts again and loses what it took in between.
        Found by reasoning on the model, which cannot hold three links.
      - medium
-     - Not fixed in release 1.2. An initiator that announces as soon as the partner's finish
-       arrives would close it; the change was found after the ECO layout was built and is left
-       for the next release. It needs a link enabled at one end only and a timeout, which the
-       specification already calls a fallback.
-     - none yet; listed as a known weakness in the README
+     - An initiator also announces when the partner's finish arrives, and then sends no
+       request. The finish counts only behind a request or an acknowledge of the partner on the
+       same link, because a running partner repeats finish after each link start of a newly
+       reset end. The acknowledge timer runs at every end that has received a request on a link
+       and waits for the finish, so a lost finish comes again.
+     - ``+test=finish_e10`` (fails on the first release 1.2 patch, passes with the fix, and is
+       part of ``+test=core_reset``)
+   * - E11
+     - Both ends reset as in E10, and the link 0 exchange completes. The second end is reset
+       again. The first end's link 0 already has its acknowledge, so it sends the new life no
+       request, only an acknowledge. Its timer expires first, and its finish, with no request
+       before it, does not count at the second end, which goes on requesting and reopens E10.
+       The same holds with the ends swapped.
+     - high
+     - Found by the review of the E10 fix. A finish also counts behind the partner's
+       acknowledge on its link, since only a restarting end acknowledges and only an initiator
+       of the same restart that has announced sends finish after it. An initiator that has
+       announced sends finish again after every acknowledge, so an end reset just before the
+       finish still gets one.
+     - no bench case yet
+   * - E12
+     - As E10, with the first end's finish lost or corrupted on link 0. Until the acknowledge
+       timer brings it again, the second end goes on requesting, and a link that software
+       enables at the first end in that window carries a request that the running end takes
+       for a new reset.
+     - medium
+     - Not fixed in release 1.2. It needs a restart that ended by the timer, a lost finish and
+       a link enabled at one end only within one ``ACK_TIMEOUT``. Closing it needs a fifth
+       command (a request sent again by an end that has an acknowledge, which a running end
+       ignores) in the link layer of all four links, outside the restart controller. The
+       specification lists the window.
+     - specification (Special cases); known weakness in the README
+   * - E13
+     - The text left open a request on a link still waiting for its link-response, a request and
+       a finish arriving in the same cycle on two links, and whether a link enabled after the
+       announcement acknowledges.
+     - low
+     - The request counts and is acknowledged once the link is up, the request wins over the
+       finish, and the late link acknowledges like any other. This is what the RTL did.
+     - specification

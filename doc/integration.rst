@@ -237,11 +237,20 @@ way, must stay under that, so that nothing sent before the reset is still on a l
 first link starts again.
 
 From release 1.2 the restart ends with a fourth trunk-restart command, finish (cmd 011). The reset
-end sends it once every link enabled at it has been acknowledged, and the far end runs again only
-when it arrives, so software may enable links at the two ends in any order and may reset an end
+end sends it once every link enabled at it has been acknowledged, or, when both ends were reset,
+once the other end's finish has arrived, and the far end runs again only when it arrives, so software may enable links at the two ends in any order and may reset an end
 again at any time. Release 1.1 had two rules for software here (enable the same links at both
 ends before traffic, and never reset an end again during its restart), and both fall away. A
-release 1.1 end ignores finish, so both ends of a trunk must run the same release. When a link
+release 1.1 end ignores finish, so both ends of a trunk must run the same release.
+
+Software therefore reads ``ID`` at both ends of the trunk before it enables the first link, each
+through that end's own register port, and compares bits 7:0, the trunk-restart revision. Release
+1.1 reads 0x5254_0100 and release 1.2 reads 0x5254_0101. Only when the two revisions are equal are
+links enabled, and otherwise every link of the trunk stays disabled at both ends, since neither
+restart can complete against the other. The check is repeated after either switch is loaded with
+a new release.
+
+When a link
 stays down after a restart that ended by its timer, software should disable that link, because
 the link pick still counts it while it is enabled.
 

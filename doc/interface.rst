@@ -490,8 +490,9 @@ ignore writes. AW and W may come in either order or together.
    * - 0x000
      - ID
      - RO
-     - 0x5254_0100
-     - constant
+     - 0x5254_0101
+     - bits 31:16 block code 0x5254, bits 15:8 generation 0x01, bits 7:0 trunk-restart revision
+       (0x00 in release 1.1, which reads 0x5254_0100, and 0x01 in release 1.2)
    * - 0x004
      - LINK_ENABLE
      - RW
@@ -527,8 +528,9 @@ ignore writes. AW and W may come in either order or together.
      - RESTART_STATUS
      - RO
      - 0x3
-     - 0 restarting, 1 initiator, 2 last restart ended by the restart timeout, 3 partner's
-       finish received (clears when the restart ends), 7:4 links still awaiting their
+     - 0 restarting, 1 initiator (the role of the last restart, kept after it ends), 2 last
+       restart ended by the restart timeout, 3 partner's finish received (clears when the
+       restart ends), 7:4 links still awaiting their
        acknowledge at an initiator that has not announced (one bit per link)
    * - 0x040 + 4n
      - LINK_STATUS n
@@ -712,11 +714,16 @@ ends. They show in ``LINK_STATUS``.
        No end waits for it.
    * - finish
      - The initiator, on every link, from the cycle in which it announces its finish (below),
-       and again after every link-request or link-response on a link, until its next core reset
-       or until it restarts as responder. A link that is down sends it once it is up, before
-       any packet.
+       and again after every link-request or link-response on a link and after every acknowledge
+       it sends there, until its next core reset or until it restarts as responder. A link that
+       is down sends it once it is up, before any packet.
 
-When a request and an acknowledge are due together on a link, the request goes first. Sent the
+A request that arrives on a link still waiting for its link-response counts as received, and
+its acknowledge follows once the link is up. A link enabled after the announcement acknowledges
+the partner's requests like any other. An acknowledge that arrives after the announcement is
+still answered with done, so done can then follow finish on that link. When a request and a finish arrive in the same cycle on
+two links, the request is taken and the finish is not. When a request and an acknowledge are due
+together on a link, the request goes first. Sent the
 other way round, a partner that was reset too could hold every acknowledgement it waits for, end
 its restart before the request reaches it, and then take the request for a new reset. Done goes
 ahead of finish.
@@ -735,8 +742,16 @@ Ending the restart
 ~~~~~~~~~~~~~~~~~~
 
 The initiator *announces* its finish in the first cycle in which every link enabled at it has
-received its acknowledge, and at least one has. From that cycle on it sends no request on any
-link, and it sends finish as the table above gives. A link that software enables after the
+received its acknowledge, and at least one has, or in which it holds a finish of the partner that
+arrived on a link behind a request or an acknowledge of the partner on that same link, in this
+restart and with no request of the partner after it. From that cycle on it sends no request on
+any link, and it sends finish as the table above gives. The second condition matters when both
+ends were reset. The partner has then stopped requesting, so a link that this end still waits
+for could otherwise reach the partner later, after it runs again, with a request that it would
+take for a new reset. A finish with neither before it on its link does not count, because a
+running partner sends finish again after the link-request exchange of each of this end's links as
+they start, while a partner that sent a request or an acknowledge was restarting then, and only
+an initiator of the same restart that has announced sends finish after it. A link that software enables after the
 announcement is treated as one enabled after the restart: it sends done and finish after its
 link-response and never a request.
 
@@ -768,8 +783,9 @@ dropped.
 
 Because no end waits for done, a link enabled only at the responder does not hold the restart,
 and a link enabled only at the initiator holds both ends until the responder enables it too and
-the exchange there completes. A request can therefore never reach a running end from a restart
-that the end has already taken part in.
+the exchange there completes. Apart from the window of a lost finish under Special cases, a
+request therefore never reaches a running end from a restart that the end has already taken part
+in.
 
 The restart timer counts from the first cycle in which a link of the restarting end is up, and at
 a responder from the cycle in which its restart begins. It clears only on progress: a request
@@ -788,16 +804,21 @@ a new one look late so that the new one is dropped. The timeout is therefore a f
 never part of normal operation.
 
 The acknowledge timer of a link also runs while an initiator waits there for an acknowledge,
-and while an end that waits for the partner's finish has received a request on that link. When
-it expires the link sends link-request, and the initiator answers with done and finish again.
+and while an end that has received a request on that link waits for the partner's finish, whether
+it has announced or not. When it expires the link sends link-request, and the initiator answers
+with done and finish again, so a lost finish is sent again within about one acknowledge timeout.
 
 Special cases
 ~~~~~~~~~~~~~
 
 * Both ends reset together. Both are initiators. On each link each end sends a request and
   answers the partner's with an acknowledge. Each announces when every link enabled at it is
-  acknowledged, and each ends on the other's finish. The order in which software enables the
-  links does not matter.
+  acknowledged or when the other's finish arrives behind its request or acknowledge on that
+  link, whichever comes first, and each ends on the
+  other's finish. The order in which software enables the links does not matter. A link enabled
+  at one end only holds neither end once the other has announced, and when it is enabled later
+  it starts as a link enabled after the restart, with done and finish and no request, once the
+  other end's finish has arrived (see the lost finish below).
 * Links enabled at different times. A link enabled at the initiator and not yet at the
   responder holds both ends until the responder enables it and the exchange completes there, or
   until the initiator's restart timer expires and its finish ends both. A link enabled only after
@@ -810,6 +831,12 @@ Special cases
   still qualifies for the link pick, because the pick asks only for an enabled link. Packets
   queued there wait until the link comes up or is disabled, and their flows at the far end wait
   for the gap timeout. Software should disable a link that stays down.
+* Both ends reset, and the one whose timer expires first runs with a link that the other end
+  waits for. If its finish is lost, the other end goes on requesting until the finish comes
+  again. A link that software enables at the running end within that window, at most one
+  ``ACK_TIMEOUT``, brings a request there that the running end takes for a new reset, and what it
+  took from ``fabric_in`` since it ran is lost. Release 1.2 leaves this window open. It needs a
+  timeout, a lost finish and a link enabled at one end only.
 * A trunk-restart symbol corrupted on the link is caught by its CRC-5 and starts the usual
   link-request recovery, after which the request, the done or the finish is sent again. A lost
   acknowledge or finish is recovered by the acknowledge timeout as described above.
@@ -833,7 +860,7 @@ initiator during the responder's restart, let the responder run too early and lo
 from ``fabric_in`` when the next request arrived. Its two rules for software (enable the same
 links at both ends before either end takes traffic, and never reset an end again before its
 previous restart has ended) no longer apply. A 1.1 end that receives finish ignores it, so the
-two releases must not face each other across a trunk.
+two releases must not face each other across a trunk. Bits 7:0 of ``ID`` tell them apart.
 
 The sequence window is unchanged, because each link still holds at most 31 packets at the far
 transmitter and 53 descriptors here after the restart.
