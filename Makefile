@@ -225,6 +225,10 @@ picture: $(FINAL)/$(DESIGN).gds
 	  IMAGE=runs/layout.png $(OPENROAD) flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
 	@echo "picture: runs/layout.png ($$(stat -c %s runs/layout.png) bytes)"
 
+# RELEASE 1.2
+# Included ahead of the sign-off targets, whose prerequisites name its layout.
+include eco/eco1.mk
+
 # SIGN-OFF
 # Everything from the checkout to the GDS of both releases, then the sign-off command and the
 # project's own checks on each layout. Release 1.1 is the flow's own layout, and release 1.2 the
@@ -279,5 +283,4 @@ clean-layout:
 
 FORCE:
 
-include eco/eco1.mk
 include ci.mk

@@ -296,14 +296,17 @@ buffer manager cycle by cycle), both run by ``make model``.
        again. The first end's link 0 already has its acknowledge, so it sends the new life no
        request, only an acknowledge. Its timer expires first, and its finish, with no request
        before it, does not count at the second end, which goes on requesting and reopens E10.
-       The same holds with the ends swapped.
+       With the ends swapped (the first end reset again after the second has announced), the
+       first end has the finish only ahead of its acknowledge and waits one acknowledge timeout
+       for it again.
      - high
      - Found by the review of the E10 fix. A finish also counts behind the partner's
        acknowledge on its link, since only a restarting end acknowledges and only an initiator
        of the same restart that has announced sends finish after it. An initiator that has
        announced sends finish again after every acknowledge, so an end reset just before the
        finish still gets one.
-     - no bench case yet
+     - ``+test=finish_e10``, steps with a second reset of the design and of the far end (both
+       fail on the fix as first written)
    * - E12
      - As E10, with the first end's finish lost or corrupted on link 0. Until the acknowledge
        timer brings it again, the second end goes on requesting, and a link that software

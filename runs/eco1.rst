@@ -1,4 +1,4 @@
-Release 1.2: the finish command as a functional ECO (ECO runs 1 to 5)
+Release 1.2: the finish command as a functional ECO (ECO runs 1 to 8)
 =====================================================================
 
 Release 1.2 adds the trunk-restart finish command (*Lenzspitze-TRK interface*, Trunk restart)
@@ -149,3 +149,78 @@ The new flops of the restart controller sit together, so 18 of them joined chain
 nearest flop. The chains stay within the shift test's limits, and chain 6 shifts 18 cycles
 longer. Figures marked ECO run 3 were not measured again on run 5; the whole sign-off of the ECO
 configuration gives them for the final layout.
+
+ECO runs 7 and 8: the changed patch
+-----------------------------------
+
+The patch then took the E10 fix into the restart controller (one more flop, ``finish_counted``,
+and the terms for the announcement, the repeated finish and the acknowledge timer) and the ID of
+release 1.2 into ``trk_csr``. The keep list of ``[frozen]`` and the ECO goals stay as they were,
+because the change grew by about 100 cells and stays inside every goal. ECO run 7 was the
+scratch build of commit e16f8b2 at 8 threads, on layout run 37 as make rebuilt it there (its
+final database has the same checksum as the one that ECO run 6 started from). ECO run 8 is the
+same build in the clean checkout of whole run 10.
+
+The cone difference was proved in two rounds. The equivalence check of round 1 found one point
+that the simulation of both netlists had not shown as changed, ``u_csr.rdata[0]`` (the read data
+that carries ``ID`` bit 0), and round 2 took its cone as well:
+
+.. code-block:: text
+
+   round 2: netlist_cone: add 7064 cells {'u_link0': 1604, 'u_link1': 1589, 'u_link2': 1572, 'u_link3': 1611, 'u_restart': 16, 'top': 419, 'u_reseq': 2, 'u_csr': 251}
+   round 2: netlist_cone: remove 4873 cells {'top': 897, 'u_csr': 152, 'u_link0': 944, 'u_link1': 951, 'u_link2': 962, 'u_link3': 965, 'u_reseq': 2}
+   eco_cone: PASS, round 2: the ECO netlist is equivalent to the patched synthesis
+
+That flop sits behind the read multiplexer over every register, so its whole cone, 251 cells of
+``u_csr``, is new for one constant bit.
+
+ECO run 7, ``signoff run --only frozen,electrical,goals`` (goals failed only because that partial
+run has no bench or die figures):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 270 s
+   PASS  electrical   19 of 19 items passed, 521 s
+   cells_added 8505, cells_removed 4873, cells_resized 37, cells_moved 89, nets_rerouted 21013
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ECO goal
+     - ECO run 6
+     - ECO run 7
+   * - cells added
+     - 9,000
+     - 8,429
+     - 8,505
+   * - cells removed
+     - 5,000
+     - 4,824
+     - 4,873
+   * - cells resized
+     - 100
+     - 24
+     - 37
+   * - cells moved
+     - 100
+     - 89
+     - 89
+   * - nets rerouted
+     - 22,000
+     - 20,765
+     - 21,013
+   * - setup, func, slow (flow's final report)
+     - 0
+     - +0.059 ns
+     - +0.061 ns
+   * - hold, func, fast
+     - 0
+     - +0.096 ns
+     - +0.096 ns
+
+``runs/layout_eco1.png`` (``make eco1-picture``) shows ECO run 7 against the placement of layout
+run 37: the 8,505 new cells in red, the 116 cells that were resized or moved in orange. The new
+cones sit along the link transmitters in the west strip and under the retransmit store, and the
+restart controller's cells near the middle of the south edge.

@@ -18,7 +18,7 @@ gds = "build/srio_trunk_eco1/final/srio_trunk.gds"
 start = "build/srio_trunk/final/srio_trunk.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopMetal2"]
-reason = "netlist, logic, placement, base_layers and clock_tree change with the function: cells of the replaced cones are removed and 19 new flops join the core clock's leaves"
+reason = "netlist, logic, placement, base_layers and clock_tree change with the function: cells of the replaced cones are removed and 20 new flops join the core clock's leaves"
 
 # DRC DECKS
 # The release bars leave the kit's extra rule groups out for a block of over 10,000 cells, and on
