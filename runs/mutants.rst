@@ -337,3 +337,15 @@ again after the bench change.
 Whole runs 6 and 7 left the same two survivors as the run after the link 3 cases, and sign-off
 set 18 and 92 aside by its rule again. Both survivors are now proved equivalent (above), but
 sign-off reads no proof, so they still count as survivors in its figures.
+
+Release 1.2 survivors (94 and 104)
+----------------------------------
+
+Whole run 9 left mutant 94 alive in the new finish logic: ``trk_link_tx`` chose a finish again
+while it still stood in the output register, so the far end received it twice. The bench now
+flags a finish from the design that arrives twice with no link-request, link-response, done or
+acknowledge between, which is when the specification sends finish again. A mutated copy failed
+all 12 bench runs (3 to 123 such errors a run), and whole run 10 killed 94. Its survivors are 16
+and 104, the second being mutant 103 of the release (``~a_push`` stuck at 1 in the buffer
+manager) on the same line of the patched copy. The patch leaves that unit unchanged, so the proof
+of 103 applies to it; the proof was not run again on the patched copy.

@@ -465,3 +465,32 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - as ECO 6
 
+
+   * - ECO 7
+     - patch with the E10 and E11 fix and the release 1.2 ID, scratch build of commit e16f8b2 at 8 threads on run 37 as make rebuilt it (same final database); cone difference proved in 2 rounds (7,064 cells in, 4,873 out)
+     - GDS
+     - +0.061
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - not read
+   * - ECO 8
+     - ECO run 7 in the clean checkout of whole run 10 (commit 532590a), 8 threads; DEF and netlist equal to ECO run 7's
+     - GDS
+     - +0.061 (+0.063 at sign-off)
+     - 0
+     - +0.096 (+0.096 at sign-off)
+     - 0
+     - 0
+     - 1.539 mm2, 59.25%
+
+   * - whole 10
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 532590a: layout run 37 rebuilt, ECO run 8, both configurations
+     - sign-off, SIGNOFF PASS on srio_trunk (29 passed) and srio_trunk_eco1 (30 passed); own checks, scan shift and reset check PASS on both; exit 0
+     - +0.063 and +0.063
+     - 0
+     - +0.050 and +0.096
+     - 0
+     - 0
+     - as run 37 and ECO 8

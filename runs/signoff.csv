@@ -25,17 +25,17 @@ srio_trunk_eco1,bench_link_tx_pct,100
 srio_trunk_eco1,bench_rx_latency_cycles,7
 srio_trunk_eco1,bench_rx_link_wait_cycles,88
 srio_trunk_eco1,bench_tx_latency_cycles,4
-srio_trunk_eco1,cell_area_um2,1.53893e+06
+srio_trunk_eco1,cell_area_um2,1.53896e+06
 srio_trunk_eco1,core_area_um2,4.88733e+06
 srio_trunk_eco1,die_area_um2,4.98407e+06
 srio_trunk_eco1,die_aspect_ratio,1.29999
 srio_trunk_eco1,excepted_endpoints,10
 srio_trunk_eco1,exceptions,6
-srio_trunk_eco1,hold_slack_ns,0.096348
+srio_trunk_eco1,hold_slack_ns,0.096073
 srio_trunk_eco1,max_delays_ns,4.2
 srio_trunk_eco1,period_ns,8.474
-srio_trunk_eco1,power_mw,61.8879
-srio_trunk_eco1,setup_slack_ns,0.061452
-srio_trunk_eco1,synth_cells,60480
-srio_trunk_eco1,timed_endpoints,61514
-srio_trunk_eco1,wire_length_um,6.26613e+06
+srio_trunk_eco1,power_mw,61.8706
+srio_trunk_eco1,setup_slack_ns,0.062562
+srio_trunk_eco1,synth_cells,60728
+srio_trunk_eco1,timed_endpoints,61520
+srio_trunk_eco1,wire_length_um,6.26853e+06

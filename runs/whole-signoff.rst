@@ -368,3 +368,53 @@ same log folder, and the target read the clock-tree log while it was being rewri
 run passed every own check (core_clk skew 0.429 ns, insertion 2.219 ns). The scan shift (16 of
 16 chains) and the four-state reset check (13 of 13) passed in the target. The release check of
 release 1.2 was not run in this session.
+
+Whole sign-off run 10 (both releases by make signoff)
+-----------------------------------------------------
+
+Whole run 10 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 532590a with
+an empty ``build/`` link, at 8 threads. The first attempt, at commit e16f8b2, stopped after the
+release layout with ``No rule to make target '/srio_trunk.gds'``: the target named the ECO's
+layout before ``eco/eco1.mk`` was read, so its folder was empty. ``make signoff`` had never been
+run whole since the ECO was added, only its two parts. Commit 532590a includes ``eco1.mk`` ahead
+of the sign-off targets.
+
+The run built layout run 37 again and ECO run 8 on it, then the release's whole run in 60 minutes
+from the start, with every figure as in whole runs 7 and 8:
+
+.. code-block:: text
+
+   SIGNOFF PASS srio_trunk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=61.067 period_ns=8.474 setup_slack_ns=0.063283 hold_slack_ns=0.050045 ...
+   check_clock_tree: PASS core_clk skew 0.408 ns insertion 2.193 ns, axi_clk skew 0.012 ns insertion 1.821 ns (limits 0.6 and 3.0 ns)
+   check_macro_skew: PASS 8 macros, worst skew to a capture flop 0.075 ns (limit 0.15 ns)
+   check_utilization: PASS start 53.76 % (target 53.0 +- 1.0), final 58.53 %, ...
+   scan_shift: PASS
+   RESET XCHECK PASS: 13 control outputs known in every cycle after reset
+   whole run srio_trunk: PASS
+
+The ECO's whole run followed, 51 minutes of the sign-off command and its own checks, with the
+frozen list and every ECO goal passing. The finish-repeat check killed mutant 94, and the one new
+survivor, 104, is mutant 103 of the release on the same line of the patched copy:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 820 s
+   PASS  bench        16 of 16 items passed, 1826 s
+   PASS  mutants      2 of 2 items passed, 2788 s
+   PASS  goals        14 of 14 items passed, 0 s
+   figures: ... power_mw=61.871 period_ns=8.474 setup_slack_ns=0.062562 hold_slack_ns=0.096073 ...
+   SIGNOFF PASS srio_trunk_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   check_clock_tree: PASS core_clk skew 0.432 ns insertion 2.222 ns, axi_clk skew 0.012 ns insertion 1.821 ns (limits 0.6 and 3.0 ns)
+   check_macro_skew: PASS 8 macros, worst skew to a capture flop 0.089 ns (limit 0.15 ns)
+   check_trunk_layers: PASS 741 trunk nets, 6615 segments (Metal4 66291 um, Metal5 111913 um), 0 off Metal4/Metal5, ...
+   check_utilization: PASS start 53.76 % (target 53.0 +- 1.0), final 59.25 %, ...
+   whole run srio_trunk_eco1: PASS
+   signoff: PASS, both releases
+
+The target exited 0 after 6,850 s. Each part wrote its own folders (``build/signoff/whole``,
+``whole_own``, ``whole_eco1`` and ``whole_eco1_own``) and read its verdicts there. The release
+check of 1.2 has not been run yet, and neither has the run of ``make eco1-signoff`` on a broken
+own-check input that is to go with it. A broken input to the own checks alone (a slow SPEF cut to its first 2 MB, through
+``make own-checks-run CHECK_SPEF=...`` on ECO run 7) gave ``clock_tree: FAIL (no verdict)`` and
+``macro_skew: FAIL (no verdict)`` and exit 2, which the whole run counts as a failed part.

@@ -5,17 +5,28 @@ one 10 Gb/s trunk toward the sister switch, with a distributor that spreads each
 and an egress resequencer that puts the packets back into per-flow order. It is built in IHP SG13G2
 at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life grade.
 
-![layout](runs/layout.png)
+| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) |
+|---|---|
+| ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) |
 
-**Status: release 1.1 signed off; release 1.2 signed off except for its release check.**
-`make signoff` parts from a clean checkout: release 1.1 (layout run 37) gave SIGNOFF PASS again in
-whole run 8 with every own check passing. Release 1.2, the trunk-restart finish command built as
-a functional ECO on that routed layout (ECO run 6, `runs/eco1.rst`), gave SIGNOFF PASS in whole
-run 9 (30 passed, frozen and the ECO targets included) with the trunk, macro skew, utilization
-and aging checks, the scan shift and the reset check passing. In that run the clock-tree check
-gave no verdict, because a second run of the own checks on the same layout wrote the same log at
-the same time; that second run passed it (core_clk skew 0.429 ns, insertion 2.219 ns). The
-release check of 1.2 (`--release`) and tag `v1.2` are not done yet. The picture is of release 1.1.
+**Status: release 1.1 is signed off and released. Release 1.2 gave SIGNOFF PASS with every own check in a clean-checkout `make signoff`, but its release check has not run yet, so it is not released.**
+Whole run 10, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 532590a with an
+empty `build/` link, rebuilt layout run 37 and ECO run 8, and exited 0 after 114 minutes. It gave
+SIGNOFF PASS on `srio_trunk` (29 passed) and on `srio_trunk_eco1` (30 passed, with the frozen
+list and the ECO goals), and on both layouts every own check, the scan shift through all 16 chains
+and the four-state reset check passed (`runs/whole-signoff.rst`). The release check of 1.2
+(`--release`) has not been run yet and is the next step.
+
+## Releases
+
+A release is named by its commit, and nothing depends on a tag. Each row names the commit whose checkout builds
+the release's layout with `make`, the layout run, the whole sign-off run and the release check.
+
+| release | commit | layout | whole sign-off run | release check (`signoff run ... --release`) |
+|---|---|---|---|---|
+| 1.0 | 0c81fbb | layout run 32 | whole run 5 (SIGNOFF PASS; own trunk-layer check failed) | SIGNOFF PASS, 30 passed, 55 min |
+| 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
+| 1.2 | 532590a (not yet released) | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS) | not run yet |
 
 ## Targets and results
 
@@ -80,43 +91,57 @@ gives the cause. The locked ceiling of 62,000 cells holds.
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: the release check and tag of release 1.2; mutant 94 of the finish logic; review E10; the
-  model's reset of both ends runs on one link only (`model/README.rst`); the extra DRC rule groups
-  0 and 4 (release 1.1 section). R1, R2 and the outcome of early acceptance are closed by
-  release 1.2 and the specification. `signoff/pending` lists the ECO's open items.
+- Open: the release check of 1.2, review E12 and E5 (below), and extra DRC group 4 on both
+  release layouts. Review E10, E11 and mutant 94 are closed in release 1.2
+  (`doc/design_review.rst`, `runs/mutants.rst`). The model's reset of both ends runs on one link
+  only, and it cannot hold E10 (`model/README.rst`). `signoff/pending` lists what is open.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
-## Release 1.2 (not yet released)
+## Release 1.2
 
 Release 1.2 adds the fourth trunk-restart command, finish, which ends both roles together, so the
 two rules for software of release 1.1 (review R1 and R2) fall away (`doc/interface.rst`, Trunk
-restart; review E1 to E10 in `doc/design_review.rst`). It is a functional ECO: the RTL, bench and
-flow of release 1.1 are frozen, `eco/eco1.patch` changes a copy, and `eco/eco1.mk` applies the
-proved cone difference to the routed database of layout run 37 (6,964 cells in, 4,824 out,
-19 new flops, every released cell locked). Whole run 9 (clean checkout of commit a33257a,
-`make eco1-signoff SIGNOFF_FLAGS=--record`, 61 minutes) on ECO run 6:
+restart; review E1 to E13 in `doc/design_review.rst`). Its `ID` reads 0x5254_0101 against
+0x5254_0100 for 1.1, and software compares bits 7:0 at both ends before it enables a link
+(`doc/integration.rst`). It is a functional ECO: the RTL, bench and flow of release 1.1 are
+frozen, `eco/eco1.patch` changes a copy, and `eco/eco1.mk` applies the proved cone difference to
+the routed database of layout run 37 (7,064 cells in, 4,873 out, 20 new flops, every released
+cell locked; `runs/eco1.rst`). Figures of whole run 10 on layout run 37 and ECO run 8:
 
-| figure | release 1.1 (whole run 8) | release 1.2 (whole run 9) |
+| figure | release 1.1 (whole run 10) | release 1.2 (whole run 10) |
 |---|---|---|
-| setup, func, slow | +0.063 ns | +0.061 ns |
+| setup, func, slow | +0.063 ns | +0.063 ns |
 | hold, func, fast | +0.050 ns | +0.096 ns |
 | power, workload, typical | 61.1 mW | 61.9 mW |
 | cell area, utilization after routing | 1.504 mm2, 58.53% | 1.539 mm2, 59.25% |
-| core clock skew, insertion | 0.408 ns, 2.193 ns | 0.429 ns, 2.219 ns (separate own-check run) |
-| SRAM to capture flop skew | 0.075 ns | 0.090 ns |
-| clock trunks | 740 nets, 6,610 segments, all Metal4/5 double width | 741 nets, 6,613 segments, all Metal4/5 double width |
-| ECO figures (goals) | n/a | cells added 8,429 (<= 9,000), removed 4,824 (<= 5,000), resized 24, moved 89, nets rerouted 20,765 (ECO run 5) |
-| mutants | survivors 16, 103 | survivors 16, 94, 104; 94 is in the new finish logic and needs a better test |
+| core clock skew, insertion | 0.408 ns, 2.193 ns | 0.432 ns, 2.222 ns |
+| SRAM to capture flop skew | 0.075 ns | 0.089 ns |
+| clock trunks on Metal4/Metal5, double width | 740 nets, 6,610 segments | 741 nets, 6,615 segments |
+| scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
+| ECO figures (goals) | n/a | cells added 8,505 (<= 9,000), removed 4,873 (<= 5,000), resized 37 (<= 100), moved 89 (<= 100), nets rerouted 21,013 (<= 22,000) |
+| mutants | 29 of 30, 19 of 20 in control logic; survivors 16 and 103 | 29 of 30, 19 of 20; survivors 16 and 104 (104 is mutant 103's line in the patched copy) |
+| extra DRC rule groups | 1, 2, 3, 5 clean; 0 and 4 not finished | 0, 1, 2, 3 and 5 clean (group 0 in 4.1 h); group 4 still running after 4.2 h at landing |
 
-Known weaknesses left in 1.2: review E10 (three links enabled differently at the two ends with
-both ends reset and a timeout); the ID register does not tell 1.1 from 1.2, while the two must not
-face each other across a trunk; mutant 94 (`trk_link_tx` line 339) survives; early acceptance by
-a partner outside the protocol can corrupt a packet or stall a link (`runs/mutants.rst`).
+The kit's extra DRC rule groups ran on ECO run 7 (`[decks] extra_rules = true` in a copy of the
+configuration, `signoff run ... --only drc`, each group on one core). ECO run 8 of whole run 10
+has the same DEF and netlist byte for byte. Its GDS file differs from ECO run 7's only in the
+creation dates of the library and structure records, and with those set to zero both files have
+the same checksum. The main, front-end, back-end and well rules and extra groups 1, 2, 3 and 5
+found nothing, and extra group 0 ended after 14,630 s with no error. Extra group 4 had run for
+4.2 hours when this record was written and was still running, so its result is not known.
+
+Known weaknesses left in 1.2: review E12, a window of at most one `ACK_TIMEOUT` after a lost
+finish in a restart that ended by its timer, in which a link enabled at one end only can still
+carry a request to an end that runs (closing it needs a fifth command in the link layer); review
+E5, the link pick still counts a link that stays down after such a restart; early acceptance by a
+partner outside the protocol can corrupt a packet or stall a link (`runs/mutants.rst`). Under
+`+release=1.1` the `core_reset` run fails on the 1.1 RTL, because its finish cases show R1 and
+R2, which is what release 1.2 fixes.
 
 ## Release 1.1
 
-Release 1.1 (tag `v1.1`) is the design and layout of commit c38532e, layout run 37. The commits
-after it up to the tag change documents and run records only. The release check,
+Release 1.1 is the design and layout of commit c38532e, layout run 37. The commits after it up to
+the release record change documents and run records only. The release check,
 `signoff run signoff/srio_trunk.toml --release`, ran in the clean clone of whole run 7 on layout
 run 37 as `make signoff` had built it there, and ended in SIGNOFF PASS (30 passed; not applicable:
 frozen, rebuilt, levels, faults; 45 minutes), with the record check matching `runs/signoff.csv` on
@@ -133,7 +158,7 @@ runs, clean in whole run 7 and in the release check.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) is the design of commit 0c81fbb, layout run 32. Its release check ended
+Release 1.0 is the design of commit 0c81fbb, layout run 32. Its release check ended
 in SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels, faults; 55 minutes), with the
 record check matching `runs/signoff.csv` on all 22 figures. It was released with the own
 trunk-layer check failing on two 3.12 um Metal3 jogs, which release 1.1 closes.
@@ -149,7 +174,8 @@ about four hours when this record was written, so its result is not known.
 |---|---|
 | `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks, equivalence of that netlist, the early sign-off run, the four-state reset check and its failing run, the scan shift check and the link restart unit test |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing and the ECO stage, and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
-| `make signoff` | from a clean checkout to the GDS of both releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release` and `eco1-signoff` run one release each) |
+| `make signoff` | from a clean checkout to the GDS of both releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release` and `eco1-signoff` run one release each). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
+| `make eco1-picture` | `runs/layout_eco1.png`, the ECO placement against the release's |
 | `make eco1-final` | release 1.2: the patch on a copy of the sources, its synthesis, the cone difference and its proof, and the ECO on the routed database of release 1.1, in `build/srio_trunk_eco1` |
 | `make views` | the hand-off views of both releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*`, in `build/srio_trunk_eco1/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
 | `make own-checks` | the project's own checks on the final layout (clock trunks, skew, insertion delay, SRAM capture skew, utilization, aging derates) |
