@@ -113,12 +113,34 @@ reset-xcheck-bad:
 	fi
 
 # LINK RESTART UNIT TEST
-# One trk_link against a store model and a small controller model, in four states.
-.PHONY: link-restart-test
+# One trk_link against a store model and a small controller model, in four states. The verdict
+# is read from the run's own log: only its PASS line with exit 0 passes.
+RESTART_RTL ?= rtl
+RESTART_LOG ?= $(BUILD)/$(SYNTH_TOP)/link_restart/link_restart.log
+
+.PHONY: link-restart-test link-restart-test-bad
 link-restart-test:
-	poppy sim --top trk_link_restart_tb -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
-	  rtl/trk_link_pkg.sv rtl/trk_clock_gate.sv rtl/trk_link_tx.sv rtl/trk_link_rx.sv rtl/trk_link.sv \
-	  tests/cases/trk_link_restart_tb.sv | tail -n 3
+	@mkdir -p $(dir $(RESTART_LOG)) && rm -f $(RESTART_LOG)
+	@poppy sim --top trk_link_restart_tb -DFUNCTIONAL $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v \
+	  $(foreach unit,trk_link_pkg trk_clock_gate trk_link_tx trk_link_rx trk_link,$(RESTART_RTL)/$(unit).sv) \
+	  tests/cases/trk_link_restart_tb.sv > $(RESTART_LOG) 2>&1; status=$$?; \
+	  tail -n 3 $(RESTART_LOG); \
+	  test $$status -eq 0 && grep -q "^TRK_LINK_RESTART PASS" $(RESTART_LOG) || \
+	  { echo "link-restart-test: FAIL (exit $$status)"; exit 1; }
+
+# A copy of the transmitter that codes a trunk request as an acknowledge must fail.
+RESTART_BAD = $(dir $(RESTART_LOG))bad
+link-restart-test-bad:
+	@rm -rf $(RESTART_BAD) && mkdir -p $(RESTART_BAD) && cp rtl/*.sv $(RESTART_BAD)/
+	@sed -i 's/trunk_request ? CMD_TRUNK_REQUEST :/trunk_request ? CMD_TRUNK_ACK :/' $(RESTART_BAD)/trk_link_tx.sv && \
+	  grep -q "trunk_request ? CMD_TRUNK_ACK :" $(RESTART_BAD)/trk_link_tx.sv || \
+	  { echo "link-restart-test-bad: FAIL, the transmitter copy was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory link-restart-test RESTART_RTL=$(RESTART_BAD) \
+	    RESTART_LOG=$(RESTART_BAD)/link_restart.log; then \
+	  echo "link-restart-test-bad: FAIL, the test passed on the broken transmitter"; exit 1; \
+	else \
+	  echo "link-restart-test-bad: PASS, the test failed on the broken transmitter"; \
+	fi
 
 # SCAN SHIFT
 # Each chain of the stitched netlist must return a random, an all-zero and an all-one pattern
