@@ -1,19 +1,30 @@
 # CONTINUOUS INTEGRATION
-# Each step records PASS or FAIL in $(CI_DIR)/results; the summary line counts them, and ci fails
-# when any step failed. A step that cannot run counts as failed.
+# The steps run in three lanes side by side: the checks of each release's sources, and the flow
+# with what reads its netlist. Each step records PASS or FAIL in $(CI_DIR)/results with its time;
+# the summary counts them, and ci fails when any step failed or left no result. A lane's steps
+# run in order, and a step's log is printed only when it fails.
 CI_DIR := $(BUILD)/ci
-CI_STEPS := signoff-function signoff-function-eco1 flow equivalence signoff-early reset-xcheck scan-shift link-restart
+CI_JOBS ?= 5
+CI_LANES := sources sources-eco1 layout
+CI_LANE_sources := signoff-function
+CI_LANE_sources-eco1 := signoff-function-eco1
+CI_LANE_layout := flow equivalence signoff-early scan-shift reset-xcheck link-restart
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
-	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results
+	@run_lane() { \
+	  for step in "$$@"; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-step-$$step > $(CI_DIR)/$$step.log 2>&1; then verdict=PASS; \
+	    else verdict=FAIL; tail -n 25 $(CI_DIR)/$$step.log; fi; \
+	    echo "$$verdict $$step $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/results; \
+	  done; \
+	}; \
+	$(foreach lane,$(CI_LANES),run_lane $(CI_LANE_$(lane)) &) wait
 	@for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory ci-step-$$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    echo "PASS $$step" | tee -a $(CI_DIR)/results; \
-	  else \
-	    tail -n 25 $(CI_DIR)/$$step.log; echo "FAIL $$step" | tee -a $(CI_DIR)/results; \
-	  fi; \
+	  grep -q " $$step " $(CI_DIR)/results || echo "FAIL $$step (no result)" | tee -a $(CI_DIR)/results; \
 	done
 	@passed=$$(grep -c '^PASS' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -21,11 +32,11 @@ ci:
 # Sign-off checks of the sources: lock, design description, bench, mutants and, since the RTL
 # freeze, coverage.
 ci-step-signoff-function:
-	signoff run signoff/srio_trunk.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci-function
+	signoff run signoff/srio_trunk.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function
 
 # The same checks of the release 1.2 sources, on the copy that the ECO patch makes.
 ci-step-signoff-function-eco1: eco1-sources
-	signoff run signoff/srio_trunk_eco1.toml --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci-function-eco1
+	signoff run signoff/srio_trunk_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function-eco1
 
 # The flow through global placement and scan stitching with its constraint, macro, supply,
 # floorplan and scan checks.
@@ -53,5 +64,8 @@ ci-step-scan-shift: $(LAYOUT)/scan_stitch.v
 	$(MAKE) --no-print-directory scan-shift
 	$(MAKE) --no-print-directory scan-shift-bad
 
-# The trunk-restart ports of one link against a store and controller model.
-ci-step-link-restart: link-restart-test
+# The trunk-restart ports of one link against a store and controller model, and a broken copy
+# of the transmitter that must fail.
+ci-step-link-restart:
+	$(MAKE) --no-print-directory link-restart-test
+	$(MAKE) --no-print-directory link-restart-test-bad

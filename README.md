@@ -172,14 +172,14 @@ about four hours when this record was written, so its result is not known.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks, equivalence of that netlist, the early sign-off run, the four-state reset check and its failing run, the scan shift check and the link restart unit test |
+| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks, equivalence of that netlist, the early sign-off run, the four-state reset check, the scan shift check and the link restart unit test, each with its failing run, in three lanes side by side |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing and the ECO stage, and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
 | `make signoff` | from a clean checkout to the GDS of both releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release` and `eco1-signoff` run one release each). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
 | `make eco1-picture` | `runs/layout_eco1.png`, the ECO placement against the release's |
 | `make eco1-final` | release 1.2: the patch on a copy of the sources, its synthesis, the cone difference and its proof, and the ECO on the routed database of release 1.1, in `build/srio_trunk_eco1` |
 | `make views` | the hand-off views of both releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*`, in `build/srio_trunk_eco1/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
 | `make own-checks` | the project's own checks on the final layout (clock trunks, skew, insertion delay, SRAM capture skew, utilization, aging derates) |
-| `make scan-shift`, `make reset-xcheck` | the scan shift simulation and the four-state reset check (`-bad` targets show each failing on a broken input) |
+| `make scan-shift`, `make reset-xcheck`, `make link-restart-test` | the scan shift simulation, the four-state reset check and the link restart unit test (`-bad` targets show each failing on a broken input) |
 | `make model` | the Murphi models of the link protocol and the release loop (outside CI) |
 
 `build/` is a link to a folder under `/var/cache` that each checkout makes by hand; every stage
