@@ -494,3 +494,22 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - as run 37 and ECO 8
+
+   * - whole 11
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 871dfea on a new machine: layout run 37 and ECO run 8 rebuilt, both configurations, 3,817 s
+     - sign-off, SIGNOFF PASS on srio_trunk (29 passed) and srio_trunk_eco1 (30 passed); own checks, scan shift and reset check PASS on both; exit 0; runs/signoff.csv unchanged
+     - +0.063 and +0.063
+     - 0
+     - +0.050 and +0.096
+     - 0
+     - 0
+     - as run 37 and ECO 8
+   * - release 1.2
+     - ``make eco1-signoff SIGNOFF_FLAGS=--release`` on ECO run 8 of whole run 11, same clone, 1,211 s
+     - sign-off, SIGNOFF PASS (31 passed, record 22 of 22); own checks, scan shift and reset check PASS; exit 0
+     - +0.063
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - as ECO 8

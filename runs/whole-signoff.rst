@@ -414,7 +414,50 @@ survivor, 104, is mutant 103 of the release on the same line of the patched copy
 
 The target exited 0 after 6,850 s. Each part wrote its own folders (``build/signoff/whole``,
 ``whole_own``, ``whole_eco1`` and ``whole_eco1_own``) and read its verdicts there. The release
-check of 1.2 has not been run yet, and neither has the run of ``make eco1-signoff`` on a broken
-own-check input that is to go with it. A broken input to the own checks alone (a slow SPEF cut to its first 2 MB, through
-``make own-checks-run CHECK_SPEF=...`` on ECO run 7) gave ``clock_tree: FAIL (no verdict)`` and
-``macro_skew: FAIL (no verdict)`` and exit 2, which the whole run counts as a failed part.
+check of 1.2 was not run in that session. A broken input to the own checks alone (a slow SPEF
+cut to its first 2 MB, through ``make own-checks-run CHECK_SPEF=...`` on ECO run 7) gave
+``clock_tree: FAIL (no verdict)`` and ``macro_skew: FAIL (no verdict)`` and exit 2.
+
+Whole sign-off run 11 and the release check of 1.2
+--------------------------------------------------
+
+Whole run 11 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 871dfea (the
+design files of 532590a) with an empty ``build/`` link, on a new machine, at 8 threads. It
+rebuilt layout run 37 and ECO run 8 and exited 0 after 3,817 s. Every figure equals whole run
+10's, and recording left ``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS srio_trunk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=61.067 setup_slack_ns=0.063283 hold_slack_ns=0.050045 ...
+   whole run srio_trunk: PASS
+   PASS  frozen       6 of 6 items passed, 402 s
+   PASS  goals        14 of 14 items passed, 0 s
+   SIGNOFF PASS srio_trunk_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   figures: ... power_mw=61.871 setup_slack_ns=0.062562 hold_slack_ns=0.096073 ...
+   whole run srio_trunk_eco1: PASS
+   signoff: PASS, both releases
+
+In the same clone and on that ECO layout, ``make eco1-signoff SIGNOFF_FLAGS=--release`` then ran
+``signoff run signoff/srio_trunk_eco1.toml --release`` and every own check, the scan shift and
+the reset check, and exited 0 after 1,211 s:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 244 s
+   PASS  mutants      2 of 2 items passed, 1083 s
+   PASS  drc          3 of 3 items passed, 1111 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS srio_trunk_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   check_clock_tree: PASS core_clk skew 0.432 ns insertion 2.222 ns, axi_clk skew 0.012 ns insertion 1.821 ns (limits 0.6 and 3.0 ns)
+   check_macro_skew: PASS 8 macros, worst skew to a capture flop 0.089 ns (limit 0.15 ns)
+   check_trunk_layers: PASS 741 trunk nets, 6615 segments (Metal4 66291 um, Metal5 111913 um), 0 off Metal4/Metal5, ...
+   scan_shift: PASS
+   RESET XCHECK PASS: 13 control outputs known in every cycle after reset
+   whole run srio_trunk_eco1: PASS
+
+The record check found all 22 figures within 2% of ``runs/signoff.csv``. The two
+survivors are those of whole run 10 (16, proved equivalent, and 104, mutant 103's line in the
+patched copy). Release 1.2 is released on this run.

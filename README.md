@@ -9,13 +9,13 @@ at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life 
 |---|---|
 | ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) |
 
-**Status: release 1.1 is signed off and released. Release 1.2 gave SIGNOFF PASS with every own check in a clean-checkout `make signoff`, but its release check has not run yet, so it is not released.**
-Whole run 10, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 532590a with an
-empty `build/` link, rebuilt layout run 37 and ECO run 8, and exited 0 after 114 minutes. It gave
-SIGNOFF PASS on `srio_trunk` (29 passed) and on `srio_trunk_eco1` (30 passed, with the frozen
-list and the ECO goals), and on both layouts every own check, the scan shift through all 16 chains
-and the four-state reset check passed (`runs/whole-signoff.rst`). The release check of 1.2
-(`--release`) has not been run yet and is the next step.
+**Status: releases 1.1 and 1.2 are signed off and released.** Whole run 11, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 871dfea with an empty `build/` link,
+rebuilt layout run 37 and ECO run 8 and exited 0 after 64 minutes, with SIGNOFF PASS on
+`srio_trunk` (29 passed) and on `srio_trunk_eco1` (30 passed), and every own check, the scan
+shift through all 16 chains and the four-state reset check passing on both layouts. The release
+check of 1.2 followed on that ECO layout and gave SIGNOFF PASS with 31 passed
+(`runs/whole-signoff.rst`).
 
 ## Releases
 
@@ -26,7 +26,7 @@ the release's layout with `make`, the layout run, the whole sign-off run and the
 |---|---|---|---|---|
 | 1.0 | 0c81fbb | layout run 32 | whole run 5 (SIGNOFF PASS; own trunk-layer check failed) | SIGNOFF PASS, 30 passed, 55 min |
 | 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
-| 1.2 | 532590a (not yet released) | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS) | not run yet |
+| 1.2 | 532590a | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS), again in whole run 11 at commit 871dfea | SIGNOFF PASS, 31 passed, 20 min (own checks PASS in the same run) |
 
 ## Targets and results
 
@@ -91,10 +91,10 @@ gives the cause. The locked ceiling of 62,000 cells holds.
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: the release check of 1.2, review E12 and E5 (below), and extra DRC group 4 on both
-  release layouts. Review E10, E11 and mutant 94 are closed in release 1.2
+- Open: review E12 and E5 (below), and extra DRC group 4 on release 1.1's layout. Review E10, E11 and mutant 94 are closed in release 1.2
   (`doc/design_review.rst`, `runs/mutants.rst`). The model's reset of both ends runs on one link
-  only, and it cannot hold E10 (`model/README.rst`). `signoff/pending` lists what is open.
+  only, and it cannot hold E10 (`model/README.rst`). `signoff/pending` is empty: no sign-off item
+  or own check is open.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.2
@@ -106,7 +106,8 @@ restart; review E1 to E13 in `doc/design_review.rst`). Its `ID` reads 0x5254_010
 (`doc/integration.rst`). It is a functional ECO: the RTL, bench and flow of release 1.1 are
 frozen, `eco/eco1.patch` changes a copy, and `eco/eco1.mk` applies the proved cone difference to
 the routed database of layout run 37 (7,064 cells in, 4,873 out, 20 new flops, every released
-cell locked; `runs/eco1.rst`). Figures of whole run 10 on layout run 37 and ECO run 8:
+cell locked; `runs/eco1.rst`). Figures of whole run 10 on layout run 37 and ECO run 8, which
+whole run 11 and the release check of 1.2 measured again with the same values:
 
 | figure | release 1.1 (whole run 10) | release 1.2 (whole run 10) |
 |---|---|---|
@@ -121,6 +122,12 @@ cell locked; `runs/eco1.rst`). Figures of whole run 10 on layout run 37 and ECO 
 | ECO figures (goals) | n/a | cells added 8,505 (<= 9,000), removed 4,873 (<= 5,000), resized 37 (<= 100), moved 89 (<= 100), nets rerouted 21,013 (<= 22,000) |
 | mutants | 29 of 30, 19 of 20 in control logic; survivors 16 and 103 | 29 of 30, 19 of 20; survivors 16 and 104 (104 is mutant 103's line in the patched copy) |
 | extra DRC rule groups | 1, 2, 3, 5 clean; 0 and 4 not finished | 0, 1, 2, 3 and 5 clean (group 0 in 4.1 h); group 4 still running after 4.2 h at landing |
+
+The release check, `signoff run signoff/srio_trunk_eco1.toml --release`, ran in the clean clone of
+whole run 11 on ECO run 8 as `make signoff` had built it there, through `make eco1-signoff
+SIGNOFF_FLAGS=--release`. It ended in SIGNOFF PASS (31 passed; not applicable: rebuilt, levels,
+faults; 20 minutes), with the record check matching `runs/signoff.csv` on all 22 figures. Every
+own check, the scan shift and the reset check passed in the same run, and the target exited 0.
 
 The kit's extra DRC rule groups ran on ECO run 7 (`[decks] extra_rules = true` in a copy of the
 configuration, `signoff run ... --only drc`, each group on one core). ECO run 8 of whole run 10
