@@ -513,3 +513,12 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - as ECO 8
+   * - broken input
+     - ``make eco1-signoff CHECK_SPEF=...`` on ECO run 8 of whole run 11 with the slow SPEF cut to 2 MB for the own checks, 1,140 s
+     - sign-off, SIGNOFF PASS (31 passed); clock_tree and macro_skew FAIL (no verdict); "whole run srio_trunk_eco1: FAIL: own-checks", exit 2
+     - +0.063
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - as ECO 8

@@ -461,3 +461,18 @@ the reset check, and exited 0 after 1,211 s:
 The record check found all 22 figures within 2% of ``runs/signoff.csv``. The two
 survivors are those of whole run 10 (16, proved equivalent, and 104, mutant 103's line in the
 patched copy). Release 1.2 is released on this run.
+
+To show that the target fails on a broken own-check input, ``make eco1-signoff
+CHECK_SPEF=...`` ran once more in that clone with the slow SPEF cut to its first 2 MB (a copy
+outside the build folder). The sign-off command passed as before, and the target exited 2,
+naming the failed part:
+
+.. code-block:: text
+
+   SIGNOFF PASS srio_trunk_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   clock_tree: FAIL (no verdict)
+   macro_skew: FAIL (no verdict)
+   scan_shift: PASS
+   RESET XCHECK PASS: 13 control outputs known in every cycle after reset
+   whole run srio_trunk_eco1: FAIL: own-checks
+   make: *** [eco/eco1.mk:145: eco1-signoff] Error 2

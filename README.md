@@ -128,6 +128,9 @@ whole run 11 on ECO run 8 as `make signoff` had built it there, through `make ec
 SIGNOFF_FLAGS=--release`. It ended in SIGNOFF PASS (31 passed; not applicable: rebuilt, levels,
 faults; 20 minutes), with the record check matching `runs/signoff.csv` on all 22 figures. Every
 own check, the scan shift and the reset check passed in the same run, and the target exited 0.
+Run once more in that clone with the slow SPEF given to the own checks cut to 2 MB, the same
+target ended with SIGNOFF PASS, `clock_tree: FAIL (no verdict)`, `macro_skew: FAIL (no verdict)`
+and `whole run srio_trunk_eco1: FAIL: own-checks`, exit 2.
 
 The kit's extra DRC rule groups ran on ECO run 7 (`[decks] extra_rules = true` in a copy of the
 configuration, `signoff run ... --only drc`, each group on one core). ECO run 8 of whole run 10
