@@ -522,3 +522,12 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - as ECO 8
+   * - extra DRC 1.2
+     - kit's extra DRC rules on ECO run 8 of whole run 11 (same GDS file as the release check), ``signoff run ... --only drc`` with ``[decks] extra_rules = true`` in a copy of the configuration, 17,012 s
+     - DRC, PASS (862 rules, 272 of them extra; 0 markers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as ECO 8

@@ -91,7 +91,8 @@ gives the cause. The locked ceiling of 62,000 cells holds.
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: review E12 and E5 (below), and extra DRC group 4 on release 1.1's layout. Review E10, E11 and mutant 94 are closed in release 1.2
+- Open: review E12 and E5 (below), and the kit's extra DRC rules on release 1.1's layout, which
+  have never run to the end (release 1.1 section). Review E10, E11 and mutant 94 are closed in release 1.2
   (`doc/design_review.rst`, `runs/mutants.rst`). The model's reset of both ends runs on one link
   only, and it cannot hold E10 (`model/README.rst`). `signoff/pending` is empty: no sign-off item
   or own check is open.
@@ -121,7 +122,7 @@ whole run 11 and the release check of 1.2 measured again with the same values:
 | scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
 | ECO figures (goals) | n/a | cells added 8,505 (<= 9,000), removed 4,873 (<= 5,000), resized 37 (<= 100), moved 89 (<= 100), nets rerouted 21,013 (<= 22,000) |
 | mutants | 29 of 30, 19 of 20 in control logic; survivors 16 and 103 | 29 of 30, 19 of 20; survivors 16 and 104 (104 is mutant 103's line in the patched copy) |
-| extra DRC rule groups | 1, 2, 3, 5 clean; 0 and 4 not finished | 0, 1, 2, 3 and 5 clean (group 0 in 4.1 h); group 4 still running after 4.2 h at landing |
+| kit's extra DRC rules | 1, 2, 3, 5 clean; 0 and 4 not finished | all 272 extra rules clean, 0 markers (17,012 s on one core) |
 
 The release check, `signoff run signoff/srio_trunk_eco1.toml --release`, ran in the clean clone of
 whole run 11 on ECO run 8 as `make signoff` had built it there, through `make eco1-signoff
@@ -132,13 +133,13 @@ Run once more in that clone with the slow SPEF given to the own checks cut to 2 
 target ended with SIGNOFF PASS, `clock_tree: FAIL (no verdict)`, `macro_skew: FAIL (no verdict)`
 and `whole run srio_trunk_eco1: FAIL: own-checks`, exit 2.
 
-The kit's extra DRC rule groups ran on ECO run 7 (`[decks] extra_rules = true` in a copy of the
-configuration, `signoff run ... --only drc`, each group on one core). ECO run 8 of whole run 10
-has the same DEF and netlist byte for byte. Its GDS file differs from ECO run 7's only in the
-creation dates of the library and structure records, and with those set to zero both files have
-the same checksum. The main, front-end, back-end and well rules and extra groups 1, 2, 3 and 5
-found nothing, and extra group 0 ended after 14,630 s with no error. Extra group 4 had run for
-4.2 hours when this record was written and was still running, so its result is not known.
+The kit's extra DRC rules, which the release bars leave out for a block of over 10,000 cells,
+ran on ECO run 8 of whole run 11 (`[decks] extra_rules = true` in a copy of the configuration,
+`signoff run ... --only drc`, started as soon as the ECO layout existed). The GDS that they read
+is the file of the release check (sha256 c36d12d8...402f for both). The run ended after 17,012 s
+with `PASS drc 3 of 3 items`: 862 rules ran, the 590 of the sign-off runs and 272 extra ones,
+and the extra rules' report holds no marker. An earlier run on ECO run 7 had found nothing in the
+groups that ended, and was stopped while group 4 still ran.
 
 Known weaknesses left in 1.2: review E12, a window of at most one `ACK_TIMEOUT` after a lost
 finish in a restart that ended by its timer, in which a link enabled at one end only can still
@@ -164,7 +165,10 @@ configuration, `signoff run ... --only drc`). When this record was written, extr
 and 5 had found nothing. Groups 0 and 4, which run on one core each and took over 3.8 hours on
 the release 1.0 layout, had run for 73 minutes, and the run dies with its session, so their
 result on this layout is not known. The main, front-end and well rules are those of the sign-off
-runs, clean in whole run 7 and in the release check.
+runs, clean in whole run 7 and in the release check. The extra rules were started again on layout run 37 as whole
+run 11 rebuilt it (its GDS sha256 e6626b1e...63c7), three hours after those on release 1.2's
+ECO layout. They took 17,012 s there, and when this record was written they had run for about
+three hours on layout run 37 without a result, so their result on release 1.1 is still not known.
 
 ## Release 1.0
 
