@@ -36,7 +36,8 @@ synth: $(SYNTH_NETLIST)
 # EQUIVALENCE
 # The checker refuses inputs behind a symbolic link or in its own folder, so it runs in the
 # resolved folder with its inputs one level below. Macros are compared at their pins. With
-# EQ_SCAN=1 the stitched scan outputs leave both sides and scan_en is held at 0.
+# EQ_SCAN=1 the stitched scan outputs leave both sides and scan_en is held at 0. With
+# EQ_GATES_AS_ENABLES=1 a clock gate of either side may stand for the enable of its flops.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_DIR ?= $(SYNTH_DIR)/../eqcheck
@@ -44,6 +45,7 @@ EQ_CLOCKS ?= clk axi_clk
 EQ_THREADS ?= $(SYNTH_THREADS)
 EQ_WALL ?= 3600
 EQ_SCAN ?= 0
+EQ_GATES_AS_ENABLES ?= 0
 
 comma := ,
 empty :=
@@ -71,6 +73,7 @@ equivalence-check: $(EQ_NETLIST)
 	  "coarse_cells: true" \
 	  "clock: [$(call quoted,$(EQ_CLOCKS))]" \
 	  "constants: {scan_en: 0}" \
+	  $(if $(filter 1,$(EQ_GATES_AS_ENABLES)),"clock_gates: as_enables") \
 	  "control_rule: off" \
 	  "hints: ['in/stages']" \
 	  "threads: $(EQ_THREADS)" \
@@ -175,3 +178,20 @@ scan-shift-bad:
 	  test $$(grep -c "^scan_shift: chain [0-9]* FAIL" $$log) -eq 1 || \
 	  { echo "scan-shift-bad: FAIL (chain $(SCAN_BAD_CHAIN) not caught alone)"; exit 1; }
 	@echo "scan-shift-bad: PASS (chain $(SCAN_BAD_CHAIN) caught)"
+
+# SRAM ACCESS PROBE
+# The workload of the bench on a copy's RTL, with a probe that counts the SRAM accesses at the
+# macro pins and the transfers at the ports (runs/power.rst). PROBE_SRC names the copy.
+PROBE_SRC ?= $(ECO1_SRC)
+PROBE_LOG ?= $(BUILD)/$(SYNTH_TOP)/sram_access_probe.log
+
+.PHONY: sram-access-probe
+sram-access-probe:
+	@mkdir -p $(dir $(PROBE_LOG)) && rm -f $(PROBE_LOG)
+	@files=$$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print(" ".join(design["files"] + design["bench"]["files"]))' $(PROBE_SRC)/design.json) && \
+	  poppy sim --top srio_trunk_tb --top sram_access_probe -DFUNCTIONAL --timescale 1ns/1ps \
+	  $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v $(SRAM_MODELS) $$files \
+	  tests/cases/sram_access_probe.sv +test=workload > $(PROBE_LOG) 2>&1; status=$$?; \
+	  grep -h "^sram_access_probe:\|^BENCH" $(PROBE_LOG); \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(PROBE_LOG) || { echo "sram-access-probe: FAIL (exit $$status)"; exit 1; }
