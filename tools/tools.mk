@@ -195,3 +195,60 @@ sram-access-probe:
 	  tests/cases/sram_access_probe.sv +test=workload > $(PROBE_LOG) 2>&1; status=$$?; \
 	  grep -h "^sram_access_probe:\|^BENCH" $(PROBE_LOG); \
 	  test $$status -eq 0 && grep -q "^BENCH PASS" $(PROBE_LOG) || { echo "sram-access-probe: FAIL (exit $$status)"; exit 1; }
+
+# IDLE POWER
+# A final netlist runs in Poppy with release 1.2's bench packages (release 1.3 keeps that bench),
+# every link up and no traffic, and the VCD of the idle window goes into a power run on the same
+# layout, typical parasitics and libraries as sign-off's power check (scripts/idle_power.tcl).
+# laypnr writes a database schema that OpenROAD cannot read, so the power run takes the DEF that
+# the final stage wrote beside it. Only the simulator's PASS line with exit 0 and then the power
+# run's PASS line with exit 0 pass. The figure is reported and has no limit.
+IDLE_NAME ?= $(DESIGN)_eco1
+IDLE_NETLIST ?= $(ECO1_FINAL)/$(DESIGN).v
+IDLE_ODB ?= $(ECO1_FINAL)/$(DESIGN).odb
+IDLE_SPEF ?= $(ECO1_FINAL)/$(DESIGN).spef
+IDLE_DEF ?= $(IDLE_ODB:.odb=.def)
+IDLE_DIR ?= $(BUILD)/$(DESIGN)/idle_power/$(IDLE_NAME)
+IDLE_BENCH ?= $(ECO1_SRC)/tb
+IDLE_CYCLES ?= 3000
+IDLE_SCOPE ?= idle_power_tb/dut
+IDLE_THREADS ?= 4
+IDLE_WALL ?= 1800
+IDLE_POWER_ENV = IDLE_NAME=$(IDLE_NAME) IDLE_DB=$(IDLE_DEF) IDLE_SPEF=$(IDLE_SPEF) \
+  IDLE_VCD=$(IDLE_DIR)/idle_power.vcd IDLE_CYCLES=$(IDLE_CYCLES)
+
+.PHONY: idle-power idle-power-bad
+idle-power:
+	@$(MAKE) --no-print-directory eco1-sources
+	@rm -rf $(IDLE_DIR) && mkdir -p $(IDLE_DIR)
+	@for file in $(IDLE_NETLIST) $(IDLE_ODB) $(IDLE_DEF) $(IDLE_SPEF); do \
+	  test -s $$file || { echo "idle-power: FAIL, $$file is missing or empty"; exit 1; }; done
+	@start=$$SECONDS; timeout $(IDLE_WALL) poppy sim --top idle_power_tb --threads $(IDLE_THREADS) -DFUNCTIONAL \
+	  $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v $(SRAM_MODELS) -nospecify $(IDLE_NETLIST) \
+	  $(IDLE_BENCH)/trk_bench_pkg.sv $(IDLE_BENCH)/trk_link_partner.sv tests/cases/idle_power_tb.sv \
+	  +idle_cycles=$(IDLE_CYCLES) +vcd=$(IDLE_DIR)/idle_power.vcd > $(IDLE_DIR)/simulation.log 2>&1; status=$$?; \
+	  grep -h "^links up\|^restart after\|^idle window\|^IDLE BENCH\|^ERROR" $(IDLE_DIR)/simulation.log; \
+	  echo "idle-power: simulation $$((SECONDS - start)) s, exit $$status"; \
+	  test $$status -eq 0 && grep -q "^IDLE BENCH PASS" $(IDLE_DIR)/simulation.log || \
+	  { echo "idle-power: FAIL, simulation (exit $$status)"; exit 1; }
+	@start=$$SECONDS; $(IDLE_POWER_ENV) IDLE_SCOPE=$(IDLE_SCOPE) $(OPENROAD) -threads $(IDLE_THREADS) \
+	  scripts/idle_power.tcl > $(IDLE_DIR)/power.log 2>&1; status=$$?; \
+	  grep -h "^idle_power:" $(IDLE_DIR)/power.log; \
+	  echo "idle-power: power run $$((SECONDS - start)) s, exit $$status"; \
+	  test $$status -eq 0 && grep -q "^idle_power: PASS$$" $(IDLE_DIR)/power.log || \
+	  { echo "idle-power: FAIL (exit $$status)"; exit 1; }
+
+# The VCD of the last idle-power run under a scope that the bench does not have annotates no pin,
+# and the power run must fail on the annotated share.
+idle-power-bad:
+	@test -s $(IDLE_DIR)/idle_power.vcd || { echo "idle-power-bad: FAIL, no VCD in $(IDLE_DIR)"; exit 1; }
+	@$(IDLE_POWER_ENV) IDLE_SCOPE=idle_power_tb/u_dut $(OPENROAD) -threads $(IDLE_THREADS) \
+	  scripts/idle_power.tcl > $(IDLE_DIR)/bad_scope.log 2>&1; status=$$?; \
+	  grep -h "^idle_power:" $(IDLE_DIR)/bad_scope.log; \
+	  if [ $$status -eq 0 ] || grep -q "^idle_power: PASS" $(IDLE_DIR)/bad_scope.log; then \
+	    echo "idle-power-bad: FAIL, the power run passed under a wrong scope"; exit 1; \
+	  elif grep -q "^idle_power: FAIL .* less than 95%" $(IDLE_DIR)/bad_scope.log; then \
+	    echo "idle-power-bad: PASS, the power run failed on the share (exit $$status)"; \
+	  else \
+	    echo "idle-power-bad: FAIL, the power run failed for another reason (exit $$status)"; exit 1; \
+	  fi
