@@ -36,8 +36,7 @@ synth: $(SYNTH_NETLIST)
 # EQUIVALENCE
 # The checker refuses inputs behind a symbolic link or in its own folder, so it runs in the
 # resolved folder with its inputs one level below. Macros are compared at their pins. With
-# EQ_SCAN=1 the stitched scan outputs leave both sides and scan_en is held at 0. With
-# EQ_GATES_AS_ENABLES=1 a clock gate of either side may stand for the enable of its flops.
+# EQ_SCAN=1 the stitched scan outputs leave both sides and scan_en is held at 0.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 EQ_DIR ?= $(SYNTH_DIR)/../eqcheck
@@ -45,7 +44,6 @@ EQ_CLOCKS ?= clk axi_clk
 EQ_THREADS ?= $(SYNTH_THREADS)
 EQ_WALL ?= 3600
 EQ_SCAN ?= 0
-EQ_GATES_AS_ENABLES ?= 0
 
 comma := ,
 empty :=
@@ -73,7 +71,6 @@ equivalence-check: $(EQ_NETLIST)
 	  "coarse_cells: true" \
 	  "clock: [$(call quoted,$(EQ_CLOCKS))]" \
 	  "constants: {scan_en: 0}" \
-	  $(if $(filter 1,$(EQ_GATES_AS_ENABLES)),"clock_gates: as_enables") \
 	  "control_rule: off" \
 	  "hints: ['in/stages']" \
 	  "threads: $(EQ_THREADS)" \
@@ -252,3 +249,44 @@ idle-power-bad:
 	  else \
 	    echo "idle-power-bad: FAIL, the power run failed for another reason (exit $$status)"; exit 1; \
 	  fi
+
+# EQUIVALENCE OF TWO RTL VERSIONS
+# RTL_CANDIDATE is built plainly (synth_plain.tcl) and proved against the reference of RTL_GOLDEN
+# at the ports, each clock gate counted as the enable of its flops, scan_en held at 0. Registers
+# are free, and the proof pairs them by name where it can. The checker refuses inputs behind a
+# symbolic link, so it runs in the resolved folder.
+RTL_GOLDEN ?=
+RTL_CANDIDATE ?=
+RTL_EQ_DIR ?= $(BUILD)/$(SYNTH_TOP)/rtl_equivalence
+
+.PHONY: rtl-equivalence
+rtl-equivalence:
+	@test -n "$(RTL_GOLDEN)" -a -n "$(RTL_CANDIDATE)" || { echo "rtl-equivalence: FAIL, RTL_GOLDEN or RTL_CANDIDATE unset"; exit 1; }
+	@rm -rf $(RTL_EQ_DIR) && mkdir -p $(RTL_EQ_DIR)/in
+	@gatesyn ref --top $(SYNTH_TOP) --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) -G FLOWS=$(SYNTH_FLOWS) \
+	  --findings $(RTL_EQ_DIR)/in/ref.findings -o $(RTL_EQ_DIR)/in/ref.v $(RTL_GOLDEN) > $(RTL_EQ_DIR)/ref.log 2>&1 || \
+	  { tail -20 $(RTL_EQ_DIR)/ref.log; exit 1; }
+	@PLAIN_THREADS=$(EQ_THREADS) PLAIN_TOP=$(SYNTH_TOP) PLAIN_FLOWS=$(SYNTH_FLOWS) PLAIN_RTL="$(abspath $(RTL_CANDIDATE))" \
+	  PLAIN_OUT=$(abspath $(RTL_EQ_DIR))/in gatesyn tools/synth_plain.tcl > $(RTL_EQ_DIR)/synth.log 2>&1 || \
+	  { tail -20 $(RTL_EQ_DIR)/synth.log; exit 1; }
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(SYNTH_TOP)'" \
+	  "verilog_design2_top: '$(SYNTH_TOP)'" \
+	  "liberty_files: [$(call quoted,$(CELL_LIB) $(SRAM_LIBS))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(call quoted,$(EQ_CLOCKS))]" \
+	  "constants: {scan_en: 0}" \
+	  "clock_gates: as_enables" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: $(EQ_THREADS)" \
+	  "budget_wall_s: $(EQ_WALL)" \
+	  "report_json: 'report.json'" \
+	  > $(RTL_EQ_DIR)/job.yaml
+	@cd $$(readlink -f $(RTL_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h "Verdict" eqcheck.log | cut -c 1-300; exit $$status
