@@ -4,7 +4,7 @@ set -u
 if [ $# -lt 6 ]; then
   echo "usage: $0 WORK MODULE FILE LINE OLD NEW [PARAM=VALUE ...]" >&2
   echo "  environment: PROVE_WRAPPER (masked_line, free_list, ingress_line), PROVE_CLOCKS, PROVE_RESETS," >&2
-  echo "  PROVE_RESET_CYCLES, PROVE_CONSTANTS, PROVE_UNSET, PROVE_THREADS, PROVE_WALL" >&2
+  echo "  PROVE_RESET_CYCLES, PROVE_CONSTANTS, PROVE_UNSET, PROVE_THREADS, PROVE_WALL, PROVE_DESIGN" >&2
   echo "  exit 0 only for a proof of equivalence" >&2
   exit 2
 fi
@@ -32,7 +32,10 @@ done
 rm -rf "$work"
 mkdir -p "$work/golden" "$work/mutant" "$work/in"
 work=$(readlink -f "$work")
-sources=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 2
+# PROVE_DESIGN names another design description, such as that of a patched copy, whose file
+# names count from the project's root.
+design=${PROVE_DESIGN:-design.json}
+sources=$(cd "$root" && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 2
 for source in $sources; do
   cp "$root/$source" "$work/golden/"
   cp "$root/$source" "$work/mutant/"
