@@ -16,7 +16,17 @@ set_dont_use -quiet {sg13g2_sdf* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_dfrbp_2 sg1
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-read_rtl -top $::env(PLAIN_TOP) -parameter FLOWS=$::env(PLAIN_FLOWS) {*}$::env(PLAIN_RTL)
+set options {}
+foreach parameter $::env(PLAIN_PARAMS) {
+  lappend options -parameter $parameter
+}
+foreach box $::env(PLAIN_BOXES) {
+  lappend options -blackbox $box
+}
+if {[llength $::env(PLAIN_BOXES)]} {
+  lappend options -boxes_by_parameters
+}
+read_rtl -top $::env(PLAIN_TOP) {*}$options {*}$::env(PLAIN_RTL)
 set_flatten_separator .
 link_design $::env(PLAIN_TOP)
 synthesize -stages $::env(PLAIN_OUT)/stages

@@ -253,36 +253,45 @@ idle-power-bad:
 # EQUIVALENCE OF TWO RTL VERSIONS
 # RTL_CANDIDATE is built plainly (synth_plain.tcl) and proved against the reference of RTL_GOLDEN
 # at the ports, each clock gate counted as the enable of its flops, scan_en held at 0. Registers
-# are free, and the proof pairs them by name where it can. The checker refuses inputs behind a
-# symbolic link, so it runs in the resolved folder.
+# are free, and the proof pairs them by name where it can. Races are held, because every reset is
+# released by its synchronizer just after a clock edge: a gate that opens during reset then
+# passes no edge that the reset's end could race. The checker refuses inputs behind a symbolic
+# link, so it runs in the resolved folder.
+# RTL_TOP may name a unit, with RTL_PARAMS as its parameters, and RTL_BOXES names modules that
+# both sides leave as black boxes, compared at their pins and named by their parameters.
 RTL_GOLDEN ?=
 RTL_CANDIDATE ?=
+RTL_TOP ?= $(SYNTH_TOP)
+RTL_PARAMS ?= FLOWS=$(SYNTH_FLOWS)
+RTL_BOXES ?=
+RTL_CLOCKS ?= $(EQ_CLOCKS)
 RTL_EQ_DIR ?= $(BUILD)/$(SYNTH_TOP)/rtl_equivalence
 
 .PHONY: rtl-equivalence
 rtl-equivalence:
 	@test -n "$(RTL_GOLDEN)" -a -n "$(RTL_CANDIDATE)" || { echo "rtl-equivalence: FAIL, RTL_GOLDEN or RTL_CANDIDATE unset"; exit 1; }
 	@rm -rf $(RTL_EQ_DIR) && mkdir -p $(RTL_EQ_DIR)/in
-	@gatesyn ref --top $(SYNTH_TOP) --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) -G FLOWS=$(SYNTH_FLOWS) \
-	  --findings $(RTL_EQ_DIR)/in/ref.findings -o $(RTL_EQ_DIR)/in/ref.v $(RTL_GOLDEN) > $(RTL_EQ_DIR)/ref.log 2>&1 || \
-	  { tail -20 $(RTL_EQ_DIR)/ref.log; exit 1; }
-	@PLAIN_THREADS=$(EQ_THREADS) PLAIN_TOP=$(SYNTH_TOP) PLAIN_FLOWS=$(SYNTH_FLOWS) PLAIN_RTL="$(abspath $(RTL_CANDIDATE))" \
-	  PLAIN_OUT=$(abspath $(RTL_EQ_DIR))/in gatesyn tools/synth_plain.tcl > $(RTL_EQ_DIR)/synth.log 2>&1 || \
-	  { tail -20 $(RTL_EQ_DIR)/synth.log; exit 1; }
+	@gatesyn ref --top $(RTL_TOP) --lib $(CELL_LIB) $(addprefix --lib ,$(SRAM_LIBS)) $(addprefix -G ,$(RTL_PARAMS)) \
+	  $(addprefix --blackbox ,$(RTL_BOXES)) $(if $(RTL_BOXES),--boxes-by-parameters) --findings $(RTL_EQ_DIR)/in/ref.findings -o $(RTL_EQ_DIR)/in/ref.v \
+	  $(RTL_GOLDEN) > $(RTL_EQ_DIR)/ref.log 2>&1 || { tail -20 $(RTL_EQ_DIR)/ref.log; exit 1; }
+	@PLAIN_THREADS=$(EQ_THREADS) PLAIN_TOP=$(RTL_TOP) PLAIN_PARAMS="$(RTL_PARAMS)" PLAIN_BOXES="$(RTL_BOXES)" \
+	  PLAIN_RTL="$(abspath $(RTL_CANDIDATE))" PLAIN_OUT=$(abspath $(RTL_EQ_DIR))/in gatesyn tools/synth_plain.tcl \
+	  > $(RTL_EQ_DIR)/synth.log 2>&1 || { tail -20 $(RTL_EQ_DIR)/synth.log; exit 1; }
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(SYNTH_TOP)'" \
-	  "verilog_design2_top: '$(SYNTH_TOP)'" \
+	  "verilog_design1_top: '$(RTL_TOP)'" \
+	  "verilog_design2_top: '$(RTL_TOP)'" \
 	  "liberty_files: [$(call quoted,$(CELL_LIB) $(SRAM_LIBS))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: [$(call quoted,$(EQ_CLOCKS))]" \
+	  "clock: [$(call quoted,$(RTL_CLOCKS))]" \
 	  "constants: {scan_en: 0}" \
 	  "clock_gates: as_enables" \
 	  "control_rule: off" \
+	  "race: hold" \
 	  "hints: ['in/stages']" \
 	  "threads: $(EQ_THREADS)" \
 	  "budget_wall_s: $(EQ_WALL)" \
