@@ -299,3 +299,54 @@ rtl-equivalence:
 	  > $(RTL_EQ_DIR)/job.yaml
 	@cd $$(readlink -f $(RTL_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -h "Verdict" eqcheck.log | cut -c 1-300; exit $$status
+
+# POWER-UP RESET
+# The core starts each run from a random two-state start drawn from one seed, and after both resets
+# every register with a reset value must read it, with no link transmitting and fabric_out idle.
+# Where the core reset chain powers up at 0 the core reset has no falling edge, and a flop then
+# reaches its reset value only through a clock edge during the reset. The simulator draws the
+# start by instance path, so the seeds that start that chain at 0 belong to this bench: here 4,
+# 55 and every default seed above 100. Renaming the bench or its instance moves them.
+# The verdict is read from each run's own log, and only its PASS line with exit 0 passes.
+POWERUP_RTL ?= $(LP_RTL)
+POWERUP_SEEDS ?= 4 8 38 48 55 72 147 187 263 270 306 311 342 349 370
+POWERUP_DIR ?= $(BUILD)/$(SYNTH_TOP)/power_up_reset
+POWERUP_WALL ?= 120
+
+.PHONY: power-up-reset power-up-reset-bad
+power-up-reset:
+	@test -n "$(strip $(POWERUP_RTL))" || { echo "power-up-reset: FAIL, POWERUP_RTL is empty"; exit 1; }
+	@for file in $(POWERUP_RTL); do \
+	  test -s $$file || { echo "power-up-reset: FAIL, $$file is missing or empty"; exit 1; }; done
+	@rm -rf $(POWERUP_DIR) && mkdir -p $(POWERUP_DIR)
+	@start=$$SECONDS; failed=""; \
+	  for seed in $(POWERUP_SEEDS); do \
+	    log=$(POWERUP_DIR)/seed_$$seed.log; \
+	    timeout $(POWERUP_WALL) poppy sim --top power_up_reset_tb --threads 1 -DFUNCTIONAL \
+	      --two-state=random:$$seed --two-state-module $(SYNTH_TOP) \
+	      $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v $(SRAM_MODELS) $(POWERUP_RTL) \
+	      tests/cases/power_up_reset_tb.sv > $$log 2>&1; status=$$?; \
+	    echo "seed $$seed: $$(grep -h '^POWER_UP_RESET' $$log | tail -n 1) (exit $$status)"; \
+	    test $$status -eq 0 && grep -q "^POWER_UP_RESET PASS" $$log || failed="$$failed $$seed"; \
+	  done; \
+	  echo "power-up-reset: $(words $(POWERUP_SEEDS)) seeds in $$((SECONDS - start)) s"; \
+	  test -z "$$failed" || { echo "power-up-reset: FAIL, seeds$$failed"; exit 1; }; \
+	  echo "power-up-reset: PASS"
+
+# A 1.3 copy whose transmitter ingest gate opens on in_valid alone must fail at least one seed,
+# and on a FAIL line of the bench rather than by a crash or a time-out.
+POWERUP_BAD = $(POWERUP_DIR)_bad
+
+power-up-reset-bad:
+	@rm -rf $(POWERUP_BAD) && mkdir -p $(POWERUP_BAD) && cp -r $(LP_SRC)/rtl $(POWERUP_BAD)/
+	@sed -i '/u_ingest_gate (/,/);/s/(in_valid || !rst_n)/(in_valid)/' $(POWERUP_BAD)/rtl/trk_link_tx.sv && \
+	  sed -n '/u_ingest_gate (/,/);/p' $(POWERUP_BAD)/rtl/trk_link_tx.sv | grep -q "(in_valid)," && \
+	  ! cmp -s $(LP_SRC)/rtl/trk_link_tx.sv $(POWERUP_BAD)/rtl/trk_link_tx.sv || \
+	  { echo "power-up-reset-bad: FAIL, the transmitter copy was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory power-up-reset POWERUP_DIR=$(POWERUP_BAD)/runs \
+	    POWERUP_RTL="$(addprefix $(POWERUP_BAD)/,$(SYNTH_RTL))"; then \
+	  echo "power-up-reset-bad: FAIL, every seed passed on the broken transmitter"; exit 1; \
+	fi; \
+	caught=$$(grep -l "^POWER_UP_RESET FAIL" $(POWERUP_BAD)/runs/seed_*.log | wc -l); \
+	test $$caught -gt 0 || { echo "power-up-reset-bad: FAIL, the runs failed for another reason"; exit 1; }; \
+	echo "power-up-reset-bad: PASS, $$caught of $(words $(POWERUP_SEEDS)) seeds failed on the broken transmitter"
