@@ -20,6 +20,8 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT      := $(BUILD)/$(DESIGN)/layout
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/layers.tcl flow/aging.tcl \
                $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/$(DESIGN)_*.sdc))
+# Settings that only the ECO stage of a layout reads on top of the flow's (release 1.3).
+FLOW_EXTRA  ?=
 
 export PLATFORM_DIR SRAM_DIR THREADS
 export SDC := $(LAYOUT_SDC)
@@ -56,7 +58,7 @@ $(eval $(call stage,detail_place,$(LAYOUT)/scan_stitch.odb flow/buffer_tree.tcl 
 $(eval $(call stage,cts,$(LAYOUT)/detail_place.odb flow/report.tcl flow/buffer_tree.tcl flow/sram_hold.tcl flow/sram_clock.tcl,IN_DB=$(LAYOUT)/detail_place.odb CORNERS="slow fast"))
 $(eval $(call stage,global_route,$(LAYOUT)/cts.odb flow/report.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/cts.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,route,$(LAYOUT)/global_route.odb flow/report.tcl,IN_DB=$(LAYOUT)/global_route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
-$(eval $(call stage,eco,$(LAYOUT)/route.odb $(LAYOUT)/route_rc.spef flow/report.tcl flow/scenes.tcl flow/sram_clock.tcl flow/trunk_access.tcl,IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(LAYOUT)/route_rc_slow.spef SPEF_FAST=$(LAYOUT)/route_rc_fast.spef OUT_DIR=$(LAYOUT)))
+$(eval $(call stage,eco,$(LAYOUT)/route.odb $(LAYOUT)/route_rc.spef flow/report.tcl flow/scenes.tcl flow/sram_clock.tcl flow/trunk_access.tcl $(FLOW_EXTRA),IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(LAYOUT)/route_rc_slow.spef SPEF_FAST=$(LAYOUT)/route_rc_fast.spef OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,final,$(LAYOUT)/eco.odb flow/report.tcl,IN_DB=$(LAYOUT)/eco.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 
 # EXTRACTION AND FINAL TIMING
@@ -147,7 +149,7 @@ HAND_OFF := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pg.v \
             $(DESIGN)_func.sdc $(DESIGN)_shift.sdc aging.tcl layers.tcl trunk_segments.txt
 
 .PHONY: views views-release views-run
-views: views-release eco1-views
+views: views-release eco1-views lp-views
 
 views-release: $(FINAL)/$(DESIGN).gds flow/views.tcl flow/aging.tcl flow/layers.tcl scripts/check_trunk_layers.py
 	@$(MAKE) --no-print-directory views-run
@@ -229,10 +231,13 @@ picture: $(FINAL)/$(DESIGN).gds
 # Included ahead of the sign-off targets, whose prerequisites name its layout.
 include eco/eco1.mk
 
+# RELEASE 1.3
+include lp/lp.mk
+
 # SIGN-OFF
-# Everything from the checkout to the GDS of both releases, then the sign-off command and the
-# project's own checks on each layout. Release 1.1 is the flow's own layout, and release 1.2 the
-# ECO on it (eco/eco1.mk). Each part runs whatever the others gave, and any failure fails the
+# Everything from the checkout to the GDS of all three releases, then the sign-off command and
+# the project's own checks on each layout. Release 1.1 is the flow's own layout, release 1.2 the
+# ECO on it (eco/eco1.mk), and release 1.3 the flow's layout of the patched copy (lp/lp.mk). Each part runs whatever the others gave, and any failure fails the
 # target. A whole run writes its own folders (WHOLE_OUT for the sign-off command, WHOLE_OWN for
 # the project's checks and the command's console log), empties them first, and reads a verdict
 # only from them. The command passes only on its SIGNOFF PASS line, since a partial run also
@@ -246,11 +251,12 @@ WHOLE_FINAL = $(FINAL)
 WHOLE_SCAN_LOG = $(LAYOUT)/scan_stitch.log
 
 .PHONY: signoff signoff-release whole-run
-signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).v
+signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).v lp-final
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-release || status=1; \
 	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
-	  if [ $$status -eq 0 ]; then echo "signoff: PASS, both releases"; else echo "signoff: FAIL"; fi; \
+	  $(MAKE) --no-print-directory lp-signoff || status=1; \
+	  if [ $$status -eq 0 ]; then echo "signoff: PASS, all three releases"; else echo "signoff: FAIL"; fi; \
 	  exit $$status
 
 signoff-release: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v

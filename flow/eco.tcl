@@ -15,13 +15,117 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+source [file join [file dirname [info script]] sram_clock.tcl]
+
+# EARLY LEAVES
+# Only where the flow's extra settings ask for it (release 1.3, flow/settings_lp.tcl). With most
+# registers behind clock gates, the tree builder balances the deep gated branches against the
+# free-running leaves near the root only coarsely, and on extracted wires those leaves clocked
+# their flops up to 0.66 ns ahead of the latest gated flops. A leaf whose latest flop lies more
+# than the window ahead of the clock's latest register gets buffers amid its flops, one for each
+# step of the gap. The read clocks of the 512-deep SRAMs and their capture flops keep their own
+# balance (below), so no leaf above them is delayed, and early SRAM clock pins of other ports get
+# their buffers alone.
+if {[info exists ::env(FLOW_EXTRA)] && $::env(FLOW_EXTRA) ne ""} {
+  source $::env(FLOW_EXTRA)
+}
+if {[info exists clock_leaf_window]} {
+  set_mode func_slow
+  # A net and the nets above it through single buffers, up to the first that branches.
+  proc chain_nets {net} {
+    set nets [list [$net getName]]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        return $nets
+      }
+      set net [[$driver findITerm A] getNet]
+      lappend nets [$net getName]
+      if {[llength [$net getITerms]] > 2} {
+        return $nets
+      }
+    }
+  }
+  set sram_leaves {}
+  set read_clocks {}
+  foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
+    lappend read_clocks [get_full_name [pin_named $cell [read_port $cell]_CLK]]
+    foreach pin [concat [pin_named $cell [read_port $cell]_CLK] [capture_clock_pins $cell]] {
+      lappend sram_leaves {*}[chain_nets [[sta::sta_to_db_pin $pin] getNet]]
+    }
+  }
+  set latest 0.0
+  set leaves [dict create]
+  set macro_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set arrival [clock_arrival $pin]
+    set latest [expr {max($latest, $arrival)}]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend macro_pins $pin $arrival
+    } elseif {![dict exists $leaves [$net getName]] || [dict get $leaves [$net getName]] < $arrival} {
+      dict set leaves [$net getName] $arrival
+    }
+  }
+  set added 0
+  dict for {name last} $leaves {
+    set gap [expr {$latest - $clock_leaf_window - $last}]
+    if {$gap <= 0.0 || $name in $sram_leaves} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+    set count [expr {min($clock_leaf_most, int(ceil($gap / $clock_leaf_step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [string map {. _ [ _ ] _} $name]_late_$index
+      insert_buffer -net $name -buffer_cell $clock_leaf_buffer -location $location \
+        -buffer_name $buffer -net_name ${buffer}_net
+      incr added
+    }
+  }
+  # Early SRAM clock pins other than a 512-deep macro's read clock get their buffers alone.
+  foreach {pin arrival} $macro_pins {
+    set gap [expr {$latest - $clock_leaf_window - $arrival}]
+    if {$gap <= 0.0 || [get_full_name $pin] in $read_clocks} {
+      continue
+    }
+    set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    set count [expr {min($clock_leaf_most, int(ceil($gap / $sram_clock_step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [string map {. _ / _} [get_full_name $pin]]_late_$index
+      insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pin -location $location \
+        -buffer_name $buffer -net_name ${buffer}_net
+      incr added
+    }
+  }
+  utl::report [format "early leaves: %d buffers, latest register %.3f ns, window %.3f ns" $added $latest $clock_leaf_window]
+}
 
 # SRAM LEAVES ON EXTRACTED WIRES
 # The tree step balanced each 512-deep SRAM against its capture flops on estimated wires, and
 # routing moved them up to 0.17 ns apart. Where the read clock lies more than half a buffer step
 # from the middle of its flops, one buffer goes in front of the macro's clock pin (macro early)
 # or in front of the root of its capture branch (macro late).
-source [file join [file dirname [info script]] sram_clock.tcl]
 foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
   set clock_pin [pin_named $cell [read_port $cell]_CLK]
   set arrivals [lsort -real [lmap pin [capture_clock_pins $cell] {clock_arrival $pin}]]
@@ -132,7 +236,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -first_net
 
 # TRUNK PIN ACCESS
 source [file join [file dirname [info script]] trunk_access.tcl]
-repair_trunk_access 3 $::env(OUT_DIR)/trunk_access_drc.rpt
+repair_trunk_access [expr {[info exists trunk_access_rounds] ? $trunk_access_rounds : 3}] $::env(OUT_DIR)/trunk_access_drc.rpt
 
 # FILL
 filler_placement $fill_cells
