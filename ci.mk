@@ -1,14 +1,16 @@
 # CONTINUOUS INTEGRATION
-# The steps run in three lanes side by side: the checks of each release's sources, and the flow
-# with what reads its netlist. Each step records PASS or FAIL in $(CI_DIR)/results with its time;
+# The steps run in five lanes side by side: the checks of each release's sources, and for
+# releases 1.1 and 1.3 the flow with what reads its netlist. Each step records PASS or FAIL in $(CI_DIR)/results with its time;
 # the summary counts them, and ci fails when any step failed or left no result. A lane's steps
 # run in order, and a step's log is printed only when it fails.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 5
-CI_LANES := sources sources-eco1 layout
+CI_LANES := sources sources-eco1 sources-lp layout layout-lp
 CI_LANE_sources := signoff-function
 CI_LANE_sources-eco1 := signoff-function-eco1
+CI_LANE_sources-lp := lp-bench lp-power-up-reset signoff-function-lp
 CI_LANE_layout := flow equivalence signoff-early scan-shift reset-xcheck link-restart
+CI_LANE_layout-lp := lp-flow lp-equivalence lp-equivalence-release12 lp-signoff-early
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
@@ -69,3 +71,33 @@ ci-step-scan-shift: $(LAYOUT)/scan_stitch.v
 ci-step-link-restart:
 	$(MAKE) --no-print-directory link-restart-test
 	$(MAKE) --no-print-directory link-restart-test-bad
+
+# RELEASE 1.3
+# The same bench as release 1.2 (and a changed copy that must fail), the reset from random starts
+# (and a broken copy that must fail), the sign-off checks of the 1.3 sources, the flow through global placement and stitching on the 1.3 copy with its checks,
+# its stitched netlist against the 1.3 RTL, the 1.3 RTL against the 1.2 RTL (and a broken copy
+# that must fail), and the early sign-off run.
+ci-step-lp-bench:
+	$(MAKE) --no-print-directory lp-bench-check
+	$(MAKE) --no-print-directory lp-bench-check-bad
+
+ci-step-lp-power-up-reset: lp-sources
+	$(MAKE) --no-print-directory power-up-reset
+	$(MAKE) --no-print-directory power-up-reset-bad
+
+ci-step-signoff-function-lp: lp-sources
+	signoff run signoff/$(LP).toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function-lp
+
+ci-step-lp-flow: lp-synth
+	$(LP_MAKE) ci-flow
+
+ci-step-lp-equivalence: lp-synth
+	$(LP_MAKE) ci-step-equivalence
+
+ci-step-lp-equivalence-release12:
+	$(MAKE) --no-print-directory lp-equivalence-release12
+	$(MAKE) --no-print-directory lp-equivalence-release12-bad
+
+ci-step-lp-signoff-early: lp-synth
+	$(LP_MAKE) $(LP_LAYOUT)/scan_stitch.odb
+	signoff run signoff/$(LP).toml --early $(LP_LAYOUT)/scan_stitch.def --out $(BUILD)/signoff/ci-early-lp
