@@ -10,6 +10,10 @@ before its RTL (R1 to R6). Release 1.2 built the fix of R1 and R2 as a functiona
 trunk-restart command (finish), and its specification had a review of its own by a reviewer who
 got only the requirements, the plan and the specification (E1 to E9, at the end of the table).
 E10 was found later by reasoning on the model. Its fix had the same kind of review (E11 to E13).
+Release 1.3's power plan and its RTL patch had a review of their own by a reviewer who got the
+requirements, the specification, the power record with its plan, and both RTL versions, and who
+looked for any cycle in which a port of 1.3 differs from 1.2 in the functional mode, in scan
+shift, after reset and through the trunk restart (P1 to P3, at the end of the table).
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -327,3 +331,34 @@ buffer manager cycle by cycle), both run by ``make model``.
      - The request counts and is acknowledged once the link is up, the request wins over the
        finish, and the late link acknowledges like any other. This is what the RTL did.
      - specification
+   * - P1
+     - Release 1.3's first patch: the transmitter's ingest gate opened on ``in_valid`` alone. Its
+       flops (``tail_q``, ``ingest_active``, ``ingest_words``) have an asynchronous reset but got
+       no clock edge during reset. Where the core reset synchronizer powers up at 0, the core
+       reset has no falling edge, the flops keep their power-up values, and after the reset a
+       disabled link reports phantom lost packets (``TX_LOST`` read 22 to 49 in simulation from
+       random starts) and the distributor's backlog goes wrong. Silicon is not affected, because
+       the flop's reset is level-sensitive.
+     - medium
+     - Every new gate in the link units opens during reset (``|| !rst_n``), as release 1.2's
+       gates do.
+     - ``make power-up-reset`` (fifteen random starts, passes on 1.3 and 1.2) and
+       ``power-up-reset-bad`` (the old enable fails 10 of 15 starts); unit proof of
+       ``trk_link`` with races held at the reset's end
+   * - P2
+     - The power plan's fix 4 held the store's read data still to calm the links' FIFO write
+       buses, but those buses carry the read data only on a store fill and the distributor's
+       data otherwise, so holding the read data saves nothing there.
+     - low
+     - The plan now counts the write bus held at zero when nothing is written, which the patch
+       does in the transmitter, and leaves the read data returning to zero.
+     - power split of release 1.3 (``runs/power.rst``)
+   * - P3
+     - The plan's fix 3, read literally ("the event that moves them"), would gate an event
+       amount by its event alone, so that a counter adds 1 every cycle after one event, and a
+       link timer by its run signal alone, so that a stopped timer keeps its count.
+     - low
+     - The rule is the event, or the register not yet back at its rest value. The patch's event
+       gates already add ``event_amount != 0``, and the timer stays ungated.
+     - unit proofs of ``trk_csr`` and ``trk_link``
+

@@ -110,7 +110,7 @@ lp-picture: lp-final
 	  IMAGE=runs/layout_lp.png $(OPENROAD) flow/picture.tcl > $(LP_LAYOUT)/picture.log 2>&1
 	@echo "picture: runs/layout_lp.png ($$(stat -c %s runs/layout_lp.png) bytes)"
 
-lp-signoff: lp-final $(LAYOUT)/scan_swap.odb
+lp-signoff: lp-final $(LAYOUT)/scan_swap.odb $(ECO1_FINAL)/$(DESIGN).gds
 	@$(LP_MAKE) whole-run WHOLE_OUT=$(BUILD)/signoff/whole_lp WHOLE_OWN=$(BUILD)/signoff/whole_lp_own \
 	  WHOLE_NAME=$(LP) WHOLE_TOML=signoff/$(LP).toml WHOLE_FINAL=$(LP_FINAL) WHOLE_SCAN_LOG=$(LP_LAYOUT)/scan_stitch.log \
 	  CHECK_START=$(LAYOUT)/scan_swap.def

@@ -527,9 +527,11 @@ cycle against 0.38 writes), but at 0.11 pJ a toggle that is about 0.1 mW a bank.
 Buses that toggle with no reader
 --------------------------------
 
+- The links' FIFO write buses reach the 2,048 D pins of every entry, which take 2.2 mW of
+  toggles. A bus carries the store's read data on a store fill and the distributor's data
+  otherwise, so every word that the distributor sends to any link toggles all four links' entries.
 - The store's read data (``u_store.rd_data``, 256 bits) returns to zero in every cycle without a
-  read. It feeds the links' FIFO write buses, whose 2,048 D pins take 2.2 mW of toggles, and it
-  is read only when its valid bit is set.
+  read, and is read only when its valid bit is set.
 - Each link's input word (``u_linkN.u_rx.word``, 128 flops in all) follows ``rx_data`` also when
   ``rx_valid`` is low (0.29 changes a cycle against 0.18 for the words taken).
 - The reorder banks' write data moves on cycles without a write (above).
@@ -558,16 +560,16 @@ Release 1.2 must lose 7.9 mW. The plan, ranked by estimated saving:
      - sign-off timing, skew and insertion delay checks
    * - 3. Gate free registers that load every cycle where an enable keeps their value exactly:
        a register that loads zero when nothing is valid takes ``valid || value != 0``; event
-       amounts, counters and backlog registers take the event that moves them.
+       amounts, counters and backlog registers take the event that moves them, or the register
+       not yet back at its rest value.
      - store read data, event amounts, distributor data and backlog, link timers
      - 2.5
      - as fix 1
-   * - 4. Hold data buses still between transfers where nothing reads them, so that the links'
-       FIFO write buses and the receive words stop toggling.
-     - store read data, link input words
+   * - 4. Hold the links' FIFO write buses at zero when no entry is written, so that the
+       distributor's data stops toggling the 2,048 entry D pins.
+     - link transmitters
      - 1.0
-     - equivalence at the ports (the registers' own values differ in cycles that nothing reads);
-       the locked bench
+     - equivalence with the 1.2 RTL; the locked bench
    * - 5. Size flops and buffers down within the slack that their paths keep, and fewer hold
        buffers where the tree brings clocks closer.
      - implementation

@@ -531,3 +531,75 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - n/a
      - 0
      - as ECO 8
+
+Release 1.3 layout runs
+-----------------------
+
+Each row is one build of the release 1.3 copy with the release flow (``lp/lp.mk``), named LP and
+numbered in order. Power is the sign-off command's figure on the bench's workload at the typical
+corner (``signoff run ... --only power``); slack is the flow's final report as above; skew and the
+SRAM capture skew are the own checks on the final layout. Runs 1 and 2 used 4 threads, the rest 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 9 9 9 14 21
+
+   * - Run
+     - What changed
+     - Power (mW)
+     - WNS (ns)
+     - Hold (ns)
+     - Skew, SRAM skew (ns)
+     - Decided
+   * - LP 1
+     - release 1.2's RTL (empty 1.3 patch) rebuilt from synthesis, 6.5 minutes to GDS
+     - 61.59
+     - +0.063
+     - +0.089
+     - not run
+     - a new build of 1.2 draws what ECO run 8 draws (61.87): the layout alone saves nothing
+   * - LP 2
+     - gates of the link units only
+     - 53.63
+     - +0.056
+     - +0.092
+     - not run
+     - the links alone meet 54.0 mW; the other units' gates give the margin
+   * - LP 3
+     - the whole first patch (link, resequencer, store, distributor, CSR, AXI slave, restart, top)
+     - 46.23
+     - +0.053
+     - +0.087
+     - 0.663, 0.072
+     - skew over 0.6 ns: free leaves near the root 0.66 ns ahead of the deepest gated flops
+   * - LP 4
+     - ECO stage: buffers in front of leaves over 0.45 ns early, up to three each
+     - not run
+     - n/a
+     - n/a
+     - n/a
+     - 640 buffers; the ECO stage stopped on 4 overlapping cells and 28 router markers
+   * - LP 5
+     - window 0.5 ns, at most two buffers, placed amid the leaf's flops
+     - not run
+     - +0.062
+     - +0.086
+     - 0.523, 0.221
+     - skew met, but buffers on SRAM clock leaves broke the capture skew, and two trunk jogs stayed
+   * - LP 6
+     - SRAM clock leaves left out, six rounds of trunk pin access
+     - not run
+     - +0.054
+     - +0.086
+     - 0.604, 0.072
+     - the earliest sinks are now SRAM write clocks left out with the read clocks
+   * - LP 9
+     - only the 512-deep read clocks, their capture flops and the leaves above them left out;
+       other early SRAM clock pins buffered alone (LP 7 and 8 on the way: a leaf above a read
+       clock's delay chain was delayed and broke capture skew by 0.024 ns)
+     - not run
+     - +0.098
+     - +0.096
+     - 0.494, 0.087
+     - every own check passes; the flow of the release
+
