@@ -349,3 +349,236 @@ all 12 bench runs (3 to 123 such errors a run), and whole run 10 killed 94. Its 
 and 104, the second being mutant 103 of the release (``~a_push`` stuck at 1 in the buffer
 manager) on the same line of the patched copy. The patch leaves that unit unchanged, so the proof
 of 103 applies to it; the proof was not run again on the patched copy.
+
+Release 1.3 survivors
+---------------------
+
+The mutant check on the release 1.3 sources (the patched copy in ``build/srio_trunk_lp/src``)
+caught 27 of 30 mutants over all modules and 18 of 20 in the control logic, so it passed its
+bars. It set aside 18, 30 and 93 by its own rule and left five survivors, all in files
+that the 1.3 patch changes. Line numbers below are those of the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 24 14 34
+
+   * - Mutant
+     - Place
+     - Change
+     - Answer
+     - Why no output shows it
+   * - 2
+     - ``trk_link_rx``, line 183, link 2
+     - ``packet_active`` stuck at 1 in ``!packet_active`` of ``control_word``, a clock-gate enable
+     - caught by a new bench
+     - (caught)
+   * - 16
+     - ``srio_trunk``, line 195
+     - ``egress_valid`` loses its reset
+     - open
+     - The register is equal outside the core reset (proved on a unit). Inside the reset it can
+       still hold a 1 until the first gated edge, which writes one more word into the retry store.
+   * - 23
+     - ``trk_link_tx``, line 472, link 1
+     - ``took_response`` loses its reset
+     - proved equivalent on a unit
+     - The gate opens while the register is 1, so the first edge of the reset loads 0. The only
+       reader, the restart controller, is in reset until then.
+   * - 103
+     - ``trk_line_assembler``, line 389, assembler 2
+     - ``spare_take`` stuck at 1 in the load of ``first_block``
+     - open
+     - ``first_block`` is read only for the descriptor of a bad packet. A first line gives that
+       descriptor only while ``written_blocks`` is not 0, which no receiver's marks allow.
+   * - 106
+     - ``trk_buffer_manager``, line 173
+     - ``~a_push`` stuck at 1 in ``b_push``
+     - proved equivalent, with a memory model
+     - as mutant 102 of whole run 3
+
+Note that 103 is a new mutant. It is not the buffer manager's ``~a_push`` of the earlier
+records, which is 106 in this draw.
+
+Link 2 word outside a packet (2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.3 patch gates the receiver's control registers with ``control_word``, which is high for
+every symbol, for a data word outside a packet and for the first two and the 71st word of a
+packet. The mutant drops the second term. A data word that arrives after a packet has ended
+with more than one word counted then leaves the gate shut, and the receiver never sees the
+error. The interface answers such a word with packet-not-accepted, cause 5, and moves to
+input-error-stopped. The bench runs no case of it, because its link partner sends data words
+only inside packets.
+
+``tests/cases/link_stray_word_tb.sv`` is a bench top of its own. It enables link 2, sends a
+start-of-packet, three data words and a stomp, and then one more data word. ``RX_ERRORS`` of
+link 2 must read 0 after the stomp and 1 after the word, and link 2 must send exactly one
+packet-not-accepted(0, 5). It runs in 212 cycles. The configuration of release 1.3 takes it as:
+
+::
+
+  [[extra_bench]]
+  top = "link_stray_word_tb"
+  files = ["tests/cases/link_stray_word_tb.sv"]
+  plusargs = ["+seed=1"]
+
+We built it in Verilator with the options of the bench check, once on the patched RTL and once
+on the mutated netlist of the mutant check. It passes on the RTL (also from three random
+starts) and on the netlist with no mutant, and fails with mutant 2::
+
+  ERROR 1 at cycle 206: data word after a stomp on link 2: RX_ERRORS reads 00000000, expected 1
+  ERROR 2 at cycle 206: data word after a stomp on link 2: 0 packet-not-accepted(0, 5) sent, expected 1
+  BENCH FAIL
+
+Mutants 16, 23, 103 and 106 pass it, as expected. The sign-off command itself has not yet run
+the new bench.
+
+Proofs on the patched copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/prove_mutant.sh`` takes the patched sources with
+``PROVE_DESIGN=build/srio_trunk_lp/src/design.json``. It needed three changes for these
+proofs, and every run below used the changed script:
+
+* The 1.3 buffer manager has a ``scan_en`` input, which the ``free_list`` wrapper now passes.
+  Scan enable is held at 0 there too.
+* ``PROVE_EDITS`` names a file of further edits of the same source. A lost reset in the mutant
+  check leaves a flop that still loads its D input at every edge of its gated clock, reset or
+  not. Deleting the reset assignment, as for mutant 15, makes a flop that holds through the
+  reset, which is a different and larger change. The faithful form moves the register into a
+  block of its own without reset, which takes three edits.
+* New wrappers: ``masked_desc``, ``link_line``, ``tx_restart``, ``tx_masked`` and
+  ``egress_register`` (below).
+
+A wrapper whose units see a reset input directly lets the checker drop the reset between two
+edges, and a register that lost its reset then keeps its old value through it. The core reset
+of the trunk leaves the last flop of the reset chain, so it falls and rises just after an edge
+and holds over at least one edge. The new reset wrappers therefore drive their units' reset
+from one flop on ``rst_n``. We checked that the checker explores resets in mid-run: a one-flop
+module whose async reset is made synchronous differs.
+
+Mutant 106 is the 1.2 proof again on the changed module::
+
+  PROVE_WRAPPER=free_list tools/prove_mutant.sh WORK trk_buffer_manager \
+    build/srio_trunk_lp/src/rtl/trk_buffer_manager.sv 173 "~a_push" "1'b1"
+
+  (equivalence checker: equivalent, exit 0)
+  prove_mutant: PASS, trk_buffer_manager with the mutation is equivalent
+
+Its control, ``~b_read`` stuck at 1 on the same line, differs (exit 1). The caveat on a
+same-address write on both ports of the SRAM still applies.
+
+Egress valid (16)
+~~~~~~~~~~~~~~~~~
+
+``egress_valid`` has three readers: the write enable of the retry store, the distributor-idle
+input of the restart controller and its own gate enable. The gate opens while the core reset is
+low, so the mutant loads ``dist_valid``, which is 0 in reset, at the first edge of every reset.
+Between the fall of the core reset and that edge it keeps the value of the last cycle. The
+``egress_register`` wrapper holds the top's register statement with its gate, the distributor's
+``dist_valid`` register in front of it and the reset flop, and shows ``egress_valid`` only
+while the core reset is high::
+
+  PROVE_WRAPPER=egress_register PROVE_EDITS=tools/mutant_edits_16.txt tools/prove_mutant.sh WORK srio_trunk \
+    wrapper.sv 31 "egress_valid      <= 1'b0;" ""
+
+  (equivalence checker: equivalent, exit 0; 2 ticks of clk with rst_n at 0, scan_en held at 0)
+  prove_mutant: PASS, srio_trunk with the mutation is equivalent
+
+with ``tools/mutant_edits_16.txt``::
+
+  34	egress_valid <= dist_valid;	
+  29	always_ff @(posedge egress_valid_clk or negedge core_rst_n)	always_ff @(posedge egress_valid_clk)\n    egress_valid <= dist_valid;\n\n  always_ff @(posedge egress_valid_clk or negedge core_rst_n)
+
+The wrapper with the register loaded with 1 in place of ``dist_valid`` differs (exit 1).
+
+This leaves the edge inside the reset. When the core reset falls in the cycle after a beat, the
+mutant still writes that beat's 128 bits into the retry store, at the row that the beat would
+have taken. The restart controller is in reset then, so its input does not count. After the
+reset every link starts with an empty table and reads only rows that a packet wrote after the
+reset, so we expect no output to show the extra write. That step is not proved: a proof on the
+whole trunk with the store macros gave no answer for mutant 15, and the macros' pins differ
+here by construction. Mutant 16 therefore stays open. The bench's core reset run did not catch
+it.
+
+Took response (23)
+~~~~~~~~~~~~~~~~~~
+
+``took_response`` is link 1's ``got_response`` to the restart controller. Its gate opens while it
+is 1, so the mutant loads ``got_response`` at the first edge of a reset, and that is 0 because
+``wait_response`` is reset. The controller reads nothing else of it, its outputs all come from
+registers, and those registers stay at their reset values while the core reset is low.
+
+The ``tx_masked`` wrapper holds link 1's transmitter behind the reset flop and shows
+``took_response`` only while the core reset is high. Every other output of the transmitter is
+compared as it is::
+
+  PROVE_WRAPPER=tx_masked PROVE_EDITS=tools/mutant_edits_23.txt tools/prove_mutant.sh WORK trk_link_tx \
+    build/srio_trunk_lp/src/rtl/trk_link_tx.sv 482 "took_response   <= 1'b0;" ""
+
+  (equivalence checker: equivalent, exit 0; 2 ticks of clk with rst_n at 0, scan_en held at 0)
+  prove_mutant: PASS, trk_link_tx with the mutation is equivalent
+
+with ``tools/mutant_edits_23.txt``::
+
+  519	took_response <= got_response;	
+  472	always_ff @(posedge control_clk or negedge rst_n) begin	always_ff @(posedge control_clk)\n    took_response <= got_response;\n\n  always_ff @(posedge control_clk or negedge rst_n) begin
+
+The same wrapper with the register loaded with 1 in place of ``got_response`` differs (exit 1).
+A first try on the ``tx_restart`` wrapper, which joins the restart controller to the
+transmitter but still took the reset straight from ``rst_n``, differed at ``send_request`` of
+link 1. There the checker had dropped the reset between two edges, so the stale 1 survived it
+and asked for a trunk-restart request after the reset. The core reset cannot do that in
+functional mode. In test mode the core reset follows the pin directly, but ``test_mode`` is held
+at 0 in every functional run.
+
+The ``tx_restart`` wrapper with the reset flop, which needs no masking, gave no answer within
+900 s (exit 2). The proof of 23 therefore rests on the masking above, which stands for the
+restart controller's reset.
+
+Line writer's first block (103)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutation is given so that only ``first_block`` takes the stuck condition, as in the mutant
+check. ``current_block`` still loads only with ``spare_take``::
+
+  "if (spare_take) begin" -> "if (oldest_first) first_block <= spare_block; if (spare_take) begin"
+
+With the mutation, ``first_block`` follows ``spare_block`` while the oldest line is the first of
+its packet, and not only when that line takes its spare. It is read in ``cand_desc_data`` of a
+bad packet alone, and the descriptor queues take that word only with ``grant & cand_desc``.
+
+On the assembler alone (``masked_line``, and ``masked_desc`` with the descriptor word masked
+as the queues take it), the checker finds a difference at ``cand_desc_data``. Its inputs are
+free there, so they include mark sequences that no receiver sends. The ``link_line`` wrapper
+puts link 2's receiver and the top's ingress registers in front of the assembler, so that only
+real sequences reach it. On that unit the checker found no relation between the registers
+within 900 s, both with unset registers ``fixed`` and with ``chosen_after_reset``, nor within
+1,200 s on four threads under ``fixed`` (exit 2 in all three runs).
+
+From the RTL, a first line takes the bad-packet descriptor only when ``written_blocks`` is not
+0, and ``written_blocks`` goes to 0 with the grant of every packet's end line, which leaves
+before the next packet's first line. A receiver ends every packet that it started, so we expect
+no output to show the change. No proof backs this yet, and no test can catch the mutant if the
+argument holds. Mutant 103 therefore stays open.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Run
+     - All modules
+     - Control logic
+     - Survivors
+   * - mutant check of the 1.3 sources
+     - 27 of 30
+     - 18 of 20
+     - 2, 16, 23, 103, 106
+
+With the new bench, mutant 2 should be caught as well, which would give 28 of 30. The mutant
+check has not been run again with it. Of the other four, 23 and 106 are proved equivalent and
+16 and 103 stay open. Sign-off reads no proof, so all four still count as survivors in its
+figures.

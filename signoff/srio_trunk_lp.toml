@@ -105,6 +105,14 @@ names = ["link0_tx_k[0]", "link0_tx_k[1]", "link0_tx_k[2]", "link1_tx_k[0]", "li
 reason = "a control symbol's delimiter is character 0, so a link word carries k = 4'b1000 or 4'b0000 and bits 2:0 are always 0 (Lenzspitze-TRK interface, Link words and control symbols)"
 
 
+# EXTRA BENCHES
+# A data word after a packet has ended must be answered as the interface says; the locked bench's
+# link partner sends none, and mutant 2 of release 1.3 survived it (runs/mutants.rst).
+[[extra_bench]]
+top = "link_stray_word_tb"
+files = ["tests/cases/link_stray_word_tb.sv"]
+plusargs = ["+seed=1"]
+
 # POWER
 # Release 1.3 exists to draw less power than release 1.2 (61.9 mW in whole run 11) on the same
 # workload at the typical corner, with the command's own power settings.
