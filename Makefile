@@ -180,7 +180,10 @@ views-run:
 	  done; \
 	  test $$missing -eq 0 || { echo "views: FAIL"; exit 1; }
 	@cd $(VIEWS) && if [ "$(VIEW_NAME)" != "$(DESIGN)" ]; then \
-	  for view in $(HAND_OFF); do mv $$view $$(echo $$view | sed 's/^$(DESIGN)/$(VIEW_NAME)/'); done; \
+	  for view in $(HAND_OFF); do \
+	    renamed=$$(echo $$view | sed 's/^$(DESIGN)/$(VIEW_NAME)/'); \
+	    test "$$renamed" = "$$view" || mv $$view $$renamed || exit 1; \
+	  done; \
 	  fi
 	@cd $(VIEWS) && ls -l $(subst $(DESIGN),$(VIEW_NAME),$(HAND_OFF)) | awk '{print "views: " $$5 " " $$9}'
 	@echo "views: PASS, $(words $(HAND_OFF)) items in $(VIEWS)"
