@@ -354,15 +354,44 @@ at the typical corner with extracted parasitics. It passed all four items.
 
 The activity comes from a run without cell delays, so glitch power is left out.
 
+Release 1.3
+-----------
+
+Release 1.3 has exactly release 1.2's function at lower power, and replaces it pin for pin: the
+same outline, ports, pins and pin order, the same supply pins and TopMetal1 grid, and the same
+``ID`` (0x5254_0101), so software cannot tell the two apart. Its RTL gates the clocks of the
+registers that release 1.2 clocked on every cycle, with each gate open in reset and in scan
+shift, and is proved equal to release 1.2's RTL at the ports. It is a new layout, so its
+netlist, parasitics and timing views are its own and the chip's timing must be run again with
+them. Scan has the same 16 chains on the same ports; the order of flops along a chain follows the
+new placement, as it does in any layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - power, sustained workload, typical corner
+     - 61.9 mW
+     - 46.6 mW
+   * - power, all links up and idle (own measurement)
+     - 32.2 mW
+     - 13.9 mW
+
+The figures of release 1.3 come from layout run LP 9, built again unchanged in whole run 12
+(``runs/power.rst``, Release 1.3).
+
 Hand-off files
 --------------
 
-``make views`` writes the items of both releases and fails when one is missing or empty: those of
-release 1.1 into ``build/srio_trunk/views`` and those of release 1.2, the ECO layout, into
+``make views`` writes the items of all three releases and fails when one is missing or empty:
+those of release 1.1 into ``build/srio_trunk/views``, those of release 1.2, the ECO layout, into
 ``build/srio_trunk_eco1/views`` under names that begin with ``srio_trunk_eco1`` in place of
-``srio_trunk`` (``srio_trunk_eco1.gds``, ``srio_trunk_eco1_slow.lib`` and so on). The cell and its
-ports keep the name ``srio_trunk`` in both, and the pins, their order and the outline are the same,
-so the chip takes release 1.2 in place of 1.1 without other change. Session logs go to ``logs``.
+``srio_trunk`` (``srio_trunk_eco1.gds``, ``srio_trunk_eco1_slow.lib`` and so on), and those of
+release 1.3 into ``build/srio_trunk_lp/views`` under names that begin with ``srio_trunk_lp``. The cell and its
+ports keep the name ``srio_trunk`` in all three, and the pins, their order and the outline are the
+same, so the chip takes release 1.2 or 1.3 in place of 1.1 without other change. Session logs go to ``logs``.
 Each timing view is written in a session of its own corner. Release 1.1's views were written in
 the clean checkout of whole run 7 (``views: PASS, 15 items``).
 

@@ -592,3 +592,53 @@ meet it if they deliver three quarters of their estimate. We leave out:
 
 The plan's review, with each fault's failing case, fix and covering test, is in
 ``doc/design_review.rst`` (Release 1.3).
+
+Release 1.3
+-----------
+
+The patch (``lp/lp.patch``) gates 3,018 of the 3,883 free-running flops through 123 new gates,
+and holds the links' FIFO write buses at zero when nothing is written. Layout run LP 9 and the
+layout of whole run 12 come from the same sources and flow, and their sign-off power runs split
+as below (mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.2
+     - release 1.3
+   * - flops
+     - 27.59
+     - 15.81
+   * - clock gates
+     - 0.79
+     - 1.16
+   * - clock buffers
+     - 11.46
+     - 8.62
+   * - other logic and hold cells
+     - 10.48
+     - 9.44
+   * - SRAMs
+     - 11.56
+     - 11.56
+   * - total
+     - 61.87
+     - 46.60
+
+The free-running tree of ``clk`` falls from 697 buffers and 9.79 mW to 329 buffers and 5.42 mW,
+and the clock power spent on holding flops from 17.4 mW to 6.3 mW. The registers that still hold
+most under a running clock are the store's SRAM capture flops (1.0 mW, left free on purpose),
+the distributor's output data, the receivers' input words (0.4 mW each, which no exact enable
+covers) and the links' output and skid registers (0.35 mW each). The free flops' D pins still
+take 4.5 mW of toggles, of which the line registers take 1.0 mW.
+
+With every link up and no traffic (``make idle-power``, 3,000 cycles of the idle bench on the
+same layouts), release 1.2 draws 32.2 mW (clock network 11.4, flops 20.8) and release 1.3
+13.9 mW (clock network 7.4, flops 6.4). The idle figure has no limit.
+
+Release 1.3's synthesized netlist has 61,467 cells, 739 more than release 1.2's 60,728, within
+the locked ceiling of 62,000. Its own start in the frozen outline is 54.10 % utilization, 0.34
+points above release 1.1's start at RTL freeze (53.76 %), which stays the figure that the
+outline was sized for and that the own utilization check reads for every release.
+
