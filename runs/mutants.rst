@@ -554,7 +554,9 @@ free there, so they include mark sequences that no receiver sends. The ``link_li
 puts link 2's receiver and the top's ingress registers in front of the assembler, so that only
 real sequences reach it. On that unit the checker found no relation between the registers
 within 900 s, both with unset registers ``fixed`` and with ``chosen_after_reset``, nor within
-1,200 s on four threads under ``fixed`` (exit 2 in all three runs).
+1,200 s on four threads under ``fixed`` (exit 2 in all three runs). A last run with a wall budget
+of 3,600 s on four threads under ``fixed`` ended the same way after its search for a relation
+used up 2,248 s (exit 2).
 
 From the RTL, a first line takes the bad-packet descriptor only when ``written_blocks`` is not
 0, and ``written_blocks`` goes to 0 with the grant of every packet's end line, which leaves

@@ -522,6 +522,15 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - as ECO 8
+   * - whole 12
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit a029559: layout run 37, ECO run 8 and release 1.3's layout (LP 10) rebuilt, all three configurations, 91 minutes
+     - sign-off, SIGNOFF PASS on srio_trunk (28 passed), srio_trunk_eco1 (29) and srio_trunk_lp (29); own checks, scan shift and reset check PASS on all three; exit 0; 1.3's figures recorded
+     - +0.063, +0.063 and +0.099
+     - 0
+     - +0.050, +0.096 and +0.096
+     - 0
+     - 0
+     - as run 37, ECO 8 and LP 10
    * - extra DRC 1.2
      - kit's extra DRC rules on ECO run 8 of whole run 11 (same GDS file as the release check), ``signoff run ... --only drc`` with ``[decks] extra_rules = true`` in a copy of the configuration, 17,012 s
      - DRC, PASS (862 rules, 272 of them extra; 0 markers)
@@ -602,4 +611,12 @@ SRAM capture skew are the own checks on the final layout. Runs 1 and 2 used 4 th
      - +0.096
      - 0.494, 0.087
      - every own check passes; the flow of the release
+   * - LP 10
+     - the committed sources and flow of commit 576035c, in a build folder of its own; the DEF is
+       byte for byte LP 9's, and whole run 12 built the same DEF again
+     - 46.60 (LP 9's run)
+     - +0.098 (+0.099 at sign-off)
+     - +0.096 (+0.096 at sign-off)
+     - 0.494, 0.087
+     - the layout of release 1.3; idle power 13.9 mW (``make idle-power``)
 

@@ -39,3 +39,23 @@ srio_trunk_eco1,setup_slack_ns,0.062562
 srio_trunk_eco1,synth_cells,60728
 srio_trunk_eco1,timed_endpoints,61520
 srio_trunk_eco1,wire_length_um,6.26853e+06
+srio_trunk_lp,bench_fabric_in_pct,100
+srio_trunk_lp,bench_fabric_out_pct,100
+srio_trunk_lp,bench_link_tx_pct,100
+srio_trunk_lp,bench_rx_latency_cycles,7
+srio_trunk_lp,bench_rx_link_wait_cycles,88
+srio_trunk_lp,bench_tx_latency_cycles,4
+srio_trunk_lp,cell_area_um2,1.52668e+06
+srio_trunk_lp,core_area_um2,4.88733e+06
+srio_trunk_lp,die_area_um2,4.98407e+06
+srio_trunk_lp,die_aspect_ratio,1.29999
+srio_trunk_lp,excepted_endpoints,10
+srio_trunk_lp,exceptions,6
+srio_trunk_lp,hold_slack_ns,0.095975
+srio_trunk_lp,max_delays_ns,4.2
+srio_trunk_lp,period_ns,8.474
+srio_trunk_lp,power_mw,46.5965
+srio_trunk_lp,setup_slack_ns,0.099387
+srio_trunk_lp,synth_cells,61774
+srio_trunk_lp,timed_endpoints,61790
+srio_trunk_lp,wire_length_um,6.0195e+06

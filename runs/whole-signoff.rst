@@ -476,3 +476,41 @@ naming the failed part:
    RESET XCHECK PASS: 13 control outputs known in every cycle after reset
    whole run srio_trunk_eco1: FAIL: own-checks
    make: *** [eco/eco1.mk:145: eco1-signoff] Error 2
+
+Whole run 12: all three releases
+--------------------------------
+
+Whole run 12 is the first ``make signoff SIGNOFF_FLAGS=--record`` with release 1.3 in it. It ran
+in a clean clone of commit a029559 with an empty ``build/`` link and an empty home folder, and
+rebuilt layout run 37, ECO run 8 and release 1.3's layout from the checkout. Release 1.3's final
+DEF is byte for byte that of layout runs LP 9 and LP 10. The target exited 0 after 91 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS srio_trunk: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   whole run srio_trunk: PASS
+   SIGNOFF PASS srio_trunk_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   whole run srio_trunk_eco1: PASS
+   PASS  frozen       6 of 6 items passed, 359 s
+   PASS  power        4 of 4 items passed, 1121 s
+   PASS  goals        10 of 10 items passed, 0 s
+   figures: ... power_mw=46.596 period_ns=8.474 setup_slack_ns=0.099387 hold_slack_ns=0.095975 ...
+   SIGNOFF PASS srio_trunk_lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   check_clock_tree: PASS core_clk skew 0.494 ns insertion 2.317 ns, axi_clk skew 0.041 ns insertion 1.995 ns (limits 0.6 and 3.0 ns)
+   check_macro_skew: PASS 8 macros, worst skew to a capture flop 0.087 ns (limit 0.15 ns)
+   check_trunk_layers: PASS 1141 trunk nets, 7890 segments (Metal4 83375 um, Metal5 119055 um), 0 off Metal4/Metal5, ...
+   check_utilization: PASS start 53.76 % (target 53.0 +- 1.0), final 59.00 %, ...
+   scan_shift: PASS
+   RESET XCHECK PASS: 13 control outputs known in every cycle after reset
+   whole run srio_trunk_lp: PASS
+   signoff: PASS, all three releases
+
+Releases 1.1 and 1.2 gave the figures of whole run 11 again. The record wrote release 1.3's 20
+figures to ``runs/signoff.csv`` and left the other two releases' rows unchanged. The clone lay
+outside the project's parent folder, where the command finds no locked limits, so ``lock`` was
+not applicable in this run; ``signoff lock`` and ``signoff run ... --only lock`` of all three
+configurations in a checkout of the same commit passed (``LOCK PASS``, 8 locked files equal).
+
+Release 1.3's mutant check caught mutant 2 with the new extra bench (``runs/mutants.rst``) and
+left 16, 23, 103 and 106 as survivors. Its goal of at most 54.0 mW holds with 7.4 mW to spare.
+

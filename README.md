@@ -5,17 +5,19 @@ one 10 Gb/s trunk toward the sister switch, with a distributor that spreads each
 and an egress resequencer that puts the packets back into per-flow order. It is built in IHP SG13G2
 at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life grade.
 
-| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) |
-|---|---|
-| ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) |
+| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) |
+|---|---|---|
+| ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) | ![release 1.3 layout](runs/layout_lp.png) |
 
-**Status: releases 1.1 and 1.2 are signed off and released.** Whole run 11, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 871dfea with an empty `build/` link,
-rebuilt layout run 37 and ECO run 8 and exited 0 after 64 minutes, with SIGNOFF PASS on
-`srio_trunk` (29 passed) and on `srio_trunk_eco1` (30 passed), and every own check, the scan
-shift through all 16 chains and the four-state reset check passing on both layouts. The release
-check of 1.2 followed on that ECO layout and gave SIGNOFF PASS with 31 passed
-(`runs/whole-signoff.rst`).
+**Status: releases 1.1 and 1.2 are signed off and released. Release 1.3, the same function at
+46.6 mW against 61.9 mW, is signed off but not yet released.** Whole run 12, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit a029559 with an empty `build/` link,
+rebuilt layout run 37, ECO run 8 and layout run LP 10 and exited 0 after 91 minutes, with
+SIGNOFF PASS on `srio_trunk` (28 passed), `srio_trunk_eco1` (29 passed) and `srio_trunk_lp`
+(29 passed), and every own check, the scan shift through all 16 chains and the four-state reset
+check passing on all three layouts (`runs/whole-signoff.rst`). Release 1.3's release check, hand-off views and the kit's extra DRC
+rules on its layout are still to run, in one session from a clean checkout, so that the extra
+rules (about 4.7 hours on one core) finish on the release check's own GDS.
 
 ## Releases
 
@@ -27,6 +29,7 @@ the release's layout with `make`, the layout run, the whole sign-off run and the
 | 1.0 | 0c81fbb | layout run 32 | whole run 5 (SIGNOFF PASS; own trunk-layer check failed) | SIGNOFF PASS, 30 passed, 55 min |
 | 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
 | 1.2 | 532590a | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS), again in whole run 11 at commit 871dfea | SIGNOFF PASS, 31 passed, 20 min (own checks PASS in the same run) |
+| 1.3 | not released | layout run LP 10 | whole run 12 at commit a029559 (SIGNOFF PASS on all three configurations, own checks PASS) | not yet run |
 
 ## Targets and results
 
@@ -91,12 +94,58 @@ gives the cause. The locked ceiling of 62,000 cells holds.
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: review E12 and E5 (below), and the kit's extra DRC rules on release 1.1's layout, which
-  have never run to the end (release 1.1 section). Review E10, E11 and mutant 94 are closed in release 1.2
+- Open: the release of 1.3 (release check, views and the kit's extra DRC rules on its layout),
+  mutants 16 and 103 of the 1.3 sources (release 1.3 section), review E12 and E5 (below), and the
+  kit's extra DRC rules on release 1.1's layout, which have never run to the end (release 1.1
+  section). Review E10, E11 and mutant 94 are closed in release 1.2
   (`doc/design_review.rst`, `runs/mutants.rst`). The model's reset of both ends runs on one link
   only, and it cannot hold E10 (`model/README.rst`). `signoff/pending` is empty: no sign-off item
   or own check is open.
 - The block is one level, so flat timing across a hierarchy does not apply.
+
+## Release 1.3
+
+Release 1.3 is a new implementation of exactly release 1.2's function, for chip integration to
+put in place of 1.2 unchanged: the same outline, ports, pins, pin order and `ID` (0x5254_0101),
+at 46.6 mW on the sustained workload against 61.9 mW (`doc/integration.rst`, Release 1.3). The
+power record (`runs/power.rst`) split 1.2's power by unit and cause: 3,883 flops with a
+free-running clock changed in under 5% of the cycles and cost 19.5 mW, and the free-running clock
+tree that served them 9.8 mW, while every SRAM access served the function. `lp/lp.patch`, applied
+after `eco/eco1.patch` to a copy of the frozen sources, gates 3,018 of those flops through 123 new
+`trk_clock_gate` instances, each enable the register's own load condition or a condition that
+covers every change, and each gate open in reset and in scan shift. The bench is 1.2's, unchanged
+(`make lp-bench-check`), and `lp/lp.mk` builds the copy with the release flow in
+`build/srio_trunk_lp`. Its ECO stage alone delays the free-running leaves that the gated tree
+left early (`flow/settings_lp.tcl`).
+
+Figures of release 1.2 from whole run 11 and of release 1.3 from whole run 12 and the own checks
+on its layout (LP 10); power by group from `make power-split` on each run's power check:
+
+| figure | release 1.2 | release 1.3 |
+|---|---|---|
+| power, workload, typical | 61.9 mW | 46.6 mW (goal at most 54.0) |
+| flops, gates, clock buffers | 27.6, 0.8, 11.5 mW | 15.8, 1.2, 8.6 mW |
+| other logic and hold cells, SRAMs | 10.5, 11.6 mW | 9.4, 11.6 mW |
+| idle, all links up (`make idle-power`, reported only) | 32.2 mW | 13.9 mW |
+| setup, func, slow; hold, func, fast | +0.063 ns; +0.096 ns | +0.099 ns; +0.096 ns |
+| cell area, utilization after routing | 1.539 mm2, 59.25% | 1.527 mm2, 59.00% |
+| synthesized cells (ceiling 62,000) | 60,728 | 61,774 |
+| core clock skew, insertion | 0.432 ns, 2.222 ns | 0.494 ns, 2.317 ns |
+| SRAM to capture flop skew | 0.089 ns | 0.087 ns |
+| clock trunks on Metal4/Metal5, double width | 741 nets, 6,615 segments | 1,141 nets, 7,890 segments |
+| scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
+
+The 1.3 RTL is proved equal to the 1.2 RTL at the ports, a clock gate counted as a load enable,
+unit by unit and at the top with the units as black boxes (`make lp-equivalence-release12`, with a
+broken copy that must fail). A proof of the whole found no relation between the registers, and
+the register-by-register form stops on the new gate cells, which have no partner in 1.2; that each
+register keeps its 1.2 value rests on its enable, which the proofs' register pairing by name
+checks where it can. The review of the plan and patch (P1 to P3 in `doc/design_review.rst`)
+found one fault, gates that stayed shut during a reset with no falling edge, now fixed and
+covered by `make power-up-reset`. Of the mutant check's five survivors in changed RTL, a new bench
+kills one, two are proved equivalent and two (16 and 103) stay open with an argument from the RTL
+(`runs/mutants.rst`). Release 1.3's own netlist starts at 54.10% of the frozen core; the own
+utilization check reads the start of RTL freeze, 53.76%, for every release.
 
 ## Release 1.2
 
@@ -186,12 +235,15 @@ about four hours when this record was written, so its result is not known.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks, equivalence of that netlist, the early sign-off run, the four-state reset check, the scan shift check and the link restart unit test, each with its failing run, in three lanes side by side |
+| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1 and 1.3, equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, and for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, each with its failing run, in five lanes side by side (18 minutes in a clean clone) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing and the ECO stage, and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
-| `make signoff` | from a clean checkout to the GDS of both releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release` and `eco1-signoff` run one release each). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
+| `make signoff` | from a clean checkout to the GDS of all three releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release`, `eco1-signoff` and `lp-signoff` run one release each). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
+| `make lp-final`, `make lp-signoff`, `make lp-views`, `make lp-picture` | release 1.3: the patched copy built from synthesis to GDS in `build/srio_trunk_lp`, its whole run, its hand-off views named `srio_trunk_lp*`, and `runs/layout_lp.png` |
+| `make lp-bench-check`, `make lp-equivalence-release12` | release 1.3's bench and run list against 1.2's, and its RTL proved against 1.2's (`-bad` targets show each failing on a broken copy) |
+| `make power-split`, `make idle-power`, `make sram-access-probe`, `make power-up-reset` | the power of a whole run's layout by unit and cause, idle power on a final layout, SRAM access counts of the workload, and the reset from random starts (`runs/power.rst`) |
 | `make eco1-picture` | `runs/layout_eco1.png`, the ECO placement against the release's |
 | `make eco1-final` | release 1.2: the patch on a copy of the sources, its synthesis, the cone difference and its proof, and the ECO on the routed database of release 1.1, in `build/srio_trunk_eco1` |
-| `make views` | the hand-off views of both releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*`, in `build/srio_trunk_eco1/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
+| `make views` | the hand-off views of the three releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*` and `srio_trunk_lp*`, in `build/srio_trunk_eco1/views` and `build/srio_trunk_lp/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
 | `make own-checks` | the project's own checks on the final layout (clock trunks, skew, insertion delay, SRAM capture skew, utilization, aging derates) |
 | `make scan-shift`, `make reset-xcheck`, `make link-restart-test` | the scan shift simulation, the four-state reset check and the link restart unit test (`-bad` targets show each failing on a broken input) |
 | `make model` | the Murphi models of the link protocol and the release loop (outside CI) |
@@ -212,6 +264,7 @@ OpenROAD and KLayout (picture, GDS merge); Verilator; Debian's `rumur` for `make
 |---|---|
 | `rtl/` | the SystemVerilog RTL of release 1.1, one module per file (frozen) |
 | `eco/` | release 1.2: the RTL and bench patch, the cone difference and the ECO layout stage |
+| `lp/` | release 1.3: the RTL patch on release 1.2's sources and its make include |
 | `tb/` | the top-level testbench, the link partner model and the reference model |
 | `tests/cases/` | benches and inputs of the project's own checks |
 | `model/` | the Murphi models |
@@ -219,6 +272,6 @@ OpenROAD and KLayout (picture, GDS merge); Verilator; Debian's `rumur` for `make
 | `flow/` | the layout scripts, one per stage, and the aging and layer scripts |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configurations of both releases, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the three releases, the locked limits and the pending list |
 | `doc/` | the plan, the interface specification, the integration notes and the design review |
 | `runs/` | the run table and the records of deciding runs |
