@@ -1,8 +1,11 @@
 # CONTINUOUS INTEGRATION
 # The steps run in five lanes side by side: the checks of each release's sources, and for
-# releases 1.1 and 1.3 the flow with what reads its netlist. Each step records PASS or FAIL in $(CI_DIR)/results with its time;
-# the summary counts them, and ci fails when any step failed or left no result. A lane's steps
-# run in order, and a step's log is printed only when it fails.
+# releases 1.1 and 1.3 the flow with what reads its netlist. Each step records PASS or FAIL in
+# $(CI_DIR)/results with its time; the summary counts them, and ci fails when any step failed or
+# left no result. A lane's steps run in order, and a step's log is printed only when it fails.
+# The patched copies of releases 1.2 and 1.3 are made once before the lanes start, because steps
+# of several lanes read them and two lanes making one copy at once left a broken design
+# description.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 5
 CI_LANES := sources sources-eco1 sources-lp layout layout-lp
@@ -16,6 +19,8 @@ CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results
+	@$(MAKE) --no-print-directory eco1-sources lp-sources > $(CI_DIR)/sources.log 2>&1 || \
+	  { cat $(CI_DIR)/sources.log; echo "FAIL patched sources" | tee -a $(CI_DIR)/results; exit 1; }
 	@run_lane() { \
 	  for step in "$$@"; do \
 	    start=$$(date +%s); \
