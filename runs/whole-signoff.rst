@@ -514,3 +514,11 @@ configurations in a checkout of the same commit passed (``LOCK PASS``, 8 locked 
 Release 1.3's mutant check caught mutant 2 with the new extra bench (``runs/mutants.rst``) and
 left 16, 23, 103 and 106 as survivors. Its goal of at most 54.0 mW holds with 7.4 mW to spare.
 
+In the same clone and on that layout, ``make lp-signoff SIGNOFF_FLAGS=--release`` ran the release
+bars once as a rehearsal and exited 0 after 33 minutes: ``SIGNOFF PASS srio_trunk_lp: 30 passed;
+not applicable: lock, rebuilt, levels, faults``, with the record check matching all 22 figures
+and every own check, the scan shift and the reset check passing. Release 1.3 is not released on
+this run, because the kit's extra DRC rules, which take about 4.7 hours on one core, could not
+finish on its GDS within the session; the release is to be made from a clean checkout in one
+session, with those rules started on the layout as soon as it exists.
+

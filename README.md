@@ -15,9 +15,10 @@ SIGNOFF_FLAGS=--record` from a clean checkout of commit a029559 with an empty `b
 rebuilt layout run 37, ECO run 8 and layout run LP 10 and exited 0 after 91 minutes, with
 SIGNOFF PASS on `srio_trunk` (28 passed), `srio_trunk_eco1` (29 passed) and `srio_trunk_lp`
 (29 passed), and every own check, the scan shift through all 16 chains and the four-state reset
-check passing on all three layouts (`runs/whole-signoff.rst`). Release 1.3's release check, hand-off views and the kit's extra DRC
-rules on its layout are still to run, in one session from a clean checkout, so that the extra
-rules (about 4.7 hours on one core) finish on the release check's own GDS.
+check passing on all three layouts (`runs/whole-signoff.rst`). The release bars passed on that
+layout of 1.3 as a rehearsal. The release itself, with its release check, hand-off views and the
+kit's extra DRC rules on its layout, is to be made in one session from a clean checkout, so that
+the extra rules (about 4.7 hours on one core) finish on the release check's own GDS.
 
 ## Releases
 
@@ -29,7 +30,7 @@ the release's layout with `make`, the layout run, the whole sign-off run and the
 | 1.0 | 0c81fbb | layout run 32 | whole run 5 (SIGNOFF PASS; own trunk-layer check failed) | SIGNOFF PASS, 30 passed, 55 min |
 | 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
 | 1.2 | 532590a | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS), again in whole run 11 at commit 871dfea | SIGNOFF PASS, 31 passed, 20 min (own checks PASS in the same run) |
-| 1.3 | not released | layout run LP 10 | whole run 12 at commit a029559 (SIGNOFF PASS on all three configurations, own checks PASS) | not yet run |
+| 1.3 | not released | layout run LP 10 | whole run 12 at commit a029559 (SIGNOFF PASS on all three configurations, own checks PASS) | rehearsal on whole run 12's layout: SIGNOFF PASS, 30 passed, 33 min (own checks PASS); the release itself is still to be made |
 
 ## Targets and results
 
