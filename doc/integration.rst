@@ -379,8 +379,8 @@ new placement, as it does in any layout.
      - 32.2 mW
      - 13.9 mW
 
-The figures of release 1.3 come from layout run LP 9, built again unchanged in whole run 12
-(``runs/power.rst``, Release 1.3).
+The figures of release 1.3 come from layout run LP 9, built again unchanged in whole run 12 and
+in whole run 13, the release run of 1.3 (``runs/power.rst``, Release 1.3).
 
 Hand-off files
 --------------
@@ -392,8 +392,11 @@ those of release 1.1 into ``build/srio_trunk/views``, those of release 1.2, the 
 release 1.3 into ``build/srio_trunk_lp/views`` under names that begin with ``srio_trunk_lp``. The cell and its
 ports keep the name ``srio_trunk`` in all three, and the pins, their order and the outline are the
 same, so the chip takes release 1.2 or 1.3 in place of 1.1 without other change. Session logs go to ``logs``.
-Each timing view is written in a session of its own corner. Release 1.1's views were written in
-the clean checkout of whole run 7 (``views: PASS, 15 items``).
+Each timing view is written in a session of its own corner, because with several corners loaded
+the fast view takes the slow corner's delays. In release 1.3's views the first entry of the
+clock-to-output table of ``fabric_out_valid`` reads 1.23 ns fast, 1.84 ns typical and 2.94 ns
+slow. Release 1.1's views were written in the clean checkout of whole run 7, and those of releases
+1.2 and 1.3 in the clean checkout of whole run 13 (``views: PASS, 15 items`` for each).
 
 .. list-table::
    :header-rows: 1

@@ -540,6 +540,52 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - n/a
      - 0
      - as ECO 8
+   * - whole 13, first try
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit e3a751c under the project's parent folder, beside two runs of the kit's extra DRC rules
+     - sign-off of srio_trunk, SIGNOFF PASS (29 passed); srio_trunk_eco1's sign-off process killed by the kernel for want of memory after 588 s; stopped
+     - +0.063
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - as run 37 and ECO 8
+   * - whole 13
+     - the same target again in the same clone, layouts up to date and not rebuilt, one run of the extra DRC rules beside it, 68 minutes
+     - sign-off, SIGNOFF PASS on srio_trunk (29 passed), srio_trunk_eco1 (30) and srio_trunk_lp (30), lock included; own checks, scan shift and reset check PASS on all three; exit 0; record unchanged
+     - +0.063, +0.063 and +0.099
+     - 0
+     - +0.050, +0.096 and +0.096
+     - 0
+     - 0
+     - as run 37, ECO 8 and LP 10
+   * - views 13
+     - ``make lp-views`` and ``make eco1-views`` in the clone of whole run 13
+     - 15 items each for releases 1.3 and 1.2, trunk-layer check PASS; exit 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as LP 10 and ECO 8
+   * - release 1.3
+     - ``make lp-signoff SIGNOFF_FLAGS=--release`` on LP 10 as whole run 13 built it, same clone, GDS sha256 9b9c41e2...ea2d, 24 minutes
+     - sign-off, SIGNOFF PASS (31 passed, record 22 of 22); own checks, scan shift and reset check PASS; exit 0
+     - +0.099
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - as LP 10
+   * - extra DRC 1.1, fourth try
+     - kit's extra DRC rules on layout run 37 of whole run 13, started beside the extra rules of release 1.3
+     - stopped after 38 minutes without a result, to give whole run 13 the memory that it needed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as run 37
+EXTRA13_ROW
 
 Release 1.3 layout runs
 -----------------------

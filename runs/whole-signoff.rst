@@ -522,3 +522,57 @@ this run, because the kit's extra DRC rules, which take about 4.7 hours on one c
 finish on its GDS within the session; the release is to be made from a clean checkout in one
 session, with those rules started on the layout as soon as it exists.
 
+
+Whole run 13: release 1.3
+-------------------------
+
+Whole run 13 is the release run of 1.3. It ran in a clean clone of commit e3a751c under the
+project's parent folder, with an empty ``build/`` link and an empty home folder. ``make lp-final``
+ran first and built release 1.3's layout in four minutes, and the kit's extra DRC rules were
+started on its GDS at once (release 1.3 section of the README). Then ``make signoff
+SIGNOFF_FLAGS=--record`` rebuilt layout run 37 and ECO run 8 and signed off all three
+configurations.
+
+The first try did not finish. With the sign-off run of release 1.2 at eight jobs and two runs of
+the extra DRC rules beside it (one on release 1.3's GDS and one on release 1.1's), the machine ran
+out of its 47 GB, and the kernel killed the sign-off command's process 588 s into its run::
+
+   PASS  corners      12 of 12 items passed, 588 s
+   /bin/bash: line 12: 26587 Killed                  signoff run signoff/srio_trunk_eco1.toml -j 8 --record ...
+   whole run srio_trunk_eco1: FAIL: sign-off(exit) sign-off
+
+Release 1.1's sign-off had passed by then. We stopped the target and the extra rules on release
+1.1's GDS, and ran ``make signoff SIGNOFF_FLAGS=--record`` again in the same clone. The layouts
+were up to date and were not rebuilt, so release 1.3's GDS stayed the file that the extra rules
+read. With one run of the extra rules beside it, the machine used at most 34.6 GB (sampled every
+30 s). The target exited 0 after 68 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   SIGNOFF PASS srio_trunk: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   whole run srio_trunk: PASS
+   SIGNOFF PASS srio_trunk_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   whole run srio_trunk_eco1: PASS
+   PASS  frozen       6 of 6 items passed, 318 s
+   PASS  power        4 of 4 items passed, 1030 s
+   PASS  goals        10 of 10 items passed, 0 s
+   figures: ... power_mw=46.596 period_ns=8.474 setup_slack_ns=0.099387 hold_slack_ns=0.095975 ...
+   SIGNOFF PASS srio_trunk_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+   check_clock_tree: PASS core_clk skew 0.494 ns insertion 2.317 ns, axi_clk skew 0.041 ns insertion 1.995 ns (limits 0.6 and 3.0 ns)
+   check_macro_skew: PASS 8 macros, worst skew to a capture flop 0.087 ns (limit 0.15 ns)
+   check_trunk_layers: PASS 1141 trunk nets, 7890 segments (Metal4 83375 um, Metal5 119055 um), 0 off Metal4/Metal5, ...
+   check_utilization: PASS start 53.76 % (target 53.0 +- 1.0), final 59.00 %, ...
+   scan_shift: PASS
+   RESET XCHECK PASS: 13 control outputs known in every cycle after reset
+   whole run srio_trunk_lp: PASS
+   signoff: PASS, all three releases
+
+This time ``lock`` ran in every configuration and passed, so the locked limits, testbench, ECO
+patch and run list are unchanged. Every figure of the three releases equals whole run 12's, and
+the record left ``runs/signoff.csv`` unchanged. The three final DEFs are byte for byte those of
+whole run 12. The GDS files differ from whole run 12's only in their time stamps, so each
+checksum below belongs to this run's files.
+
+Release 1.3's mutant check left 16, 23, 103 and 106 as survivors, as in whole run 12, with
+mutant 2 caught by the extra bench.
