@@ -584,3 +584,127 @@ With the new bench, mutant 2 should be caught as well, which would give 28 of 30
 check has not been run again with it. Of the other four, 23 and 106 are proved equivalent and
 16 and 103 stay open. Sign-off reads no proof, so all four still count as survivors in its
 figures.
+Model-checker proofs of 16 and 103
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence checker gave no answer on either mutant, so we built miters for an open model
+checker. ``scripts/prove_mutant_miter.sh CASE`` copies ``build/srio_trunk_lp/src/rtl`` twice,
+makes the edits of ``tests/formal/CASE.edits`` in the second copy (each must match exactly once
+on its line) and runs SymbiYosys on the sby file of the case in ``build/formal/CASE``. It exits 0
+only for a finished proof, 1 for a counterexample and 2 for anything else.
+
+The miter holds the unit twice, the original and the mutated copy, on the same inputs, and
+asserts that every output is equal. Each copy takes its core reset from one flop on ``rst_n``,
+so the reset holds over at least one edge, and the run starts inside a reset. Scan enable is tied
+to 0. Two passes in ``tests/formal/miter_passes.py`` prepare the netlist:
+
+* ``ungate_icg`` replaces every ``sg13g2_slgcp_1`` by a load enable (``GATE | SCE``) on the
+  flops behind it. This is exact for a latch-based gate in one clock domain, because the enable
+  settles before the rising edge. The pass stops on a gated clock that reaches anything but a
+  flop's clock pin.
+* ``pair_init`` starts every flop without reset of the mutated copy in the state of the same
+  flop of the original. Flops with a reset start free in both copies. The two copies therefore
+  begin in one arbitrary state, as one chip would.
+
+The engine is ``abc scorr; dc2; pdr``. Plain ``abc pdr`` on the 103 miter had not finished after
+31 minutes, and a bounded search (``abc bmc3``) on the control's miter needed 480 s for depth 13
+alone. Signal
+correspondence merges the registers that the two copies share (1,180 latches down to 126), and
+PDR then finishes in seconds. All runs used one thread.
+
+Line writer's first block (103), proved
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The unit ``tests/formal/line_unit.sv`` holds link 2's receiver, the top's ingress registers for
+one link (the marks gate with the other links' marks as a free enable term, which can only add
+edges that load the value already held) and the line assembler. Its inputs are the link pins,
+``enable``, ``room``, ``rx_hold``, ``rx_discard``, ``discard``, ``spare_valid``,
+``spare_block`` and a grant request. The grant is ``grant_request & cand_valid``, a superset of
+the line writer's grants. Every assembler output is compared as it is, except
+``cand_desc_data``, which is compared as ``(grant & cand_desc) ? cand_desc_data : 0``, because
+the descriptor table and the head flops take the word only under ``grant & cand_desc`` (the
+writer's ``desc_data`` reaches only the table's write data).
+
+::
+
+  scripts/prove_mutant_miter.sh mutant_103
+
+  SBY [proof] engine_0: Property proved.  Time =    12.44 sec
+  SBY [proof] DONE (PASS, rc=0)
+  prove_mutant_miter: PASS, mutant_103 proved (16 s)
+
+The argument of the record needs no assumption here: the receiver and the ingress registers are
+the real logic, and the checker found the invariant about ``written_blocks`` at a first line by
+itself. The control ``control_103`` loads ``first_block`` at every spare take (line 391,
+``if (oldest_first)`` to ``if (1'b1)``), which a bad packet of two blocks or more shows::
+
+  scripts/prove_mutant_miter.sh control_103
+
+  SBY [proof] engine_0: Output 0 of miter "model/design_aiger" was asserted in frame 24.
+  SBY [proof] summary:   failed assertion miter._witness_.assert_auto_miter_cc_273_create_miter_equiv_2227 at  step 24
+  prove_mutant_miter: FAIL, control_103 differs, see build/formal/control_103/proof (12 s)
+
+The trace replays in the simulator of SymbiYosys, so the miter sees a difference at
+``cand_queued_desc``. Mutant 103 is equivalent on this unit at every output that its readers
+take.
+
+Egress valid (16), still open
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The mutant's only effect inside a reset is one more write into the retry store, of the beat in
+the egress registers, at its own row. No output shows it if no row written inside a reset is
+read after the reset before a new write. We stated that as a property of the original design
+alone, on ``tests/formal/store_read_unit.sv``: the distributor, the top's egress statements
+(taken from ``srio_trunk.sv`` by the script), the retry store with its macros cut (free read
+data) and link 0's transmitter. A watched beat of link 0 is free and constant. A flag clears in
+every core reset and sets on a write of that beat outside it, and a granted read of either of
+its rows outside the reset must find the flag set.
+
+::
+
+  scripts/prove_mutant_miter.sh reads_16
+
+The property fails, so it does not yet prove anything:
+
+* With a free ``fabric_in`` (a first version of the unit) the checker sends a word without ``sop`` first after the reset.
+  The distributor passes it to link 0, whose transmitter completes slot 0 with the start and
+  length that the slot held before the reset and reads a stale row (step 7). The interface does
+  not say whether the fabric may finish a packet that a core reset cut. If it may, the original
+  reads stale rows too, and the mutant can differ where such a row is the one written in the
+  reset. This needs a decision on the fabric's framing, and perhaps a test.
+* With the framing as an input assumption (every packet taken after a reset starts with
+  ``sop``, as the unit now has it), the checker reads a stale row at step 8, after link 0 is disabled with a two-beat
+  packet in the bypass. That read is flushed (``rd_discard`` or ``flush`` in its grant cycle),
+  so its data is dropped. The property must be narrowed to reads whose data is kept.
+
+We did not build the miter for 16 itself, and the narrowed property has not been run. Mutant 16
+stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Run
+     - Verdict
+     - Time
+     - Note
+   * - ``mutant_103``, ``abc pdr``
+     - no answer
+     - 31 min, stopped
+     - without signal correspondence
+   * - ``mutant_103``
+     - proved
+     - 16 s
+     - exit 0
+   * - ``control_103``
+     - counterexample
+     - 12 s
+     - step 24, exit 1
+   * - ``reads_16``, free fabric
+     - counterexample
+     - 7 s
+     - sop-less word after the reset
+   * - ``reads_16``, framed fabric
+     - counterexample
+     - 16 s
+     - flushed read, property too strong

@@ -585,7 +585,15 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - n/a
      - n/a
      - as run 37
-EXTRA13_ROW
+   * - extra DRC 1.3
+     - kit's extra DRC rules on LP 10 of whole run 13 (same GDS file as the release check, sha256 9b9c41e2...ea2d), ``signoff run ... --only drc -j 2`` with ``[decks] extra_rules = true`` in a copy of the configuration, 17,257 s
+     - DRC, PASS (862 rules, 272 of them extra; 0 markers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as LP 10
 
 Release 1.3 layout runs
 -----------------------

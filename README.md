@@ -9,16 +9,16 @@ at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life 
 |---|---|---|
 | ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) | ![release 1.3 layout](runs/layout_lp.png) |
 
-**Status: releases 1.1 and 1.2 are signed off and released. Release 1.3, the same function at
-46.6 mW against 61.9 mW, is signed off but not yet released.** Whole run 12, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit a029559 with an empty `build/` link,
-rebuilt layout run 37, ECO run 8 and layout run LP 10 and exited 0 after 91 minutes, with
-SIGNOFF PASS on `srio_trunk` (28 passed), `srio_trunk_eco1` (29 passed) and `srio_trunk_lp`
-(29 passed), and every own check, the scan shift through all 16 chains and the four-state reset
-check passing on all three layouts (`runs/whole-signoff.rst`). The release bars passed on that
-layout of 1.3 as a rehearsal. The release itself, with its release check, hand-off views and the
-kit's extra DRC rules on its layout, is to be made in one session from a clean checkout, so that
-the extra rules (about 4.7 hours on one core) finish on the release check's own GDS.
+**Status: releases 1.1, 1.2 and 1.3 are signed off and released. Release 1.3 has exactly
+release 1.2's function at 46.6 mW against 61.9 mW.** Whole run 13, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit e3a751c with an empty `build/` link and
+an empty home folder, rebuilt layout run 37, ECO run 8 and layout run LP 10 and exited 0 after
+68 minutes, with SIGNOFF PASS on `srio_trunk` (29 passed), `srio_trunk_eco1` (30 passed) and
+`srio_trunk_lp` (30 passed), the locked files unchanged, and every own check, the scan shift
+through all 16 chains and the four-state reset check passing on all three layouts
+(`runs/whole-signoff.rst`). Its first try had been killed for want of memory. The release check
+of 1.3 on that layout gave SIGNOFF PASS (31 passed), and the kit's extra DRC rules found nothing
+on the same GDS.
 
 ## Releases
 
@@ -30,7 +30,7 @@ the release's layout with `make`, the layout run, the whole sign-off run and the
 | 1.0 | 0c81fbb | layout run 32 | whole run 5 (SIGNOFF PASS; own trunk-layer check failed) | SIGNOFF PASS, 30 passed, 55 min |
 | 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
 | 1.2 | 532590a | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS), again in whole run 11 at commit 871dfea | SIGNOFF PASS, 31 passed, 20 min (own checks PASS in the same run) |
-| 1.3 | not released | layout run LP 10 | whole run 12 at commit a029559 (SIGNOFF PASS on all three configurations, own checks PASS) | rehearsal on whole run 12's layout: SIGNOFF PASS, 30 passed, 33 min (own checks PASS); the release itself is still to be made |
+| 1.3 | e3a751c | layout run LP 10 | whole run 13 (`make signoff`, SIGNOFF PASS on all three configurations, own checks PASS), first in whole run 12 at commit a029559 | SIGNOFF PASS, 31 passed, 24 min (own checks PASS in the same run) |
 
 ## Targets and results
 
@@ -95,10 +95,10 @@ gives the cause. The locked ceiling of 62,000 cells holds.
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: the release of 1.3 (release check, views and the kit's extra DRC rules on its layout),
-  mutants 16 and 103 of the 1.3 sources (release 1.3 section), review E12 and E5 (below), and the
-  kit's extra DRC rules on release 1.1's layout, which have never run to the end (release 1.1
-  section). Review E10, E11 and mutant 94 are closed in release 1.2
+- Open: mutant 16 of the 1.3 sources, and the fabric's framing after a core reset that cut a packet
+  (runs/mutants.rst, Egress valid (16)), (release 1.3 section), review E12 and E5 (below),
+  and the kit's extra DRC rules on release 1.1's layout, which have never run to the end (release
+  1.1 section). Review E10, E11 and mutant 94 are closed in release 1.2
   (`doc/design_review.rst`, `runs/mutants.rst`). The model's reset of both ends runs on one link
   only, and it cannot hold E10 (`model/README.rst`). `signoff/pending` is empty: no sign-off item
   or own check is open.
@@ -120,7 +120,8 @@ covers every change, and each gate open in reset and in scan shift. The bench is
 left early (`flow/settings_lp.tcl`).
 
 Figures of release 1.2 from whole run 11 and of release 1.3 from whole run 12 and the own checks
-on its layout (LP 10); power by group from `make power-split` on each run's power check:
+on its layout (LP 10), which whole run 13 and the release check of 1.3 measured again with the
+same values; power by group from `make power-split` on each run's power check:
 
 | figure | release 1.2 | release 1.3 |
 |---|---|---|
@@ -135,6 +136,8 @@ on its layout (LP 10); power by group from `make power-split` on each run's powe
 | SRAM to capture flop skew | 0.089 ns | 0.087 ns |
 | clock trunks on Metal4/Metal5, double width | 741 nets, 6,615 segments | 1,141 nets, 7,890 segments |
 | scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
+| mutant survivors (whole run) | 16 and 104 | 16, 23, 103 and 106 (mutant 2 caught by the extra bench) |
+| kit's extra DRC rules | all 272 extra rules clean, 0 markers (17,012 s) | all 272 extra rules clean, 0 markers (17,257 s) |
 
 The 1.3 RTL is proved equal to the 1.2 RTL at the ports, a clock gate counted as a load enable,
 unit by unit and at the top with the units as black boxes (`make lp-equivalence-release12`, with a
@@ -144,9 +147,26 @@ register keeps its 1.2 value rests on its enable, which the proofs' register pai
 checks where it can. The review of the plan and patch (P1 to P3 in `doc/design_review.rst`)
 found one fault, gates that stayed shut during a reset with no falling edge, now fixed and
 covered by `make power-up-reset`. Of the mutant check's five survivors in changed RTL, a new bench
-kills one, two are proved equivalent and two (16 and 103) stay open with an argument from the RTL
-(`runs/mutants.rst`). Release 1.3's own netlist starts at 54.10% of the frozen core; the own
+kills one, two are proved equivalent, 103 is proved by a model checker on a miter
+(`scripts/prove_mutant_miter.sh`), and 16 stays open with an argument from the RTL (`runs/mutants.rst`). Release 1.3's own netlist starts at 54.10% of the frozen core; the own
 utilization check reads the start of RTL freeze, 53.76%, for every release.
+
+The release check, `signoff run signoff/srio_trunk_lp.toml --release`, ran in the clean clone of
+whole run 13 on layout run LP 10 as `make signoff` had built it there, through `make lp-signoff
+SIGNOFF_FLAGS=--release`. It ended in SIGNOFF PASS (31 passed; not applicable: rebuilt, levels,
+faults; 24 minutes), with the record check matching `runs/signoff.csv` on all 22 figures. Every
+own check, the scan shift and the reset check passed in the same run, and the target exited 0.
+The release bars count mutants by the design's own bench alone, so mutant 2, which the extra bench
+catches, is listed there as a survivor once more, and the check still passes. `make lp-views`
+in that clone wrote all 15 hand-off items of 1.3, and `make eco1-views` those of 1.2 again
+(`doc/integration.rst`, Hand-off files).
+
+The kit's extra DRC rules ran on the release layout, started as soon as `make lp-final` had built
+it in that clone and before `make signoff` (`[decks] extra_rules = true` in a copy of the
+configuration, `signoff run ... --only drc -j 2` with an output folder of its own). The GDS that
+they read is the file of the release check (sha256 9b9c41e2...ea2d for both). The run ended
+after 17,257 s with `PASS drc 3 of 3 items`: 862 rules ran, 272 of them extra,
+and the extra rules' report holds no marker.
 
 ## Release 1.2
 
@@ -219,6 +239,9 @@ runs, clean in whole run 7 and in the release check. The extra rules were starte
 run 11 rebuilt it (its GDS sha256 e6626b1e...63c7), three hours after those on release 1.2's
 ECO layout. They took 17,012 s there, and when this record was written they had run for about
 three hours on layout run 37 without a result, so their result on release 1.1 is still not known.
+A fourth try on layout run 37 as whole run 13 rebuilt it was stopped after 38 minutes, because
+beside the extra rules of release 1.3 and the sign-off of release 1.2 it left the machine short
+of memory (`runs/whole-signoff.rst`, Whole run 13).
 
 ## Release 1.0
 
