@@ -174,6 +174,13 @@ L bytes takes ceil(L/16) words, and a one-word packet has ``sop`` and ``eop`` se
 ``empty`` is 0, 4, 8 or 12 on the eop word and 0 elsewhere. ``fabric_in`` may drop valid
 anywhere, inside a packet too.
 
+A packet is open at ``fabric_in`` from its sop word to its eop word. A word without ``sop``
+while no packet is open is dropped and counts in ``FABRIC_IN_DROPS``. No packet is open after a
+core reset, so the rest of a packet that a reset cut is dropped word by word up to the next
+``sop``. A word with ``sop`` while a packet is open is not supported, and the fabric never
+sends one. Release 1.3 and earlier passed a word without ``sop`` after a reset to link 0 as part
+of a packet, which then read store rows left from before the reset.
+
 Link words and control symbols
 ------------------------------
 
@@ -266,7 +273,7 @@ with a ``k`` bit set holds an illegal character.
      - 100 (input-status, the only one used)
    * - 110
      - trunk-restart (see *Trunk restart*)
-     - 000 request, 001 acknowledge, 010 done, 011 finish
+     - 000 request, 001 acknowledge, 010 done, 011 finish, 100 request again
    * - 111
      - NOP
      - 000
@@ -341,16 +348,19 @@ soon as it can send them, and may sit inside an outgoing packet.
 Transmitter. Packets take ackIDs in order, and a link holds at most 31 packets, sent and not yet
 accepted or not yet sent. The distributor keeps that limit.
 
-* packet-accepted(a): when a is outstanding, every outstanding packet from the oldest up to a is
-  released from the store. Otherwise it is ignored.
+* packet-accepted(a): when a is outstanding and not the open packet (below), every outstanding
+  packet from the oldest up to a is released from the store. When a is the open packet, the
+  symbol is an early acceptance (below). Otherwise it is ignored.
 * packet-retry(a): a packet in progress is ended with stomp, restart-from-retry is sent, and
   sending resumes with packet a. Packets before a stay outstanding. When a is not outstanding,
   it is handled as packet-not-accepted.
 * packet-not-accepted: a packet in progress is ended with stomp, link-request/input-status is
   sent and the transmitter waits for link-response. Its ackID e accepts every packet before e
-  when e is outstanding or equals the next ackID, and sending resumes at e. When e lies outside
-  that range the partner has been reset: e becomes the ackID of the oldest held packet, the held
-  packets are renumbered and all are sent again, and those already sent count in ``TX_LOST``.
+  when e is outstanding or equals the next ackID, and sending resumes at e. While a packet is
+  open, e may name the open packet but not the next ackID, which is handled as an early
+  acceptance below. When e lies outside that range the partner has been reset: e becomes the
+  ackID of the oldest held packet, the held packets are renumbered and all are sent again, and
+  those already sent count in ``TX_LOST``.
 * Acknowledge timeout: a timer runs while packets are outstanding or a link-response is awaited.
   It starts when a packet's start-of-packet or a link-request leaves and starts again at every
   acceptance, retry or link-response. When it has counted ``ACK_TIMEOUT`` cycles,
@@ -362,37 +372,37 @@ accepted or not yet sent. The distributor keeps that limit.
 * A disabled link keeps ``linkN_tx_valid`` low, drops every received word and releases every
   packet it held, which count in ``TX_LOST``. The distributor picks no disabled link.
 
-Early acceptance. A receiver accepts a packet only after its end and CRC, so a packet-accepted
-for a packet whose last word has not yet reached the transmitter (its words are still coming
-from ``fabric_in``) is outside the link protocol. The transmitter counts a packet as outstanding
-from its start-of-packet and takes such a symbol as an acceptance, with this outcome:
+Early acceptance. A receiver accepts a packet only after its end and CRC. The *open packet* is
+the last packet that the transmitter started, from its start-of-packet until its end-of-packet
+leaves. A packet ended by stomp stays open until the link-response, retry, disable or restart
+that follows. A packet-accepted that names the open packet is outside the link protocol. It
+releases nothing and counts in ``EARLY_ACCEPTS n``, and the transmitter handles it as an
+unexpected acknowledge:
 
-* The packet is released with the packets before it and counts in ``TX_PACKETS``. Unless
-  something ends it, its remaining words are still sent as they arrive, and it closes with its
-  own CRC and end-of-packet.
-* The release frees as many words as the packet taken for the link 32 packets earlier had, or
-  any number from 0 to 31 for the first 32 packets after a core reset. From the packet's last
-  word until the next core reset, the link's ``backlog_words`` reads higher than the words it
-  holds by the packet's own words less that number, and before the last word it can read below
-  zero. When it reads lower, the figure wraps once the link drains, and the link takes no packet
-  until the next core reset. When it reads higher, the link is picked as if it held that many
-  more words, and it takes no packet once the excess passes 238.
-* The packet's store words count as free from the acceptance on. When later packets for the
-  link fill its store region (256 words) before they have been sent, for example while
-  ``linkN_tx_ready`` holds the link back, they are overwritten and the packet goes out with
-  wrong data under a good CRC. A link whose ``backlog_words`` reads low can overrun its store
-  region in the same way.
-* A packet-not-accepted, or a packet-retry (which then names no outstanding packet), that
-  arrives between the acceptance and the packet's last word puts the transmitter out of step
-  with its packets. The link can then stop inside a packet, or send stale store contents as new
-  packets with good CRCs, which the far end takes as packets of the flow their tag names.
-  Disabling the link puts it back in step. What ``TX_PACKETS`` and ``TX_LOST`` count for the
-  link up to then is undefined, and ``backlog_words`` stays undefined until the next core reset.
+* When the transmitter is sending normally, it starts the output error recovery as for
+  packet-not-accepted. The open packet is ended with stomp, link-request/input-status is sent
+  and the transmitter waits for link-response. An early acceptance that arrives while it
+  already waits for link-response, or while its link-request or restart-from-retry is still to
+  be sent, is only counted.
+* The link-response resynchronizes the link on the partner's expected ackID e. When e names an
+  outstanding packet or the open packet, the packets before e are accepted and sending resumes
+  at e, as in any recovery. When e is the ackID after the open packet, the partner counts the
+  open packet as received although its end never left. The packets before the open packet are
+  accepted, the open packet is sent again whole under ackID e, and the held packets behind it
+  are renumbered from there. Any other e is a reset partner, handled as above.
 
-In its fabric pause run the testbench has the partner of link 1 accept 32 packets of 276 bytes
-at their first word, after 32 such packets were accepted normally, and checks that all of them
-reach ``fabric_out`` intact and that link 1 then wins the link pick from idle links with
-``LINK_BIAS`` 16, which needs its ``backlog_words`` back under 12.
+So a packet leaves the store only after its end-of-packet has left the link, no packet goes out
+with data other than the fabric's, ``backlog_words`` stays exact, and a packet-retry or
+packet-not-accepted that follows an early acceptance finds the transmitter in step. A partner
+that accepts every packet early keeps the link in recovery, because each packet is stomped and
+sent again, and ``EARLY_ACCEPTS n`` grows by one for each try. Software should disable such a
+link.
+
+Release 1.3 and earlier took an early acceptance as an acceptance. The packet was released while
+its words were still coming, the release freed a length left in the packet table by an older
+packet, and the link's ``backlog_words`` stayed wrong until the next core reset. A stalled link
+could then overwrite the packet's store words before they were sent, and a reject between the
+acceptance and the packet's end put the transmitter out of step with its packets.
 
 Flow hash and link pick
 -----------------------
@@ -408,8 +418,11 @@ The hash is taken at a packet's first word, in 16-bit arithmetic with shifted-ou
 Each flow has a 9-bit transmit sequence, 0 after reset. A packet takes the current value and the
 sequence steps by one, modulo 512. The tag ``{flow[6:0], seq[8:0]}`` goes into bytes 2 and 3.
 
-A link qualifies when it is enabled, holds fewer than 31 packets and has store room for an
-18-word packet. Among those the packet takes the one with the lowest cost,
+A link qualifies when it is enabled, up (``LINK_STATUS`` bit 24), holds fewer than 31 packets
+and has store room for an 18-word packet. The pick sees a link go down one cycle late, which
+matters only at the end of a trunk restart, when every enabled link starts again. The
+distributor therefore takes no first word for two cycles after a restart ends, and then no link
+is up before its link-response. Among those the packet takes the one with the lowest cost,
 ``backlog_words - (link == hashed_link ? LINK_BIAS : 0)``, signed, ties to the lower link number.
 ``backlog_words`` counts the words held for the link, from their store write until acceptance
 (see *Link behaviour* for a packet accepted before its last word).
@@ -490,9 +503,10 @@ ignore writes. AW and W may come in either order or together.
    * - 0x000
      - ID
      - RO
-     - 0x5254_0101
+     - 0x5254_0102
      - bits 31:16 block code 0x5254, bits 15:8 generation 0x01, bits 7:0 trunk-restart revision
-       (0x00 in release 1.1, which reads 0x5254_0100, and 0x01 in release 1.2)
+       (0x00 in release 1.1, which reads 0x5254_0100, 0x01 in releases 1.2 and 1.3, and 0x02 in
+       release 1.4)
    * - 0x004
      - LINK_ENABLE
      - RW
@@ -600,6 +614,16 @@ ignore writes. AW and W may come in either order or together.
      - RC
      - 0
      - trunk restarts ended by the restart timeout
+   * - 0x0E0
+     - FABRIC_IN_DROPS
+     - RC
+     - 0
+     - ``fabric_in`` words dropped because no packet was open (release 1.4)
+   * - 0x0E4 + 4n
+     - EARLY_ACCEPTS n
+     - RC
+     - 0
+     - packet-accepted symbols on link n that named the open packet (release 1.4)
 
 RC counters are 32 bits, wrap, and clear on any write to their address, whatever ``WSTRB`` is.
 
@@ -626,6 +650,8 @@ AXI slave. In ``test_mode`` both pins drive their reset nets directly.
        link words are dropped and ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
        are low. An access taken before the reset and not yet answered by the core gets SLVERR,
        with read data 0.
+       After the reset no packet is open at ``fabric_in``, so words up to the next ``sop`` are
+       dropped, and every store row that a link reads was written after the reset.
    * - AXI (``axi_rst_n``)
      - The AXI slave returns to idle between whole accesses. A request already passed to the
        registers completes or not as a whole. Traffic and configuration are untouched.
@@ -642,8 +668,8 @@ After a core reset at one end the far end still holds the transmit and expected 
 every flow, packets stamped by both and a filled reorder buffer. The trunk restart brings both
 ends back to sequence 0 on every flow, with nothing stamped before it left in either direction.
 It runs between the two ends of the trunk only, with the trunk-restart control symbol (stype1
-110, delimiter /SC/). Its cmd field is request (000), acknowledge (001), done (010) or finish
-(011). Other cmd values are ignored. The symbol's stype0 half is used as in any other symbol. A
+110, delimiter /SC/). Its cmd field is request (000), acknowledge (001), done (010), finish
+(011) or request again (100). Other cmd values are ignored. The symbol's stype0 half is used as in any other symbol. A
 trunk-restart symbol is never sent inside a packet. A receiver acts on it in every state, and it
 neither ends nor disturbs a packet in progress.
 
@@ -651,8 +677,8 @@ An end is either running or restarting. It restarts as the *initiator* when its 
 and as the *responder* when a running end takes a request. A running end takes a request on a
 link only when a link-request has arrived on that link since it last sent an acknowledge there or
 since its last restart ended, because every new core reset of the partner starts the link with a
-link-request. Any other request, and every acknowledge, done and finish, is ignored by a running
-end. The initiator decides when the restart is over and tells the partner with finish, so both
+link-request. Any other request, every request again, and every acknowledge, done and finish,
+is ignored by a running end. The initiator decides when the restart is over and tells the partner with finish, so both
 roles end on the same event. While an end is restarting:
 
 * ``fabric_in_ready`` is low. A responder first takes the rest of a packet whose first word it
@@ -702,7 +728,13 @@ ends. They show in ``LINK_STATUS``.
    * - request
      - The initiator, on a link that is up, before any packet. It is sent after every
        link-response and after every link-request the link receives, until that link has
-       received the acknowledge or the initiator has announced its finish.
+       received the acknowledge or the initiator has announced its finish. Once any link has
+       received its acknowledge in this restart, the initiator sends request again in its
+       place.
+   * - request again
+     - The same request, from an initiator that holds an acknowledge of this restart. Only an
+       end that is restarting can have sent that acknowledge, so a restarting end handles
+       request again exactly as a request, and a running end ignores it.
    * - acknowledge
      - Either end, to answer a request received on a link that is up, before any packet. A
        request counts only when no link-request has arrived on the link after it, so an
@@ -783,9 +815,9 @@ dropped.
 
 Because no end waits for done, a link enabled only at the responder does not hold the restart,
 and a link enabled only at the initiator holds both ends until the responder enables it too and
-the exchange there completes. Apart from the window of a lost finish under Special cases, a
-request therefore never reaches a running end from a restart that the end has already taken part
-in.
+the exchange there completes. A request therefore never reaches a running end from a restart
+that the end has already taken part in, since the partner then holds its acknowledge and sends
+request again. Release 1.3 and earlier left the window of a lost finish under Special cases.
 
 The restart timer counts from the first cycle in which a link of the restarting end is up, and at
 a responder from the cycle in which its restart begins. It clears only on progress: a request
@@ -828,15 +860,17 @@ Special cases
   responder whose links are all disabled ends by its timer, which runs from the start of its
   restart. A link that stays enabled but never answers holds the restart until the timer expires.
 * After a restart that ended by its timer with a link enabled at the initiator only, that link
-  still qualifies for the link pick, because the pick asks only for an enabled link. Packets
-  queued there wait until the link comes up or is disabled, and their flows at the far end wait
-  for the gap timeout. Software should disable a link that stays down.
+  stays down, and the link pick takes no packet for it until its link-response arrives. Its
+  packets go to the links that are up. Release 1.3 and earlier still picked such a link,
+  because the pick asked only for an enabled link, and packets queued there until it came up
+  or was disabled.
 * Both ends reset, and the one whose timer expires first runs with a link that the other end
   waits for. If its finish is lost, the other end goes on requesting until the finish comes
-  again. A link that software enables at the running end within that window, at most one
-  ``ACK_TIMEOUT``, brings a request there that the running end takes for a new reset, and what it
-  took from ``fabric_in`` since it ran is lost. Release 1.2 leaves this window open. It needs a
-  timeout, a lost finish and a link enabled at one end only.
+  again, for at most one ``ACK_TIMEOUT``. The other end has the running end's acknowledge from
+  the link on which they exchanged, so these are requests again, which the running end ignores
+  even on a link that software enables there within that window. Release 1.3 and earlier sent
+  plain requests, which the running end took for a new reset on such a link, and what it had
+  taken from ``fabric_in`` since it ran was lost.
 * A trunk-restart symbol corrupted on the link is caught by its CRC-5 and starts the usual
   link-request recovery, after which the request, the done or the finish is sent again. A lost
   acknowledge or finish is recovered by the acknowledge timeout as described above.
@@ -861,6 +895,10 @@ from ``fabric_in`` when the next request arrived. Its two rules for software (en
 links at both ends before either end takes traffic, and never reset an end again before its
 previous restart has ended) no longer apply. A 1.1 end that receives finish ignores it, so the
 two releases must not face each other across a trunk. Bits 7:0 of ``ID`` tell them apart.
+
+Release 1.4 adds request again. A 1.2 or 1.3 end ignores it, so a 1.4 initiator that holds an
+acknowledge would wait for its timer on every link still to be asked, and the same rule holds: a
+1.4 end faces only a 1.4 end.
 
 The sequence window is unchanged, because each link still holds at most 31 packets at the far
 transmitter and 53 descriptors here after the restart.
