@@ -346,11 +346,17 @@ and returns to OK. Answers leave on the link's own transmitter in the order of t
 soon as it can send them, and may sit inside an outgoing packet.
 
 Transmitter. Packets take ackIDs in order, and a link holds at most 31 packets, sent and not yet
-accepted or not yet sent. The distributor keeps that limit.
+accepted or not yet sent. The distributor keeps that limit. A packet is *held* from its first
+word at the link until it is released from the store. It is *outstanding* from the cycle in which
+its start-of-packet is sent (chosen for the output register) until it is accepted. A retry or
+link-response that resumes sending at packet e makes e and every packet after it not outstanding
+until each is sent again. The *open packet* is the last packet started, from its start-of-packet
+until its end-of-packet is sent. A packet ended by stomp stays open until the link-response,
+retry, disable or restart that follows.
 
-* packet-accepted(a): when a is outstanding and not the open packet (below), every outstanding
-  packet from the oldest up to a is released from the store. When a is the open packet, the
-  symbol is an early acceptance (below). Otherwise it is ignored.
+* packet-accepted(a): when a is outstanding and not open, every outstanding packet from the
+  oldest up to a is released from the store. When a is held but open or not outstanding, the
+  symbol is an early acceptance (below). When a is not held, it is ignored.
 * packet-retry(a): a packet in progress is ended with stomp, restart-from-retry is sent, and
   sending resumes with packet a. Packets before a stay outstanding. When a is not outstanding,
   it is handled as packet-not-accepted.
@@ -361,6 +367,11 @@ accepted or not yet sent. The distributor keeps that limit.
   acceptance below. When e lies outside that range the partner has been reset: e becomes the
   ackID of the oldest held packet, the held packets are renumbered and all are sent again, and
   those already sent count in ``TX_LOST``.
+* From the decision to send link-request or restart-from-retry until the link-response arrives
+  or the restart-from-retry is sent, packet-retry and packet-not-accepted are ignored and not
+  counted.
+  A link-response is acted on only while one is awaited, after the link-request has been sent.
+  packet-accepted is acted on in every state.
 * Acknowledge timeout: a timer runs while packets are outstanding or a link-response is awaited.
   It starts when a packet's start-of-packet or a link-request leaves and starts again at every
   acceptance, retry or link-response. When it has counted ``ACK_TIMEOUT`` cycles,
@@ -368,20 +379,25 @@ accepted or not yet sent. The distributor keeps that limit.
 * Link start: after a core reset and whenever the link's ``LINK_ENABLE`` bit goes from 0 to 1,
   the transmitter sends link-request/input-status and sends no packet until the link-response
   arrives. It takes that ackID as its next ackID and renumbers any held packets from there.
-  Until then ``LINK_STATUS`` shows the link down.
+  Until then ``LINK_STATUS`` shows the link down. Bit 24 (link up) is cleared only by a link
+  start (core reset, enable, and the start of every enabled link when a trunk restart begins at
+  a responder or ends) and set by the link-response that follows. An output error recovery
+  leaves it set.
 * A disabled link keeps ``linkN_tx_valid`` low, drops every received word and releases every
-  packet it held, which count in ``TX_LOST``. The distributor picks no disabled link.
+  packet it held, which count in ``TX_LOST``. The distributor picks no disabled link. When the
+  link's packet is still coming from ``fabric_in`` at the disable, its remaining words are taken
+  and written to the link's store region, and the packet is released and counted at its last
+  word. A link enabled again before that word holds the packet whole and sends it after its
+  link-response.
 
-Early acceptance. A receiver accepts a packet only after its end and CRC. The *open packet* is
-the last packet that the transmitter started, from its start-of-packet until its end-of-packet
-leaves. A packet ended by stomp stays open until the link-response, retry, disable or restart
-that follows. A packet-accepted that names the open packet is outside the link protocol. It
+Early acceptance. A receiver accepts a packet only after its end and CRC, so a packet-accepted
+that names a held packet which is open or not outstanding is outside the link protocol. It
 releases nothing and counts in ``EARLY_ACCEPTS n``, and the transmitter handles it as an
 unexpected acknowledge:
 
 * When the transmitter is sending normally, it starts the output error recovery as for
-  packet-not-accepted. The open packet is ended with stomp, link-request/input-status is sent
-  and the transmitter waits for link-response. An early acceptance that arrives while it
+  packet-not-accepted. A packet in progress is ended with stomp, link-request/input-status is
+  sent and the transmitter waits for link-response. An early acceptance that arrives while it
   already waits for link-response, or while its link-request or restart-from-retry is still to
   be sent, is only counted.
 * The link-response resynchronizes the link on the partner's expected ackID e. When e names an
@@ -389,14 +405,16 @@ unexpected acknowledge:
   at e, as in any recovery. When e is the ackID after the open packet, the partner counts the
   open packet as received although its end never left. The packets before the open packet are
   accepted, the open packet is sent again whole under ackID e, and the held packets behind it
-  are renumbered from there. Any other e is a reset partner, handled as above.
+  are renumbered from there. Such a link-response is not counted in ``EARLY_ACCEPTS n``. Any
+  other e is a reset partner, handled as above.
 
-So a packet leaves the store only after its end-of-packet has left the link, no packet goes out
-with data other than the fabric's, ``backlog_words`` stays exact, and a packet-retry or
-packet-not-accepted that follows an early acceptance finds the transmitter in step. A partner
-that accepts every packet early keeps the link in recovery, because each packet is stomped and
-sent again, and ``EARLY_ACCEPTS n`` grows by one for each try. Software should disable such a
-link.
+So a packet leaves the store only after its end-of-packet has been sent, and no packet is
+released while it is being sent again. No packet goes out with data other than the fabric's,
+``backlog_words`` stays exact, and a packet-retry or packet-not-accepted that follows an early
+acceptance finds the transmitter in step. A partner that accepts every packet early keeps the
+link in recovery, because each packet is stomped and sent again, and ``EARLY_ACCEPTS n`` grows
+by one for each try. The link stays up and keeps taking packets up to its limits, so software
+should disable such a link.
 
 Release 1.3 and earlier took an early acceptance as an acceptance. The packet was released while
 its words were still coming, the release freed a length left in the packet table by an older
@@ -730,7 +748,8 @@ ends. They show in ``LINK_STATUS``.
        link-response and after every link-request the link receives, until that link has
        received the acknowledge or the initiator has announced its finish. Once any link has
        received its acknowledge in this restart, the initiator sends request again in its
-       place.
+       place. It keeps doing so, whatever ``LINK_ENABLE`` does, until the restart ends or a new
+       one begins.
    * - request again
      - The same request, from an initiator that holds an acknowledge of this restart. Only an
        end that is restarting can have sent that acknowledge, so a restarting end handles
