@@ -14,6 +14,10 @@ Release 1.3's power plan and its RTL patch had a review of their own by a review
 requirements, the specification, the power record with its plan, and both RTL versions, and who
 looked for any cycle in which a port of 1.3 differs from 1.2 in the functional mode, in scan
 shift, after reset and through the trunk restart (P1 to P3, at the end of the table).
+Release 1.4's specification change (early acceptance, the link pick, request again and the
+fabric's framing) was reviewed by a reviewer who got the requirements, the specification with
+the change, the plan and the change request, and no RTL or bench (V1 to V8). The specification
+was corrected before the RTL was final.
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -250,9 +254,10 @@ buffer manager cycle by cycle), both run by ``make model``.
        pick still takes that link while it is down, and packets queue there.
      - medium
      - Not fixed in release 1.2, because the pick is outside the changed logic and the case
-       follows only a timeout, which is a fallback. The specification and the integration notes
-       tell software to disable a link that stays down.
-     - specification (Special cases); integration notes
+       follows only a timeout, which is a fallback. Fixed in release 1.4: a link qualifies only
+       when it is up, and the distributor holds ``fabric_in`` until every link restarted at the
+       end of a trunk restart reads down.
+     - ``trunk_pair_tb`` ``+case=pick_down`` (fails on release 1.3)
    * - E6
      - The text let a link that never answers both stop the wait for its acknowledge and hold
        the restart.
@@ -320,9 +325,9 @@ buffer manager cycle by cycle), both run by ``make model``.
      - Not fixed in release 1.2. It needs a restart that ended by the timer, a lost finish and
        a link enabled at one end only within one ``ACK_TIMEOUT``. Closing it needs a fifth
        command (a request sent again by an end that has an acknowledge, which a running end
-       ignores) in the link layer of all four links, outside the restart controller. The
-       specification lists the window.
-     - specification (Special cases); known weakness in the README
+       ignores) in the link layer of all four links, outside the restart controller. Fixed in
+       release 1.4 with that command, request again (cmd 100).
+     - ``trunk_pair_tb`` ``+case=lost_finish`` (fails on release 1.3); ``link_reseq.m``
    * - E13
      - The text left open a request on a link still waiting for its link-response, a request and
        a finish arriving in the same cycle on two links, and whether a link enabled after the
@@ -361,4 +366,75 @@ buffer manager cycle by cycle), both run by ``make model``.
      - The rule is the event, or the register not yet back at its rest value. The patch's event
        gates already add ``event_amount != 0``, and the timer stays ungated.
      - unit proofs of ``trk_csr`` and ``trk_link``
-
+   * - V1
+     - Packets 5 and 6 sent whole, 7 open while ``fabric_in`` pauses inside it. A
+       packet-not-accepted stomps 7, the link-response names 5, and 5 and 6 go again. The first
+       text made 7 not open after the link-response, so a packet-accepted(7) during the replay
+       would have released it before its words had all arrived, as in release 1.3.
+     - high
+     - Held, outstanding and open are defined. An acceptance of a held packet that is open or not
+       outstanding is an early acceptance: nothing is released, it is counted and the recovery
+       starts.
+     - ``tx_recovery_tb`` ``+case=accept_after_resume``
+   * - V2
+     - Packets 5 to 7 sent whole, packet-retry(5), and during the resend of 5 a
+       packet-accepted(6). Read as "6 is outstanding", it would release 5 while 5 is being sent,
+       and with the link stalled its rows could be overwritten.
+     - high
+     - As V1: a packet resumed by a retry or link-response is not outstanding until sent again,
+       so the acceptance is an early acceptance.
+     - ``tx_recovery_tb`` ``+case=accept_in_replay``
+   * - V3
+     - No rule said what a packet-retry, packet-not-accepted or link-response does while a
+       link-response is awaited, so "a reject after an early acceptance finds the transmitter in
+       step" rested on an unstated rule.
+     - medium
+     - Stated: from the decision to send link-request or restart-from-retry until the response
+       or the symbol has gone, retry and not-accepted are ignored and not counted, and a
+       link-response counts only while awaited.
+     - ``tx_recovery_tb`` ``+case=reject_in_recovery``; ``early_accept_tb`` ``+case=reject``
+   * - V4
+     - ``LINK_STATUS`` bit 24, which the pick now reads, was not defined during an output error
+       recovery.
+     - medium
+     - Stated: only a link start clears it and the link-response sets it, so a link in recovery
+       stays up and qualifies. Excluding it would change the pick of every recovery. A partner
+       that accepts every packet early therefore keeps getting packets up to the link's limits,
+       and software disables such a link.
+     - ``tx_recovery_tb`` ``+case=pick_in_recovery``
+   * - V5
+     - A disable while the link's packet is still coming from ``fabric_in`` had no stated
+       outcome, although the specification tells software to disable an early-accepting link.
+     - medium
+     - Stated as the RTL of every release does it: the remaining words are taken into the
+       link's store region, and the packet is released and counted in ``TX_LOST`` at its last
+       word. Enabled again before that word, the link holds the packet whole and sends it after
+       its link-response.
+     - ``tx_recovery_tb`` ``+case=disable_mid_packet``
+   * - V6
+     - If "holds an acknowledge" were kept per link and cleared when that link is disabled, an
+       end that disables the link that carried it would send a plain request again, and E12
+       would reopen.
+     - low
+     - The initiator keeps sending request again for the rest of the restart, whatever
+       ``LINK_ENABLE`` does. The RTL keeps one flag for the end, from every link's
+       acknowledge flag, which a disable does not clear.
+     - specification; ``link_reseq.m``
+   * - V7
+     - A fabric that loses a packet's end and sends a new sop joins two packets into one on a
+       link picked for one, which can overwrite held rows and exceed 70 link words.
+     - low
+     - Not fixed in release 1.4. A word with sop while a packet is open stays unsupported.
+       Ending an open packet at the link needs an abort path through the transmitter's ingest
+       and store, well beyond the ECO, and the change asked for framing after a core reset.
+     - specification (Packets); known weakness in the README
+   * - V8
+     - The edge cycles of "open" (an acceptance in the cycle of the end-of-packet, a
+       start-of-packet held by ``linkN_tx_ready``) and whether a link-response naming the
+       packet after the open one is counted were not stated.
+     - low
+     - A symbol counts as sent when it is chosen for the output register, and only
+       packet-accepted symbols count in ``EARLY_ACCEPTS n``. A conforming partner accepts only
+       after the end-of-packet arrives, which is after it was chosen, so it never meets the
+       edge.
+     - specification

@@ -347,8 +347,9 @@ soon as it can send them, and may sit inside an outgoing packet.
 
 Transmitter. Packets take ackIDs in order, and a link holds at most 31 packets, sent and not yet
 accepted or not yet sent. The distributor keeps that limit. A packet is *held* from its first
-word at the link until it is released from the store. It is *outstanding* from the cycle in which
-its start-of-packet is sent (chosen for the output register) until it is accepted. A retry or
+word at the link until it is released from the store. A symbol counts as sent in the cycle in
+which it is chosen for the transmitter's output register. A packet is *outstanding* from the
+sending of its start-of-packet until it is accepted. A retry or
 link-response that resumes sending at packet e makes e and every packet after it not outstanding
 until each is sent again. The *open packet* is the last packet started, from its start-of-packet
 until its end-of-packet is sent. A packet ended by stomp stays open until the link-response,
@@ -442,8 +443,9 @@ matters only at the end of a trunk restart, when every enabled link starts again
 distributor therefore takes no first word for two cycles after a restart ends, and then no link
 is up before its link-response. Among those the packet takes the one with the lowest cost,
 ``backlog_words - (link == hashed_link ? LINK_BIAS : 0)``, signed, ties to the lower link number.
-``backlog_words`` counts the words held for the link, from their store write until acceptance
-(see *Link behaviour* for a packet accepted before its last word).
+``backlog_words`` counts the 128-bit fabric words held for the link, from their store write
+until the packet's release, and ``LINK_BIAS`` is in the same words. Each link's region of the
+retransmit store holds 256 of them.
 While no link qualifies, ``fabric_in_ready`` stays low.
 
 Reorder buffer and release
@@ -568,10 +570,12 @@ ignore writes. AW and W may come in either order or together.
      - LINK_STATUS n
      - RO
      - 0
-     - 4:0 next transmit ackID, 12:8 oldest unaccepted ackID, 20:16 receive expected ackID,
-       24 link up, 25 enabled, 26 input-retry-stopped, 27 input-error-stopped, 28 waiting for
-       link-response, 29 partner's restart symbol seen, 30 partner's done received,
-       31 restart request acknowledged (29 to 31 clear when the restart ends)
+     - 4:0 next transmit ackID (of the next packet to be started, during a replay the next one
+       sent again), 12:8 oldest unaccepted ackID, 20:16 receive expected ackID, 24 link up,
+       25 enabled, 26 input-retry-stopped, 27 input-error-stopped, 28 waiting for link-response
+       (from the sending of the link-request until the response), 29 partner's restart symbol
+       seen, 30 partner's done received, 31 restart request acknowledged (29 to 31 clear when
+       the restart ends)
    * - 0x080 + 16n
      - TX_PACKETS n
      - RC
@@ -641,7 +645,8 @@ ignore writes. AW and W may come in either order or together.
      - EARLY_ACCEPTS n
      - RC
      - 0
-     - packet-accepted symbols on link n that named the open packet (release 1.4)
+     - packet-accepted symbols on link n that named a held packet which was open or not
+       outstanding (*Link behaviour*, release 1.4)
 
 RC counters are 32 bits, wrap, and clear on any write to their address, whatever ``WSTRB`` is.
 
