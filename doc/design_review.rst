@@ -17,7 +17,7 @@ shift, after reset and through the trunk restart (P1 to P3, at the end of the ta
 Release 1.4's specification change (early acceptance, the link pick, request again and the
 fabric's framing) was reviewed by a reviewer who got the requirements, the specification with
 the change, the plan and the change request, and no RTL or bench (V1 to V8). The specification
-was corrected before the RTL was final.
+was corrected before the RTL was final. V9 was found by a bench case of the change.
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -257,7 +257,7 @@ buffer manager cycle by cycle), both run by ``make model``.
        follows only a timeout, which is a fallback. Fixed in release 1.4: a link qualifies only
        when it is up, and the distributor holds ``fabric_in`` until every link restarted at the
        end of a trunk restart reads down.
-     - ``trunk_pair_tb`` ``+case=pick_down`` (fails on release 1.3)
+     - ``trunk_restart_tb`` ``+case=pick_down`` (fails on release 1.3)
    * - E6
      - The text let a link that never answers both stop the wait for its acknowledge and hold
        the restart.
@@ -327,7 +327,7 @@ buffer manager cycle by cycle), both run by ``make model``.
        command (a request sent again by an end that has an acknowledge, which a running end
        ignores) in the link layer of all four links, outside the restart controller. Fixed in
        release 1.4 with that command, request again (cmd 100).
-     - ``trunk_pair_tb`` ``+case=lost_finish`` (fails on release 1.3); ``link_reseq.m``
+     - ``trunk_restart_tb`` ``+case=lost_finish`` (fails on release 1.3); ``link_reseq.m``
    * - E13
      - The text left open a request on a link still waiting for its link-response, a request and
        a finish arriving in the same cycle on two links, and whether a link enabled after the
@@ -438,3 +438,15 @@ buffer manager cycle by cycle), both run by ``make model``.
        after the end-of-packet arrives, which is after it was chosen, so it never meets the
        edge.
      - specification
+   * - V9
+     - Both ends reset, link 0 enabled at both, link 1 at the first end only, link 2 at the
+       second only. The first end runs by its timer and its finish on link 0 is lost. Software
+       then enables link 2 at the first end, which sends done and finish there after its
+       link-response. That finish does not count at the second end, but it stopped the second
+       end's acknowledge timer on link 0, so the lost finish was never asked for again and the
+       second end waited about 60,000 cycles for its restart timer. Found by the bench case of
+       E12 on the first 1.4 RTL, after request again had removed the new reset.
+     - medium
+     - An initiator that has not announced keeps its acknowledge timer running until a finish
+       that counts arrives.
+     - ``trunk_restart_tb`` ``+case=lost_finish`` (fails on the first 1.4 RTL and on 1.3)

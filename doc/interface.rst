@@ -753,8 +753,8 @@ ends. They show in ``LINK_STATUS``.
        link-response and after every link-request the link receives, until that link has
        received the acknowledge or the initiator has announced its finish. Once any link has
        received its acknowledge in this restart, the initiator sends request again in its
-       place. It keeps doing so, whatever ``LINK_ENABLE`` does, until the restart ends or a new
-       one begins.
+       place, from the cycle after the acknowledge arrives. It keeps doing so, whatever
+       ``LINK_ENABLE`` does, until the restart ends or a new one begins.
    * - request again
      - The same request, from an initiator that holds an acknowledge of this restart. Only an
        end that is restarting can have sent that acknowledge, so a restarting end handles
@@ -861,8 +861,12 @@ never part of normal operation.
 
 The acknowledge timer of a link also runs while an initiator waits there for an acknowledge,
 and while an end that has received a request on that link waits for the partner's finish, whether
-it has announced or not. When it expires the link sends link-request, and the initiator answers
-with done and finish again, so a lost finish is sent again within about one acknowledge timeout.
+it has announced or not. An initiator that has not announced waits for a finish that counts, so a
+finish that arrives with neither request nor acknowledge before it on its link does not stop the
+timer. When it expires the link sends link-request, and the initiator answers with done and
+finish again, so a lost finish is sent again within about one acknowledge timeout. Release 1.3
+and earlier stopped the timer at any finish, so after a lost finish and a finish that did not
+count, an end could wait for its restart timer.
 
 Special cases
 ~~~~~~~~~~~~~
