@@ -674,7 +674,7 @@ AXI slave. In ``test_mode`` both pins drive their reset nets directly.
        are low. An access taken before the reset and not yet answered by the core gets SLVERR,
        with read data 0.
        After the reset no packet is open at ``fabric_in``, so words up to the next ``sop`` are
-       dropped, and every store row that a link reads was written after the reset.
+       dropped, and no part of a packet that the reset cut is sent on a link.
    * - AXI (``axi_rst_n``)
      - The AXI slave returns to idle between whole accesses. A request already passed to the
        registers completes or not as a whole. Traffic and configuration are untouched.
