@@ -237,6 +237,9 @@ include eco/eco1.mk
 # RELEASE 1.3
 include lp/lp.mk
 
+# RELEASE 1.4
+include eco/eco2.mk
+
 # SIGN-OFF
 # Everything from the checkout to the GDS of all three releases, then the sign-off command and
 # the project's own checks on each layout. Release 1.1 is the flow's own layout, release 1.2 the
