@@ -1,0 +1,42 @@
+# RELEASE 1.4 SYNTHESIS
+# The reference build is release 1.3's synthesis run again by synth_eco.tcl, which also writes
+# how its operators were built, and it must give release 1.3's netlist byte for byte. The 1.4
+# sources are then built like it (-like), so that unchanged logic comes out as it did.
+ECO2_REFERENCE := $(ECO2_DIR)/reference
+ECO2_SYNTH := $(ECO2_DIR)/synth
+ECO2_NETLIST := $(ECO2_SYNTH)/$(SYNTH_TOP).v
+ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(SYNTH_RTL))
+ECO2_THREADS ?= $(THREADS)
+ECO2_SYNTH_ENV = SYNTH_TOP=$(SYNTH_TOP) SYNTH_FLOWS=$(SYNTH_FLOWS) SYNTH_THREADS=$(SYNTH_THREADS) \
+  SYNTH_SDC=$(abspath $(SYNTH_SDC)) SYNTH_UNITS="$(SYNTH_UNITS)"
+ECO2_SETTINGS = $(SYNTH_TOP) $(SYNTH_FLOWS) $(SYNTH_UNITS) threads $(SYNTH_THREADS)
+
+$(ECO2_DIR)/reference.stamp: FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(LP_RTL) $(LP_SYNTH)/$(SYNTH_TOP).v $(wildcard constraints/*.sdc) flow/aging.tcl tools/synth_eco.tcl; \
+	  echo "$(ECO2_SETTINGS)"; } | cmp -s - $@ || \
+	  { sha256sum $(LP_RTL) $(LP_SYNTH)/$(SYNTH_TOP).v $(wildcard constraints/*.sdc) flow/aging.tcl tools/synth_eco.tcl; \
+	  echo "$(ECO2_SETTINGS)"; } > $@
+
+$(ECO2_REFERENCE)/$(SYNTH_TOP).v: $(ECO2_DIR)/reference.stamp
+	@rm -rf $(ECO2_REFERENCE) && mkdir -p $(ECO2_REFERENCE)
+	@start=$$SECONDS; $(ECO2_SYNTH_ENV) SYNTH_OUT=$(abspath $(ECO2_REFERENCE)) SYNTH_RTL="$(abspath $(LP_RTL))" \
+	  gatesyn tools/synth_eco.tcl > $(ECO2_REFERENCE)/synth.log 2>&1 || { tail -20 $(ECO2_REFERENCE)/synth.log; exit 1; }; \
+	  echo "eco2: reference build in $$((SECONDS - start)) s"
+	@cmp $@ $(LP_SYNTH)/$(SYNTH_TOP).v || \
+	  { echo "eco2: the reference build differs from release 1.3's netlist"; mv $@ $@.differs; exit 1; }
+	@echo "eco2: reference build equals release 1.3's netlist"
+
+$(ECO2_DIR)/synth.stamp: $(ECO2_DIR)/sources.stamp FORCE
+	@{ sha256sum $(ECO2_RTL) tools/synth_eco.tcl $(wildcard constraints/*.sdc) flow/aging.tcl; \
+	  echo "$(ECO2_SETTINGS)"; } | cmp -s - $@ || \
+	  { sha256sum $(ECO2_RTL) tools/synth_eco.tcl $(wildcard constraints/*.sdc) flow/aging.tcl; \
+	  echo "$(ECO2_SETTINGS)"; } > $@
+
+$(ECO2_NETLIST): $(ECO2_DIR)/synth.stamp $(ECO2_REFERENCE)/$(SYNTH_TOP).v
+	@rm -rf $(ECO2_SYNTH) && mkdir -p $(ECO2_SYNTH)
+	@start=$$SECONDS; $(ECO2_SYNTH_ENV) SYNTH_OUT=$(abspath $(ECO2_SYNTH)) SYNTH_RTL="$(abspath $(ECO2_RTL))" \
+	  SYNTH_LIKE=$(abspath $(ECO2_REFERENCE))/choices.txt \
+	  gatesyn tools/synth_eco.tcl > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH)/synth.log; exit 1; }; \
+	  echo "eco2: 1.4 build in $$((SECONDS - start)) s"
+	@grep -h "FLOW-040\|FLOW-063\|Logic cells" $(ECO2_SYNTH)/synth.log
