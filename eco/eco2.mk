@@ -48,7 +48,7 @@ eco2-size: $(ECO2_NETLIST)
 # round whose check finds a point or a cut different cuts again without it (tools/eco_cut.sh).
 ECO2_CUT := $(ECO2_DIR)/cut
 ECO2_DIFF_INPUTS := $(ECO2_BASE) $(ECO2_NETLIST) eco/netlist_cut.py eco/netlist_cone.py eco/netlist_diff.py \
-                    tools/eco_cut.sh tools/eco_points.py tools/drop_port.py
+                    tools/eco_cut.sh tools/eco2_points.py tools/drop_port.py
 
 $(ECO2_LAYOUT)/changes.stamp: $(ECO2_NETLIST) $(ECO2_BASE) FORCE
 	@mkdir -p $(ECO2_LAYOUT)

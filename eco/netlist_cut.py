@@ -42,7 +42,7 @@ def read_points(path):
 # stops at a net that the old netlist has with the same structure, or else at one that has the
 # same simulated function (or its complement, behind a new inverter) and has not been refuted.
 # Every such functional cut is handed to the equivalence check as an output port on both sides.
-def cut_difference(old, new, structure, forced, refuted_ports, skipped_ports):
+def cut_difference(old, new, structure, forced, refuted_ports, skipped_ports, screen=False):
     library = structure.library
     old_sim = nc.Simulation(old)
     new_sim = nc.Simulation(new)
@@ -164,6 +164,7 @@ def cut_difference(old, new, structure, forced, refuted_ports, skipped_ports):
     new_names = {}
     resolved = {}
     cuts = {}          # new root net -> (port, net of the ECO netlist, kind)
+    candidates = {}    # the same for screening, with the old net itself
     refuted = Counter()
     cut_kinds = Counter()
 
@@ -199,6 +200,12 @@ def cut_difference(old, new, structure, forced, refuted_ports, skipped_ports):
             result = name_output(root)
         elif cut_port(root) in refuted_ports:
             refuted[unit(instance)] += 1
+        elif screen:
+            signature = new_sim.value(root)
+            if balanced(signature) and signature in signatures:
+                candidates[root] = (cut_port(root), signatures[signature], "same")
+            elif balanced(signature) and signature ^ nc.MASK in signatures:
+                candidates[root] = (cut_port(root), signatures[signature ^ nc.MASK], "inverse")
         else:
             signature = new_sim.value(root)
             if balanced(signature) and signature in signatures:
@@ -294,23 +301,51 @@ def cut_difference(old, new, structure, forced, refuted_ports, skipped_ports):
     # NETLISTS FOR THE PROOF
     # The layout's copies of a clock gate go back onto their original, which the new netlist
     # pairs by name. Each functional cut is an output port on both sides.
+    def merge_gate_copies(proof):
+        originals = sorted(new_anchors, key=len, reverse=True)
+        merged = 0
+        for name in sorted(old_anchors - new_anchors):
+            original = next((candidate for candidate in originals if name.startswith(candidate + "_")), None)
+            if original is None:
+                raise nd.Failure(f"clock gate {name} of the layout has no original in the new netlist")
+            copy_master = library.master(proof.cells[name][0])
+            copy_outputs = {pin: net for pin, net in proof.cells[name][1].items()
+                            if copy_master.directions[pin] == "output"}
+            original_pins = proof.cells[original][1]
+            renamed = {net: original_pins[pin] for pin, net in copy_outputs.items()}
+            del proof.cells[name]
+            for _, pins in proof.cells.values():
+                for pin, net in pins.items():
+                    if net in renamed:
+                        pins[pin] = renamed[net]
+            merged += 1
+        return merged
+
+    # SCREENING
+    # Every candidate of the new logic, at any depth, becomes a port: on the old netlist with the
+    # whole new logic added and no old cell removed, so that every register has its partner and
+    # every old net is still there, and on the new one behind an inverter where the old net holds
+    # the complement.
+    if screen:
+        screened_old = nd.apply_changes(old.netlist, {"remove": [], "add": add, "reconnect": reconnect}, library)[0]
+        merge_gate_copies(screened_old)
+        screened_new = nd.apply_changes(new.netlist, {"remove": [], "add": [], "reconnect": []}, library)[0]
+        master_name, input_pin, output_pin = INVERTER
+        for root, (port, net, kind) in sorted(candidates.items()):
+            driven = root
+            if kind == "inverse":
+                driven = unique(f"{port}_inverse")
+                screened_new.cells[unique(f"{port}_inverter")] = [master_name, {input_pin: root, output_pin: driven}]
+            for netlist, source in ((screened_old, net), (screened_new, driven)):
+                netlist.ports[port] = "output"
+                netlist.port_order.append(port)
+                netlist.port_nets[port] = source
+        figures = {"changed_points": len(changed), "candidates": dict(Counter(kind for _, _, kind in candidates.values())),
+                   "refuted_cuts_met": dict(refuted)}
+        return figures, screened_old, screened_new
+
     proof = nd.apply_changes(old.netlist, changes, library)[0]
-    originals = sorted(new_anchors, key=len, reverse=True)
-    merged = 0
-    for name in sorted(old_anchors - new_anchors):
-        original = next((candidate for candidate in originals if name.startswith(candidate + "_")), None)
-        if original is None:
-            raise nd.Failure(f"clock gate {name} of the layout has no original in the new netlist")
-        copy_master = library.master(proof.cells[name][0])
-        copy_outputs = {pin: net for pin, net in proof.cells[name][1].items() if copy_master.directions[pin] == "output"}
-        original_pins = proof.cells[original][1]
-        renamed = {net: original_pins[pin] for pin, net in copy_outputs.items()}
-        del proof.cells[name]
-        for _, pins in proof.cells.values():
-            for pin, net in pins.items():
-                if net in renamed:
-                    pins[pin] = renamed[net]
-        merged += 1
+    merged = merge_gate_copies(proof)
     plain = nd.apply_changes(proof, {"remove": [], "add": [], "reconnect": []}, library)[0]
     reference = nd.apply_changes(new.netlist, {"remove": [], "add": [], "reconnect": []}, library)[0]
     for root, (port, net, _) in sorted(cuts.items()):
@@ -370,15 +405,23 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--points", help="points and cut ports that the equivalence check found different")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--list-out", required=True)
-    parser.add_argument("--netlist-out", required=True)
-    parser.add_argument("--proof-out", required=True, help="the ECO netlist with merged clock-gate copies and cut ports")
-    parser.add_argument("--reference-out", required=True, help="the new netlist with the cut ports")
-    parser.add_argument("--plain-out", required=True, help="the ECO netlist with merged clock-gate copies alone")
+    parser.add_argument("--screen-old", help="screen the candidate cuts: the old netlist with a port on each")
+    parser.add_argument("--screen-new", help="screen the candidate cuts: the new netlist with a port on each")
+    parser.add_argument("--out")
+    parser.add_argument("--list-out")
+    parser.add_argument("--netlist-out")
+    parser.add_argument("--proof-out", help="the ECO netlist with merged clock-gate copies and cut ports")
+    parser.add_argument("--reference-out", help="the new netlist with the cut ports")
+    parser.add_argument("--plain-out", help="the ECO netlist with merged clock-gate copies alone")
     parser.add_argument("--skip-port", action="append", default=[],
                         help="output ports that the layout drives otherwise (scan outputs)")
     arguments = parser.parse_args()
+    outputs = (arguments.out, arguments.list_out, arguments.netlist_out, arguments.proof_out,
+               arguments.reference_out, arguments.plain_out)
+    if bool(arguments.screen_old) != bool(arguments.screen_new):
+        parser.error("--screen-old and --screen-new go together")
+    if not arguments.screen_old and not all(outputs):
+        parser.error("the cut needs every output but the screen's")
     start = time.time()
     try:
         library = nd.Library(arguments.liberty)
@@ -388,6 +431,15 @@ def main():
         old = nd.Evaluation(nd.parse_verilog(arguments.old, library), structure)
         new = nd.Evaluation(nd.parse_verilog(arguments.new, library), structure)
         forced, refuted = read_points(arguments.points)
+        if arguments.screen_old:
+            figures, screened_old, screened_new = cut_difference(old, new, structure, forced, refuted,
+                                                                 arguments.skip_port, screen=True)
+            nd.write_verilog(screened_old, library, arguments.screen_old)
+            nd.write_verilog(screened_new, library, arguments.screen_new)
+            print(f"netlist_cut: screen {figures['changed_points']} changed points, candidates {figures['candidates']}, "
+                  f"{sum(figures['refuted_cuts_met'].values())} refuted nets met")
+            print(f"netlist_cut: PASS in {time.time() - start:.0f} s")
+            return 0
         changes, proof, reference, plain = cut_difference(old, new, structure, forced, refuted, arguments.skip_port)
         with open(arguments.out, "w") as stream:
             json.dump(changes, stream, indent=1)
