@@ -1,10 +1,11 @@
 #!/bin/bash
 # Usage: tools/eco_cut.sh OLD.v NEW.v OUT_DIR LIBERTY..
-# Rounds of the cut difference and the equivalence checker. Each round's ECO netlist is proved
-# against the new synthesis register by register, with scan held off and the scan outputs left
-# out, and with every functional cut as an output port on both sides. Points that the checker
-# finds different take their new logic in the next round, and cuts that it finds different are
-# rebuilt behind them.
+# Rounds of the cut difference and the equivalence checker, register by register, with scan held
+# off and the scan outputs left out. Each round first screens the candidate cuts: every net of
+# the new logic that has an old net of the same simulated function is an output port on both
+# netlists, and one sweep of the checker lists the ports and points that differ. The ECO netlist
+# is then cut at the ports that held and proved against the new synthesis, with the cuts it
+# uses as ports once more. Points and cuts that this proof finds different go into the next round.
 set -u
 old=$1
 new=$2
@@ -37,26 +38,57 @@ printf '%s\n' \
   "budget_wall_s: 1800" \
   "max_reported_differences: 100000" \
   "report_json: 'report.json'" \
-  > "$out/check/job.yaml"
+  > "$out/check/proof.yaml"
+cp "$out/check/proof.yaml" "$out/check/sweep.yaml"
+echo "search: points" >> "$out/check/sweep.yaml"
+
+# The checker refuses inputs behind a symbolic link, so it runs in the resolved folder.
+check() {
+  python3 tools/drop_port.py scan_out "$2" "$out/check/in/eco.v"
+  python3 tools/drop_port.py scan_out "$3" "$out/check/in/new.v"
+  rm -f "$out/check/report.json"
+  (cd "$(readlink -f "$out/check")" && eqcheck --config "$1.yaml" > eqcheck.log 2>&1)
+  status=$?
+  cp "$out/check/eqcheck.log" "$out/eqcheck_$4.log"
+  cp "$out/check/report.json" "$out/report_$4.json" 2>/dev/null
+  grep -h "Verdict" "$out/check/eqcheck.log" | cut -c 1-300 | sed "s/^/$4: /"
+}
+
+# Points and cuts of a report go into the list; a report that names none fails.
+take_points() {
+  before=$(wc -l < "$out/points.txt")
+  python3 tools/eco2_points.py "$out/check/report.json" "$out/points.txt" || {
+    echo "eco_cut: FAIL, $1: the checker's report names no differing point"; exit 1; }
+  after=$(wc -l < "$out/points.txt")
+  cuts=$(grep -c "^eco2_cut_" "$out/points.txt")
+  echo "$1: $((after - before)) points and cuts more, $after in all ($cuts cuts refuted)"
+}
 
 for round in $(seq 1 "$rounds"); do
+  # SCREEN
+  start=$SECONDS
+  python3 eco/netlist_cut.py --old "$old" --new "$new" "${liberty_arguments[@]}" --points "$out/points.txt" \
+    --skip-port 'scan_out*' --screen-old "$out/screen_old.v" --screen-new "$out/screen_new.v" \
+    > "$out/screen$round.log" 2>&1 || { tail -n 5 "$out/screen$round.log"; echo "eco_cut: FAIL in screen $round"; exit 1; }
+  sed "s/^/screen $round: /" "$out/screen$round.log"
+  check sweep "$out/screen_old.v" "$out/screen_new.v" "screen$round"
+  echo "screen $round: $((SECONDS - start)) s"
+  if [ $status -eq 2 ]; then
+    take_points "screen $round"
+  elif [ $status -ne 0 ]; then
+    echo "eco_cut: FAIL, screen $round: the checker gave no list of points (exit $status)"
+    exit 1
+  fi
+
+  # CUT AND PROOF
   start=$SECONDS
   python3 eco/netlist_cut.py --old "$old" --new "$new" "${liberty_arguments[@]}" --points "$out/points.txt" \
     --skip-port 'scan_out*' --out "$out/changes.json" --list-out "$out/changes.txt" --netlist-out "$out/eco.v" \
-    --proof-out "$out/proof.v" --reference-out "$out/reference.v" --plain-out "$out/plain.v" > "$out/round$round.log" 2>&1 || {
-    tail -n 5 "$out/round$round.log"; echo "eco_cut: FAIL in round $round"; exit 1; }
+    --proof-out "$out/proof.v" --reference-out "$out/reference.v" --plain-out "$out/plain.v" \
+    > "$out/round$round.log" 2>&1 || { tail -n 5 "$out/round$round.log"; echo "eco_cut: FAIL in round $round"; exit 1; }
   sed "s/^/round $round: /" "$out/round$round.log"
-  python3 tools/drop_port.py scan_out "$out/proof.v" "$out/check/in/eco.v"
-  python3 tools/drop_port.py scan_out "$out/reference.v" "$out/check/in/new.v"
-
-  # The checker refuses inputs behind a symbolic link, so it runs in the resolved folder.
-  checked=$SECONDS
-  (cd "$(readlink -f "$out/check")" && eqcheck --config job.yaml > eqcheck.log 2>&1)
-  status=$?
-  cp "$out/check/eqcheck.log" "$out/eqcheck_round$round.log"
-  cp "$out/check/report.json" "$out/report_round$round.json" 2>/dev/null
-  grep -h "Verdict" "$out/check/eqcheck.log" | cut -c 1-300 | sed "s/^/round $round: /"
-  echo "round $round: cut $((checked - start)) s, check $((SECONDS - checked)) s"
+  check proof "$out/proof.v" "$out/reference.v" "round$round"
+  echo "round $round: $((SECONDS - start)) s"
   if [ $status -eq 0 ]; then
     echo "round $round: the ECO netlist and every cut are equivalent to the new synthesis"
     break
@@ -65,12 +97,8 @@ for round in $(seq 1 "$rounds"); do
     echo "eco_cut: FAIL, round $round: the equivalence checker gave no answer (exit $status)"
     exit 1
   fi
-  before=$(wc -l < "$out/points.txt")
-  python3 tools/eco_points.py "$out/check/report.json" "$out/points.txt" || {
-    echo "eco_cut: FAIL, round $round: the checker's report has no differing points"; exit 1; }
-  after=$(wc -l < "$out/points.txt")
-  cuts=$(grep -c "^eco2_cut_" "$out/points.txt")
-  echo "round $round: not equivalent, $((after - before)) points and cuts more, $after in all ($cuts cuts)"
+  check sweep "$out/proof.v" "$out/reference.v" "sweep$round"
+  take_points "round $round"
   if [ "$after" -eq "$before" ]; then
     echo "eco_cut: FAIL, round $round: points that already take their new logic still differ"
     exit 1
@@ -83,14 +111,9 @@ fi
 
 # CLOSING PROOF
 # The ECO netlist once more, without the cut ports, against the new synthesis as it was written.
-python3 tools/drop_port.py scan_out "$out/plain.v" "$out/check/in/eco.v"
-python3 tools/drop_port.py scan_out "$new" "$out/check/in/new.v"
-checked=$SECONDS
-(cd "$(readlink -f "$out/check")" && eqcheck --config job.yaml > eqcheck.log 2>&1)
-status=$?
-cp "$out/check/eqcheck.log" "$out/eqcheck_closing.log"
-grep -h "Verdict" "$out/check/eqcheck.log" | cut -c 1-300 | sed "s/^/closing: /"
-echo "closing: check $((SECONDS - checked)) s"
+start=$SECONDS
+check proof "$out/plain.v" "$new" closing
+echo "closing: $((SECONDS - start)) s"
 if [ $status -ne 0 ]; then
   echo "eco_cut: FAIL, the ECO netlist without the cut ports is not proved (exit $status)"
   exit 1
