@@ -65,3 +65,73 @@ $(ECO2_LAYOUT)/changes.txt: $(ECO2_LAYOUT)/changes.stamp
 	@cp $(ECO2_CUT)/changes.txt $@
 
 eco2-diff: $(ECO2_LAYOUT)/changes.txt
+
+# LAYOUT STAGES
+# Each stage reads the one before and reruns when the content of its inputs changes. The new
+# logic goes into the released placement and is routed (eco2_netlist.tcl), and the flow's own ECO
+# stage then repairs it on extracted wires with release 1.3's settings.
+ECO2_FLOW_EXTRA := flow/settings_lp.tcl
+
+define eco2_stage
+$(ECO2_LAYOUT)/$(1).stamp: $(2) FORCE
+	@mkdir -p $(ECO2_LAYOUT)
+	@sha256sum $(2) $(3) $(FLOW_COMMON) | cmp -s - $$@ || sha256sum $(2) $(3) $(FLOW_COMMON) > $$@
+
+$(ECO2_LAYOUT)/$(1).odb: $(ECO2_LAYOUT)/$(1).stamp
+	@echo "eco2: $(1)"
+	@start=$$$$SECONDS; \
+	  $(4) OUT_DB=$$@ OUT_DEF=$(ECO2_LAYOUT)/$(1).def OUT_DIR=$(ECO2_LAYOUT) $(PNR) $(3) > $(ECO2_LAYOUT)/$(1).log 2>&1 || \
+	  { tail -n 30 $(ECO2_LAYOUT)/$(1).log; exit 1; }; \
+	  echo "$(1) $$$$((SECONDS - start)) s" | tee $(ECO2_LAYOUT)/$(1).time
+endef
+
+define eco2_rc
+$(ECO2_LAYOUT)/$(1)_rc.stamp: $(ECO2_LAYOUT)/$(1).odb FORCE
+	@sha256sum $(ECO2_LAYOUT)/$(1).def flow/extract.tcl | cmp -s - $$@ || \
+	  sha256sum $(ECO2_LAYOUT)/$(1).def flow/extract.tcl > $$@
+
+$(ECO2_LAYOUT)/$(1)_rc.spef: $(ECO2_LAYOUT)/$(1)_rc.stamp
+	@echo "eco2: $(1) extraction"
+	@LEFS="$$(LEFS)" DEF=$(ECO2_LAYOUT)/$(1).def RULES=$(RC_RULES) OUT_SPEF=$$@ \
+	  $(OPENROAD) -threads $(THREADS) flow/extract.tcl > $(ECO2_LAYOUT)/$(1)_rc.log 2>&1 || \
+	  { tail -n 20 $(ECO2_LAYOUT)/$(1)_rc.log; exit 1; }
+endef
+
+$(eval $(call eco2_stage,netlist,$(ECO2_START) $(ECO2_LAYOUT)/changes.txt flow/report.tcl flow/buffer_tree.tcl,eco/eco2_netlist.tcl,\
+  IN_DB=$(ECO2_START) CHANGES=$(ECO2_LAYOUT)/changes.txt CORNERS="slow fast"))
+$(eval $(call eco2_rc,netlist))
+$(eval $(call eco2_stage,eco,$(ECO2_LAYOUT)/netlist.odb $(ECO2_LAYOUT)/netlist_rc.spef flow/report.tcl flow/scenes.tcl flow/sram_clock.tcl flow/trunk_access.tcl $(ECO2_FLOW_EXTRA),flow/eco.tcl,\
+  IN_DB=$(ECO2_LAYOUT)/netlist.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(ECO2_LAYOUT)/netlist_rc_slow.spef SPEF_FAST=$(ECO2_LAYOUT)/netlist_rc_fast.spef FLOW_EXTRA=$(ECO2_FLOW_EXTRA)))
+$(eval $(call eco2_stage,final,$(ECO2_LAYOUT)/eco.odb flow/report.tcl,flow/final.tcl,IN_DB=$(ECO2_LAYOUT)/eco.odb CORNERS="slow fast"))
+$(eval $(call eco2_rc,final))
+
+ECO2_TIMING_INPUTS := $(ECO2_LAYOUT)/final.odb $(ECO2_LAYOUT)/final_rc.spef flow/timing.tcl flow/scenes.tcl $(FLOW_COMMON)
+$(ECO2_LAYOUT)/timing.stamp: $(ECO2_LAYOUT)/final_rc.spef FORCE
+	@sha256sum $(ECO2_TIMING_INPUTS) | cmp -s - $@ || sha256sum $(ECO2_TIMING_INPUTS) > $@
+
+$(ECO2_LAYOUT)/timing.rpt: $(ECO2_LAYOUT)/timing.stamp
+	@echo "eco2: final timing"
+	@IN_DB=$(ECO2_LAYOUT)/final.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(ECO2_LAYOUT)/final_rc_slow.spef \
+	  SPEF_FAST=$(ECO2_LAYOUT)/final_rc_fast.spef $(PNR) flow/timing.tcl > $(ECO2_LAYOUT)/timing.log 2>&1 || \
+	  { tail -n 30 $(ECO2_LAYOUT)/timing.log; exit 1; }
+	@grep "^final \|^timing:" $(ECO2_LAYOUT)/timing.log | tee $@
+
+.PHONY: eco2-layout eco2-final
+eco2-layout: $(ECO2_LAYOUT)/timing.rpt
+
+# FINAL VIEWS
+$(ECO2_FINAL)/$(DESIGN).gds: $(ECO2_LAYOUT)/final.odb $(ECO2_LAYOUT)/timing.rpt scripts/merge_gds.py
+	@mkdir -p $(ECO2_FINAL)
+	@cp $(ECO2_LAYOUT)/final.odb $(ECO2_FINAL)/$(DESIGN).odb
+	@cp $(ECO2_LAYOUT)/final.def $(ECO2_FINAL)/$(DESIGN).def
+	@cp $(ECO2_LAYOUT)/final_rc.spef $(ECO2_FINAL)/$(DESIGN).spef
+	@cp $(ECO2_LAYOUT)/final_rc_slow.spef $(ECO2_FINAL)/$(DESIGN)_slow.spef
+	@cp $(ECO2_LAYOUT)/final_rc_fast.spef $(ECO2_FINAL)/$(DESIGN)_fast.spef
+	@DEF=$(ECO2_FINAL)/$(DESIGN).def GDS_OUT=$@ LEFS="$(LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	  MAP=$(PLATFORM_DIR)/sg13g2.map klayout -zz -r scripts/merge_gds.py 2>&1 | tee $(ECO2_FINAL)/merge_gds.log
+	@grep -q "merge_gds: PASS" $(ECO2_FINAL)/merge_gds.log
+
+$(ECO2_FINAL)/$(DESIGN).v: $(ECO2_FINAL)/$(DESIGN).gds flow/write_netlist.tcl
+	IN_DB=$(ECO2_FINAL)/$(DESIGN).odb OUT_NETLIST=$@ $(PNR) flow/write_netlist.tcl > $(ECO2_FINAL)/write_netlist.log 2>&1
+
+eco2-final: $(ECO2_FINAL)/$(DESIGN).gds $(ECO2_FINAL)/$(DESIGN).v
