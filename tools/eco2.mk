@@ -5,7 +5,11 @@
 ECO2_REFERENCE := $(ECO2_DIR)/reference
 ECO2_SYNTH := $(ECO2_DIR)/synth
 ECO2_NETLIST := $(ECO2_SYNTH)/$(SYNTH_TOP).v
-ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(SYNTH_RTL))
+# The file list comes from the design description itself, so that a SYNTH_RTL given for another
+# target (equivalence-check) leaves these builds alone.
+ECO2_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(ECO2_FILES))
+ECO2_BASE_RTL = $(addprefix $(LP_SRC)/,$(ECO2_FILES))
 ECO2_THREADS ?= $(THREADS)
 ECO2_SYNTH_ENV = SYNTH_TOP=$(SYNTH_TOP) SYNTH_FLOWS=$(SYNTH_FLOWS) SYNTH_THREADS=$(SYNTH_THREADS) \
   SYNTH_SDC=$(abspath $(SYNTH_SDC)) SYNTH_UNITS="$(SYNTH_UNITS)"
@@ -13,14 +17,14 @@ ECO2_SETTINGS = $(SYNTH_TOP) $(SYNTH_FLOWS) $(SYNTH_UNITS) threads $(SYNTH_THREA
 
 $(ECO2_DIR)/reference.stamp: FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(LP_RTL) $(LP_SYNTH)/$(SYNTH_TOP).v $(wildcard constraints/*.sdc) flow/aging.tcl tools/synth_eco.tcl; \
+	@{ sha256sum $(ECO2_BASE_RTL) $(LP_SYNTH)/$(SYNTH_TOP).v $(wildcard constraints/*.sdc) flow/aging.tcl tools/synth_eco.tcl; \
 	  echo "$(ECO2_SETTINGS)"; } | cmp -s - $@ || \
-	  { sha256sum $(LP_RTL) $(LP_SYNTH)/$(SYNTH_TOP).v $(wildcard constraints/*.sdc) flow/aging.tcl tools/synth_eco.tcl; \
+	  { sha256sum $(ECO2_BASE_RTL) $(LP_SYNTH)/$(SYNTH_TOP).v $(wildcard constraints/*.sdc) flow/aging.tcl tools/synth_eco.tcl; \
 	  echo "$(ECO2_SETTINGS)"; } > $@
 
 $(ECO2_REFERENCE)/$(SYNTH_TOP).v: $(ECO2_DIR)/reference.stamp
 	@rm -rf $(ECO2_REFERENCE) && mkdir -p $(ECO2_REFERENCE)
-	@start=$$SECONDS; $(ECO2_SYNTH_ENV) SYNTH_OUT=$(abspath $(ECO2_REFERENCE)) SYNTH_RTL="$(abspath $(LP_RTL))" \
+	@start=$$SECONDS; $(ECO2_SYNTH_ENV) SYNTH_OUT=$(abspath $(ECO2_REFERENCE)) SYNTH_RTL="$(abspath $(ECO2_BASE_RTL))" \
 	  gatesyn tools/synth_eco.tcl > $(ECO2_REFERENCE)/synth.log 2>&1 || { tail -20 $(ECO2_REFERENCE)/synth.log; exit 1; }; \
 	  echo "eco2: reference build in $$((SECONDS - start)) s"
 	@cmp $@ $(LP_SYNTH)/$(SYNTH_TOP).v || \
@@ -40,3 +44,19 @@ $(ECO2_NETLIST): $(ECO2_DIR)/synth.stamp $(ECO2_REFERENCE)/$(SYNTH_TOP).v
 	  gatesyn tools/synth_eco.tcl > $(ECO2_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH)/synth.log; exit 1; }; \
 	  echo "eco2: 1.4 build in $$((SECONDS - start)) s"
 	@grep -h "FLOW-040\|FLOW-063\|Logic cells" $(ECO2_SYNTH)/synth.log
+
+# PROOF OF THE ECO LAYOUT
+# The routed netlist of the ECO against the 1.4 build, as one round of the cut difference that
+# must find nothing to change: scan held off, scan outputs left out and the layout's clock-gate
+# copies taken back onto their originals.
+ECO2_FINAL_PROOF := $(ECO2_DIR)/final_proof
+
+.PHONY: eco2-final-proof
+eco2-final-proof: $(ECO2_FINAL)/$(DESIGN).v $(ECO2_NETLIST)
+	@start=$$SECONDS; ECO_ROUNDS=1 ECO_THREADS=$(ECO2_THREADS) tools/eco_cut.sh $(ECO2_FINAL)/$(DESIGN).v $(ECO2_NETLIST) \
+	  $(ECO2_FINAL_PROOF) $(CELL_LIB) $(SRAM_LIBS) > $(ECO2_DIR)/final_proof.log 2>&1; status=$$?; \
+	  grep "netlist_cut: [0-9]* changed\|netlist_cut: add\|Verdict\|^eco_cut:" $(ECO2_DIR)/final_proof.log | cut -c 1-240; \
+	  echo "eco2-final-proof: $$((SECONDS - start)) s"; \
+	  test $$status -eq 0 && grep -q "^round 1: netlist_cut: 0 changed points" $(ECO2_DIR)/final_proof.log && \
+	  grep -q "^round 1: netlist_cut: add 0 cells" $(ECO2_DIR)/final_proof.log || { echo "eco2-final-proof: FAIL"; exit 1; }; \
+	  echo "eco2-final-proof: PASS, the ECO layout's netlist is equivalent to the 1.4 build"
