@@ -674,3 +674,33 @@ SRAM capture skew are the own checks on the final layout. Runs 1 and 2 used 4 th
      - 0.494, 0.087
      - the layout of release 1.3; idle power 13.9 mW (``make idle-power``)
 
+
+Release 1.4 ECO runs
+--------------------
+
+Each row is one run of the release 1.4 ECO on LP 10 (``eco/eco2.mk``, ``runs/eco2.rst``), at six
+threads. Slack is the flow's final report as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 10 10 20
+
+   * - Run
+     - What changed
+     - WNS (ns)
+     - Hold (ns)
+     - DRC
+     - Decided
+   * - 1.4 ECO 1
+     - cut difference proved in round 3 (5,842 cells added, 4,377 removed); new clock gates on the
+       leaf of the nearest gate
+     - n/a
+     - n/a
+     - n/a
+     - ECO stage failed: 2,998 early-leaf buffers, 26 overlaps after fill
+   * - 1.4 ECO 2
+     - new clock gates one level above the nearest gate
+     - +0.039
+     - +0.068
+     - 0
+     - routed netlist proved equal to the 1.4 build; sign-off not run

@@ -1,0 +1,293 @@
+Release 1.4: the ECO netlist on release 1.3's layout
+====================================================
+
+Release 1.4 is a functional ECO on the routed database of release 1.3 (layout run LP 10). Its RTL
+is release 1.3's sources with ``eco/eco2.patch``, which changes eight files (``srio_trunk``,
+``trk_csr``, ``trk_distributor``, ``trk_link``, ``trk_link_pkg``, ``trk_link_rx``,
+``trk_link_tx`` and ``trk_restart``) and leaves the ports of the top as they are. Everything
+runs from ``eco/eco2.mk`` at six threads (``THREADS=6 SYNTH_THREADS=6``).
+
+The 1.4 build
+-------------
+
+The reference build of release 1.3 gave its synthesized netlist byte for byte, and the 1.4
+sources were then built like it (212 of 219 operators as the reference built them). Both builds
+take 8 to 13 s. The 1.4 build has 12,955 registers, 215 more than release 1.3, and six new
+clock gates. Of the new registers 195 are counter and event flops in ``u_csr`` behind the new
+gates, and 20 are flags in the distributor, the links and the restart controller.
+
+Cells of each unit without buffers, ties and macros (``make eco2-size``), which the ECO goals
+will rest on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - Unit
+     - Release 1.3
+     - Release 1.4
+     - Change
+   * - ``u_csr``
+     - 4,990
+     - 5,853
+     - +863
+   * - ``u_reseq``
+     - 21,652
+     - 21,801
+     - +149
+   * - ``u_link0`` to ``u_link3``, each
+     - 6,287
+     - 6,313
+     - +26
+   * - ``u_store``
+     - 1,999
+     - 2,005
+     - +6
+   * - ``u_axi``
+     - 319
+     - 320
+     - +1
+   * - ``u_restart``
+     - 107
+     - 108
+     - +1
+   * - ``u_dist``
+     - 2,491
+     - 2,490
+     - -1
+   * - top
+     - 878
+     - 875
+     - -3
+   * - total
+     - 57,593
+     - 58,713
+     - +1,120
+
+The resequencer and the store gained cells although their RTL is unchanged, because the build's
+estimate moved (clock missed by 0.74 ns against 0.36 ns) and timing-driven mapping followed it.
+
+The cut difference
+------------------
+
+Release 1.2's cone difference took the whole new cone of every changed point down to registers
+and ports. The cut difference (``eco/netlist_cut.py``) stops earlier, at the nearest net of the
+new logic that release 1.3's final netlist already has. A net matches when it has the same
+structure, or when an old net has the same value on 1,024 random patterns of the shared registers
+and ports, or the complement of it behind a new inverter. Signatures with fewer than 16 ones or
+zeros are never matched, because wide AND and OR terms collide there. Every such functional
+match is a candidate cut until the equivalence check has proved it.
+
+Each round first screens every candidate in the new logic, at any depth, as an output port on
+the old netlist (with the new logic added and nothing removed) and on the 1.4 build, and one
+sweep of the check lists every port and point that differs. The ECO netlist is then cut at the
+candidates that held and proved register by register, with the cuts it uses as ports once more.
+The points and cuts that a failed proof leaves go into the next round. ``make eco2-diff`` took
+four minutes:
+
+.. code-block:: text
+
+   screen 1: netlist_cut: screen 696 changed points, candidates {'same': 3878, 'inverse': 751}, 0 refuted nets met
+   screen 1: 1322 points and cuts more, 1322 in all (938 cuts refuted)
+   round 1: Verdict: NOT-EQUIVALENT (exit 1)
+   round 1: 368 points and cuts more, 1690 in all (1306 cuts refuted)
+   round 2: Verdict: NOT-EQUIVALENT (exit 1)
+   round 2: 12 points and cuts more, 1995 in all (1599 cuts refuted)
+   round 3: netlist_cut: 1080 changed points {'u_csr': 32, 'u_dist': 140, 'u_link0': 201, 'u_link1': 201, 'u_link2': 201, 'u_link3': 201, 'u_restart': 104}
+   round 3: netlist_cut: cut at {'same': 1140, 'inverse': 209} nets of the same function, 1567 refuted nets rebuilt
+   round 3: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
+   closing: Verdict: EQUIVALENT (exit 0)
+   eco_cut: PASS, round 3 and the closing proof: the ECO netlist is equivalent to the new synthesis
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 12 10 12 12 22
+
+   * - Round
+     - Points
+     - Cells added
+     - Cells removed
+     - Cuts used
+     - Cuts refuted before it
+     - Cut and proof
+     - Verdict
+   * - 1
+     - 1,068
+     - 4,180
+     - 3,529
+     - 1,303
+     - 938
+     - 41 s
+     - not equivalent
+   * - 2
+     - 1,068
+     - 5,826
+     - 4,336
+     - 1,333
+     - 1,599
+     - 37 s
+     - not equivalent
+   * - 3
+     - 1,080
+     - 5,842
+     - 4,377
+     - 1,349
+     - 1,607
+     - 38 s
+     - equivalent, and without the cut ports
+
+Round 3 by unit, against release 1.2's cone difference on the same 1,080 points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 14 14 14
+
+   * - Unit
+     - Points
+     - Added (cut)
+     - Removed (cut)
+     - Added (cone)
+     - Removed (cone)
+   * - ``u_csr``
+     - 32
+     - 1,566
+     - 615
+     - 1,768
+     - 804
+   * - ``u_dist``
+     - 140
+     - 476
+     - 414
+     - 926
+     - 868
+   * - each link
+     - 201
+     - 888 to 910
+     - 646 to 667
+     - 1,963 to 1,981
+     - 1,262 to 1,289
+   * - ``u_restart``
+     - 104
+     - 1
+     - 0
+     - 1
+     - 0
+   * - ``u_store``, ``u_reseq``
+     - 0
+     - 0
+     - 0
+     - 179
+     - 1
+   * - top
+     - 0
+     - 215
+     - 719
+     - 383
+     - 1,208
+   * - total
+     - 1,080
+     - 5,842
+     - 4,377
+     - 11,137
+     - 7,991
+
+Cells that the layout named (repair buffers, remapped gates) count as top. The cut keeps about
+half of what the cone took, and each link now takes about 4.4 cells a changed point. Of the
+5,842 cells, 221 are the new registers and clock gates and 209 the inverters of complement cuts.
+
+What failed on the way to it:
+
+* Cutting at the first functional match and leaving the proof to refute it took six rounds and
+  stopped once on a clock gate's enable, which the check names ``input`` (now the ``GATE`` pin).
+  A failed proof names only the first hundred or so differences, so each round refuted one layer
+  of false cuts. The sweep (``search: points``) lists them all.
+* The first screen ran on the old netlist without the new logic, so the 221 new registers had no
+  partner and the sweep gave up on them. The screen now adds the new logic and removes nothing.
+
+The interim patch (``ID_VALUE`` alone, at commit 5719ffb) took two points in ``u_csr``, the read
+data bits 0 and 1, which simulation did not show and the check named. It was cut with 47 cells
+added and 52 removed in four rounds, where release 1.2's cone had taken 251 cells for one bit.
+
+The ECO layout
+--------------
+
+``eco/eco2_netlist.tcl`` follows release 1.2's netlist stage on release 1.3's final database.
+The new flops hang on the leaf of the nearest flop of the same clock gate, and the six new clock
+gates hang one level above the nearest gate of the tree, each with a leaf tree of buf_4 cells
+below (four or five buffers). The flow's ``eco`` stage then ran with release 1.3's settings
+(``flow/settings_lp.tcl``), and the ``final`` stage, extraction and timing followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 10 10 20
+
+   * - Run
+     - What changed
+     - Setup (ns)
+     - Hold (ns)
+     - Result
+   * - 1
+     - new gates on the leaf of the nearest gate
+     - n/a
+     - n/a
+     - ECO stage failed
+   * - 2
+     - new gates one level above the nearest gate
+     - +0.039
+     - +0.068
+     - 0 router markers, 0 antenna, 0 wiring faults
+
+In run 1 the new counters came 0.28 ns after the latest register of release 1.3 (2.599 ns
+against 2.316 ns), so the ECO stage's early-leaf step delayed every other leaf with 2,998
+buffers, routing left about 160 markers and filler placement found 26 overlaps (DPL-0033). In run 2
+the latest register is at 2.323 ns and no leaf was delayed:
+
+.. code-block:: text
+
+   early leaves: 0 buffers, latest register 2.323 ns, window 0.500 ns
+   final: 0 router markers, 0 antenna violations, 0 wiring faults
+   eco2-final-proof: PASS, the ECO layout's netlist is equivalent to the 1.4 build
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Layout run LP 10 (release 1.3)
+     - ECO run 2 (release 1.4)
+   * - setup, func, slow (flow's final report)
+     - +0.098 ns
+     - +0.039 ns
+   * - hold, func, fast
+     - +0.096 ns
+     - +0.068 ns
+   * - logic cells (without fill, decap, antenna, tap)
+     - 84,432
+     - 88,088
+   * - scan chains 0 to 14
+     - 843 or 844 flops
+     - 843 to 911 flops (chains 10 to 12 take the counters)
+   * - stage times at six threads
+     - n/a
+     - netlist 26 s, eco 43 s, final 2 s
+
+Against the DEF of release 1.3 (by name, fill and physical cells left out) the layout adds 8,033
+cells: the 5,842 of the change and 2,191 buffers of the repair (649 hold, 644 slew, 471 fanout,
+367 rebuffer). It removes 4,377, resizes 28 and moves 155 cells, and 16,249 nets have other pins
+or other wires. These are our own counts, not those of the sign-off's goals check.
+
+Checks
+------
+
+``make eco2-final-proof`` proves the routed netlist of ECO run 2 against the 1.4 build in one
+round that must find nothing to change, and ``equivalence-check`` proves the 1.4 build against
+the 1.4 RTL (mode replace, exit 0). The same target on the routed netlist with ``EQ_SCAN=1``
+ends inconclusive (exit 2, no relation between the registers), as it does on release 1.3's own
+final netlist, so the chain from the RTL goes through the build.
+
+Not run: sign-off of the ECO layout (release 1.4 has no configuration yet), the bench and the
+scan shift test on the longer chains, the GDS checks, and the own checks. In a fresh clone
+``make lp-final`` would copy release 1.3's final views again, merge its GDS and write its
+netlist, because the checkout dates ``scripts/merge_gds.py`` and ``flow/write_netlist.tcl``
+after the build. Every stamp of that build matches, and the 1.4 targets read its files without
+that rule.
