@@ -474,7 +474,10 @@ foreach inst $added_flops {
 set leaf_buffer [lindex $clock_buffers 0]
 foreach inst $added_gates {
   set net [[$inst findITerm GCLK] getNet]
-  build_buffer_tree [$net getName] $leaf_buffer $eco_leaf_fanout [string map {. _ [ _ ] _} [$inst getName]]_eco2_leaf
+  # The database escapes the brackets of the gate's name, and OpenROAD's parasitics reader in the
+  # own checks stops at a backslash in a net name, so the buffers' names are plain.
+  build_buffer_tree [$net getName] $leaf_buffer $eco_leaf_fanout \
+    [string map {\\ {} . _ [ _ ] _} [$inst getName]]_eco2_leaf
 }
 
 # SCAN OF NEW FLOPS
