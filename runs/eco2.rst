@@ -236,11 +236,18 @@ below (four or five buffers). The flow's ``eco`` stage then ran with release 1.3
      - +0.039
      - +0.068
      - 0 router markers, 0 antenna, 0 wiring faults
+   * - 3
+     - leaf buffers of the new gates without the database's backslashes in their names
+     - +0.039
+     - +0.068
+     - as run 2
 
 In run 1 the new counters came 0.28 ns after the latest register of release 1.3 (2.599 ns
 against 2.316 ns), so the ECO stage's early-leaf step delayed every other leaf with 2,998
 buffers, routing left about 160 markers and filler placement found 26 overlaps (DPL-0033). In run 2
-the latest register is at 2.323 ns and no leaf was delayed:
+the latest register is at 2.323 ns and no leaf was delayed. Its leaf buffers were named after the
+gates with the database's escaped brackets (``u_csr_g_counter\_24\__...``), at which OpenROAD's
+parasitics reader in the own checks stopped (STA-1670), so run 3 names them plainly:
 
 .. code-block:: text
 
@@ -254,7 +261,7 @@ the latest register is at 2.323 ns and no leaf was delayed:
 
    * - Figure
      - Layout run LP 10 (release 1.3)
-     - ECO run 2 (release 1.4)
+     - ECO run 3 (release 1.4)
    * - setup, func, slow (flow's final report)
      - +0.098 ns
      - +0.039 ns
@@ -264,6 +271,9 @@ the latest register is at 2.323 ns and no leaf was delayed:
    * - logic cells (without fill, decap, antenna, tap)
      - 84,432
      - 88,088
+   * - core clock skew, SRAM to capture flop skew
+     - 0.494 ns, 0.087 ns
+     - 0.535 ns, 0.099 ns
    * - scan chains 0 to 14
      - 843 or 844 flops
      - 843 to 911 flops (chains 10 to 12 take the counters)
@@ -279,14 +289,21 @@ or other wires. These are our own counts, not those of the sign-off's goals chec
 Checks
 ------
 
-``make eco2-final-proof`` proves the routed netlist of ECO run 2 against the 1.4 build in one
-round that must find nothing to change, and ``equivalence-check`` proves the 1.4 build against
-the 1.4 RTL (mode replace, exit 0). The same target on the routed netlist with ``EQ_SCAN=1``
-ends inconclusive (exit 2, no relation between the registers), as it does on release 1.3's own
-final netlist, so the chain from the RTL goes through the build.
+``make eco2-final-proof`` proves the routed netlist of ECO run 3 against the 1.4 build in one
+round that must find nothing to change (62 s), and ``equivalence-check`` proves the 1.4 build
+against the 1.4 RTL (mode replace, exit 0). The same target on the routed netlist with
+``EQ_SCAN=1`` ends inconclusive (exit 2, no relation between the registers), as it does on
+release 1.3's own final netlist, so the chain from the RTL goes through the build.
 
-Not run: sign-off of the ECO layout (release 1.4 has no configuration yet), the bench and the
-scan shift test on the longer chains, the GDS checks, and the own checks. In a fresh clone
+On the netlist of ECO run 3 the scan shift test passes on all sixteen chains with the lengths of
+the netlist stage, and the reset check passes (13 control outputs known in every cycle). The own
+checks pass on trunk layers, clock skew (0.535 ns, limit 0.6 ns), SRAM skew (0.099 ns, limit
+0.15 ns) and aging. The utilization check failed only because it was given release 1.3's own
+start (54.11 %) in place of release 1.1's floorplan, which this build folder does not hold. The
+final figure is 59.93 %.
+
+Not run: sign-off of the ECO layout (release 1.4 has no configuration yet), the bench, the GDS
+checks, and the utilization check against release 1.1's start. In a fresh clone
 ``make lp-final`` would copy release 1.3's final views again, merge its GDS and write its
 netlist, because the checkout dates ``scripts/merge_gds.py`` and ``flow/write_netlist.tcl``
 after the build. Every stamp of that build matches, and the 1.4 targets read its files without

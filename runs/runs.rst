@@ -703,4 +703,12 @@ threads. Slack is the flow's final report as above.
      - +0.039
      - +0.068
      - 0
-     - routed netlist proved equal to the 1.4 build; sign-off not run
+     - superseded by run 3, whose figures are the same
+   * - 1.4 ECO 3
+     - leaf buffers of the new gates named without backslashes, which OpenROAD's parasitics reader
+       refused
+     - +0.039
+     - +0.068
+     - 0
+     - routed netlist proved equal to the 1.4 build; scan shift, reset check and own checks
+       PASS but utilization (wrong start); sign-off not run
