@@ -267,6 +267,7 @@ about four hours when this record was written, so its result is not known.
 | `make power-split`, `make idle-power`, `make sram-access-probe`, `make power-up-reset` | the power of a whole run's layout by unit and cause, idle power on a final layout, SRAM access counts of the workload, and the reset from random starts (`runs/power.rst`) |
 | `make eco1-picture` | `runs/layout_eco1.png`, the ECO placement against the release's |
 | `make eco1-final` | release 1.2: the patch on a copy of the sources, its synthesis, the cone difference and its proof, and the ECO on the routed database of release 1.1, in `build/srio_trunk_eco1` |
+| `make eco2-size`, `make eco2-diff`, `make eco2-final`, `make eco2-final-proof` | release 1.4: `eco/eco2.patch` on release 1.3's sources, its synthesis like release 1.3's and its size by unit against 1.3, the cut difference against release 1.3's final netlist and its proof, the ECO on the routed database of release 1.3, and the proof of that layout's netlist against the 1.4 build, in `build/srio_trunk_eco2` (`runs/eco2.rst`, `tools/README.rst`) |
 | `make views` | the hand-off views of the three releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*` and `srio_trunk_lp*`, in `build/srio_trunk_eco1/views` and `build/srio_trunk_lp/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
 | `make own-checks` | the project's own checks on the final layout (clock trunks, skew, insertion delay, SRAM capture skew, utilization, aging derates) |
 | `make scan-shift`, `make reset-xcheck`, `make link-restart-test` | the scan shift simulation, the four-state reset check and the link restart unit test (`-bad` targets show each failing on a broken input) |
