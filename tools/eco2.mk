@@ -60,3 +60,19 @@ eco2-final-proof: $(ECO2_FINAL)/$(DESIGN).v $(ECO2_NETLIST)
 	  test $$status -eq 0 && grep -q "^round 1: netlist_cut: 0 changed points" $(ECO2_DIR)/final_proof.log && \
 	  grep -q "^round 1: netlist_cut: add 0 cells" $(ECO2_DIR)/final_proof.log || { echo "eco2-final-proof: FAIL"; exit 1; }; \
 	  echo "eco2-final-proof: PASS, the ECO layout's netlist is equivalent to the 1.4 build"
+
+# A copy of the proved ECO netlist with one new NAND2 turned into a NOR2 must fail the proof.
+ECO2_CUT_BAD := $(ECO2_DIR)/cut_bad
+
+.PHONY: eco2-diff-bad
+eco2-diff-bad: $(ECO2_LAYOUT)/changes.txt
+	@rm -rf $(ECO2_CUT_BAD) && mkdir -p $(ECO2_CUT_BAD)/in
+	@cp $(ECO2_CUT)/check/proof.yaml $(ECO2_CUT_BAD)/
+	@sed '0,/^  sg13g2_nand2_1 eco2_/s//  sg13g2_nor2_1 eco2_/' $(ECO2_CUT)/plain.v > $(ECO2_CUT_BAD)/plain.v
+	@! cmp -s $(ECO2_CUT)/plain.v $(ECO2_CUT_BAD)/plain.v || { echo "eco2-diff-bad: FAIL, the copy was not changed"; exit 1; }
+	@python3 tools/drop_port.py scan_out $(ECO2_CUT_BAD)/plain.v $(ECO2_CUT_BAD)/in/eco.v
+	@python3 tools/drop_port.py scan_out $(ECO2_NETLIST) $(ECO2_CUT_BAD)/in/new.v
+	@cd $$(readlink -f $(ECO2_CUT_BAD)) && eqcheck --config proof.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h "Verdict" eqcheck.log | cut -c 1-200; \
+	  test $$status -eq 1 || { echo "eco2-diff-bad: FAIL, the proof did not find the changed gate (exit $$status)"; exit 1; }; \
+	  echo "eco2-diff-bad: PASS, the proof failed on the changed gate"
