@@ -1,6 +1,6 @@
-diff -ruN a/rtl/srio_trunk.sv b/rtl/srio_trunk.sv
---- a/rtl/srio_trunk.sv
-+++ b/rtl/srio_trunk.sv
+diff -ruN base/rtl/srio_trunk.sv rtl14/src/rtl/srio_trunk.sv
+--- base/rtl/srio_trunk.sv	2026-12-24 15:10:19.992117415 +0000
++++ rtl14/src/rtl/srio_trunk.sv	2026-12-24 15:15:51.883516371 +0000
 @@ -128,6 +128,8 @@
    logic [3:0]      await_restart, rx_discard, rx_hold;
    logic [3:0]      sent_request, sent_ack, sent_done, sent_finish, got_response;
@@ -161,9 +161,9 @@ diff -ruN a/rtl/srio_trunk.sv b/rtl/srio_trunk.sv
    );
  
    trk_axi_slave u_axi (
-diff -ruN a/rtl/trk_csr.sv b/rtl/trk_csr.sv
---- a/rtl/trk_csr.sv
-+++ b/rtl/trk_csr.sv
+diff -ruN base/rtl/trk_csr.sv rtl14/src/rtl/trk_csr.sv
+--- base/rtl/trk_csr.sv	2026-12-24 15:10:19.991235044 +0000
++++ rtl14/src/rtl/trk_csr.sv	2026-12-24 15:16:13.262720462 +0000
 @@ -35,11 +35,13 @@
    input  logic            ev_restart,
    input  logic [3:0]      ev_restart_discard,
@@ -222,9 +222,9 @@ diff -ruN a/rtl/trk_csr.sv b/rtl/trk_csr.sv
    // COUNTERS
    // A clearing write wins over an event of the same cycle, and that event is then counted.
    logic [COUNTERS-1:0][31:0] count;
-diff -ruN a/rtl/trk_distributor.sv b/rtl/trk_distributor.sv
---- a/rtl/trk_distributor.sv
-+++ b/rtl/trk_distributor.sv
+diff -ruN base/rtl/trk_distributor.sv rtl14/src/rtl/trk_distributor.sv
+--- base/rtl/trk_distributor.sv	2026-12-24 15:10:19.991344913 +0000
++++ rtl14/src/rtl/trk_distributor.sv	2026-12-24 15:26:46.476363079 +0000
 @@ -14,6 +14,7 @@
    output logic             fabric_in_ready,
  
@@ -267,18 +267,18 @@ diff -ruN a/rtl/trk_distributor.sv b/rtl/trk_distributor.sv
 +  end
 +
 +  // Every enabled link restarts as the hold falls, and its link_up reaches the pick two cycles
-+  // later. The hold is stretched over those cycles, so no first word goes to a link about to go
-+  // down.
-+  logic [1:0] hold_delay;
++  // later. Quiet is registered, so one more cycle of hold covers them, and no first word goes to
++  // a link about to go down.
++  logic hold_delay;
 +
-+  assign hold_extended = hold | (hold_delay != 2'b00);
++  assign hold_extended = hold | hold_delay;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      hold_delay <= '0;
++      hold_delay <= 1'b0;
 +      ev_drop    <= 1'b0;
 +    end else begin
-+      hold_delay <= {hold_delay[0], hold};
++      hold_delay <= hold;
 +      ev_drop    <= drop;
      end
    end
@@ -323,9 +323,9 @@ diff -ruN a/rtl/trk_distributor.sv b/rtl/trk_distributor.sv
    end
  
    always_ff @(posedge clk) begin
-diff -ruN a/rtl/trk_link.sv b/rtl/trk_link.sv
---- a/rtl/trk_link.sv
-+++ b/rtl/trk_link.sv
+diff -ruN base/rtl/trk_link.sv rtl14/src/rtl/trk_link.sv
+--- base/rtl/trk_link.sv	2026-12-24 15:10:19.991500784 +0000
++++ rtl14/src/rtl/trk_link.sv	2026-12-24 15:15:51.880397718 +0000
 @@ -44,12 +44,14 @@
    output logic         ev_rx_error,
    output logic         ev_retry,
@@ -375,9 +375,9 @@ diff -ruN a/rtl/trk_link.sv b/rtl/trk_link.sv
      .ev_restart_discard (ev_restart_discard)
    );
  
-diff -ruN a/rtl/trk_link_pkg.sv b/rtl/trk_link_pkg.sv
---- a/rtl/trk_link_pkg.sv
-+++ b/rtl/trk_link_pkg.sv
+diff -ruN base/rtl/trk_link_pkg.sv rtl14/src/rtl/trk_link_pkg.sv
+--- base/rtl/trk_link_pkg.sv	2026-12-24 15:10:19.991571691 +0000
++++ rtl14/src/rtl/trk_link_pkg.sv	2026-12-24 15:15:19.081973187 +0000
 @@ -27,6 +27,7 @@
    localparam logic [2:0] CMD_TRUNK_ACK     = 3'b001;
    localparam logic [2:0] CMD_TRUNK_DONE    = 3'b010;
@@ -386,9 +386,9 @@ diff -ruN a/rtl/trk_link_pkg.sv b/rtl/trk_link_pkg.sv
  
    // PARAMETER1 VALUES
    localparam logic [4:0] BUFFER_STATUS = 5'h1F;
-diff -ruN a/rtl/trk_link_rx.sv b/rtl/trk_link_rx.sv
---- a/rtl/trk_link_rx.sv
-+++ b/rtl/trk_link_rx.sv
+diff -ruN base/rtl/trk_link_rx.sv rtl14/src/rtl/trk_link_rx.sv
+--- base/rtl/trk_link_rx.sv	2026-12-24 15:10:19.991314753 +0000
++++ rtl14/src/rtl/trk_link_rx.sv	2026-12-24 15:15:19.082759721 +0000
 @@ -37,6 +37,7 @@
    output logic        ev_trunk_ack,
    output logic        ev_trunk_done,
@@ -422,9 +422,9 @@ diff -ruN a/rtl/trk_link_rx.sv b/rtl/trk_link_rx.sv
        ev_restart_discard <= packet_good && dropped;
      end
    end
-diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
---- a/rtl/trk_link_tx.sv
-+++ b/rtl/trk_link_tx.sv
+diff -ruN base/rtl/trk_link_tx.sv rtl14/src/rtl/trk_link_tx.sv
+--- base/rtl/trk_link_tx.sv	2026-12-24 15:10:19.991593209 +0000
++++ rtl14/src/rtl/trk_link_tx.sv	2026-12-24 15:26:46.475790733 +0000
 @@ -43,6 +43,7 @@
    input  logic         send_ack,
    input  logic         send_done,
@@ -451,41 +451,48 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
    logic [15:0] timer;
  
    logic        packet_active;
-@@ -168,7 +171,10 @@
+@@ -168,7 +171,13 @@
    logic [4:0]  rcv_distance;
    logic        rcv_outstanding;
    logic        rcv_in_window;
 +  logic        rcv_open;
 +  logic        rcv_after_open;
++  logic [5:0]  held_span;
++  logic        rcv_held;
++  logic        rcv_early;
    logic        halted;
 +  logic        got_early;
    logic        got_accept;
    logic        got_retry;
    logic        got_reject;
-@@ -183,13 +189,19 @@
+@@ -183,13 +192,23 @@
    assign sent_span       = send_q - acc_q;
    assign rcv_distance    = rcv_slot - acc_q;
    assign rcv_outstanding = rcv_distance < sent_span;
 -  assign rcv_in_window   = rcv_distance <= sent_span;
 +  assign rcv_open        = open && rcv_slot == cur_q;
 +  assign rcv_after_open  = open && rcv_slot == send_q;
++  assign held_span       = {1'b0, tail_q - acc_q} + {5'd0, ingest_active};
++  assign rcv_held        = {1'b0, rcv_distance} < held_span;
++  assign rcv_early       = rcv_open || (rcv_held && !rcv_outstanding);
 +  assign rcv_in_window   = rcv_distance <= sent_span && !rcv_after_open;
    assign halted          = lreq_pending || restart_pending || wait_response;
  
 -  assign got_accept   = enable && rcv_valid && rcv_type == S0_ACCEPTED && rcv_outstanding;
-+  // An acceptance of the open packet releases nothing. It stops the link as a reject does, and
-+  // while the link is already halted it is only counted.
-+  assign got_early    = enable && rcv_valid && rcv_type == S0_ACCEPTED && rcv_open;
++  // An acceptance of the open packet, or of a held packet not sent since the last resume,
++  // releases nothing. It stops the link as a reject does, and while the link is already halted
++  // it is only counted.
++  assign got_early    = enable && rcv_valid && rcv_type == S0_ACCEPTED && rcv_early;
 +  assign got_accept   = enable && rcv_valid && rcv_type == S0_ACCEPTED && rcv_outstanding && !rcv_open;
    assign got_retry    = enable && rcv_valid && rcv_type == S0_RETRY && rcv_outstanding && !halted;
    assign got_reject   = enable && rcv_valid && !halted &&
 -                        (rcv_type == S0_NOT_ACCEPTED || (rcv_type == S0_RETRY && !rcv_outstanding));
 +                        (rcv_type == S0_NOT_ACCEPTED || (rcv_type == S0_RETRY && !rcv_outstanding) ||
-+                         (rcv_type == S0_ACCEPTED && rcv_open));
++                         (rcv_type == S0_ACCEPTED && rcv_early));
    assign got_response = enable && rcv_valid && rcv_type == S0_RESPONSE && wait_response && !restart_now;
  
    // Acknowledge timer. The compare is registered, so the limit is taken one lower, and limits
-@@ -308,6 +320,7 @@
+@@ -308,6 +327,7 @@
    logic [2:0]  symbol_cmd;
    logic        start_now;
    logic        end_packet;
@@ -493,7 +500,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
    logic        sent_lreq;
    logic        sent_restart;
    logic        consume;
-@@ -343,16 +356,18 @@
+@@ -343,16 +363,18 @@
  
    assign out_trunk     = tx_valid && tx_symbol && tx_data[10:8] == S1_TRUNK;
    assign trunk_ack     = send_ack && !(out_trunk && tx_data[7:5] == CMD_TRUNK_ACK);
@@ -515,7 +522,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
    assign sent_ack     = out_trunk && tx_ready && tx_data[7:5] == CMD_TRUNK_ACK;
    assign sent_done    = out_trunk && tx_ready && tx_data[7:5] == CMD_TRUNK_DONE;
    assign sent_finish  = out_trunk && tx_ready && tx_data[7:5] == CMD_TRUNK_FINISH;
-@@ -366,6 +381,7 @@
+@@ -366,6 +388,7 @@
      symbol_cmd   = 3'b000;
      start_now    = 1'b0;
      end_packet   = 1'b0;
@@ -523,7 +530,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
      sent_lreq    = 1'b0;
      sent_restart = 1'b0;
      if (enable && out_space) begin
-@@ -378,6 +394,7 @@
+@@ -378,6 +401,7 @@
            send_symbol  = 1'b1;
            symbol_type1 = S1_EOP;
            end_packet   = 1'b1;
@@ -531,7 +538,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
          end else if ((ack_waiting && word_index != 7'd0) || !word_ready) begin
            // An acknowledgement waits one word after the SOP, so the first word follows at once
            send_symbol  = 1'b1;
-@@ -441,6 +458,8 @@
+@@ -441,6 +465,8 @@
        send_next = tail_next;
      else if (got_retry)
        send_next = rcv_slot;
@@ -540,7 +547,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
      else if (got_response)
        send_next = rcv_in_window ? rcv_slot : acc_q;
    end
-@@ -451,6 +470,8 @@
+@@ -451,6 +477,8 @@
        acc_next = rcv_slot + 5'd1;
      else if (got_response && rcv_in_window)
        acc_next = rcv_slot;
@@ -549,7 +556,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
    end
  
    logic [6:0] send_length;
-@@ -492,8 +513,12 @@
+@@ -492,8 +520,12 @@
          acc_q <= acc_next;
  
        // A link-response outside the sent range comes from a restarted partner. Its ackID is
@@ -564,7 +571,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
          ack_offset <= rcv_param - acc_q;
  
        if (!enable || restart_now || stop || (timer_expired && wait_response))
-@@ -542,7 +567,7 @@
+@@ -542,7 +574,7 @@
    assign release_now    = head_q != acc_q;
    assign release_lost   = release_now && head_q == lost_start && lost_start != lost_end;
    assign release_length = length_table[head_q];
@@ -573,7 +580,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
  
    logic release_clk;
  
-@@ -892,6 +917,23 @@
+@@ -892,6 +924,23 @@
    always_ff @(posedge held_clk)
      held_low <= fifo_head[15:0];
  
@@ -597,9 +604,9 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
    // OUTPUT AND SKID REGISTERS
    logic        drain;
    logic        next_valid;
-diff -ruN a/rtl/trk_restart.sv b/rtl/trk_restart.sv
---- a/rtl/trk_restart.sv
-+++ b/rtl/trk_restart.sv
+diff -ruN base/rtl/trk_restart.sv rtl14/src/rtl/trk_restart.sv
+--- base/rtl/trk_restart.sv	2026-12-24 15:10:19.991991517 +0000
++++ rtl14/src/rtl/trk_restart.sv	2026-12-24 16:08:58.135213790 +0000
 @@ -17,6 +17,7 @@
    input  logic [3:0]      ev_trunk_ack,
    input  logic [3:0]      ev_trunk_done,
@@ -637,7 +644,24 @@ diff -ruN a/rtl/trk_restart.sv b/rtl/trk_restart.sv
        await_restart <= '0;
        rx_discard    <= '0;
        rx_hold       <= '0;
-@@ -338,6 +343,7 @@
+@@ -324,8 +329,11 @@
+       for (int l = 0; l < 4; l++) begin
+         logic ready;
+         logic discarding;
++        logic finish_awaited;
+         ready      = link_up[l] & ~relinking_next[l] & ~begin_pending_next;
+         discarding = restarting_next & initiator_next & ~seen_next[l];
++        // A finish that does not count leaves an initiator that has not announced still waiting
++        finish_awaited = ~partner_finish_next | (initiator_next & ~announced_next & ~finish_counted_next);
+ 
+         send_ack[l]      <= restarting_next & fresh_next[l] & ready;
+         send_request[l]  <= restarting_next & initiator_next & ~announced_next & request_wanted_next[l] &
+@@ -334,10 +342,11 @@
+         send_finish[l]   <= finish_wanted_next[l] & ready;
+         await_restart[l] <= restarting_next & ready &
+                             ((initiator_next & ~announced_next & ~acked_next[l]) |
+-                             (requested_next[l] & ~partner_finish_next));
++                             (requested_next[l] & finish_awaited));
          rx_discard[l]    <= discarding;
          rx_hold[l]       <= restarting_next & ~discarding;
        end
