@@ -5,16 +5,18 @@ Release 1.4 is a functional ECO on the routed database of release 1.3 (layout ru
 is release 1.3's sources with ``eco/eco2.patch``, which changes eight files (``srio_trunk``,
 ``trk_csr``, ``trk_distributor``, ``trk_link``, ``trk_link_pkg``, ``trk_link_rx``,
 ``trk_link_tx`` and ``trk_restart``) and leaves the ports of the top as they are. Everything
-runs from ``eco/eco2.mk`` at six threads (``THREADS=6 SYNTH_THREADS=6``).
+runs from ``eco/eco2.mk`` at six threads (``THREADS=6 SYNTH_THREADS=6``). The figures below are
+those of the patch as committed. An earlier state of the RTL, without the last changes to the
+transmitter, the distributor and the restart controller, gave ECO runs 1 to 3.
 
 The 1.4 build
 -------------
 
 The reference build of release 1.3 gave its synthesized netlist byte for byte, and the 1.4
-sources were then built like it (212 of 219 operators as the reference built them). Both builds
-take 8 to 13 s. The 1.4 build has 12,955 registers, 215 more than release 1.3, and six new
+sources were then built like it (212 of 221 operators as the reference built them). Each build
+takes 8 to 13 s. The 1.4 build has 12,954 registers, 214 more than release 1.3, and six new
 clock gates. Of the new registers 195 are counter and event flops in ``u_csr`` behind the new
-gates, and 20 are flags in the distributor, the links and the restart controller.
+gates, and 19 are flags in the distributor, the links and the restart controller.
 
 Cells of each unit without buffers, ties and macros (``make eco2-size``), which the ECO goals
 will rest on:
@@ -29,43 +31,43 @@ will rest on:
      - Change
    * - ``u_csr``
      - 4,990
-     - 5,853
-     - +863
-   * - ``u_reseq``
-     - 21,652
-     - 21,801
-     - +149
+     - 5,873
+     - +883
    * - ``u_link0`` to ``u_link3``, each
      - 6,287
-     - 6,313
-     - +26
-   * - ``u_store``
-     - 1,999
-     - 2,005
-     - +6
-   * - ``u_axi``
-     - 319
-     - 320
-     - +1
+     - 6,353
+     - +66
+   * - ``u_reseq``
+     - 21,652
+     - 21,714
+     - +62
    * - ``u_restart``
      - 107
      - 108
      - +1
+   * - ``u_axi``
+     - 319
+     - 318
+     - -1
    * - ``u_dist``
      - 2,491
-     - 2,490
-     - -1
+     - 2,480
+     - -11
+   * - ``u_store``
+     - 1,999
+     - 1,885
+     - -114
    * - top
      - 878
-     - 875
-     - -3
+     - 878
+     - 0
    * - total
      - 57,593
-     - 58,713
-     - +1,120
+     - 58,677
+     - +1,084
 
-The resequencer and the store gained cells although their RTL is unchanged, because the build's
-estimate moved (clock missed by 0.74 ns against 0.36 ns) and timing-driven mapping followed it.
+The resequencer and the store changed although their RTL did not, because the build's timing
+moved (clock missed by 0.28 ns against 0.36 ns) and timing-driven mapping followed it.
 
 The cut difference
 ------------------
@@ -83,18 +85,18 @@ the old netlist (with the new logic added and nothing removed) and on the 1.4 bu
 sweep of the check lists every port and point that differs. The ECO netlist is then cut at the
 candidates that held and proved register by register, with the cuts it uses as ports once more.
 The points and cuts that a failed proof leaves go into the next round. ``make eco2-diff`` took
-four minutes:
+186 s:
 
 .. code-block:: text
 
-   screen 1: netlist_cut: screen 696 changed points, candidates {'same': 3878, 'inverse': 751}, 0 refuted nets met
-   screen 1: 1322 points and cuts more, 1322 in all (938 cuts refuted)
+   screen 1: netlist_cut: screen 688 changed points, candidates {'same': 3867, 'inverse': 818}, 0 refuted nets met
+   screen 1: 1181 points and cuts more, 1181 in all (789 cuts refuted)
    round 1: Verdict: NOT-EQUIVALENT (exit 1)
-   round 1: 368 points and cuts more, 1690 in all (1306 cuts refuted)
+   round 1: 376 points and cuts more, 1557 in all (1165 cuts refuted)
    round 2: Verdict: NOT-EQUIVALENT (exit 1)
-   round 2: 12 points and cuts more, 1995 in all (1599 cuts refuted)
+   round 2: 12 points and cuts more, 1909 in all (1505 cuts refuted)
    round 3: netlist_cut: 1080 changed points {'u_csr': 32, 'u_dist': 140, 'u_link0': 201, 'u_link1': 201, 'u_link2': 201, 'u_link3': 201, 'u_restart': 104}
-   round 3: netlist_cut: cut at {'same': 1140, 'inverse': 209} nets of the same function, 1567 refuted nets rebuilt
+   round 3: netlist_cut: cut at {'same': 1169, 'inverse': 308} nets of the same function, 1446 refuted nets rebuilt
    round 3: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
    closing: Verdict: EQUIVALENT (exit 0)
    eco_cut: PASS, round 3 and the closing proof: the ECO netlist is equivalent to the new synthesis
@@ -113,27 +115,27 @@ four minutes:
      - Verdict
    * - 1
      - 1,068
-     - 4,180
-     - 3,529
-     - 1,303
-     - 938
-     - 41 s
+     - 4,407
+     - 3,486
+     - 1,385
+     - 789
+     - 31 s
      - not equivalent
    * - 2
      - 1,068
-     - 5,826
-     - 4,336
-     - 1,333
-     - 1,599
-     - 37 s
+     - 6,171
+     - 4,404
+     - 1,461
+     - 1,505
+     - 29 s
      - not equivalent
    * - 3
      - 1,080
-     - 5,842
-     - 4,377
-     - 1,349
-     - 1,607
-     - 38 s
+     - 6,187
+     - 4,445
+     - 1,477
+     - 1,513
+     - 29 s
      - equivalent, and without the cut ports
 
 Round 3 by unit, against release 1.2's cone difference on the same 1,080 points:
@@ -150,22 +152,22 @@ Round 3 by unit, against release 1.2's cone difference on the same 1,080 points:
      - Removed (cone)
    * - ``u_csr``
      - 32
-     - 1,566
-     - 615
-     - 1,768
+     - 1,570
+     - 618
+     - 1,771
      - 804
    * - ``u_dist``
      - 140
-     - 476
-     - 414
-     - 926
-     - 868
+     - 477
+     - 418
+     - 940
+     - 893
    * - each link
      - 201
-     - 888 to 910
-     - 646 to 667
-     - 1,963 to 1,981
-     - 1,262 to 1,289
+     - 973 to 991
+     - 657 to 680
+     - 2,044 to 2,071
+     - 1,298 to 1,318
    * - ``u_restart``
      - 104
      - 1
@@ -176,24 +178,26 @@ Round 3 by unit, against release 1.2's cone difference on the same 1,080 points:
      - 0
      - 0
      - 0
-     - 179
+     - 187
      - 1
    * - top
      - 0
-     - 215
-     - 719
-     - 383
-     - 1,208
+     - 222
+     - 728
+     - 393
+     - 1,205
    * - total
      - 1,080
-     - 5,842
-     - 4,377
-     - 11,137
-     - 7,991
+     - 6,187
+     - 4,445
+     - 11,503
+     - 8,134
 
-Cells that the layout named (repair buffers, remapped gates) count as top. The cut keeps about
-half of what the cone took, and each link now takes about 4.4 cells a changed point. Of the
-5,842 cells, 221 are the new registers and clock gates and 209 the inverters of complement cuts.
+Cells that the layout named (repair buffers, remapped gates) count as top. The cut keeps a little
+over half of what the cone took, and each link takes about 4.9 cells a changed point. Of the
+6,187 cells, 220 are the new registers and clock gates and 308 the inverters of complement cuts.
+``make eco2-diff-bad`` turns one new NAND2 of the proved netlist into a NOR2, and the proof then
+fails (exit 1).
 
 What failed on the way to it:
 
@@ -201,12 +205,14 @@ What failed on the way to it:
   stopped once on a clock gate's enable, which the check names ``input`` (now the ``GATE`` pin).
   A failed proof names only the first hundred or so differences, so each round refuted one layer
   of false cuts. The sweep (``search: points``) lists them all.
-* The first screen ran on the old netlist without the new logic, so the 221 new registers had no
+* The first screen ran on the old netlist without the new logic, so the new registers had no
   partner and the sweep gave up on them. The screen now adds the new logic and removes nothing.
 
 The interim patch (``ID_VALUE`` alone, at commit 5719ffb) took two points in ``u_csr``, the read
 data bits 0 and 1, which simulation did not show and the check named. It was cut with 47 cells
 added and 52 removed in four rounds, where release 1.2's cone had taken 251 cells for one bit.
+The earlier state of the 1.4 RTL gave the same 1,080 points with 5,842 cells added and 4,377
+removed.
 
 The ECO layout
 --------------
@@ -227,7 +233,7 @@ below (four or five buffers). The flow's ``eco`` stage then ran with release 1.3
      - Hold (ns)
      - Result
    * - 1
-     - new gates on the leaf of the nearest gate
+     - earlier RTL, new gates on the leaf of the nearest gate
      - n/a
      - n/a
      - ECO stage failed
@@ -241,17 +247,23 @@ below (four or five buffers). The flow's ``eco`` stage then ran with release 1.3
      - +0.039
      - +0.068
      - as run 2
+   * - 4
+     - the committed patch
+     - +0.038
+     - +0.097
+     - 0 router markers, 0 antenna, 0 wiring faults
 
 In run 1 the new counters came 0.28 ns after the latest register of release 1.3 (2.599 ns
 against 2.316 ns), so the ECO stage's early-leaf step delayed every other leaf with 2,998
-buffers, routing left about 160 markers and filler placement found 26 overlaps (DPL-0033). In run 2
-the latest register is at 2.323 ns and no leaf was delayed. Its leaf buffers were named after the
-gates with the database's escaped brackets (``u_csr_g_counter\_24\__...``), at which OpenROAD's
-parasitics reader in the own checks stopped (STA-1670), so run 3 names them plainly:
+buffers, routing left about 160 markers and filler placement found 26 overlaps (DPL-0033). In
+run 2 the latest register was at 2.323 ns and no leaf was delayed. Its leaf buffers were named
+after the gates with the database's escaped brackets (``u_csr_g_counter\_24\__...``), at which
+OpenROAD's parasitics reader in the own checks stopped (STA-1670), so run 3 names them plainly.
+Run 4:
 
 .. code-block:: text
 
-   early leaves: 0 buffers, latest register 2.323 ns, window 0.500 ns
+   early leaves: 2 buffers, latest register 2.346 ns, window 0.500 ns
    final: 0 router markers, 0 antenna violations, 0 wiring faults
    eco2-final-proof: PASS, the ECO layout's netlist is equivalent to the 1.4 build
 
@@ -261,46 +273,49 @@ parasitics reader in the own checks stopped (STA-1670), so run 3 names them plai
 
    * - Figure
      - Layout run LP 10 (release 1.3)
-     - ECO run 3 (release 1.4)
+     - ECO run 4 (release 1.4)
    * - setup, func, slow (flow's final report)
      - +0.098 ns
-     - +0.039 ns
+     - +0.038 ns
    * - hold, func, fast
      - +0.096 ns
-     - +0.068 ns
-   * - logic cells (without fill, decap, antenna, tap)
-     - 84,432
-     - 88,088
+     - +0.097 ns
    * - core clock skew, SRAM to capture flop skew
      - 0.494 ns, 0.087 ns
-     - 0.535 ns, 0.099 ns
+     - 0.505 ns, 0.090 ns
+   * - logic cells (without fill, decap, antenna, tap)
+     - 84,432
+     - 88,478
+   * - utilization after routing
+     - n/a
+     - 60.00 %
    * - scan chains 0 to 14
      - 843 or 844 flops
-     - 843 to 911 flops (chains 10 to 12 take the counters)
+     - 843 to 908 flops (chains 9 to 12 take the counters)
    * - stage times at six threads
      - n/a
-     - netlist 26 s, eco 43 s, final 2 s
+     - netlist 19 s, eco 38 s, final 3 s
 
-Against the DEF of release 1.3 (by name, fill and physical cells left out) the layout adds 8,033
-cells: the 5,842 of the change and 2,191 buffers of the repair (649 hold, 644 slew, 471 fanout,
-367 rebuffer). It removes 4,377, resizes 28 and moves 155 cells, and 16,249 nets have other pins
-or other wires. These are our own counts, not those of the sign-off's goals check.
+Against the DEF of release 1.3 (by name, fill and physical cells left out) the layout adds 8,491
+cells: the 6,187 of the change, 2,243 buffers of the repair (763 hold, 650 slew, 561 fanout, 269
+rebuffer) and 61 leaf buffers, ties and others. It removes 4,445, resizes 12 and moves 160
+cells, and 16,931 nets have other pins or other wires. These are our own counts, not those of
+the sign-off's goals check.
 
 Checks
 ------
 
-``make eco2-final-proof`` proves the routed netlist of ECO run 3 against the 1.4 build in one
-round that must find nothing to change (62 s), and ``equivalence-check`` proves the 1.4 build
-against the 1.4 RTL (mode replace, exit 0). The same target on the routed netlist with
-``EQ_SCAN=1`` ends inconclusive (exit 2, no relation between the registers), as it does on
+``make eco2-final-proof`` proves the routed netlist of ECO run 4 against the 1.4 build in one
+round that must find nothing to change (57 s), and ``equivalence-check`` proves the 1.4 build
+against the 1.4 RTL (mode replace, exit 0). The same target on a routed netlist with
+``EQ_SCAN=1`` ends inconclusive (exit 2, no relation between the registers), on run 2 as on
 release 1.3's own final netlist, so the chain from the RTL goes through the build.
 
-On the netlist of ECO run 3 the scan shift test passes on all sixteen chains with the lengths of
+On the netlist of ECO run 4 the scan shift test passes on all sixteen chains with the lengths of
 the netlist stage, and the reset check passes (13 control outputs known in every cycle). The own
-checks pass on trunk layers, clock skew (0.535 ns, limit 0.6 ns), SRAM skew (0.099 ns, limit
+checks pass on trunk layers, clock skew (0.505 ns, limit 0.6 ns), SRAM skew (0.090 ns, limit
 0.15 ns) and aging. The utilization check failed only because it was given release 1.3's own
-start (54.11 %) in place of release 1.1's floorplan, which this build folder does not hold. The
-final figure is 59.93 %.
+start (54.11 %) in place of release 1.1's floorplan, which this build folder does not hold.
 
 Not run: sign-off of the ECO layout (release 1.4 has no configuration yet), the bench, the GDS
 checks, and the utilization check against release 1.1's start. In a fresh clone

@@ -679,7 +679,8 @@ Release 1.4 ECO runs
 --------------------
 
 Each row is one run of the release 1.4 ECO on LP 10 (``eco/eco2.mk``, ``runs/eco2.rst``), at six
-threads. Slack is the flow's final report as above.
+threads. Slack is the flow's final report as above. Runs 1 to 3 took an earlier state of the 1.4
+RTL, and run 4 the committed patch.
 
 .. list-table::
    :header-rows: 1
@@ -709,6 +710,12 @@ threads. Slack is the flow's final report as above.
        refused
      - +0.039
      - +0.068
+     - 0
+     - superseded by run 4
+   * - 1.4 ECO 4
+     - the committed patch: cut difference proved in round 3 (6,187 cells added, 4,445 removed)
+     - +0.038
+     - +0.097
      - 0
      - routed netlist proved equal to the 1.4 build; scan shift, reset check and own checks
        PASS but utilization (wrong start); sign-off not run
