@@ -207,6 +207,10 @@ What failed on the way to it:
   of false cuts. The sweep (``search: points``) lists them all.
 * The first screen ran on the old netlist without the new logic, so the new registers had no
   partner and the sweep gave up on them. The screen now adds the new logic and removes nothing.
+* Of the 1,513 refuted cuts, most had one old net of their signature. Keeping up to four old nets
+  for each signature, and trying the complement after a refuted match, screened 8,323 candidates
+  in place of 4,685 and gave 6,140 cells added and 4,433 removed in three rounds. The 47 cells it
+  saved did not pay for the longer code, so it was dropped.
 
 The interim patch (``ID_VALUE`` alone, at commit 5719ffb) took two points in ``u_csr``, the read
 data bits 0 and 1, which simulation did not show and the check named. It was cut with 47 cells
