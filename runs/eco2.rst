@@ -303,8 +303,10 @@ Run 4:
 Against the DEF of release 1.3 (by name, fill and physical cells left out) the layout adds 8,491
 cells: the 6,187 of the change, 2,243 buffers of the repair (763 hold, 650 slew, 561 fanout, 269
 rebuffer) and 61 leaf buffers, ties and others. It removes 4,445, resizes 12 and moves 160
-cells, and 16,931 nets have other pins or other wires. These are our own counts, not those of
-the sign-off's goals check.
+cells, and 16,931 nets have other pins or other wires. The moved cells are gates and buffers that
+the repair legalized beside new cells, by 1 um at the median and 18.7 um at most. The die area
+and the PINS section of the DEF are the same as release 1.3's. These are our own counts, not
+those of the sign-off's goals check.
 
 Checks
 ------
