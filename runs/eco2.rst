@@ -323,6 +323,10 @@ checks pass on trunk layers, clock skew (0.505 ns, limit 0.6 ns), SRAM skew (0.0
 0.15 ns) and aging. The utilization check failed only because it was given release 1.3's own
 start (54.11 %) in place of release 1.1's floorplan, which this build folder does not hold.
 
+``make eco2-final eco2-final-proof`` in an empty build folder, with release 1.3's build linked
+in, took 7.5 minutes and gave the same 1.4 netlist, change list, DEFs, routed netlist and timing
+report byte for byte.
+
 Not run: sign-off of the ECO layout (release 1.4 has no configuration yet), the bench, the GDS
 checks, and the utilization check against release 1.1's start. In a fresh clone
 ``make lp-final`` would copy release 1.3's final views again, merge its GDS and write its
