@@ -1,6 +1,6 @@
-diff -ruN base/rtl/srio_trunk.sv rtl14/src/rtl/srio_trunk.sv
---- base/rtl/srio_trunk.sv	2026-12-24 15:10:19.992117415 +0000
-+++ rtl14/src/rtl/srio_trunk.sv	2026-12-24 15:15:51.883516371 +0000
+diff -ruN a/rtl/srio_trunk.sv b/rtl/srio_trunk.sv
+--- a/rtl/srio_trunk.sv
++++ b/rtl/srio_trunk.sv
 @@ -128,6 +128,8 @@
    logic [3:0]      await_restart, rx_discard, rx_hold;
    logic [3:0]      sent_request, sent_ack, sent_done, sent_finish, got_response;
@@ -161,9 +161,9 @@ diff -ruN base/rtl/srio_trunk.sv rtl14/src/rtl/srio_trunk.sv
    );
  
    trk_axi_slave u_axi (
-diff -ruN base/rtl/trk_csr.sv rtl14/src/rtl/trk_csr.sv
---- base/rtl/trk_csr.sv	2026-12-24 15:10:19.991235044 +0000
-+++ rtl14/src/rtl/trk_csr.sv	2026-12-24 15:16:13.262720462 +0000
+diff -ruN a/rtl/trk_csr.sv b/rtl/trk_csr.sv
+--- a/rtl/trk_csr.sv
++++ b/rtl/trk_csr.sv
 @@ -35,11 +35,13 @@
    input  logic            ev_restart,
    input  logic [3:0]      ev_restart_discard,
@@ -222,9 +222,9 @@ diff -ruN base/rtl/trk_csr.sv rtl14/src/rtl/trk_csr.sv
    // COUNTERS
    // A clearing write wins over an event of the same cycle, and that event is then counted.
    logic [COUNTERS-1:0][31:0] count;
-diff -ruN base/rtl/trk_distributor.sv rtl14/src/rtl/trk_distributor.sv
---- base/rtl/trk_distributor.sv	2026-12-24 15:10:19.991344913 +0000
-+++ rtl14/src/rtl/trk_distributor.sv	2026-12-24 15:26:46.476363079 +0000
+diff -ruN a/rtl/trk_distributor.sv b/rtl/trk_distributor.sv
+--- a/rtl/trk_distributor.sv
++++ b/rtl/trk_distributor.sv
 @@ -14,6 +14,7 @@
    output logic             fabric_in_ready,
  
@@ -323,9 +323,9 @@ diff -ruN base/rtl/trk_distributor.sv rtl14/src/rtl/trk_distributor.sv
    end
  
    always_ff @(posedge clk) begin
-diff -ruN base/rtl/trk_link.sv rtl14/src/rtl/trk_link.sv
---- base/rtl/trk_link.sv	2026-12-24 15:10:19.991500784 +0000
-+++ rtl14/src/rtl/trk_link.sv	2026-12-24 15:15:51.880397718 +0000
+diff -ruN a/rtl/trk_link.sv b/rtl/trk_link.sv
+--- a/rtl/trk_link.sv
++++ b/rtl/trk_link.sv
 @@ -44,12 +44,14 @@
    output logic         ev_rx_error,
    output logic         ev_retry,
@@ -375,9 +375,9 @@ diff -ruN base/rtl/trk_link.sv rtl14/src/rtl/trk_link.sv
      .ev_restart_discard (ev_restart_discard)
    );
  
-diff -ruN base/rtl/trk_link_pkg.sv rtl14/src/rtl/trk_link_pkg.sv
---- base/rtl/trk_link_pkg.sv	2026-12-24 15:10:19.991571691 +0000
-+++ rtl14/src/rtl/trk_link_pkg.sv	2026-12-24 15:15:19.081973187 +0000
+diff -ruN a/rtl/trk_link_pkg.sv b/rtl/trk_link_pkg.sv
+--- a/rtl/trk_link_pkg.sv
++++ b/rtl/trk_link_pkg.sv
 @@ -27,6 +27,7 @@
    localparam logic [2:0] CMD_TRUNK_ACK     = 3'b001;
    localparam logic [2:0] CMD_TRUNK_DONE    = 3'b010;
@@ -386,9 +386,9 @@ diff -ruN base/rtl/trk_link_pkg.sv rtl14/src/rtl/trk_link_pkg.sv
  
    // PARAMETER1 VALUES
    localparam logic [4:0] BUFFER_STATUS = 5'h1F;
-diff -ruN base/rtl/trk_link_rx.sv rtl14/src/rtl/trk_link_rx.sv
---- base/rtl/trk_link_rx.sv	2026-12-24 15:10:19.991314753 +0000
-+++ rtl14/src/rtl/trk_link_rx.sv	2026-12-24 15:15:19.082759721 +0000
+diff -ruN a/rtl/trk_link_rx.sv b/rtl/trk_link_rx.sv
+--- a/rtl/trk_link_rx.sv
++++ b/rtl/trk_link_rx.sv
 @@ -37,6 +37,7 @@
    output logic        ev_trunk_ack,
    output logic        ev_trunk_done,
@@ -422,9 +422,9 @@ diff -ruN base/rtl/trk_link_rx.sv rtl14/src/rtl/trk_link_rx.sv
        ev_restart_discard <= packet_good && dropped;
      end
    end
-diff -ruN base/rtl/trk_link_tx.sv rtl14/src/rtl/trk_link_tx.sv
---- base/rtl/trk_link_tx.sv	2026-12-24 15:10:19.991593209 +0000
-+++ rtl14/src/rtl/trk_link_tx.sv	2026-12-24 15:26:46.475790733 +0000
+diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
+--- a/rtl/trk_link_tx.sv
++++ b/rtl/trk_link_tx.sv
 @@ -43,6 +43,7 @@
    input  logic         send_ack,
    input  logic         send_done,
@@ -604,9 +604,9 @@ diff -ruN base/rtl/trk_link_tx.sv rtl14/src/rtl/trk_link_tx.sv
    // OUTPUT AND SKID REGISTERS
    logic        drain;
    logic        next_valid;
-diff -ruN base/rtl/trk_restart.sv rtl14/src/rtl/trk_restart.sv
---- base/rtl/trk_restart.sv	2026-12-24 15:10:19.991991517 +0000
-+++ rtl14/src/rtl/trk_restart.sv	2026-12-24 16:08:58.135213790 +0000
+diff -ruN a/rtl/trk_restart.sv b/rtl/trk_restart.sv
+--- a/rtl/trk_restart.sv
++++ b/rtl/trk_restart.sv
 @@ -17,6 +17,7 @@
    input  logic [3:0]      ev_trunk_ack,
    input  logic [3:0]      ev_trunk_done,
@@ -669,3 +669,180 @@ diff -ruN base/rtl/trk_restart.sv rtl14/src/rtl/trk_restart.sv
        ev_restart <= ending;
        ev_timeout <= ending & ~symbols_complete;
      end
+diff -ruN a/tb/srio_trunk_tb.sv b/tb/srio_trunk_tb.sv
+--- a/tb/srio_trunk_tb.sv
++++ b/tb/srio_trunk_tb.sv
+@@ -3735,25 +3735,30 @@
+   endtask
+ 
+   // EARLY ACCEPTANCE
+-  // Link 1's partner accepts every packet at its first word while fabric_in pauses behind that
+-  // word, so the link releases the packet before its end has reached the packet table. That
+-  // release reads the row left by the slot's previous packet, so a first pass of 32 packets of
+-  // the same length fills every row before the early pass. A link pick from idle links then
+-  // shows whether link 1's backlog came back to zero.
++  // Link 1's partner accepts each packet at its first word while fabric_in pauses behind that
++  // word. The design stomps the open packet, sends link-request and, on the link-response that
++  // names the next ackID, sends the packet again whole, which the partner then accepts at its
++  // end. A first pass of 32 packets of the same length fills every row of the packet table
++  // before the early pass, as an older release freed the row's length on such an acceptance. A
++  // link pick from idle links then shows whether link 1's backlog came back to zero.
+   task automatic early_accept_pick();
+-    trk_packet packets[$];
+-    int        hashed[$];
+-    int        lengths[$];
+-    int        early;
++    trk_packet   packets[$];
++    int          hashed[$];
++    int          lengths[$];
++    int          early;
++    int          requests;
++    logic [31:0] value;
+ 
+     wait_partners_idle(1000);
+     wait_cycles(30);
+     fabric_in_pause_pct = 0;
+     full_rate_partners();
+     reg_write(REG_LINK_BIAS, 32'hFF);
++    reg_write(REG_EARLY_ACCEPTS + 12'h4, 32'h0);
+     early = stat_rx_early_accepts[1];
+     for (int pass = 0; pass < 2; pass++) begin
+       partner_early_accept[1] = (pass == 1);
++      requests = stat_rx_link_requests[1];
+       for (int i = 0; i < 32; i++) begin
+         packets.push_back(hashed_packet(1, 276));
+         packets[$].pause_after_word = 1;
+@@ -3770,6 +3775,13 @@
+     if (stat_rx_early_accepts[1] - early != 32)
+       bench_error($sformatf("early acceptance: %0d packets accepted early, expected 32",
+                             stat_rx_early_accepts[1] - early));
++    reg_read(REG_EARLY_ACCEPTS + 12'h4, value);
++    if (value != 32'(stat_rx_early_accepts[1] - early))
++      bench_error($sformatf("early acceptance: EARLY_ACCEPTS 1 reads %0d, the partner accepted %0d early", value,
++                            stat_rx_early_accepts[1] - early));
++    if (stat_rx_link_requests[1] - requests != stat_rx_early_accepts[1] - early)
++      bench_error($sformatf("early acceptance: %0d link-requests on link 1 for %0d early acceptances",
++                            stat_rx_link_requests[1] - requests, stat_rx_early_accepts[1] - early));
+ 
+     reg_write(REG_LINK_BIAS, 32'h10);
+     wait_cycles(30);
+@@ -3931,8 +3943,9 @@
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
+     if (!$value$plusargs("release=%s", release_name))
+-      release_name = "1.2";
++      release_name = "1.4";
+     finish_rules = release_name != "1.1";
++    rules_1_4 = finish_rules && release_name != "1.2" && release_name != "1.3";
+     seed = 1;
+     void'($value$plusargs("seed=%d", seed));
+     seed_value = $urandom(seed);
+diff -ruN a/tb/trk_bench_pkg.sv b/tb/trk_bench_pkg.sv
+--- a/tb/trk_bench_pkg.sv
++++ b/tb/trk_bench_pkg.sv
+@@ -22,6 +22,7 @@
+   localparam logic [2:0] CMD_ACKNOWLEDGE  = 3'b001;
+   localparam logic [2:0] CMD_DONE         = 3'b010;
+   localparam logic [2:0] CMD_FINISH       = 3'b011;
++  localparam logic [2:0] CMD_REQUEST_AGAIN = 3'b100;
+ 
+   localparam logic [4:0] CAUSE_ACKID     = 5'd1;
+   localparam logic [4:0] CAUSE_SYMBOL    = 5'd2;
+@@ -60,9 +61,11 @@
+   localparam logic [11:0] REG_RESTART_DISCARDS   = 12'h0D4;
+   localparam logic [11:0] REG_RESTART_FLUSHES    = 12'h0D8;
+   localparam logic [11:0] REG_RESTART_TIMEOUTS   = 12'h0DC;
++  localparam logic [11:0] REG_EARLY_ACCEPTS      = 12'h0E4;
+ 
+   localparam logic [31:0] ID_RELEASE_1_1 = 32'h5254_0100;
+   localparam logic [31:0] ID_RELEASE_1_2 = 32'h5254_0101;
++  localparam logic [31:0] ID_RELEASE_1_4 = 32'h5254_0102;
+   localparam logic [31:0] RESTART_STATUS_RESET = 32'h0000_0003;
+ 
+   // PACKET
+@@ -284,7 +287,7 @@
+   bit  partner_checks[4];
+   bit  partner_strict[4];
+   bit  partner_flush[4];
+-  bit  partner_early_accept[4];   // packet-accepted goes out at the first word, ahead of the end
++  bit  partner_early_accept[4];   // packet-accepted goes out at the first word, ahead of the end, once a packet
+   bit  partner_ready_hold[4];     // tx_ready toward the design held low
+   logic [31:0] partner_idle_data[4];   // driven on rx_data and rx_k while rx_valid is low
+   logic [3:0]  partner_idle_k[4];
+@@ -340,6 +343,7 @@
+   // set, as software at both ends would, and far_link_enable gives them otherwise.
+   // With finish_rules clear the far end keeps the rules of release 1.1 (no finish, ends on done).
+   bit  finish_rules;
++  bit  rules_1_4;                 // release 1.4: ID revision 2, request again
+   bit  far_follows_dut;
+   bit  dut_link_enable[4];
+   bit  far_link_enable[4];
+@@ -395,7 +399,9 @@
+ 
+   // ID of the release whose trunk-restart rules the bench follows
+   function automatic logic [31:0] id_value();
+-    return finish_rules ? ID_RELEASE_1_2 : ID_RELEASE_1_1;
++    if (!finish_rules)
++      return ID_RELEASE_1_1;
++    return rules_1_4 ? ID_RELEASE_1_4 : ID_RELEASE_1_2;
+   endfunction
+ 
+   function automatic void bench_error(input string message);
+diff -ruN a/tb/trk_link_partner.sv b/tb/trk_link_partner.sv
+--- a/tb/trk_link_partner.sv
++++ b/tb/trk_link_partner.sv
+@@ -24,6 +24,8 @@
+   bit          rx_corrupt_this;
+   bit          rx_accepted_early;
+   bit          rx_discard_this;
++  logic [15:0] early_tag;         // trunk tag of the last packet accepted early
++  bit          early_tag_valid;
+   logic [31:0] rx_words[$];
+   longint      sop_visible_since;
+   longint      rx_sop_seen;
+@@ -115,7 +117,10 @@
+     if (raw_in_packet)
+       bench_error($sformatf("link %0d: trunk-restart symbol (cmd %b) inside a packet", LINK, cmd));
+     case (cmd)
+-      CMD_REQUEST: begin
++      // A restarting end takes request again as a request, and a running end ignores it.
++      CMD_REQUEST, CMD_REQUEST_AGAIN: begin
++        if (cmd == CMD_REQUEST_AGAIN && !far_restarting)
++          return;
+         stat_requests_seen[LINK]++;
+         if (!dut_may_request)
+           bench_error($sformatf("link %0d: trunk-restart request from a design that is no initiator", LINK));
+@@ -445,7 +450,7 @@
+       else if (!(symbol[10:8] inside {STYPE1_LINK_REQUEST, STYPE1_TRUNK}) && symbol[7:5] != 3'b000)
+         peer_error("nonzero cmd field");
+       else if (symbol[10:8] == STYPE1_TRUNK && !(symbol[7:5] inside {CMD_REQUEST, CMD_ACKNOWLEDGE, CMD_DONE}) &&
+-               !(finish_rules && symbol[7:5] == CMD_FINISH))
++               !(finish_rules && symbol[7:5] == CMD_FINISH) && !(rules_1_4 && symbol[7:5] == CMD_REQUEST_AGAIN))
+         peer_error($sformatf("trunk-restart symbol with cmd %b", symbol[7:5]));
+       if (cmd_corrupt_rx_symbol[LINK] > 0) begin
+         cmd_corrupt_rx_symbol[LINK]--;
+@@ -521,11 +526,14 @@
+       end
+ 
+       // The acceptance leaves before the CRC has been checked. A bad packet is still reported
+-      // at its end, but it cannot be refused any more.
+-      if (partner_early_accept[LINK] && !rx_corrupt_this) begin
++      // at its end, but it cannot be refused any more. The design stomps a packet accepted this
++      // way and sends it again whole, so the same tag is not accepted early a second time.
++      if (partner_early_accept[LINK] && !rx_corrupt_this && !(early_tag_valid && word[15:0] == early_tag)) begin
+         ack_queue.push_back({STYPE0_ACCEPTED, rx_expected, BUFFER_STATUS});
+         rx_expected = rx_expected + 5'd1;
+         rx_accepted_early = 1;
++        early_tag = word[15:0];
++        early_tag_valid = 1;
+         stat_rx_early_accepts[LINK]++;
+       end
+     end
+@@ -783,6 +791,7 @@
+       rx_in_packet = 0;
+       rx_corrupt_this = 0;
+       rx_accepted_early = 0;
++      early_tag_valid = 0;
+       rx_words.delete();
+       sop_visible_since = -1;
+       rx_sop_seen = -1;
