@@ -350,3 +350,31 @@ power-up-reset-bad:
 	caught=$$(grep -l "^POWER_UP_RESET FAIL" $(POWERUP_BAD)/runs/seed_*.log | wc -l); \
 	test $$caught -gt 0 || { echo "power-up-reset-bad: FAIL, the runs failed for another reason"; exit 1; }; \
 	echo "power-up-reset-bad: PASS, $$caught of $(words $(POWERUP_SEEDS)) seeds failed on the broken transmitter"
+
+# DIRECTED CASES
+# Each item is BENCH:CASE, a top in tests/cases run with +case=CASE on the RTL of CASES_RTL. An
+# item passes on exit 0 with a BENCH PASS line. Items in CASES_FAIL must fail instead, and any
+# other outcome fails the target.
+CASES_DIR ?= $(BUILD)/cases
+CASES_WALL ?= 600
+
+.PHONY: cases-run
+cases-run:
+	@test -n "$(strip $(CASES))" || { echo "cases-run: FAIL, no cases given"; exit 1; }
+	@for file in $(CASES_RTL); do \
+	  test -s $$file || { echo "cases-run: FAIL, $$file is missing or empty"; exit 1; }; done
+	@rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR)
+	@failed=""; \
+	  for item in $(CASES); do \
+	    bench=$${item%%:*}; name=$${item#*:}; log=$(CASES_DIR)/$$bench.$$name.log; \
+	    timeout $(CASES_WALL) poppy sim --top $$bench --threads 1 -DFUNCTIONAL \
+	      $(KIT_VERILOG)/sg13g2_stdcell.v $(KIT_VERILOG)/sg13g2_udp.v $(SRAM_MODELS) $(CASES_RTL) \
+	      tests/cases/$$bench.sv +case=$$name +seed=1 > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "BENCH PASS" $$log; then verdict=pass; else verdict=fail; fi; \
+	    expected=pass; \
+	    for bad in $(CASES_FAIL); do [ "$$bad" = "$$item" ] && expected=fail; done; \
+	    echo "$$item: $$verdict, expected $$expected (exit $$status)"; \
+	    [ $$verdict = $$expected ] || failed="$$failed $$item"; \
+	  done; \
+	  test -z "$$failed" || { echo "cases-run: FAIL,$$failed"; exit 1; }; \
+	  echo "cases-run: PASS, $(words $(CASES)) cases"
