@@ -135,3 +135,21 @@ $(ECO2_FINAL)/$(DESIGN).v: $(ECO2_FINAL)/$(DESIGN).gds flow/write_netlist.tcl
 	IN_DB=$(ECO2_FINAL)/$(DESIGN).odb OUT_NETLIST=$@ $(PNR) flow/write_netlist.tcl > $(ECO2_FINAL)/write_netlist.log 2>&1
 
 eco2-final: $(ECO2_FINAL)/$(DESIGN).gds $(ECO2_FINAL)/$(DESIGN).v
+
+# DIRECTED CASES OF RELEASE 1.4
+# Every case passes on the 1.4 RTL. On release 1.3's RTL every case fails except the two
+# transmitter cases whose outcome the 1.4 specification only writes down, so each defect that
+# 1.4 fixes is shown on both sides.
+ECO2_CASES := early_accept_tb:stall early_accept_tb:backlog early_accept_tb:reject \
+  tx_recovery_tb:accept_after_resume tx_recovery_tb:accept_in_replay tx_recovery_tb:reject_in_recovery \
+  tx_recovery_tb:pick_in_recovery tx_recovery_tb:disable_mid_packet \
+  trunk_restart_tb:pick_down trunk_restart_tb:lost_finish trunk_restart_tb:framing
+ECO2_CASES_SAME := tx_recovery_tb:pick_in_recovery tx_recovery_tb:disable_mid_packet
+
+.PHONY: eco2-cases eco2-cases-release13
+eco2-cases: eco2-sources
+	@$(MAKE) --no-print-directory cases-run CASES="$(ECO2_CASES)" CASES_RTL="$(ECO2_RTL)" CASES_DIR=$(ECO2_DIR)/cases
+
+eco2-cases-release13: lp-sources
+	@$(MAKE) --no-print-directory cases-run CASES="$(ECO2_CASES)" CASES_RTL="$(LP_RTL)" CASES_DIR=$(ECO2_DIR)/cases_release13 \
+	  CASES_FAIL="$(filter-out $(ECO2_CASES_SAME),$(ECO2_CASES))"
