@@ -3,15 +3,16 @@
 # releases 1.1 and 1.3 the flow with what reads its netlist. Each step records PASS or FAIL in
 # $(CI_DIR)/results with its time; the summary counts them, and ci fails when any step failed or
 # left no result. A lane's steps run in order, and a step's log is printed only when it fails.
-# The patched copies of releases 1.2 and 1.3 are made once before the lanes start, because steps
+# The patched copies of releases 1.2, 1.3 and 1.4 are made once before the lanes start, because steps
 # of several lanes read them and two lanes making one copy at once left a broken design
 # description.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 5
-CI_LANES := sources sources-eco1 sources-lp layout layout-lp
+CI_LANES := sources sources-eco1 sources-lp sources-eco2 layout layout-lp
 CI_LANE_sources := signoff-function
 CI_LANE_sources-eco1 := signoff-function-eco1
 CI_LANE_sources-lp := lp-bench lp-power-up-reset signoff-function-lp
+CI_LANE_sources-eco2 := eco2-cases eco2-cases-release13 signoff-function-eco2
 CI_LANE_layout := flow equivalence signoff-early scan-shift reset-xcheck link-restart
 CI_LANE_layout-lp := lp-flow lp-equivalence lp-equivalence-release12 lp-signoff-early
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
@@ -19,7 +20,7 @@ CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results
-	@$(MAKE) --no-print-directory eco1-sources lp-sources > $(CI_DIR)/sources.log 2>&1 || \
+	@$(MAKE) --no-print-directory eco1-sources lp-sources eco2-sources > $(CI_DIR)/sources.log 2>&1 || \
 	  { cat $(CI_DIR)/sources.log; echo "FAIL patched sources" | tee -a $(CI_DIR)/results; exit 1; }
 	@run_lane() { \
 	  for step in "$$@"; do \
@@ -106,3 +107,17 @@ ci-step-lp-equivalence-release12:
 ci-step-lp-signoff-early: lp-synth
 	$(LP_MAKE) $(LP_LAYOUT)/scan_stitch.odb
 	signoff run signoff/$(LP).toml --early $(LP_LAYOUT)/scan_stitch.def --out $(BUILD)/signoff/ci-early-lp
+
+# RELEASE 1.4
+# The directed cases of the change on the 1.4 RTL, and on release 1.3's RTL where the cases of
+# each fixed defect must fail, then the sign-off checks of the 1.4 sources with its bench, the
+# extra benches and mutants. The ECO itself needs release 1.3's routed layout, which CI does not
+# build, so its netlist proof runs in make signoff only.
+ci-step-eco2-cases: eco2-sources
+	$(MAKE) --no-print-directory eco2-cases
+
+ci-step-eco2-cases-release13: lp-sources
+	$(MAKE) --no-print-directory eco2-cases-release13
+
+ci-step-signoff-function-eco2: eco2-sources
+	signoff run signoff/$(ECO2).toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function-eco2

@@ -153,3 +153,25 @@ eco2-cases: eco2-sources
 eco2-cases-release13: lp-sources
 	@$(MAKE) --no-print-directory cases-run CASES="$(ECO2_CASES)" CASES_RTL="$(LP_RTL)" CASES_DIR=$(ECO2_DIR)/cases_release13 \
 	  CASES_FAIL="$(filter-out $(ECO2_CASES_SAME),$(ECO2_CASES))"
+
+# OWN CHECKS, VIEWS AND PICTURE
+# Utilization is judged against the start of RTL freeze, as for every release.
+.PHONY: eco2-own-checks eco2-views eco2-picture eco2-signoff
+eco2-own-checks: $(ECO2_FINAL)/$(DESIGN).gds $(LAYOUT)/scan_swap.odb
+	@$(MAKE) --no-print-directory own-checks-run CHECK_FINAL=$(ECO2_FINAL) CHECK_START=$(LAYOUT)/scan_swap.def
+
+eco2-views: $(ECO2_FINAL)/$(DESIGN).gds flow/views.tcl flow/aging.tcl flow/layers.tcl scripts/check_trunk_layers.py
+	@$(MAKE) --no-print-directory views-run VIEW_FINAL=$(ECO2_FINAL) VIEWS=$(ECO2_DIR)/views VIEW_NAME=$(ECO2)
+
+# Cells of the ECO layout against release 1.3's: new cells red, resized or moved ones orange.
+eco2-picture: $(ECO2_FINAL)/$(DESIGN).gds eco/eco1_picture.py
+	@LEFS="$(LEFS)" BEFORE_DEF=$(LP_FINAL)/$(DESIGN).def AFTER_DEF=$(ECO2_FINAL)/$(DESIGN).def WIDTH=520 \
+	  IMAGE=runs/layout_eco2.png python3 eco/eco1_picture.py | tee $(ECO2_LAYOUT)/picture.log
+
+# SIGN-OFF OF THE ECO
+# The same whole run as the other releases', in folders of its own. Scan lengths come from the
+# ECO's netlist stage, which stitches the new flops into the chains.
+eco2-signoff: $(ECO2_FINAL)/$(DESIGN).gds $(ECO2_FINAL)/$(DESIGN).v $(LAYOUT)/scan_swap.odb
+	@$(MAKE) --no-print-directory whole-run WHOLE_OUT=$(BUILD)/signoff/whole_eco2 WHOLE_OWN=$(BUILD)/signoff/whole_eco2_own \
+	  WHOLE_NAME=$(ECO2) WHOLE_TOML=signoff/$(ECO2).toml WHOLE_FINAL=$(ECO2_FINAL) CHECK_START=$(LAYOUT)/scan_swap.def \
+	  WHOLE_SCAN_LOG=$(ECO2_LAYOUT)/netlist.log
