@@ -17,7 +17,8 @@ shift, after reset and through the trunk restart (P1 to P3, at the end of the ta
 Release 1.4's specification change (early acceptance, the link pick, request again and the
 fabric's framing) was reviewed by a reviewer who got the requirements, the specification with
 the change, the plan and the change request, and no RTL or bench (V1 to V8). The specification
-was corrected before the RTL was final. V9 was found by a bench case of the change.
+was corrected before the RTL was final. V9 was found by a bench case of the change and V10 by
+the link model.
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -326,7 +327,9 @@ buffer manager cycle by cycle), both run by ``make model``.
        a link enabled at one end only within one ``ACK_TIMEOUT``. Closing it needs a fifth
        command (a request sent again by an end that has an acknowledge, which a running end
        ignores) in the link layer of all four links, outside the restart controller. Fixed in
-       release 1.4 with that command, request again (cmd 100).
+       release 1.4 with that command, request again (cmd 100). The link model of 1.4 shows that
+       the window needs no lost finish: the finish of an end that runs by its timer waits for
+       each link's link-response, about one round trip, and request again closes that too.
      - ``trunk_restart_tb`` ``+case=lost_finish`` (fails on release 1.3); ``link_reseq.m``
    * - E13
      - The text left open a request on a link still waiting for its link-response, a request and
@@ -450,3 +453,14 @@ buffer manager cycle by cycle), both run by ``make model``.
      - An initiator that has not announced keeps its acknowledge timer running until a finish
        that counts arrives.
      - ``trunk_restart_tb`` ``+case=lost_finish`` (fails on the first 1.4 RTL and on 1.3)
+   * - V10
+     - A partner whose link layer restarts answers a link-request with ackID 0. When the open
+       packet has ackID 31, the first 1.4 rule took that answer as the partner counting the
+       open packet, accepted the packets before it, and they were lost without a count, where
+       a reset partner's answer must send every held packet again. Found by the link model
+       (two faults, hand run).
+     - medium
+     - The ackID after the open packet resynchronizes the link only after an early acceptance
+       of that packet, and is otherwise a reset partner's answer. Without the guard the range of
+       answers taken as normal was one ackID wider than in release 1.3.
+     - ``link_reseq.m`` (copies ``early`` and ``early_faults``); ``early_accept_tb``

@@ -364,8 +364,9 @@ retry, disable or restart that follows.
 * packet-not-accepted: a packet in progress is ended with stomp, link-request/input-status is
   sent and the transmitter waits for link-response. Its ackID e accepts every packet before e
   when e is outstanding or equals the next ackID, and sending resumes at e. While a packet is
-  open, e may name the open packet but not the next ackID, which is handled as an early
-  acceptance below. When e lies outside that range the partner has been reset: e becomes the
+  open, e may name the open packet but not the next ackID, which only a partner that accepted
+  the open packet early can give (below) and is otherwise taken as a reset partner's. When e
+  lies outside that range the partner has been reset: e becomes the
   ackID of the oldest held packet, the held packets are renumbered and all are sent again, and
   those already sent count in ``TX_LOST``.
 * From the decision to send link-request or restart-from-retry until the link-response arrives
@@ -403,11 +404,12 @@ unexpected acknowledge:
   be sent, is only counted.
 * The link-response resynchronizes the link on the partner's expected ackID e. When e names an
   outstanding packet or the open packet, the packets before e are accepted and sending resumes
-  at e, as in any recovery. When e is the ackID after the open packet, the partner counts the
-  open packet as received although its end never left. The packets before the open packet are
-  accepted, the open packet is sent again whole under ackID e, and the held packets behind it
-  are renumbered from there. Such a link-response is not counted in ``EARLY_ACCEPTS n``. Any
-  other e is a reset partner, handled as above.
+  at e, as in any recovery. When e is the ackID after the open packet and the partner has
+  accepted the open packet early, the partner counts it as received although its end never
+  left. The packets before the open packet are accepted, the open packet is sent again whole
+  under ackID e, and the held packets behind it are renumbered from there. Such a link-response
+  is not counted in ``EARLY_ACCEPTS n``. Any other e, and the ackID after the open packet
+  without an early acceptance of it, is a reset partner, handled as above.
 
 So a packet leaves the store only after its end-of-packet has been sent, and no packet is
 released while it is being sent again. No packet goes out with data other than the fabric's,
@@ -415,7 +417,9 @@ released while it is being sent again. No packet goes out with data other than t
 acceptance finds the transmitter in step. A partner that accepts every packet early keeps the
 link in recovery, because each packet is stomped and sent again, and ``EARLY_ACCEPTS n`` grows
 by one for each try. The link stays up and keeps taking packets up to its limits, so software
-should disable such a link.
+should disable such a link. An acceptance that reaches the transmitter after the packet's
+end-of-packet has been sent cannot be told from a conforming one. If such a partner then drops
+the packet, it is lost without any count at this end.
 
 Release 1.3 and earlier took an early acceptance as an acceptance. The packet was released while
 its words were still coming, the release freed a length left in the packet table by an older
@@ -782,7 +786,8 @@ two links, the request is taken and the finish is not. When a request and an ack
 together on a link, the request goes first. Sent the
 other way round, a partner that was reset too could hold every acknowledgement it waits for, end
 its restart before the request reaches it, and then take the request for a new reset. Done goes
-ahead of finish.
+ahead of finish. A link-request that a link start sends goes ahead of every trunk-restart symbol due on
+that link.
 
 Packets received on a link while the end is restarting are handled as follows:
 
@@ -893,12 +898,14 @@ Special cases
   because the pick asked only for an enabled link, and packets queued there until it came up
   or was disabled.
 * Both ends reset, and the one whose timer expires first runs with a link that the other end
-  waits for. If its finish is lost, the other end goes on requesting until the finish comes
-  again, for at most one ``ACK_TIMEOUT``. The other end has the running end's acknowledge from
-  the link on which they exchanged, so these are requests again, which the running end ignores
-  even on a link that software enables there within that window. Release 1.3 and earlier sent
-  plain requests, which the running end took for a new reset on such a link, and what it had
-  taken from ``fabric_in`` since it ran was lost.
+  waits for. Until its finish arrives the other end goes on requesting. That lasts about a
+  link-request exchange, because the running end's links start again as it ends and the finish
+  follows each link-request, and up to one more ``ACK_TIMEOUT`` when that finish is lost. The
+  other end has the running end's acknowledge from the link on which they exchanged, so these
+  are requests again, which the running end ignores even on a link that software enables there
+  within that window. Release 1.3 and earlier sent plain requests, which the running end took
+  for a new reset on such a link, and what it had taken from ``fabric_in`` since it ran was
+  lost.
 * A trunk-restart symbol corrupted on the link is caught by its CRC-5 and starts the usual
   link-request recovery, after which the request, the done or the finish is sent again. A lost
   acknowledge or finish is recovered by the acknowledge timeout as described above.

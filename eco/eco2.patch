@@ -443,19 +443,21 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
  );
  
    import trk_link_pkg::*;
-@@ -74,6 +76,7 @@
+@@ -74,6 +76,8 @@
  
    logic        lreq_pending;
    logic        restart_pending;
 +  logic        open;            // open packet in slot cur_q, from its SOP to its EOP or recovery
++  logic        open_accepted;   // and the partner has accepted it early
    logic [15:0] timer;
  
    logic        packet_active;
-@@ -168,7 +171,13 @@
+@@ -168,7 +172,14 @@
    logic [4:0]  rcv_distance;
    logic        rcv_outstanding;
    logic        rcv_in_window;
 +  logic        rcv_open;
++  logic        rcv_past_open;
 +  logic        rcv_after_open;
 +  logic [5:0]  held_span;
 +  logic        rcv_held;
@@ -465,17 +467,18 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
    logic        got_accept;
    logic        got_retry;
    logic        got_reject;
-@@ -183,13 +192,23 @@
+@@ -183,13 +194,24 @@
    assign sent_span       = send_q - acc_q;
    assign rcv_distance    = rcv_slot - acc_q;
    assign rcv_outstanding = rcv_distance < sent_span;
 -  assign rcv_in_window   = rcv_distance <= sent_span;
 +  assign rcv_open        = open && rcv_slot == cur_q;
-+  assign rcv_after_open  = open && rcv_slot == send_q;
++  assign rcv_past_open   = open && rcv_slot == send_q;
++  assign rcv_after_open  = rcv_past_open && open_accepted;
 +  assign held_span       = {1'b0, tail_q - acc_q} + {5'd0, ingest_active};
 +  assign rcv_held        = {1'b0, rcv_distance} < held_span;
 +  assign rcv_early       = rcv_open || (rcv_held && !rcv_outstanding);
-+  assign rcv_in_window   = rcv_distance <= sent_span && !rcv_after_open;
++  assign rcv_in_window   = rcv_distance <= sent_span && !rcv_past_open;
    assign halted          = lreq_pending || restart_pending || wait_response;
  
 -  assign got_accept   = enable && rcv_valid && rcv_type == S0_ACCEPTED && rcv_outstanding;
@@ -492,7 +495,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
    assign got_response = enable && rcv_valid && rcv_type == S0_RESPONSE && wait_response && !restart_now;
  
    // Acknowledge timer. The compare is registered, so the limit is taken one lower, and limits
-@@ -308,6 +327,7 @@
+@@ -308,6 +330,7 @@
    logic [2:0]  symbol_cmd;
    logic        start_now;
    logic        end_packet;
@@ -500,7 +503,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
    logic        sent_lreq;
    logic        sent_restart;
    logic        consume;
-@@ -343,16 +363,18 @@
+@@ -343,16 +366,18 @@
  
    assign out_trunk     = tx_valid && tx_symbol && tx_data[10:8] == S1_TRUNK;
    assign trunk_ack     = send_ack && !(out_trunk && tx_data[7:5] == CMD_TRUNK_ACK);
@@ -522,7 +525,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
    assign sent_ack     = out_trunk && tx_ready && tx_data[7:5] == CMD_TRUNK_ACK;
    assign sent_done    = out_trunk && tx_ready && tx_data[7:5] == CMD_TRUNK_DONE;
    assign sent_finish  = out_trunk && tx_ready && tx_data[7:5] == CMD_TRUNK_FINISH;
-@@ -366,6 +388,7 @@
+@@ -366,6 +391,7 @@
      symbol_cmd   = 3'b000;
      start_now    = 1'b0;
      end_packet   = 1'b0;
@@ -530,7 +533,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
      sent_lreq    = 1'b0;
      sent_restart = 1'b0;
      if (enable && out_space) begin
-@@ -378,6 +401,7 @@
+@@ -378,6 +404,7 @@
            send_symbol  = 1'b1;
            symbol_type1 = S1_EOP;
            end_packet   = 1'b1;
@@ -538,7 +541,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
          end else if ((ack_waiting && word_index != 7'd0) || !word_ready) begin
            // An acknowledgement waits one word after the SOP, so the first word follows at once
            send_symbol  = 1'b1;
-@@ -441,6 +465,8 @@
+@@ -441,6 +468,8 @@
        send_next = tail_next;
      else if (got_retry)
        send_next = rcv_slot;
@@ -547,7 +550,7 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
      else if (got_response)
        send_next = rcv_in_window ? rcv_slot : acc_q;
    end
-@@ -451,6 +477,8 @@
+@@ -451,6 +480,8 @@
        acc_next = rcv_slot + 5'd1;
      else if (got_response && rcv_in_window)
        acc_next = rcv_slot;
@@ -556,22 +559,22 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
    end
  
    logic [6:0] send_length;
-@@ -492,8 +520,12 @@
+@@ -492,8 +523,12 @@
          acc_q <= acc_next;
  
        // A link-response outside the sent range comes from a restarted partner. Its ackID is
 -      // adopted for the oldest held packet, and every held packet is sent again.
 -      if (got_response && !rcv_in_window)
 +      // adopted for the oldest held packet, and every held packet is sent again. A partner that
-+      // took the open packet without its end expects the next ackID, so the open packet goes
-+      // again under that ackID and every slot from it moves up by one.
++      // accepted the open packet early expects the next ackID, so the open packet goes again
++      // under that ackID and every slot from it moves up by one.
 +      if (got_response && rcv_after_open)
 +        ack_offset <= ack_offset + 5'd1;
 +      else if (got_response && !rcv_in_window)
          ack_offset <= rcv_param - acc_q;
  
        if (!enable || restart_now || stop || (timer_expired && wait_response))
-@@ -542,7 +574,7 @@
+@@ -542,7 +577,7 @@
    assign release_now    = head_q != acc_q;
    assign release_lost   = release_now && head_q == lost_start && lost_start != lost_end;
    assign release_length = length_table[head_q];
@@ -580,22 +583,29 @@ diff -ruN a/rtl/trk_link_tx.sv b/rtl/trk_link_tx.sv
  
    logic release_clk;
  
-@@ -892,6 +924,23 @@
+@@ -892,6 +927,30 @@
    always_ff @(posedge held_clk)
      held_low <= fifo_head[15:0];
  
 +  // OPEN PACKET
 +  // A stomp for a link-request leaves the packet open, so that the link-response can tell
-+  // whether the partner counted it.
++  // whether a partner that accepted it early counted it. Without that acceptance, a response
++  // naming the slot after it comes from a reset partner.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      open     <= 1'b0;
-+      ev_early <= 1'b0;
++      open          <= 1'b0;
++      open_accepted <= 1'b0;
++      ev_early      <= 1'b0;
 +    end else begin
 +      if (!enable || restart_now || got_retry || got_response || close_packet)
 +        open <= 1'b0;
 +      else if (start_now)
 +        open <= 1'b1;
++
++      if (!enable || restart_now || got_retry || got_response || close_packet || start_now)
++        open_accepted <= 1'b0;
++      else if (got_early && rcv_open)
++        open_accepted <= 1'b1;
 +
 +      ev_early <= got_early;
 +    end
