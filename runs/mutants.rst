@@ -708,3 +708,71 @@ stays open.
      - counterexample
      - 16 s
      - flushed read, property too strong
+
+Egress valid (16) on release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 drops a ``fabric_in`` word without sop while no packet is open, which removes the
+first counterexample above. The property was narrowed to reads whose data is kept (no
+``rd_discard`` at the grant and no ``flush`` in the grant cycle or the two after it, which an
+assertion in ``tests/formal/store_read_check.sv`` ties to the transmitter's own FIFO fill) and
+run on both releases with a free ``fabric_in``. The unit ``tests/formal/store_read_unit.sv`` now
+takes the 1.4 ports under ``RELEASE_14``, and ``SOURCES`` selects the RTL::
+
+  SOURCES=build/srio_trunk_eco2/src/rtl scripts/prove_mutant_miter.sh reads_16
+  SOURCES=build/srio_trunk_lp/src/rtl scripts/prove_mutant_miter.sh reads_16
+
+Both fail, for different reasons. On 1.3 (step 13) it is the sop-less word that 1.4 drops. On
+1.4 (step 20) link 0 comes up, takes a sop word of a packet whose end has not arrived, and sends
+its start-of-packet in the cycle in which a packet-not-accepted arrives. The stop's flush moves
+the fetch to the next slot while the ingest is still in the first one, so the fetch takes that
+next slot, whose table entry dates from before the reset (or from the packet 32 slots earlier),
+as a complete packet and reads its rows into the FIFO. The link-response then flushes the FIFO,
+so we expect none of those words to be sent, but a property on sent words (``sent_16``) gave no
+answer in 30 minutes. The fetch code is the same in every release.
+
+A miter of mutant 16 itself on 1.4 (``tests/formal/egress_miter.sv``: the same free read data in
+both designs except for the watched stale row, outputs compared outside reset, link data only
+while valid) gave no answer in 30 minutes with ``abc scorr; dc2; pdr`` and no difference in 9
+steps of bounded checking, and the same miter on 1.3, where it must differ, gave no answer
+either. Its control case (the egress register loaded with 1 in reset) differs at step 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 14 34
+
+   * - Run
+     - Verdict
+     - Time
+     - Note
+   * - ``reads_16`` on 1.4
+     - counterexample
+     - 35 s
+     - step 20, fetch beyond the ingest after a stop
+   * - ``reads_16`` on 1.3
+     - counterexample
+     - 23 s
+     - step 13, sop-less word
+   * - ``control_16`` on 1.4
+     - counterexample
+     - 166 s
+     - step 1, as it must
+   * - ``mutant_16`` on 1.4
+     - no answer
+     - 30 min, stopped
+     - PDR at frame 12
+   * - ``sent_16`` on 1.4
+     - no answer
+     - 30 min, stopped
+     - frame 13
+   * - ``mutant_16_r13`` on 1.3
+     - no answer
+     - 30 min, stopped
+     - should differ through the data path
+   * - ``mutant_16_bmc`` on 1.4
+     - no difference to step 8
+     - 25 min, stopped
+     - step 9 not finished
+
+Mutant 16 therefore stays open in release 1.4. The 1.4 property run was repeated on the final
+1.4 sources with the same counterexample (158 s).

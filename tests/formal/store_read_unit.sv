@@ -1,4 +1,6 @@
-// Distributor, egress register, retry store and link 0's transmitter, with a watched store beat.
+// Distributor, egress register, retry store and link 0's transmitter behind the core reset flop.
+`include "release.svh"
+
 module store_read_unit (
   input  logic             clk,
   input  logic             rst_n,
@@ -30,12 +32,61 @@ module store_read_unit (
   input  logic             send_ack,
   input  logic             send_done,
   input  logic             send_finish,
+`ifdef RELEASE_14
+  input  logic             request_again,
+  input  logic [3:1]       other_link_up,     // link up of links 1 to 3
+`endif
   input  logic [3:1]       other_rd_req,      // requests of links 1 to 3
   input  logic [3:1][8:0]  other_rd_row,
-  input  logic [7:0]       watch_addr
+  input  logic [3:0][63:0] macro_rdata,       // DOUT of the four macros, joined by the proof script
+
+  // Unit outputs
+  output logic             fabric_in_ready,
+  output logic             dist_idle,
+`ifdef RELEASE_14
+  output logic             dist_drop,
+`endif
+  output logic [3:0]       rd_gnt,
+  output logic [3:0]       rd_valid,
+  output logic             tx_valid,
+  output logic [31:0]      tx_data,
+  output logic [3:0]       tx_k,
+  output logic             tx_rd_req,
+  output logic [8:0]       tx_rd_row,
+  output logic             tx_free_valid,
+  output logic [4:0]       tx_free_words,
+  output logic             sent_request,
+  output logic             sent_ack,
+  output logic             sent_done,
+  output logic             sent_finish,
+  output logic             took_response,
+  output logic [4:0]       next_ackid,
+  output logic [4:0]       oldest_ackid,
+  output logic             link_up,
+  output logic             link_enabled,
+  output logic             wait_response,
+  output logic             ev_tx_packet,
+  output logic [4:0]       ev_lost,
+`ifdef RELEASE_14
+  output logic             ev_early,
+`endif
+
+  // Macro pins
+  output logic [3:0]       macro_enable,
+  output logic [3:0]       macro_write,
+  output logic [3:0][8:0]  macro_address,
+  output logic [3:0][63:0] macro_wdata,
+
+  // Observed for the checks
+  output logic             core_reset_n,
+  output logic             store_write,
+  output logic [1:0]       store_write_link,
+  output logic [7:0]       store_write_addr
 );
 
   // CORE RESET
+  // The core reset leaves the last flop of the top's reset chain, so it changes just after an
+  // edge and is low for at least one edge. The run starts inside a reset.
   logic core_rst_n;
 
   initial core_rst_n = 1'b0;
@@ -43,25 +94,7 @@ module store_read_unit (
   always_ff @(posedge clk)
     core_rst_n <= rst_n;
 
-  // FABRIC FRAMING
-  // Every packet taken from fabric_in after a core reset starts with sop and ends with eop. The
-  // interface leaves open whether the fabric may finish a packet that a core reset cut, so this
-  // rule is an input assumption of the run.
-  logic fabric_in_ready;
-  logic fabric_take;
-  logic fabric_open;
-
-  assign fabric_take = fabric_in_valid & fabric_in_ready;
-
-  always_ff @(posedge clk)
-    if (!core_rst_n)
-      fabric_open <= 1'b0;
-    else if (fabric_take)
-      fabric_open <= ~fabric_in_eop;
-
-  always_comb
-    if (core_rst_n && fabric_take)
-      assume (fabric_in_sop == ~fabric_open);
+  assign core_reset_n = core_rst_n;
 
   // DISTRIBUTOR
   logic         dist_valid;
@@ -82,13 +115,19 @@ module store_read_unit (
     .fabric_in_data  (fabric_in_data),
     .fabric_in_ready (fabric_in_ready),
     .link_enable     (link_enable),
+`ifdef RELEASE_14
+    .link_up         ({other_link_up, link_up}),
+`endif
     .hash_salt       (hash_salt),
     .link_bias       (link_bias),
     .free_valid      (free_valid_q),
     .free_words      (free_words_q),
     .hold            (restarting),
     .sequence_clear  (restart_flush),
-    .idle            (),
+    .idle            (dist_idle),
+`ifdef RELEASE_14
+    .ev_drop         (dist_drop),
+`endif
     .dist_valid      (dist_valid),
     .dist_link       (dist_link),
     .dist_addr       (dist_addr),
@@ -106,8 +145,14 @@ module store_read_unit (
 
   `include "egress_register.svh"
 
+  assign store_write      = egress_valid;
+  assign store_write_link = egress_link;
+  assign store_write_addr = egress_addr;
+
   // RETRY STORE
-  logic [3:0]       rd_req, rd_gnt, rd_valid;
+  // The other links' requests are registers on the core reset in the top, so they are held low
+  // here while it lasts.
+  logic [3:0]       rd_req;
   logic [3:0][8:0]  rd_row;
   logic [3:0][63:0] rd_data;
 
@@ -126,8 +171,17 @@ module store_read_unit (
     .rd_data  (rd_data)
   );
 
-  assign rd_req[3:1] = other_rd_req;
+  assign rd_req[3:1] = core_rst_n ? other_rd_req : 3'b000;
   assign rd_row[3:1] = other_rd_row;
+
+  assign macro_enable  = {u_store.u_ram3.memory_enable, u_store.u_ram2.memory_enable,
+                          u_store.u_ram1.memory_enable, u_store.u_ram0.memory_enable};
+  assign macro_write   = {u_store.u_ram3.write_enable, u_store.u_ram2.write_enable,
+                          u_store.u_ram1.write_enable, u_store.u_ram0.write_enable};
+  assign macro_address = {u_store.u_ram3.addr, u_store.u_ram2.addr,
+                          u_store.u_ram1.addr, u_store.u_ram0.addr};
+  assign macro_wdata   = {u_store.u_ram3.wdata, u_store.u_ram2.wdata,
+                          u_store.u_ram1.wdata, u_store.u_ram0.wdata};
 
   // LINK 0 TRANSMITTER
   trk_link_tx u_tx (
@@ -136,9 +190,9 @@ module store_read_unit (
     .scan_en       (1'b0),
     .enable        (link_enable[0]),
     .ack_timeout   (ack_timeout),
-    .tx_valid      (),
-    .tx_data       (),
-    .tx_k          (),
+    .tx_valid      (tx_valid),
+    .tx_data       (tx_data),
+    .tx_k          (tx_k),
     .tx_ready      (tx_ready),
     .in_valid      (egress_link_valid[0]),
     .in_sop        (egress_sop),
@@ -151,8 +205,8 @@ module store_read_unit (
     .rd_gnt        (rd_gnt[0]),
     .rd_valid      (rd_valid[0]),
     .rd_data       (rd_data[0]),
-    .free_valid    (),
-    .free_words    (),
+    .free_valid    (tx_free_valid),
+    .free_words    (tx_free_words),
     .ack_valid     (ack_valid),
     .ack_type      (ack_type),
     .ack_param0    (ack_param0),
@@ -168,46 +222,27 @@ module store_read_unit (
     .send_ack      (send_ack),
     .send_done     (send_done),
     .send_finish   (send_finish),
-    .sent_request  (),
-    .sent_ack      (),
-    .sent_done     (),
-    .sent_finish   (),
-    .took_response (),
-    .next_ackid    (),
-    .oldest_ackid  (),
-    .link_up       (),
-    .link_enabled  (),
-    .wait_response (),
-    .ev_tx_packet  (),
-    .ev_lost       ()
+`ifdef RELEASE_14
+    .request_again (request_again),
+`endif
+    .sent_request  (sent_request),
+    .sent_ack      (sent_ack),
+    .sent_done     (sent_done),
+    .sent_finish   (sent_finish),
+    .took_response (took_response),
+    .next_ackid    (next_ackid),
+    .oldest_ackid  (oldest_ackid),
+    .link_up       (link_up),
+    .link_enabled  (link_enabled),
+    .wait_response (wait_response),
+    .ev_tx_packet  (ev_tx_packet),
+`ifdef RELEASE_14
+    .ev_early      (ev_early),
+`endif
+    .ev_lost       (ev_lost)
   );
 
-  // WATCHED BEAT
-  // Beat a of link 0 fills rows 2a and 2a+1 of the link. The flag clears in every core reset
-  // and sets with a write of the beat outside it.
-  logic [7:0] watch;
-  logic       first;
-  logic       written;
-
-  initial first = 1'b1;
-
-  always_ff @(posedge clk) begin
-    first <= 1'b0;
-    watch <= watch_addr;
-  end
-
-  always_comb
-    if (!first)
-      assume (watch_addr == watch);
-
-  always_ff @(posedge clk)
-    if (!core_rst_n)
-      written <= 1'b0;
-    else if (egress_valid && egress_link == 2'd0 && egress_addr == watch_addr)
-      written <= 1'b1;
-
-  always_comb
-    if (core_rst_n && rd_req[0] && rd_gnt[0] && rd_row[0][8:1] == watch_addr)
-      assert (written);
+  assign tx_rd_req = rd_req[0];
+  assign tx_rd_row = rd_row[0];
 
 endmodule
