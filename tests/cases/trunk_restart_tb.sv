@@ -167,29 +167,35 @@ module trunk_restart_tb;
   // REGISTER ACCESS
   task automatic reg_write(input int side, input logic [11:0] address, input logic [31:0] data);
     @(posedge axi_clk);
+    @(negedge clk);
     awvalid[side] <= 1'b1;
     awaddr[side]  <= address;
     wvalid[side]  <= 1'b1;
     wdata[side]   <= data;
     bready[side]  <= 1'b1;
     do @(posedge axi_clk); while (!(awready[side] && wready[side]));
+    @(negedge clk);
     awvalid[side] <= 1'b0;
     wvalid[side]  <= 1'b0;
     while (!bvalid[side]) @(posedge axi_clk);
     @(posedge axi_clk);
+    @(negedge clk);
     bready[side] <= 1'b0;
   endtask
 
   task automatic reg_read(input int side, input logic [11:0] address, output logic [31:0] data);
     @(posedge axi_clk);
+    @(negedge clk);
     arvalid[side] <= 1'b1;
     araddr[side]  <= address;
     rready[side]  <= 1'b1;
     do @(posedge axi_clk); while (!arready[side]);
+    @(negedge clk);
     arvalid[side] <= 1'b0;
     while (!rvalid[side]) @(posedge axi_clk);
     data = rdata[side];
     @(posedge axi_clk);
+    @(negedge clk);
     rready[side] <= 1'b0;
   endtask
 
@@ -434,7 +440,9 @@ module trunk_restart_tb;
   endfunction
 
   // FABRIC DRIVER
-  // Words first to last - 1 of a packet, with sop and eop where the packet has them.
+  // Words first to last - 1 of a packet, with sop and eop where the packet has them. The inputs
+  // change on the falling edge, because Verilator runs these assignments as blocking ones and the
+  // trunk would otherwise sample them on the edge that drives them.
   task automatic send_words(input int side, input packet p, input int first, input int last);
     int words;
     words = words_of(p);
@@ -444,6 +452,7 @@ module trunk_restart_tb;
       for (int b = 0; b < 16; b++)
         if (16 * w + b < p.data.size())
           value[127 - 8 * b -: 8] = p.data[16 * w + b];
+      @(negedge clk);
       in_valid[side] <= 1'b1;
       in_sop[side]   <= (w == 0);
       in_eop[side]   <= (w == words - 1);
@@ -453,6 +462,7 @@ module trunk_restart_tb;
       if (w == 0)
         p.sent_cycle = cycle;
     end
+    @(negedge clk);
     in_valid[side] <= 1'b0;
     in_sop[side]   <= 1'b0;
     in_eop[side]   <= 1'b0;
@@ -560,6 +570,7 @@ module trunk_restart_tb;
   // BRING-UP
   task automatic power_up();
     repeat (200) @(posedge clk);
+    @(negedge clk);
     rst_n     <= '{1'b1, 1'b1};
     axi_rst_n <= '{1'b1, 1'b1};
     awake     <= '{1'b1, 1'b1};
@@ -759,8 +770,10 @@ module trunk_restart_tb;
     cut.must_arrive = 0;
     send_words(A, cut, 0, 2);
     repeat (40) @(posedge clk);
+    @(negedge clk);
     rst_n[A] <= 1'b0;
     repeat (200) @(posedge clk);
+    @(negedge clk);
     rst_n[A] <= 1'b1;
     repeat (20) @(posedge clk);
     configure(A, 300, 3000, 16);
