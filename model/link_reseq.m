@@ -24,9 +24,13 @@ const
   ADOPT_AFTER_RESET  : true;                    -- false: a running end never adopts a new ackID
   FINISH_COMMAND     : true;                    -- false: release 1.1, no finish, no restart timer
   REQUEST_GUARD      : true;                    -- false: a running end takes every request
+  EARLY_RECOVERY     : true;                    -- false: release 1.3, an early acceptance releases the open packet
+  REQUEST_AGAIN      : true;                    -- false: release 1.3, plain requests after an acknowledge
 
   -- Faults and cuts chosen per run
   LINK_FAULTS        : true;                    -- corrupted symbols, link disable, link-layer reset of B
+  LINK_RESET_B       : true;                    -- false: no link-layer reset of B among the link faults
+  EARLY_ACCEPT       : false;                   -- true: B may accept a packet before its end, as the run's fault
   CORE_RESETS        : false;                   -- core reset of A, of B or of both (run separately)
   RESET_A            : true;                    -- false: no core reset of A alone
   RESET_B            : true;                    -- false: no core reset of B alone
@@ -36,7 +40,11 @@ const
   LATE_LINK          : false;                   -- true: one link starts disabled at one end
   SECOND_RESET       : false;                   -- true: A is reset again while B restarts as responder
   FINISH_FAULTS      : false;                   -- true: one finish lost or corrupted in a reset run
+  FINISH_CORRUPT     : true;                    -- false: the finish fault only loses the finish
+  TRAFFIC            : true;                    -- false: no packet is stamped, the restart alone
+  E12_LINKS          : false;                   -- true: links enabled as in review case E12 (three links)
   CHECK_LIVENESS     : true;                    -- false: safety only, the liveness property holds trivially
+  CHECK_RELEASE      : true;                    -- false: a release before the packet's end is let through
 
 type
   link_t   : 0..LINKS-1;
@@ -54,21 +62,22 @@ type
 
   -- Trunk-restart symbols travel both ways, as does the link-request/link-response pair.
   forward_kind : enum { SOP, EOP, STOMP, RESTART, LINK_REQUEST, BAD_SYMBOL,
-                        LINK_RESPONSE_A, TRUNK_REQUEST, TRUNK_ACK, TRUNK_DONE, TRUNK_FINISH };
+                        LINK_RESPONSE_A, TRUNK_REQUEST, TRUNK_AGAIN, TRUNK_ACK, TRUNK_DONE, TRUNK_FINISH };
   forward_symbol : record
     kind    : forward_kind;
     ackid   : ackid_t;                          -- SOP only
     packet  : packet_t;                         -- SOP only
     corrupt : boolean;                          -- SOP only: data words hit, CRC-16 fails at EOP
-    reset   : reset_t;                          -- TRUNK_REQUEST only: core resets of A before it
+    stale   : boolean;                          -- EOP only: words read from a row a later packet took
+    reset   : reset_t;                          -- TRUNK_REQUEST and TRUNK_AGAIN: core resets of A before it
   end;
 
-  reverse_kind : enum { ACCEPTED, RETRY, NOT_ACCEPTED, LINK_RESPONSE,
-                        LINK_REQUEST_B, TRUNK_REQUEST_B, TRUNK_ACK_B, TRUNK_DONE_B, TRUNK_FINISH_B };
+  reverse_kind : enum { ACCEPTED, RETRY, NOT_ACCEPTED, LINK_RESPONSE, LINK_REQUEST_B,
+                        TRUNK_REQUEST_B, TRUNK_AGAIN_B, TRUNK_ACK_B, TRUNK_DONE_B, TRUNK_FINISH_B };
   reverse_symbol : record
     kind  : reverse_kind;
     ackid : ackid_t;
-    reset : reset_t;                            -- TRUNK_REQUEST_B only
+    reset : reset_t;                            -- TRUNK_REQUEST_B and TRUNK_AGAIN_B
   end;
 
   tx_mode : enum { TX_START, TX_RUN, TX_RECOVER };
@@ -81,6 +90,10 @@ type
     base      : ackid_t;                        -- ackID of held[0]
     sent      : held_t;                         -- held[0..sent-1] are outstanding
     in_packet : boolean;                        -- SOP of held[sent] sent, EOP not yet
+    open      : boolean;                        -- held[sent] open until EOP, link-response or retry
+    open_early : boolean;                       -- and B has accepted it early
+    released  : boolean;                        -- release 1.3: open packet released before its EOP
+    later     : held_t;                         -- release 1.3: packets written after the released one
     stomp     : boolean;
     restart   : boolean;
     request   : boolean;                        -- link-request pending
@@ -107,6 +120,7 @@ type
     ackid    : ackid_t;
     block    : block_t;
     corrupt  : boolean;
+    early    : boolean;                         -- accepted before its end
   end;
 
   descriptor : record
@@ -142,6 +156,7 @@ type
     send_done : boolean;
     send_finish : boolean;
     finished  : boolean;                        -- the partner's finish arrived on this link
+    trailing  : boolean;                        -- it arrived behind the partner's request or acknowledge
     armed     : boolean;                        -- a link-request arrived since the last restart ended
   end;
 
@@ -184,7 +199,10 @@ begin
     forward[l].slot[forward[l].count].packet := p;
     forward[l].slot[forward[l].count].corrupt := false;
   end;
-  if k = TRUNK_REQUEST then
+  if k = EOP then
+    forward[l].slot[forward[l].count].stale := false;
+  end;
+  if k = TRUNK_REQUEST | k = TRUNK_AGAIN then
     forward[l].slot[forward[l].count].reset := resets[END_A];
   end;
   forward[l].count := forward[l].count + 1;
@@ -219,7 +237,7 @@ begin
   if k = ACCEPTED | k = RETRY | k = NOT_ACCEPTED | k = LINK_RESPONSE then
     reverse[l].slot[reverse[l].count].ackid := a;
   end;
-  if k = TRUNK_REQUEST_B then
+  if k = TRUNK_REQUEST_B | k = TRUNK_AGAIN_B then
     reverse[l].slot[reverse[l].count].reset := resets[END_B];
   end;
   reverse[l].count := reverse[l].count + 1;
@@ -313,6 +331,7 @@ begin
   undefine rx[l].ackid;
   undefine rx[l].block;
   undefine rx[l].corrupt;
+  rx[l].early := false;
 end;
 
 procedure rx_discard(l : link_t);
@@ -322,6 +341,15 @@ begin
       release_block(rx[l].block, rx[l].packet);
     end;
     rx_idle(l);
+  end;
+end;
+
+-- A second fault that cuts a packet B has accepted early loses it at B whenever the acceptance
+-- reaches A after the packet's end has left, and A cannot tell.
+procedure cut_at_b(l : link_t);
+begin
+  if rx[l].active & rx[l].early then
+    packets[rx[l].packet].at_risk := true;
   end;
 end;
 
@@ -359,6 +387,7 @@ end;
 
 procedure tx_accept(l : link_t; n : held_t);
 begin
+  assert !tx[l].open | n <= tx[l].sent "store frees a packet whose end has not left";
   for i : 0..HELD-1 do
     if i + n < tx[l].count then
       tx[l].held[i] := tx[l].held[i+n];
@@ -378,12 +407,47 @@ begin
   return (a + ACKIDS - tx[l].base) % ACKIDS;
 end;
 
+-- Release 1.3 took an acceptance of the open packet as any other. The packet left the store
+-- while its EOP was still to go, and its row counted as free.
+procedure release_open(l : link_t);
+var n : held_t;
+begin
+  assert !CHECK_RELEASE "store frees a packet whose end has not left";
+  n := tx[l].sent + 1;
+  tx[l].later := tx[l].count - n;
+  for i : 0..HELD-1 do
+    if i + n < tx[l].count then
+      tx[l].held[i] := tx[l].held[i+n];
+    else
+      undefine tx[l].held[i];
+    end;
+  end;
+  tx[l].count := tx[l].count - n;
+  tx[l].sent := 0;
+  tx[l].base := (tx[l].base + n) % ACKIDS;
+  tx[l].open := false;
+  tx[l].open_early := false;
+  tx[l].released := true;
+end;
+
+procedure tx_close(l : link_t);
+begin
+  tx[l].in_packet := false;
+  tx[l].open := false;
+  tx[l].open_early := false;
+  tx[l].released := false;
+  undefine tx[l].later;
+end;
+
+-- A stomped packet stays open until the link-response or retry that follows.
 procedure tx_stop(l : link_t);
 begin
   if tx[l].in_packet then
     tx[l].stomp := true;
     tx[l].in_packet := false;
   end;
+  tx[l].released := false;
+  undefine tx[l].later;
 end;
 
 -- Held packets leave the store, counted in TX_LOST, and the link starts again.
@@ -398,6 +462,18 @@ begin
   tx[l].count := 0;
   tx[l].sent := 0;
   tx[l].restart := false;
+end;
+
+-- A packet that A still holds on the link carries the ackID that A gives it now. A renumbers
+-- only on a link-response, which B sends after every packet it has taken in before it.
+function numbered_at_a(l : link_t; p : packet_t; a : ackid_t) : boolean;
+begin
+  for i : 0..HELD-1 do
+    if i < tx[l].count & tx[l].held[i] = p then
+      return offset(l, a) = i;
+    end;
+  end;
+  return true;
 end;
 
 -- SEQUENCES
@@ -536,6 +612,7 @@ begin
     ends[e].link[l].send_done := false;
     ends[e].link[l].send_finish := false;
     ends[e].link[l].finished := false;
+    ends[e].link[l].trailing := false;
     ends[e].link[l].armed := false;
   end;
   ends[e].announced := false;
@@ -565,7 +642,9 @@ begin
       if tx[l].enabled then
         tx_drop_held(l);
         tx_stop(l);
-        tx[l].mode := TX_START;
+        tx[l].open := false;
+        tx[l].open_early := false;
+              tx[l].mode := TX_START;
         undefine tx[l].base;
         tx[l].request := true;
       end;
@@ -642,9 +721,10 @@ end;
 
 -- A request at a running end that has already ended the restart of the same partner reset
 -- starts a second restart, which loses what the end took from fabric_in in between.
-procedure restart_request_seen(e : end_t; l : link_t; r : reset_t);
+procedure restart_request_seen(e : end_t; l : link_t; r : reset_t; again : boolean);
 begin
   if ends[e].mode = RUNNING then
+    if again then return; end;
     if FINISH_COMMAND & REQUEST_GUARD & !ends[e].link[l].armed then return; end;
     if !isundefined(ends[e].closed) then
       assert ends[e].closed != r "request of a restart that this end has already ended";
@@ -659,6 +739,7 @@ begin
   ends[e].heard := r;
   for k : link_t do
     ends[e].link[k].finished := false;
+    ends[e].link[k].trailing := false;
   end;
 end;
 
@@ -681,11 +762,16 @@ begin
   end;
 end;
 
+-- Only a finish behind the partner's request or acknowledge on its link lets an initiator
+-- announce, because a running partner repeats finish after every link start.
 procedure restart_finish_seen(e : end_t; l : link_t);
 begin
   if ends[e].mode = RESTARTING then
     mark_seen(e, l);
     ends[e].link[l].finished := true;
+    if ends[e].initiator & (ends[e].link[l].requested | ends[e].link[l].acked) then
+      ends[e].link[l].trailing := true;
+    end;
   end;
 end;
 
@@ -698,6 +784,16 @@ function request_due(e : end_t; l : link_t) : boolean;
 begin
   return ends[e].mode = RESTARTING & ends[e].initiator & !ends[e].announced
          & ends[e].link[l].send_request & !ends[e].link[l].acked & link_up(e, l);
+end;
+
+-- An initiator that has announced follows every acknowledge with finish, for a partner reset
+-- again just before it.
+procedure ack_sent(e : end_t; l : link_t);
+begin
+  ends[e].link[l].fresh := false;
+  if FINISH_COMMAND & ends[e].initiator & ends[e].announced then
+    ends[e].link[l].send_finish := true;
+  end;
 end;
 
 function done_due(e : end_t; l : link_t) : boolean;
@@ -745,6 +841,20 @@ begin
     if ends[e].link[l].acked then any := true; end;
   end;
   return any;
+end;
+
+-- Request again came with release 1.4, on top of the finish command.
+function holds_ack(e : end_t) : boolean;
+begin
+  return FINISH_COMMAND & REQUEST_AGAIN & exists l : link_t do ends[e].link[l].acked end;
+end;
+
+-- The initiator announces once every enabled link is acknowledged, or on a finish behind the
+-- partner's request or acknowledge (both ends reset).
+function may_announce(e : end_t) : boolean;
+begin
+  return ends[e].mode = RESTARTING & ends[e].initiator & !ends[e].announced
+         & (all_acked(e) | exists l : link_t do ends[e].link[l].trailing end);
 end;
 
 function restart_complete(e : end_t) : boolean;
@@ -795,6 +905,7 @@ begin
   ends[e].announced := false;
   for l : link_t do
     ends[e].link[l].finished := false;
+    ends[e].link[l].trailing := false;
     ends[e].link[l].seen := false;
     ends[e].link[l].fresh := false;
     ends[e].link[l].requested := false;
@@ -846,7 +957,7 @@ end;
 function trunk_quiet() : boolean;
 begin
   for e : end_t do
-    if ends[e].mode = RESTARTING & ends[e].initiator & !ends[e].announced & all_acked(e) then
+    if FINISH_COMMAND & may_announce(e) then
       return false;
     end;
   end;
@@ -918,7 +1029,7 @@ begin
     tx[l].count := 0;
     undefine tx[l].base;
     tx[l].sent := 0;
-    tx[l].in_packet := false;
+    tx_close(l);
     tx[l].stomp := false;
     tx[l].restart := false;
     tx[l].request := false;
@@ -983,7 +1094,7 @@ begin
     tx[l].count := 0;
     tx[l].base := 0;
     tx[l].sent := 0;
-    tx[l].in_packet := false;
+    tx_close(l);
     tx[l].stomp := false;
     tx[l].restart := false;
     tx[l].request := !LINKS_UP;
@@ -1056,7 +1167,7 @@ end;
 
 ruleset f : flow_t; l : link_t do
   rule "stamp a packet and give it to a link"
-    stamped_count < PACKETS & ends[END_A].mode = RUNNING & tx[l].enabled & tx[l].count < HELD
+    TRAFFIC & stamped_count < PACKETS & ends[END_A].mode = RUNNING & tx[l].enabled & tx[l].count < HELD
   ==>
   var p : packet_t;
   begin
@@ -1069,6 +1180,12 @@ ruleset f : flow_t; l : link_t do
     tx[l].held[tx[l].count] := p;
     tx[l].count := tx[l].count + 1;
     stamped_count := stamped_count + 1;
+
+    -- The store rows of a link are used as a ring, so the HELD-th packet written after the
+    -- released one takes its row.
+    if tx[l].released & tx[l].later < HELD then
+      tx[l].later := tx[l].later + 1;
+    end;
   end;
 end;
 
@@ -1096,14 +1213,22 @@ ruleset l : link_t do
       tx[l].restart := false;
     elsif tx[l].in_packet then
       send_forward(l, EOP, 0, 0);
-      tx[l].in_packet := false;
-      tx[l].sent := tx[l].sent + 1;
+      if tx[l].released then
+        forward[l].slot[forward[l].count-1].stale := tx[l].later = HELD;
+      else
+        tx[l].sent := tx[l].sent + 1;
+      end;
+      tx_close(l);
     elsif request_due(END_A, l) then
-      send_forward(l, TRUNK_REQUEST, 0, 0);
+      if holds_ack(END_A) then
+        send_forward(l, TRUNK_AGAIN, 0, 0);
+      else
+        send_forward(l, TRUNK_REQUEST, 0, 0);
+      end;
       ends[END_A].link[l].send_request := false;
     elsif ack_due(END_A, l) then
       send_forward(l, TRUNK_ACK, 0, 0);
-      ends[END_A].link[l].fresh := false;
+      ack_sent(END_A, l);
     elsif done_due(END_A, l) then
       send_forward(l, TRUNK_DONE, 0, 0);
       ends[END_A].link[l].send_done := false;
@@ -1113,6 +1238,8 @@ ruleset l : link_t do
     else
       send_forward(l, SOP, (tx[l].base + tx[l].sent) % ACKIDS, tx[l].held[tx[l].sent]);
       tx[l].in_packet := true;
+      tx[l].open := true;
+      tx[l].open_early := false;
     end;
   end;
 
@@ -1140,20 +1267,32 @@ ruleset l : link_t do
     if tx[l].enabled then
       switch s.kind
       case ACCEPTED:
-        if tx[l].sent > 0 then
+        if tx[l].sent > 0 | tx[l].open then
           k := offset(l, s.ackid);
           if k < tx[l].sent then
             tx_accept(l, k + 1);
+          elsif k = tx[l].sent & !EARLY_RECOVERY & tx[l].in_packet & !tx[l].released then
+            release_open(l);
+          elsif k = tx[l].sent & EARLY_RECOVERY & tx[l].open then
+            -- early acceptance: counted, and recovery unless one is already under way
+            tx[l].open_early := true;
+            if tx[l].mode = TX_RUN & !tx[l].request & !tx[l].restart then
+              tx_stop(l);
+              tx[l].request := true;
+              tx[l].mode := TX_RECOVER;
+            end;
           end;
         end;
       case RETRY:
         outstanding := tx[l].sent;
-        if tx[l].in_packet then outstanding := outstanding + 1; end;
+        if tx[l].in_packet & !tx[l].released then outstanding := outstanding + 1; end;
         if tx[l].mode != TX_RUN then
           -- a link-response is awaited and settles the link
         elsif offset(l, s.ackid) < outstanding then
           tx_stop(l);
-          tx[l].restart := true;
+          tx[l].open := false;
+          tx[l].open_early := false;
+                  tx[l].restart := true;
           tx[l].sent := offset(l, s.ackid);
         else
           tx_stop(l);
@@ -1176,6 +1315,17 @@ ruleset l : link_t do
           after_exchange(END_A, l);
         elsif offset(l, s.ackid) <= tx[l].sent then
           tx_accept(l, offset(l, s.ackid));
+          tx[l].open := false;
+          tx[l].open_early := false;
+                  tx[l].sent := 0;
+          tx[l].mode := TX_RUN;
+          after_exchange(END_A, l);
+        elsif EARLY_RECOVERY & tx[l].open & tx[l].open_early & offset(l, s.ackid) = tx[l].sent + 1 then
+          -- B counted the open packet: it goes again whole under the ackID after it
+          tx_accept(l, tx[l].sent);
+          tx[l].open := false;
+          tx[l].open_early := false;
+                  tx[l].base := s.ackid;
           tx[l].sent := 0;
           tx[l].mode := TX_RUN;
           after_exchange(END_A, l);
@@ -1195,7 +1345,9 @@ ruleset l : link_t do
         tx[l].respond := true;
         link_request_seen(END_A, l);
       case TRUNK_REQUEST_B:
-        restart_request_seen(END_A, l, s.reset);
+        restart_request_seen(END_A, l, s.reset, false);
+      case TRUNK_AGAIN_B:
+        restart_request_seen(END_A, l, s.reset, true);
       case TRUNK_ACK_B:
         restart_ack_seen(END_A, l);
       case TRUNK_DONE_B:
@@ -1218,11 +1370,15 @@ ruleset l : link_t do
       send_reverse(l, LINK_REQUEST_B, 0);
       btx[l].request := false;
     elsif request_due(END_B, l) then
-      send_reverse(l, TRUNK_REQUEST_B, 0);
+      if holds_ack(END_B) then
+        send_reverse(l, TRUNK_AGAIN_B, 0);
+      else
+        send_reverse(l, TRUNK_REQUEST_B, 0);
+      end;
       ends[END_B].link[l].send_request := false;
     elsif ack_due(END_B, l) then
       send_reverse(l, TRUNK_ACK_B, 0);
-      ends[END_B].link[l].fresh := false;
+      ack_sent(END_B, l);
     elsif done_due(END_B, l) then
       send_reverse(l, TRUNK_DONE_B, 0);
       ends[END_B].link[l].send_done := false;
@@ -1264,8 +1420,8 @@ ruleset l : link_t do
         btx[l].up := true;
         after_exchange(END_B, l);
       end;
-    elsif s.kind = TRUNK_REQUEST then
-      restart_request_seen(END_B, l, s.reset);
+    elsif s.kind = TRUNK_REQUEST | s.kind = TRUNK_AGAIN then
+      restart_request_seen(END_B, l, s.reset, s.kind = TRUNK_AGAIN);
     elsif s.kind = TRUNK_ACK then
       restart_ack_seen(END_B, l);
     elsif s.kind = TRUNK_DONE then
@@ -1306,8 +1462,13 @@ ruleset l : link_t do
         if !rx[l].active | rx[l].corrupt then
           rx_error(l);
         else
-          send_reverse(l, ACCEPTED, rx[l].ackid);
-          rx[l].expected := (rx[l].expected + 1) % ACKIDS;
+          if !rx[l].early then
+            send_reverse(l, ACCEPTED, rx[l].ackid);
+            rx[l].expected := (rx[l].expected + 1) % ACKIDS;
+          end;
+          assert !s.stale "packet taken in with data other than what was sent";
+          assert numbered_at_a(l, rx[l].packet, rx[l].ackid)
+            "packet taken in under an ackID that A gave another packet";
           if rx[l].drop then
             packets[rx[l].packet].discarded := true;
           else
@@ -1320,6 +1481,7 @@ ruleset l : link_t do
       case RESTART:
         -- Seen after a reset of B cut a retry exchange short. The receiver is already running.
       case BAD_SYMBOL:
+        cut_at_b(l);
         rx_error(l);
       end;
     end;
@@ -1331,7 +1493,7 @@ end;
 -- An initiator that was not asked ends in the cycle in which it announces.
 ruleset e : end_t do
   rule "announce the finish"
-    FINISH_COMMAND & ends[e].mode = RESTARTING & ends[e].initiator & !ends[e].announced & all_acked(e)
+    FINISH_COMMAND & may_announce(e)
   ==>
   begin
     announce_finish(e);
@@ -1412,11 +1574,49 @@ begin
   deliver(pick);
 end;
 
+-- ENABLING A LINK
+
+-- A core reset lasts far longer than a link's flight time, so nothing that the reset end sent
+-- before it is still on its way, on any link, when the first link is enabled again.
+function may_enable_at_a(l : link_t) : boolean;
+begin
+  return !tx[l].enabled
+         & (!tx[l].quiet | (reverse[l].count = 0 & forall k : link_t do forward[k].count = 0 end));
+end;
+
+function may_enable_at_b(l : link_t) : boolean;
+begin
+  return !btx[l].enabled
+         & (!btx[l].quiet | (forward[l].count = 0 & forall k : link_t do reverse[k].count = 0 end));
+end;
+
+procedure enable_at_a(l : link_t);
+begin
+  tx[l].enabled := true;
+  tx[l].quiet := false;
+  tx[l].mode := TX_START;
+  tx[l].request := true;
+end;
+
+procedure enable_at_b(l : link_t);
+begin
+  btx[l].enabled := true;
+  btx[l].quiet := false;
+  btx[l].up := false;
+  btx[l].request := true;
+end;
+
 -- LINK FAULTS
+
+-- With early acceptance, a link fault comes only after it.
+function link_fault_open() : boolean;
+begin
+  return faults < FAULTS & (!EARLY_ACCEPT | faults > 0);
+end;
 
 ruleset l : 0..0; i : 0..CHANNEL-1; data : boolean do
   rule "corrupt a symbol toward B"
-    LINK_FAULTS & faults < FAULTS & i < forward[l].count & (forward[l].slot[i].kind = SOP | !data)
+    LINK_FAULTS & link_fault_open() & i < forward[l].count & (forward[l].slot[i].kind = SOP | !data)
   ==>
   begin
     if data then
@@ -1433,7 +1633,7 @@ end;
 -- other direction, which carries no packets here, so the symbol is simply lost.
 ruleset l : 0..0; i : 0..CHANNEL-1 do
   rule "corrupt a symbol toward A"
-    LINK_FAULTS & faults < FAULTS & i < reverse[l].count
+    LINK_FAULTS & link_fault_open() & i < reverse[l].count
   ==>
   begin
     remove_reverse(l, i);
@@ -1445,7 +1645,7 @@ end;
 -- link 1 still carries either flow.
 ruleset l : 0..0 do
   rule "disable the link at A"
-    LINK_FAULTS & faults < FAULTS & tx[l].enabled
+    LINK_FAULTS & link_fault_open() & tx[l].enabled
   ==>
   begin
     for i : 0..HELD-1 do
@@ -1456,7 +1656,7 @@ ruleset l : 0..0 do
     undefine tx[l].held;
     tx[l].count := 0;
     tx[l].sent := 0;
-    tx[l].in_packet := false;
+    tx_close(l);
     tx[l].stomp := false;
     tx[l].restart := false;
     tx[l].request := false;
@@ -1468,7 +1668,7 @@ ruleset l : 0..0 do
   -- The link layer of B restarts alone, as after a loss of sync. The reorder buffer and the
   -- expected sequences are kept.
   rule "reset the link at B"
-    LINK_FAULTS & faults < FAULTS
+    LINK_FAULTS & LINK_RESET_B & link_fault_open()
   ==>
   begin
     for i : 0..HELD-1 do
@@ -1476,6 +1676,7 @@ ruleset l : 0..0 do
         packets[tx[l].held[i]].at_risk := true;
       end;
     end;
+    cut_at_b(l);
     rx_discard(l);
     rx[l].state := RX_OK;
     rx[l].expected := 0;
@@ -1483,31 +1684,58 @@ ruleset l : 0..0 do
   end;
 end;
 
--- LINK ENABLE AND CORE RESETS
-
--- A core reset lasts far longer than a link's flight time, so nothing that the reset end sent
--- before it is still on its way, on any link, when the first link is enabled again.
-ruleset l : link_t do
-  rule "enable the link at A"
-    !tx[l].enabled
-    & (!tx[l].quiet | (reverse[l].count = 0 & forall k : link_t do forward[k].count = 0 end))
+-- B's receiver accepts a packet at its start, outside the link protocol, and still takes the
+-- packet in at its end unless a stomp or a link-request cuts it. It accepts no packet whose
+-- CRC will fail, for the reason given at cut_at_b.
+ruleset l : 0..0 do
+  rule "accept a packet early at B"
+    EARLY_ACCEPT & faults = 0 & btx[l].enabled & rx[l].state = RX_OK & rx[l].active
+    & !rx[l].drop & !rx[l].early & !rx[l].corrupt & reverse[l].count < CHANNEL
   ==>
   begin
-    tx[l].enabled := true;
-    tx[l].quiet := false;
-    tx[l].mode := TX_START;
-    tx[l].request := true;
+    send_reverse(l, ACCEPTED, rx[l].ackid);
+    rx[l].expected := (rx[l].expected + 1) % ACKIDS;
+    rx[l].early := true;
+    faults := faults + 1;
+  end;
+end;
+
+-- LINKS OF REVIEW CASE E12
+
+-- The last link is enabled at A only once an end runs, and the one before it never at B. With
+-- both ends reset, B then waits on the last link and A on the one before it.
+ruleset l : link_t do
+  rule "enable the link at A, E12"
+    E12_LINKS & may_enable_at_a(l)
+    & (l != LINKS - 1 | ends[END_A].mode = RUNNING | ends[END_B].mode = RUNNING)
+  ==>
+  begin
+    enable_at_a(l);
+  end;
+
+  rule "enable the link at B, E12"
+    E12_LINKS & may_enable_at_b(l) & l != LINKS - 2
+  ==>
+  begin
+    enable_at_b(l);
+  end;
+end;
+
+-- LINK ENABLE AND CORE RESETS
+
+ruleset l : link_t do
+  rule "enable the link at A"
+    !E12_LINKS & may_enable_at_a(l)
+  ==>
+  begin
+    enable_at_a(l);
   end;
 
   rule "enable the link at B"
-    !btx[l].enabled
-    & (!btx[l].quiet | (forward[l].count = 0 & forall k : link_t do reverse[k].count = 0 end))
+    !E12_LINKS & may_enable_at_b(l)
   ==>
   begin
-    btx[l].enabled := true;
-    btx[l].quiet := false;
-    btx[l].up := false;
-    btx[l].request := true;
+    enable_at_b(l);
   end;
 end;
 
@@ -1549,7 +1777,8 @@ end;
 -- A corrupted finish fails its CRC-5 at B, which answers with packet-not-accepted.
 ruleset l : link_t; i : 0..CHANNEL-1; corrupt : boolean do
   rule "corrupt or lose a finish toward B"
-    FINISH_FAULTS & !finish_hit & i < forward[l].count & forward[l].slot[i].kind = TRUNK_FINISH
+    FINISH_FAULTS & (FINISH_CORRUPT | !corrupt) & !finish_hit & i < forward[l].count
+    & forward[l].slot[i].kind = TRUNK_FINISH
   ==>
   begin
     if corrupt then
@@ -1605,9 +1834,10 @@ invariant "a packet of the current epoch is never thrown away once A runs"
 
 liveness "every packet is delivered or accounted for"
   !CHECK_LIVENESS
-  | (stamped_count = PACKETS
+  | ((stamped_count = PACKETS | !TRAFFIC)
      & ends[END_A].mode = RUNNING & ends[END_B].mode = RUNNING
      & (forall l : link_t do queue[l].count = 0 & !rx[l].active & tx[l].count = 0 end)
      & (forall p : packet_t do
-          packets[p].delivered | packets[p].lost | packets[p].at_risk | packets[p].discarded
+          !packets[p].stamped | packets[p].delivered | packets[p].lost | packets[p].at_risk
+          | packets[p].discarded
         end));

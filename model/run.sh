@@ -60,6 +60,8 @@ derive() {
 }
 
 late_request="request of a restart that this end has already ended"
+early_release="store frees a packet whose end has not left"
+wrong_data="packet taken in with data other than what was sent"
 
 status=0
 for model in "$@"; do
@@ -68,6 +70,22 @@ for model in "$@"; do
   if [ "$name" != link_reseq ]; then
     continue
   fi
+
+  # EARLY ACCEPTANCE IN PLACE OF THE LINK FAULTS
+  derive "$model" "$build/link_reseq_early.m" LINK_FAULTS=false EARLY_ACCEPT=true
+  check link_reseq_early "$build/link_reseq_early.m"
+
+  derive "$model" "$build/link_reseq_early_faults.m" EARLY_ACCEPT=true FAULTS=2 LINK_RESET_B=false \
+    FLOWS=1
+  check link_reseq_early_faults "$build/link_reseq_early_faults.m"
+
+  derive "$model" "$build/link_reseq_early_1_3.m" LINK_FAULTS=false EARLY_ACCEPT=true \
+    EARLY_RECOVERY=false
+  check link_reseq_early_1_3 "$build/link_reseq_early_1_3.m" "$early_release"
+
+  derive "$model" "$build/link_reseq_early_1_3_data.m" LINK_FAULTS=false EARLY_ACCEPT=true \
+    EARLY_RECOVERY=false CHECK_RELEASE=false
+  check link_reseq_early_1_3_data "$build/link_reseq_early_1_3_data.m" "$wrong_data"
 
   # The core resets of link_reseq.m take the place of its link faults in further runs, cut to
   # stay inside five minutes. The link-fault rules name link 0, so they are deleted before the
@@ -113,6 +131,20 @@ for model in "$@"; do
   # RESET OF BOTH ENDS
   derive "$cut" "$build/link_reseq_both.m" RESET_BOTH=true LINKS=1 CHANNEL=2 FINISH_FAULTS=true
   check link_reseq_both "$build/link_reseq_both.m"
+
+  # REVIEW CASE E12
+  # Three links with fixed roles, so the links are no scalarset and the copy starts from the
+  # whole model. No packet is stamped.
+  e12=$build/link_reseq_e12_links.m
+  derive "$model" "$e12" LINK_FAULTS=false CORE_RESETS=true RESET_A=false RESET_B=false \
+    RESET_BOTH=true LINKS_UP=true FLOWS=1 ACKIDS=3 PACKETS=1 HELD=1 CHANNEL=1 LINKS=3 \
+    TRAFFIC=false E12_LINKS=true
+
+  derive "$e12" "$build/link_reseq_e12.m"
+  check link_reseq_e12 "$build/link_reseq_e12.m"
+
+  derive "$e12" "$build/link_reseq_e12_1_3.m" REQUEST_AGAIN=false
+  check link_reseq_e12_1_3 "$build/link_reseq_e12_1_3.m" "$late_request"
 done
 
 exit $status
