@@ -66,6 +66,18 @@ $(ECO2_LAYOUT)/changes.txt: $(ECO2_LAYOUT)/changes.stamp
 
 eco2-diff: $(ECO2_LAYOUT)/changes.txt
 
+# Substitutions at the changed nets (runs/eco2.rst, ECO run 5) in a folder of their own, beside
+# the cut difference that the layout takes.
+ECO2_SUBSTITUTE := $(ECO2_DIR)/cut_substitute
+
+.PHONY: eco2-diff-substitute
+eco2-diff-substitute: $(ECO2_NETLIST) $(ECO2_BASE)
+	@start=$$SECONDS; ECO_SUBSTITUTE=1 ECO_THREADS=$(ECO2_THREADS) tools/eco_cut.sh $(ECO2_BASE) $(ECO2_NETLIST) \
+	  $(ECO2_SUBSTITUTE) $(CELL_LIB) $(SRAM_LIBS) > $(ECO2_DIR)/cut_substitute.log 2>&1; status=$$?; \
+	  grep "^eco_cut:\|netlist_cut: [0-9]* changed\|netlist_cut: add\|netlist_cut: remove\|substitutions: [0-9]* taken" \
+	    $(ECO2_DIR)/cut_substitute.log | tail -n 6; \
+	  echo "eco2: substitutions and cut difference in $$((SECONDS - start)) s"; exit $$status
+
 # LAYOUT STAGES
 # Each stage reads the one before and reruns when the content of its inputs changes. The new
 # logic goes into the released placement and is routed (eco2_netlist.tcl), and the flow's own ECO
