@@ -6,6 +6,9 @@
 # netlists, and one sweep of the checker lists the ports and points that differ. The ECO netlist
 # is then cut at the ports that held and proved against the new synthesis, with the cuts it
 # uses as ports once more. Points and cuts that this proof finds different go into the next round.
+# With ECO_SUBSTITUTE=1 round 2 first takes the refuted cuts as substitutions (eco/netlist_cut.py),
+# and sweeps of the old netlist with them against the new synthesis drop those that change other
+# points. The points of the last sweep then replace the named points.
 set -u
 old=$1
 new=$2
@@ -14,6 +17,9 @@ shift 3
 libraries=("$@")
 rounds=${ECO_ROUNDS:-12}
 threads=${ECO_THREADS:-6}
+substitute=${ECO_SUBSTITUTE:-0}
+trials=${ECO_TRIALS:-8}
+substitution_arguments=()
 
 rm -rf "$out" && mkdir -p "$out/check/in"
 : > "$out/points.txt"
@@ -65,10 +71,45 @@ take_points() {
 }
 
 for round in $(seq 1 "$rounds"); do
+  # SUBSTITUTIONS
+  if [ "$substitute" = 1 ] && [ "$round" -eq 2 ]; then
+    start=$SECONDS
+    python3 eco/netlist_cut.py --old "$old" --new "$new" "${liberty_arguments[@]}" --points "$out/points.txt" \
+      --skip-port 'scan_out*' --propose-out "$out/substitutions.txt" > "$out/propose.log" 2>&1 || {
+      tail -n 5 "$out/propose.log"; echo "eco_cut: FAIL in the substitutions"; exit 1; }
+    sed "s/^/substitutions: /" "$out/propose.log"
+    trial_arguments=()
+    for trial in $(seq 1 "$trials"); do
+      python3 eco/netlist_cut.py --old "$old" --new "$new" "${liberty_arguments[@]}" --points "$out/points.txt" \
+        --skip-port 'scan_out*' --substitutions "$out/substitutions.txt" "${trial_arguments[@]}" \
+        --trial-out "$out/trial.v" > "$out/trial$trial.log" 2>&1 || {
+        tail -n 5 "$out/trial$trial.log"; echo "eco_cut: FAIL in trial $trial"; exit 1; }
+      sed "s/^/trial $trial: /" "$out/trial$trial.log"
+      if [ "$trial" -gt 1 ] && grep -q "'dropped': 0" "$out/trial$trial.log"; then
+        break
+      fi
+      check sweep "$out/trial.v" "$new" "trial$trial"
+      : > "$out/trial_points.txt"
+      if [ $status -eq 2 ]; then
+        python3 tools/eco2_points.py "$out/check/report.json" "$out/trial_points.txt" || {
+          echo "eco_cut: FAIL, trial $trial: the checker's report names no differing point"; exit 1; }
+      elif [ $status -ne 0 ]; then
+        echo "eco_cut: FAIL, trial $trial: the checker gave no list of points (exit $status)"
+        exit 1
+      fi
+      echo "trial $trial: $(wc -l < "$out/trial_points.txt") points differ"
+      trial_arguments=(--trial-points "$out/trial_points.txt")
+    done
+    { grep "^eco2_cut_" "$out/points.txt"; cat "$out/trial_points.txt"; } | sort -u > "$out/points_trial.txt"
+    mv "$out/points_trial.txt" "$out/points.txt"
+    substitution_arguments=(--substitutions "$out/substitutions.txt")
+    echo "substitutions: $(wc -l < "$out/substitutions.txt") taken, $((SECONDS - start)) s"
+  fi
+
   # SCREEN
   start=$SECONDS
   python3 eco/netlist_cut.py --old "$old" --new "$new" "${liberty_arguments[@]}" --points "$out/points.txt" \
-    --skip-port 'scan_out*' --screen-old "$out/screen_old.v" --screen-new "$out/screen_new.v" \
+    --skip-port 'scan_out*' "${substitution_arguments[@]}" --screen-old "$out/screen_old.v" --screen-new "$out/screen_new.v" \
     > "$out/screen$round.log" 2>&1 || { tail -n 5 "$out/screen$round.log"; echo "eco_cut: FAIL in screen $round"; exit 1; }
   sed "s/^/screen $round: /" "$out/screen$round.log"
   check sweep "$out/screen_old.v" "$out/screen_new.v" "screen$round"
@@ -83,7 +124,8 @@ for round in $(seq 1 "$rounds"); do
   # CUT AND PROOF
   start=$SECONDS
   python3 eco/netlist_cut.py --old "$old" --new "$new" "${liberty_arguments[@]}" --points "$out/points.txt" \
-    --skip-port 'scan_out*' --out "$out/changes.json" --list-out "$out/changes.txt" --netlist-out "$out/eco.v" \
+    --skip-port 'scan_out*' "${substitution_arguments[@]}" --out "$out/changes.json" --list-out "$out/changes.txt" \
+    --netlist-out "$out/eco.v" \
     --proof-out "$out/proof.v" --reference-out "$out/reference.v" --plain-out "$out/plain.v" \
     > "$out/round$round.log" 2>&1 || { tail -n 5 "$out/round$round.log"; echo "eco_cut: FAIL in round $round"; exit 1; }
   sed "s/^/round $round: /" "$out/round$round.log"
