@@ -218,6 +218,218 @@ added and 52 removed in four rounds, where release 1.2's cone had taken 251 cell
 The earlier state of the 1.4 RTL gave the same 1,080 points with 5,842 cells added and 4,377
 removed.
 
+Substitutions at the changed nets (ECO run 5)
+---------------------------------------------
+
+The cut difference misses the ECO goals by far (6,187 cells added against 2,500, 4,445 removed
+against 1,000), so we looked at what the points of one link read. Of the 201 points of
+``u_link0``, 103 read a new register and 98 were named by the check. None of the 98 differs on
+the 1,024 random patterns, because the change only acts in rare cases (an acceptance of the open
+packet, a repeated request), and the same holds for the 1,446 new nets whose signature matched an
+old net but whose cut the check refuted. Those nets are rebuilt, and each rebuilt net drags its
+own cone in.
+
+The points are mostly the transmitter's output path (``tx_data`` 32, ``skid_word`` 33, ``crc``
+16, ``read_select`` 16, ``timer`` 16), then the sequence counters (``acc_q``, ``send_q``,
+``cur_q``, ``fifo_rp``, ``fifo_wp``, ``lost_start``, ``ack_offset``, 5 each). The new nets that
+their cuts share most, found by signature against the synthesis stage that still has the RTL
+names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 36
+
+   * - New net in ``u_link0``
+     - Points whose cut reads it
+     - Fanout
+     - Signal
+   * - four nets of the trunk command
+     - 119
+     - 2 to 3
+     - ``trunk_request``, ``trunk_cmd[1]``, ``trunk_ack``, ``trunk_due``
+   * - nets of the acceptance window
+     - 77 to 91
+     - 2 to 6
+     - ``rcv_slot``, ``cur_q``, ``rcv_open``, ``open``, ``rcv_outstanding``
+   * - ``_00975_`` (or3) and ``_02708_`` (a21oi)
+     - 71 and 68
+     - 32 and 29
+     - none
+   * - ``_00466_`` and its inverse
+     - 51 and 25
+     - 20 and 25
+     - none (0 on every pattern)
+   * - ``_01257_`` and ``_00417_``
+     - 27 and 28
+     - 7 and 2
+     - ``got_accept`` and its complement
+   * - seven nets of the next slots
+     - 2 each
+     - 2
+     - ``acc_next[4:0]``, ``send_next[1]``, ``send_next[3]``
+
+So the change does reach most registers through a few control nets, but the widest of them
+drive 20 to 32 pins, and the output path is the larger share: the trunk command's new value
+(``CMD_TRUNK_REPEAT``) goes through the symbol mux into the data, skid and CRC registers.
+No unmatched net has the signature of ``flush`` or ``stop``. In ``u_dist`` all 140 points read
+the same 19 unmatched nets (fanout 1 to 8), and no RTL signal's signature names them.
+
+We tried two ways of giving an old net the new function, so that its loads stay:
+
+* Walking the old and the new logic back together from each point while the cells are of the
+  same kind, and substituting where they part. It took 1,250 old nets and left 367 of the 1,080
+  points, but the cells went up (5,811 added, 5,234 removed, not proved). Most of the old nets
+  it took had one load (146 of 240 in ``u_link0``), because the two builds part just above the
+  registers, so each substitution was a small cone of its own. It was dropped.
+* Taking each refuted cut as the pair it names: the old net whose signature the new net has is
+  taken as its old version. A trial puts every such substitution into the old netlist with the
+  new registers, and a sweep of the check against the 1.4 build lists the points that still
+  differ. A substitution goes when the points it reaches that differ only because of it are at
+  least as many as those it puts right, and the trials repeat until none goes. The points of the
+  last trial then replace the named points, and the rounds go on as before. This is
+  ``make eco2-diff-substitute`` (``ECO_SUBSTITUTE=1`` in ``tools/eco_cut.sh``), which starts
+  after round 1.
+
+With every refuted cut of run 4 as a candidate (1,261 pairs from 1,513 cuts) the trials kept
+1,188 and left 312 points (13 in ``u_link0``), but the new logic of so many substituted nets cost
+6,542 cells added and 5,178 removed (not proved). The committed setting takes only old nets that
+reach at least 8 points (``SUBSTITUTION_REACH``). ``make THREADS=6 eco2-diff-substitute`` took
+597 s:
+
+.. code-block:: text
+
+   substitutions: netlist_cut: 102 substitutions from 1165 refuted cuts
+   trial 2: netlist_cut: trial {'points put right': 362, 'points broken': 716, 'dropped': 31, 'taken': 71, ...}
+   trial 3: netlist_cut: trial {'points put right': 382, 'points broken': 19, 'dropped': 15, 'taken': 56, ...}
+   trial 4: netlist_cut: trial {'points put right': 415, 'points broken': 0, 'dropped': 0, 'taken': 56, ...}
+   round 7: netlist_cut: 740 changed points {'u_csr': 32, 'u_dist': 140, 'u_link0': 149, 'u_link1': 107, 'u_link2': 117, 'u_link3': 100, 'u_restart': 95}
+   round7: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
+   eco_cut: PASS, round 7 and the closing proof: the ECO netlist is equivalent to the new synthesis
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 14 46
+
+   * - Round
+     - Points
+     - Cells added
+     - Cells removed
+     - Verdict
+   * - 1
+     - 1,068
+     - 4,407
+     - 3,486
+     - not equivalent (as the cut difference)
+   * - trials 1 to 4
+     - 1,548, 831, 774
+     - 
+     - 
+     - differing points of the sweeps of trials 1 to 3, 102 substitutions down to 56
+   * - 2
+     - 654
+     - 4,820
+     - 3,039
+     - not equivalent
+   * - 3 to 6
+     - 740
+     - 4,994 to 5,093
+     - 3,268 to 3,397
+     - not equivalent (screens 4 to 6 equivalent)
+   * - 7
+     - 740
+     - 5,093
+     - 3,398
+     - equivalent, and without the cut ports
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12
+
+   * - Unit
+     - Points (run 4)
+     - Added (run 4)
+     - Removed (run 4)
+     - Points (run 5)
+     - Added (run 5)
+     - Removed (run 5)
+   * - ``u_csr``
+     - 32
+     - 1,570
+     - 618
+     - 32
+     - 1,570
+     - 618
+   * - ``u_dist``
+     - 140
+     - 477
+     - 418
+     - 140
+     - 479
+     - 419
+   * - ``u_link0``
+     - 201
+     - 976
+     - 657
+     - 149
+     - 870
+     - 589
+   * - ``u_link1``
+     - 201
+     - 973
+     - 666
+     - 107
+     - 796
+     - 510
+   * - ``u_link2``
+     - 201
+     - 977
+     - 680
+     - 117
+     - 575
+     - 340
+   * - ``u_link3``
+     - 201
+     - 991
+     - 678
+     - 100
+     - 557
+     - 320
+   * - ``u_restart``
+     - 104
+     - 1
+     - 0
+     - 95
+     - 1
+     - 0
+   * - top
+     - 0
+     - 222
+     - 728
+     - 0
+     - 245
+     - 602
+   * - total
+     - 1,080
+     - 6,187
+     - 4,445
+     - 740
+     - 5,093
+     - 3,398
+
+The 56 substitutions (9 to 12 in each link, 15 at the top, one in ``u_dist``) add 515 cells of
+their own. The links add 106 to 434 cells fewer each, and unevenly, because each link's
+registers get patterns of their own, so the refuted cuts, and the substitutions with them, differ
+from link to link. ``u_csr`` gains nothing. Its 1,570 cells hold the
+195 new counter flops and their six clock gates, and its build alone grew by 883 cells, so the
+goal of 2,500 cells added cannot be met through the links alone. Run 5 still misses the goals
+(5,093 added, 3,398 removed), so the layout stages were not run on it and ``eco2-diff`` keeps
+feeding the layout with run 4's cut difference. Without substitutions the new script gives run 4's
+change list, ECO netlist and proof netlists byte for byte from run 4's points, and the same
+screen netlists.
+
+Not run on run 5: the layout stages, ``eco2-final-proof``, the scan and reset checks and the
+sign-off.
+
 The ECO layout
 --------------
 

@@ -719,3 +719,10 @@ RTL, and run 4 the committed patch.
      - 0
      - routed netlist proved equal to the 1.4 build; scan shift, reset check and own checks
        PASS but utilization (wrong start); sign-off not run
+   * - 1.4 ECO 5
+     - substitutions at the changed nets from refuted cuts, proved in round 7 (740 points, 5,093
+       cells added, 3,398 removed)
+     - n/a
+     - n/a
+     - n/a
+     - netlist only: misses the ECO goals, layout not run
