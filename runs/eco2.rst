@@ -91,14 +91,14 @@ The points and cuts that a failed proof leaves go into the next round. ``make ec
 
    screen 1: netlist_cut: screen 688 changed points, candidates {'same': 3867, 'inverse': 818}, 0 refuted nets met
    screen 1: 1181 points and cuts more, 1181 in all (789 cuts refuted)
-   round 1: Verdict: NOT-EQUIVALENT (exit 1)
+   round 1: equivalence check: not equivalent (exit 1)
    round 1: 376 points and cuts more, 1557 in all (1165 cuts refuted)
-   round 2: Verdict: NOT-EQUIVALENT (exit 1)
+   round 2: equivalence check: not equivalent (exit 1)
    round 2: 12 points and cuts more, 1909 in all (1505 cuts refuted)
    round 3: netlist_cut: 1080 changed points {'u_csr': 32, 'u_dist': 140, 'u_link0': 201, 'u_link1': 201, 'u_link2': 201, 'u_link3': 201, 'u_restart': 104}
    round 3: netlist_cut: cut at {'same': 1169, 'inverse': 308} nets of the same function, 1446 refuted nets rebuilt
-   round 3: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
-   closing: Verdict: EQUIVALENT (exit 0)
+   round 3: equivalence check: equivalent (exit 0), register by register
+   closing: equivalence check: equivalent (exit 0)
    eco_cut: PASS, round 3 and the closing proof: the ECO netlist is equivalent to the new synthesis
 
 .. list-table::
@@ -204,7 +204,7 @@ What failed on the way to it:
 * Cutting at the first functional match and leaving the proof to refute it took six rounds and
   stopped once on a clock gate's enable, which the check names ``input`` (now the ``GATE`` pin).
   A failed proof names only the first hundred or so differences, so each round refuted one layer
-  of false cuts. The sweep (``search: points``) lists them all.
+  of false cuts. The check's sweep of all points lists them all.
 * The first screen ran on the old netlist without the new logic, so the new registers had no
   partner and the sweep gave up on them. The screen now adds the new logic and removes nothing.
 * Of the 1,513 refuted cuts, most had one old net of their signature. Keeping up to four old nets
@@ -303,7 +303,7 @@ reach at least 8 points (``SUBSTITUTION_REACH``). ``make THREADS=6 eco2-diff-sub
    trial 3: netlist_cut: trial {'points put right': 382, 'points broken': 19, 'dropped': 15, 'taken': 56, ...}
    trial 4: netlist_cut: trial {'points put right': 415, 'points broken': 0, 'dropped': 0, 'taken': 56, ...}
    round 7: netlist_cut: 740 changed points {'u_csr': 32, 'u_dist': 140, 'u_link0': 149, 'u_link1': 107, 'u_link2': 117, 'u_link3': 100, 'u_restart': 95}
-   round7: Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
+   round 7: equivalence check: equivalent (exit 0), register by register
    eco_cut: PASS, round 7 and the closing proof: the ECO netlist is equivalent to the new synthesis
 
 .. list-table::
@@ -471,10 +471,10 @@ below (four or five buffers). The flow's ``eco`` stage then ran with release 1.3
 
 In run 1 the new counters came 0.28 ns after the latest register of release 1.3 (2.599 ns
 against 2.316 ns), so the ECO stage's early-leaf step delayed every other leaf with 2,998
-buffers, routing left about 160 markers and filler placement found 26 overlaps (DPL-0033). In
+buffers, routing left about 160 markers and filler placement found 26 overlaps. In
 run 2 the latest register was at 2.323 ns and no leaf was delayed. Its leaf buffers were named
 after the gates with the database's escaped brackets (``u_csr_g_counter\_24\__...``), at which
-OpenROAD's parasitics reader in the own checks stopped (STA-1670), so run 3 names them plainly.
+OpenROAD's parasitics reader in the own checks stopped, so run 3 names them plainly.
 Run 4:
 
 .. code-block:: text
@@ -525,7 +525,7 @@ Checks
 
 ``make eco2-final-proof`` proves the routed netlist of ECO run 4 against the 1.4 build in one
 round that must find nothing to change (57 s), and ``equivalence-check`` proves the 1.4 build
-against the 1.4 RTL (mode replace, exit 0). The same target on a routed netlist with
+against the 1.4 RTL (exit 0). The same target on a routed netlist with
 ``EQ_SCAN=1`` ends inconclusive (exit 2, no relation between the registers), on run 2 as on
 release 1.3's own final netlist, so the chain from the RTL goes through the build.
 
