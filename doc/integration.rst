@@ -251,8 +251,9 @@ restart can complete against the other. The check is repeated after either switc
 a new release.
 
 When a link
-stays down after a restart that ended by its timer, software should disable that link, because
-the link pick still counts it while it is enabled.
+stays down after a restart that ended by its timer, software running releases 1.1 to 1.3 should
+disable that link, because their link pick still counts it while it is enabled. Release 1.4
+picks only links that are up.
 
 Scan
 ----
@@ -382,6 +383,30 @@ new placement, as it does in any layout.
 The figures of release 1.3 come from layout run LP 9, built again unchanged in whole run 12 and
 in whole run 13, the release run of 1.3 (``runs/power.rst``, Release 1.3).
 
+Release 1.4
+-----------
+
+Release 1.4 is a functional ECO on the routed layout of release 1.3 and replaces it pin for pin:
+the same outline, ports, pins and pin order, and the same supply pins and grid. Every cell
+outside the changed logic stays where it is. What changes for software:
+
+* ``ID`` reads 0x5254_0102. Software compares bits 7:0 at both ends as before, so a 1.4 end
+  faces only a 1.4 end. A 1.2 or 1.3 end ignores request again, the new trunk-restart command,
+  and a restart between the two would wait for its timer on every link still to be asked.
+* ``FABRIC_IN_DROPS`` (0x0E0) counts ``fabric_in`` words without ``sop`` taken while no packet
+  was open. After a core reset the rest of a packet that the reset cut is dropped up to the next
+  ``sop`` and counted there. A fabric that keeps to the framing never moves it.
+* ``EARLY_ACCEPTS n`` (0x0E4 + 4n) counts packet-accepted symbols on link n that named a packet
+  whose end had not been sent. Each starts the link's output error recovery and releases
+  nothing, and the packet is sent again whole. A conforming partner never moves it. A link whose
+  counter keeps growing has a partner that accepts packets early, and software should disable
+  it.
+* The link pick takes only links that are up. After a trunk restart that ended by its timer, a
+  link enabled at this end only stays down and gets no packets, so the rule to disable such a
+  link falls away.
+* After a restart in which the far end's finish was lost, a link that software enables within
+  the next ``ACK_TIMEOUT`` no longer starts a new restart (review E12 is closed).
+
 Hand-off files
 --------------
 
@@ -453,10 +478,16 @@ Open items
        on the layouts of releases 1.0 and 1.1, with what finished in the README
      - separate run
    * - link that stays down after a timed-out restart
-     - still counted by the link pick while enabled, so software disables it (*Lenzspitze-TRK
-       interface*, Trunk restart, Special cases)
-     - design review of release 1.2
+     - releases 1.1 to 1.3 still count it in the link pick while enabled, so software disables
+       it; release 1.4 picks only links that are up (*Lenzspitze-TRK interface*, Trunk restart,
+       Special cases)
+     - design review of release 1.2 (E5), closed in release 1.4
    * - packet accepted before its end
-     - outside the link protocol; the outcome, which can corrupt the packet or stall the link,
-       is stated in *Lenzspitze-TRK interface*, Link behaviour
+     - outside the link protocol; releases 1.1 to 1.3 can corrupt the packet or stall the link,
+       and release 1.4 starts the link's recovery and counts it in ``EARLY_ACCEPTS n``
+       (*Lenzspitze-TRK interface*, Link behaviour)
      - mutant 101, specification
+   * - release 1.4's ECO size
+     - above its goals (cells added, removed and nets routed again), so release 1.4 is not yet
+       signed off (``runs/eco2.rst``)
+     - ECO runs of release 1.4

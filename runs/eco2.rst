@@ -545,3 +545,74 @@ checks, and the utilization check against release 1.1's start. In a fresh clone
 netlist, because the checkout dates ``scripts/merge_gds.py`` and ``flow/write_netlist.tcl``
 after the build. Every stamp of that build matches, and the 1.4 targets read its files without
 that rule.
+
+ECO run 6 and the first sign-off of release 1.4
+-----------------------------------------------
+
+The final 1.4 patch adds one flop a link (the guard of review V10), so the build has 12,958
+registers. ECO run 6 is the committed flow at eight threads, as ``make signoff`` runs it, in the
+project's own build folder on layout run LP 10 as whole run 13 built it. The cut difference was
+proved in round 3 with the same 1,080 points (6,144 cells added, 4,472 removed), the ECO stage
+delayed no leaf (latest register 2.330 ns), and ``make eco2-final-proof`` passed. It took 603 s.
+
+``make eco2-signoff`` on that layout (whole run 14, 30 minutes, without ``--record``) ended::
+
+   FAIL  goals        11 of 15 items passed
+         fail cells_added: 8456 (at most 2500)
+         fail cells_removed: 4472 (at most 1000)
+         fail cells_moved: 192 (at most 100)
+         fail nets_rerouted: 21561 (at most 6000)
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL srio_trunk_eco2 (not signed off): 29 passed; failed: goals, record
+
+Every other item passed: the bench (16 of 16), gate simulation, coverage, mutants, equivalence,
+the frozen ports, pins, pin order and outline, timing at every corner, DRC, LVS, IR drop and power
+at 47.336 mW, under its goal of 47.5 mW. The own checks passed (core clock skew 0.499 ns,
+insertion 2.331 ns, SRAM capture skew 0.095 ns, 1,149 trunk nets on Metal4 and Metal5, start
+utilization 53.76 %, 59.98 % after routing), as did the scan shift through all 16 chains and the
+reset check. The record check fails because the run was not made with ``--record``, which
+would have written a row for a run whose goals fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (whole run 13)
+     - Release 1.4 (whole run 14)
+   * - power, workload, typical
+     - 46.596 mW
+     - 47.336 mW (goal at most 47.5)
+   * - setup, func, slow; hold, func, fast
+     - +0.099 ns; +0.096 ns
+     - +0.056 ns; +0.097 ns
+   * - synthesized cells (size check)
+     - 61,774
+     - 62,793
+   * - cell area, utilization after routing
+     - 1.527 mm2, 59.00 %
+     - 1.575 mm2, 59.98 %
+   * - core clock skew, insertion
+     - 0.494 ns, 2.317 ns
+     - 0.499 ns, 2.331 ns
+   * - SRAM to capture flop skew
+     - 0.087 ns
+     - 0.095 ns
+   * - ECO cells added, removed, moved; nets routed again
+     - n/a
+     - 8,456, 4,472, 192; 21,561 (goals 2,500, 1,000, 100; 6,000)
+
+Why the goals are missed. The goals rest on the synthesized change (+1,084 cells). The changed
+logic itself is small, but its new values reach 1,080 register inputs of the release, and the
+release's final netlist holds no net equal to the new control nets between them: the trunk
+command's new code runs through the symbol multiplexer into the output, skid and CRC registers,
+and the acceptance window and its new terms feed most of each transmitter's sequence registers.
+Three methods were tried on the netlist, each proved equal to the 1.4 build: whole fan-in cones
+as in release 1.2 (11,503 cells added, 8,134 removed), the cut at nets of equal function (6,144
+and 4,472, the flow that runs), and substitutions at the changed nets (5,093 and 3,398, ECO run
+5). The registers unit alone adds 1,594 cells for its 195 new counter flops, so cells_removed and
+nets_rerouted cannot reach their goals by rewiring the links alone. The goals stay as set, and
+release 1.4 is not signed off. A fourth method, synthesizing only the changed logic against the
+release's own nets (the new control nets taken as the only rectification points, as the RTL
+change names them), is the next step.
+

@@ -594,6 +594,15 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - n/a
      - 0
      - as LP 10
+   * - whole 14
+     - ``make eco2-signoff`` (release 1.4 alone) on ECO run 6 in the project's build folder, without ``--record``, 30 minutes
+     - sign-off, SIGNOFF FAIL on srio_trunk_eco2 (29 passed; failed: goals, record); own checks, scan shift and reset check PASS; power 47.336 mW
+     - +0.056
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 1.575 mm2, 59.98%
 
 Release 1.3 layout runs
 -----------------------
@@ -726,3 +735,11 @@ RTL, and run 4 the committed patch.
      - n/a
      - n/a
      - netlist only: misses the ECO goals, layout not run
+   * - 1.4 ECO 6
+     - the committed flow at eight threads, as ``make signoff`` runs it, on the final 1.4 patch
+       (one more flop a link for review V10): cut difference proved in round 3 (1,080 points,
+       6,144 cells added, 4,472 removed)
+     - +0.055
+     - +0.097
+     - 0
+     - routed netlist proved equal to the 1.4 build; the layout of the first whole run of 1.4

@@ -576,3 +576,15 @@ checksum below belongs to this run's files.
 
 Release 1.3's mutant check left 16, 23, 103 and 106 as survivors, as in whole run 12, with
 mutant 2 caught by the extra bench.
+
+Whole run 14: release 1.4 alone
+-------------------------------
+
+``make eco2-signoff`` ran on ECO run 6 in the project's build folder, with layout run LP 10 as
+whole run 13 built it and without ``--record``. It took 30 minutes and ended in SIGNOFF FAIL on
+``srio_trunk_eco2`` with 29 items passed. The goals check failed on the ECO size (cells added
+8,456, removed 4,472, moved 192, nets routed again 21,561, against 2,500, 1,000, 100 and 6,000)
+and the record check on the missing row. Power was 47.336 mW against the goal of 47.5 mW, and
+every own check, the scan shift and the reset check passed. The cause of the size and the three
+methods tried are in ``runs/eco2.rst``. Releases 1.1 to 1.3 were not signed off again in this
+run, and ``make signoff`` from a clean checkout with all four releases has not been run yet.
