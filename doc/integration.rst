@@ -388,7 +388,10 @@ Release 1.4
 
 Release 1.4 is a functional ECO on the routed layout of release 1.3 and replaces it pin for pin:
 the same outline, ports, pins and pin order, and the same supply pins and grid. Every cell
-outside the changed logic stays where it is. What changes for software:
+outside the changed logic stays where it is. On the sustained workload at the typical corner it
+takes 47.3 mW against 46.6 mW for release 1.3 (whole run 14). Release 1.4 is not yet signed
+off: its ECO changes more cells than its goals allow (``runs/eco2.rst``), so its netlist,
+parasitics and timing views are not final. What changes for software:
 
 * ``ID`` reads 0x5254_0102. Software compares bits 7:0 at both ends as before, so a 1.4 end
   faces only a 1.4 end. A 1.2 or 1.3 end ignores request again, the new trunk-restart command,
