@@ -152,10 +152,10 @@ eco2-final: $(ECO2_FINAL)/$(DESIGN).gds $(ECO2_FINAL)/$(DESIGN).v
 # Every case passes on the 1.4 RTL. On release 1.3's RTL every case fails except the two
 # transmitter cases whose outcome the 1.4 specification only writes down, so each defect that
 # 1.4 fixes is shown on both sides.
-ECO2_CASES := early_accept_tb:stall early_accept_tb:backlog early_accept_tb:reject \
+ECO2_CASES := early_accept_tb:stall early_accept_tb:backlog early_accept_tb:reject early_accept_tb:all_links \
   tx_recovery_tb:accept_after_resume tx_recovery_tb:accept_in_replay tx_recovery_tb:reject_in_recovery \
   tx_recovery_tb:pick_in_recovery tx_recovery_tb:disable_mid_packet \
-  trunk_restart_tb:pick_down trunk_restart_tb:lost_finish trunk_restart_tb:framing
+  trunk_restart_tb:pick_down trunk_restart_tb:lost_finish trunk_restart_tb:framing trunk_restart_tb:held_first_word
 ECO2_CASES_SAME := tx_recovery_tb:pick_in_recovery tx_recovery_tb:disable_mid_packet
 
 .PHONY: eco2-cases eco2-cases-release13

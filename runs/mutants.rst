@@ -776,3 +776,23 @@ either. Its control case (the egress register loaded with 1 in reset) differs at
 
 Mutant 16 therefore stays open in release 1.4. The 1.4 property run was repeated on the final
 1.4 sources with the same counterexample (158 s).
+
+Release 1.4 survivors 26 and 95
+-------------------------------
+
+The mutant check of whole run 14 left two survivors in the changed RTL. Mutant 95 inverts the
+``!enable`` term in the clear of the transmitter's ``open`` flag in link 3 alone, so link 3 takes
+an early acceptance as an acceptance, and the benches accepted early only on link 1. Mutant 26
+holds the distributor's ``hold_delay`` at 0, so a first word that waited in the head register
+through a restart can be stamped in the second cycle after it, while the registered link-up still
+shows a link about to start again.
+
+Two new cases kill them, each on a copy of the 1.4 RTL with the mutation made by hand, in the
+simulator and in Verilator. ``early_accept_tb`` ``+case=all_links`` accepts early on all four
+links at once: with mutant 95, link 3 ends its open packet with end-of-packet and
+``EARLY_ACCEPTS 3`` reads 0. ``trunk_restart_tb`` ``+case=held_first_word`` gets a first word into
+a responder's head register four cycles after the request arrives (found by a sweep of the
+timing; a plusarg holds it and the case fails if the word is not taken then), brings link 1 up
+during the restart and then stops it answering: with mutant 26 the held packet is queued on the
+down link (``TX_LOST`` 1 to 2 when it is disabled). Both cases pass on 1.4 and fail on 1.3. The
+mutant check itself has not yet run with them.

@@ -120,7 +120,7 @@ plusargs = ["+seed=1"]
 [[extra_bench]]
 top = "early_accept_tb"
 files = ["tests/cases/early_accept_tb.sv"]
-plusargs = ["+case=stall +seed=1", "+case=backlog +seed=1", "+case=reject +seed=1"]
+plusargs = ["+case=stall +seed=1", "+case=backlog +seed=1", "+case=reject +seed=1", "+case=all_links +seed=1"]
 
 [[extra_bench]]
 top = "tx_recovery_tb"
@@ -130,7 +130,7 @@ plusargs = ["+case=accept_after_resume", "+case=accept_in_replay", "+case=reject
 [[extra_bench]]
 top = "trunk_restart_tb"
 files = ["tests/cases/trunk_restart_tb.sv"]
-plusargs = ["+case=pick_down", "+case=lost_finish", "+case=framing"]
+plusargs = ["+case=pick_down", "+case=lost_finish", "+case=framing", "+case=held_first_word"]
 
 # ECO TARGETS
 # Set from the change's own synthesized size before the ECO runs of the committed flow (the

@@ -135,6 +135,8 @@ package early_bench_pkg;
     int           index;          // position among the packets of its link
     int           pause_after;    // fabric word after which fabric_in pauses, 0 for none
     int           pause_cycles;
+    longint       pause_from;     // cycles of the pause at fabric_in
+    longint       pause_until;
   endclass
 
   // SHARED STATE
@@ -158,6 +160,7 @@ package early_bench_pkg;
   int          recoveries[4];
   int          rejects_made[4];
   longint      early_cycle[4];
+  longint      recovered_cycle[4];
   logic [4:0]  partner_expected[4];
 
   function automatic void fail(input string what);
@@ -188,6 +191,8 @@ package early_bench_pkg;
     packet.index = -1;
     packet.pause_after = 0;
     packet.pause_cycles = 0;
+    packet.pause_from = -1;
+    packet.pause_until = -1;
     return packet;
   endfunction
 
@@ -311,6 +316,7 @@ module early_partner #(
     check_delivered(LINK, words[0][31:27], data);
     if (recovery == 4) begin
       recoveries[LINK]++;
+      recovered_cycle[LINK] = cycle;
       recovery = 0;
       $display("link %0d: early acceptance of ackID %0d at cycle %0d, stomp at %0d, link-request at %0d, open packet again under ackID %0d, ended at %0d",
                LINK, open_ackid, early_cycle[LINK], stomp_cycle, request_cycle, resend_ackid, cycle);
@@ -591,31 +597,39 @@ module early_accept_tb;
   end
 
   // REGISTER ACCESS
+  // The inputs change on the falling edge, because Verilator runs these assignments as blocking
+  // ones and the trunk would otherwise sample them on the edge that drives them.
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     @(posedge axi_clk);
+    @(negedge clk);
     awvalid <= 1'b1;
     awaddr  <= address;
     wvalid  <= 1'b1;
     wdata   <= data;
     bready  <= 1'b1;
     do @(posedge axi_clk); while (!(awready && wready));
+    @(negedge clk);
     awvalid <= 1'b0;
     wvalid  <= 1'b0;
     while (!bvalid) @(posedge axi_clk);
     @(posedge axi_clk);
+    @(negedge clk);
     bready <= 1'b0;
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     @(posedge axi_clk);
+    @(negedge clk);
     arvalid <= 1'b1;
     araddr  <= address;
     rready  <= 1'b1;
     do @(posedge axi_clk); while (!arready);
+    @(negedge clk);
     arvalid <= 1'b0;
     while (!rvalid) @(posedge axi_clk);
     data = rdata;
     @(posedge axi_clk);
+    @(negedge clk);
     rready <= 1'b0;
   endtask
 
@@ -662,10 +676,13 @@ module early_accept_tb;
         if (!paused && current.pause_after > 0 && word_index == current.pause_after) begin
           paused = 1;
           idle = current.pause_cycles;
+          current.pause_from = cycle;
         end
         if (idle > 0) begin
           idle--;
         end else begin
+          if (paused && current.pause_until < 0)
+            current.pause_until = cycle;
           fabric_in_valid <= 1'b1;
           fabric_in_sop   <= word_index == 0;
           fabric_in_eop   <= 16 * (word_index + 1) >= current.data.size();
@@ -727,6 +744,7 @@ module early_accept_tb;
     rst_n <= 1'b0;
     axi_rst_n <= 1'b0;
     repeat (140) @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
     repeat (20) @(posedge clk);
@@ -892,6 +910,74 @@ module early_accept_tb;
     check_counters(4'b0010, 2);
   endtask
 
+  // CASE ALL_LINKS
+  // One packet on each link is accepted early during its pause at fabric_in. Each link is held
+  // from its early acceptance until all four have one, so the four recoveries then run
+  // together, with two packets queued behind each open packet to be renumbered.
+  task automatic case_all_links();
+    early_packet open_packet[4];
+    longint      start;
+    longint      last_early;
+    longint      first_recovered;
+    int          made;
+    bring_up(4'b1111);
+    reg_write(REG_LINK_BIAS, 32'hFF);
+
+    // ackIDs away from 0
+    for (int i = 0; i < 12; i++)
+      void'(offer(i % 4, 4 * $urandom_range(2, 69), i % 4));
+    wait_delivered(4000, "packets ahead of the early acceptances");
+
+    for (int l = 0; l < 4; l++) begin
+      early_pending[l] = 1;
+      hold_ready_after_early[l] = 1;
+    end
+    for (int l = 0; l < 4; l++)
+      open_packet[l] = offer(l, 276, l, 1, 40);
+    for (int i = 0; i < 8; i++)
+      void'(offer(i % 4, 4 * $urandom_range(2, 69), i % 4));
+
+    start = cycle;
+    do begin
+      @(posedge clk);
+      made = 0;
+      for (int l = 0; l < 4; l++)
+        made += early_made[l];
+    end while (made < 4 && cycle - start < 3000);
+    for (int l = 0; l < 4; l++) begin
+      if (early_made[l] != 1)
+        fail($sformatf("all_links: partner %0d made %0d early acceptances, expected 1", l, early_made[l]));
+      else if (early_cycle[l] < open_packet[l].pause_from ||
+               (open_packet[l].pause_until >= 0 && early_cycle[l] >= open_packet[l].pause_until))
+        fail($sformatf("all_links: early acceptance on link %0d at cycle %0d, outside the pause at fabric_in (cycles %0d to %0d)",
+                       l, early_cycle[l], open_packet[l].pause_from, open_packet[l].pause_until));
+    end
+    $display("all_links: early acceptances at cycles %0d %0d %0d %0d, every link released at cycle %0d",
+             early_cycle[0], early_cycle[1], early_cycle[2], early_cycle[3], cycle);
+
+    // every link released at once
+    for (int l = 0; l < 4; l++) begin
+      hold_ready_after_early[l] = 0;
+      ready_hold[l] = 0;
+    end
+    wait_delivered(6000, "all_links");
+
+    last_early = early_cycle[0];
+    first_recovered = recoveries[0] > 0 ? recovered_cycle[0] : -1;
+    for (int l = 1; l < 4; l++) begin
+      if (early_cycle[l] > last_early)
+        last_early = early_cycle[l];
+      if (recoveries[l] == 0)
+        first_recovered = -1;
+      else if (first_recovered >= 0 && recovered_cycle[l] < first_recovered)
+        first_recovered = recovered_cycle[l];
+    end
+    if (first_recovered < 0 || first_recovered <= last_early)
+      fail($sformatf("all_links: the four recoveries did not overlap (last early acceptance at cycle %0d, first recovery ended at %0d)",
+                     last_early, first_recovered));
+    check_counters(4'b1111, 0);
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (cycle > watchdog) begin
@@ -913,6 +999,7 @@ module early_accept_tb;
       ack_hold[l] = 0;
       early_made[l] = 0;
       recoveries[l] = 0;
+      recovered_cycle[l] = -1;
       rejects_made[l] = 0;
       link_offered[l] = 0;
       link_delivered[l] = 0;
@@ -932,6 +1019,7 @@ module early_accept_tb;
       "stall":   case_stall();
       "backlog": case_backlog();
       "reject":  case_reject();
+      "all_links": case_all_links();
       default:   fail($sformatf("unknown case %s", case_name));
     endcase
 

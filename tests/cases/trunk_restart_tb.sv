@@ -262,6 +262,8 @@ module trunk_restart_tb;
   bit          forbid_ack [2]       = '{1'b0, 1'b0};
   bit          request_again_rule   = 1'b0;
   longint      ack_arrived_at [2]   = '{-1, -1};
+  longint      request_due_b        = -1;      // arrival at B of A's first request, once armed
+  bit          watch_request        = 1'b0;
 
   // arrivals after a mark, for the order of events on one link
   longint      watch_from [2][4];
@@ -309,6 +311,8 @@ module trunk_restart_tb;
       end
       if (stype1 == TRUNK) begin
         sent_trunk[side][link][cmd]++;
+        if (side == A && cmd == REQUEST && watch_request && request_due_b < 0)
+          request_due_b = cycle + FLIGHT;
         if (request_again_rule && cmd == REQUEST && ack_arrived_at[side] >= 0 &&
             cycle > ack_arrived_at[side] + 10)
           fail($sformatf("end %s sent request (cmd 000) on link %0d, although an acknowledge reached it at cycle %0d",
@@ -442,8 +446,10 @@ module trunk_restart_tb;
   // FABRIC DRIVER
   // Words first to last - 1 of a packet, with sop and eop where the packet has them. The inputs
   // change on the falling edge, because Verilator runs these assignments as blocking ones and the
-  // trunk would otherwise sample them on the edge that drives them.
-  task automatic send_words(input int side, input packet p, input int first, input int last);
+  // trunk would otherwise sample them on the edge that drives them. With keep_valid the next
+  // packet's first word can follow the last one without an idle cycle.
+  task automatic send_words(input int side, input packet p, input int first, input int last,
+                            input bit keep_valid = 1'b0);
     int words;
     words = words_of(p);
     for (int w = first; w < last; w++) begin
@@ -462,6 +468,8 @@ module trunk_restart_tb;
       if (w == 0)
         p.sent_cycle = cycle;
     end
+    if (keep_valid)
+      return;
     @(negedge clk);
     in_valid[side] <= 1'b0;
     in_sop[side]   <= 1'b0;
@@ -816,6 +824,124 @@ module trunk_restart_tb;
     expect_reg(B, REG_RESTARTS, 32'hFFFF_FFFF, 32'd2, "B restarted at start and as responder");
   endtask
 
+  // CASE HELD_FIRST_WORD
+  // B sends a long packet with a pause, and A is reset during the pause. The rest of the packet
+  // is timed on the channel so that its last word enters B just as A's request takes effect,
+  // and the next packet's first word, hashed to link 1, follows at once. B then holds that word
+  // through its restart as responder. Link 1 comes up at B during the restart and A disables it,
+  // so it goes down for good when B's restart ends. B's acknowledges on link 0 are dropped until
+  // then, which keeps B restarting while the bench does this.
+  task automatic case_held_first_word();
+    logic [31:0] flows;
+    logic [31:0] value;
+    logic [31:0] lost_before;
+    logic [17:0] keys_down[$];
+    logic [17:0] keys_up[$];
+    packet       cut;
+    packet       held;
+    longint      ended_at;
+    longint      deadline;
+    int          offset;
+    int          first;
+    int          sops_down;
+
+    // The first word is taken this many cycles after the request reaches B's receive port. One
+    // cycle earlier it is stamped before the restart, and its packet is then released and lost.
+    offset = 4;
+    void'($value$plusargs("hold_offset=%d", offset));
+    power_up();
+    configure(A, 300, 20000, 16);
+    configure(B, 300, 20000, 255);
+    reg_write(A, REG_LINK_ENABLE, 32'h3);
+    reg_write(B, REG_LINK_ENABLE, 32'h3);
+    wait_running(A, 10000, "start");
+    wait_running(B, 10000, "start");
+    for (int link = 0; link < 2; link++) begin
+      wait_link_up(A, link, 5000);
+      wait_link_up(B, link, 5000);
+    end
+    reg_read(B, REG_FLOWS, flows);
+    keys_for_link(1, 4, int'(flows[7:0]), keys_down);
+    keys_for_link(0, 1, int'(flows[7:0]), keys_up);
+    check(keys_down.size() == 4 && keys_up.size() == 1, "flows hashed to links 0 and 1 found");
+
+    // long packet at B, paused four words before its end
+    cut = make_packet(B, keys_up[0], 276);
+    cut.must_arrive = 0;
+    held = make_packet(B, keys_down[0], 64);
+    send_words(B, cut, 0, words_of(cut) - 4);
+    repeat (40) @(posedge clk);
+    drop_cmd[B][0] = ACKNOWLEDGE;
+    drop_budget[B][0] = 1000000;
+
+    // core reset of A
+    @(negedge clk);
+    rst_n[A] <= 1'b0;
+    repeat (200) @(posedge clk);
+    @(negedge clk);
+    rst_n[A] <= 1'b1;
+    repeat (20) @(posedge clk);
+    configure(A, 300, 20000, 16);
+    watch_request = 1;
+    reg_write(A, REG_LINK_ENABLE, 32'h3);
+
+    // rest of the cut packet up to the request, then the next first word
+    deadline = cycle + 3000;
+    while (request_due_b < 0 && cycle < deadline)
+      @(posedge clk);
+    check(request_due_b >= 0, $sformatf("A's request reaches B at cycle %0d", request_due_b));
+    while (cycle < request_due_b + offset - 5)
+      @(posedge clk);
+    send_words(B, cut, words_of(cut) - 4, words_of(cut), 1);
+    fork
+      send_words(B, held, 0, words_of(held));
+    join_none
+    deadline = cycle + 20;
+    while (held.sent_cycle < 0 && cycle < deadline)
+      @(posedge clk);
+    check(held.sent_cycle == request_due_b + offset,
+          $sformatf("B took the next first word at cycle %0d, right behind the cut packet", held.sent_cycle));
+    expect_reg(B, REG_RESTART_STATUS, 32'h3, 32'h1, "B restarts as responder with the first word taken");
+
+    // link 1 up at B, then disabled at A
+    wait_link_up(B, 1, 5000);
+    expect_reg(B, REG_RESTART_STATUS, 32'h1, 32'h1, "B still restarts with link 1 up");
+    reg_write(A, REG_LINK_ENABLE, 32'h1);
+    sops_down = sent_sop[B][1];
+    drop_budget[B][0] = dropped[B][0];
+    check(dropped[B][0] > 0, $sformatf("channel dropped %0d acknowledges of B on link 0", dropped[B][0]));
+    latency_bound = 5000;
+    deadline = cycle + 5000;
+    do reg_read(B, REG_RESTART_STATUS, value);
+    while (value[0] && cycle < deadline);
+    ended_at = cycle;
+    check(!value[0], $sformatf("B's restart ended (RESTART_STATUS %h)", value));
+
+    // held packet delivered through link 0
+    wait_delivered(held.id, 300);
+    check(held.arrived_cycle >= 0,
+          $sformatf("held packet delivered at A within 300 cycles of B seen running (at cycle %0d)",
+                    held.arrived_cycle));
+    first = packets.size();
+    for (int n = 0; n < 8; n++)
+      void'(make_packet(B, keys_down[n % 4], 16 + 24 * n));
+    send_all(B, first, 2);
+    wait_delivered(first, 3000);
+    repeat (200) @(posedge clk);
+    check_delivered(held.id, "packets of B from the held one on");
+    check(sent_sop[B][1] == sops_down,
+          $sformatf("B sent %0d start-of-packet on link 1 after it went down", sent_sop[B][1] - sops_down));
+    expect_reg(B, REG_LINK_STATUS + 12'h4, 32'h0300_0000, 32'h0200_0000, "link 1 at B enabled and down");
+    expect_reg(B, REG_RESTARTS, 32'hFFFF_FFFF, 32'd2, "B restarted at start and as responder");
+    expect_reg(B, REG_RESTART_TIMEOUTS, 32'hFFFF_FFFF, 32'd0, "B ended on A's finish");
+
+    // disabling the down link releases nothing
+    reg_read(B, REG_TX_LOST, lost_before);
+    reg_write(B, REG_LINK_ENABLE, 32'h1);
+    repeat (20) @(posedge clk);
+    expect_reg(B, REG_TX_LOST, 32'hFFFF_FFFF, lost_before, "no packet held on link 1 at B when it is disabled");
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (cycle > WATCHDOG) begin
@@ -833,6 +959,7 @@ module trunk_restart_tb;
       "pick_down":   case_pick_down();
       "lost_finish": case_lost_finish();
       "framing":     case_framing();
+      "held_first_word": case_held_first_word();
       default:       fail($sformatf("unknown case '%s'", test_case));
     endcase
     for (int side = 0; side < 2; side++)

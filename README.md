@@ -5,9 +5,9 @@ one 10 Gb/s trunk toward the sister switch, with a distributor that spreads each
 and an egress resequencer that puts the packets back into per-flow order. It is built in IHP SG13G2
 at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life grade.
 
-| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) |
-|---|---|---|
-| ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) | ![release 1.3 layout](runs/layout_lp.png) |
+| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4, not signed off (ECO run 6 on LP 10, marked as for 1.2) |
+|---|---|---|---|
+| ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) | ![release 1.3 layout](runs/layout_lp.png) | ![release 1.4 ECO layout](runs/layout_eco2.png) |
 
 **Status: releases 1.1, 1.2 and 1.3 are signed off and released. Release 1.3 has exactly
 release 1.2's function at 46.6 mW against 61.9 mW.** Whole run 13, `make signoff
@@ -20,6 +20,13 @@ through all 16 chains and the four-state reset check passing on all three layout
 of 1.3 on that layout gave SIGNOFF PASS (31 passed), and the kit's extra DRC rules found nothing
 on the same GDS.
 
+**Release 1.4 is built but not signed off.** It fixes four weaknesses of 1.1 to 1.3 (early
+acceptance by a partner, the pick of a link that is down, the lost-finish window of review E12,
+the fabric's framing after a core reset) as a functional ECO on layout run LP 10. Whole run 14
+(`make eco2-signoff`) passed 29 items, power included at 47.3 mW, and every own check, but failed
+the goals on the ECO's size, which three methods of cutting the change could not bring down to
+the size of the synthesized change (release 1.4 section, `signoff/pending`).
+
 ## Releases
 
 A release is named by its commit, and nothing depends on a tag. Each row names the commit whose checkout builds
@@ -31,6 +38,7 @@ the release's layout with `make`, the layout run, the whole sign-off run and the
 | 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
 | 1.2 | 532590a | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS), again in whole run 11 at commit 871dfea | SIGNOFF PASS, 31 passed, 20 min (own checks PASS in the same run) |
 | 1.3 | e3a751c | layout run LP 10 | whole run 13 (`make signoff`, SIGNOFF PASS on all three configurations, own checks PASS), first in whole run 12 at commit a029559 | SIGNOFF PASS, 31 passed, 24 min (own checks PASS in the same run) |
+| 1.4 | not released | ECO run 6 on layout run LP 10 | whole run 14 (`make eco2-signoff`, SIGNOFF FAIL: ECO goals, record; 29 passed, own checks PASS) | not run |
 
 ## Targets and results
 
@@ -97,14 +105,73 @@ netlist of more than 1.5 times that (93,000 cells), which every release is well 
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: mutant 16 of the 1.3 sources, and the fabric's framing after a core reset that cut a packet
-  (runs/mutants.rst, Egress valid (16)), (release 1.3 section), review E12 and E5 (below),
-  and the kit's extra DRC rules on release 1.1's layout, which have never run to the end (release
-  1.1 section). Review E10, E11 and mutant 94 are closed in release 1.2
-  (`doc/design_review.rst`, `runs/mutants.rst`). The model's reset of both ends runs on one link
-  only, and it cannot hold E10 (`model/README.rst`). `signoff/pending` is empty: no sign-off item
-  or own check is open.
+- Open: release 1.4's ECO size against its goals (release 1.4 section); mutant 16, whose property
+  fails on every release through a fetch beyond the ingest after a stop, and whose miter gave no
+  answer (`runs/mutants.rst`); a fabric word with sop inside an open packet, which stays
+  unsupported (review V7); the kit's extra DRC rules on release 1.1's layout (release 1.1
+  section). Releases 1.1 to 1.3 keep the weaknesses that 1.4 fixes: early acceptance by a
+  partner outside the protocol, review E5 and E12, and the fabric's framing after a core reset
+  that cut a packet. The model's reset of both ends runs on one link only (`model/README.rst`).
+  `signoff/pending` lists release 1.4's two open sign-off items.
 - The block is one level, so flat timing across a hierarchy does not apply.
+
+## Release 1.4
+
+Release 1.4 changes the function of release 1.3 for a partner or a fabric that misbehaves after an
+upset (`doc/interface.rst`, the sections named below; `doc/integration.rst`, Release 1.4):
+
+- An acceptance of a packet whose end has not been sent, or of a held packet not sent since the
+  last resume, is a protocol error (*Link behaviour*, Early acceptance). It releases nothing,
+  counts in the new `EARLY_ACCEPTS n`, and starts the link's output error recovery; the
+  link-response resynchronizes on the partner's expected ackID. Releases 1.1 to 1.3 released
+  such a packet and could send wrong data under a good CRC, keep `backlog_words` wrong until the
+  next reset, or lose step after a reject.
+- The link pick takes only links that are up (review E5).
+- An initiator that holds an acknowledge sends request again (trunk-restart cmd 100), which a
+  running end ignores, so the window of review E12 is closed; the acknowledge timer now runs
+  until a finish that counts arrives (review V9).
+- A `fabric_in` word without sop while no packet is open is dropped and counted in the new
+  `FABRIC_IN_DROPS`, so the rest of a packet that a core reset cut never reaches a link.
+- `ID` reads 0x5254_0102, and a 1.4 end faces only a 1.4 end on a trunk.
+
+The change was specified first and reviewed by a reviewer who got only the requirements, the
+specification, the plan and the change request (V1 to V8 in `doc/design_review.rst`; V9 came from
+a bench case and V10 from the link model). The link model checks the recovery and request again,
+and its copies with release 1.3's rules stop on their counterexamples (`make model`). The RTL is
+a third patch, `eco/eco2.patch`, after `eco/eco1.patch` and `lp/lp.patch`; it also carries the
+bench's changes (the `ID`, request again at the partner model, a partner that accepts each packet
+early only once), each listed with its reason in the review. Three benches hold thirteen
+directed cases: `make eco2-cases` passes all on 1.4, and `make eco2-cases-release13` shows the
+eleven cases of fixed defects failing on 1.3 and the two unchanged ones passing. The locked bench run
+unchanged on 1.4 fails as expected on the `ID` read at the start of every run, on request again
+at its partner, and on the early-acceptance part of the fabric pause run.
+
+`eco/eco2.mk` builds 1.4 like 1.3, cuts the difference against LP 10's final netlist at nets of
+equal function, proves it equal to the 1.4 build round by round, and applies it to LP 10's routed
+database (`runs/eco2.rst`). ECO run 6 and whole run 14, against release 1.3's whole run 13:
+
+| figure | release 1.3 | release 1.4 |
+|---|---|---|
+| power, workload, typical | 46.6 mW | 47.3 mW (goal at most 47.5) |
+| setup, func, slow; hold, func, fast | +0.099 ns; +0.096 ns | +0.056 ns; +0.097 ns |
+| synthesized cells | 61,774 | 62,793 |
+| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.575 mm2, 59.98% |
+| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.499 ns, 2.331 ns |
+| SRAM to capture flop skew | 0.087 ns | 0.095 ns |
+| scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
+| ECO cells added, removed, moved; nets routed again | n/a | 8,456, 4,472, 192; 21,561 (goals 2,500, 1,000, 100; 6,000) |
+| mutant survivors (whole run) | 16, 23, 103 and 106 | 16, 23, 26, 95, 104, 106 and 107 (26 and 95 in the changed RTL) |
+
+Idle power of 1.4 was not measured. The ECO goals were set from the synthesized change (+1,084
+cells) and stay as set. The new values reach 1,080 register inputs of the release, and no net of
+LP 10's netlist equals the new control nets, so whole cones (11,503 cells added), the cut at
+equal nets (6,144) and substitutions at the changed nets (5,093) all miss them; the registers
+unit alone adds 1,594 cells for its 195 new counter flops. Release 1.4 is therefore not signed
+off, and the next step is a patch built from the changed logic alone against the release's own
+nets. `make signoff` now takes all four releases, but has not yet run from a clean checkout with
+1.4 in it. Survivors 26 and 95 of whole run 14 each have a new case that kills a hand-made copy
+of the mutant (`runs/mutants.rst`), and the views, the release check and the extra DRC rules of
+1.4 wait for its sign-off.
 
 ## Release 1.3
 
