@@ -795,4 +795,8 @@ a responder's head register four cycles after the request arrives (found by a sw
 timing; a plusarg holds it and the case fails if the word is not taken then), brings link 1 up
 during the restart and then stops it answering: with mutant 26 the held packet is queued on the
 down link (``TX_LOST`` 1 to 2 when it is disabled). Both cases pass on 1.4 and fail on 1.3. The
-mutant check itself has not yet run with them.
+mutant check of CI at commit d7d96bf, with them, left survivors 16, 23, 104, 106 and 107 and
+killed 26 and 95. Survivor 106 writes a packet-table row's length at the packet's first word as
+well as at its end, which is mutant 101 of release 1.3 on this line. Only a release before the
+end could read that length, and release 1.4 releases no packet before its end has been sent, so
+we expect it to be equivalent now; that is argued from the RTL and not proved.

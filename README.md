@@ -160,7 +160,7 @@ database (`runs/eco2.rst`). ECO run 6 and whole run 14, against release 1.3's wh
 | SRAM to capture flop skew | 0.087 ns | 0.095 ns |
 | scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
 | ECO cells added, removed, moved; nets routed again | n/a | 8,456, 4,472, 192; 21,561 (goals 2,500, 1,000, 100; 6,000) |
-| mutant survivors (whole run) | 16, 23, 103 and 106 | 16, 23, 26, 95, 104, 106 and 107 (26 and 95 in the changed RTL) |
+| mutant survivors (whole run) | 16, 23, 103 and 106 | 16, 23, 26, 95, 104, 106 and 107 in whole run 14; 16, 23, 104, 106 and 107 in CI at commit d7d96bf, after new cases for 26 and 95 |
 
 Idle power of 1.4 was not measured. The ECO goals were set from the synthesized change (+1,084
 cells) and stay as set. The new values reach 1,080 register inputs of the release, and no net of
@@ -169,8 +169,9 @@ equal nets (6,144) and substitutions at the changed nets (5,093) all miss them; 
 unit alone adds 1,594 cells for its 195 new counter flops. Release 1.4 is therefore not signed
 off, and the next step is a patch built from the changed logic alone against the release's own
 nets. `make signoff` now takes all four releases, but has not yet run from a clean checkout with
-1.4 in it. Survivors 26 and 95 of whole run 14 each have a new case that kills a hand-made copy
-of the mutant (`runs/mutants.rst`), and the views, the release check and the extra DRC rules of
+1.4 in it. Survivors 26 and 95 of whole run 14 are killed by new cases in the CI run of commit
+d7d96bf; 106 is the line of release 1.3's mutant 101, which only an early acceptance could show
+and which 1.4 no longer releases (`runs/mutants.rst`). The views, the release check and the extra DRC rules of
 1.4 wait for its sign-off.
 
 ## Release 1.3
@@ -328,7 +329,7 @@ about four hours when this record was written, so its result is not known.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1 and 1.3, equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 and 1.3 RTL, each with its failing run, in six lanes side by side |
+| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1 and 1.3, equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 and 1.3 RTL, each with its failing run, in six lanes side by side (14 minutes in a clean clone of commit d7d96bf, 18 steps passed) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing and the ECO stage, and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
 | `make signoff` | from a clean checkout to the GDS of all four releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release`, `eco1-signoff`, `lp-signoff` and `eco2-signoff` run one release each; release 1.4's ECO netlist is also proved against its build). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
 | `make lp-final`, `make lp-signoff`, `make lp-views`, `make lp-picture` | release 1.3: the patched copy built from synthesis to GDS in `build/srio_trunk_lp`, its whole run, its hand-off views named `srio_trunk_lp*`, and `runs/layout_lp.png` |
