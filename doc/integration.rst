@@ -477,8 +477,9 @@ Open items
      - Figure
      - Run
    * - extra DRC rule groups
-     - not part of whole runs, as the release bars allow for a block of over 10,000 cells; run
-       on the layouts of releases 1.0 and 1.1, with what finished in the README
+     - not part of whole runs, as the release bars allow for a block of over 10,000 cells; clean
+       on the layouts of releases 1.1, 1.2 and 1.3, not finished on 1.0 and not yet run on 1.4
+       (README)
      - separate run
    * - link that stays down after a timed-out restart
      - releases 1.1 to 1.3 still count it in the link pick while enabled, so software disables

@@ -594,6 +594,15 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - n/a
      - 0
      - as LP 10
+   * - extra DRC 1.1
+     - fifth try: kit's extra DRC rules on layout run 37 as whole run 13 built it (GDS sha256 626fe135...4944), ``signoff run ... --only drc -j 2`` with ``[decks] extra_rules = true`` in a copy of the configuration, started first in its session, 16,486 s
+     - DRC, PASS (862 rules, 0 markers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - as run 37
    * - whole 14
      - ``make eco2-signoff`` (release 1.4 alone) on ECO run 6 in the project's build folder, without ``--record``, 30 minutes
      - sign-off, SIGNOFF FAIL on srio_trunk_eco2 (29 passed; failed: goals, record); own checks, scan shift and reset check PASS; power 47.336 mW

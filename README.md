@@ -108,8 +108,7 @@ netlist of more than 1.5 times that (93,000 cells), which every release is well 
 - Open: release 1.4's ECO size against its goals (release 1.4 section); mutant 16, whose property
   fails on every release through a fetch beyond the ingest after a stop, and whose miter gave no
   answer (`runs/mutants.rst`); a fabric word with sop inside an open packet, which stays
-  unsupported (review V7); the kit's extra DRC rules on release 1.1's layout (release 1.1
-  section). Releases 1.1 to 1.3 keep the weaknesses that 1.4 fixes: early acceptance by a
+  unsupported (review V7). Releases 1.1 to 1.3 keep the weaknesses that 1.4 fixes: early acceptance by a
   partner outside the protocol, review E5 and E12, and the fabric's framing after a core reset
   that cut a packet. The model's reset of both ends runs on one link only (`model/README.rst`).
   `signoff/pending` lists release 1.4's two open sign-off items.
@@ -262,7 +261,7 @@ whole run 11 and the release check of 1.2 measured again with the same values:
 | scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
 | ECO figures (goals) | n/a | cells added 8,505 (<= 9,000), removed 4,873 (<= 5,000), resized 37 (<= 100), moved 89 (<= 100), nets rerouted 21,013 (<= 22,000) |
 | mutants | 29 of 30, 19 of 20 in control logic; survivors 16 and 103 | 29 of 30, 19 of 20; survivors 16 and 104 (104 is mutant 103's line in the patched copy) |
-| kit's extra DRC rules | 1, 2, 3, 5 clean; 0 and 4 not finished | all 272 extra rules clean, 0 markers (17,012 s on one core) |
+| kit's extra DRC rules | all 272 extra rules clean, 0 markers (16,486 s, fifth try, on the GDS of whole run 13) | all 272 extra rules clean, 0 markers (17,012 s on one core) |
 
 The release check, `signoff run signoff/srio_trunk_eco1.toml --release`, ran in the clean clone of
 whole run 11 on ECO run 8 as `make signoff` had built it there, through `make eco1-signoff
@@ -311,7 +310,10 @@ ECO layout. They took 17,012 s there, and when this record was written they had 
 three hours on layout run 37 without a result, so their result on release 1.1 is still not known.
 A fourth try on layout run 37 as whole run 13 rebuilt it was stopped after 38 minutes, because
 beside the extra rules of release 1.3 and the sign-off of release 1.2 it left the machine short
-of memory (`runs/whole-signoff.rst`, Whole run 13).
+of memory (`runs/whole-signoff.rst`, Whole run 13). A fifth try, started at the beginning of a session on
+the GDS of whole run 13 (sha256 626fe135...4944, layout run 37) with nothing else of that
+memory beside it, ended after 16,486 s with `PASS drc 3 of 3 items`: 862 rules ran, and no
+report holds a marker. The extra rules are thus clean on release 1.1 as well.
 
 ## Release 1.0
 
