@@ -79,7 +79,8 @@ each giving receive then transmit.
    * - ``linkN_tx_ready``
      - in
      - 1
-     - PCS takes the word when valid and ready are both high
+     - PCS takes the word when valid and ready are both high; valid and the word stay steady
+       until the PCS takes them
    * - ``linkN_tx_data``
      - out
      - 32
@@ -107,7 +108,8 @@ each giving receive then transmit.
    * - ``fabric_out_valid`` (out), ``fabric_out_ready``
      - out
      - 1
-     - ingress packets to the fabric, transfer when both are high
+     - ingress packets to the fabric, transfer when both are high; valid and the word stay
+       steady until taken
    * - ``fabric_out_sop``, ``fabric_out_eop``
      - out
      - 1
@@ -337,10 +339,11 @@ input-retry-stopped or input-error-stopped.
    * - stomp
      - packet in progress discarded, no answer
    * - restart-from-retry
-     - ignored
+     - packet in progress discarded, no answer
 
 In input-retry-stopped every word is discarded until restart-from-retry, which returns to OK.
-In input-error-stopped every word is discarded until link-request. A link-request/input-status
+In input-error-stopped every word is discarded until link-request. The stype0 half of every good
+symbol is acted on in every receiver state. A link-request/input-status
 is answered in every state with link-response(expected, port OK), discards a packet in progress
 and returns to OK. Answers leave on the link's own transmitter in the order of their events, as
 soon as it can send them, and may sit inside an outgoing packet.
@@ -348,7 +351,9 @@ soon as it can send them, and may sit inside an outgoing packet.
 Transmitter. Packets take ackIDs in order, and a link holds at most 31 packets, sent and not yet
 accepted or not yet sent. The distributor keeps that limit. A packet is *held* from its first
 word at the link until it is released from the store. A symbol counts as sent in the cycle in
-which it is chosen for the transmitter's output register. A packet is *outstanding* from the
+which it is chosen for the transmitter's output register. While ``linkN_tx_ready`` is low, one
+more word is chosen into a skid register behind the output register. It counts as sent when
+chosen and leaves after the stall. A packet is *outstanding* from the
 sending of its start-of-packet until it is accepted. A retry or
 link-response that resumes sending at packet e makes e and every packet after it not outstanding
 until each is sent again. The *open packet* is the last packet started, from its start-of-packet
@@ -390,7 +395,7 @@ retry, disable or restart that follows.
   link's packet is still coming from ``fabric_in`` at the disable, its remaining words are taken
   and written to the link's store region, and the packet is released and counted at its last
   word. A link enabled again before that word holds the packet whole and sends it after its
-  link-response.
+  link-response. The receiver keeps its expected ackID and returns to OK.
 
 Early acceptance. A receiver accepts a packet only after its end and CRC, so a packet-accepted
 that names a held packet which is open or not outstanding is outside the link protocol. It
@@ -430,7 +435,8 @@ acceptance and the packet's end put the transmitter out of step with its packets
 Flow hash and link pick
 -----------------------
 
-The hash is taken at a packet's first word, in 16-bit arithmetic with shifted-out bits dropped::
+The hash is taken at a packet's first word, in 16-bit arithmetic with shifted-out bits dropped,
+and ``flow = (h * FLOWS) >> 16`` with the full product::
 
     key  = {prio[1:0], destID[7:0], srcID[7:0]}
     h    = key[15:0] ^ {key[17:16], 14'b0} ^ HASH_SALT[15:0]
@@ -444,13 +450,14 @@ sequence steps by one, modulo 512. The tag ``{flow[6:0], seq[8:0]}`` goes into b
 A link qualifies when it is enabled, up (``LINK_STATUS`` bit 24), holds fewer than 31 packets
 and has store room for an 18-word packet. The pick sees a link go down one cycle late, which
 matters only at the end of a trunk restart, when every enabled link starts again. The
-distributor therefore takes no first word for two cycles after a restart ends, and then no link
+distributor therefore forwards no first word for two cycles after a restart ends, and then no link
 is up before its link-response. Among those the packet takes the one with the lowest cost,
 ``backlog_words - (link == hashed_link ? LINK_BIAS : 0)``, signed, ties to the lower link number.
 ``backlog_words`` counts the 128-bit fabric words held for the link, from their store write
 until the packet's release, and ``LINK_BIAS`` is in the same words. Each link's region of the
 retransmit store holds 256 of them.
-While no link qualifies, ``fabric_in_ready`` stays low.
+While no link qualifies, ``fabric_in`` takes at most two words, which wait in its input register
+and skid, and ``fabric_in_ready`` then stays low.
 
 Reorder buffer and release
 --------------------------
@@ -489,11 +496,12 @@ so a gap timer resolves it:
   window is taken as lost, because the timeout exceeds the acknowledge timeout plus a
   link-request exchange and a replay.
 * A candidate is a head that is not late and whose flow has no descriptor with an earlier
-  sequence among the sixteen held in flops. For each flow the design also keeps the number of
-  its descriptors in the descriptor table and a lower bound on their sequences. A candidate is
-  safe when that number is 0 or the bound is not earlier than its sequence. Safe candidates are
-  forced first, the one with the smallest d first, ties to the lower link; when none is safe the
-  same order applies to the others, so the trunk cannot stall.
+  sequence among the sixteen held in flops (earlier: the head's sequence minus the descriptor's,
+  modulo 512, is 1 to 255, whether the descriptor is late or not). For each flow the design also
+  keeps the number of its descriptors in the descriptor table and a lower bound on their
+  sequences. A candidate is safe when that number is 0 or the bound is not earlier than its
+  sequence. Safe candidates are forced first, the one with the smallest d first, ties to the
+  lower link; when none is safe the same order applies to the others, so the trunk cannot stall.
 
 The bound is kept as a lower bound only (it is not raised when a descriptor leaves the table), so
 a candidate may be taken as unsafe when it is not. A flow index at or above ``FLOWS`` is not sent
@@ -513,7 +521,8 @@ The registers sit behind a 32-bit AXI4-Lite slave with 12-bit byte addresses. On
 accesses are meant, and ``addr[1:0]`` is ignored, as are ``AWPROT`` and ``ARPROT``. Writes honour
 ``WSTRB`` per byte. Every
 response is OKAY, except the SLVERR described under resets. Reserved addresses read 0 and
-ignore writes. AW and W may come in either order or together.
+ignore writes, and bits outside the listed fields read 0 and ignore writes. AW and W may come in
+either order or together.
 
 .. list-table::
    :header-rows: 1
@@ -584,12 +593,12 @@ ignore writes. AW and W may come in either order or together.
      - TX_PACKETS n
      - RC
      - 0
-     - packets the partner accepted on link n
+     - packets the partner accepted on link n, by packet-accepted or by a link-response
    * - 0x084 + 16n
      - RX_PACKETS n
      - RC
      - 0
-     - good packets received on link n
+     - good packets received on link n, those discarded in a restart included
    * - 0x088 + 16n
      - RX_ERRORS n
      - RC
@@ -652,7 +661,8 @@ ignore writes. AW and W may come in either order or together.
      - packet-accepted symbols on link n that named a held packet which was open or not
        outstanding (*Link behaviour*, release 1.4)
 
-RC counters are 32 bits, wrap, and clear on any write to their address, whatever ``WSTRB`` is.
+RC counters are 32 bits, wrap, and clear on any write to their address, whatever ``WSTRB`` is,
+and a read leaves them unchanged.
 
 Resets
 ------
@@ -709,7 +719,8 @@ is ignored by a running end. The initiator decides when the restart is over and 
 roles end on the same event. While an end is restarting:
 
 * ``fabric_in_ready`` is low. A responder first takes the rest of a packet whose first word it
-  has already taken, and that packet is released from the store like the others.
+  has already stamped, and that packet is released from the store like the others. A first word
+  that waits unstamped in the input register is stamped after the restart.
 * No packet is sent on any link. Control symbols and link-layer answers go on as usual.
 * ``fabric_out`` completes every packet that the release loop has already picked, started on
   ``fabric_out`` or not, and then stays idle, because the reorder buffer takes nothing in. The
@@ -722,8 +733,13 @@ Starting a restart
 The initiator has just left reset, so its sequences, store and reorder buffer are empty. Each of
 its links starts as usual when software enables it.
 
-The responder acts in the cycle after the request, once a packet taken from ``fabric_in`` has
-ended:
+The responder loads no start-of-packet after the second edge after the edge at which the
+request's word is taken in, and ``fabric_in`` takes no first word after the third. A packet whose
+first word was stamped before then is taken whole and released with the held packets. A first
+word taken at the third edge waits unstamped in the input register and is stamped with the new
+sequences after the restart. The flush and the link starts follow once the distributor holds no
+stamped packet, and with no packet open at ``fabric_in`` the link-requests are loaded at the sixth
+edge:
 
 * Every queued descriptor is dropped and its blocks return to the free list. A packet being
   written to the reorder buffer is dropped, and its link goes on receiving it as a discarded
@@ -743,8 +759,10 @@ trunk-restart symbol on each link.
 The exchange on each link
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For every link, each end keeps a few flags that are cleared when the restart begins and when it
-ends. They show in ``LINK_STATUS``.
+A symbol received on a link governs every symbol loaded into a transmitter's output register from
+the third edge after the edge at which its word is taken in. One loaded at the second edge may
+still follow the state before it. For every link, each end keeps a few flags that are cleared
+when the restart begins and when it ends. They show in ``LINK_STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -768,9 +786,9 @@ ends. They show in ``LINK_STATUS``.
        request counts only when no link-request has arrived on the link after it, so an
        acknowledge always answers the last request the partner sent.
    * - done
-     - The initiator, on a link once its request there has been acknowledged, and again after
-       every link-request or link-response on that link, until its next core reset or until it
-       restarts as responder. It tells the partner that no further request follows on that link.
+     - The initiator, on a link once its request there has been acknowledged or the restart has
+       ended, and again after every link-request or link-response on that link, until its next
+       core reset or until it restarts as responder. It tells the partner that no further request follows on that link.
        No end waits for it.
    * - finish
      - The initiator, on every link, from the cycle in which it announces its finish (below),
