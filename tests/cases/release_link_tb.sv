@@ -1,0 +1,1160 @@
+// Directed cases of the link answers, the acknowledge timer and the release loop's gap timer.
+`timescale 1ns/1ps
+
+package release_link_bench_pkg;
+
+  // CONTROL SYMBOLS
+  localparam logic [7:0] DELIM_SC = 8'h1C;
+  localparam logic [7:0] DELIM_PD = 8'h7C;
+
+  localparam logic [2:0] S0_ACCEPTED     = 3'b000;
+  localparam logic [2:0] S0_RETRY        = 3'b001;
+  localparam logic [2:0] S0_NOT_ACCEPTED = 3'b010;
+  localparam logic [2:0] S0_STATUS       = 3'b100;
+  localparam logic [2:0] S0_RESPONSE     = 3'b110;
+
+  localparam logic [2:0] S1_SOP          = 3'b000;
+  localparam logic [2:0] S1_STOMP        = 3'b001;
+  localparam logic [2:0] S1_EOP          = 3'b010;
+  localparam logic [2:0] S1_RESTART      = 3'b011;
+  localparam logic [2:0] S1_LINK_REQUEST = 3'b100;
+  localparam logic [2:0] S1_TRUNK        = 3'b110;
+  localparam logic [2:0] S1_NOP          = 3'b111;
+
+  localparam logic [2:0] CMD_INPUT_STATUS  = 3'b100;
+  localparam logic [2:0] CMD_REQUEST       = 3'b000;
+  localparam logic [2:0] CMD_ACKNOWLEDGE   = 3'b001;
+  localparam logic [2:0] CMD_REQUEST_AGAIN = 3'b100;
+
+  localparam logic [4:0] BUFFER_STATUS = 5'h1F;
+  localparam logic [4:0] PORT_OK       = 5'b10000;
+  localparam logic [4:0] CAUSE_CRC     = 5'd4;
+
+  // REGISTERS
+  localparam logic [11:0] REG_LINK_ENABLE    = 12'h004;
+  localparam logic [11:0] REG_ACK_TIMEOUT    = 12'h00C;
+  localparam logic [11:0] REG_GAP_TIMEOUT    = 12'h010;
+  localparam logic [11:0] REG_FLOWS          = 12'h018;
+  localparam logic [11:0] REG_RESTART_STATUS = 12'h01C;
+  localparam logic [11:0] REG_LINK_STATUS    = 12'h040;
+  localparam logic [11:0] REG_TX_PACKETS     = 12'h080;
+  localparam logic [11:0] REG_RX_PACKETS     = 12'h084;
+  localparam logic [11:0] REG_RX_ERRORS      = 12'h088;
+  localparam logic [11:0] REG_RETRIES        = 12'h08C;
+  localparam logic [11:0] REG_GAP_RELEASES   = 12'h0C0;
+  localparam logic [11:0] REG_LATE_DROPS     = 12'h0C4;
+  localparam logic [11:0] REG_TX_LOST        = 12'h0C8;
+
+  // Bytes 6 and 7 name a packet: the marker tells far-end packets from fabric packets.
+  localparam logic [3:0] MARK_FAR    = 4'hA;
+  localparam logic [3:0] MARK_FABRIC = 4'h5;
+
+  // CRC
+  function automatic logic [4:0] crc5(input logic [23:0] symbol);
+    logic [4:0] crc;
+    logic       feedback;
+    crc = 5'b11111;
+    for (int i = 23; i >= 5; i--) begin
+      feedback = crc[4] ^ symbol[i];
+      crc = {crc[3:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 5'b10101;
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [15:0] crc16_byte(input logic [15:0] crc_in, input logic [7:0] value);
+    logic [15:0] crc;
+    logic        feedback;
+    crc = crc_in;
+    for (int i = 7; i >= 0; i--) begin
+      feedback = crc[15] ^ value[i];
+      crc = {crc[14:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 16'h1021;
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] symbol_word(input logic [2:0] stype0, input logic [4:0] parameter0,
+                                              input logic [4:0] parameter1, input logic [2:0] stype1,
+                                              input logic [2:0] cmd);
+    logic [23:0] symbol;
+    symbol = {stype0, parameter0, parameter1, stype1, cmd, 5'b00000};
+    symbol[4:0] = crc5(symbol);
+    return {(stype1 == S1_NOP || stype1 == S1_TRUNK) ? DELIM_SC : DELIM_PD, symbol};
+  endfunction
+
+  function automatic bit is_symbol(input logic [31:0] word, input logic [3:0] k);
+    return k == 4'b1000 && (word[31:24] == DELIM_SC || word[31:24] == DELIM_PD);
+  endfunction
+
+  // Link words of a packet under an ackID. A corrupt packet gets a wrong final CRC.
+  function automatic void frame(input byte unsigned data[$], input logic [4:0] ackid, input bit corrupt,
+                                ref logic [31:0] words[$]);
+    byte unsigned stream[$];
+    logic [15:0]  crc;
+    logic [7:0]   value;
+    int           length;
+    length = data.size();
+    words.delete();
+    crc = 16'hFFFF;
+    for (int i = 0; i < length; i++) begin
+      value = (i == 0) ? {ackid, data[0][2:0]} : data[i];
+      crc = crc16_byte(crc, (i == 0) ? (value & 8'h03) : value);
+      stream.push_back(value);
+      if (i == 79 && length > 80) begin
+        stream.push_back(crc[15:8]);
+        stream.push_back(crc[7:0]);
+        crc = crc16_byte(crc, stream[80]);
+        crc = crc16_byte(crc, stream[81]);
+      end
+    end
+    if (corrupt)
+      crc = crc ^ 16'h0100;
+    stream.push_back(crc[15:8]);
+    stream.push_back(crc[7:0]);
+    if (length <= 80) begin
+      stream.push_back(8'h00);
+      stream.push_back(8'h00);
+    end
+    for (int w = 0; w < stream.size() / 4; w++)
+      words.push_back({stream[4*w], stream[4*w+1], stream[4*w+2], stream[4*w+3]});
+  endfunction
+
+  // Link words back to bytes: 0 for a good packet, 1 for a CRC error, 2 for a bad length.
+  function automatic int unframe(input logic [31:0] words[$], ref byte unsigned data[$]);
+    byte unsigned stream[$];
+    logic [15:0]  crc;
+    int           length;
+    data.delete();
+    if (words.size() < 3 || words.size() > 70)
+      return 2;
+    foreach (words[w])
+      for (int b = 3; b >= 0; b--)
+        stream.push_back(words[w][8*b +: 8]);
+    length = 4 * (words.size() - 1);
+    crc = 16'hFFFF;
+    if (length <= 80) begin
+      for (int i = 0; i < length; i++) begin
+        crc = crc16_byte(crc, (i == 0) ? (stream[0] & 8'h03) : stream[i]);
+        data.push_back(stream[i]);
+      end
+      return (crc == {stream[length], stream[length+1]} && stream[length+2] == 0 && stream[length+3] == 0) ? 0 : 1;
+    end
+    for (int i = 0; i < length + 2; i++) begin
+      crc = crc16_byte(crc, (i == 0) ? (stream[0] & 8'h03) : stream[i]);
+      if (i == 79 && crc != {stream[80], stream[81]})
+        return 1;
+      if (i != 80 && i != 81)
+        data.push_back(stream[i]);
+    end
+    return (crc == {stream[length+2], stream[length+3]}) ? 0 : 1;
+  endfunction
+
+  function automatic logic [15:0] hash_of(input logic [1:0] prio, input logic [7:0] destination,
+                                         input logic [7:0] source);
+    logic [17:0] key;
+    logic [15:0] hash;
+    key = {prio, destination, source};
+    hash = key[15:0] ^ {key[17:16], 14'b0};
+    return hash ^ (hash << 5) ^ (hash >> 7);
+  endfunction
+
+  // PACKETS
+  // A far packet is sent by the partner into the design, a fabric packet enters fabric_in.
+  class bench_packet;
+    int           id;
+    int           flow;
+    int           sequence_number;
+    byte unsigned data[$];       // as the fabric sees it, ackID and tag 0
+    bit           corrupt;       // first try only
+    int           link;
+    int           link_arrivals;
+    longint       last_eop;      // end-of-packet sent to the design
+    longint       out_cycle;     // end of the packet on fabric_out
+  endclass
+
+endpackage
+
+
+module release_link_tb;
+  import release_link_bench_pkg::*;
+
+  localparam int     FLOWS            = 32;
+  localparam int     PARTNER_TIMEOUT  = 300;     // cycles without an answer before the partner asks
+  localparam longint WATCHDOG         = 90000;
+
+  // CLOCKS
+  real    period_ns = 8.474;
+  logic   clk = 1'b0;
+  logic   axi_clk = 1'b0;
+  logic   rst_n = 1'b0;
+  logic   axi_rst_n = 1'b0;
+  longint cycle = 0;
+  int     errors = 0;
+  string  first_error = "";
+  string  case_name = "refused_not_lost";
+  bit     trace = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(input string what);
+    errors++;
+    if (first_error == "")
+      first_error = what;
+    if (errors <= 40)
+      $display("ERROR %0d at cycle %0d: %s", errors, cycle, what);
+  endfunction
+
+  function automatic void check(input bit condition, input string what);
+    if (condition)
+      $display("ok    at cycle %0d: %s", cycle, what);
+    else
+      fail(what);
+  endfunction
+
+  // PORTS
+  logic [3:0]       link_rx_valid = '0;
+  logic [3:0][31:0] link_rx_data = '0;
+  logic [3:0][3:0]  link_rx_k = '0;
+  logic [3:0]       link_tx_valid;
+  logic [3:0][31:0] link_tx_data;
+  logic [3:0][3:0]  link_tx_k;
+  logic [3:0]       link_tx_ready = '0;
+
+  logic             fabric_in_valid = 1'b0;
+  logic             fabric_in_ready;
+  logic             fabric_in_sop = 1'b0;
+  logic             fabric_in_eop = 1'b0;
+  logic [3:0]       fabric_in_empty = '0;
+  logic [127:0]     fabric_in_data = '0;
+  logic             fabric_out_valid;
+  logic             fabric_out_sop;
+  logic             fabric_out_eop;
+  logic [3:0]       fabric_out_empty;
+  logic [127:0]     fabric_out_data;
+  logic [15:0]      scan_out;
+
+  logic             awvalid = 1'b0, wvalid = 1'b0, bready = 1'b0, arvalid = 1'b0, rready = 1'b0;
+  logic [11:0]      awaddr = '0, araddr = '0;
+  logic [31:0]      wdata = '0;
+  logic             awready, wready, bvalid, arready, rvalid;
+  logic [1:0]       bresp, rresp;
+  logic [31:0]      rdata;
+
+  srio_trunk #(.FLOWS(FLOWS)) dut (
+    .clk(clk), .axi_clk(axi_clk), .rst_n(rst_n), .axi_rst_n(axi_rst_n),
+    .scan_en(1'b0), .test_mode(1'b0), .scan_in(16'h0), .scan_out(scan_out),
+    .link0_rx_valid(link_rx_valid[0]), .link0_rx_data(link_rx_data[0]), .link0_rx_k(link_rx_k[0]),
+    .link0_tx_valid(link_tx_valid[0]), .link0_tx_ready(link_tx_ready[0]), .link0_tx_data(link_tx_data[0]), .link0_tx_k(link_tx_k[0]),
+    .link1_rx_valid(link_rx_valid[1]), .link1_rx_data(link_rx_data[1]), .link1_rx_k(link_rx_k[1]),
+    .link1_tx_valid(link_tx_valid[1]), .link1_tx_ready(link_tx_ready[1]), .link1_tx_data(link_tx_data[1]), .link1_tx_k(link_tx_k[1]),
+    .link2_rx_valid(link_rx_valid[2]), .link2_rx_data(link_rx_data[2]), .link2_rx_k(link_rx_k[2]),
+    .link2_tx_valid(link_tx_valid[2]), .link2_tx_ready(link_tx_ready[2]), .link2_tx_data(link_tx_data[2]), .link2_tx_k(link_tx_k[2]),
+    .link3_rx_valid(link_rx_valid[3]), .link3_rx_data(link_rx_data[3]), .link3_rx_k(link_rx_k[3]),
+    .link3_tx_valid(link_tx_valid[3]), .link3_tx_ready(link_tx_ready[3]), .link3_tx_data(link_tx_data[3]), .link3_tx_k(link_tx_k[3]),
+    .fabric_in_valid(fabric_in_valid), .fabric_in_ready(fabric_in_ready), .fabric_in_sop(fabric_in_sop),
+    .fabric_in_eop(fabric_in_eop), .fabric_in_empty(fabric_in_empty), .fabric_in_data(fabric_in_data),
+    .fabric_out_valid(fabric_out_valid), .fabric_out_ready(1'b1), .fabric_out_sop(fabric_out_sop),
+    .fabric_out_eop(fabric_out_eop), .fabric_out_empty(fabric_out_empty), .fabric_out_data(fabric_out_data),
+    .s_axi_awvalid(awvalid), .s_axi_awready(awready), .s_axi_awaddr(awaddr), .s_axi_awprot(3'h0),
+    .s_axi_wvalid(wvalid), .s_axi_wready(wready), .s_axi_wdata(wdata), .s_axi_wstrb(4'hF),
+    .s_axi_bvalid(bvalid), .s_axi_bready(bready), .s_axi_bresp(bresp),
+    .s_axi_arvalid(arvalid), .s_axi_arready(arready), .s_axi_araddr(araddr), .s_axi_arprot(3'h0),
+    .s_axi_rvalid(rvalid), .s_axi_rready(rready), .s_axi_rdata(rdata), .s_axi_rresp(rresp)
+  );
+
+  // REGISTER ACCESS
+  // Inputs change on the falling edge, because Verilator runs these assignments as blocking ones
+  // and the design would otherwise sample them on the edge that drives them.
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    @(posedge axi_clk);
+    @(negedge clk);
+    awvalid <= 1'b1;
+    awaddr  <= address;
+    wvalid  <= 1'b1;
+    wdata   <= data;
+    bready  <= 1'b1;
+    do @(posedge axi_clk); while (!(awready && wready));
+    @(negedge clk);
+    awvalid <= 1'b0;
+    wvalid  <= 1'b0;
+    while (!bvalid) @(posedge axi_clk);
+    @(posedge axi_clk);
+    @(negedge clk);
+    bready <= 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    @(posedge axi_clk);
+    @(negedge clk);
+    arvalid <= 1'b1;
+    araddr  <= address;
+    rready  <= 1'b1;
+    do @(posedge axi_clk); while (!arready);
+    @(negedge clk);
+    arvalid <= 1'b0;
+    while (!rvalid) @(posedge axi_clk);
+    data = rdata;
+    @(posedge axi_clk);
+    @(negedge clk);
+    rready <= 1'b0;
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    check(data === value, $sformatf("%s: register 0x%03h reads %0d, expected %0d", what, address, data, value));
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // PACKET REGISTRY
+  bench_packet far[$];
+  bench_packet fabric[$];
+
+  function automatic bench_packet far_packet(input int flow, input int sequence_number, input int length);
+    bench_packet packet = new();
+    packet.id = far.size();
+    packet.flow = flow;
+    packet.sequence_number = sequence_number;
+    packet.corrupt = 0;
+    packet.link = -1;
+    packet.link_arrivals = 0;
+    packet.last_eop = -1;
+    packet.out_cycle = -1;
+    packet.data.push_back(8'h00);
+    packet.data.push_back(8'h05);
+    packet.data.push_back({flow[6:0], sequence_number[8]});
+    packet.data.push_back(sequence_number[7:0]);
+    packet.data.push_back(8'h40 + 8'(flow));
+    packet.data.push_back(8'h11);
+    packet.data.push_back({MARK_FAR, 4'(packet.id >> 8)});
+    packet.data.push_back(8'(packet.id));
+    for (int i = 8; i < length; i++)
+      packet.data.push_back(8'(packet.id * 23 + i * 7 + 1));
+    far.push_back(packet);
+    return packet;
+  endfunction
+
+  // A fabric packet whose flow hashes to a chosen link (HASH_SALT 0)
+  function automatic bench_packet fabric_packet(input int hashed_link, input int length);
+    bench_packet packet = new();
+    logic [15:0] hash;
+    logic [7:0]  destination;
+    logic [31:0] product;
+    packet.id = fabric.size();
+    destination = 8'h80;
+    for (int d = 128; d < 255; d++) begin
+      hash = hash_of(2'b00, 8'(d), 8'h22);
+      if (int'(hash[1:0]) == hashed_link) begin
+        destination = 8'(d);
+        break;
+      end
+    end
+    hash = hash_of(2'b00, destination, 8'h22);
+    product = 32'(hash) * 32'(FLOWS);
+    packet.flow = int'(product[22:16]);
+    packet.sequence_number = -1;
+    packet.corrupt = 0;
+    packet.link = -1;
+    packet.link_arrivals = 0;
+    packet.last_eop = -1;
+    packet.out_cycle = -1;
+    packet.data.push_back(8'h00);
+    packet.data.push_back(8'h05);
+    packet.data.push_back(8'h00);
+    packet.data.push_back(8'h00);
+    packet.data.push_back(destination);
+    packet.data.push_back(8'h22);
+    packet.data.push_back({MARK_FABRIC, 4'(packet.id >> 8)});
+    packet.data.push_back(8'(packet.id));
+    for (int i = 8; i < length; i++)
+      packet.data.push_back(8'(packet.id * 41 + i * 3 + 7));
+    fabric.push_back(packet);
+    return packet;
+  endfunction
+
+  function automatic int packet_name(input byte unsigned data[$], output logic [3:0] mark);
+    mark = 4'h0;
+    if (data.size() < 8)
+      return -1;
+    mark = data[6][7:4];
+    return int'({data[6][3:0], data[7]});
+  endfunction
+
+  // PARTNER STATE
+  // The partner is a conforming far end on each link: it answers the design's packets and
+  // link-requests, and sends its own packets with ackIDs in order, handling packet-accepted,
+  // packet-retry and packet-not-accepted as a link transmitter must.
+  bit          partner_on [4]   = '{0, 0, 0, 0};
+  bit          ready_hold [4]   = '{0, 0, 0, 0};
+  bit          ready_always [4] = '{0, 0, 0, 0};
+  int          pace_phase       = 0;
+
+  // receive side, for the design's packets
+  logic [4:0]  rx_expected [4]  = '{5'd0, 5'd0, 5'd0, 5'd0};
+  bit          rx_in_packet [4] = '{0, 0, 0, 0};
+  logic [31:0] rx_words [4][$];
+  logic [12:0] answers [4][$];                // {stype0, parameter0, parameter1} to send
+  int          trunk_acks [4]   = '{0, 0, 0, 0};
+  int          link_requests [4] = '{0, 0, 0, 0};
+  int          whole_packets [4] = '{0, 0, 0, 0};
+
+  // transmit side, for the partner's own packets
+  int          window [4][$];                 // far packets not yet accepted, oldest first
+  logic [4:0]  window_ackid [4] = '{5'd0, 5'd0, 5'd0, 5'd0};
+  int          next_send [4]    = '{0, 0, 0, 0};
+  bit          tx_in_packet [4] = '{0, 0, 0, 0};
+  int          tx_packet [4]    = '{-1, -1, -1, -1};
+  logic [31:0] tx_words [4][$];
+  int          tx_position [4]  = '{0, 0, 0, 0};
+  bit          stomp_due [4]    = '{0, 0, 0, 0};
+  bit          restart_due [4]  = '{0, 0, 0, 0};
+  bit          request_due [4]  = '{0, 0, 0, 0};
+  bit          awaiting [4]     = '{0, 0, 0, 0};
+  longint      timer_start [4]  = '{0, 0, 0, 0};
+  int          timeouts [4]     = '{0, 0, 0, 0};
+
+  // answers seen from the design
+  int          accepted_seen [4]     = '{0, 0, 0, 0};
+  int          retry_seen [4]        = '{0, 0, 0, 0};
+  int          not_accepted_seen [4] = '{0, 0, 0, 0};
+  longint      first_retry_cycle [4] = '{-1, -1, -1, -1};
+
+  function automatic string packet_text(input int id);
+    if (id < 0 || id >= far.size())
+      return "?";
+    return $sformatf("flow %0d sequence %0d", far[id].flow, far[id].sequence_number);
+  endfunction
+
+  function automatic void queue_far(input int link, input bench_packet packet);
+    packet.link = link;
+    window[link].push_back(packet.id);
+  endfunction
+
+  function automatic int outstanding(input int link);
+    return next_send[link];
+  endfunction
+
+  // The first count packets of the window are accepted.
+  function automatic void accept_front(input int link, input int count);
+    for (int i = 0; i < count; i++) begin
+      void'(window[link].pop_front());
+      window_ackid[link] = window_ackid[link] + 5'd1;
+      next_send[link]--;
+    end
+  endfunction
+
+  // ANSWERS FROM THE DESIGN
+  function automatic void take_answer(input int link, input logic [2:0] stype0, input logic [4:0] parameter0,
+                                      input logic [4:0] parameter1);
+    int   ahead;
+    ahead = int'(5'(parameter0 - window_ackid[link]));
+    case (stype0)
+      S0_ACCEPTED: begin
+        accepted_seen[link]++;
+        if (trace)
+          $display("trace %0d: link %0d packet-accepted(%0d)", cycle, link, parameter0);
+        if (outstanding(link) == 0 || ahead != 0)
+          fail($sformatf("link %0d: packet-accepted(%0d) out of order, the oldest unanswered packet is ackID %0d (%0d sent)",
+                         link, parameter0, window_ackid[link], outstanding(link)));
+        else if (tx_in_packet[link] && outstanding(link) == 1)
+          fail($sformatf("link %0d: packet-accepted(%0d) before the packet's end-of-packet was sent", link, parameter0));
+        else begin
+          accept_front(link, 1);
+          timer_start[link] = cycle;
+        end
+      end
+      S0_RETRY: begin
+        retry_seen[link]++;
+        if (first_retry_cycle[link] < 0)
+          first_retry_cycle[link] = cycle;
+        if (trace)
+          $display("trace %0d: link %0d packet-retry(%0d)", cycle, link, parameter0);
+        if (restart_due[link] || request_due[link] || awaiting[link])
+          ;
+        else if (outstanding(link) == 0 || ahead != 0)
+          fail($sformatf("link %0d: packet-retry(%0d) out of order, the oldest unanswered packet is ackID %0d (%0d sent)",
+                         link, parameter0, window_ackid[link], outstanding(link)));
+        else begin
+          if (tx_in_packet[link])
+            stomp_due[link] = 1;
+          restart_due[link] = 1;
+          next_send[link] = 0;
+          timer_start[link] = cycle;
+        end
+      end
+      S0_NOT_ACCEPTED: begin
+        not_accepted_seen[link]++;
+        if (trace)
+          $display("trace %0d: link %0d packet-not-accepted(%0d, cause %0d)", cycle, link, parameter0, parameter1);
+        if (restart_due[link] || request_due[link] || awaiting[link])
+          ;
+        else begin
+          if (outstanding(link) == 0 || ahead != 0)
+            fail($sformatf("link %0d: packet-not-accepted(%0d) names no ackID in order, the oldest unanswered packet is %0d",
+                           link, parameter0, window_ackid[link]));
+          if (tx_in_packet[link])
+            stomp_due[link] = 1;
+          request_due[link] = 1;
+          timer_start[link] = cycle;
+        end
+      end
+      S0_RESPONSE: begin
+        if (trace)
+          $display("trace %0d: link %0d link-response(%0d)", cycle, link, parameter0);
+        if (awaiting[link]) begin
+          if (ahead > outstanding(link))
+            fail($sformatf("link %0d: link-response(%0d) outside the packets sent from ackID %0d", link, parameter0,
+                           window_ackid[link]));
+          else
+            accept_front(link, ahead);
+          awaiting[link] = 0;
+          next_send[link] = 0;
+          timer_start[link] = cycle;
+        end
+      end
+      S0_STATUS: ;
+      default: fail($sformatf("link %0d: reserved stype0 %b sent", link, stype0));
+    endcase
+  endfunction
+
+  // PACKETS FROM THE DESIGN
+  function automatic void end_rx_packet(input int link);
+    byte unsigned data[$];
+    int           verdict;
+    int           id;
+    logic [3:0]   mark;
+    logic [4:0]   ackid;
+    rx_in_packet[link] = 0;
+    verdict = unframe(rx_words[link], data);
+    if (verdict != 0) begin
+      fail($sformatf("link %0d: packet of %0d link words from the design ends with %s", link, rx_words[link].size(),
+                     verdict == 1 ? "a bad CRC" : "a bad length"));
+      return;
+    end
+    ackid = rx_words[link][0][31:27];
+    if (ackid != rx_expected[link]) begin
+      fail($sformatf("link %0d: packet from the design under ackID %0d, the partner expects %0d", link, ackid,
+                     rx_expected[link]));
+      return;
+    end
+    answers[link].push_back({S0_ACCEPTED, ackid, BUFFER_STATUS});
+    rx_expected[link] = rx_expected[link] + 5'd1;
+    whole_packets[link]++;
+    id = packet_name(data, mark);
+    if (mark != MARK_FABRIC || id >= fabric.size()) begin
+      fail($sformatf("link %0d: packet from the design names no fabric packet", link));
+      return;
+    end
+    if (data.size() != fabric[id].data.size())
+      fail($sformatf("link %0d: fabric packet %0d has %0d bytes on the link, %0d at fabric_in", link, id, data.size(),
+                     fabric[id].data.size()));
+    else
+      foreach (data[i])
+        if (i != 0 && i != 2 && i != 3 && data[i] != fabric[id].data[i]) begin
+          fail($sformatf("link %0d: fabric packet %0d differs at byte %0d", link, id, i));
+          break;
+        end
+    fabric[id].link = link;
+    fabric[id].link_arrivals++;
+  endfunction
+
+  function automatic void take_tx_word(input int link, input logic [31:0] word, input logic [3:0] k);
+    logic [2:0] stype1;
+    if (!is_symbol(word, k)) begin
+      if (k != 4'b0000)
+        fail($sformatf("link %0d: word %h with k %b is neither data nor a control symbol", link, word, k));
+      else if (!rx_in_packet[link])
+        fail($sformatf("link %0d: data word %h outside a packet", link, word));
+      else
+        rx_words[link].push_back(word);
+      return;
+    end
+    if (crc5(word[23:0]) != word[4:0]) begin
+      fail($sformatf("link %0d: control symbol %h with a bad CRC-5", link, word));
+      return;
+    end
+    stype1 = word[10:8];
+    if ((stype1 == S1_NOP || stype1 == S1_TRUNK) != (word[31:24] == DELIM_SC))
+      fail($sformatf("link %0d: control symbol %h with the wrong delimiter", link, word));
+    take_answer(link, word[23:21], word[20:16], word[15:11]);
+    case (stype1)
+      S1_SOP: begin
+        if (rx_in_packet[link])
+          end_rx_packet(link);
+        rx_in_packet[link] = 1;
+        rx_words[link].delete();
+      end
+      S1_EOP:
+        if (rx_in_packet[link])
+          end_rx_packet(link);
+        else
+          fail($sformatf("link %0d: end-of-packet outside a packet", link));
+      S1_STOMP, S1_RESTART:
+        rx_in_packet[link] = 0;
+      S1_LINK_REQUEST: begin
+        rx_in_packet[link] = 0;
+        link_requests[link]++;
+        answers[link].push_back({S0_RESPONSE, rx_expected[link], PORT_OK});
+        if (trace)
+          $display("trace %0d: link %0d link-request from the design", cycle, link);
+      end
+      S1_TRUNK: begin
+        if (rx_in_packet[link])
+          fail($sformatf("link %0d: trunk-restart symbol inside a packet", link));
+        if (word[7:5] == CMD_REQUEST || word[7:5] == CMD_REQUEST_AGAIN)
+          trunk_acks[link]++;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n)
+      for (int l = 0; l < 4; l++)
+        if (link_tx_valid[l] && link_tx_ready[l])
+          take_tx_word(l, link_tx_data[l], link_tx_k[l]);
+
+  // PARTNER TRANSMIT
+  // One word on two cycles in three, as the PCS delivers at line rate.
+  always @(negedge clk) begin
+    pace_phase = (pace_phase + 1) % 3;
+    for (int l = 0; l < 4; l++) begin
+      logic [12:0] stype0_part;
+      logic [31:0] word;
+      bit          symbol_sent;
+      bit          has_answer;
+      bit          valid;
+
+      link_tx_ready[l] <= rst_n && !ready_hold[l] && (ready_always[l] || ((pace_phase + l) % 3) != 0);
+
+      // acknowledge timeout
+      if (partner_on[l] && (outstanding(l) > 0 || awaiting[l]) && !request_due[l] &&
+          cycle - timer_start[l] > PARTNER_TIMEOUT) begin
+        timeouts[l]++;
+        fail($sformatf("link %0d: no answer from the design for %0d cycles, oldest unanswered packet ackID %0d (%s), %0d sent",
+                       l, PARTNER_TIMEOUT, window_ackid[l], window[l].size() > 0 ? packet_text(window[l][0]) : "none",
+                       outstanding(l)));
+        if (tx_in_packet[l])
+          stomp_due[l] = 1;
+        request_due[l] = 1;
+        timer_start[l] = cycle;
+      end
+
+      valid = 0;
+      word = '0;
+      symbol_sent = 1;
+      if (rst_n && partner_on[l] && ((pace_phase + l + 1) % 3) != 0) begin
+        has_answer = answers[l].size() > 0;
+        stype0_part = has_answer ? answers[l][0] : {S0_STATUS, rx_expected[l], BUFFER_STATUS};
+        valid = 1;
+        if (trunk_acks[l] > 0 && !tx_in_packet[l]) begin
+          word = symbol_word(stype0_part[12:10], stype0_part[9:5], stype0_part[4:0], S1_TRUNK, CMD_ACKNOWLEDGE);
+          trunk_acks[l]--;
+        end else if (stomp_due[l]) begin
+          word = symbol_word(stype0_part[12:10], stype0_part[9:5], stype0_part[4:0], S1_STOMP, 3'b000);
+          stomp_due[l] = 0;
+          tx_in_packet[l] = 0;
+        end else if (restart_due[l]) begin
+          word = symbol_word(stype0_part[12:10], stype0_part[9:5], stype0_part[4:0], S1_RESTART, 3'b000);
+          restart_due[l] = 0;
+        end else if (request_due[l]) begin
+          word = symbol_word(stype0_part[12:10], stype0_part[9:5], stype0_part[4:0], S1_LINK_REQUEST, CMD_INPUT_STATUS);
+          request_due[l] = 0;
+          awaiting[l] = 1;
+          timer_start[l] = cycle;
+        end else if (tx_in_packet[l] && !has_answer && tx_position[l] < tx_words[l].size()) begin
+          word = tx_words[l][tx_position[l]];
+          tx_position[l]++;
+          symbol_sent = 0;
+        end else if (tx_in_packet[l] && !has_answer) begin
+          word = symbol_word(stype0_part[12:10], stype0_part[9:5], stype0_part[4:0], S1_EOP, 3'b000);
+          tx_in_packet[l] = 0;
+          far[tx_packet[l]].last_eop = cycle;
+        end else if (!tx_in_packet[l] && !awaiting[l] && next_send[l] < window[l].size() && next_send[l] < 31) begin
+          bench_packet packet;
+          packet = far[window[l][next_send[l]]];
+          frame(packet.data, window_ackid[l] + 5'(next_send[l]), packet.corrupt, tx_words[l]);
+          packet.corrupt = 0;
+          if (next_send[l] == 0)
+            timer_start[l] = cycle;
+          tx_packet[l] = packet.id;
+          tx_position[l] = 0;
+          tx_in_packet[l] = 1;
+          next_send[l]++;
+          word = symbol_word(stype0_part[12:10], stype0_part[9:5], stype0_part[4:0], S1_SOP, 3'b000);
+        end else if (has_answer) begin
+          word = symbol_word(stype0_part[12:10], stype0_part[9:5], stype0_part[4:0], S1_NOP, 3'b000);
+        end else
+          valid = 0;
+        if (valid && symbol_sent && has_answer)
+          void'(answers[l].pop_front());
+      end
+      link_rx_valid[l] <= valid;
+      link_rx_data[l]  <= valid ? word : 32'h0;
+      link_rx_k[l]     <= (valid && symbol_sent) ? 4'b1000 : 4'b0000;
+    end
+  end
+
+  // FABRIC INPUT
+  int  fabric_queue[$];
+  int  fabric_word = 0;
+  bit  fabric_took = 0;
+
+  always @(posedge clk)
+    fabric_took = fabric_in_valid && fabric_in_ready;
+
+  always @(negedge clk) begin
+    int words;
+    if (fabric_took && fabric_queue.size() > 0) begin
+      fabric_took = 0;
+      fabric_word++;
+      if (fabric_word == (fabric[fabric_queue[0]].data.size() + 15) / 16) begin
+        void'(fabric_queue.pop_front());
+        fabric_word = 0;
+      end
+    end
+    if (fabric_queue.size() > 0) begin
+      logic [127:0] value;
+      bench_packet  packet;
+      packet = fabric[fabric_queue[0]];
+      words = (packet.data.size() + 15) / 16;
+      value = '0;
+      for (int b = 0; b < 16; b++)
+        if (16 * fabric_word + b < packet.data.size())
+          value[127 - 8 * b -: 8] = packet.data[16 * fabric_word + b];
+      fabric_in_valid <= 1'b1;
+      fabric_in_sop   <= (fabric_word == 0);
+      fabric_in_eop   <= (fabric_word == words - 1);
+      fabric_in_empty <= (fabric_word == words - 1) ? 4'(16 * words - packet.data.size()) : 4'h0;
+      fabric_in_data  <= value;
+    end else begin
+      fabric_in_valid <= 1'b0;
+      fabric_in_sop   <= 1'b0;
+      fabric_in_eop   <= 1'b0;
+      fabric_in_empty <= 4'h0;
+      fabric_in_data  <= '0;
+    end
+  end
+
+  // FABRIC OUTPUT
+  // Every packet is matched to the far packet it came from, with ackID and tag cleared, and each
+  // flow must leave in sequence order.
+  byte unsigned out_bytes[$];
+  int           out_order[$];
+  int           last_out_sequence [128];
+
+  initial
+    foreach (last_out_sequence[f])
+      last_out_sequence[f] = -1;
+
+  function automatic void take_out_packet();
+    int         id;
+    logic [3:0] mark;
+    bit         same;
+    id = packet_name(out_bytes, mark);
+    if (mark != MARK_FAR || id < 0 || id >= far.size()) begin
+      fail($sformatf("fabric_out: packet of %0d bytes names no far packet", out_bytes.size()));
+      return;
+    end
+    same = out_bytes.size() == far[id].data.size();
+    foreach (out_bytes[i])
+      if (same && i != 2 && i != 3 && out_bytes[i] != far[id].data[i])
+        same = 0;
+    if (!same)
+      fail($sformatf("fabric_out: %s differs from the packet sent", packet_text(id)));
+    if (out_bytes[0] != 8'h00 || out_bytes[2] != 8'h00 || out_bytes[3] != 8'h00)
+      fail($sformatf("fabric_out: %s leaves with ackID or tag bytes %02h %02h %02h", packet_text(id), out_bytes[0],
+                     out_bytes[2], out_bytes[3]));
+    if (far[id].out_cycle >= 0)
+      fail($sformatf("fabric_out: %s left twice", packet_text(id)));
+    if (far[id].flow < 128 && far[id].sequence_number <= last_out_sequence[far[id].flow])
+      fail($sformatf("fabric_out: %s left after sequence %0d of its flow", packet_text(id),
+                     last_out_sequence[far[id].flow]));
+    else
+      last_out_sequence[far[id].flow] = far[id].sequence_number;
+    far[id].out_cycle = cycle;
+    out_order.push_back(id);
+    if (trace)
+      $display("trace %0d: fabric_out %s", cycle, packet_text(id));
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n && fabric_out_valid) begin
+      int count;
+      if (fabric_out_sop && out_bytes.size() != 0) begin
+        fail("fabric_out: sop inside a packet");
+        out_bytes.delete();
+      end
+      count = fabric_out_eop ? 16 - int'(fabric_out_empty) : 16;
+      for (int b = 0; b < count; b++)
+        out_bytes.push_back(fabric_out_data[127 - 8 * b -: 8]);
+      if (fabric_out_eop) begin
+        take_out_packet();
+        out_bytes.delete();
+      end
+    end
+
+  // BRING-UP
+  // Reset, link start and the trunk restart, which the partner acknowledges.
+  task automatic bring_up(input logic [3:0] mask, input int ack_timeout, input int gap_timeout);
+    logic [31:0] data;
+    longint      deadline;
+    repeat (150) @(negedge clk);
+    rst_n     <= 1'b1;
+    axi_rst_n <= 1'b1;
+    repeat (30) @(negedge clk);
+    expect_reg(REG_FLOWS, FLOWS, "FLOWS of this build");
+    reg_write(REG_ACK_TIMEOUT, ack_timeout);
+    reg_write(REG_GAP_TIMEOUT, gap_timeout);
+    for (int l = 0; l < 4; l++)
+      partner_on[l] = mask[l];
+    reg_write(REG_LINK_ENABLE, {28'h0, mask});
+    deadline = cycle + 5000;
+    do reg_read(REG_RESTART_STATUS, data);
+    while (data[0] && cycle < deadline);
+    if (data[0])
+      fail("bring-up: trunk restart did not end");
+    for (int l = 0; l < 4; l++)
+      if (mask[l]) begin
+        deadline = cycle + 2000;
+        do reg_read(REG_LINK_STATUS + 12'(4 * l), data);
+        while (!data[24] && cycle < deadline);
+        if (!data[24])
+          fail($sformatf("bring-up: link %0d did not come up", l));
+      end
+    wait_cycles(20);
+  endtask
+
+  function automatic bit windows_empty();
+    for (int l = 0; l < 4; l++)
+      if (window[l].size() > 0 || tx_in_packet[l])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_windows(input int limit, input string what);
+    longint deadline;
+    deadline = cycle + limit;
+    while (!windows_empty() && cycle < deadline)
+      @(negedge clk);
+    if (!windows_empty())
+      for (int l = 0; l < 4; l++)
+        if (window[l].size() > 0)
+          fail($sformatf("%s: link %0d still holds %0d unaccepted packets after %0d cycles, oldest ackID %0d (%s)",
+                         what, l, window[l].size(), limit, window_ackid[l], packet_text(window[l][0])));
+  endtask
+
+  task automatic wait_windows_link(input int link, input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    while ((window[link].size() > 0 || tx_in_packet[link]) && cycle < deadline)
+      @(negedge clk);
+    if (window[link].size() > 0)
+      fail($sformatf("link %0d: %0d packets not accepted within %0d cycles", link, window[link].size(), limit));
+  endtask
+
+  task automatic wait_out(input int ids[$], input int limit);
+    longint deadline;
+    bit     all;
+    deadline = cycle + limit;
+    do begin
+      @(negedge clk);
+      all = 1;
+      foreach (ids[i])
+        if (far[ids[i]].out_cycle < 0)
+          all = 0;
+    end while (!all && cycle < deadline);
+  endtask
+
+  function automatic void expect_out(input int ids[$], input string what);
+    int missing;
+    missing = 0;
+    foreach (ids[i])
+      if (far[ids[i]].out_cycle < 0) begin
+        if (missing < 6)
+          fail($sformatf("%s: %s never left fabric_out", what, packet_text(ids[i])));
+        missing++;
+      end
+    check(missing == 0, $sformatf("%s: %0d of %0d packets left fabric_out", what, ids.size() - missing, ids.size()));
+  endfunction
+
+  task automatic expect_answer_counts(input int link, input string what);
+    expect_reg(REG_RX_PACKETS + 12'(16 * link), accepted_seen[link],
+               $sformatf("%s: RX_PACKETS %0d against packet-accepted sent", what, link));
+    expect_reg(REG_RETRIES + 12'(16 * link), retry_seen[link],
+               $sformatf("%s: RETRIES %0d against packet-retry sent", what, link));
+    expect_reg(REG_RX_ERRORS + 12'(16 * link), not_accepted_seen[link],
+               $sformatf("%s: RX_ERRORS %0d against packet-not-accepted sent", what, link));
+  endtask
+
+  // CASE refused_not_lost
+  // Link 0 fills the reorder buffer with flows whose sequences 0 to 2 were lost, until the design
+  // refuses a packet for room. Flow A then has sequence 2 waiting on link 1 and sequence 1 behind
+  // the refused packet on link 0, and only its sequence 0 is lost. A steady flow in sequence on
+  // link 2 keeps clearing the gap timer while the buffer fills, so that the gap window starts
+  // once the refusal holds.
+  localparam int GAP_REFUSED = 3000;
+  localparam int FLOW_A      = 29;
+  localparam int FLOW_STEADY = 30;
+
+  task automatic case_refused_not_lost();
+    int          filling_ids[$];
+    int          steady_ids[$];
+    int          all_ids[$];
+    bench_packet a1, a2, packet;
+    int          next_flow;
+    longint      last_steady;
+    longint      refused_at;
+
+    bring_up(4'b0111, 400, GAP_REFUSED);
+
+    // fill until the first refusal
+    next_flow = 1;
+    last_steady = cycle;
+    while (retry_seen[0] == 0 && cycle < 20000) begin
+      if (window[0].size() - next_send[0] < 1 && next_flow < FLOW_A) begin
+        packet = far_packet(next_flow, 3, 276);
+        queue_far(0, packet);
+        filling_ids.push_back(packet.id);
+        next_flow++;
+      end
+      if (cycle - last_steady >= 300) begin
+        packet = far_packet(FLOW_STEADY, steady_ids.size(), 16);
+        queue_far(2, packet);
+        steady_ids.push_back(packet.id);
+        last_steady = cycle;
+      end
+      @(negedge clk);
+    end
+    refused_at = first_retry_cycle[0];
+    check(retry_seen[0] > 0, $sformatf("link 0 refused for room after %0d packets of 276 bytes", filling_ids.size()));
+
+    // A2 on link 1, then A1 behind the refused packet on link 0
+    a2 = far_packet(FLOW_A, 2, 64);
+    queue_far(1, a2);
+    wait_windows_link(1, 500);
+    a1 = far_packet(FLOW_A, 1, 64);
+    queue_far(0, a1);
+    $display("refused at cycle %0d after %0d packets, A2 accepted on link 1, A1 queued at cycle %0d", refused_at,
+             filling_ids.size(), cycle);
+
+    // everything accepted, then the buffer drains
+    wait_windows(GAP_REFUSED + 30000, "refused_not_lost");
+    all_ids = filling_ids;
+    all_ids.push_back(a1.id);
+    all_ids.push_back(a2.id);
+    foreach (steady_ids[i]) all_ids.push_back(steady_ids[i]);
+    wait_out(all_ids, 2000);
+    $display("A1 out at cycle %0d, A2 out at cycle %0d, %0d retries on link 0", a1.out_cycle, a2.out_cycle,
+             retry_seen[0]);
+
+    check(a1.out_cycle >= 0, "A1, refused for room, left fabric_out");
+    check(a1.out_cycle >= 0 && a2.out_cycle >= 0 && a1.out_cycle < a2.out_cycle, "A1 left fabric_out ahead of A2");
+    expect_out(all_ids, "packets accepted by the design");
+    expect_reg(REG_LATE_DROPS, 0, "no late drop");
+    expect_reg(REG_GAP_RELEASES, filling_ids.size() + 1,
+               $sformatf("GAP_RELEASES, one for each of the %0d filling flows and one for A", filling_ids.size()));
+  endtask
+
+  // CASE answer_backlog
+  // Link 1's transmitter is held for 80 cycles while the partner sends it small packets and
+  // fabric_in gives it packets of its own. The rounds end with packet-accepted only, with a
+  // packet-not-accepted, and with a packet-retry for the descriptor limit.
+  localparam int FLOW_ROUNDS  = 5;
+  localparam int FLOW_WAITING = 6;
+
+  task automatic hold_round(input int link, input int hold_cycles, input int fabric_packets);
+    bench_packet packet;
+    ready_hold[link] = 1;
+    for (int i = 0; i < fabric_packets; i++) begin
+      packet = fabric_packet(link, 64);
+      fabric_queue.push_back(packet.id);
+    end
+    wait_cycles(hold_cycles);
+    ready_hold[link] = 0;
+  endtask
+
+  task automatic case_answer_backlog();
+    int          round_ids[$];
+    int          waiting_ids[$];
+    bench_packet packet;
+    int          next_sequence;
+    int          lengths[7] = '{8, 12, 16, 8, 12, 16, 8};
+    int          before_timeouts;
+
+    bring_up(4'b0011, 32'h4000, 32'hFFFFF);
+
+    // round 1: seven good packets
+    next_sequence = 0;
+    for (int i = 0; i < 7; i++) begin
+      packet = far_packet(FLOW_ROUNDS, next_sequence++, lengths[i]);
+      queue_far(1, packet);
+      round_ids.push_back(packet.id);
+    end
+    before_timeouts = timeouts[1];
+    hold_round(1, 80, 3);
+    wait_windows_link(1, 2 * PARTNER_TIMEOUT);
+    check(timeouts[1] == before_timeouts, "round 1: every packet-accepted left without a partner timeout");
+
+    // round 2: five good packets, one with a bad CRC, two more
+    for (int i = 0; i < 8; i++) begin
+      packet = far_packet(FLOW_ROUNDS, next_sequence++, 8);
+      packet.corrupt = (i == 5);
+      queue_far(1, packet);
+      round_ids.push_back(packet.id);
+    end
+    before_timeouts = timeouts[1];
+    hold_round(1, 80, 2);
+    wait_windows_link(1, 3 * PARTNER_TIMEOUT);
+    check(timeouts[1] == before_timeouts, "round 2: packet-accepted and packet-not-accepted left without a partner timeout");
+    check(not_accepted_seen[1] == 1, $sformatf("round 2: %0d packet-not-accepted sent for one bad CRC", not_accepted_seen[1]));
+    wait_out(round_ids, 500);
+    expect_out(round_ids, "rounds 1 and 2");
+
+    // round 3: a flow without sequence 0 fills link 1 up to its descriptor limit
+    for (int s = 1; s <= 47; s++) begin
+      packet = far_packet(FLOW_WAITING, s, 8);
+      queue_far(1, packet);
+      waiting_ids.push_back(packet.id);
+    end
+    wait_windows_link(1, 2000);
+    check(retry_seen[1] == 0, "round 3: 47 waiting packets taken without packet-retry");
+    for (int s = 48; s <= 54; s++) begin
+      packet = far_packet(FLOW_WAITING, s, 8);
+      queue_far(1, packet);
+      waiting_ids.push_back(packet.id);
+    end
+    before_timeouts = timeouts[1];
+    hold_round(1, 80, 2);
+    wait_cycles(2 * PARTNER_TIMEOUT);
+    check(timeouts[1] == before_timeouts, "round 3: packet-accepted and packet-retry left without a partner timeout");
+    check(retry_seen[1] > 0, "round 3: packet-retry sent at the descriptor limit");
+
+    // sequence 0 on link 0 lets the flow drain, and link 1 is taken again
+    packet = far_packet(FLOW_WAITING, 0, 8);
+    queue_far(0, packet);
+    waiting_ids.push_front(packet.id);
+    wait_windows(3000, "round 3");
+    wait_out(waiting_ids, 1000);
+    expect_out(waiting_ids, "round 3");
+    wait_cycles(50);
+    for (int i = 0; i < fabric.size(); i++)
+      check(fabric[i].link_arrivals > 0, $sformatf("fabric packet %0d of %0d reached the partner on link %0d", i,
+                                                  fabric.size(), fabric[i].link));
+    $display("link 1 answers: %0d packet-accepted, %0d packet-retry, %0d packet-not-accepted, %0d partner timeouts",
+             accepted_seen[1], retry_seen[1], not_accepted_seen[1], timeouts[1]);
+    expect_answer_counts(1, "end");
+    expect_answer_counts(0, "end");
+    expect_reg(REG_GAP_RELEASES, 0, "no gap release");
+    expect_reg(REG_LATE_DROPS, 0, "no late drop");
+  endtask
+
+  // CASE short_ack_timeout
+  // One packet on link 0 at each ACK_TIMEOUT, with the PCS taking a word every cycle.
+  task automatic case_short_ack_timeout();
+    int          settings[4] = '{22, 2, 1, 0};
+    bench_packet packet;
+    logic [31:0] data;
+    longint      start, deadline;
+    int          requests;
+    bit          done;
+
+    ready_always[0] = 1;
+    bring_up(4'b0001, 32'h800, 32'hFFFFF);
+    foreach (settings[i]) begin
+      reg_write(REG_ACK_TIMEOUT, settings[i]);
+      packet = fabric_packet(0, i == 0 ? 276 : 8);
+      requests = link_requests[0];
+      start = cycle;
+      fabric_queue.push_back(packet.id);
+      deadline = cycle + 2000;
+      done = 0;
+      while (!done && cycle < deadline) begin
+        wait_cycles(10);
+        reg_read(REG_LINK_STATUS, data);
+        done = packet.link_arrivals > 0 && data[4:0] == data[12:8] && !data[28] && data[24];
+      end
+      $display("ACK_TIMEOUT %0d: %0d-byte packet, %0d whole arrivals, %0d link-requests, LINK_STATUS %h after %0d cycles",
+               settings[i], packet.data.size(), packet.link_arrivals, link_requests[0] - requests, data, cycle - start);
+      check(done, $sformatf("ACK_TIMEOUT %0d: the %0d-byte packet accepted within 2000 cycles and nothing outstanding",
+                            settings[i], packet.data.size()));
+    end
+    expect_reg(REG_TX_LOST, 0, "no packet lost");
+  endtask
+
+  // CASE untracked_flow
+  // Flow 113 is above FLOWS, so both its packets wait for the gap timer.
+  localparam int GAP_UNTRACKED = 3000;
+  localparam int FLOW_HIGH     = 113;
+
+  task automatic case_untracked_flow();
+    bench_packet first, second;
+    int          ids[$];
+
+    bring_up(4'b0010, 32'h800, GAP_UNTRACKED);
+    first = far_packet(FLOW_HIGH, 0, 64);
+    second = far_packet(FLOW_HIGH, 1, 64);
+    queue_far(1, first);
+    queue_far(1, second);
+    ids.push_back(first.id);
+    ids.push_back(second.id);
+    wait_windows_link(1, 500);
+    wait_out(ids, 3 * GAP_UNTRACKED);
+    $display("sequence 0 sent by cycle %0d, out at %0d; sequence 1 out at %0d", first.last_eop, first.out_cycle,
+             second.out_cycle);
+    check(first.out_cycle < 0 || first.out_cycle - first.last_eop >= GAP_UNTRACKED - 100,
+          $sformatf("flow %0d sequence 0 not released before the gap timer (left %0d cycles after its end-of-packet, GAP_TIMEOUT %0d)",
+                    FLOW_HIGH, first.out_cycle - first.last_eop, GAP_UNTRACKED));
+    expect_out(ids, "flow 113");
+    expect_reg(REG_GAP_RELEASES, 2, "both packets of flow 113 counted in GAP_RELEASES");
+    expect_reg(REG_LATE_DROPS, 0, "no late drop");
+  endtask
+
+  // WATCHDOG
+  always @(posedge clk)
+    if (cycle > WATCHDOG) begin
+      fail($sformatf("watchdog: %0d cycles", WATCHDOG));
+      $display("BENCH FAIL case %s: %0d errors", case_name, errors);
+      $fatal(1, "case %s: %s", case_name, first_error);
+    end
+
+  // SEQUENCE
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    trace = $test$plusargs("trace");
+    case (case_name)
+      "refused_not_lost":  case_refused_not_lost();
+      "answer_backlog":    case_answer_backlog();
+      "short_ack_timeout": case_short_ack_timeout();
+      "untracked_flow":    case_untracked_flow();
+      default:             fail($sformatf("unknown case %s", case_name));
+    endcase
+    wait_cycles(20);
+    if (errors == 0) begin
+      $display("case %s ended at cycle %0d", case_name, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL case %s: %0d errors", case_name, errors);
+      $fatal(1, "case %s: %s", case_name, first_error);
+    end
+  end
+
+endmodule
