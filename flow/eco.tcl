@@ -178,7 +178,9 @@ foreach inst [$block getInsts] {
   set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
   set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
-  set name [string map {. _} [$inst getName]]_leaf
+  # Brackets stay out of the new names, since the sign-off extraction writes them as escaped
+  # underscores that its own SPEF reader refuses.
+  set name [string map {. _ [ _ ] _} [$inst getName]]_leaf
   insert_buffer -net [$net getName] -buffer_cell $leaf_buffer -location $location \
     -buffer_name $name -net_name ${name}_net
   utl::report "[$inst getName]: [llength $loads] flops behind a leaf buffer"
