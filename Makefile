@@ -238,17 +238,17 @@ include eco/eco1.mk
 include lp/lp.mk
 
 # RELEASE 1.4
-include eco/eco2.mk
+include release14/release14.mk
 
 # SIGN-OFF
 # Everything from the checkout to the GDS of all four releases, then the sign-off command and
 # the project's own checks on each layout. Release 1.1 is the flow's own layout, release 1.2 the
-# ECO on it (eco/eco1.mk), release 1.3 the flow's layout of the patched copy (lp/lp.mk), and
-# release 1.4 the ECO on release 1.3 (eco/eco2.mk). Each part runs whatever the others gave, and any failure fails the
-# target. A whole run writes its own folders (WHOLE_OUT for the sign-off command, WHOLE_OWN for
-# the project's checks and the command's console log), empties them first, and reads a verdict
-# only from them. The command passes only on its SIGNOFF PASS line, since a partial run also
-# exits 0.
+# ECO on it (eco/eco1.mk), and releases 1.3 and 1.4 the flow's layouts of patched copies
+# (lp/lp.mk, release14/release14.mk). Each part runs whatever the others gave, and any failure
+# fails the target. A whole run writes its own folders (WHOLE_OUT for the sign-off command,
+# WHOLE_OWN for the project's checks and the command's console log), empties them first, and
+# reads a verdict only from them. The command passes only on its SIGNOFF PASS line, since a
+# partial run also exits 0.
 SIGNOFF_FLAGS ?=
 WHOLE_OUT = $(BUILD)/signoff/whole
 WHOLE_OWN = $(BUILD)/signoff/whole_own
@@ -258,13 +258,12 @@ WHOLE_FINAL = $(FINAL)
 WHOLE_SCAN_LOG = $(LAYOUT)/scan_stitch.log
 
 .PHONY: signoff signoff-release whole-run
-signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).v lp-final eco2-final
+signoff: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(ECO1_FINAL)/$(DESIGN).gds $(ECO1_FINAL)/$(DESIGN).v lp-final release14-final
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-release || status=1; \
 	  $(MAKE) --no-print-directory eco1-signoff || status=1; \
 	  $(MAKE) --no-print-directory lp-signoff || status=1; \
-	  $(MAKE) --no-print-directory eco2-final-proof || status=1; \
-	  $(MAKE) --no-print-directory eco2-signoff || status=1; \
+	  $(MAKE) --no-print-directory release14-signoff || status=1; \
 	  if [ $$status -eq 0 ]; then echo "signoff: PASS, all four releases"; else echo "signoff: FAIL"; fi; \
 	  exit $$status
 

@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
-# The steps run in five lanes side by side: the checks of each release's sources, and for
-# releases 1.1 and 1.3 the flow with what reads its netlist. Each step records PASS or FAIL in
+# The steps run in lanes side by side: the checks of each release's sources, and for releases
+# 1.1, 1.3 and 1.4 the flow with what reads its netlist. Each step records PASS or FAIL in
 # $(CI_DIR)/results with its time; the summary counts them, and ci fails when any step failed or
 # left no result. A lane's steps run in order, and a step's log is printed only when it fails.
 # The patched copies of releases 1.2, 1.3 and 1.4 are made once before the lanes start, because steps
@@ -8,19 +8,20 @@
 # description.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 5
-CI_LANES := sources sources-eco1 sources-lp sources-eco2 layout layout-lp
+CI_LANES := sources sources-eco1 sources-lp sources-release14 layout layout-lp layout-release14
 CI_LANE_sources := signoff-function
 CI_LANE_sources-eco1 := signoff-function-eco1
 CI_LANE_sources-lp := lp-bench lp-power-up-reset signoff-function-lp
-CI_LANE_sources-eco2 := eco2-cases eco2-cases-release13 signoff-function-eco2
+CI_LANE_sources-release14 := release14-cases release14-cases-before release14-cases-release13 signoff-function-release14
 CI_LANE_layout := flow equivalence signoff-early scan-shift reset-xcheck link-restart
 CI_LANE_layout-lp := lp-flow lp-equivalence lp-equivalence-release12 lp-signoff-early
+CI_LANE_layout-release14 := release14-flow release14-equivalence release14-signoff-early
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results
-	@$(MAKE) --no-print-directory eco1-sources lp-sources eco2-sources > $(CI_DIR)/sources.log 2>&1 || \
+	@$(MAKE) --no-print-directory eco1-sources lp-sources release14-sources release14-before-sources > $(CI_DIR)/sources.log 2>&1 || \
 	  { cat $(CI_DIR)/sources.log; echo "FAIL patched sources" | tee -a $(CI_DIR)/results; exit 1; }
 	@run_lane() { \
 	  for step in "$$@"; do \
@@ -109,15 +110,29 @@ ci-step-lp-signoff-early: lp-synth
 	signoff run signoff/$(LP).toml --early $(LP_LAYOUT)/scan_stitch.def --out $(BUILD)/signoff/ci-early-lp
 
 # RELEASE 1.4
-# The directed cases of the change on the 1.4 RTL, and on release 1.3's RTL where the cases of
-# each fixed defect must fail, then the sign-off checks of the 1.4 sources with its bench, the
-# extra benches and mutants. The ECO itself needs release 1.3's routed layout, which CI does not
-# build, so its netlist proof runs in make signoff only.
-ci-step-eco2-cases: eco2-sources
-	$(MAKE) --no-print-directory eco2-cases
+# The directed cases on the 1.4 RTL, each mend's case on the sources without the mends (where it
+# must fail), the cases of the change of function on release 1.3's RTL (where the cases of each
+# fixed defect must fail), the sign-off checks of the 1.4 sources with its bench, the extra
+# benches and mutants, and the flow through global placement and stitching on the 1.4 copy with
+# its netlist proof and the early sign-off run.
+ci-step-release14-cases: release14-sources
+	$(MAKE) --no-print-directory release14-cases
 
-ci-step-eco2-cases-release13: lp-sources
-	$(MAKE) --no-print-directory eco2-cases-release13
+ci-step-release14-cases-before: release14-before-sources
+	$(MAKE) --no-print-directory release14-cases-before
 
-ci-step-signoff-function-eco2: eco2-sources
-	signoff run signoff/$(ECO2).toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function-eco2
+ci-step-release14-cases-release13: lp-sources
+	$(MAKE) --no-print-directory release14-cases-release13
+
+ci-step-signoff-function-release14: release14-sources
+	signoff run signoff/$(R14).toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function-release14
+
+ci-step-release14-flow: release14-synth
+	$(R14_MAKE) ci-flow
+
+ci-step-release14-equivalence: release14-synth
+	$(R14_MAKE) ci-step-equivalence
+
+ci-step-release14-signoff-early: release14-synth
+	$(R14_MAKE) $(R14_LAYOUT)/scan_stitch.odb
+	signoff run signoff/$(R14).toml --early $(R14_LAYOUT)/scan_stitch.def --out $(BUILD)/signoff/ci-early-release14

@@ -18,7 +18,11 @@ Release 1.4's specification change (early acceptance, the link pick, request aga
 fabric's framing) was reviewed by a reviewer who got the requirements, the specification with
 the change, the plan and the change request, and no RTL or bench (V1 to V8). The specification
 was corrected before the RTL was final. V9 was found by a bench case of the change and V10 by
-the link model.
+the link model. The mends of nine faults of the 1.4 RTL (gap timer, admission, write port,
+answers, acknowledge timer) changed rules of the specification and plan, and a reviewer who got
+the requirements, the plan, the specification and the change as a diff, and no RTL or bench,
+worked cases through them after the RTL was written (M1 to M10). M2 was mended in the RTL before
+the layout, and the wording findings in the documents; M1 and M3 stay open.
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -464,3 +468,84 @@ buffer manager cycle by cycle), both run by ``make model``.
        of that packet, and is otherwise a reset partner's answer. Without the guard the range of
        answers taken as normal was one ackID wider than in release 1.3.
      - ``link_reseq.m`` (copies ``early`` and ``early_faults``); ``early_accept_tb``
+
+   * - M1
+     - The gap timer can still skip a packet that was not lost when it waits at the partner behind
+       a packet of another flow that is refused for room: a:19 really lost, link 3 holds a:20 then
+       b:5, link 0's head b:6 is no candidate (b:5 in flops), so no head of the refusing link
+       qualifies; a:20 and g:11 tie at d = 1 and g:11 is forced, and g:10 behind the refused packet
+       arrives late and is dropped.
+     - high
+     - Open. The tags and the refusing-link rule protect the refused packet's flow and the packets
+       behind it whenever the refusing link has a candidate or no head; forcing heads that are
+       proved to precede the refused packet needs the stamping order across flows, which the tags
+       do not carry. Listed in the README.
+     - none yet; ``release_link_tb`` (``refused_not_lost``) covers the case of the fault report
+   * - M2
+     - A pause on ``fabric_in`` inside an open packet held the deferred link-request until the
+       packet's end-of-packet, so a lost packet-not-accepted could keep the recovery waiting beyond
+       the gap timeout, and the far end forced the next packet and later dropped the resent one as
+       late.
+     - high
+     - The deferral holds only while the open packet's words keep coming; a packet that waits for
+       store words is stomped and the link-request leaves (*Link behaviour*, acknowledge timeout).
+     - ``release_link_tb`` (``fabric_pause_timeout``)
+   * - M3
+     - Three links in step carrying one-word-ended short packets of flows that wait, and a fourth
+       link whose packet is next in its flow: the write port serves the three older lines in ready
+       order first, and the next-in-flow packet's first fabric word comes 9 or 10 cycles after its
+       last link word. Release 1.4 without the mends allowed the same order.
+     - high
+     - Open. The bench's latency run (four links ending together) stays at 7 cycles, because a line
+       that fills on all four links refuses the next packets and lets the ending line go first.
+       Absolute priority for a last line that is next in its flow needs a third line register; not
+       built.
+     - ``+test=latency`` (the case of review F7 only)
+   * - M4
+     - The added sentence on link-responses in an expiry cycle read as if any link-response were
+       acted on then, which would let a stale answer cut a resent packet.
+     - medium
+     - Wording: a link-response is acted on only while one is awaited; the first one ends the wait,
+       also in an expiry cycle, and the answers to repeated link-requests are ignored.
+     - ``release_link_tb`` (``short_ack_timeout``)
+   * - M5
+     - The return of discarded blocks at two cycles a block had no place in the free list's port
+       budget beside the egress frees.
+     - medium
+     - Wording: up to one block every two cycles, behind the egress reader's frees, which go first;
+       the walker leaves two push entries to the reader.
+     - ``reorder_path_tb`` (``output_gap``, ``discard_blocks``)
+   * - M6
+     - Could a queued discard descriptor with a corrupted tag block a candidate and stall the gap
+       timer?
+     - low
+     - No change: a discard descriptor blocks no candidate; the specification now says so.
+     - ``reorder_path_tb`` (``discard_blocks``)
+   * - M7
+     - The admission text gave 229 blocks for 25 packets, left spare undefined, and said both at
+       its start and at its second word.
+     - low
+     - Wording: 225 of the 229 blocks, spare defined, the decision at the second word.
+     - ``reorder_path_tb`` (``pool_room``, ``close_admission``)
+   * - M8
+     - The write-port refusal terms (held, newer line, a line filling on all four links) are not
+       defined cycle by cycle, and the port A figures assume packets ended by the next start-of-
+       packet.
+     - low
+     - Left as written; the plan names 20-byte packets as the case of the figures.
+     - ``reorder_path_tb`` (``overrun``)
+   * - M9
+     - The plan's replay term for the gap timeout counted 256 link words where the store holds 256
+       fabric words.
+     - low
+     - Plan corrected to 1,024 link words, about 1,540 cycles; the reset values still leave about
+       12,600 cycles.
+     - none (arithmetic)
+   * - M10
+     - A head of a flow index at or above ``FLOWS`` had no stated safety or expected-sequence
+       update when forced, and the timer's clear condition could be read as holding in the spacing
+       cycles between forces.
+     - low
+     - Wording: such a head is a safe candidate and writes no expected sequence; the clear needs no
+       candidate or a refusing link without a head.
+     - ``release_link_tb`` (``untracked_flow``)

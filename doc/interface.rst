@@ -334,7 +334,7 @@ input-retry-stopped or input-error-stopped.
      - packet-not-accepted(expected, 5), input-error-stopped
    * - data word or end-of-packet outside a packet, packet longer than 70 link words
      - packet-not-accepted(expected, 5), input-error-stopped
-   * - no room at the packet's start (see admission)
+   * - no room at the packet's start (see admission), judged at its second word
      - packet-retry(ackID), packet discarded, input-retry-stopped
    * - stomp
      - packet in progress discarded, no answer
@@ -378,11 +378,20 @@ retry, disable or restart that follows.
   or the restart-from-retry is sent, packet-retry and packet-not-accepted are ignored and not
   counted.
   A link-response is acted on only while one is awaited, after the link-request has been sent.
+  While one is awaited, each expiry of the timer sends link-request again, and the first
+  link-response that arrives ends the wait, also in a cycle in which the timer expires. The
+  link-responses to the repeated link-requests then find none awaited and are ignored.
   packet-accepted is acted on in every state.
 * Acknowledge timeout: a timer runs while packets are outstanding or a link-response is awaited.
   It starts when a packet's start-of-packet or a link-request leaves and starts again at every
   acceptance, retry or link-response. When it has counted ``ACK_TIMEOUT`` cycles,
-  link-request/input-status leaves in the next cycle.
+  link-request/input-status leaves in the next cycle. A count completed while a packet is being
+  sent waits for that packet's end-of-packet as long as the packet's words keep coming. The
+  link-request then leaves two cycles after it, and no packet starts in between, so a short
+  timeout never cuts a packet that is flowing. An acceptance, retry or link-response that arrives
+  before that end-of-packet starts the count again. A packet that waits for store words (a pause
+  on ``fabric_in``) is ended with stomp and the link-request leaves, so a pause never holds the
+  recovery.
 * Link start: after a core reset and whenever the link's ``LINK_ENABLE`` bit goes from 0 to 1,
   the transmitter sends link-request/input-status and sends no packet until the link-response
   arrives. It takes that ackID as its next ackID and renumbers any held packets from there.
@@ -465,9 +474,25 @@ Reorder buffer and release
 The reorder buffer has 256 blocks of two 128-bit lines. Nine blocks are reserved to each link
 and 220 are shared. A packet is admitted at its start, before any data is kept, when a maximum
 packet (9 blocks) fits without taking another link's reserve and the link holds fewer than 53
-descriptors, the packet in progress included. Otherwise the receiver answers packet-retry. A
-packet in progress counts as nine blocks from its admission until it ends, so that links admitting
-packets on the same free count can never run the free list dry in mid-packet.
+descriptors, the packet in progress included. The decision is taken at the packet's second word.
+Otherwise the receiver answers packet-retry. A packet is also answered packet-retry while its link's line assembler is full (*Where requests
+meet*, reorder write port). While nothing is released, one link alone is admitted 25 maximum
+packets (225 of the 229 blocks left to it), and three links together, the fourth idle, 27.
+
+Room for each link's next packet is set aside before the packet starts, in turn over the links,
+while it fits beside the blocks that every link holds and has promised (at least its reserve)
+and the room already set aside. A link keeps that room until its next packet starts, and the
+other links cannot use it meanwhile, so a link that stops sending can hold up to nine blocks
+from the others. A packet in progress counts as nine blocks from its admission until its end is
+written, so that links admitting packets in the same cycles can never run the free list dry in
+mid-packet. A link that holds only its spare (the free block that it keeps ready for its next
+line) and the blocks of a discard on their way back admits its next packet on its own reserve.
+The blocks of a discarded packet go back to the free list from its end, at up to one block
+every two cycles behind the egress reader's frees, which go first, without waiting for its
+link's queue. A second discard
+on a link whose first one is still waiting to be returned is queued as a descriptor instead, and
+its blocks return when it reaches the head. A discard descriptor blocks no candidate of the gap
+timer (below).
 
 A finished packet becomes a descriptor in its link's queue: first block, flow, sequence and
 length in halfwords. The first four descriptors of each queue are held in flops. In every cycle
@@ -491,21 +516,35 @@ so a gap timer resolves it:
   and no head is eligible, one candidate head is forced at a time, with at least three cycles
   between forces. Its flow's expected sequence becomes its sequence plus one, and
   ``GAP_RELEASES`` counts it.
-* The timer clears on a normal release of an eligible head, and in a cycle with no head present.
-  A forced release does not clear it: every predecessor that has been missing for the whole
-  window is taken as lost, because the timeout exceeds the acknowledge timeout plus a
-  link-request exchange and a replay.
+* The timer clears on a normal release of an eligible head, in a cycle with no head present, and
+  in a cycle in which it has expired and no head is a candidate or a link that refused for room
+  has no head (below). A forced release does
+  not clear it: every predecessor that has been missing for the whole window, and that no link
+  is refusing for room, is taken as lost, because the timeout exceeds the acknowledge timeout
+  plus a maximum packet, a link-request exchange and a replay.
 * A candidate is a head that is not late and whose flow has no descriptor with an earlier
   sequence among the sixteen held in flops (earlier: the head's sequence minus the descriptor's,
-  modulo 512, is 1 to 255, whether the descriptor is late or not). For each flow the design also
-  keeps the number of its descriptors in the descriptor table and a lower bound on their
-  sequences. A candidate is safe when that number is 0 or the bound is not earlier than its
-  sequence. Safe candidates are forced first, the one with the smallest d first, ties to the
-  lower link; when none is safe the same order applies to the others, so the trunk cannot stall.
+  modulo 512, is 1 to 255, whether the descriptor is late or not) and no earlier sequence in the
+  refused tag of another link. For each flow the design also keeps the number of its
+  descriptors in the descriptor table and a lower bound on their sequences. A candidate is safe
+  when that number is 0 or the bound is not earlier than its sequence. Candidates on a link that
+  has answered packet-retry for room since the timer last cleared are forced first, then safe
+  candidates, then the others, the one with the smallest d first within each group, ties to the
+  lower link. While such a link has no head, nothing is forced and the timer clears, because the
+  refused packet and those behind it on that link were stamped after the link's queue.
+* Each link keeps the trunk tag of the last packet that it answered with packet-retry for room,
+  from that answer until the packet's good descriptor is queued. A partner that still holds the
+  packet sends it again within every window. When the timer has expired and no head is a
+  candidate, the timer clears, and a refused tag whose link has not refused it again since the
+  previous such clear is dropped, because its packet has been lost (a far-end link disable). A
+  packet that is being refused for room is therefore not taken as lost, and the tag of a lost one
+  holds its flow for at most two more windows. A link refused for room holds a descriptor or a
+  packet in progress, because an empty link always has its reserve, so the trunk cannot stall.
 
 The bound is kept as a lower bound only (it is not raised when a descriptor leaves the table), so
 a candidate may be taken as unsafe when it is not. A flow index at or above ``FLOWS`` is not sent
-by a conforming partner; such a packet is never eligible and leaves only by the gap timer.
+by a conforming partner; such a packet is never eligible and leaves only by the gap timer. It is
+a safe candidate and writes no expected sequence when it is forced.
 
 Expected sequences are 0 after reset. A released packet leaves ``fabric_out`` whole, one word a
 cycle while ``fabric_out_ready`` is high, with the trunk tag and the ackID bits cleared.
@@ -559,8 +598,8 @@ either order or together.
      - GAP_TIMEOUT
      - RW
      - 0x4000
-     - bits 19:0, core cycles. It must exceed ACK_TIMEOUT plus a link-request exchange and a
-       replay.
+     - bits 19:0, core cycles. It must exceed ACK_TIMEOUT plus a maximum packet, a
+       link-request exchange and a replay.
    * - 0x014
      - LINK_BIAS
      - RW
@@ -725,7 +764,7 @@ roles end on the same event. While an end is restarting:
 * ``fabric_out`` completes every packet that the release loop has already picked, started on
   ``fabric_out`` or not, and then stays idle, because the reorder buffer takes nothing in. The
   restart ends only after the last of these has left.
-* The gap timer is held at 0.
+* The gap timer is held at 0, and no refused tag is kept.
 
 Starting a restart
 ~~~~~~~~~~~~~~~~~~
@@ -978,10 +1017,15 @@ Where requests meet
    * - Resource
      - Outcome
    * - Reorder write port, four line assemblers
-     - One line is written per cycle. A line that ends a packet goes ahead of mid-packet lines,
-       and within one flow the lower sequence goes first. Among the rest the order is free, and
-       each assembler holds two lines, so no received word is lost. It shows only in the
-       receive latency.
+     - One line is written per cycle. While no line has waited two cycles, a line that ends a
+       packet goes ahead of mid-packet lines, and within one flow the lower sequence goes
+       first. Otherwise, and while the second line of some link holds the end of a packet of at
+       most one word, lines are written in the order in which they became ready. Each assembler
+       holds two lines. A packet is answered with packet-retry when both lines of its link are
+       held and the newer one has two words or its end, or when a line has just filled on all
+       four links, so no word of an admitted packet is lost. The order shows in the receive
+       latency, and the refusals show as packet-retry when the links bring more than one line a
+       cycle.
    * - Free list, allocations and frees
      - Both complete in the cycle they meet. Which block a packet gets is free and not seen at
        the ports. A block freed in a cycle counts for admission from the next cycle on.

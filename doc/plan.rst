@@ -142,8 +142,8 @@ Demand on each memory port:
      - 0.5 writes + 0.33 reads a cycle
      - 0.5 writes + 0.5 reads
    * - reorder bank port A (line writes)
-     - 0.67
-     - 1.0
+     - 0.67 (0.76 with 20-byte packets)
+     - 1.0 (up to 1.14 offered with 20-byte packets, the excess answered with packet-retry)
    * - reorder bank port B (line reads)
      - up to 1.0 (fabric rate)
      - 1.0
@@ -228,8 +228,11 @@ multiplexers. The flow index field is 7 bits at every setting.
   bound of 380 left out the stamped packets waiting in the far store, so we limit both counts.
 - Reserve. Nine blocks (one 276-byte packet) are reserved to each link and the other 220 are
   shared. The oldest packet's link queue is empty, so its reserve is free for it.
-- Gap timeout. It must exceed the acknowledge timeout plus a link-request exchange and a replay of
-  up to 256 words at line rate (about 400 cycles). The reset values are 2,048 and 16,384 cycles.
+- Gap timeout. It must exceed the acknowledge timeout plus the rest of a maximum packet that is
+  being sent when that timeout expires (72 link words, about 110 cycles at line rate), a
+  link-request exchange and a replay of the link's store, up to 256 fabric words or 1,024 link
+  words (about 1,540 cycles at line rate). The reset values are 2,048 and 16,384 cycles, which
+  leave about 12,600 cycles to spare.
 - Retransmit store. 4 KB a link holds 256 fabric words, fourteen maximum packets or 31 small ones.
 - Core. The macros take 1.357 mm2. With about 0.68 mm2 of cells after scan, 53% utilization gives
   a core of about 3.84 mm2, roughly 2,235 by 1,720 um at 1.3:1. The first placement fixes the

@@ -7,7 +7,7 @@ if [ $# -lt 1 ] || [ $# -gt 2 ]; then
   echo "  CASE names tests/formal/CASE.edits and the run that takes it: mutant_103, control_103," >&2
   echo "  reads_16, sent_16, mutant_16, control_16, mutant_16_r13 (release 1.3 line numbers)," >&2
   echo "  and the bounded runs mutant_16_bmc and sent_16_bmc" >&2
-  echo "  SOURCES selects the RTL folder (release 1.3 unless given, build/srio_trunk_eco2/src/rtl for 1.4)" >&2
+  echo "  SOURCES selects the RTL folder (release 1.3 unless given, build/srio_trunk_release14/src/rtl for 1.4)" >&2
   exit 2
 fi
 case_name=$1

@@ -414,6 +414,13 @@ module release_link_tb;
   int          trunk_acks [4]   = '{0, 0, 0, 0};
   int          link_requests [4] = '{0, 0, 0, 0};
   int          whole_packets [4] = '{0, 0, 0, 0};
+  int          lose_answer [4]   = '{-1, -1, -1, -1};   // fabric packet whose answer the line loses
+  bit          rx_stopped [4]    = '{0, 0, 0, 0};       // input-error-stopped
+  longint      lost_sop_cycle    = -1;
+  longint      sop_seen [4][$];
+  longint      stomp_seen [4][$];
+  longint      request_seen [4][$];
+  longint      accepted_at [int];                    // fabric packet to the cycle of its acceptance
 
   // transmit side, for the partner's own packets
   int          window [4][$];                 // far packets not yet accepted, oldest first
@@ -554,6 +561,17 @@ module release_link_tb;
                      rx_expected[link]));
       return;
     end
+    // The partner finds an error in this packet and its packet-not-accepted is lost on the way, so
+    // no answer goes out and the receiver waits in input-error-stopped for a link-request.
+    if (lose_answer[link] >= 0 && packet_name(data, mark) == lose_answer[link] && mark == MARK_FABRIC) begin
+      lose_answer[link] = -1;
+      rx_stopped[link] = 1;
+      lost_sop_cycle = sop_seen[link].size() > 0 ? sop_seen[link][$] : -1;
+      if (trace)
+        $display("trace %0d: link %0d answer to fabric packet %0d lost, input-error-stopped", cycle, link,
+                 packet_name(data, mark));
+      return;
+    end
     answers[link].push_back({S0_ACCEPTED, ackid, BUFFER_STATUS});
     rx_expected[link] = rx_expected[link] + 5'd1;
     whole_packets[link]++;
@@ -573,6 +591,7 @@ module release_link_tb;
         end
     fabric[id].link = link;
     fabric[id].link_arrivals++;
+    accepted_at[id] = cycle;
   endfunction
 
   function automatic void take_tx_word(input int link, input logic [31:0] word, input logic [3:0] k);
@@ -580,6 +599,8 @@ module release_link_tb;
     if (!is_symbol(word, k)) begin
       if (k != 4'b0000)
         fail($sformatf("link %0d: word %h with k %b is neither data nor a control symbol", link, word, k));
+      else if (rx_stopped[link])
+        ;
       else if (!rx_in_packet[link])
         fail($sformatf("link %0d: data word %h outside a packet", link, word));
       else
@@ -596,20 +617,30 @@ module release_link_tb;
     take_answer(link, word[23:21], word[20:16], word[15:11]);
     case (stype1)
       S1_SOP: begin
-        if (rx_in_packet[link])
-          end_rx_packet(link);
-        rx_in_packet[link] = 1;
-        rx_words[link].delete();
+        sop_seen[link].push_back(cycle);
+        if (!rx_stopped[link]) begin
+          if (rx_in_packet[link])
+            end_rx_packet(link);
+          rx_in_packet[link] = 1;
+          rx_words[link].delete();
+        end
       end
       S1_EOP:
-        if (rx_in_packet[link])
+        if (rx_stopped[link])
+          ;
+        else if (rx_in_packet[link])
           end_rx_packet(link);
         else
           fail($sformatf("link %0d: end-of-packet outside a packet", link));
-      S1_STOMP, S1_RESTART:
+      S1_STOMP, S1_RESTART: begin
         rx_in_packet[link] = 0;
+        if (stype1 == S1_STOMP)
+          stomp_seen[link].push_back(cycle);
+      end
       S1_LINK_REQUEST: begin
         rx_in_packet[link] = 0;
+        rx_stopped[link] = 0;
+        request_seen[link].push_back(cycle);
         link_requests[link]++;
         answers[link].push_back({S0_RESPONSE, rx_expected[link], PORT_OK});
         if (trace)
@@ -716,12 +747,17 @@ module release_link_tb;
   int  fabric_queue[$];
   int  fabric_word = 0;
   bit  fabric_took = 0;
+  int  pause_packet = -1;      // fabric_in stops before word pause_word of this packet
+  int  pause_word = 0;
+  int  pause_cycles = 0;
+  longint pause_end = -1;
 
   always @(posedge clk)
     fabric_took = fabric_in_valid && fabric_in_ready;
 
   always @(negedge clk) begin
     int words;
+    bit paused;
     if (fabric_took && fabric_queue.size() > 0) begin
       fabric_took = 0;
       fabric_word++;
@@ -730,7 +766,13 @@ module release_link_tb;
         fabric_word = 0;
       end
     end
-    if (fabric_queue.size() > 0) begin
+    paused = 0;
+    if (fabric_queue.size() > 0 && fabric_queue[0] == pause_packet && fabric_word == pause_word) begin
+      if (pause_end < 0)
+        pause_end = cycle + pause_cycles;
+      paused = cycle < pause_end;
+    end
+    if (fabric_queue.size() > 0 && !paused) begin
       logic [127:0] value;
       bench_packet  packet;
       packet = fabric[fabric_queue[0]];
@@ -1127,6 +1169,85 @@ module release_link_tb;
     expect_reg(REG_LATE_DROPS, 0, "no late drop");
   endtask
 
+  // CASE fabric_pause_timeout
+  // Link 0 sends a short packet P whose answer the line loses, then a long packet Q, and fabric_in
+  // stops in the middle of Q for far longer than ACK_TIMEOUT. The link-request must not wait for
+  // the pause: Q is ended with stomp, P is sent again and accepted, and Q follows after the pause.
+  localparam int PAUSE_ACK_TIMEOUT = 200;
+  localparam int PAUSE_CYCLES      = 3000;
+  localparam int PAUSE_WORD        = 6;
+  localparam int REQUEST_MARGIN    = 50;
+
+  task automatic case_fabric_pause_timeout();
+    bench_packet first, second;
+    logic [31:0] data;
+    longint      deadline;
+    longint      request_at, second_sop, stomp_at;
+    int          requests_before;
+    int          stomps_before;
+    bit          idle;
+
+    bring_up(4'b0001, PAUSE_ACK_TIMEOUT, 32'hFFFFF);
+    first = fabric_packet(0, 32);
+    second = fabric_packet(0, 276);
+    lose_answer[0] = first.id;
+    pause_packet = second.id;
+    pause_word = PAUSE_WORD;
+    pause_cycles = PAUSE_CYCLES;
+    requests_before = request_seen[0].size();
+    stomps_before = stomp_seen[0].size();
+    fabric_queue.push_back(first.id);
+    fabric_queue.push_back(second.id);
+
+    // first link-request after the lost answer
+    deadline = cycle + PAUSE_CYCLES + 2000;
+    while (request_seen[0].size() == requests_before && cycle < deadline)
+      @(negedge clk);
+    check(lost_sop_cycle >= 0, "P reached the partner whole on its first try");
+    check(request_seen[0].size() > requests_before, "link-request sent on link 0 after P's lost answer");
+    if (lost_sop_cycle < 0 || request_seen[0].size() == requests_before)
+      return;
+    request_at = request_seen[0][requests_before];
+    second_sop = -1;
+    for (int i = 0; i < sop_seen[0].size(); i++)
+      if (second_sop < 0 && sop_seen[0][i] > lost_sop_cycle)
+        second_sop = sop_seen[0][i];
+    stomp_at = -1;
+    for (int i = stomps_before; i < stomp_seen[0].size(); i++)
+      if (stomp_at < 0 && stomp_seen[0][i] > second_sop && stomp_seen[0][i] < request_at)
+        stomp_at = stomp_seen[0][i];
+    $display("P start-of-packet at cycle %0d, Q start-of-packet at %0d, fabric_in paused until %0d, stomp at %0d, link-request at %0d",
+             lost_sop_cycle, second_sop, pause_end, stomp_at, request_at);
+    check(request_at - lost_sop_cycle <= PAUSE_ACK_TIMEOUT + REQUEST_MARGIN,
+          $sformatf("link-request %0d cycles after P's start-of-packet, limit ACK_TIMEOUT %0d plus %0d while fabric_in pauses in Q",
+                    request_at - lost_sop_cycle, PAUSE_ACK_TIMEOUT, REQUEST_MARGIN));
+    check(second_sop >= 0 && second_sop < request_at, "Q started on link 0 before the link-request");
+    check(stomp_at >= 0, "Q, waiting for store words, ended with stomp ahead of the link-request");
+
+    // P again, then Q whole after the pause
+    deadline = cycle + PAUSE_CYCLES + 3000;
+    while ((first.link_arrivals == 0 || second.link_arrivals == 0) && cycle < deadline)
+      @(negedge clk);
+    $display("P accepted at cycle %0d, Q accepted at %0d, %0d link-requests and %0d stomps on link 0 since P started",
+             accepted_at.exists(first.id) ? accepted_at[first.id] : -1,
+             accepted_at.exists(second.id) ? accepted_at[second.id] : -1,
+             request_seen[0].size() - requests_before, stomp_seen[0].size() - stomps_before);
+    check(first.link_arrivals == 1 && accepted_at[first.id] < pause_end,
+          $sformatf("P sent again and accepted before fabric_in resumed at cycle %0d", pause_end));
+    check(second.link_arrivals == 1, "Q sent whole and accepted once after the pause");
+
+    // nothing outstanding, nothing lost
+    deadline = cycle + 1000;
+    do begin
+      wait_cycles(10);
+      reg_read(REG_LINK_STATUS, data);
+      idle = data[4:0] == data[12:8] && !data[28] && data[24];
+    end while (!idle && cycle < deadline);
+    check(idle, $sformatf("LINK_STATUS 0 reads %h: link up, nothing outstanding, no link-response awaited", data));
+    expect_reg(REG_TX_PACKETS, 2, "TX_PACKETS 0 counts P and Q");
+    expect_reg(REG_TX_LOST, 0, "no packet lost");
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (cycle > WATCHDOG) begin
@@ -1144,6 +1265,7 @@ module release_link_tb;
       "answer_backlog":    case_answer_backlog();
       "short_ack_timeout": case_short_ack_timeout();
       "untracked_flow":    case_untracked_flow();
+      "fabric_pause_timeout": case_fabric_pause_timeout();
       default:             fail($sformatf("unknown case %s", case_name));
     endcase
     wait_cycles(20);

@@ -333,14 +333,14 @@ about four hours when this record was written, so its result is not known.
 |---|---|
 | `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1 and 1.3, equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 and 1.3 RTL, each with its failing run, in six lanes side by side (14 minutes in a clean clone of commit d7d96bf, 18 steps passed) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing and the ECO stage, and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
-| `make signoff` | from a clean checkout to the GDS of all four releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release`, `eco1-signoff`, `lp-signoff` and `eco2-signoff` run one release each; release 1.4's ECO netlist is also proved against its build). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
+| `make signoff` | from a clean checkout to the GDS of all four releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release`, `eco1-signoff`, `lp-signoff` and `release14-signoff` run one release each). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
 | `make lp-final`, `make lp-signoff`, `make lp-views`, `make lp-picture` | release 1.3: the patched copy built from synthesis to GDS in `build/srio_trunk_lp`, its whole run, its hand-off views named `srio_trunk_lp*`, and `runs/layout_lp.png` |
 | `make lp-bench-check`, `make lp-equivalence-release12` | release 1.3's bench and run list against 1.2's, and its RTL proved against 1.2's (`-bad` targets show each failing on a broken copy) |
 | `make power-split`, `make idle-power`, `make sram-access-probe`, `make power-up-reset` | the power of a whole run's layout by unit and cause, idle power on a final layout, SRAM access counts of the workload, and the reset from random starts (`runs/power.rst`) |
 | `make eco1-picture` | `runs/layout_eco1.png`, the ECO placement against the release's |
 | `make eco1-final` | release 1.2: the patch on a copy of the sources, its synthesis, the cone difference and its proof, and the ECO on the routed database of release 1.1, in `build/srio_trunk_eco1` |
-| `make eco2-size`, `make eco2-diff`, `make eco2-final`, `make eco2-final-proof` | release 1.4: `eco/eco2.patch` on release 1.3's sources, its synthesis like release 1.3's and its size by unit against 1.3, the cut difference against release 1.3's final netlist and its proof, the ECO on the routed database of release 1.3, and the proof of that layout's netlist against the 1.4 build, in `build/srio_trunk_eco2` (`runs/eco2.rst`, `tools/README.rst`); `make eco2-diff-substitute` tries substitutions at the changed nets |
-| `make eco2-cases`, `make eco2-cases-release13`, `make eco2-signoff`, `make eco2-views`, `make eco2-picture` | release 1.4: the directed cases on its RTL and on release 1.3's (where the cases of fixed defects must fail), its whole run, its hand-off views named `srio_trunk_eco2*`, and `runs/layout_eco2.png` |
+| `make release14-final`, `make release14-signoff`, `make release14-views`, `make release14-picture` | release 1.4: the patched copy (`eco/eco2.patch` and `release14/release14.patch` on release 1.3's sources) built from synthesis to GDS in `build/srio_trunk_release14`, its whole run, its hand-off views named `srio_trunk_release14*`, and `runs/layout_release14.png` |
+| `make release14-cases`, `make release14-cases-before`, `make release14-cases-release13` | release 1.4's 23 directed cases on its RTL, each mend's case on the 1.4 sources without the mends (where it must fail), and the cases of the change of function on release 1.3's RTL (where the cases of fixed defects must fail) |
 | `make views` | the hand-off views of the three releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*` and `srio_trunk_lp*`, in `build/srio_trunk_eco1/views` and `build/srio_trunk_lp/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
 | `make own-checks` | the project's own checks on the final layout (clock trunks, skew, insertion delay, SRAM capture skew, utilization, aging derates) |
 | `make scan-shift`, `make reset-xcheck`, `make link-restart-test` | the scan shift simulation, the four-state reset check and the link restart unit test (`-bad` targets show each failing on a broken input) |
@@ -361,7 +361,8 @@ OpenROAD and KLayout (picture, GDS merge); Verilator; Debian's `rumur` for `make
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL of release 1.1, one module per file (frozen) |
-| `eco/` | releases 1.2 and 1.4: the RTL and bench patches, the cone and cut differences and the ECO layout stages |
+| `eco/` | release 1.2: the RTL and bench patch, the cone difference and the ECO layout stages; release 1.4: its change of function (`eco2.patch`), and the ECO scripts that the new layout of 1.4 no longer needs (`eco2.mk`, run at commit 0ada225) |
+| `release14/` | release 1.4: the mends of the 1.4 RTL (`release14.patch`) and its make include |
 | `lp/` | release 1.3: the RTL patch on release 1.2's sources and its make include |
 | `tb/` | the top-level testbench, the link partner model and the reference model |
 | `tests/cases/` | benches and inputs of the project's own checks |
