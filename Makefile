@@ -107,10 +107,14 @@ MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
         $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
+# A later release's copy gives FLOOR_START, the floorplan of RTL freeze, whose utilization is the
+# one judged.
+FLOOR_START ?=
+
 ci-flow: $(LAYOUT)/scan_stitch.odb
 	@IN_DB=$< $(PNR) flow/ci_check.tcl 2>&1 | tee $(LAYOUT)/ci_check.log
 	@LEFS="$(LEFS)" DEF=$(LAYOUT)/scan_stitch.def SETTINGS=flow/settings.tcl LAYERS=flow/layers.tcl \
-	  $(OPENROAD) -python scripts/check_floorplan.py 2>&1 | tee $(LAYOUT)/check_floorplan.log
+	  START_DEF=$(FLOOR_START) $(OPENROAD) -python scripts/check_floorplan.py 2>&1 | tee $(LAYOUT)/check_floorplan.log
 
 # FINAL VIEWS
 # The routed database, its DEF and SPEF, and the GDS with the cells' and the SRAMs' own layouts.

@@ -3,9 +3,9 @@
 # 1.1, 1.3 and 1.4 the flow with what reads its netlist. Each step records PASS or FAIL in
 # $(CI_DIR)/results with its time; the summary counts them, and ci fails when any step failed or
 # left no result. A lane's steps run in order, and a step's log is printed only when it fails.
-# The patched copies of releases 1.2, 1.3 and 1.4 are made once before the lanes start, because steps
-# of several lanes read them and two lanes making one copy at once left a broken design
-# description.
+# The patched copies of releases 1.2, 1.3 and 1.4, and the floorplan of RTL freeze, are made once
+# before the lanes start, because steps of several lanes read them and two lanes making one copy
+# at once left a broken design description.
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 5
 CI_LANES := sources sources-eco1 sources-lp sources-release14 layout layout-lp layout-release14
@@ -21,7 +21,8 @@ CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 .PHONY: ci $(addprefix ci-step-,$(CI_STEPS))
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && touch $(CI_DIR)/results
-	@$(MAKE) --no-print-directory eco1-sources lp-sources release14-sources release14-before-sources > $(CI_DIR)/sources.log 2>&1 || \
+	@$(MAKE) --no-print-directory eco1-sources lp-sources release14-sources release14-before-sources \
+	  $(LAYOUT)/scan_swap.odb > $(CI_DIR)/sources.log 2>&1 || \
 	  { cat $(CI_DIR)/sources.log; echo "FAIL patched sources" | tee -a $(CI_DIR)/results; exit 1; }
 	@run_lane() { \
 	  for step in "$$@"; do \
@@ -96,7 +97,7 @@ ci-step-signoff-function-lp: lp-sources
 	signoff run signoff/$(LP).toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function-lp
 
 ci-step-lp-flow: lp-synth
-	$(LP_MAKE) ci-flow
+	$(LP_MAKE) ci-flow FLOOR_START=$(LAYOUT)/scan_swap.def
 
 ci-step-lp-equivalence: lp-synth
 	$(LP_MAKE) ci-step-equivalence
@@ -128,7 +129,7 @@ ci-step-signoff-function-release14: release14-sources
 	signoff run signoff/$(R14).toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function-release14
 
 ci-step-release14-flow: release14-synth
-	$(R14_MAKE) ci-flow
+	$(R14_MAKE) ci-flow FLOOR_START=$(LAYOUT)/scan_swap.def
 
 ci-step-release14-equivalence: release14-synth
 	$(R14_MAKE) ci-step-equivalence

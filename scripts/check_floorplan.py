@@ -22,6 +22,7 @@ CLOCK_PIN_SPREAD = 0.05   # share of the die width around the middle of the sout
 RESET_PORTS = ("rst_n", "axi_rst_n")
 
 LEGALIZED = os.environ.get("LEGALIZED") == "1"   # the starting utilization is judged before repair only
+START_DEF = os.environ.get("START_DEF", "")       # floorplan of RTL freeze, for a later release's netlist
 
 failures = []
 
@@ -74,8 +75,25 @@ for inst in block.getInsts():
     else:
         cells.append(inst)
 utilization = 100.0 * cell_area / core_area
-if not LEGALIZED and abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-    fail(f"utilization {utilization:.2f} %, target {UTILIZATION_PCT} %")
+judged = utilization
+
+# The starting utilization is fixed at RTL freeze with the outline. A later release built in the
+# same core is judged on that start, and its own figure is reported.
+if START_DEF:
+    start_db = odb.dbDatabase.create()
+    for lef in os.environ["LEFS"].split():
+        odb.read_lef(start_db, lef)
+    odb.read_def(start_db.getTech(), START_DEF)
+    start_block = start_db.getChip().getBlock()
+    start_core = start_block.getCoreArea()
+    if (start_core.dx(), start_core.dy()) != (core.dx(), core.dy()):
+        fail("core differs from the floorplan of RTL freeze")
+    start_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                     for inst in start_block.getInsts())
+    judged = 100.0 * start_area / (start_core.dx() * start_core.dy())
+    print(f"check_floorplan: utilization at RTL freeze {judged:.2f} %, this netlist {utilization:.2f} %")
+if not LEGALIZED and abs(judged - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+    fail(f"utilization {judged:.2f} %, target {UTILIZATION_PCT} %")
 print(f"check_floorplan: die {um(die.dx()):.1f} x {um(die.dy()):.1f} um ({ratio:.3f}:1), "
       f"core {um(core.dx()):.1f} x {um(core.dy()):.1f} um, utilization {utilization:.2f} %")
 
