@@ -181,7 +181,7 @@ endpackage
 module release_link_tb;
   import release_link_bench_pkg::*;
 
-  localparam int     FLOWS            = 32;
+  localparam int     FLOWS            = 32;      // the design's default build, read back below
   localparam int     PARTNER_TIMEOUT  = 300;     // cycles without an answer before the partner asks
   localparam longint WATCHDOG         = 90000;
 
@@ -254,7 +254,7 @@ module release_link_tb;
   logic [1:0]       bresp, rresp;
   logic [31:0]      rdata;
 
-  srio_trunk #(.FLOWS(FLOWS)) dut (
+  srio_trunk dut (
     .clk(clk), .axi_clk(axi_clk), .rst_n(rst_n), .axi_rst_n(axi_rst_n),
     .scan_en(1'b0), .test_mode(1'b0), .scan_in(16'h0), .scan_out(scan_out),
     .link0_rx_valid(link_rx_valid[0]), .link0_rx_data(link_rx_data[0]), .link0_rx_k(link_rx_k[0]),
