@@ -123,9 +123,31 @@ if {[info exists clock_leaf_window]} {
 
 # SRAM LEAVES ON EXTRACTED WIRES
 # The tree step balanced each 512-deep SRAM against its capture flops on estimated wires, and
-# routing moved them up to 0.17 ns apart. Where the read clock lies more than half a buffer step
+# routing moved them up to 0.18 ns apart. Where the read clock lies more than half a buffer step
 # from the middle of its flops, one buffer goes in front of the macro's clock pin (macro early)
-# or in front of the root of its capture branch (macro late).
+# or in front of the root of its capture branch (macro late). Gated capture flops (the reorder
+# banks') have no branch of their own, so a late macro's flops get one buffer on each leaf net
+# that clocks them, in front of those flops alone.
+proc delay_capture_leaves {cell name} {
+  global sram_clock_buffer dbu
+  set leaves [dict create]
+  foreach pin [capture_clock_pins $cell] {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  set index 0
+  dict for {net pins} $leaves {
+    set xs [lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1}]
+    set ys [lmap pin $pins {lindex [[sta::sta_to_db_pin $pin] getAvgXY] 2}]
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+    set buffer ${name}_capture_delay_eco_$index
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+    incr index
+  }
+  return $index
+}
+unset -nocomplain buffer
 foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
   set clock_pin [pin_named $cell [read_port $cell]_CLK]
   set arrivals [lsort -real [lmap pin [capture_clock_pins $cell] {clock_arrival $pin}]]
@@ -139,6 +161,8 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
   } elseif {$offset > $sram_clock_step / 2.0 && [$block findInst ${name}_capture_root] ne "NULL"} {
     set load [get_pins ${name}_capture_root/A]
     set buffer ${name}_capture_delay_eco
+  } elseif {$offset > $sram_clock_step / 2.0} {
+    set buffer "[delay_capture_leaves $cell $name] capture leaf buffers"
   }
   if {$load ne ""} {
     set pin_box [[sta::sta_to_db_pin $load] getBBox]
@@ -148,7 +172,8 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
       -buffer_name $buffer -net_name ${buffer}_net
   }
   utl::report [format "%s: clock %+.3f ns from the middle of its capture flops%s" [get_full_name $cell] \
-    $offset [expr {$load eq "" ? "" : ", $buffer added"}]]
+    $offset [expr {$load eq "" && ![info exists buffer] ? "" : ", $buffer added"}]]
+  unset -nocomplain buffer
 }
 # UNBUFFERED GATES
 # The tree builder leaves a clock gate without a buffer where its flops fit in one leaf. The gate
