@@ -79,10 +79,12 @@ R14_CASES_MEND := reorder_path_tb:overrun reorder_path_tb:output_gap reorder_pat
   release_link_tb:answer_backlog release_link_tb:short_ack_timeout release_link_tb:untracked_flow
 # A case from the review of the mends, which guards the mended acknowledge timer (review M2).
 R14_CASES_REVIEW := release_link_tb:fabric_pause_timeout
+# The answer queue of link 0 under the same rounds as link 1, for a survivor of the mutant check.
+R14_CASES_MUTANT := release_link_tb:answer_backlog_link0
 
 .PHONY: release14-cases release14-cases-before
 release14-cases: release14-sources
-	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_FUNCTION) $(R14_CASES_MEND) $(R14_CASES_REVIEW)" CASES_RTL="$(R14_RTL)" \
+	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_FUNCTION) $(R14_CASES_MEND) $(R14_CASES_REVIEW) $(R14_CASES_MUTANT)" CASES_RTL="$(R14_RTL)" \
 	  CASES_DIR=$(R14_DIR)/cases
 
 release14-cases-before: release14-before-sources

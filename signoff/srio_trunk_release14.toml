@@ -141,7 +141,7 @@ plusargs = ["+case=overrun +seed=1", "+case=output_gap +seed=1", "+case=pool_roo
 [[extra_bench]]
 top = "release_link_tb"
 files = ["tests/cases/release_link_tb.sv"]
-plusargs = ["+case=refused_not_lost +seed=1", "+case=answer_backlog +seed=1", "+case=short_ack_timeout +seed=1", "+case=untracked_flow +seed=1", "+case=fabric_pause_timeout +seed=1"]
+plusargs = ["+case=refused_not_lost +seed=1", "+case=answer_backlog +seed=1", "+case=short_ack_timeout +seed=1", "+case=untracked_flow +seed=1", "+case=fabric_pause_timeout +seed=1", "+case=answer_backlog_link0 +seed=1"]
 
 # POWER
 # Release 1.4 must not give back release 1.3's power recovery: at most 2% above its 46.6 mW on the

@@ -472,6 +472,11 @@ module release_link_tb;
                                       input logic [4:0] parameter1);
     int   ahead;
     ahead = int'(5'(parameter0 - window_ackid[link]));
+    if ((stype0 == S0_ACCEPTED || stype0 == S0_RETRY) && parameter1 != BUFFER_STATUS)
+      fail($sformatf("link %0d: answer %b with parameter1 %b, not the buffer status %b", link, stype0, parameter1,
+                     BUFFER_STATUS));
+    if (stype0 == S0_RESPONSE && parameter1 != PORT_OK)
+      fail($sformatf("link %0d: link-response with port status %b, not port OK", link, parameter1));
     case (stype0)
       S0_ACCEPTED: begin
         accepted_seen[link]++;
@@ -1015,8 +1020,8 @@ module release_link_tb;
                $sformatf("GAP_RELEASES, one for each of the %0d filling flows and one for A", filling_ids.size()));
   endtask
 
-  // CASE answer_backlog
-  // Link 1's transmitter is held for 80 cycles while the partner sends it small packets and
+  // CASES answer_backlog AND answer_backlog_link0
+  // Link 1's (or link 0's) transmitter is held for 80 cycles while the partner sends it small packets and
   // fabric_in gives it packets of its own. The rounds end with packet-accepted only, with a
   // packet-not-accepted, and with a packet-retry for the descriptor limit.
   localparam int FLOW_ROUNDS  = 5;
@@ -1033,7 +1038,7 @@ module release_link_tb;
     ready_hold[link] = 0;
   endtask
 
-  task automatic case_answer_backlog();
+  task automatic case_answer_backlog(input int link, input int other);
     int          round_ids[$];
     int          waiting_ids[$];
     bench_packet packet;
@@ -1047,51 +1052,51 @@ module release_link_tb;
     next_sequence = 0;
     for (int i = 0; i < 7; i++) begin
       packet = far_packet(FLOW_ROUNDS, next_sequence++, lengths[i]);
-      queue_far(1, packet);
+      queue_far(link, packet);
       round_ids.push_back(packet.id);
     end
-    before_timeouts = timeouts[1];
-    hold_round(1, 80, 3);
-    wait_windows_link(1, 2 * PARTNER_TIMEOUT);
-    check(timeouts[1] == before_timeouts, "round 1: every packet-accepted left without a partner timeout");
+    before_timeouts = timeouts[link];
+    hold_round(link, 80, 3);
+    wait_windows_link(link, 2 * PARTNER_TIMEOUT);
+    check(timeouts[link] == before_timeouts, "round 1: every packet-accepted left without a partner timeout");
 
     // round 2: five good packets, one with a bad CRC, two more
     for (int i = 0; i < 8; i++) begin
       packet = far_packet(FLOW_ROUNDS, next_sequence++, 8);
       packet.corrupt = (i == 5);
-      queue_far(1, packet);
+      queue_far(link, packet);
       round_ids.push_back(packet.id);
     end
-    before_timeouts = timeouts[1];
-    hold_round(1, 80, 2);
-    wait_windows_link(1, 3 * PARTNER_TIMEOUT);
-    check(timeouts[1] == before_timeouts, "round 2: packet-accepted and packet-not-accepted left without a partner timeout");
-    check(not_accepted_seen[1] == 1, $sformatf("round 2: %0d packet-not-accepted sent for one bad CRC", not_accepted_seen[1]));
+    before_timeouts = timeouts[link];
+    hold_round(link, 80, 2);
+    wait_windows_link(link, 3 * PARTNER_TIMEOUT);
+    check(timeouts[link] == before_timeouts, "round 2: packet-accepted and packet-not-accepted left without a partner timeout");
+    check(not_accepted_seen[link] == 1, $sformatf("round 2: %0d packet-not-accepted sent for one bad CRC", not_accepted_seen[link]));
     wait_out(round_ids, 500);
     expect_out(round_ids, "rounds 1 and 2");
 
-    // round 3: a flow without sequence 0 fills link 1 up to its descriptor limit
+    // round 3: a flow without sequence 0 fills the link up to its descriptor limit
     for (int s = 1; s <= 47; s++) begin
       packet = far_packet(FLOW_WAITING, s, 8);
-      queue_far(1, packet);
+      queue_far(link, packet);
       waiting_ids.push_back(packet.id);
     end
-    wait_windows_link(1, 2000);
-    check(retry_seen[1] == 0, "round 3: 47 waiting packets taken without packet-retry");
+    wait_windows_link(link, 2000);
+    check(retry_seen[link] == 0, "round 3: 47 waiting packets taken without packet-retry");
     for (int s = 48; s <= 54; s++) begin
       packet = far_packet(FLOW_WAITING, s, 8);
-      queue_far(1, packet);
+      queue_far(link, packet);
       waiting_ids.push_back(packet.id);
     end
-    before_timeouts = timeouts[1];
-    hold_round(1, 80, 2);
+    before_timeouts = timeouts[link];
+    hold_round(link, 80, 2);
     wait_cycles(2 * PARTNER_TIMEOUT);
-    check(timeouts[1] == before_timeouts, "round 3: packet-accepted and packet-retry left without a partner timeout");
-    check(retry_seen[1] > 0, "round 3: packet-retry sent at the descriptor limit");
+    check(timeouts[link] == before_timeouts, "round 3: packet-accepted and packet-retry left without a partner timeout");
+    check(retry_seen[link] > 0, "round 3: packet-retry sent at the descriptor limit");
 
-    // sequence 0 on link 0 lets the flow drain, and link 1 is taken again
+    // sequence 0 on the other link lets the flow drain, and the link is taken again
     packet = far_packet(FLOW_WAITING, 0, 8);
-    queue_far(0, packet);
+    queue_far(other, packet);
     waiting_ids.push_front(packet.id);
     wait_windows(3000, "round 3");
     wait_out(waiting_ids, 1000);
@@ -1100,10 +1105,10 @@ module release_link_tb;
     for (int i = 0; i < fabric.size(); i++)
       check(fabric[i].link_arrivals > 0, $sformatf("fabric packet %0d of %0d reached the partner on link %0d", i,
                                                   fabric.size(), fabric[i].link));
-    $display("link 1 answers: %0d packet-accepted, %0d packet-retry, %0d packet-not-accepted, %0d partner timeouts",
-             accepted_seen[1], retry_seen[1], not_accepted_seen[1], timeouts[1]);
-    expect_answer_counts(1, "end");
-    expect_answer_counts(0, "end");
+    $display("link %0d answers: %0d packet-accepted, %0d packet-retry, %0d packet-not-accepted, %0d partner timeouts",
+             link, accepted_seen[link], retry_seen[link], not_accepted_seen[link], timeouts[link]);
+    expect_answer_counts(link, "end");
+    expect_answer_counts(other, "end");
     expect_reg(REG_GAP_RELEASES, 0, "no gap release");
     expect_reg(REG_LATE_DROPS, 0, "no late drop");
   endtask
@@ -1262,7 +1267,8 @@ module release_link_tb;
     trace = $test$plusargs("trace");
     case (case_name)
       "refused_not_lost":  case_refused_not_lost();
-      "answer_backlog":    case_answer_backlog();
+      "answer_backlog":    case_answer_backlog(1, 0);
+      "answer_backlog_link0": case_answer_backlog(0, 1);
       "short_ack_timeout": case_short_ack_timeout();
       "untracked_flow":    case_untracked_flow();
       "fabric_pause_timeout": case_fabric_pause_timeout();

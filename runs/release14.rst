@@ -1,0 +1,158 @@
+Release 1.4: nine faults of the RTL and the new layout
+======================================================
+
+Release 1.4's RTL (release 1.3's sources with ``eco/eco2.patch``) showed nine faults at its
+ports: an accepted packet lost when a line assembler overran, a packet refused for room taken as
+lost by the gap timer, link answers lost when more than four were due, a gap inside a
+``fabric_out`` packet while discarded blocks returned, admission stopping at 184 blocks, a 54th
+descriptor admitted for packets that follow closely, the blocks of a discarded attempt held until
+its descriptor reached the head, a small ``ACK_TIMEOUT`` cutting every try of a packet, and a flow
+index at or above ``FLOWS`` released at once with sequence 0. The mends are one patch,
+``release14/release14.patch``, and 1.4 is laid out afresh from it (``release14/release14.mk``)
+instead of by an ECO on release 1.3's layout, whose size had missed its goals
+(``runs/eco2.rst``).
+
+Cases before the mends
+----------------------
+
+Each fault has a directed case, written from the specification (``reorder_path_tb``,
+``release_link_tb``). ``make release14-cases-before`` runs them on the 1.4 sources without the
+mends, where each must fail. All nine failed, each at the check its fault names (first error of
+each log):
+
+.. code-block:: text
+
+   overrun           cycle 3306: flow 10 sequence 7 (link 3) was answered with packet-accepted
+                     and has not left fabric_out after 3000 cycles, nor have 38 packets after it
+   output_gap        cycle 1175: fabric_out gap: valid low with ready high inside flow 2
+                     sequence 6 after 48 bytes
+   pool_room         cycle 2024: link 1 alone admitted 21 maximum packets before packet-retry,
+                     expected 25
+   close_admission   cycle 755: link 1 admitted 54 descriptors before packet-retry, expected 53
+   discard_blocks    cycle 8046: 5 maximum packets admitted after five bad-CRC attempts, 10
+                     without them
+   refused_not_lost  cycle 7714: A1, refused for room, left fabric_out (after A2)
+   answer_backlog    cycle 700: link 1: no answer from the design for 300 cycles, oldest
+                     unanswered packet ackID 4
+   short_ack_timeout cycle 2313: ACK_TIMEOUT 22: the 276-byte packet accepted within 2000
+                     cycles and nothing outstanding
+   untracked_flow    cycle 3351: flow 113 sequence 0 not released before the gap timer (left
+                     11 cycles after its end-of-packet)
+
+Mends and what they cost
+------------------------
+
+The first merged patch (the reorder path and the links and release loop mended side by side)
+passed 21 of the 22 cases but failed the sign-off bench check in two runs. ``+test=latency``
+took 10 cycles for the next-in-flow packet of four 276-byte packets ending together, because the
+write port served the oldest line first and the ending line waited behind three others. And
+``+test=registers`` failed while a floor of 128 cycles on ``ACK_TIMEOUT`` was tried for the small
+values, which the bench's register sweep holds to "0 to 2 act as 2". ``pool_room`` still gave
+25 for three links, since every other link was counted with one packet more. What followed:
+
+* Write port. Ending lines go first while no line has waited two cycles and no link's second
+  register holds the end of a packet of at most one word, and oldest first otherwise. A packet
+  is refused while its assembler's two lines are held and the newer one has two words or its
+  end, or when a line fills on all four links in the cycle. Latency run 7 cycles again; no
+  overrun in the probes or in a cycle model of 300 random and 100 adversarial full-rate seeds.
+  Under lockstep full-rate 20-byte traffic nearly every packet now takes one retry (1.14 lines
+  a cycle offered against one written).
+* Admission. Room for each link's next packet is a token of its cost set aside in turn over the
+  links, counted until the packet shows in the link's commitment (its start reaches the buffer
+  manager exactly two cycles after the admission, and one link starts at most one packet in four
+  cycles). 25 on one link, 27 on three.
+* Acknowledge timer. The small values keep acting as 2. The loop of link-requests at those
+  values came from an expiry in the cycle of the awaited link-response, which sent link-request
+  again; the response now ends the wait. A count completed in a flowing packet waits for its
+  end-of-packet; one completed while the packet waits for store words stomps it, after the
+  review of the mends (M2 in ``doc/design_review.rst``), with the case ``fabric_pause_timeout``,
+  which fails on the patch before M2 (link-request 3,080 cycles after P's start-of-packet,
+  limit 250) and passes after it.
+
+The final patch passes all 23 cases (``make release14-cases``) and the bench check (16 of 16,
+throughput 100%, latency 4 and 7 cycles). Synthesis at ``FLOWS = 32`` gives 63,160 logic cells
+and 13,234 registers, against 58,950 and 12,958 for 1.4 before the mends.
+
+Layout runs
+-----------
+
+Each run is ``make release14-final`` at eight threads; slack is the flow's final report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 10 10 8 18
+
+   * - Run
+     - RTL
+     - WNS (ns)
+     - Hold (ns)
+     - DRC
+     - Decided
+   * - 1.4 run 1
+     - 1.4 before the mends
+     - +0.045
+     - +0.043
+     - 0
+     - a full layout of 1.4 closes, so the mends go into a new layout
+   * - 1.4 run 2
+     - first merged patch
+     - +0.052
+     - +0.073
+     - 0
+     - its whole run failed on parasitics (below)
+   * - 1.4 run 3
+     - with the write-port and admission mends
+     - +0.079
+     - +0.088
+     - 0
+     - superseded by run 4
+   * - 1.4 run 4
+     - the committed patch (acknowledge timer after review M2)
+     - +0.044
+     - +0.098
+     - 0
+     - the layout of whole run 16
+
+Whole run 15, on layout run 2 in the project's build folder without ``--record``, ended with
+parasitics, every timing check, power and IR drop in errors: the sign-off extraction wrote
+``u_reseq_u_queues_g_link\_0\__u_count_gate_u_cell_leaf_net37081``, and its SPEF reader
+refused the escaped underscores. The net was a leaf buffer that the flow's ECO stage puts behind
+a clock gate left without one by the tree builder, named after the gate's instance with its
+brackets. The stage now maps brackets to underscores (commit 3742db6), and run 4's SPEF holds
+no such name. The same run's bench check failed on the two runs named above, and the rest that
+ran passed (design, size, structure, equivalence, antennas, crossings, placement, grid, frozen,
+RTL, LVS, macros, routing, DRC).
+
+Whole runs
+----------
+
+Whole run 16 was ``make release14-signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+db69d68 with an empty home folder, on layout run 4 as that clone built it (its figures equal the
+project build's). It ended in SIGNOFF FAIL with 28 items passed and one failed:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 2047 s
+           error run: the bench does not build: %Error-PINNOTFOUND: tests/cases/release_link_tb.sv:257:17:
+           Parameter not found: 'FLOWS'
+   PASS  goals        10 of 10 items passed
+   SIGNOFF FAIL srio_trunk_release14 (not signed off): 28 passed; failed: mutants
+
+Power was 47.484 mW against the goal of 47.5, setup +0.045 ns and hold +0.098 ns. Of the own
+checks, the SRAM capture skew failed: reorder bank 3 read its clock 0.175 ns after the middle of
+its capture flops (``check_macro_skew: FAIL 8 macros, worst skew to a capture flop 0.181 ns
+(limit 0.15 ns)``). The scan shift (16 chains) and the reset check passed. Its recorded row was
+not kept.
+
+The mutant check builds the RTL flattened with its parameters resolved, so the bench now takes
+the design's default build (FLOWS = 32, which it reads back). The ECO stage now delays gated
+capture flops leaf by leaf where their macro is late (layout run 5: banks 2 and 3, four buffers
+each, worst skew 0.121 ns, setup +0.044 ns, hold +0.098 ns). A CI run of commit 0f172ea then
+gave the mutant check on 1.4 at 83.3 % (25 of 30, at least 85 needed), with survivors 0 (the
+count of blocks on their way back), 17 (``egress_valid`` without reset), 22 (bit 4 of an answer's
+second field in link 0's third queue entry), 24 (``took_response`` without reset) and 26 (the
+wait for a refusing link without a head). The bench now checks the second field of every answer
+against the specification's table, and a case runs the answer rounds on link 0
+(``answer_backlog_link0``); on a copy with that bit stuck at 0 in every entry both answer cases
+fail at cycle 394. Survivor 26 is not caught: ``refused_not_lost`` passes with the wait removed,
+so the window in which a refusing link has no head does not arise in that case.
