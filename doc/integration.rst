@@ -386,12 +386,10 @@ in whole run 13, the release run of 1.3 (``runs/power.rst``, Release 1.3).
 Release 1.4
 -----------
 
-Release 1.4 is a functional ECO on the routed layout of release 1.3 and replaces it pin for pin:
-the same outline, ports, pins and pin order, and the same supply pins and grid. Every cell
-outside the changed logic stays where it is. On the sustained workload at the typical corner it
-takes 47.3 mW against 46.6 mW for release 1.3 (whole run 14). Release 1.4 is not yet signed
-off: its ECO changes more cells than its goals allow (``runs/eco2.rst``), so its netlist,
-parasitics and timing views are not final. What changes for software:
+Release 1.4 is a new layout of its own RTL in release 1.3's outline and replaces it pin for pin:
+the same outline, ports, pins and pin order, and the same supply pins and grid. On the
+sustained workload at the typical corner it takes 47.493 mW against 46.6 mW for release 1.3
+(whole run 16). It is signed off by whole run 18 (``runs/release14.rst``), and its views and release check have not been run yet. What changes for software:
 
 * ``ID`` reads 0x5254_0102. Software compares bits 7:0 at both ends as before, so a 1.4 end
   faces only a 1.4 end. A 1.2 or 1.3 end ignores request again, the new trunk-restart command,
@@ -409,6 +407,13 @@ parasitics and timing views are not final. What changes for software:
   link falls away.
 * After a restart in which the far end's finish was lost, a link that software enables within
   the next ``ACK_TIMEOUT`` no longer starts a new restart (review E12 is closed).
+* ``GAP_TIMEOUT`` must exceed ``ACK_TIMEOUT`` plus a maximum packet, a link-request exchange and
+  a replay. The reset values keep that margin.
+* An acknowledge count that completes while a packet is still flowing waits for the packet's
+  end, so small ``ACK_TIMEOUT`` values no longer cut every packet.
+* Under overload of short packets on all four links, and near the end of the reorder buffer's
+  room, more packets are answered with packet-retry, which ``RETRIES n`` counts. Every answer
+  that a counter counts has been sent.
 
 Hand-off files
 --------------
@@ -491,7 +496,11 @@ Open items
        and release 1.4 starts the link's recovery and counts it in ``EARLY_ACCEPTS n``
        (*Lenzspitze-TRK interface*, Link behaviour)
      - mutant 101, specification
-   * - release 1.4's ECO size
-     - above its goals (cells added, removed and nets routed again), so release 1.4 is not yet
-       signed off (``runs/eco2.rst``)
-     - ECO runs of release 1.4
+   * - gap timer behind a refused packet
+     - a packet of another flow waiting at the partner behind a packet refused for room can
+       still be skipped by a forced release (review M1)
+     - design review of the mends
+   * - receive latency under write-port contention
+     - three links in step with one-word-ended short packets can delay a next-in-flow packet to
+       9 or 10 cycles (review M3)
+     - design review of the mends

@@ -112,6 +112,12 @@ Each run is ``make release14-final`` at eight threads; slack is the flow's final
      - +0.098
      - 0
      - the layout of whole run 16
+   * - 1.4 run 5
+     - the same, with the ECO stage's capture delay for gated flops
+     - +0.044
+     - +0.098
+     - 0
+     - the layout of whole run 18
 
 Whole run 15, on layout run 2 in the project's build folder without ``--record``, ended with
 parasitics, every timing check, power and IR drop in errors: the sign-off extraction wrote
@@ -154,5 +160,31 @@ second field in link 0's third queue entry), 24 (``took_response`` without reset
 wait for a refusing link without a head). The bench now checks the second field of every answer
 against the specification's table, and a case runs the answer rounds on link 0
 (``answer_backlog_link0``); on a copy with that bit stuck at 0 in every entry both answer cases
-fail at cycle 394. Survivor 26 is not caught: ``refused_not_lost`` passes with the wait removed,
-so the window in which a refusing link has no head does not arise in that case.
+fail at cycle 394. ``signoff run signoff/srio_trunk_release14.toml --only mutants`` on the
+committed sources then passed (2 of 2 items, 895 s): 22 is caught, and 0, 17, 24 and 26 (all)
+and 104, 106 and 107 (control) survive, 26 of 30 caught. Survivor 26 is not caught because
+``refused_not_lost`` passes with the wait removed: the window in which a refusing link has no
+head does not arise in that case. Survivors 17 and 24 are flops without reset, and 0 inflates
+the count of returning blocks, which only the own-reserve clause reads; none has a case yet.
+
+Whole run 17, in a clean clone of commit f3b1dc3, was stopped during layout once the CI mutant
+result was known, since it would have failed the same way.
+
+Whole run 18, ``make release14-signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+9016a15 with an empty home folder, rebuilt release 1.3's layout (the frozen start), the RTL-freeze
+floorplan and release 1.4 layout run 5, and passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2198 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS srio_trunk_release14: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   check_macro_skew: PASS 8 macros, worst skew to a capture flop 0.121 ns (limit 0.15 ns)
+   check_utilization: PASS start 53.76 % (target 53.0 +- 1.0), final 61.05 %
+   whole run srio_trunk_release14: PASS
+
+Power 47.493 mW (goal 47.5), setup +0.045 ns, hold +0.098 ns, 67,412 synthesized cells, the
+bench at 100% throughput with latencies of 4 and 7 cycles; scan shift through all 16 chains and
+the reset check passed. Its figures are the row of ``srio_trunk_release14`` in
+``runs/signoff.csv``. Not run: the release check of 1.4, its views, the kit's extra DRC rules on
+its GDS, its idle power, and ``make signoff`` with all four releases from a clean checkout.

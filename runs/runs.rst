@@ -612,7 +612,42 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - 1.575 mm2, 59.98%
-
+   * - whole 15
+     - ``make release14-signoff`` on release 1.4 layout run 2 in the project's build folder, without ``--record``
+     - sign-off, SIGNOFF FAIL: parasitics and every timing check in errors (the extraction's SPEF refused a leaf net name with escaped brackets), bench 14 of 16 (latency 10 cycles, register sweep)
+     - +0.052 (flow)
+     - n/a
+     - +0.073 (flow)
+     - 0
+     - 0
+     - n/a
+   * - whole 16
+     - ``make release14-signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit db69d68 (release 1.4 layout run 4)
+     - sign-off, SIGNOFF FAIL (28 passed; failed: mutants, the bench did not build there); own SRAM capture skew FAIL (0.181 ns); scan shift and reset check PASS; power 47.484 mW; row not kept
+     - +0.045
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 1.627 mm2, 61.05%
+   * - whole 17
+     - the same from a clean clone of commit f3b1dc3
+     - stopped during layout after CI's mutant result
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - whole 18
+     - ``make release14-signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 9016a15 (release 1.4 layout run 5), beside a CI run, 45 minutes
+     - sign-off, SIGNOFF PASS on srio_trunk_release14 (29 passed); own checks PASS; power 47.493 mW
+     - +0.045
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 1.627 mm2, 61.05%
 Release 1.3 layout runs
 -----------------------
 
@@ -752,3 +787,51 @@ RTL, and run 4 the committed patch.
      - +0.097
      - 0
      - routed netlist proved equal to the 1.4 build; the layout of the first whole run of 1.4
+
+Release 1.4 layout runs
+-----------------------
+
+Each row is one build of the release 1.4 copy with the release flow and release 1.3's settings
+(``release14/release14.mk``) at eight threads, with the flow's final report as above
+(``runs/release14.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 10 10 20
+
+   * - Run
+     - What changed
+     - WNS (ns)
+     - Hold (ns)
+     - DRC
+     - Decided
+   * - 1.4 run 1
+     - the 1.4 sources before the mends (58,950 logic cells)
+     - +0.045
+     - +0.043
+     - 0
+     - a full layout of 1.4 closes; the mends go into a new layout
+   * - 1.4 run 2
+     - first merged mends
+     - +0.052
+     - +0.073
+     - 0
+     - whole run 15
+   * - 1.4 run 3
+     - write-port and admission mends
+     - +0.079
+     - +0.088
+     - 0
+     - superseded by run 4
+   * - 1.4 run 4
+     - acknowledge timer after review M2 (63,160 logic cells)
+     - +0.044
+     - +0.098
+     - 0
+     - whole run 16; SRAM capture skew 0.181 ns
+   * - 1.4 run 5
+     - ECO stage delays a late bank's gated capture flops leaf by leaf
+     - +0.044
+     - +0.098
+     - 0
+     - SRAM capture skew 0.121 ns; the layout of whole run 18

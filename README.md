@@ -5,9 +5,9 @@ one 10 Gb/s trunk toward the sister switch, with a distributor that spreads each
 and an egress resequencer that puts the packets back into per-flow order. It is built in IHP SG13G2
 at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life grade.
 
-| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4, not signed off (ECO run 6 on LP 10, marked as for 1.2) |
+| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4 (release 1.4 layout run 5) |
 |---|---|---|---|
-| ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) | ![release 1.3 layout](runs/layout_lp.png) | ![release 1.4 ECO layout](runs/layout_eco2.png) |
+| ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) | ![release 1.3 layout](runs/layout_lp.png) | ![release 1.4 layout](runs/layout_release14.png) |
 
 **Status: releases 1.1, 1.2 and 1.3 are signed off and released. Release 1.3 has exactly
 release 1.2's function at 46.6 mW against 61.9 mW.** Whole run 13, `make signoff
@@ -20,12 +20,17 @@ through all 16 chains and the four-state reset check passing on all three layout
 of 1.3 on that layout gave SIGNOFF PASS (31 passed), and the kit's extra DRC rules found nothing
 on the same GDS.
 
-**Release 1.4 is built but not signed off.** It fixes four weaknesses of 1.1 to 1.3 (early
-acceptance by a partner, the pick of a link that is down, the lost-finish window of review E12,
-the fabric's framing after a core reset) as a functional ECO on layout run LP 10. Whole run 14
-(`make eco2-signoff`) passed 29 items, power included at 47.3 mW, and every own check, but failed
-the goals on the ECO's size, which three methods of cutting the change could not bring down to
-the size of the synthesized change (release 1.4 section, `signoff/pending`).
+**Release 1.4 is signed off but not yet released.** It changes the function of 1.3 for a
+partner or a fabric that misbehaves after an upset (early acceptance, the pick of a link that is
+down, the lost-finish window of review E12, the fabric's framing after a core reset) and mends
+nine faults of its first RTL in the reorder path, the link answers, the acknowledge timer and the
+release loop. It is a new layout in release 1.3's outline, pins and grid. Whole run 18, `make
+release14-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 9016a15 with an empty
+home folder, rebuilt it and gave SIGNOFF PASS on `srio_trunk_release14` (29 passed; power
+47.493 mW against the goal of 47.5), with every own check, the scan shift and the reset check
+passing. Its release check, views and the kit's extra DRC rules have not been run, `make signoff`
+with all four releases has not run from a clean checkout, and reviews M1 and M3 stay open (release
+1.4 section).
 
 ## Releases
 
@@ -38,7 +43,7 @@ the release's layout with `make`, the layout run, the whole sign-off run and the
 | 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
 | 1.2 | 532590a | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS), again in whole run 11 at commit 871dfea | SIGNOFF PASS, 31 passed, 20 min (own checks PASS in the same run) |
 | 1.3 | e3a751c | layout run LP 10 | whole run 13 (`make signoff`, SIGNOFF PASS on all three configurations, own checks PASS), first in whole run 12 at commit a029559 | SIGNOFF PASS, 31 passed, 24 min (own checks PASS in the same run) |
-| 1.4 | not released | ECO run 6 on layout run LP 10 | whole run 14 (`make eco2-signoff`, SIGNOFF FAIL: ECO goals, record; 29 passed, own checks PASS) | not run |
+| 1.4 | not released | release 1.4 layout run 5 | whole run 18 (`make release14-signoff`, SIGNOFF PASS, 29 passed, own checks PASS) | not run |
 
 ## Targets and results
 
@@ -105,13 +110,18 @@ netlist of more than 1.5 times that (93,000 cells), which every release is well 
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: release 1.4's ECO size against its goals (release 1.4 section); mutant 16, whose property
-  fails on every release through a fetch beyond the ingest after a stop, and whose miter gave no
-  answer (`runs/mutants.rst`); a fabric word with sop inside an open packet, which stays
-  unsupported (review V7). Releases 1.1 to 1.3 keep the weaknesses that 1.4 fixes: early acceptance by a
-  partner outside the protocol, review E5 and E12, and the fabric's framing after a core reset
-  that cut a packet. The model's reset of both ends runs on one link only (`model/README.rst`).
-  `signoff/pending` lists release 1.4's two open sign-off items.
+- Open: reviews M1 and M3 of release 1.4's mends (a packet waiting at the partner behind a
+  packet of another flow refused for room can still be skipped by a forced release, and three
+  links in step with one-word-ended short packets can delay a next-in-flow packet to 9 or 10
+  cycles); release 1.4's mutant survivors 0, 17, 24 and 26 (`runs/release14.rst`); mutant 16,
+  whose property fails on every release through a fetch beyond the ingest after a stop, and
+  whose miter gave no answer (`runs/mutants.rst`); a fabric word with sop inside an open packet,
+  which stays unsupported (review V7). Releases 1.1 to 1.3 keep the weaknesses that 1.4 fixes:
+  early acceptance by a partner outside the protocol, review E5 and E12, and the fabric's
+  framing after a core reset that cut a packet. The cases of the nine faults mended in 1.4 were
+  not run on 1.1 to 1.3. The model's reset of both ends runs on one link only, and the release-loop model has no
+  refused tags (`model/README.rst`). `make signoff` with all four releases has not yet run from
+  a clean checkout.
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.4
@@ -136,42 +146,61 @@ upset (`doc/interface.rst`, the sections named below; `doc/integration.rst`, Rel
 The change was specified first and reviewed by a reviewer who got only the requirements, the
 specification, the plan and the change request (V1 to V8 in `doc/design_review.rst`; V9 came from
 a bench case and V10 from the link model). The link model checks the recovery and request again,
-and its copies with release 1.3's rules stop on their counterexamples (`make model`). The RTL is
-a third patch, `eco/eco2.patch`, after `eco/eco1.patch` and `lp/lp.patch`; it also carries the
+and its copies with release 1.3's rules stop on their counterexamples (`make model`). The change
+of function is `eco/eco2.patch`, after `eco/eco1.patch` and `lp/lp.patch`; it also carries the
 bench's changes (the `ID`, request again at the partner model, a partner that accepts each packet
-early only once), each listed with its reason in the review. Three benches hold thirteen
-directed cases: `make eco2-cases` passes all on 1.4, and `make eco2-cases-release13` shows the
-eleven cases of fixed defects failing on 1.3 and the two unchanged ones passing. The locked bench run
-unchanged on 1.4 fails as expected on the `ID` read at the start of every run, on request again
-at its partner, and on the early-acceptance part of the fabric pause run.
+early only once), each listed with its reason in the review. The locked bench run unchanged on
+1.4 fails as expected on the `ID` read at the start of every run, on request again at its
+partner, and on the early-acceptance part of the fabric pause run.
 
-`eco/eco2.mk` builds 1.4 like 1.3, cuts the difference against LP 10's final netlist at nets of
-equal function, proves it equal to the 1.4 build round by round, and applies it to LP 10's routed
-database (`runs/eco2.rst`). ECO run 6 and whole run 14, against release 1.3's whole run 13:
+Nine faults of that RTL are mended in `release14/release14.patch` (`runs/release14.rst`), and the
+specification and plan state the mended rules (*Reorder buffer and release*, *Link behaviour*,
+*Where requests meet*):
+
+- No word of an admitted packet is lost when short packets on four links bring more than one
+  line a cycle to the reorder write port: such a packet is refused with packet-retry, and the
+  latency run stays at 7 cycles.
+- A packet refused for room is not taken as lost by the gap timer: each link keeps the tag of the
+  packet it refused, and links that refused for room are forced from first.
+- Every link answer is sent, however many are due while the PCS stalls.
+- `fabric_out` has no gap inside a packet while discarded blocks return.
+- Admission reaches the stated pool rule (25 maximum packets on one link, 27 on three) and
+  stops at 53 descriptors for packets that follow closely.
+- The blocks of a discarded attempt return from its end, not when its descriptor reaches the head.
+- A small `ACK_TIMEOUT` no longer cuts every packet: a count completed in a flowing packet waits
+  for its end-of-packet, and the link-response that arrives with an expiry ends the wait.
+- A flow index at or above `FLOWS` is never eligible, so its sequence 0 waits for the gap timer.
+
+Each fault has a directed case, 23 cases in all with those of the change of function and one
+from the review of the mends: `make release14-cases` passes all on 1.4, `make
+release14-cases-before` shows each mend's case failing on the 1.4 sources without the mends, and
+`make release14-cases-release13` shows the eleven cases of fixed defects of the change of
+function failing on 1.3. A review of the mended rules (M1 to M10 in `doc/design_review.rst`)
+found three faults of high severity: M2 is mended, and M1 (a packet of another flow waiting at
+the partner behind a refused packet can still be skipped) and M3 (three links in step with
+one-word-ended short packets can delay a next-in-flow packet to 9 or 10 cycles) stay open.
+
+Release 1.4 is laid out afresh by the release flow with release 1.3's settings
+(`release14/release14.mk`), in 1.3's outline with its ports, pins, order and top supply layers.
+The ECO of the change of function on release 1.3's routed layout missed its size goals with three
+methods (`runs/eco2.rst`); its scripts (`eco/eco2.mk`, `tools/eco2.mk`, `eco/eco2_netlist.tcl`,
+`eco/netlist_cut.py`) stay in the tree outside the build and CI, and run at commit 0ada225.
+Release 1.4 layout run 4 and whole run 16, against release 1.3's whole run 13:
 
 | figure | release 1.3 | release 1.4 |
 |---|---|---|
-| power, workload, typical | 46.6 mW | 47.3 mW (goal at most 47.5) |
-| setup, func, slow; hold, func, fast | +0.099 ns; +0.096 ns | +0.056 ns; +0.097 ns |
-| synthesized cells | 61,774 | 62,793 |
-| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.575 mm2, 59.98% |
-| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.499 ns, 2.331 ns |
-| SRAM to capture flop skew | 0.087 ns | 0.095 ns |
+| power, workload, typical | 46.6 mW | 47.493 mW (goal at most 47.5) |
+| setup, func, slow; hold, func, fast (sign-off) | +0.099 ns; +0.096 ns | +0.045 ns; +0.098 ns |
+| synthesized cells (size check bars above 93,000) | 61,774 | 67,412 |
+| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.627 mm2, 61.05% |
+| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.492 ns, 2.627 ns |
+| SRAM to capture flop skew | 0.087 ns | 0.121 ns |
+| clock trunks on Metal4/Metal5, double width | 1,141 nets, 7,890 segments | 1,199 nets, 8,384 segments |
 | scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
-| ECO cells added, removed, moved; nets routed again | n/a | 8,456, 4,472, 192; 21,561 (goals 2,500, 1,000, 100; 6,000) |
-| mutant survivors (whole run) | 16, 23, 103 and 106 | 16, 23, 26, 95, 104, 106 and 107 in whole run 14; 16, 23, 104, 106 and 107 in CI at commit d7d96bf, after new cases for 26 and 95 |
+| bench: throughput; transmit and receive latency | 100%; 4 and 7 cycles | 100%; 4 and 7 cycles |
+| mutant survivors (whole run) | 16, 23, 103 and 106 | 0, 17, 24 and 26 (all), 104, 106 and 107 (control); 26 of 30 caught |
 
-Idle power of 1.4 was not measured. The ECO goals were set from the synthesized change (+1,084
-cells) and stay as set. The new values reach 1,080 register inputs of the release, and no net of
-LP 10's netlist equals the new control nets, so whole cones (11,503 cells added), the cut at
-equal nets (6,144) and substitutions at the changed nets (5,093) all miss them; the registers
-unit alone adds 1,594 cells for its 195 new counter flops. Release 1.4 is therefore not signed
-off, and the next step is a patch built from the changed logic alone against the release's own
-nets. `make signoff` now takes all four releases, but has not yet run from a clean checkout with
-1.4 in it. Survivors 26 and 95 of whole run 14 are killed by new cases in the CI run of commit
-d7d96bf; 106 is the line of release 1.3's mutant 101, which only an early acceptance could show
-and which 1.4 no longer releases (`runs/mutants.rst`). The views, the release check and the extra DRC rules of
-1.4 wait for its sign-off.
+The ECO figures of whole run 14 stand in `runs/eco2.rst`. Idle power of 1.4 was not measured.
 
 ## Release 1.3
 
@@ -331,7 +360,7 @@ about four hours when this record was written, so its result is not known.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1 and 1.3, equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 and 1.3 RTL, each with its failing run, in six lanes side by side (14 minutes in a clean clone of commit d7d96bf, 18 steps passed) |
+| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1, 1.3 and 1.4 (the copies' floorplan utilization judged on RTL freeze's), equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 RTL, on the RTL before the mends and on the 1.3 RTL, each with its failing run, in seven lanes side by side (25 minutes beside a whole sign-off run, in a clean clone of commit 9016a15 with an empty home folder: 22 steps passed, 0 failed) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing and the ECO stage, and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
 | `make signoff` | from a clean checkout to the GDS of all four releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release`, `eco1-signoff`, `lp-signoff` and `release14-signoff` run one release each). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
 | `make lp-final`, `make lp-signoff`, `make lp-views`, `make lp-picture` | release 1.3: the patched copy built from synthesis to GDS in `build/srio_trunk_lp`, its whole run, its hand-off views named `srio_trunk_lp*`, and `runs/layout_lp.png` |
