@@ -22,7 +22,8 @@ the link model. The mends of nine faults of the 1.4 RTL (gap timer, admission, w
 answers, acknowledge timer) changed rules of the specification and plan, and a reviewer who got
 the requirements, the plan, the specification and the change as a diff, and no RTL or bench,
 worked cases through them after the RTL was written (M1 to M10). M2 was mended in the RTL before
-the layout, and the wording findings in the documents; M1 and M3 stay open.
+the layout, M1 in a second change of the RTL and layout, and the wording findings in the
+documents; M3 stays open.
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -476,11 +477,12 @@ buffer manager cycle by cycle), both run by ``make model``.
        qualifies; a:20 and g:11 tie at d = 1 and g:11 is forced, and g:10 behind the refused packet
        arrives late and is dropped.
      - high
-     - Open. The tags and the refusing-link rule protect the refused packet's flow and the packets
-       behind it whenever the refusing link has a candidate or no head; forcing heads that are
-       proved to precede the refused packet needs the stamping order across flows, which the tags
-       do not carry. Listed in the README.
-     - none yet; ``release_link_tb`` (``refused_not_lost``) covers the case of the fault report
+     - The loop keeps which link's descriptors or tag keep each head from being a candidate. A head
+       that blocks a refusing link's head, directly or through a chain of links, was stamped before
+       that link's queue and so before its refused packet. Candidates that lead every refusing link
+       go first, then those that lead one (*Reorder buffer and release*). Two refusing links with
+       no candidate leading both are left as a known limit.
+     - ``release_link_tb`` (``refused_chain``); ``release_loop.m``
    * - M2
      - A pause on ``fabric_in`` inside an open packet held the deferred link-request until the
        packet's end-of-packet, so a lost packet-not-accepted could keep the recovery waiting beyond

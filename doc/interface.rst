@@ -517,9 +517,9 @@ so a gap timer resolves it:
   between forces. Its flow's expected sequence becomes its sequence plus one, and
   ``GAP_RELEASES`` counts it.
 * The timer clears on a normal release of an eligible head, in a cycle with no head present, and
-  in a cycle in which it has expired and no head is a candidate or a link that refused for room
-  has no head (below). A forced release does
-  not clear it: every predecessor that has been missing for the whole window, and that no link
+  in a cycle in which it has expired and no head can be forced (no candidate, a refusing link
+  without a head, or no candidate that leads a refusing link, below). A forced release does not
+  clear it: every predecessor that has been missing for the whole window, and that no link
   is refusing for room, is taken as lost, because the timeout exceeds the acknowledge timeout
   plus a maximum packet, a link-request exchange and a replay.
 * A candidate is a head that is not late and whose flow has no descriptor with an earlier
@@ -527,19 +527,31 @@ so a gap timer resolves it:
   modulo 512, is 1 to 255, whether the descriptor is late or not) and no earlier sequence in the
   refused tag of another link. For each flow the design also keeps the number of its
   descriptors in the descriptor table and a lower bound on their sequences. A candidate is safe
-  when that number is 0 or the bound is not earlier than its sequence. Candidates on a link that
-  has answered packet-retry for room since the timer last cleared are forced first, then safe
-  candidates, then the others, the one with the smallest d first within each group, ties to the
-  lower link. While such a link has no head, nothing is forced and the timer clears, because the
-  refused packet and those behind it on that link were stamped after the link's queue.
+  when that number is 0 or the bound is not earlier than its sequence.
+* A link that has answered packet-retry for room since the timer last cleared is a refusing link.
+  Its partner holds the refused packet and those behind it, all stamped after the link's queue, so
+  the missing predecessors of a head stamped before that link's head are not among them. A head is
+  known to be stamped before another link's head when that head is kept from being a candidate by
+  a descriptor or refused tag held on the first head's link, or through a chain of such links. A
+  candidate leads a refusing link when it is that link's head or is known to be stamped before it.
+  Candidates that lead every refusing link with a head are forced first, then those that lead one
+  of them, then safe candidates, then the others, the one with the smallest d first within each
+  group, ties to the lower link. While a refusing link has no head, or while refusing links have
+  heads and no candidate leads any of them, nothing is forced and the timer clears, because the
+  refused packet and those behind it on that link were stamped after the link's queue, and the
+  next window can find a lead once stale tags are dropped (below). When two links refuse and no
+  candidate leads both, the head that is forced may still wait for a packet behind one of the
+  refused ones.
 * Each link keeps the trunk tag of the last packet that it answered with packet-retry for room,
-  from that answer until the packet's good descriptor is queued. A partner that still holds the
-  packet sends it again within every window. When the timer has expired and no head is a
-  candidate, the timer clears, and a refused tag whose link has not refused it again since the
-  previous such clear is dropped, because its packet has been lost (a far-end link disable). A
-  packet that is being refused for room is therefore not taken as lost, and the tag of a lost one
-  holds its flow for at most two more windows. A link refused for room holds a descriptor or a
-  packet in progress, because an empty link always has its reserve, so the trunk cannot stall.
+  from that answer until the packet's good descriptor is queued, or until the good descriptor of
+  another packet that the link took in after that answer is queued, because the partner sends in
+  order and has then given the refused packet up. A partner that still holds the packet sends it
+  again within every window. When the timer has expired and clears without a force (above), a
+  refused tag whose link has not refused it again since the previous such clear is dropped,
+  because its packet has been lost (a far-end link disable). A packet that is being refused for
+  room is therefore not taken as lost, and the tag of a lost one holds its flow for at most two
+  more windows. A link refused for room holds a descriptor or a packet in progress, because an
+  empty link always has its reserve, so the trunk cannot stall.
 
 The bound is kept as a lower bound only (it is not raised when a descriptor leaves the table), so
 a candidate may be taken as unsafe when it is not. A flow index at or above ``FLOWS`` is not sent

@@ -77,10 +77,16 @@ R14_CASES_FUNCTION := early_accept_tb:stall early_accept_tb:backlog early_accept
 R14_CASES_MEND := reorder_path_tb:overrun reorder_path_tb:output_gap reorder_path_tb:pool_room \
   reorder_path_tb:close_admission reorder_path_tb:discard_blocks release_link_tb:refused_not_lost \
   release_link_tb:answer_backlog release_link_tb:short_ack_timeout release_link_tb:untracked_flow
-# A case from the review of the mends, which guards the mended acknowledge timer (review M2).
-R14_CASES_REVIEW := release_link_tb:fabric_pause_timeout
-# The answer queue of link 0 under the same rounds as link 1, for a survivor of the mutant check.
-R14_CASES_MUTANT := release_link_tb:answer_backlog_link0
+# Cases from the review of the mends: the acknowledge timer during a fabric pause (review M2),
+# a head that leads a refusing link through a chain of links (review M1), and the two
+# counterexamples of the release-loop model to the first form of that rule (a stale tag, and
+# refusing links that no candidate leads).
+R14_CASES_REVIEW := release_link_tb:fabric_pause_timeout release_link_tb:refused_chain \
+  release_link_tb:stale_tag release_link_tb:unled_refusal
+# Cases for survivors of the mutant check: the answer queue of link 0 under the same rounds as
+# link 1, an expiry while a refusing link has no head, and each link's own reserve beside the
+# blocks of a waiting packet.
+R14_CASES_MUTANT := release_link_tb:answer_backlog_link0 release_link_tb:refusing_no_head reorder_path_tb:own_reserve
 
 .PHONY: release14-cases release14-cases-before
 release14-cases: release14-sources

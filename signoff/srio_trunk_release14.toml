@@ -111,8 +111,10 @@ reason = "a control symbol's delimiter is character 0, so a link word carries k 
 # acceptance defects of 1.3, the transmitter cases of its review, and two trunk ends for the link
 # pick, the lost finish and the framing after a reset. The last two hold one case for each mend
 # of the 1.4 RTL in the reorder path, the link answers, the acknowledge timer and the release
-# loop; each fails on the 1.4 sources without the mends (runs/release14.rst), except the last
-# case, which guards the acknowledge timer's rule from the review of the mends (M2).
+# loop; each fails on the 1.4 sources without the mends (runs/release14.rst). Of the cases after
+# them, two come from the review of the mends (M2, the acknowledge timer in a fabric pause, and
+# M1, a head that leads a refusing link), two from the release-loop model's counterexamples to
+# the first form of M1's rule and three from survivors of the mutant check.
 [[extra_bench]]
 top = "link_stray_word_tb"
 files = ["tests/cases/link_stray_word_tb.sv"]
@@ -136,12 +138,12 @@ plusargs = ["+case=pick_down", "+case=lost_finish", "+case=framing", "+case=held
 [[extra_bench]]
 top = "reorder_path_tb"
 files = ["tests/cases/reorder_path_tb.sv"]
-plusargs = ["+case=overrun +seed=1", "+case=output_gap +seed=1", "+case=pool_room +seed=1", "+case=close_admission +seed=1", "+case=discard_blocks +seed=1"]
+plusargs = ["+case=overrun +seed=1", "+case=output_gap +seed=1", "+case=pool_room +seed=1", "+case=close_admission +seed=1", "+case=discard_blocks +seed=1", "+case=own_reserve +seed=1"]
 
 [[extra_bench]]
 top = "release_link_tb"
 files = ["tests/cases/release_link_tb.sv"]
-plusargs = ["+case=refused_not_lost +seed=1", "+case=answer_backlog +seed=1", "+case=short_ack_timeout +seed=1", "+case=untracked_flow +seed=1", "+case=fabric_pause_timeout +seed=1", "+case=answer_backlog_link0 +seed=1"]
+plusargs = ["+case=refused_not_lost +seed=1", "+case=answer_backlog +seed=1", "+case=short_ack_timeout +seed=1", "+case=untracked_flow +seed=1", "+case=fabric_pause_timeout +seed=1", "+case=answer_backlog_link0 +seed=1", "+case=refused_chain +seed=1", "+case=refusing_no_head +seed=1", "+case=stale_tag +seed=1", "+case=unled_refusal +seed=1"]
 
 # POWER
 # Release 1.4 must not give back release 1.3's power recovery: at most 2% above its 46.6 mW on the

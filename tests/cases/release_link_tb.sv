@@ -241,6 +241,7 @@ module release_link_tb;
   logic [3:0]       fabric_in_empty = '0;
   logic [127:0]     fabric_in_data = '0;
   logic             fabric_out_valid;
+  logic             fabric_out_ready = 1'b1;
   logic             fabric_out_sop;
   logic             fabric_out_eop;
   logic [3:0]       fabric_out_empty;
@@ -267,7 +268,7 @@ module release_link_tb;
     .link3_tx_valid(link_tx_valid[3]), .link3_tx_ready(link_tx_ready[3]), .link3_tx_data(link_tx_data[3]), .link3_tx_k(link_tx_k[3]),
     .fabric_in_valid(fabric_in_valid), .fabric_in_ready(fabric_in_ready), .fabric_in_sop(fabric_in_sop),
     .fabric_in_eop(fabric_in_eop), .fabric_in_empty(fabric_in_empty), .fabric_in_data(fabric_in_data),
-    .fabric_out_valid(fabric_out_valid), .fabric_out_ready(1'b1), .fabric_out_sop(fabric_out_sop),
+    .fabric_out_valid(fabric_out_valid), .fabric_out_ready(fabric_out_ready), .fabric_out_sop(fabric_out_sop),
     .fabric_out_eop(fabric_out_eop), .fabric_out_empty(fabric_out_empty), .fabric_out_data(fabric_out_data),
     .s_axi_awvalid(awvalid), .s_axi_awready(awready), .s_axi_awaddr(awaddr), .s_axi_awprot(3'h0),
     .s_axi_wvalid(wvalid), .s_axi_wready(wready), .s_axi_wdata(wdata), .s_axi_wstrb(4'hF),
@@ -421,6 +422,11 @@ module release_link_tb;
   longint      stomp_seen [4][$];
   longint      request_seen [4][$];
   longint      accepted_at [int];                    // fabric packet to the cycle of its acceptance
+  int          hold_packet       = -1;               // far packet that the partner stops in mid-packet
+  int          hold_word         = 0;
+  longint      hold_since        = -1;
+  int          drop_packet       = -1;               // far packet that the partner gives up at its next packet-retry
+  longint      dropped_at        = -1;
 
   // transmit side, for the partner's own packets
   int          window [4][$];                 // far packets not yet accepted, oldest first
@@ -509,6 +515,14 @@ module release_link_tb;
           restart_due[link] = 1;
           next_send[link] = 0;
           timer_start[link] = cycle;
+          // The packet leaves the window without an acknowledgement, so the next one takes its ackID.
+          if (drop_packet >= 0 && window[link][0] == drop_packet) begin
+            void'(window[link].pop_front());
+            dropped_at = cycle;
+            drop_packet = -1;
+            if (trace)
+              $display("trace %0d: link %0d partner gives up the refused packet", cycle, link);
+          end
         end
       end
       S0_NOT_ACCEPTED: begin
@@ -715,6 +729,14 @@ module release_link_tb;
           request_due[l] = 0;
           awaiting[l] = 1;
           timer_start[l] = cycle;
+        end else if (tx_in_packet[l] && tx_packet[l] == hold_packet && tx_position[l] == hold_word) begin
+          if (hold_since < 0)
+            hold_since = cycle;
+          timer_start[l] = cycle;
+          if (has_answer)
+            word = symbol_word(stype0_part[12:10], stype0_part[9:5], stype0_part[4:0], S1_NOP, 3'b000);
+          else
+            valid = 0;
         end else if (tx_in_packet[l] && !has_answer && tx_position[l] < tx_words[l].size()) begin
           word = tx_words[l][tx_position[l]];
           tx_position[l]++;
@@ -732,6 +754,8 @@ module release_link_tb;
             timer_start[l] = cycle;
           tx_packet[l] = packet.id;
           tx_position[l] = 0;
+          if (packet.id == hold_packet)
+            hold_since = -1;
           tx_in_packet[l] = 1;
           next_send[l]++;
           word = symbol_word(stype0_part[12:10], stype0_part[9:5], stype0_part[4:0], S1_SOP, 3'b000);
@@ -843,7 +867,7 @@ module release_link_tb;
   endfunction
 
   always @(posedge clk)
-    if (rst_n && fabric_out_valid) begin
+    if (rst_n && fabric_out_valid && fabric_out_ready) begin
       int count;
       if (fabric_out_sop && out_bytes.size() != 0) begin
         fail("fabric_out: sop inside a packet");
@@ -857,6 +881,19 @@ module release_link_tb;
         out_bytes.delete();
       end
     end
+
+  // FABRIC OUTPUT STALL
+  // fabric_out is held on the first word of one far packet for a number of cycles.
+  int     stall_packet = -1;
+  int     stall_cycles = 0;
+  longint stall_start  = -1;
+
+  always @(negedge clk) begin
+    if (stall_packet >= 0 && stall_start < 0 && fabric_out_valid && fabric_out_sop &&
+        fabric_out_data[79:76] == MARK_FAR && int'(fabric_out_data[75:64]) == stall_packet)
+      stall_start = cycle;
+    fabric_out_ready <= !(stall_start >= 0 && cycle < stall_start + stall_cycles);
+  end
 
   // BRING-UP
   // Reset, link start and the trunk restart, which the partner acknowledges.
@@ -1253,6 +1290,462 @@ module release_link_tb;
     expect_reg(REG_TX_LOST, 0, "no packet lost");
   endtask
 
+  // STEADY FLOW
+  // A short packet of an in-sequence flow every STEADY_GAP cycles is released at once and so
+  // clears the gap timer, which keeps the window from starting while the buffer fills.
+  localparam int STEADY_GAP = 300;
+
+  int     steady_flow_ids[$];
+  longint last_steady_cycle = 0;
+
+  function automatic void steady_step(input int link);
+    bench_packet packet;
+    if (cycle - last_steady_cycle < STEADY_GAP)
+      return;
+    packet = far_packet(FLOW_STEADY, steady_flow_ids.size(), 16);
+    queue_far(link, packet);
+    steady_flow_ids.push_back(packet.id);
+    last_steady_cycle = cycle;
+  endfunction
+
+  // The gap timeout exceeds ACK_TIMEOUT, a maximum packet, a link-request exchange and a replay of
+  // the whole store at line rate (about 400 + 110 + 20 + 1,540 cycles).
+  localparam int ACK_REFUSING = 400;
+  localparam int GAP_REFUSING = 4000;
+
+  // CASE refused_chain
+  // Flow A has lost sequence 19. Link 3 holds A20 with B5 behind it, and link 0 fills with flow B
+  // from B6 on until it refuses a packet for room, with G10 queued behind that packet at the
+  // partner. G11 is link 2's head. B6 waits for B5 on link 3, so A20 leads the refusing link 0 and
+  // must be forced ahead of G11, whose predecessor is still to come on link 0.
+  localparam int FLOW_CHAIN_A = 11;
+  localparam int FLOW_CHAIN_B = 12;
+  localparam int FLOW_CHAIN_G = 13;
+
+  task automatic case_refused_chain();
+    int          before_ids[$];
+    int          filling_ids[$];
+    int          all_ids[$];
+    bench_packet a20, b5, g10, g11, refused, packet;
+    int          next_b;
+    longint      deadline;
+
+    bring_up(4'b1101, ACK_REFUSING, GAP_REFUSING);
+
+    // expected sequences A19, B5 and G10
+    for (int s = 0; s < 19; s++) begin
+      packet = far_packet(FLOW_CHAIN_A, s, 8);
+      queue_far(3, packet);
+      before_ids.push_back(packet.id);
+    end
+    for (int s = 0; s < 5; s++) begin
+      packet = far_packet(FLOW_CHAIN_B, s, 8);
+      queue_far(3, packet);
+      before_ids.push_back(packet.id);
+    end
+    for (int s = 0; s < 10; s++) begin
+      packet = far_packet(FLOW_CHAIN_G, s, 8);
+      queue_far(2, packet);
+      before_ids.push_back(packet.id);
+    end
+    wait_windows(2000, "refused_chain, earlier sequences");
+    wait_out(before_ids, 500);
+    expect_out(before_ids, "A0 to A18, B0 to B4 and G0 to G9");
+
+    // A20 and B5 wait on link 3
+    a20 = far_packet(FLOW_CHAIN_A, 20, 64);
+    b5 = far_packet(FLOW_CHAIN_B, 5, 64);
+    queue_far(3, a20);
+    queue_far(3, b5);
+    all_ids.push_back(a20.id);
+    all_ids.push_back(b5.id);
+
+    // link 0 takes one packet of flow B at a time until it refuses one
+    next_b = 6;
+    last_steady_cycle = cycle;
+    deadline = cycle + 8000;
+    while (retry_seen[0] == 0 && cycle < deadline) begin
+      if (window[0].size() == 0) begin
+        packet = far_packet(FLOW_CHAIN_B, next_b++, 276);
+        queue_far(0, packet);
+        filling_ids.push_back(packet.id);
+      end
+      steady_step(2);
+      @(negedge clk);
+    end
+    check(retry_seen[0] > 0, $sformatf("link 0 refused for room after %0d packets of 276 bytes", filling_ids.size() - 1));
+    if (retry_seen[0] == 0)
+      return;
+    refused = far[filling_ids[$]];
+    check(window[0].size() == 1 && window[0][0] == refused.id, $sformatf("the refused packet is %s", packet_text(refused.id)));
+    check(window[3].size() == 0, "A20 and B5 accepted on link 3");
+
+    // G10 behind the refused packet, G11 on link 2
+    g10 = far_packet(FLOW_CHAIN_G, 10, 64);
+    queue_far(0, g10);
+    wait_windows_link(2, 500);
+    g11 = far_packet(FLOW_CHAIN_G, 11, 64);
+    queue_far(2, g11);
+    wait_windows_link(2, 500);
+    expect_reg(REG_GAP_RELEASES, 0, "nothing forced while link 0 filled");
+    $display("link 0 refused %s at cycle %0d, G10 queued behind it, G11 accepted on link 2 at cycle %0d",
+             packet_text(refused.id), first_retry_cycle[0], cycle);
+
+    // the gap window, one force, and the rest in order
+    foreach (filling_ids[i]) all_ids.push_back(filling_ids[i]);
+    all_ids.push_back(g10.id);
+    all_ids.push_back(g11.id);
+    foreach (steady_flow_ids[i]) all_ids.push_back(steady_flow_ids[i]);
+    wait_out(all_ids, GAP_REFUSING + 4000);
+    $display("A20 out at cycle %0d, G11 at %0d, G10 at %0d, B5 at %0d, %s at %0d, %0d retries on link 0",
+             a20.out_cycle, g11.out_cycle, g10.out_cycle, b5.out_cycle, packet_text(refused.id), refused.out_cycle,
+             retry_seen[0]);
+
+    check(a20.out_cycle >= 0 && (g11.out_cycle < 0 || a20.out_cycle < g11.out_cycle),
+          "A20, which leads the refusing link 0 through B5, forced ahead of G11");
+    check(g10.out_cycle >= 0, "G10, queued behind the refused packet, left fabric_out");
+    check(g10.out_cycle >= 0 && g11.out_cycle > g10.out_cycle, "G10 and G11 left fabric_out in order");
+    check(refused.out_cycle >= 0, $sformatf("the refused packet %s left fabric_out", packet_text(refused.id)));
+    expect_out(all_ids, "packets accepted by the design");
+    expect_reg(REG_LATE_DROPS, 0, "no late drop");
+    expect_reg(REG_GAP_RELEASES, 1, "GAP_RELEASES counts A20 alone");
+  endtask
+
+  // CASE refusing_no_head
+  // Link 3 takes 25 maximum packets of flow F, whose sequences 0 and 1 were lost, which leaves the
+  // shared pool short of a maximum packet. Link 0 then holds P1 on its reserve and refuses R0, and
+  // C0 waits behind R0 at the partner. P0 on link 2 lets P1 go, and C1 follows it there as link 2's
+  // head. fabric_out stalls on P1's first word so that link 0 refuses R0 again after the timer last
+  // cleared, and the partner then stops R0 in mid-packet until well after the gap timeout. When
+  // the timer expires link 0 is refusing and has no head, so C1 must not be forced.
+  localparam int FLOW_HOLD_F  = 14;
+  localparam int FLOW_HOLD_P  = 15;
+  localparam int FLOW_HOLD_R  = 16;
+  localparam int FLOW_HOLD_C  = 17;
+  localparam int FILL_PACKETS = 25;
+  localparam int STALL_CYCLES = 200;
+  localparam int HOLD_WORD    = 20;
+
+  task automatic case_refusing_no_head();
+    int          filling_ids[$];
+    int          all_ids[$];
+    bench_packet p0, p1, r0, c0, c1, packet;
+    longint      deadline;
+    longint      stall_end;
+    int          retries;
+
+    bring_up(4'b1101, ACK_REFUSING, GAP_REFUSING);
+
+    // link 3 fills the shared pool
+    for (int s = 2; s < 2 + FILL_PACKETS; s++) begin
+      packet = far_packet(FLOW_HOLD_F, s, 276);
+      queue_far(3, packet);
+      filling_ids.push_back(packet.id);
+    end
+    last_steady_cycle = cycle;
+    deadline = cycle + 8000;
+    while ((window[3].size() > 0 || tx_in_packet[3]) && cycle < deadline) begin
+      steady_step(2);
+      @(negedge clk);
+    end
+    check(window[3].size() == 0 && retry_seen[3] == 0,
+          $sformatf("link 3 took %0d packets of 276 bytes without packet-retry", FILL_PACKETS));
+
+    // P1 on link 0's reserve, then R0 refused for room
+    p1 = far_packet(FLOW_HOLD_P, 1, 276);
+    r0 = far_packet(FLOW_HOLD_R, 0, 276);
+    c0 = far_packet(FLOW_HOLD_C, 0, 64);
+    hold_packet = r0.id;
+    hold_word = HOLD_WORD;
+    queue_far(0, p1);
+    queue_far(0, r0);
+    queue_far(0, c0);
+    deadline = cycle + 2000;
+    while (retry_seen[0] == 0 && cycle < deadline) begin
+      steady_step(2);
+      @(negedge clk);
+    end
+    check(retry_seen[0] > 0 && window[0].size() == 2 && window[0][0] == r0.id,
+          "link 0 took P1 and refused R0 for room");
+    wait_windows_link(2, 500);
+    wait_out(steady_flow_ids, 200);
+    expect_reg(REG_GAP_RELEASES, 0, "nothing forced while the buffer filled");
+
+    // P0 releases P1, whose first word holds fabric_out while link 0 refuses R0 again
+    stall_cycles = STALL_CYCLES;
+    stall_packet = p1.id;
+    p0 = far_packet(FLOW_HOLD_P, 0, 8);
+    c1 = far_packet(FLOW_HOLD_C, 1, 64);
+    queue_far(2, p0);
+    queue_far(2, c1);
+    deadline = cycle + 1000;
+    while (stall_start < 0 && cycle < deadline)
+      @(negedge clk);
+    check(stall_start >= 0, "P1 released to fabric_out after P0");
+    if (stall_start < 0)
+      return;
+    stall_end = stall_start + STALL_CYCLES;
+    wait_cycles(20);
+    retries = retry_seen[0];
+    while (cycle < stall_end)
+      @(negedge clk);
+    check(retry_seen[0] > retries, $sformatf("link 0 refused R0 %0d times while fabric_out held P1 after its release",
+                                             retry_seen[0] - retries));
+    check(window[2].size() == 0, "P0 and C1 accepted on link 2");
+
+    // R0 in progress on link 0 with no head there, past the gap timeout
+    wait_cycles(200);
+    check(hold_since >= 0, "the partner stopped R0 in mid-packet after its admission");
+    while (cycle < stall_end + GAP_REFUSING + GAP_REFUSING / 2)
+      @(negedge clk);
+    $display("fabric_out stalled at cycle %0d, R0 stopped at word %0d since cycle %0d, %0d retries on link 0",
+             stall_start, HOLD_WORD, hold_since, retry_seen[0]);
+    check(tx_in_packet[0] && tx_packet[0] == r0.id && tx_position[0] == HOLD_WORD && hold_since >= 0,
+          "R0 still stopped in mid-packet on link 0");
+    expect_reg(REG_GAP_RELEASES, 0, "nothing forced while the refusing link 0 had no head");
+    check(c1.out_cycle < 0, "C1 not forced while its predecessor waited behind the refused packet");
+    hold_packet = -1;
+
+    // R0, C0 and C1 in order, then F2 by the gap timer
+    all_ids.push_back(p0.id);
+    all_ids.push_back(p1.id);
+    all_ids.push_back(r0.id);
+    all_ids.push_back(c0.id);
+    all_ids.push_back(c1.id);
+    wait_out(all_ids, 1000);
+    $display("R0 out at cycle %0d, C0 at %0d, C1 at %0d", r0.out_cycle, c0.out_cycle, c1.out_cycle);
+    check(c0.out_cycle >= 0, "C0, queued behind the refused packet, left fabric_out");
+    check(c0.out_cycle >= 0 && c1.out_cycle > c0.out_cycle, "C0 and C1 left fabric_out in order");
+    foreach (filling_ids[i]) all_ids.push_back(filling_ids[i]);
+    foreach (steady_flow_ids[i]) all_ids.push_back(steady_flow_ids[i]);
+    wait_out(all_ids, GAP_REFUSING + 2000);
+    expect_out(all_ids, "packets accepted by the design");
+    expect_reg(REG_LATE_DROPS, 0, "no late drop");
+    expect_reg(REG_GAP_RELEASES, 1, "GAP_RELEASES counts F2 alone");
+  endtask
+
+  // REFUSED TAGS OF LOST PACKETS
+  // Flows X and Y start at sequence 0. Link 3 takes flow F from F1 on until the shared pool is
+  // short of a maximum packet, so that links 0 and 1 each take one maximum packet on their
+  // reserve and refuse the next. F0 comes on link 2 once the case is over.
+  localparam int FLOW_X    = 18;
+  localparam int FLOW_Y    = 19;
+  localparam int FLOW_FILL = 20;
+
+  int          pool_ids[$];
+  longint      window_start = -1;      // release of the last steady packet
+
+  task automatic fill_pool();
+    bench_packet packet;
+    longint      deadline;
+    for (int s = 1; s <= FILL_PACKETS; s++) begin
+      packet = far_packet(FLOW_FILL, s, 276);
+      queue_far(3, packet);
+      pool_ids.push_back(packet.id);
+    end
+    last_steady_cycle = cycle;
+    deadline = cycle + 8000;
+    while ((window[3].size() > 0 || tx_in_packet[3]) && cycle < deadline) begin
+      steady_step(2);
+      @(negedge clk);
+    end
+    check(window[3].size() == 0 && retry_seen[3] == 0,
+          $sformatf("link 3 took F1 to F%0d, 276 bytes each, without packet-retry", FILL_PACKETS));
+  endtask
+
+  // fabric_out holds the first packet, so its blocks are kept while the second is refused. The
+  // partner gives the second up only at a packet-retry after the first is on fabric_out, because
+  // an earlier one can come from the line assembler and would leave no refused tag.
+  task automatic refuse_and_lose(input bench_packet held, input bench_packet refused, input string what);
+    longint deadline;
+    int     retries;
+    stall_packet = held.id;
+    stall_cycles = STALL_CYCLES;
+    queue_far(1, held);
+    queue_far(1, refused);
+    deadline = cycle + 2000;
+    while (stall_start < 0 && cycle < deadline) begin
+      steady_step(2);
+      @(negedge clk);
+    end
+    retries = retry_seen[1];
+    while (retry_seen[1] < retries + 2 && cycle < deadline) begin
+      steady_step(2);
+      @(negedge clk);
+    end
+    drop_packet = refused.id;
+    while ((held.out_cycle < 0 || drop_packet >= 0 || tx_in_packet[1]) && cycle < deadline) begin
+      steady_step(2);
+      @(negedge clk);
+    end
+    check(retry_seen[1] > 0 && drop_packet < 0 && window[1].size() == 0 && held.out_cycle >= 0,
+          $sformatf("%s: link 1 refused %s for room at cycle %0d, its partner gave it up, and %s left fabric_out",
+                    what, packet_text(refused.id), dropped_at, packet_text(held.id)));
+  endtask
+
+  task automatic refuse_behind(input bench_packet head, input bench_packet refused, input bench_packet behind,
+                               input string what);
+    longint deadline;
+    queue_far(0, head);
+    queue_far(0, refused);
+    queue_far(0, behind);
+    deadline = cycle + 2000;
+    while (!(retry_seen[0] > 0 && window[0].size() == 2) && cycle < deadline) begin
+      steady_step(2);
+      @(negedge clk);
+    end
+    check(retry_seen[0] > 0 && window[0].size() == 2 && window[0][0] == refused.id,
+          $sformatf("%s: link 0 took %s and refuses %s for room, with %s behind it at the partner", what,
+                    packet_text(head.id), packet_text(refused.id), packet_text(behind.id)));
+  endtask
+
+  // One more steady packet after the set-up, whose release starts the gap window.
+  task automatic last_steady();
+    int ids[$];
+    last_steady_cycle = cycle - STEADY_GAP;
+    steady_step(2);
+    ids.push_back(steady_flow_ids[$]);
+    wait_out(ids, 500);
+    window_start = far[ids[0]].out_cycle;
+  endtask
+
+  task automatic drain_fill(input int ids[$], input string what);
+    bench_packet f0;
+    f0 = far_packet(FLOW_FILL, 0, 64);
+    queue_far(2, f0);
+    ids.push_back(f0.id);
+    foreach (pool_ids[i]) ids.push_back(pool_ids[i]);
+    foreach (steady_flow_ids[i]) ids.push_back(steady_flow_ids[i]);
+    wait_out(ids, 3000);
+    expect_out(ids, what);
+    expect_answer_counts(0, what);
+    expect_answer_counts(1, what);
+    expect_reg(REG_LATE_DROPS, 0, $sformatf("%s: no late drop", what));
+  endtask
+
+  // CASE stale_tag
+  // Link 1 takes Y0 and refuses X0, which is then lost. Link 0 holds X1 and refuses X2 with Y1
+  // behind it, and Y2 arrives on link 1. Link 1 took Y2 after its refusal of X0, so it no longer
+  // keeps X0's tag. X1 is then a candidate and link 0's own head, and it must be forced ahead of
+  // Y2, whose predecessor waits behind X2.
+  task automatic case_stale_tag();
+    int          ids[$];
+    bench_packet x0, x1, x2, y0, y1, y2;
+    int          retries;
+    longint      deadline;
+
+    bring_up(4'b1111, ACK_REFUSING, GAP_REFUSING);
+    fill_pool();
+
+    // Y0 on link 1, X0 refused and lost
+    y0 = far_packet(FLOW_Y, 0, 276);
+    x0 = far_packet(FLOW_X, 0, 276);
+    refuse_and_lose(y0, x0, "stale_tag");
+
+    // X1 on link 0, X2 refused with Y1 behind it
+    x1 = far_packet(FLOW_X, 1, 276);
+    x2 = far_packet(FLOW_X, 2, 276);
+    y1 = far_packet(FLOW_Y, 1, 64);
+    refuse_behind(x1, x2, y1, "stale_tag");
+
+    // Y2 on link 1's reserve
+    retries = retry_seen[1];
+    y2 = far_packet(FLOW_Y, 2, 64);
+    queue_far(1, y2);
+    deadline = cycle + 500;
+    while ((window[1].size() > 0 || tx_in_packet[1]) && cycle < deadline) begin
+      steady_step(2);
+      @(negedge clk);
+    end
+    check(window[1].size() == 0 && retry_seen[1] == retries, "stale_tag: link 1 took Y2 without packet-retry");
+    last_steady();
+    expect_reg(REG_GAP_RELEASES, 0, "stale_tag: nothing forced during the set-up");
+    $display("X0 given up at cycle %0d, X2 refused on link 0 since cycle %0d, gap window from cycle %0d",
+             dropped_at, first_retry_cycle[0], window_start);
+
+    // one force, then X2, Y1 and Y2 in order
+    ids.push_back(x1.id);
+    ids.push_back(x2.id);
+    ids.push_back(y1.id);
+    ids.push_back(y2.id);
+    wait_out(ids, GAP_REFUSING + 3000);
+    $display("X1 out at cycle %0d, X2 at %0d, Y1 at %0d, Y2 at %0d, %0d retries on link 0", x1.out_cycle,
+             x2.out_cycle, y1.out_cycle, y2.out_cycle, retry_seen[0]);
+    check(x1.out_cycle >= 0 && (y2.out_cycle < 0 || x1.out_cycle < y2.out_cycle),
+          "stale_tag: X1, the head of the refusing link 0, forced ahead of Y2");
+    check(x1.out_cycle >= 0 && x1.out_cycle <= window_start + GAP_REFUSING + 200,
+          $sformatf("stale_tag: X1 forced when the first window ended (out %0d cycles into it)", x1.out_cycle - window_start));
+    check(x2.out_cycle > x1.out_cycle && x1.out_cycle >= 0, "stale_tag: X2, refused for room, left fabric_out after X1");
+    check(y1.out_cycle >= 0, "stale_tag: Y1, queued behind X2 at the partner, left fabric_out");
+    check(y1.out_cycle >= 0 && y2.out_cycle > y1.out_cycle, "stale_tag: Y1 and Y2 left fabric_out in order");
+    check(x0.out_cycle < 0, "stale_tag: X0, given up by the partner, never left fabric_out");
+
+    // F0 lets the pool drain
+    ids.push_back(y0.id);
+    drain_fill(ids, "stale_tag");
+    expect_reg(REG_GAP_RELEASES, 1, "stale_tag: GAP_RELEASES counts X1 alone");
+  endtask
+
+  // CASE unled_refusal
+  // Link 1 takes X0 and refuses X1, which is then lost. Link 0 holds X2 and refuses X3 with Y0
+  // behind it, and Y1 waits on link 2. Link 1 keeps X1's tag, so X2 is no candidate and no
+  // candidate leads the refusing link 0. Nothing may be forced until that tag has aged out, at
+  // most two windows on, and then X2 goes first.
+  task automatic case_unled_refusal();
+    int          ids[$];
+    bench_packet x0, x1, x2, x3, y0, y1;
+
+    bring_up(4'b1111, ACK_REFUSING, GAP_REFUSING);
+    fill_pool();
+
+    // X0 on link 1, X1 refused and lost
+    x0 = far_packet(FLOW_X, 0, 276);
+    x1 = far_packet(FLOW_X, 1, 276);
+    refuse_and_lose(x0, x1, "unled_refusal");
+
+    // X2 on link 0, X3 refused with Y0 behind it
+    x2 = far_packet(FLOW_X, 2, 276);
+    x3 = far_packet(FLOW_X, 3, 276);
+    y0 = far_packet(FLOW_Y, 0, 64);
+    refuse_behind(x2, x3, y0, "unled_refusal");
+    last_steady();
+
+    // Y1 on link 2
+    y1 = far_packet(FLOW_Y, 1, 64);
+    queue_far(2, y1);
+    wait_windows_link(2, 500);
+    expect_reg(REG_GAP_RELEASES, 0, "unled_refusal: nothing forced during the set-up");
+    $display("X1 given up at cycle %0d, X3 refused on link 0 since cycle %0d, gap window from cycle %0d",
+             dropped_at, first_retry_cycle[0], window_start);
+
+    // the first window ends without a force
+    while (cycle < window_start + GAP_REFUSING + GAP_REFUSING / 2)
+      @(negedge clk);
+    expect_reg(REG_GAP_RELEASES, 0, "unled_refusal: nothing forced in the first window, no candidate led link 0");
+
+    // X2 once the tag has aged out, then X3, Y0 and Y1 in order
+    ids.push_back(x2.id);
+    ids.push_back(x3.id);
+    ids.push_back(y0.id);
+    ids.push_back(y1.id);
+    wait_out(ids, 2 * GAP_REFUSING + 3000);
+    $display("X2 out at cycle %0d (%0d cycles into the gap window), X3 at %0d, Y0 at %0d, Y1 at %0d", x2.out_cycle,
+             x2.out_cycle - window_start, x3.out_cycle, y0.out_cycle, y1.out_cycle);
+    check(x2.out_cycle >= 0 && (y1.out_cycle < 0 || x2.out_cycle < y1.out_cycle),
+          "unled_refusal: X2, the head of the refusing link 0, forced ahead of Y1");
+    check(x2.out_cycle >= 0 && x2.out_cycle <= window_start + 3 * GAP_REFUSING + 200,
+          "unled_refusal: X2 forced within three windows, the tag of the lost X1 held for at most two more");
+    check(x3.out_cycle > x2.out_cycle && x2.out_cycle >= 0, "unled_refusal: X3, refused for room, left fabric_out after X2");
+    check(y0.out_cycle >= 0, "unled_refusal: Y0, queued behind X3 at the partner, left fabric_out");
+    check(y0.out_cycle >= 0 && y1.out_cycle > y0.out_cycle, "unled_refusal: Y0 and Y1 left fabric_out in order");
+    check(x1.out_cycle < 0, "unled_refusal: X1, given up by the partner, never left fabric_out");
+
+    // F0 lets the pool drain
+    ids.push_back(x0.id);
+    drain_fill(ids, "unled_refusal");
+    expect_reg(REG_GAP_RELEASES, 1, "unled_refusal: GAP_RELEASES counts X2 alone");
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (cycle > WATCHDOG) begin
@@ -1272,6 +1765,10 @@ module release_link_tb;
       "short_ack_timeout": case_short_ack_timeout();
       "untracked_flow":    case_untracked_flow();
       "fabric_pause_timeout": case_fabric_pause_timeout();
+      "refused_chain":     case_refused_chain();
+      "refusing_no_head":  case_refusing_no_head();
+      "stale_tag":         case_stale_tag();
+      "unled_refusal":     case_unled_refusal();
       default:             fail($sformatf("unknown case %s", case_name));
     endcase
     wait_cycles(20);

@@ -1018,6 +1018,47 @@ module reorder_path_tb;
     resolve(0, "discard_blocks");
   endtask
 
+  // CASE OWN_RESERVE
+  // A filling link takes every shared block while the holding link is idle: 20 maximum packets and
+  // five of 8 blocks make 220, and one more maximum packet fits the 229 blocks left to it. That
+  // one waits until the others are written, because a packet counts as 9 blocks until then.
+  // The holding link then sends a packet of 4 blocks that waits for flow 0 sequence 0, and later
+  // a maximum packet. Beside the blocks held, that packet would take 4 shared blocks, so it must
+  // be refused. Each link holds in turn.
+  task automatic own_reserve_run(input int holder, input int filler, input int resolver);
+    string what;
+    what = $sformatf("own_reserve, link %0d holding", holder);
+    bring_up(20'hFFFFF);
+    for (int i = 0; i < 25; i++)
+      partner[filler].send(make_packet(0, 3 + i, i < 20 ? 276 : 256));
+    wait_idle(filler, 3000, what);
+    if (partner[filler].retry_count != 0)
+      fail($sformatf("%s: link %0d was refused within its first 220 blocks", what, filler));
+    repeat (50) @(posedge clk);
+    fill(filler, 28, 1, 4, 276, 0);
+    wait_refused(4'(1 << filler), 3000, what);
+    if (partner[filler].accepted_count != 26)
+      fail($sformatf("%s: link %0d admitted %0d packets before packet-retry, expected 26", what, filler,
+                     partner[filler].accepted_count));
+
+    partner[holder].send(make_packet(0, 1, 128));
+    wait_idle(holder, 3000, what);
+    if (partner[holder].accepted_count != 1)
+      fail($sformatf("%s: the link, holding only its spare, did not admit a packet of 4 blocks", what));
+    repeat (50) @(posedge clk);
+
+    fill(holder, 2, 1, 1, 276, 0);
+    wait_refused(4'(1 << holder), 3000, what);
+    if (partner[holder].accepted_count != 1)
+      fail($sformatf("%s: the link admitted a maximum packet beside 4 held blocks with no shared block left", what));
+    resolve(resolver, what);
+  endtask
+
+  task automatic case_own_reserve();
+    for (int holder = 0; holder < 4; holder++)
+      own_reserve_run(holder, (holder + 1) % 4, (holder + 2) % 4);
+  endtask
+
   function automatic void summary();
     int accepted;
     int left;
@@ -1060,6 +1101,7 @@ module reorder_path_tb;
       "pool_room": case_pool_room();
       "close_admission": case_close_admission();
       "discard_blocks": case_discard_blocks();
+      "own_reserve": case_own_reserve();
       default:      fail($sformatf("unknown case %s", case_name));
     endcase
 
