@@ -4,23 +4,37 @@ const
   LINKS      : 2;
   FLOWS      : 2;
   PACKETS    : 4;                               -- packets stamped in one run
-  WIRE       : 1;                               -- stamped packets waiting at a far transmitter
+  WIRE       : 2;                               -- stamped packets waiting at a far transmitter
+  DEEP_LINKS : LINKS;                           -- links from 0 whose far end holds WIRE, the others one
   RESERVE    : 2;                               -- blocks reserved to each link, one maximum packet
   SHARED     : 1;
   BLOCKS     : LINKS * RESERVE + SHARED;
   MAX_BLOCKS : 2;
+  LONG_LINES : 3;                               -- lines of a flow 0 packet, two blocks at 3
   QUEUE      : 2;                               -- descriptors a link may hold, in progress included
   HEADS      : 2;                               -- head slots in flops per link
   SEQS       : 8;
   HALF       : SEQS / 2;
   GAP        : 6;                               -- gap timeout in cycles
+  FORCE_GAP  : 3;                               -- least cycles from one forced release to the next
   RETRY_WAIT : 1;                               -- cycles from packet-retry to the packet's next start
   FAULTS     : 1;                               -- lost packets and link pauses, together
+  PAUSES     : true;                            -- false: the only fault is a lost packet
+  STALLS     : true;                            -- false: fabric_out_ready stays high
+  CHECK_LIVENESS : true;                        -- false: safety only, the liveness property holds trivially
 
   -- Rules as first written, kept to reproduce their counterexamples
   GAP_CHECKS_EARLIER : true;
   SET_ASIDE          : true;                    -- false: admission counts only blocks already taken
   GAP_HOLDS          : true;                    -- false: the gap timer also runs while fabric_out stalls
+  LEADS_FIRST        : true;                    -- false: heads of refusing links first (release 1.4)
+  LATER_DROPS_TAG    : true;                    -- false: only the refused packet drops its tag
+  LEAD_REQUIRED      : true;                    -- false: a force may lead no refusing link
+  AGE_WITHOUT_FORCE  : true;                    -- false: tags age only at a clear with no candidate
+
+  -- Stated limits of the gap rule
+  SPLIT_ALLOWED      : true;                    -- false: check forces with two refusing links unled
+  SKEW_IN_WINDOW     : true;                    -- false: force while a skipped packet is on its way
 
 type
   link_t   : 0..LINKS-1;
@@ -57,6 +71,13 @@ type
     released : boolean;
     lost     : boolean;
     skipped  : boolean;
+    delayed  : boolean;                         -- waited at a paused link
+  end;
+
+  refused_tag : record
+    valid  : boolean;
+    fresh  : boolean;                           -- refused again since the last ageing clear
+    packet : packet_t;
   end;
 
 var
@@ -69,7 +90,10 @@ var
   departed  : array [link_t] of 0..QUEUE;
   expected  : array [flow_t] of seq_t;
   pointer   : link_t;                           -- round-robin start
-  gap_count : 0..GAP;
+  gap_count : 0..GAP;                           -- expired at GAP
+  force_wait: 0..FORCE_GAP-1;
+  refusing  : array [link_t] of boolean;
+  tag       : array [link_t] of refused_tag;
   egress    : record
                 busy    : boolean;
                 packet  : packet_t;
@@ -182,11 +206,17 @@ procedure pop_head(l : link_t);
 begin
   assert heads[l].slot[0].order = departed[l] "descriptors leave their link out of order";
   departed[l] := (departed[l] + 1) % (QUEUE + 1);
-  for i : 0..HEADS-2 do
+  for i : 0..HEADS-1 do
     if i + 1 < heads[l].count then heads[l].slot[i] := heads[l].slot[i+1]; end;
   end;
   undefine heads[l].slot[heads[l].count - 1];
   heads[l].count := heads[l].count - 1;
+
+  -- Both counts restart at 0 on an empty queue, which keeps their history out of the state.
+  if heads[l].count = 0 & table[l].count = 0 & refill[l].timer = 0 then
+    arrived[l] := 0;
+    departed[l] := 0;
+  end;
 end;
 
 function distance(s : seq_t; f : flow_t) : seq_t;
@@ -199,19 +229,57 @@ begin
   return distance(heads[l].slot[0].seq, heads[l].slot[0].flow);
 end;
 
-function earlier_in_flops(l : link_t) : boolean;
-var f : flow_t; d : seq_t;
+-- Sequence s comes before t in their flow, late or not
+function earlier(s : seq_t; t : seq_t) : boolean;
 begin
-  f := heads[l].slot[0].flow;
-  d := head_distance(l);
-  for k : link_t do
-    for i : 0..HEADS-1 do
-      if i < heads[k].count & heads[k].slot[i].flow = f & distance(heads[k].slot[i].seq, f) < d then
-        return true;
-      end;
+  return (t + SEQS - s) % SEQS != 0 & (t + SEQS - s) % SEQS < HALF;
+end;
+
+function earlier_in_flops(k : link_t; f : flow_t; s : seq_t) : boolean;
+begin
+  for i : 0..HEADS-1 do
+    if i < heads[k].count & heads[k].slot[i].flow = f & earlier(heads[k].slot[i].seq, s) then
+      return true;
     end;
   end;
   return false;
+end;
+
+function earlier_in_tag(k : link_t; f : flow_t; s : seq_t) : boolean;
+begin
+  return tag[k].valid & packets[tag[k].packet].flow = f & earlier(packets[tag[k].packet].seq, s);
+end;
+
+function candidate(l : link_t) : boolean;
+var f : flow_t; s : seq_t;
+begin
+  if heads[l].count = 0 then return false; end;
+  f := heads[l].slot[0].flow;
+  s := heads[l].slot[0].seq;
+  for k : link_t do
+    if GAP_CHECKS_EARLIER & earlier_in_flops(k, f, s) then return false; end;
+    if k != l & earlier_in_tag(k, f, s) then return false; end;
+  end;
+  return true;
+end;
+
+-- No earlier descriptor of the flow in the table or on its way out of it
+function safe(l : link_t) : boolean;
+var f : flow_t; s : seq_t;
+begin
+  f := heads[l].slot[0].flow;
+  s := heads[l].slot[0].seq;
+  for k : link_t do
+    for i : 0..QUEUE-1 do
+      if i < table[k].count & table[k].slot[i].flow = f & earlier(table[k].slot[i].seq, s) then
+        return false;
+      end;
+    end;
+    if refill[k].timer > 0 & refill[k].entry.flow = f & earlier(refill[k].entry.seq, s) then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 function queued(p : packet_t) : boolean;
@@ -226,6 +294,26 @@ begin
     if refill[l].timer > 0 & refill[l].entry.packet = p then return true; end;
   end;
   return false;
+end;
+
+-- The far end holds the link's packets behind one that the link refuses for room
+function held(l : link_t) : boolean;
+begin
+  return tag[l].valid & !rx[l].active & wire[l].count > 0 & tag[l].packet = wire[l].slot[0];
+end;
+
+function at_far_end(p : packet_t; l : link_t) : boolean;
+begin
+  return exists i : 0..WIRE-1 do i < wire[l].count & wire[l].slot[i] = p end;
+end;
+
+-- In an assembler, or at a far end that is neither paused nor held by a refusal
+function on_its_way(p : packet_t) : boolean;
+begin
+  if packets[p].lost | packets[p].delayed then return false; end;
+  return exists l : link_t do
+    (rx[l].active & rx[l].packet = p) | (at_far_end(p, l) & !held(l))
+  end;
 end;
 
 procedure release(l : link_t);
@@ -266,6 +354,10 @@ startstate "core reset"
     refill[l].timer := 0;
     arrived[l] := 0;
     departed[l] := 0;
+    refusing[l] := false;
+    tag[l].valid := false;
+    tag[l].fresh := false;
+    undefine tag[l].packet;
   end;
   for f : flow_t do
     expected[f] := 0;
@@ -273,6 +365,7 @@ startstate "core reset"
   end;
   pointer := 0;
   gap_count := 0;
+  force_wait := 0;
   egress.busy := false;
   undefine egress.packet;
   undefine egress.block;
@@ -293,6 +386,7 @@ startstate "core reset"
     packets[p].released := false;
     packets[p].lost := false;
     packets[p].skipped := false;
+    packets[p].delayed := false;
   end;
   stamped_count := 0;
   faults := 0;
@@ -300,10 +394,19 @@ end;
 
 -- FAR END
 
--- Flow 0 sends three-line packets, which take two blocks, and flow 1 two-line packets.
+procedure shift_wire(l : link_t);
+begin
+  for i : 0..WIRE-1 do
+    if i + 1 < wire[l].count then wire[l].slot[i] := wire[l].slot[i+1]; end;
+  end;
+  undefine wire[l].slot[wire[l].count - 1];
+  wire[l].count := wire[l].count - 1;
+end;
+
+-- Flow 0 sends packets of LONG_LINES lines and flow 1 two-line packets.
 ruleset f : flow_t; l : link_t do
   rule "far end stamps a packet for a link"
-    stamped_count < PACKETS & wire[l].count < WIRE
+    stamped_count < PACKETS & (wire[l].count = 0 | (l < DEEP_LINKS & wire[l].count < WIRE))
   ==>
   var p : packet_t;
   begin
@@ -312,10 +415,11 @@ ruleset f : flow_t; l : link_t do
     packets[p].flow := f;
     packets[p].seq := tx_seq[f];
     if f = 0 then
-      packets[p].lines := 3;
+      packets[p].lines := LONG_LINES;
     else
       packets[p].lines := 2;
     end;
+    packets[p].delayed := rx[l].paused;
     tx_seq[f] := (tx_seq[f] + 1) % SEQS;
     wire[l].slot[wire[l].count] := p;
     wire[l].count := wire[l].count + 1;
@@ -329,16 +433,19 @@ ruleset l : link_t do
   ==>
   begin
     packets[wire[l].slot[0]].lost := true;
-    undefine wire[l].slot[0];
-    wire[l].count := 0;
+    shift_wire(l);
     faults := faults + 1;
   end;
 
   rule "link pauses"
-    faults < FAULTS & !rx[l].paused
+    PAUSES & faults < FAULTS & !rx[l].paused
   ==>
   begin
     rx[l].paused := true;
+    for i : 0..WIRE-1 do
+      if i < wire[l].count then packets[wire[l].slot[i]].delayed := true; end;
+    end;
+    if rx[l].active then packets[rx[l].packet].delayed := true; end;
     faults := faults + 1;
   end;
 
@@ -354,7 +461,7 @@ end;
 
 ruleset ready : boolean do
   rule "clock edge"
-    true
+    STALLS | ready
   ==>
   var
     eligible  : array [link_t] of boolean;
@@ -368,6 +475,19 @@ ruleset ready : boolean do
     d         : descriptor;
     read_used : boolean;
     stalled   : boolean;
+    window_clear : boolean;
+    qualified : array [link_t] of boolean;
+    any_candidate : boolean;
+    waiting   : boolean;
+    before    : array [link_t] of array [link_t] of boolean;
+    leading   : array [link_t] of 0..LINKS;
+    refusers  : 0..LINKS;
+    group     : 0..3;
+    best_group: 0..3;
+    split     : boolean;
+    hold_back : boolean;
+    leader    : boolean;
+    unled     : boolean;
   begin
     stalled := egress.busy & !ready;
 
@@ -406,7 +526,7 @@ ruleset ready : boolean do
       undefine egress.next;
     end;
 
-    -- RELEASE LOOP
+    -- LATE DROP AND ELIGIBLE HEADS
     any_head := false;
     any_ready := false;
     for l : link_t do
@@ -426,6 +546,7 @@ ruleset ready : boolean do
       end;
     end;
 
+    -- NORMAL RELEASE
     -- A release waits while the reader still holds a queued descriptor.
     picked := false;
     if !egress.queued then
@@ -438,35 +559,145 @@ ruleset ready : boolean do
       if picked then
         release(pick);
         pointer := (pick + 1) % LINKS;
-        gap_count := 0;
-      elsif any_head & gap_count = GAP then
+      end;
+    end;
+    window_clear := picked | !any_head;
+
+    -- GAP TIMER EXPIRED
+    if !picked & any_head & !any_ready & gap_count = GAP then
+      any_candidate := false;
+      waiting := false;
+      refusers := 0;
+      for l : link_t do
+        qualified[l] := candidate(l);
+        any_candidate := any_candidate | qualified[l];
+        if refusing[l] then
+          if heads[l].count = 0 then
+            waiting := true;
+          else
+            refusers := refusers + 1;
+          end;
+        end;
+      end;
+
+      -- Head a is known to be stamped before head c when a descriptor or refused tag on
+      -- link a keeps c from being a candidate, or through a chain of such links.
+      for a : link_t do
+        for c : link_t do
+          before[a][c] := a != c & heads[a].count > 0 & heads[c].count > 0
+            & (earlier_in_flops(a, heads[c].slot[0].flow, heads[c].slot[0].seq)
+               | earlier_in_tag(a, heads[c].slot[0].flow, heads[c].slot[0].seq));
+        end;
+      end;
+      for step : 1..LINKS-1 do
+        for a : link_t do
+          for c : link_t do
+            for m : link_t do
+              before[a][c] := before[a][c] | (before[a][m] & before[m][c]);
+            end;
+          end;
+        end;
+      end;
+
+      -- A candidate leads a refusing link with a head when it is that head or comes before it.
+      for l : link_t do
+        leading[l] := 0;
+        for r : link_t do
+          if refusing[r] & heads[r].count > 0 & (r = l | before[l][r]) then
+            leading[l] := leading[l] + 1;
+          end;
+        end;
+      end;
+      -- A refusing link that no candidate leads counts as no candidate.
+      leader := false;
+      for l : link_t do
+        leader := leader | (qualified[l] & leading[l] > 0);
+      end;
+      unled := LEAD_REQUIRED & refusers > 0 & !leader;
+
+      if !any_candidate | unled | waiting then
+        window_clear := true;
+        if AGE_WITHOUT_FORCE | !any_candidate | unled then
+          for l : link_t do
+            tag[l].valid := tag[l].valid & tag[l].fresh;
+            tag[l].fresh := false;
+            if !tag[l].valid then undefine tag[l].packet; end;
+          end;
+        end;
+
+      elsif !egress.queued & force_wait = 0 then
+        picked := false;
+        best_group := 3;
         best := SEQS - 1;
         for l : link_t do
-          if heads[l].count > 0 & (!GAP_CHECKS_EARLIER | !earlier_in_flops(l)) then
-            if !picked | head_distance(l) < best then
+          if qualified[l] then
+            if LEADS_FIRST & refusers > 0 & leading[l] = refusers then
+              group := 0;
+            elsif LEADS_FIRST & leading[l] > 0 then
+              group := 1;
+            elsif !LEADS_FIRST & refusing[l] then
+              group := 0;
+            elsif safe(l) then
+              group := 2;
+            else
+              group := 3;
+            end;
+            if !picked | group < best_group | (group = best_group & head_distance(l) < best) then
               picked := true;
+              best_group := group;
               best := head_distance(l);
               pick := l;
             end;
           end;
         end;
-        assert picked "gap timeout finds no head to force";
-        assert faults > 0 "gap release with nothing lost or paused";
-        d := heads[pick].slot[0];
-        for p : packet_t do
-          if packets[p].stamped & packets[p].flow = d.flow & distance(packets[p].seq, d.flow) < best then
-            assert !queued(p) "gap release skips a packet already in the buffer";
-            packets[p].skipped := true;
+        split := refusers >= 2 & leading[pick] < refusers;
+
+        -- Every packet on its way arrives within the window, so the force waits for it.
+        hold_back := false;
+        if SKEW_IN_WINDOW then
+          for l : link_t do
+            if qualified[l] then
+              for p : packet_t do
+                if packets[p].stamped & packets[p].flow = heads[l].slot[0].flow
+                   & distance(packets[p].seq, packets[p].flow) < head_distance(l) & on_its_way(p) then
+                  hold_back := true;
+                end;
+              end;
+            end;
           end;
         end;
-        release(pick);
-        gap_count := 0;
+
+        if hold_back then
+          picked := false;
+        else
+          assert faults > 0 "gap release with nothing lost or paused";
+          d := heads[pick].slot[0];
+          for p : packet_t do
+            if packets[p].stamped & packets[p].flow = d.flow & distance(packets[p].seq, d.flow) < best then
+              assert !queued(p) "gap release skips a packet already in the buffer";
+              if !packets[p].lost & !packets[p].delayed then
+                assert !on_its_way(p) "forced release skips a packet on its way";
+                assert SPLIT_ALLOWED & split "forced release skips a packet held behind a refused one";
+              end;
+              packets[p].skipped := true;
+            end;
+          end;
+          release(pick);
+          force_wait := FORCE_GAP - 1;
+        end;
       end;
     end;
+
     -- The gap timer holds while the reader stalls on fabric_out_ready: the blocks it holds can
     -- keep the missing packet out, and that packet is late, not lost.
-    if !picked & any_head & !any_ready & gap_count < GAP & !(GAP_HOLDS & stalled) then
+    if window_clear then
+      gap_count := 0;
+      for l : link_t do refusing[l] := false; end;
+    elsif any_head & !any_ready & gap_count < GAP & !(GAP_HOLDS & stalled) then
       gap_count := gap_count + 1;
+    end;
+    if force_wait > 0 & !picked then
+      force_wait := force_wait - 1;
     end;
 
     -- HEAD REFILL, one descriptor table read a cycle
@@ -486,7 +717,7 @@ ruleset ready : boolean do
         read_used := true;
         refill[k].entry := table[k].slot[0];
         refill[k].timer := 2;
-        for i : 0..QUEUE-2 do
+        for i : 0..QUEUE-1 do
           if i + 1 < table[k].count then table[k].slot[i] := table[k].slot[i+1]; end;
         end;
         undefine table[k].slot[table[k].count - 1];
@@ -512,7 +743,12 @@ ruleset ready : boolean do
           rx[l].current := b;
           rx[l].line := 1;
         else
+          -- packet-retry for room, and the far end keeps the packet and those behind it
           rx[l].wait := RETRY_WAIT;
+          refusing[l] := true;
+          tag[l].valid := true;
+          tag[l].fresh := true;
+          tag[l].packet := wire[l].slot[0];
         end;
       elsif rx[l].line + 1 < packets[rx[l].packet].lines then
         if rx[l].line = 2 then
@@ -544,8 +780,12 @@ ruleset ready : boolean do
           table[l].slot[table[l].count] := d;
           table[l].count := table[l].count + 1;
         end;
-        undefine wire[l].slot[0];
-        wire[l].count := 0;
+        if tag[l].valid & (tag[l].packet = d.packet | LATER_DROPS_TAG) then
+          tag[l].valid := false;
+          tag[l].fresh := false;
+          undefine tag[l].packet;
+        end;
+        shift_wire(l);
         rx[l].active := false;
         undefine rx[l].packet;
         undefine rx[l].line;
@@ -567,6 +807,7 @@ invariant "descriptors within the queue limit"
   forall l : link_t do descriptors_of(l) <= QUEUE end;
 
 liveness "every packet leaves or is accounted for"
-  stamped_count = PACKETS & !egress.busy & !egress.queued & free_count = BLOCKS
+  !CHECK_LIVENESS
+  | stamped_count = PACKETS & !egress.busy & !egress.queued & free_count = BLOCKS
   & (forall l : link_t do wire[l].count = 0 & !rx[l].active & !rx[l].paused end)
   & (forall p : packet_t do packets[p].released | packets[p].lost | packets[p].skipped end);

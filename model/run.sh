@@ -62,11 +62,83 @@ derive() {
 late_request="request of a restart that this end has already ended"
 early_release="store frees a packet whose end has not left"
 wrong_data="packet taken in with data other than what was sent"
+empty_free_list="allocation from an empty free list"
+in_buffer="gap release skips a packet already in the buffer"
+late="good packet dropped as late"
+behind_refused="forced release skips a packet held behind a refused one"
+on_its_way="forced release skips a packet on its way"
 
 status=0
 for model in "$@"; do
   name=$(basename "$model" .m)
   check "$name" "$model"
+
+  if [ "$name" = release_loop ]; then
+    # RULES OF EARLIER RELEASES
+    derive "$model" "$build/release_loop_no_aside.m" SET_ASIDE=false
+    check release_loop_no_aside "$build/release_loop_no_aside.m" "$empty_free_list"
+
+    # The refused tags of release 1.4 also keep a stall from forcing, so this copy passes.
+    derive "$model" "$build/release_loop_no_hold.m" GAP_HOLDS=false
+    check release_loop_no_hold "$build/release_loop_no_hold.m"
+
+    derive "$model" "$build/release_loop_no_flops.m" GAP_CHECKS_EARLIER=false
+    check release_loop_no_flops "$build/release_loop_no_flops.m" "$in_buffer"
+
+    derive "$model" "$build/release_loop_short_seq.m" SEQS=4
+    check release_loop_short_seq "$build/release_loop_short_seq.m" "$late"
+
+    # PACKETS ON THEIR WAY AT EXPIRY
+    derive "$model" "$build/release_loop_skew.m" SKEW_IN_WINDOW=false
+    check release_loop_skew "$build/release_loop_skew.m" "$on_its_way"
+
+    # THREE LINKS
+    # The smallest size at which review case M1 arises, cut to stay inside five minutes: one
+    # descriptor per link, one-block packets, one reserved block per link and one shared, a second
+    # packet waiting only at the far ends of links 0 and 1, and safety only. Pauses, fabric_out
+    # stalls and the liveness property are left to the two-link runs. With every packet two lines
+    # long the flows are alike, so they become a scalarset once the flow-0 test is taken out.
+    three=$build/release_loop_three.m
+    derive "$model" "$three" LINKS=3 PACKETS=6 SEQS=16 QUEUE=1 HEADS=1 RESERVE=1 SHARED=1 \
+      MAX_BLOCKS=1 LONG_LINES=2 DEEP_LINKS=2 PAUSES=false STALLS=false CHECK_LIVENESS=false \
+      'flow_t=scalarset(FLOWS)'
+    sed -i 's/^    if f = 0 then$/    if false then/' "$three"
+    if ! grep -q '^    if false then$' "$three"; then
+      echo "== release_loop_three: flow-0 test left in" >&2
+      status=1
+      continue
+    fi
+    check release_loop_three "$three"
+
+    # Two refusing links that no candidate leads both
+    derive "$three" "$build/release_loop_three_split.m" SPLIT_ALLOWED=false
+    check release_loop_three_split "$build/release_loop_three_split.m" "$behind_refused"
+
+    # Review case M1 under the rule of release 1.4 as signed off
+    derive "$three" "$build/release_loop_three_1_4.m" DEEP_LINKS=1 LEADS_FIRST=false \
+      LATER_DROPS_TAG=false LEAD_REQUIRED=false AGE_WITHOUT_FORCE=false
+    check release_loop_three_1_4 "$build/release_loop_three_1_4.m" "$behind_refused"
+
+    # STALE TAGS AND REFUSING LINKS WITHOUT A LEAD
+    # The three-link size without the shared block. The blocks that the egress reader holds then
+    # leave other links short of room, which the tag cases need.
+    tight=$build/release_loop_tight.m
+    derive "$three" "$tight" SHARED=0
+    check release_loop_tight "$tight"
+
+    derive "$tight" "$build/release_loop_tight_tag.m" LATER_DROPS_TAG=false
+    check release_loop_tight_tag "$build/release_loop_tight_tag.m" "$behind_refused"
+
+    derive "$tight" "$build/release_loop_tight_unled.m" LEAD_REQUIRED=false
+    check release_loop_tight_unled "$build/release_loop_tight_unled.m" "$behind_refused"
+
+    # The gap rule of release 1.4 with M1 mended
+    derive "$tight" "$build/release_loop_tight_no_mends.m" LATER_DROPS_TAG=false \
+      LEAD_REQUIRED=false AGE_WITHOUT_FORCE=false
+    check release_loop_tight_no_mends "$build/release_loop_tight_no_mends.m" "$behind_refused"
+    continue
+  fi
+
   if [ "$name" != link_reseq ]; then
     continue
   fi
