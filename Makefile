@@ -18,10 +18,10 @@ LAYOUT_SDC ?= constraints/$(DESIGN)_flow.sdc
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN).v
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT      := $(BUILD)/$(DESIGN)/layout
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/layers.tcl flow/aging.tcl \
-               $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/$(DESIGN)_*.sdc))
-# Settings that only the ECO stage of a layout reads on top of the flow's (release 1.3).
+# A release's own settings, which every stage reads on top of the flow's (releases 1.3 and 1.4).
 FLOW_EXTRA  ?=
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/layers.tcl flow/aging.tcl $(FLOW_EXTRA) \
+               $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/$(DESIGN)_*.sdc))
 
 export PLATFORM_DIR SRAM_DIR THREADS
 export SDC := $(LAYOUT_SDC)
@@ -58,7 +58,7 @@ $(eval $(call stage,detail_place,$(LAYOUT)/scan_stitch.odb flow/buffer_tree.tcl 
 $(eval $(call stage,cts,$(LAYOUT)/detail_place.odb flow/report.tcl flow/buffer_tree.tcl flow/sram_hold.tcl flow/sram_clock.tcl,IN_DB=$(LAYOUT)/detail_place.odb CORNERS="slow fast"))
 $(eval $(call stage,global_route,$(LAYOUT)/cts.odb flow/report.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/cts.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,route,$(LAYOUT)/global_route.odb flow/report.tcl,IN_DB=$(LAYOUT)/global_route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
-$(eval $(call stage,eco,$(LAYOUT)/route.odb $(LAYOUT)/route_rc.spef flow/report.tcl flow/scenes.tcl flow/sram_clock.tcl flow/trunk_access.tcl $(FLOW_EXTRA),IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(LAYOUT)/route_rc_slow.spef SPEF_FAST=$(LAYOUT)/route_rc_fast.spef OUT_DIR=$(LAYOUT)))
+$(eval $(call stage,eco,$(LAYOUT)/route.odb $(LAYOUT)/route_rc.spef flow/report.tcl flow/scenes.tcl flow/sram_clock.tcl flow/trunk_access.tcl,IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(LAYOUT)/route_rc_slow.spef SPEF_FAST=$(LAYOUT)/route_rc_fast.spef OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,final,$(LAYOUT)/eco.odb flow/report.tcl,IN_DB=$(LAYOUT)/eco.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 
 # EXTRACTION AND FINAL TIMING

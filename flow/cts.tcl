@@ -258,6 +258,12 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
     dict incr parents [upstream [$iterm getNet]]
   }
   set parent [lindex [lsort -stride 2 -index 1 -integer -decreasing $parents] 0]
+  # A parent that fed only these flops' leaves goes with them, so the names of the nets above it
+  # are kept, and the root then hangs on the first of them that is left.
+  set parent_names {}
+  for {set net $parent} {$net ne ""} {set net [upstream $net]} {
+    lappend parent_names [$net getName]
+  }
   set root [new_cell $sram_capture_buffer ${name}_capture_root [center $flops]]
   set leaf_net [new_clock_net ${name}_capture_clock]
   [$root findITerm X] connect $leaf_net
@@ -271,7 +277,17 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
   foreach net [lsort -unique $old_nets] {
     remove_idle $net
   }
-  set feed [level_above $parent]
+  set block [ord::get_db_block]
+  if {[$block findNet [lindex $parent_names 0]] ne "NULL"} {
+    set feed [level_above $parent]
+  } else {
+    foreach net_name [lrange $parent_names 1 end] {
+      set feed [$block findNet $net_name]
+      if {$feed ne "NULL"} {
+        break
+      }
+    }
+  }
   [$root findITerm A] connect $feed
   utl::report "[get_full_name $cell]: [llength $flops] capture flops on a branch fed from [$feed getName] ([load_count $feed] loads)"
 }
@@ -319,6 +335,9 @@ cts::measure -by_clock
 # capture flop leaves cannot take.
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
+if {[info exists recover_power]} {
+  repair_timing -recover_power $recover_power -setup_margin $cts_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

@@ -85,6 +85,9 @@ detailed_placement
 # Setup at the slow corner with ideal clocks, so the placed figures are those of a real flow.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
+if {[info exists recover_power]} {
+  repair_timing -recover_power $recover_power -setup_margin $place_setup_margin
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

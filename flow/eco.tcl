@@ -26,9 +26,6 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 # step of the gap. The read clocks of the 512-deep SRAMs and their capture flops keep their own
 # balance (below), so no leaf above them is delayed, and early SRAM clock pins of other ports get
 # their buffers alone.
-if {[info exists ::env(FLOW_EXTRA)] && $::env(FLOW_EXTRA) ne ""} {
-  source $::env(FLOW_EXTRA)
-}
 if {[info exists clock_leaf_window]} {
   set_mode func_slow
   # A net and the nets above it through single buffers, up to the first that branches.
@@ -217,6 +214,14 @@ assign_clock_trunk_rule
 # 570 um net behind a buf_1 reached 1.005 ns at the slow corner.
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -few_cells
+
+# POWER RECOVERY
+# Only where a release's settings ask for it (release 1.4, flow/settings_release14.tcl), here
+# and after the setup repair of every earlier stage. The slack that the repair left beyond the
+# stage's margin goes back to power, ahead of the hold repair, which then sees the final sizes.
+if {[info exists recover_power]} {
+  repair_timing -recover_power $recover_power -setup_margin $eco_setup_margin
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

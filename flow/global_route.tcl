@@ -60,6 +60,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+if {[info exists recover_power]} {
+  repair_timing -recover_power $recover_power -setup_margin $route_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

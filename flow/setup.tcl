@@ -1,4 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
+# A release's own settings (FLOW_EXTRA) go on top.
+if {[info exists ::env(FLOW_EXTRA)]} {
+  foreach file $::env(FLOW_EXTRA) {
+    source $file
+  }
+}
 
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)

@@ -188,7 +188,127 @@ proc repair_trunk_access {rounds drc_report} {
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
       -first_nets [lmap net $first {$net getName}] -output_drc $drc_report -verbose 1
   }
+  widen_trunk_landings [trunk_jogs]
   set jogs [trunk_jogs]
   utl::report "trunk access: [llength $jogs] trunk pieces off Metal4 and Metal5 or under double width after $rounds rounds"
   return [llength $jogs]
+}
+
+# LONG LANDINGS
+# Between a via and the end of a double-width piece the router can leave a default-width piece a
+# little longer than that end's extension, and routing the trunk again puts it back in the same
+# place. Such a piece, alone in its path on Metal4 or Metal5, is drawn again with the trunk rule.
+# The wire is encoded afresh in the same order, with the junctions mapped to their new points.
+proc widen_trunk_landings {jogs} {
+  set widened 0
+  foreach jog $jogs {
+    lassign $jog net pin piece
+    lassign $piece layer x0 y0 x1 y1 width
+    if {$pin ne "" || $layer ni {Metal4 Metal5}} {
+      continue
+    }
+    set rule [[$net getNonDefaultRule] getLayerRule [[[ord::get_db] getTech] findLayer $layer]]
+    set wire [$net getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set items {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      switch -- $opcode \
+        $odb::dbWireDecoder_PATH {
+          lappend items [list path [$decoder getLayer] [$decoder getWireType] NULL]
+        } $odb::dbWireDecoder_JUNCTION {
+          lappend items [list junction [$decoder getLayer] [$decoder getWireType] NULL [$decoder getJunctionValue]]
+        } $odb::dbWireDecoder_SHORT {
+          lappend items [list short [$decoder getLayer] [$decoder getWireType] NULL [$decoder getJunctionValue]]
+        } $odb::dbWireDecoder_VWIRE {
+          lappend items [list vwire [$decoder getLayer] [$decoder getWireType] NULL [$decoder getJunctionValue]]
+        } $odb::dbWireDecoder_RULE {
+          lset items end 3 [$decoder getRule]
+        } $odb::dbWireDecoder_POINT {
+          lappend items [list point [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]]
+        } $odb::dbWireDecoder_POINT_EXT {
+          lappend items [list point_ext [$decoder getJunctionId] {*}[lrange [$decoder getPoint_ext] 0 2]]
+        } $odb::dbWireDecoder_TECH_VIA {
+          lappend items [list tech_via [$decoder getJunctionId] [$decoder getTechVia]]
+        } $odb::dbWireDecoder_VIA {
+          lappend items [list via [$decoder getJunctionId] [$decoder getVia]]
+        } $odb::dbWireDecoder_RECT {
+          lappend items [list rect {*}[$decoder getRect]]
+        } $odb::dbWireDecoder_ITERM {
+          lappend items [list iterm [$decoder getITerm]]
+        } $odb::dbWireDecoder_BTERM {
+          lappend items [list bterm [$decoder getBTerm]]
+        } default {
+          utl::error FLW 32 "[$net getName]: wire opcode $opcode is not handled"
+        }
+    }
+
+    # the path that holds exactly this piece
+    set target -1
+    for {set index 0} {$index + 2 < [llength $items]} {incr index} {
+      set head [lindex $items $index]
+      set first [lindex $items $index+1]
+      set second [lindex $items $index+2]
+      set after [lindex $items $index+3]
+      if {[lindex $head 0] eq "path" && [lindex $head 3] eq "NULL" && [[lindex $head 1] getName] eq $layer &&
+          [lindex $first 0] eq "point" && [lindex $second 0] eq "point" &&
+          [lrange $first 2 3] eq [list $x0 $y0] && [lrange $second 2 3] eq [list $x1 $y1] &&
+          ($after eq "" || [lindex $after 0] ni {point point_ext tech_via via})} {
+        set target $index
+        break
+      }
+    }
+    if {$target < 0} {
+      continue
+    }
+    lset items $target 3 $rule
+
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set junctions [dict create]
+    foreach item $items {
+      set kind [lindex $item 0]
+      switch -- $kind {
+        path - junction - short - vwire {
+          lassign $item kind path_layer type path_rule junction
+          set command [dict get {path newPath junction newPathJunction short newPathShort vwire newPathVirtualWire} $kind]
+          set arguments [list $path_layer $type]
+          if {$kind ne "path"} {
+            set arguments [linsert $arguments 0 [dict get $junctions $junction]]
+          }
+          if {$path_rule ne "NULL"} {
+            lappend arguments $path_rule
+          }
+          $encoder $command {*}$arguments
+        }
+        point {
+          dict set junctions [lindex $item 1] [$encoder addPoint [lindex $item 2] [lindex $item 3]]
+        }
+        point_ext {
+          dict set junctions [lindex $item 1] [$encoder addPoint [lindex $item 2] [lindex $item 3] [lindex $item 4]]
+        }
+        tech_via {
+          dict set junctions [lindex $item 1] [$encoder addTechVia [lindex $item 2]]
+        }
+        via {
+          dict set junctions [lindex $item 1] [$encoder addVia [lindex $item 2]]
+        }
+        rect {
+          $encoder addRect {*}[lrange $item 1 4]
+        }
+        iterm {
+          $encoder addITerm [lindex $item 1]
+        }
+        bterm {
+          $encoder addBTerm [lindex $item 1]
+        }
+      }
+    }
+    $encoder end
+    incr widened
+    utl::report [format "  %s: %s landing from %.2f %.2f to %.2f %.2f drawn at the trunk rule's width" \
+      [$net getName] $layer [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}] \
+      [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}]]
+  }
+  return $widened
 }

@@ -1,8 +1,8 @@
 # RELEASE 1.4
 # Release 1.4's RTL is release 1.3's sources with eco/eco2.patch (the change of function) and
 # release14/release14.patch (the mends of the reorder path, the links and the release loop) on
-# top. It is built from synthesis to GDS by the release flow's stages with release 1.3's settings,
-# in folders of its own, like release 1.3.
+# top. It is built from synthesis to GDS by the release flow's stages with release 1.3's settings
+# and its own, in folders of its own, like release 1.3.
 R14 := $(DESIGN)_release14
 R14_DIR := $(BUILD)/$(R14)
 R14_SRC := $(R14_DIR)/src
@@ -52,10 +52,11 @@ release14-sources: $(R14_DIR)/sources.stamp
 release14-before-sources: $(R14_BEFORE)/sources.stamp
 
 # BUILD
-# The release flow runs on the copy with its folders and netlist redirected, and with release
-# 1.3's settings (flow/settings_lp.tcl) on top of its own.
+# The release flow runs on the copy with its folders and netlist redirected, with release 1.3's
+# settings (flow/settings_lp.tcl) and then release 1.4's (flow/settings_release14.tcl) on top of
+# its own.
 R14_MAKE = $(MAKE) --no-print-directory LAYOUT=$(R14_LAYOUT) FINAL=$(R14_FINAL) SYNTH_DIR=$(R14_SYNTH) \
-  FLOW_EXTRA=flow/settings_lp.tcl SYNTH_RTL="$(R14_RTL)" SCAN_DIR=$(R14_DIR)/scan \
+  FLOW_EXTRA="flow/settings_lp.tcl flow/settings_release14.tcl" SYNTH_RTL="$(R14_RTL)" SCAN_DIR=$(R14_DIR)/scan \
   XCHECK_LOG=$(R14_DIR)/reset_xcheck/reset_xcheck.log
 
 release14-synth: release14-sources
