@@ -388,8 +388,10 @@ Release 1.4
 
 Release 1.4 is a new layout of its own RTL in release 1.3's outline and replaces it pin for pin:
 the same outline, ports, pins and pin order, and the same supply pins and grid. On the
-sustained workload at the typical corner it takes 47.493 mW against 46.6 mW for release 1.3
-(whole run 16). It is signed off by whole run 18 (``runs/release14.rst``), and its views and release check have not been run yet. What changes for software:
+sustained workload at the typical corner it takes 47.610 mW against 46.6 mW for release 1.3
+(layout run 14, whole run 19), above its goal of 47.5 mW, and that layout has one Metal4 spacing
+error at a widened clock-trunk landing, so it is not signed off (``runs/release14.rst``). Its
+views and release check have not been run yet. What changes for software:
 
 * ``ID`` reads 0x5254_0102. Software compares bits 7:0 at both ends as before, so a 1.4 end
   faces only a 1.4 end. A 1.2 or 1.3 end ignores request again, the new trunk-restart command,
@@ -497,9 +499,15 @@ Open items
        (*Lenzspitze-TRK interface*, Link behaviour)
      - mutant 101, specification
    * - gap timer behind a refused packet
-     - a packet of another flow waiting at the partner behind a packet refused for room can
-       still be skipped by a forced release (review M1)
-     - design review of the mends
+     - when two links refuse for room and no candidate leads both, a forced release can skip a
+       packet waiting at the partner behind one of the refused packets (*Lenzspitze-TRK
+       interface*, Reorder buffer and release); review M1's case with one refusing link is mended
+     - release-loop model
+   * - gap timer window
+     - the window runs for all heads together, so a head that arrives late in a window can be
+       forced while its predecessor is still on its way on another link, and that predecessor
+       is then dropped as late
+     - release-loop model (``release_loop_skew``)
    * - receive latency under write-port contention
      - three links in step with one-word-ended short packets can delay a next-in-flow packet to
        9 or 10 cycles (review M3)

@@ -521,7 +521,9 @@ so a gap timer resolves it:
   without a head, or no candidate that leads a refusing link, below). A forced release does not
   clear it: every predecessor that has been missing for the whole window, and that no link
   is refusing for room, is taken as lost, because the timeout exceeds the acknowledge timeout
-  plus a maximum packet, a link-request exchange and a replay.
+  plus a maximum packet, a link-request exchange and a replay. The window is one for all heads,
+  so a head that arrives late in it can be forced while its predecessor is still on its way on
+  another link, and that predecessor is then dropped as late.
 * A candidate is a head that is not late and whose flow has no descriptor with an earlier
   sequence among the sixteen held in flops (earlier: the head's sequence minus the descriptor's,
   modulo 512, is 1 to 255, whether the descriptor is late or not) and no earlier sequence in the

@@ -188,3 +188,185 @@ bench at 100% throughput with latencies of 4 and 7 cycles; scan shift through al
 the reset check passed. Its figures are the row of ``srio_trunk_release14`` in
 ``runs/signoff.csv``. Not run: the release check of 1.4, its views, the kit's extra DRC rules on
 its GDS, its idle power, and ``make signoff`` with all four releases from a clean checkout.
+
+Review M1, the refused tags and the second layout
+-------------------------------------------------
+
+Review M1 showed a packet of another flow, waiting at the partner behind a packet refused for
+room, skipped by a forced release when the refusing link's head was no candidate. The case
+``refused_chain`` (written from the specification, before the mend) fails on the mends of whole
+run 18:
+
+.. code-block:: text
+
+   ERROR 1 at cycle 11341: A20, which leads the refusing link 0 through B5, forced ahead of G11
+   ERROR 2 at cycle 11341: G10, queued behind the refused packet, left fabric_out
+   ERROR 6 at cycle 11355: no late drop: register 0x0c4 reads 1, expected 0
+
+The release loop now records which link keeps each head from being a candidate, follows those
+links as a chain, and forces first a candidate that leads every refusing link with a head. The
+release-loop model, brought to 1.4's rules after that RTL (``model/README.rst``), stopped on M1
+with the earlier rule and found two faults of the first form of the new one: a stale tag that
+made a later head look as if it led a refusing link (T), and refusing links that no candidate led,
+where a safe candidate was forced past a packet behind a refused one (U). Both rules were added
+to the specification and the RTL (a link drops its tag once it queues a later packet taken in
+after the refusal; without a lead nothing is forced and the window clears), and the model's copy
+with the specified rule passes.
+
+The cases of T and U (``stale_tag``, ``unled_refusal``) first failed on the mended RTL as well.
+The receiver judges room at a packet's second word and wrote that word as the refused tag, while
+the trunk tag is in the first word, so no tag had ever kept a head from being a candidate; the
+mutant and fault cases had not depended on one. The receiver now passes the held first word. On
+1.4 with the first form of the rule and that fix both cases fail (``stale_tag``: Y2 forced ahead
+of X1, Y1 dropped as late; ``unled_refusal``: ``nothing forced in the first window, no candidate
+led link 0: register 0x0c0 reads 1, expected 0``); with the whole rule they pass.
+
+Two more cases came from survivors of whole run 18's mutant check: ``refusing_no_head`` fails with
+the wait for a refusing link without a head removed (mutant 26: ``nothing forced while the
+refusing link 0 had no head: register 0x0c0 reads 1, expected 0``), and ``own_reserve`` fails
+with bit 2 of link 3's returning count stuck at 1 (mutant 0: ``link 3 had no packet-retry``).
+Survivors 17 (``egress_valid`` without reset) and 24 (link 1's ``took_response`` without reset)
+change nothing at the ports: the extra store write of 17 lands on a row that is written again
+before any read after the reset, and 24 only sets a request flag that the real link-response
+sets in the same cycle. A sweep of 32 resets of one end, each logging every port of both ends,
+gave port logs identical to the unmutated design for both, while a control mutant
+(``egress_link_valid`` without reset) differed. No case was added for them.
+
+All 29 cases of ``make release14-cases`` pass, and the sign-off bench check passes 16 of 16.
+
+Layout runs 6 to 14
+~~~~~~~~~~~~~~~~~~~
+
+Power is the sign-off command's figure (``--only power``), slack its ``--only slack`` figures;
+the own checks ran on each layout that reached power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 43 10 9 9 20
+
+   * - Run
+     - What changed
+     - Power (mW)
+     - Setup (ns)
+     - Hold (ns)
+     - Decided
+   * - 1.4 run 6
+     - first form of the M1 rule
+     - 47.883
+     - +0.048 (flow)
+     - +0.090 (flow)
+     - trunk check FAIL (a 0.25 um single-width Metal4 landing); power above the goal
+   * - 1.4 run 7
+     - ECO stage: power recovery before the hold repair; long landings drawn at the trunk width
+     - 47.647
+     - +0.078
+     - +0.089
+     - own checks PASS; recovery took back 0.24 mW
+   * - 1.4 run 8
+     - no setup repair behind the tree
+     - 48.181
+     - +0.033
+     - +0.065
+     - dropped: the routing stage's repair then cost more
+   * - 1.4 run 9
+     - tree repair back; hold margin 0.03 ns in every stage
+     - 47.952
+     - +0.004
+     - +0.054
+     - dropped
+   * - 1.4 run 10
+     - whole M1 rule (tag with the second word); recovery also after the routing stage's repair
+     - 47.342
+     - +0.014
+     - +0.097
+     - superseded by the tag fix
+   * - 1.4 run 11
+     - refused tag from the first word
+     - 48.142
+     - +0.023
+     - +0.087
+     - power above the goal
+   * - 1.4 run 12
+     - the same RTL with release 1.3's settings alone (no recovery)
+     - 48.292
+     - n/a
+     - n/a
+     - the figure without recovery
+   * - 1.4 run 13
+     - recovery after the setup repair of every stage
+     - 47.627
+     - +0.070
+     - +0.082
+     - own checks PASS; 0.67 mW under run 12
+   * - 1.4 run 14
+     - and the hold margin at the ECO stage's 0.03 ns in every stage
+     - 47.610
+     - +0.053
+     - +0.083
+     - own checks PASS; the layout of whole run 19
+
+Run 6's tree stage first stopped on ``dbNet_getITerms: the object was destroyed``: a reorder
+bank's capture flops had moved to a branch of their own, and the parent net that fed only their
+leaves went with its idle buffers before the root was hung above it. The flow now keeps the names
+of the nets above the parent and hangs the root on the first one left. Its own trunk-layer check
+then failed (``1 under double width``): a 0.25 um default-width Metal4 piece of
+``clknet_0_u_reseq__00406_`` between a via and the end of a double-width piece, which six rounds
+of routing that trunk again left in place. Such a piece is now drawn with the trunk rule after
+the rounds (``clknet_0_u_reseq__00406_: Metal4 landing from 2148.00 900.90 to 2148.00 901.15
+drawn at the trunk rule's width``), and the check passes on every later run; on run 14 the widened piece came too close to VSS, which only the sign-off's routing and DRC checks saw (whole run 19, below).
+
+Power moved with every layout, by up to 0.8 mW between runs whose RTL differed in one line,
+while the release loop's own share grew by 5 uW. The split of the sign-off power by instance
+name puts the difference in the buffers and sizes of the setup repairs: run 6 against whole run
+18 has 1,684 more rebuffer cells (+0.46 mW) and 0.2 mW more in the clock tree, because the tree
+stage's setup repair, which whole run 18's layout had taken back whole, was kept (2,131 buffers,
+6,109 cells sized up). We made five attempts, each on a cause that the logs showed:
+
+* power recovery on extracted wires in the ECO stage (run 7, 0.24 mW back);
+* no setup repair behind the tree (run 8), which the routing stage's repair then outdid;
+* the hold margin of 0.1 ns, set for the SRAM inputs that now have their own uncertainty, at the
+  ECO stage's 0.03 ns (run 9, 363 fewer hold cells in run 14 against run 13);
+* recovery after the routing stage's repair as well (runs 10 and 11);
+* recovery after the setup repair of every stage (runs 13 and 14).
+
+On the final RTL the recovery takes 0.67 mW off (run 12 against run 13), and the best layout,
+run 14, is at 47.610 mW, 0.11 mW above release 1.4's goal of 47.5 (1.3's 46.6 mW plus 2%). The
+recovery does not take out the buffers that the placement stage's repair inserts (7,635 rebuffer
+cells in run 14 against 4,996 in whole run 18), which is where most of the difference stays.
+
+Whole run 19
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit a0c2dd8, with an empty
+``build/`` link and an empty home folder, rebuilt release 1.1's layout run 37, release 1.2's ECO
+run 8, release 1.3's LP 10 and release 1.4's layout run 14, and ran the sign-off command and the
+own scripts on each:
+
+.. code-block:: text
+
+   SIGNOFF PASS srio_trunk: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   whole run srio_trunk: PASS
+   SIGNOFF PASS srio_trunk_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   whole run srio_trunk_eco1: PASS
+   SIGNOFF PASS srio_trunk_lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   whole run srio_trunk_lp: PASS
+   SIGNOFF FAIL srio_trunk_release14 (not signed off): 26 passed; failed: routing, drc, goals
+   FAIL  routing  fail rules/Metal_Spacing/Metal4: 1 ... VSS and clknet_0_u_reseq__00406_ at 2130.675 900.615 um
+   FAIL  drc      fail rule/M4.b: 1 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 μm.' at (2130.64, 900.62)
+   FAIL  goals    9 of 10 items passed (power_mw 47.61, at most 47.5)
+   whole run srio_trunk_release14: FAIL: sign-off(exit) sign-off
+
+On release 1.4 every own check passed (skew 0.475 ns, insertion 2.286 ns, SRAM capture skew
+0.137 ns, 1,185 trunk nets all on Metal4 and Metal5 at double width, utilization 61.09 %), and so
+did the scan shift through all 16 chains and the reset check. The figures of all four
+configurations are their rows in ``runs/signoff.csv``; those of releases 1.1 to 1.3 are the same
+as in whole run 13. Because the clone has no locked folder beside it, the lock item was not
+applicable there; ``signoff run ... --only lock`` on each of the four configurations at the same
+commit in the project's own checkout passed.
+
+Cause of the spacing error: in layout run 14 the one long landing sat at x = 2130.64 um, within
+0.21 um of a VSS shape on Metal4, and the ECO stage widened it to the trunk rule without looking
+at its neighbours (in run 7 it sat at x = 2148.00 um with room around it). The next step is to
+widen only where the spacing of the trunk rule holds and otherwise route the trunk again with the
+nets of that area removed; the flow was left as whole run 19 ran it. Release 1.4 is therefore not
+signed off: its power goal and this error stand in ``signoff/pending``.

@@ -648,6 +648,15 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - 1.627 mm2, 61.05%
+   * - whole 19
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit a0c2dd8 (layout run 37, ECO run 8, LP 10, release 1.4 layout run 14), beside a CI run, 141 minutes
+     - sign-off, SIGNOFF PASS on srio_trunk, srio_trunk_eco1 and srio_trunk_lp; SIGNOFF FAIL on srio_trunk_release14 (routing, drc, goals: power 47.610 mW); own checks PASS on all four
+     - +0.053
+     - 0
+     - +0.083
+     - 0
+     - 1
+     - 1.629 mm2, 61.09%
 Release 1.3 layout runs
 -----------------------
 
@@ -835,3 +844,57 @@ Each row is one build of the release 1.4 copy with the release flow and release 
      - +0.098
      - 0
      - SRAM capture skew 0.121 ns; the layout of whole run 18
+   * - 1.4 run 6
+     - first form of review M1's rule; the tree stage first stopped on a destroyed parent net
+     - +0.048
+     - +0.090
+     - 0
+     - trunk check FAIL on a 0.25 um landing; power 47.883 mW
+   * - 1.4 run 7
+     - ECO stage: power recovery, long landings drawn at trunk width
+     - +0.075
+     - +0.089
+     - 0
+     - own checks PASS; power 47.647 mW
+   * - 1.4 run 8
+     - no setup repair behind the tree
+     - +0.031
+     - +0.060
+     - 0
+     - power 48.181 mW; dropped
+   * - 1.4 run 9
+     - hold margin 0.03 ns in every stage
+     - +0.003
+     - +0.054
+     - 0
+     - power 47.952 mW; dropped
+   * - 1.4 run 10
+     - whole M1 rule; recovery after the routing stage's repair too
+     - +0.013
+     - +0.097
+     - 0
+     - power 47.342 mW; the tag was still taken from the second word
+   * - 1.4 run 11
+     - refused tag from the first word
+     - +0.022
+     - +0.072
+     - 0
+     - power 48.142 mW
+   * - 1.4 run 12
+     - release 1.3's settings alone
+     - +0.038
+     - +0.064
+     - 0
+     - power 48.292 mW, the figure without recovery
+   * - 1.4 run 13
+     - recovery after the setup repair of every stage
+     - +0.071
+     - +0.082
+     - 0
+     - power 47.627 mW; own checks PASS
+   * - 1.4 run 14
+     - and the hold margin 0.03 ns
+     - +0.051
+     - +0.083
+     - 0
+     - power 47.610 mW; own checks PASS; the layout of whole run 19

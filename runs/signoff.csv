@@ -45,37 +45,37 @@ srio_trunk_lp,bench_link_tx_pct,100
 srio_trunk_lp,bench_rx_latency_cycles,7
 srio_trunk_lp,bench_rx_link_wait_cycles,88
 srio_trunk_lp,bench_tx_latency_cycles,4
-srio_trunk_lp,cell_area_um2,1.52668e+06
+srio_trunk_lp,cell_area_um2,1.52676e+06
 srio_trunk_lp,core_area_um2,4.88733e+06
 srio_trunk_lp,die_area_um2,4.98407e+06
 srio_trunk_lp,die_aspect_ratio,1.29999
 srio_trunk_lp,excepted_endpoints,10
 srio_trunk_lp,exceptions,6
-srio_trunk_lp,hold_slack_ns,0.095975
+srio_trunk_lp,hold_slack_ns,0.095972
 srio_trunk_lp,max_delays_ns,4.2
 srio_trunk_lp,period_ns,8.474
-srio_trunk_lp,power_mw,46.5965
-srio_trunk_lp,setup_slack_ns,0.099387
+srio_trunk_lp,power_mw,46.6018
+srio_trunk_lp,setup_slack_ns,0.099391
 srio_trunk_lp,synth_cells,61774
 srio_trunk_lp,timed_endpoints,61790
-srio_trunk_lp,wire_length_um,6.0195e+06
+srio_trunk_lp,wire_length_um,6.01975e+06
 srio_trunk_release14,bench_fabric_in_pct,100
 srio_trunk_release14,bench_fabric_out_pct,100
 srio_trunk_release14,bench_link_tx_pct,100
 srio_trunk_release14,bench_rx_latency_cycles,7
 srio_trunk_release14,bench_rx_link_wait_cycles,88
 srio_trunk_release14,bench_tx_latency_cycles,4
-srio_trunk_release14,cell_area_um2,1.62677e+06
+srio_trunk_release14,cell_area_um2,1.62904e+06
 srio_trunk_release14,core_area_um2,4.88733e+06
 srio_trunk_release14,die_area_um2,4.98407e+06
 srio_trunk_release14,die_aspect_ratio,1.29999
 srio_trunk_release14,excepted_endpoints,10
 srio_trunk_release14,exceptions,6
-srio_trunk_release14,hold_slack_ns,0.097946
+srio_trunk_release14,hold_slack_ns,0.082714
 srio_trunk_release14,max_delays_ns,4.2
 srio_trunk_release14,period_ns,8.474
-srio_trunk_release14,power_mw,47.493
-srio_trunk_release14,setup_slack_ns,0.045043
-srio_trunk_release14,synth_cells,67412
-srio_trunk_release14,timed_endpoints,65070
-srio_trunk_release14,wire_length_um,6.60228e+06
+srio_trunk_release14,power_mw,47.61
+srio_trunk_release14,setup_slack_ns,0.052631
+srio_trunk_release14,synth_cells,67487
+srio_trunk_release14,timed_endpoints,65208
+srio_trunk_release14,wire_length_um,6.60217e+06

@@ -5,7 +5,7 @@ one 10 Gb/s trunk toward the sister switch, with a distributor that spreads each
 and an egress resequencer that puts the packets back into per-flow order. It is built in IHP SG13G2
 at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life grade.
 
-| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4 (release 1.4 layout run 5) |
+| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4 (release 1.4 layout run 14) |
 |---|---|---|---|
 | ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) | ![release 1.3 layout](runs/layout_lp.png) | ![release 1.4 layout](runs/layout_release14.png) |
 
@@ -20,17 +20,23 @@ through all 16 chains and the four-state reset check passing on all three layout
 of 1.3 on that layout gave SIGNOFF PASS (31 passed), and the kit's extra DRC rules found nothing
 on the same GDS.
 
-**Release 1.4 is signed off but not yet released.** It changes the function of 1.3 for a
-partner or a fabric that misbehaves after an upset (early acceptance, the pick of a link that is
-down, the lost-finish window of review E12, the fabric's framing after a core reset) and mends
-nine faults of its first RTL in the reorder path, the link answers, the acknowledge timer and the
-release loop. It is a new layout in release 1.3's outline, pins and grid. Whole run 18, `make
-release14-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 9016a15 with an empty
-home folder, rebuilt it and gave SIGNOFF PASS on `srio_trunk_release14` (29 passed; power
-47.493 mW against the goal of 47.5), with every own check, the scan shift and the reset check
-passing. Its release check, views and the kit's extra DRC rules have not been run, `make signoff`
-with all four releases has not run from a clean checkout, and reviews M1 and M3 stay open (release
-1.4 section).
+**Release 1.4 is not signed off: its power is 47.610 mW against its goal of 47.5, and its layout
+has one Metal4 spacing error.** It changes the function of 1.3 for a partner or a fabric that
+misbehaves after an upset (early acceptance, the pick of a link that is down, the lost-finish
+window of review E12, the fabric's framing after a core reset) and mends nine faults of its first
+RTL in the reorder path, the link answers, the acknowledge timer and the release loop, and review
+M1 of those mends. It is a new layout in release 1.3's outline, pins and grid. Whole run 19, `make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit a0c2dd8 with an empty `build/`
+link and an empty home folder, rebuilt all four releases and gave SIGNOFF PASS on `srio_trunk`
+(28 passed), `srio_trunk_eco1` (29 passed) and `srio_trunk_lp` (29 passed), and SIGNOFF FAIL on
+`srio_trunk_release14` (26 passed; failed: routing, drc, goals), with every own check, the scan
+shift and the reset check passing on all four. On 1.4 the goal on power failed (47.610 mW), and
+routing and DRC found one Metal4 space of under 0.21 um between VSS and a clock trunk at
+(2130.64, 900.62) um, where the flow had drawn a long trunk landing at double width. Whole run 18
+had passed 1.4 before the mend of M1 at 47.493 mW; the same flow gave 47.9 to 48.3 mW on the
+mended RTL, and five attempts on the layout's timing repair brought it to 47.610 mW
+(`runs/release14.rst`). Both misses stand in `signoff/pending`. The release check, views and the
+kit's extra DRC rules of 1.4 have not been run, and review M3 stays open (release 1.4 section).
 
 ## Releases
 
@@ -43,7 +49,7 @@ the release's layout with `make`, the layout run, the whole sign-off run and the
 | 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
 | 1.2 | 532590a | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS), again in whole run 11 at commit 871dfea | SIGNOFF PASS, 31 passed, 20 min (own checks PASS in the same run) |
 | 1.3 | e3a751c | layout run LP 10 | whole run 13 (`make signoff`, SIGNOFF PASS on all three configurations, own checks PASS), first in whole run 12 at commit a029559 | SIGNOFF PASS, 31 passed, 24 min (own checks PASS in the same run) |
-| 1.4 | not released | release 1.4 layout run 5 | whole run 18 (`make release14-signoff`, SIGNOFF PASS, 29 passed, own checks PASS) | not run |
+| 1.4 | not released | release 1.4 layout run 14 | whole run 19 (`make signoff`, SIGNOFF FAIL on 1.4: power goal, one Metal4 spacing error; own checks PASS); whole run 18 passed the RTL before review M1's mend | not run |
 
 ## Targets and results
 
@@ -110,18 +116,19 @@ netlist of more than 1.5 times that (93,000 cells), which every release is well 
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: reviews M1 and M3 of release 1.4's mends (a packet waiting at the partner behind a
-  packet of another flow refused for room can still be skipped by a forced release, and three
-  links in step with one-word-ended short packets can delay a next-in-flow packet to 9 or 10
-  cycles); release 1.4's mutant survivors 0, 17, 24 and 26 (`runs/release14.rst`); mutant 16,
-  whose property fails on every release through a fetch beyond the ingest after a stop, and
-  whose miter gave no answer (`runs/mutants.rst`); a fabric word with sop inside an open packet,
-  which stays unsupported (review V7). Releases 1.1 to 1.3 keep the weaknesses that 1.4 fixes:
-  early acceptance by a partner outside the protocol, review E5 and E12, and the fabric's
-  framing after a core reset that cut a packet. The cases of the nine faults mended in 1.4 were
-  not run on 1.1 to 1.3. The model's reset of both ends runs on one link only, and the release-loop model has no
-  refused tags (`model/README.rst`). `make signoff` with all four releases has not yet run from
-  a clean checkout.
+- Open: review M3 of release 1.4's mends (three links in step with one-word-ended short packets
+  can delay a next-in-flow packet to 9 or 10 cycles); two weaknesses of the gap timer that the
+  release-loop model shows and the specification states (two links refusing for room with no
+  candidate leading both, and a head that arrives late in a window while its predecessor is still
+  on its way on another link); release 1.4's mutant survivors 17 and 24, which change nothing at
+  the ports (`runs/release14.rst`); mutant 16, whose property fails on every release through a
+  fetch beyond the ingest after a stop, and whose miter gave no answer (`runs/mutants.rst`); a
+  fabric word with sop inside an open packet, which stays unsupported (review V7). Releases 1.1 to
+  1.3 keep the weaknesses that 1.4 fixes: early acceptance by a partner outside the protocol,
+  review E5 and E12, and the fabric's framing after a core reset that cut a packet. The cases of
+  the nine faults mended in 1.4 were not run on 1.1 to 1.3. The model's reset of both ends runs on
+  one link only, and the release-loop model checks the mended gap-timer rule only at cut sizes
+  (`model/README.rst`).
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.4
@@ -161,7 +168,10 @@ specification and plan state the mended rules (*Reorder buffer and release*, *Li
   line a cycle to the reorder write port: such a packet is refused with packet-retry, and the
   latency run stays at 7 cycles.
 - A packet refused for room is not taken as lost by the gap timer: each link keeps the tag of the
-  packet it refused, and links that refused for room are forced from first.
+  packet it refused (from its first word), and the timer forces first a candidate that leads every
+  refusing link, through the links whose descriptors or tags keep the heads from being candidates
+  (review M1). Without such a lead nothing is forced, and a tag that its link has left behind is
+  dropped.
 - Every link answer is sent, however many are due while the PCS stalls.
 - `fabric_out` has no gap inside a packet while discarded blocks return.
 - Admission reaches the stated pool rule (25 maximum packets on one link, 27 on three) and
@@ -171,34 +181,38 @@ specification and plan state the mended rules (*Reorder buffer and release*, *Li
   for its end-of-packet, and the link-response that arrives with an expiry ends the wait.
 - A flow index at or above `FLOWS` is never eligible, so its sequence 0 waits for the gap timer.
 
-Each fault has a directed case, 23 cases in all with those of the change of function and one
-from the review of the mends: `make release14-cases` passes all on 1.4, `make
-release14-cases-before` shows each mend's case failing on the 1.4 sources without the mends, and
-`make release14-cases-release13` shows the eleven cases of fixed defects of the change of
-function failing on 1.3. A review of the mended rules (M1 to M10 in `doc/design_review.rst`)
-found three faults of high severity: M2 is mended, and M1 (a packet of another flow waiting at
-the partner behind a refused packet can still be skipped) and M3 (three links in step with
-one-word-ended short packets can delay a next-in-flow packet to 9 or 10 cycles) stay open.
+Each fault has a directed case, 29 cases in all with those of the change of function, four from
+the review of the mends and the release-loop model, and three for mutant survivors: `make
+release14-cases` passes all on 1.4, `make release14-cases-before` shows each mend's case failing
+on the 1.4 sources without the mends, and `make release14-cases-release13` shows the eleven cases
+of fixed defects of the change of function failing on 1.3. A review of the mended rules (M1 to
+M10 in `doc/design_review.rst`) found three faults of high severity: M2 and M1 are mended, and M3
+(three links in step with one-word-ended short packets can delay a next-in-flow packet to 9 or 10
+cycles) stays open. The release-loop model (`make model`) checks the mended gap-timer rule and
+stops on M1 and on its own two counterexamples with the earlier rules; writing their cases showed
+that the refused tag had been taken from the packet's second word, which is mended too.
 
-Release 1.4 is laid out afresh by the release flow with release 1.3's settings
-(`release14/release14.mk`), in 1.3's outline with its ports, pins, order and top supply layers.
-The ECO of the change of function on release 1.3's routed layout missed its size goals with three
-methods (`runs/eco2.rst`); its scripts (`eco/eco2.mk`, `tools/eco2.mk`, `eco/eco2_netlist.tcl`,
-`eco/netlist_cut.py`) stay in the tree outside the build and CI, and run at commit 0ada225.
-Release 1.4 layout run 4 and whole run 16, against release 1.3's whole run 13:
+Release 1.4 is laid out afresh by the release flow with release 1.3's settings and its own power
+recovery after every setup repair (`release14/release14.mk`, `flow/settings_release14.tcl`), in
+1.3's outline with its ports, pins, order and top supply layers. The ECO of the change of function
+on release 1.3's routed layout missed its size goals with three methods (`runs/eco2.rst`); its
+scripts (`eco/eco2.mk`, `tools/eco2.mk`, `eco/eco2_netlist.tcl`, `eco/netlist_cut.py`) stay in the
+tree outside the build and CI, and run at commit 0ada225. Release 1.4 layout run 14 and whole run
+19, against release 1.3's whole run 13:
 
 | figure | release 1.3 | release 1.4 |
 |---|---|---|
-| power, workload, typical | 46.6 mW | 47.493 mW (goal at most 47.5) |
-| setup, func, slow; hold, func, fast (sign-off) | +0.099 ns; +0.096 ns | +0.045 ns; +0.098 ns |
-| synthesized cells (size check bars above 93,000) | 61,774 | 67,412 |
-| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.627 mm2, 61.05% |
-| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.492 ns, 2.627 ns |
-| SRAM to capture flop skew | 0.087 ns | 0.121 ns |
-| clock trunks on Metal4/Metal5, double width | 1,141 nets, 7,890 segments | 1,199 nets, 8,384 segments |
+| power, workload, typical | 46.6 mW | 47.610 mW (goal at most 47.5: missed) |
+| DRC and routing check | clean | one Metal4 space (M4.b) at a widened trunk landing |
+| setup, func, slow; hold, func, fast (sign-off) | +0.099 ns; +0.096 ns | +0.053 ns; +0.083 ns |
+| synthesized cells (size check bars above 93,000) | 61,774 | 67,487 |
+| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.629 mm2, 61.09% |
+| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.475 ns, 2.286 ns |
+| SRAM to capture flop skew | 0.087 ns | 0.137 ns |
+| clock trunks on Metal4/Metal5, double width | 1,141 nets, 7,890 segments | 1,185 nets, 7,714 segments |
 | scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
 | bench: throughput; transmit and receive latency | 100%; 4 and 7 cycles | 100%; 4 and 7 cycles |
-| mutant survivors (whole run) | 16, 23, 103 and 106 | 0, 17, 24 and 26 (all), 104, 106 and 107 (control); 26 of 30 caught |
+| mutant survivors (whole run) | 16, 23, 103 and 106 | 17 and 24 (all), 104, 106 and 107 (control); 28 of 30 caught |
 
 The ECO figures of whole run 14 stand in `runs/eco2.rst`. Idle power of 1.4 was not measured.
 
