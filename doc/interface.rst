@@ -473,8 +473,9 @@ Reorder buffer and release
 
 The reorder buffer has 256 blocks of two 128-bit lines. Nine blocks are reserved to each link
 and 220 are shared. A packet is admitted at its start, before any data is kept, when a maximum
-packet (9 blocks) fits without taking another link's reserve and the link holds fewer than 53
-descriptors, the packet in progress included. The decision is taken at the packet's second word.
+packet (9 blocks) fits without taking another link's reserve or the room set aside for another
+link's next packet (below), and the link holds fewer than 53 descriptors, the packet in progress
+included. The decision is taken at the packet's second word.
 Otherwise the receiver answers packet-retry. A packet is also answered packet-retry while its link's line assembler is full (*Where requests
 meet*, reorder write port). While nothing is released, one link alone is admitted 25 maximum
 packets (225 of the 229 blocks left to it), and three links together, the fourth idle, 27.
