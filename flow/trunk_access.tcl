@@ -149,12 +149,18 @@ proc nets_across {boxes skip} {
 
 proc repair_trunk_access {rounds drc_report} {
   set margin [expr {round(6.0 * $::dbu)}]
-  for {set round 1} {$round <= $rounds} {incr round} {
+  set clear {}
+  for {set round 1} {1} {incr round} {
     set jogs [trunk_jogs]
-    utl::report "trunk access, round $round: [llength $jogs] trunk pieces off Metal4 and Metal5 or under double width"
-    if {[llength $jogs] == 0} {
-      return 0
+    lassign [widen_trunk_landings $jogs] widened blocked
+    if {$widened > 0} {
+      set jogs [trunk_jogs]
     }
+    utl::report "trunk access, round $round: [llength $jogs] trunk pieces off Metal4 and Metal5 or under double width"
+    if {[llength $jogs] == 0 || $round > $rounds} {
+      break
+    }
+    lappend clear {*}$blocked
     set trunks {}
     set boxes {}
     foreach jog $jogs {
@@ -185,22 +191,249 @@ proc repair_trunk_access {rounds drc_report} {
       }
     }
     global_route -end_incremental
+
+    # Landings too close to a neighbour for the trunk width are blocked while the trunks are
+    # routed again, so that the router moves the via instead of drawing the same landing.
+    set blockages {}
+    foreach box $clear {
+      lassign $box layer x0 y0 x1 y1
+      lappend blockages [odb::dbObstruction_create $::block [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1]
+    }
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
       -first_nets [lmap net $first {$net getName}] -output_drc $drc_report -verbose 1
+    foreach blockage $blockages {
+      odb::dbObstruction_destroy $blockage
+    }
   }
-  widen_trunk_landings [trunk_jogs]
-  set jogs [trunk_jogs]
-  utl::report "trunk access: [llength $jogs] trunk pieces off Metal4 and Metal5 or under double width after $rounds rounds"
+  utl::report "trunk access: [llength $jogs] trunk pieces off Metal4 and Metal5 or under double width after [expr {$round - 1}] rounds, [llength $clear] landings kept clear"
   return [llength $jogs]
+}
+
+# LANDING NEIGHBOURS
+# Shapes on one layer within a window, as {x0 y0 x1 y1}: supply wires and their vias, the wires
+# and vias of every other net, and the pins and obstructions of the instances and ports.
+proc overlaps {box window} {
+  lassign $box x0 y0 x1 y1
+  lassign $window wx0 wy0 wx1 wy1
+  expr {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1}
+}
+
+proc via_boxes {via layer x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+      lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $boxes
+}
+
+proc wire_boxes {net layer} {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set current ""
+  set width 0
+  set last ""
+  set extension 0
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set current [[$decoder getLayer] getName]
+      set width [[$decoder getLayer] getWidth]
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+      set width [[$decoder getRule] getWidth]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      if {$last ne ""} {
+        lappend boxes {*}[via_boxes $via $layer {*}$last]
+      }
+      set next [expr {$current eq [[$via getTopLayer] getName] ? [$via getBottomLayer] : [$via getTopLayer]}]
+      set current [$next getName]
+      set width [expr {max($width, [$next getWidth])}]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      if {$last ne "" && $current eq $layer} {
+        lassign [$decoder getRect] dx0 dy0 dx1 dy1
+        lassign $last x y
+        lappend boxes [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+      }
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      if {$opcode == $odb::dbWireDecoder_POINT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set reach [expr {$width / 2}]
+      } else {
+        lassign [$decoder getPoint_ext] x y reach
+        set point [list $x $y]
+      }
+      if {$last ne "" && $current eq $layer} {
+        lappend boxes [piece_box {*}$last {*}$point $width $extension $reach]
+      }
+      set last $point
+      set extension $reach
+    }
+  }
+  return $boxes
+}
+
+# The drawn rectangle of a straight piece with its end extensions.
+proc piece_box {x0 y0 x1 y1 width {start -1} {end -1}} {
+  set half [expr {$width / 2}]
+  if {$start < 0} {
+    set start $half
+  }
+  if {$end < 0} {
+    set end $half
+  }
+  if {$x0 > $x1 || $y0 > $y1} {
+    lassign [list $x1 $y1 $x0 $y0 $end $start] x0 y0 x1 y1 start end
+  }
+  if {$x0 == $x1} {
+    return [list [expr {$x0 - $half}] [expr {$y0 - $start}] [expr {$x1 + $half}] [expr {$y1 + $end}]]
+  }
+  return [list [expr {$x0 - $start}] [expr {$y0 - $half}] [expr {$x1 + $end}] [expr {$y1 + $half}]]
+}
+
+# A master's box placed by its instance; other than the four upright orientations, the whole
+# instance is taken.
+proc placed_box {inst box} {
+  set bbox [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  switch -- [$inst getOrient] {
+    R0 {}
+    MX {lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1}
+    MY {lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1}
+    R180 {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}] [expr {$height - $y1}] [expr {$height - $y0}]] x0 x1 y0 y1
+    }
+    default {
+      return [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    }
+  }
+  list [expr {[$bbox xMin] + $x0}] [expr {[$bbox yMin] + $y0}] [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}]
+}
+
+proc layer_neighbours {layer window skip} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {$net eq $skip} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![overlaps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] $window]} {
+          continue
+        }
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          # the via's origin from its own box and the box placed
+          set left ""
+          set bottom ""
+          foreach box [$via getBoxes] {
+            if {$left eq "" || [$box xMin] < $left} {
+              set left [$box xMin]
+            }
+            if {$bottom eq "" || [$box yMin] < $bottom} {
+              set bottom [$box yMin]
+            }
+          }
+          lappend found {*}[via_boxes $via $layer [expr {[$sbox xMin] - $left}] [expr {[$sbox yMin] - $bottom}]]
+        } elseif {[[$sbox getTechLayer] getName] eq $layer} {
+          lappend found [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set bbox [$wire getBBox]
+      if {[overlaps [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] $window]} {
+        lappend found {*}[wire_boxes $net $layer]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+            lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+  }
+  foreach inst [$::block getInsts] {
+    set bbox [$inst getBBox]
+    if {![overlaps [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] $window]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    foreach box $shapes {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+        lappend found [placed_box $inst $box]
+      }
+    }
+  }
+  foreach obstruction [$::block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+      lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set near {}
+  foreach box $found {
+    if {[overlaps $box $window]} {
+      lappend near $box
+    }
+  }
+  return $near
+}
+
+# Whether a box keeps the layer's spacing to every neighbour, by the spacing table at the wider
+# width and the parallel run of the two.
+proc spacing_kept {layer box neighbours} {
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  lassign $box x0 y0 x1 y1
+  foreach neighbour $neighbours {
+    lassign $neighbour nx0 ny0 nx1 ny1
+    set dx [expr {max($nx0 - $x1, $x0 - $nx1, 0)}]
+    set dy [expr {max($ny0 - $y1, $y0 - $ny1, 0)}]
+    if {$dx == 0 && $dy == 0} {
+      return 0
+    }
+    set width [expr {max(min($x1 - $x0, $y1 - $y0), min($nx1 - $nx0, $ny1 - $ny0))}]
+    if {$dx > 0 && $dy > 0} {
+      set run 0
+    } elseif {$dx > 0} {
+      set run [expr {min($y1, $ny1) - max($y0, $ny0)}]
+    } else {
+      set run [expr {min($x1, $nx1) - max($x0, $nx0)}]
+    }
+    if {hypot($dx, $dy) < [$tech_layer getSpacing $width $run]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # LONG LANDINGS
 # Between a via and the end of a double-width piece the router can leave a default-width piece a
 # little longer than that end's extension, and routing the trunk again puts it back in the same
-# place. Such a piece, alone in its path on Metal4 or Metal5, is drawn again with the trunk rule.
+# place. Such a piece, alone in its path on Metal4 or Metal5, is drawn again with the trunk rule
+# where the wider shape keeps its spacing to every neighbour. Where it does not (a macro's supply
+# pin just below a via, say), the piece is returned as a box to keep clear, {layer x0 y0 x1 y1}.
 # The wire is encoded afresh in the same order, with the junctions mapped to their new points.
 proc widen_trunk_landings {jogs} {
   set widened 0
+  set blocked {}
   foreach jog $jogs {
     lassign $jog net pin piece
     lassign $piece layer x0 y0 x1 y1 width
@@ -261,6 +494,19 @@ proc widen_trunk_landings {jogs} {
     if {$target < 0} {
       continue
     }
+
+    # room for the trunk width
+    set box [piece_box $x0 $y0 $x1 $y1 [$rule getWidth]]
+    set reach [[[[ord::get_db] getTech] findLayer $layer] getSpacing [expr {100 * $::dbu}] [expr {100 * $::dbu}]]
+    lassign $box bx0 by0 bx1 by1
+    set window [list [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]]
+    if {![spacing_kept $layer $box [layer_neighbours $layer $window $net]]} {
+      lappend blocked [list $layer {*}$box]
+      utl::report [format "  %s: %s landing from %.2f %.2f to %.2f %.2f left alone, too close to a neighbour for the trunk rule's width" \
+        [$net getName] $layer [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}] \
+        [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}]]
+      continue
+    }
     lset items $target 3 $rule
 
     set encoder [odb::dbWireEncoder]
@@ -310,5 +556,5 @@ proc widen_trunk_landings {jogs} {
       [$net getName] $layer [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}] \
       [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}]]
   }
-  return $widened
+  return [list $widened $blocked]
 }
