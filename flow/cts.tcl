@@ -115,10 +115,13 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
 # tree is built without regard to the data paths: timed, it clocks the SRAMs about 1 ns ahead of
 # their capture flops to spare hold buffers at their inputs, and each 512-deep macro must share
 # its clock with its capture flops within 0.15 ns.
+# A release may bound the wire between tree buffers, where the tree's upper levels came out as
+# long nets whose routed slew passed the clock limit.
+set buffer_distance [expr {[info exists clock_buffer_distance] ? [list -distance_between_buffers $clock_buffer_distance] : {}}]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -max_slew $clock_max_slew -max_skew $clock_max_skew \
-  -apply_ndr none -no_timing
+  -apply_ndr none -no_timing {*}$buffer_distance
 
 # PORT BUFFERS
 # Each clock port feeds one buffer that stands straight above it, input pin over the pin, on a

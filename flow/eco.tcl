@@ -92,7 +92,7 @@ if {[info exists clock_leaf_window]} {
       [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
     set count [expr {min($clock_leaf_most, int(ceil($gap / $clock_leaf_step)))}]
     for {set index 0} {$index < $count} {incr index} {
-      set buffer [string map {. _ [ _ ] _} $name]_late_$index
+      set buffer [string map {\\ {} . _ [ _ ] _} $name]_late_$index
       insert_buffer -net $name -buffer_cell $clock_leaf_buffer -location $location \
         -buffer_name $buffer -net_name ${buffer}_net
       incr added
@@ -120,11 +120,11 @@ if {[info exists clock_leaf_window]} {
 
 # SRAM LEAVES ON EXTRACTED WIRES
 # The tree step balanced each 512-deep SRAM against its capture flops on estimated wires, and
-# routing moved them up to 0.18 ns apart. Where the read clock lies more than half a buffer step
-# from the middle of its flops, one buffer goes in front of the macro's clock pin (macro early)
-# or in front of the root of its capture branch (macro late). Gated capture flops (the reorder
-# banks') have no branch of their own, so a late macro's flops get one buffer on each leaf net
-# that clocks them, in front of those flops alone.
+# routing moved them up to 0.18 ns apart. Where the read clock lies more than sram_clock_turn
+# (half a buffer step unless a release sets more) from the middle of its flops, one buffer goes in
+# front of the macro's clock pin (macro early) or in front of the root of its capture branch
+# (macro late). Gated capture flops (the reorder banks') have no branch of their own, so a late
+# macro's flops get one buffer on each leaf net that clocks them, in front of those flops alone.
 proc delay_capture_leaves {cell name} {
   global sram_clock_buffer dbu
   set leaves [dict create]
@@ -152,13 +152,13 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
   set offset [expr {[clock_arrival $clock_pin] - $middle}]
   set name [string map {. _} [get_full_name $cell]]
   set load ""
-  if {$offset < -$sram_clock_step / 2.0} {
+  if {$offset < -$sram_clock_turn} {
     set load $clock_pin
     set buffer ${name}_clock_delay_eco
-  } elseif {$offset > $sram_clock_step / 2.0 && [$block findInst ${name}_capture_root] ne "NULL"} {
+  } elseif {$offset > $sram_clock_turn && [$block findInst ${name}_capture_root] ne "NULL"} {
     set load [get_pins ${name}_capture_root/A]
     set buffer ${name}_capture_delay_eco
-  } elseif {$offset > $sram_clock_step / 2.0} {
+  } elseif {$offset > $sram_clock_turn} {
     set buffer "[delay_capture_leaves $cell $name] capture leaf buffers"
   }
   if {$load ne ""} {
@@ -200,9 +200,9 @@ foreach inst [$block getInsts] {
   set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
   set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
-  # Brackets stay out of the new names, since the sign-off extraction writes them as escaped
-  # underscores that its own SPEF reader refuses.
-  set name [string map {. _ [ _ ] _} [$inst getName]]_leaf
+  # Brackets and their escapes stay out of the new names, since the sign-off extraction writes
+  # them as escaped underscores that its own SPEF reader refuses.
+  set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]_leaf
   insert_buffer -net [$net getName] -buffer_cell $leaf_buffer -location $location \
     -buffer_name $name -net_name ${name}_net
   utl::report "[$inst getName]: [llength $loads] flops behind a leaf buffer"

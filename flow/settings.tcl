@@ -62,6 +62,7 @@ set balance_step       0.15       ;# about one such buffer at the slow corner
 set sram_capture_buffer sg13g2_buf_8
 set sram_clock_buffer  sg13g2_buf_2
 set sram_clock_step    0.1        ;# about one such buffer at an SRAM clock pin
+set sram_clock_turn    0.05       ;# a buffer goes in beyond half a step
 
 # ROUTING
 set route_adjustments  {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

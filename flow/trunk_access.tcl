@@ -501,7 +501,14 @@ proc widen_trunk_landings {jogs} {
     lassign $box bx0 by0 bx1 by1
     set window [list [expr {$bx0 - $reach}] [expr {$by0 - $reach}] [expr {$bx1 + $reach}] [expr {$by1 + $reach}]]
     if {![spacing_kept $layer $box [layer_neighbours $layer $window $net]]} {
-      lappend blocked [list $layer {*}$box]
+      # The router moved such a via by up to 8 um along a macro's edge from round to round, so
+      # the area kept clear reaches 10 um to either side of the landing, across the wire.
+      set side [expr {round(10.0 * $::dbu)}]
+      if {$x0 == $x1} {
+        lappend blocked [list $layer [expr {$bx0 - $side}] $by0 [expr {$bx1 + $side}] $by1]
+      } else {
+        lappend blocked [list $layer $bx0 [expr {$by0 - $side}] $bx1 [expr {$by1 + $side}]]
+      }
       utl::report [format "  %s: %s landing from %.2f %.2f to %.2f %.2f left alone, too close to a neighbour for the trunk rule's width" \
         [$net getName] $layer [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}] \
         [expr {$x1 / double($::dbu)}] [expr {$y1 / double($::dbu)}]]
