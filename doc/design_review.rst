@@ -22,8 +22,11 @@ the link model. The mends of nine faults of the 1.4 RTL (gap timer, admission, w
 answers, acknowledge timer) changed rules of the specification and plan, and a reviewer who got
 the requirements, the plan, the specification and the change as a diff, and no RTL or bench,
 worked cases through them after the RTL was written (M1 to M10). M2 was mended in the RTL before
-the layout, M1 in a second change of the RTL and layout, and the wording findings in the
-documents; M3 stays open.
+the layout, M1 in a second change of the RTL and layout, M3 in a third, and the wording findings in
+the documents. That third change (the write port's order and refusals, and a gap window for each
+head) had the same kind of review, by a reviewer who got the requirements, the plan and the
+specification with the change, and no RTL, bench or run (N1 to N6). N1 and N2 stay open, and the
+wording findings are in the documents.
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -498,11 +501,11 @@ buffer manager cycle by cycle), both run by ``make model``.
        order first, and the next-in-flow packet's first fabric word comes 9 or 10 cycles after its
        last link word. Release 1.4 without the mends allowed the same order.
      - high
-     - Open. The bench's latency run (four links ending together) stays at 7 cycles, because a line
-       that fills on all four links refuses the next packets and lets the ending line go first.
-       Absolute priority for a last line that is next in its flow needs a third line register; not
-       built.
-     - ``+test=latency`` (the case of review F7 only)
+     - The writer takes the lines of an ended packet that is next in its flow ahead of every line
+       but one that a link needs at once to keep a word, and the port refuses new packets while
+       three finished lines wait. Two of 672 sweep points at a word every cycle still take 9
+       cycles (runs, release 1.4).
+     - ``reorder_path_tb`` (``latency_beside_three``), ``+test=latency``
    * - M4
      - The added sentence on link-responses in an expiry cycle read as if any link-response were
        acted on then, which would let a stale answer cut a resent packet.
@@ -551,3 +554,52 @@ buffer manager cycle by cycle), both run by ``make model``.
      - Wording: such a head is a safe candidate and writes no expected sequence; the clear needs no
        candidate or a refusing link without a head.
      - ``release_link_tb`` (``untracked_flow``)
+   * - N1
+     - A lost packet's successor waits at the head of link 0 while flow Z, next in its flow on link
+       2, releases a packet every 1,000 cycles. Each normal release clears the gap timer, so with
+       the reset ``GAP_TIMEOUT`` of 16,384 the count never reaches a mark or the expiry, and the
+       successor and everything behind it on link 0 wait without bound. After a disable that
+       loses packets of several flows, each force lets a normal release clear the timer, so k
+       stalled flows take about k windows.
+     - high
+     - Open. The clear on a normal release dates from release 1.1; forcing now needs an old head,
+       so the clear could go, but that change of the gap rule was not made here.
+     - none
+   * - N2
+     - 12-byte packets at line rate on four links in step: the four ending lines are written one a
+       cycle, and at the next packet's second word the link whose line is written last holds both
+       lines with two words in the newer one, so it answers packet-retry although its next line
+       would not need a third register for five more cycles. 8-byte and 20-byte packets do the
+       same, so such links do not carry line rate.
+     - high
+     - Open. The refusal of a held assembler dates from the first mends of release 1.4; a refusal
+       judged by the deadline of the newer line was not built.
+     - ``reorder_path_tb`` (``latency_beside_three`` shows 3 packet-retry at line rate)
+   * - N3
+     - A head that becomes first in the forcing order one cycle before the expiry holds a lost
+       packet's successor that is already old for a further window, so the plan's bound of one to
+       one and a half windows did not hold.
+     - low
+     - Wording: at most one and a half windows only when the successor is first in the order and
+       the timer does not clear meanwhile.
+     - ``release_link_tb`` (``late_head_window``)
+   * - N4
+     - The write-port row does not say whether its refusals are judged before or after that
+       cycle's line write; read after it, a first word that found no line could be followed by an
+       admission. The reviewer could not build that collision from admitted traffic.
+     - low
+     - Left as written. No admitted packet lost a word in the case and in the sweeps and random
+       runs of the write port (runs, release 1.4).
+     - ``reorder_path_tb`` (``admitted_overrun``)
+   * - N5
+     - The plan's latency paragraph left out the exception of the next-in-flow step and the
+       refusals of a full assembler.
+     - low
+     - Plan aligned with the specification.
+     - none (text)
+   * - N6
+     - The text does not say whether write-port refusals count as refusals for room, nor what a
+       ``GAP_TIMEOUT`` of 0 or one written below the running count does.
+     - low
+     - Left as written.
+     - none

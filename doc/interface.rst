@@ -476,8 +476,8 @@ and 220 are shared. A packet is admitted at its start, before any data is kept, 
 packet (9 blocks) fits without taking another link's reserve or the room set aside for another
 link's next packet (below), and the link holds fewer than 53 descriptors, the packet in progress
 included. The decision is taken at the packet's second word.
-Otherwise the receiver answers packet-retry. A packet is also answered packet-retry while its link's line assembler is full (*Where requests
-meet*, reorder write port). While nothing is released, one link alone is admitted 25 maximum
+Otherwise the receiver answers packet-retry. A packet is also answered packet-retry while its link's line assembler is full or the write
+port is loaded (*Where requests meet*, reorder write port). While nothing is released, one link alone is admitted 25 maximum
 packets (225 of the 229 blocks left to it), and three links together, the fourth idle, 27.
 
 Room for each link's next packet is set aside before the packet starts, in turn over the links,
@@ -507,24 +507,38 @@ the release loop looks at each link's head and takes d = (head sequence - expect
   ``LATE_DROPS`` counts it.
 
 A lost packet (a link disabled with packets in flight, a far end reset) would stall its flow,
-so a gap timer resolves it:
+so a gap timer resolves it. The timer forces a head only when the head has been queued for a
+whole window, so its missing predecessor has been missing at least as long and is not merely on
+its way on another link:
 
 * The timer counts every cycle in which a head is present, no head is eligible and
   ``fabric_out`` was not stalled (valid high, ready low) in the cycle before. A stall holds it,
   because the egress reader then keeps the blocks of released packets and a missing packet may
-  be retried for room however long it lasts.
-* When the count reaches ``GAP_TIMEOUT`` the timer expires and stays expired. While it is expired
-  and no head is eligible, one candidate head is forced at a time, with at least three cycles
-  between forces. Its flow's expected sequence becomes its sequence plus one, and
-  ``GAP_RELEASES`` counts it.
+  be retried for room however long it lasts. The count starts again from 0 after it reaches
+  ``GAP_TIMEOUT``.
+* A window mark falls in every counted cycle in which the count reaches half of ``GAP_TIMEOUT``,
+  rounded up, or ``GAP_TIMEOUT`` itself. A mark and the next but one are therefore at least
+  ``GAP_TIMEOUT`` counted cycles apart, also when the timer clears between them.
+* For each link the design keeps the number of its descriptors that were queued at each of the
+  last three marks, and when the timer clears it takes the newest of these numbers again without
+  moving the other two. A link's descriptors leave in order, so these are the first ones of its
+  queue. A head is old when it was queued at a mark, or at a clear, that two marks have followed
+  since. An old head has waited at least ``GAP_TIMEOUT`` counted cycles. Without a clear in
+  between, a head becomes old between ``GAP_TIMEOUT`` and ``GAP_TIMEOUT`` + ceil(``GAP_TIMEOUT``/2)
+  counted cycles after it is queued, and a head queued at a clear becomes old when the window
+  that starts there runs out.
+* When the count first reaches ``GAP_TIMEOUT`` the timer expires, and it stays expired while the
+  count runs on. While it is expired and no head is eligible, one old candidate head is forced at
+  a time, with at least three cycles between forces. Its flow's expected sequence becomes its
+  sequence plus one, and ``GAP_RELEASES`` counts it. A candidate that is not old is never
+  forced.
 * The timer clears on a normal release of an eligible head, in a cycle with no head present, and
-  in a cycle in which it has expired and no head can be forced (no candidate, a refusing link
-  without a head, or no candidate that leads a refusing link, below). A forced release does not
-  clear it: every predecessor that has been missing for the whole window, and that no link
+  in a cycle in which it has expired and no head can be forced for a reason other than age (no
+  candidate, a refusing link without a head, or no candidate that leads a refusing link, below).
+  A forced release does not clear it, and neither does a wait for a candidate to become old.
+  Every predecessor that has been missing for as long as an old head has waited, and that no link
   is refusing for room, is taken as lost, because the timeout exceeds the acknowledge timeout
-  plus a maximum packet, a link-request exchange and a replay. The window is one for all heads,
-  so a head that arrives late in it can be forced while its predecessor is still on its way on
-  another link, and that predecessor is then dropped as late.
+  plus a maximum packet, a link-request exchange and a replay.
 * A candidate is a head that is not late and whose flow has no descriptor with an earlier
   sequence among the sixteen held in flops (earlier: the head's sequence minus the descriptor's,
   modulo 512, is 1 to 255, whether the descriptor is late or not) and no earlier sequence in the
@@ -537,14 +551,15 @@ so a gap timer resolves it:
   known to be stamped before another link's head when that head is kept from being a candidate by
   a descriptor or refused tag held on the first head's link, or through a chain of such links. A
   candidate leads a refusing link when it is that link's head or is known to be stamped before it.
-  Candidates that lead every refusing link with a head are forced first, then those that lead one
-  of them, then safe candidates, then the others, the one with the smallest d first within each
-  group, ties to the lower link. While a refusing link has no head, or while refusing links have
-  heads and no candidate leads any of them, nothing is forced and the timer clears, because the
-  refused packet and those behind it on that link were stamped after the link's queue, and the
-  next window can find a lead once stale tags are dropped (below). When two links refuse and no
-  candidate leads both, the head that is forced may still wait for a packet behind one of the
-  refused ones.
+* Candidates that lead every refusing link with a head come first, then those that lead one of
+  them, then safe candidates, then the others, the one with the smallest d first within each
+  group, ties to the lower link. The first candidate in this order is forced once it is old.
+  While it is not old yet, nothing is forced, not even an old candidate further down the order,
+  and the timer stays expired until a later mark makes it old. While a refusing link has no
+  head, or while refusing links have heads and no candidate leads any of them, nothing is forced
+  and the timer clears, because the refused packet and those behind it on that link were stamped
+  after the link's queue, and the next window can find a lead once stale tags are dropped
+  (below).
 * Each link keeps the trunk tag of the last packet that it answered with packet-retry for room,
   from that answer until the packet's good descriptor is queued, or until the good descriptor of
   another packet that the link took in after that answer is queued, because the partner sends in
@@ -552,14 +567,25 @@ so a gap timer resolves it:
   again within every window. When the timer has expired and clears without a force (above), a
   refused tag whose link has not refused it again since the previous such clear is dropped,
   because its packet has been lost (a far-end link disable). A packet that is being refused for
-  room is therefore not taken as lost, and the tag of a lost one holds its flow for at most two
-  more windows. A link refused for room holds a descriptor or a packet in progress, because an
-  empty link always has its reserve, so the trunk cannot stall.
+  room is therefore not taken as lost, and the tag of a lost one is dropped at the second clear
+  without a force after the loss. A link refused for room holds a descriptor or a packet in
+  progress, because an empty link always has its reserve, so the trunk cannot stall.
+
+When two links refuse and no candidate leads both, the head that is forced may still wait for a
+packet behind one of the refused ones, and that packet is then dropped as late. No rule at this
+end can avoid it. Take link 1 with head C2 refusing R1, link 0 with head B6 refusing R0, and
+link 2 holding G4 and then B5, with expected sequences C0, G3 and B5. The candidates are C2 and
+G4, and neither leads both refusing links. If C0 and C1 were lost and G3 waits behind R1, only C2
+may be forced. If G3 was lost and C0 and C1 wait behind R0, stamped after link 0's queue and
+before C2, only G4 may be forced. The two cases can reach the design as the same symbols on every
+link at the same cycles, because the design sees neither the stamp order across links nor what a
+partner holds behind a refused packet, and forcing nothing leaves the buffer full forever. The design forces G4 in both by
+the order above, and ``LATE_DROPS`` counts G3 in the first case.
 
 The bound is kept as a lower bound only (it is not raised when a descriptor leaves the table), so
 a candidate may be taken as unsafe when it is not. A flow index at or above ``FLOWS`` is not sent
-by a conforming partner; such a packet is never eligible and leaves only by the gap timer. It is
-a safe candidate and writes no expected sequence when it is forced.
+by a conforming partner. Such a packet is never eligible and leaves only by the gap timer. It is
+a safe candidate, is always taken as old, and writes no expected sequence when it is forced.
 
 Expected sequences are 0 after reset. A released packet leaves ``fabric_out`` whole, one word a
 cycle while ``fabric_out_ready`` is high, with the trunk tag and the ackID bits cleared.
@@ -1018,9 +1044,10 @@ Latency
   link: at most 5 cycles.
 * Receive: from the edge at which the end-of-packet symbol is taken in to the edge at which
   ``fabric_out_valid`` is high with the packet's first word, when the packet is next in its
-  flow, nothing is queued ahead of it on its link, no retry is pending and ``fabric_out_ready``
-  is high: at most 8 cycles. A wait behind other packets on the same link is not bounded by this
-  figure.
+  flow, nothing is queued ahead of it on its link, no other packet is being sent on
+  ``fabric_out`` or released ahead of it, no retry is pending and ``fabric_out_ready`` is high:
+  at most 8 cycles. A wait behind other packets on the same link or on ``fabric_out`` is not
+  bounded by this figure.
 
 Where requests meet
 -------------------
@@ -1032,15 +1059,24 @@ Where requests meet
    * - Resource
      - Outcome
    * - Reorder write port, four line assemblers
-     - One line is written per cycle. While no line has waited two cycles, a line that ends a
-       packet goes ahead of mid-packet lines, and within one flow the lower sequence goes
-       first. Otherwise, and while the second line of some link holds the end of a packet of at
-       most one word, lines are written in the order in which they became ready. Each assembler
-       holds two lines. A packet is answered with packet-retry when both lines of its link are
-       held and the newer one has two words or its end, or when a line has just filled on all
-       four links, so no word of an admitted packet is lost. The order shows in the receive
-       latency, and the refusals show as packet-retry when the links bring more than one line a
-       cycle.
+     - One line is written per cycle. Each assembler holds two lines. The lines go in this
+       order, round-robin over the links within each step:
+
+       #. the oldest line of a link that takes in a word needing a line while both of its lines
+          are held,
+       #. a line of a packet whose end has arrived and whose sequence was its flow's expected
+          sequence in the cycle before, unless two other links hold both lines with the newer
+          one a word or less from full,
+       #. while no line has waited two cycles and no link's second line holds the end of a
+          packet of at most one word, a line that ends a packet, the lower sequence first within
+          one flow,
+       #. otherwise the lines in the order in which they became ready.
+
+       A packet is answered with packet-retry when both lines of its link are held and the newer
+       one has two words or its end, when a line has just filled on all four links, or when
+       three lines that are full or end a packet wait over the four links, so no word of an
+       admitted packet is lost. The refusals show as packet-retry when short packets on three or
+       four links bring close to one line a cycle.
    * - Free list, allocations and frees
      - Both complete in the cycle they meet. Which block a packet gets is free and not seen at
        the ports. A block freed in a cycle counts for admission from the next cycle on.

@@ -56,7 +56,16 @@ Packets of one flow can travel on different links, and each link delivers in ord
 unreleased packet of the trunk is therefore at the head of its link's queue, that queue holds
 nothing else, and the link's reserve is free for it, so the loop cannot deadlock while packets keep
 arriving. A packet that is lost (a link disabled with packets in flight, a far end reset) would
-stall its flow, so a gap timeout releases a head regardless of sequence and counts a gap.
+stall its flow, so a gap timer releases a head regardless of sequence and counts a gap. It
+releases only a head that has been queued for at least one window of ``GAP_TIMEOUT`` cycles, so
+that a predecessor still on its way on another link is not skipped. The timer sets a mark every
+half window, and each link counts its descriptors queued at the last three marks. Because a queue
+leaves in order, the first of them are the heads that have waited a whole window. The counts
+take 96 flops behind four clock gates, and a lost packet's successor waits at least one window,
+and at most one and a half when it is first in the forcing order and the timer does not clear
+meanwhile. When two links refuse for room, the forced head can still skip a packet held
+behind one of the refused ones, which no rule on what this end sees can avoid (interface
+specification, *Reorder buffer and release*).
 
 Units
 -----
@@ -209,6 +218,17 @@ packet that is next in its flow with nothing queued ahead of it on its link (lim
      - ``fabric_out`` register at the east edge
    * - 7
      - first word on ``fabric_out_data``
+
+The packet is alone in the table above. Beside three links that end packets in the same cycles,
+its last line can wait at the reorder write port, which takes one line a cycle. The writer
+therefore takes the lines of a packet that is next in its flow, once its end has arrived, ahead of
+every line but the one that a link needs at once to keep a word, and gives way only while two
+other links are a word from needing theirs. The next-in-flow mark is a registered compare of the
+candidate's sequence with its flow's expected sequence, which the release loop already looks up
+for the descriptor queues, so it costs one flop per link. Besides the refusals of a full
+assembler, the write port refuses new packets while three finished lines wait, so that the lines
+that go ahead cannot starve another link into losing a word (interface specification, *Where
+requests meet*).
 
 The release loop compares four link heads, so a packet also waits for the packets ahead of it on
 its own link. That wait is reported by the bench as its own figure.

@@ -16,6 +16,7 @@ const
   SEQS       : 8;
   HALF       : SEQS / 2;
   GAP        : 6;                               -- gap timeout in cycles
+  HALF_GAP   : (GAP + 1) / 2;                   -- count of the mid-window mark
   FORCE_GAP  : 3;                               -- least cycles from one forced release to the next
   RETRY_WAIT : 1;                               -- cycles from packet-retry to the packet's next start
   FAULTS     : 1;                               -- lost packets and link pauses, together
@@ -31,6 +32,7 @@ const
   LATER_DROPS_TAG    : true;                    -- false: only the refused packet drops its tag
   LEAD_REQUIRED      : true;                    -- false: a force may lead no refusing link
   AGE_WITHOUT_FORCE  : true;                    -- false: tags age only at a clear with no candidate
+  OLD_HEADS          : true;                    -- false: one window for every head (release 1.4)
 
   -- Stated limits of the gap rule
   SPLIT_ALLOWED      : true;                    -- false: check forces with two refusing links unled
@@ -90,7 +92,9 @@ var
   departed  : array [link_t] of 0..QUEUE;
   expected  : array [flow_t] of seq_t;
   pointer   : link_t;                           -- round-robin start
-  gap_count : 0..GAP;                           -- expired at GAP
+  gap_count : 0..GAP;                           -- expired at GAP, or restarts there with OLD_HEADS
+  expired   : boolean;
+  marked    : array [link_t] of array [0..2] of 0..QUEUE;  -- queued at the last three marks, newest first
   force_wait: 0..FORCE_GAP-1;
   refusing  : array [link_t] of boolean;
   tag       : array [link_t] of refused_tag;
@@ -211,12 +215,36 @@ begin
   end;
   undefine heads[l].slot[heads[l].count - 1];
   heads[l].count := heads[l].count - 1;
+  for m : 0..2 do
+    if marked[l][m] > 0 then marked[l][m] := marked[l][m] - 1; end;
+  end;
 
   -- Both counts restart at 0 on an empty queue, which keeps their history out of the state.
   if heads[l].count = 0 & table[l].count = 0 & refill[l].timer = 0 then
     arrived[l] := 0;
     departed[l] := 0;
   end;
+end;
+
+-- Descriptors of a link that have left the assembler
+function queued_on(l : link_t) : 0..QUEUE;
+var n : 0..QUEUE;
+begin
+  n := heads[l].count + table[l].count;
+  if refill[l].timer > 0 then n := n + 1; end;
+  return n;
+end;
+
+-- Queued at a mark or clear that two marks have followed since
+function old_head(l : link_t) : boolean;
+begin
+  return !OLD_HEADS | marked[l][2] > 0;
+end;
+
+function timer_expired() : boolean;
+begin
+  if OLD_HEADS then return expired; end;
+  return gap_count = GAP;
 end;
 
 function distance(s : seq_t; f : flow_t) : seq_t;
@@ -365,6 +393,10 @@ startstate "core reset"
   end;
   pointer := 0;
   gap_count := 0;
+  expired := false;
+  for l : link_t do
+    for m : 0..2 do marked[l][m] := 0; end;
+  end;
   force_wait := 0;
   egress.busy := false;
   undefine egress.packet;
@@ -486,6 +518,8 @@ ruleset ready : boolean do
     best_group: 0..3;
     split     : boolean;
     hold_back : boolean;
+    young     : boolean;
+    mark      : boolean;
     leader    : boolean;
     unled     : boolean;
   begin
@@ -564,7 +598,7 @@ ruleset ready : boolean do
     window_clear := picked | !any_head;
 
     -- GAP TIMER EXPIRED
-    if !picked & any_head & !any_ready & gap_count = GAP then
+    if !picked & any_head & !any_ready & timer_expired() then
       any_candidate := false;
       waiting := false;
       refusers := 0;
@@ -652,6 +686,9 @@ ruleset ready : boolean do
         end;
         split := refusers >= 2 & leading[pick] < refusers;
 
+        -- The first candidate waits until it is old, without a clear.
+        young := !old_head(pick);
+
         -- Every packet on its way arrives within the window, so the force waits for it.
         hold_back := false;
         if SKEW_IN_WINDOW then
@@ -667,7 +704,7 @@ ruleset ready : boolean do
           end;
         end;
 
-        if hold_back then
+        if hold_back | young then
           picked := false;
         else
           assert faults > 0 "gap release with nothing lost or paused";
@@ -690,11 +727,32 @@ ruleset ready : boolean do
 
     -- The gap timer holds while the reader stalls on fabric_out_ready: the blocks it holds can
     -- keep the missing packet out, and that packet is late, not lost.
+    -- With OLD_HEADS the count restarts at GAP and marks fall at HALF_GAP and GAP. A clear takes
+    -- the newest count of queued descriptors again without moving the older ones.
     if window_clear then
       gap_count := 0;
-      for l : link_t do refusing[l] := false; end;
-    elsif any_head & !any_ready & gap_count < GAP & !(GAP_HOLDS & stalled) then
+      expired := false;
+      for l : link_t do
+        refusing[l] := false;
+        if OLD_HEADS then marked[l][0] := queued_on(l); end;
+      end;
+    elsif any_head & !any_ready & (OLD_HEADS | gap_count < GAP) & !(GAP_HOLDS & stalled) then
       gap_count := gap_count + 1;
+      mark := false;
+      if OLD_HEADS & gap_count = GAP then
+        gap_count := 0;
+        expired := true;
+        mark := true;
+      elsif OLD_HEADS & gap_count = HALF_GAP then
+        mark := true;
+      end;
+      if mark then
+        for l : link_t do
+          marked[l][2] := marked[l][1];
+          marked[l][1] := marked[l][0];
+          marked[l][0] := queued_on(l);
+        end;
+      end;
     end;
     if force_wait > 0 & !picked then
       force_wait := force_wait - 1;

@@ -89,8 +89,13 @@ for model in "$@"; do
     check release_loop_short_seq "$build/release_loop_short_seq.m" "$late"
 
     # PACKETS ON THEIR WAY AT EXPIRY
+    # Without the assumption that the window covers the skew between links: old heads alone are
+    # forced, so nothing on its way is skipped, and one window for every head skips it.
     derive "$model" "$build/release_loop_skew.m" SKEW_IN_WINDOW=false
-    check release_loop_skew "$build/release_loop_skew.m" "$on_its_way"
+    check release_loop_skew "$build/release_loop_skew.m"
+
+    derive "$model" "$build/release_loop_skew_one_window.m" SKEW_IN_WINDOW=false OLD_HEADS=false
+    check release_loop_skew_one_window "$build/release_loop_skew_one_window.m" "$on_its_way"
 
     # THREE LINKS
     # The smallest size at which review case M1 arises, cut to stay inside five minutes: one

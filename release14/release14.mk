@@ -88,11 +88,16 @@ R14_CASES_REVIEW := release_link_tb:fabric_pause_timeout release_link_tb:refused
 # link 1, an expiry while a refusing link has no head, and each link's own reserve beside the
 # blocks of a waiting packet.
 R14_CASES_MUTANT := release_link_tb:answer_backlog_link0 release_link_tb:refusing_no_head reorder_path_tb:own_reserve
+# Cases of the write port's order and refusal, and of the gap window of each head. A forced head
+# whose predecessor waits behind a packet refused on another link is a listed miss: the loop cannot
+# tell it from a head whose predecessor is really lost (Reorder buffer and release).
+R14_CASES_WINDOW := reorder_path_tb:admitted_overrun reorder_path_tb:latency_beside_three release_link_tb:late_head_window
+R14_CASES_MISS := release_link_tb:refused_behind_two
 
 .PHONY: release14-cases release14-cases-before
 release14-cases: release14-sources
-	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_FUNCTION) $(R14_CASES_MEND) $(R14_CASES_REVIEW) $(R14_CASES_MUTANT)" CASES_RTL="$(R14_RTL)" \
-	  CASES_DIR=$(R14_DIR)/cases
+	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_FUNCTION) $(R14_CASES_MEND) $(R14_CASES_REVIEW) $(R14_CASES_MUTANT) \
+	  $(R14_CASES_WINDOW) $(R14_CASES_MISS)" CASES_RTL="$(R14_RTL)" CASES_DIR=$(R14_DIR)/cases CASES_FAIL="$(R14_CASES_MISS)"
 
 release14-cases-before: release14-before-sources
 	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_MEND)" CASES_RTL="$(R14_BEFORE_RTL)" \

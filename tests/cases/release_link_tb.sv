@@ -406,6 +406,7 @@ module release_link_tb;
   bit          ready_hold [4]   = '{0, 0, 0, 0};
   bit          ready_always [4] = '{0, 0, 0, 0};
   int          pace_phase       = 0;
+  bit          rx_every_cycle   = 0;               // the partner sends a word every cycle
 
   // receive side, for the design's packets
   logic [4:0]  rx_expected [4]  = '{5'd0, 5'd0, 5'd0, 5'd0};
@@ -710,7 +711,7 @@ module release_link_tb;
       valid = 0;
       word = '0;
       symbol_sent = 1;
-      if (rst_n && partner_on[l] && ((pace_phase + l + 1) % 3) != 0) begin
+      if (rst_n && partner_on[l] && (rx_every_cycle || ((pace_phase + l + 1) % 3) != 0)) begin
         has_answer = answers[l].size() > 0;
         stype0_part = has_answer ? answers[l][0] : {S0_STATUS, rx_expected[l], BUFFER_STATUS};
         valid = 1;
@@ -1045,7 +1046,9 @@ module release_link_tb;
     all_ids.push_back(a1.id);
     all_ids.push_back(a2.id);
     foreach (steady_ids[i]) all_ids.push_back(steady_ids[i]);
-    wait_out(all_ids, 2000);
+    // a head is forced only once it has been queued for a whole window, which takes up to one
+    // and a half windows from its arrival
+    wait_out(all_ids, 2 * GAP_REFUSED + 2000);
     $display("A1 out at cycle %0d, A2 out at cycle %0d, %0d retries on link 0", a1.out_cycle, a2.out_cycle,
              retry_seen[0]);
 
@@ -1746,6 +1749,185 @@ module release_link_tb;
     expect_reg(REG_GAP_RELEASES, 1, "unled_refusal: GAP_RELEASES counts X2 alone");
   endtask
 
+  // CASE late_head_window
+  // A0 was lost and A1 waits on link 0 from the start of the gap window. Shortly before the window
+  // ends, link 1 carries two maximum packets of flows whose sequence 0 was lost and then H0, and
+  // link 2 carries H1. H1 is a head for some 90 cycles before the expiry, and H0 arrives some 50
+  // cycles after it. H0 has been missing far less than a window, so H1 must wait for it.
+  localparam int FLOW_LATE_A  = 21;
+  localparam int FLOW_LATE_H  = 22;
+  localparam int FLOW_LATE_W  = 23;
+  localparam int GAP_LATE     = 4000;
+  localparam int LATE_LEAD    = 100;
+
+  task automatic case_late_head_window();
+    int          ids[$];
+    bench_packet a1, w1, v1, h0, h1;
+    logic [31:0] late_drops;
+    longint      expiry;
+
+    rx_every_cycle = 1;
+    bring_up(4'b0111, ACK_REFUSING, GAP_LATE);
+    reg_read(REG_LATE_DROPS, late_drops);
+
+    // A1 starts the window
+    a1 = far_packet(FLOW_LATE_A, 1, 64);
+    queue_far(0, a1);
+    wait_windows_link(0, 500);
+    expiry = a1.last_eop + GAP_LATE;
+    while (cycle < expiry - LATE_LEAD)
+      @(negedge clk);
+
+    // two waiting flows and H0 on link 1, H1 on link 2
+    w1 = far_packet(FLOW_LATE_W, 1, 276);
+    v1 = far_packet(FLOW_LATE_W + 1, 1, 276);
+    h0 = far_packet(FLOW_LATE_H, 0, 8);
+    h1 = far_packet(FLOW_LATE_H, 1, 40);
+    queue_far(1, w1);
+    queue_far(1, v1);
+    queue_far(1, h0);
+    queue_far(2, h1);
+    wait_windows(600, "late_head_window");
+    $display("A1 ended at cycle %0d, window ends near %0d; H1 ended at %0d (%0d cycles before), H0 at %0d (%0d cycles after)",
+             a1.last_eop, expiry, h1.last_eop, expiry - h1.last_eop, h0.last_eop, h0.last_eop - expiry);
+    check(h1.last_eop < expiry - 50 && h0.last_eop > expiry + 20,
+          "late_head_window: H1 arrived before the window ended and H0 after it");
+
+    // every packet out, H0 ahead of H1
+    ids.push_back(a1.id);
+    ids.push_back(w1.id);
+    ids.push_back(v1.id);
+    ids.push_back(h0.id);
+    ids.push_back(h1.id);
+    wait_out(ids, 3 * GAP_LATE);
+    $display("A1 out at cycle %0d, H1 at %0d, H0 at %0d", a1.out_cycle, h1.out_cycle, h0.out_cycle);
+    check(h0.out_cycle >= 0, "late_head_window: H0, on its way when the window ended, left fabric_out");
+    check(h0.out_cycle >= 0 && h1.out_cycle > h0.out_cycle, "late_head_window: H0 and H1 left fabric_out in order");
+    expect_out(ids, "late_head_window: packets accepted by the design");
+    expect_reg(REG_LATE_DROPS, late_drops, "late_head_window: LATE_DROPS unchanged");
+  endtask
+
+  // CASE refused_behind_two
+  // B has released sequences 0 to 4 and G 0 to 2. C0, C1 and sequence 0 of both filler flows were
+  // lost. Link 2 holds G4 with B5 behind it. Link 1 holds C2 and maximum packets of one filler flow
+  // and refuses the next for room, with G3 behind the refused packet at the partner. Link 0 holds
+  // B6 and packets of the other filler flow and refuses one too. C2 leads link 1 and G4 leads link
+  // 0 through B5, and no candidate leads both. G3 is on its way behind a refused packet, so G4
+  // must not be forced ahead of it.
+  localparam int FLOW_TWO_B     = 25;
+  localparam int FLOW_TWO_C     = 26;
+  localparam int FLOW_TWO_G     = 27;
+  localparam int FLOW_TWO_FILL1 = 2;
+  localparam int FLOW_TWO_FILL0 = 3;
+  localparam int GAP_TWO        = 6000;
+
+  task automatic fill_until_refused(input int link, input int flow, output int ids[$]);
+    bench_packet packet;
+    longint      deadline;
+    int          next_sequence;
+    next_sequence = 1;
+    deadline = cycle + 8000;
+    while (retry_seen[link] == 0 && cycle < deadline) begin
+      if (window[link].size() == 0) begin
+        packet = far_packet(flow, next_sequence++, 276);
+        queue_far(link, packet);
+        ids.push_back(packet.id);
+      end
+      steady_step(3);
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic case_refused_behind_two();
+    int          before_ids[$];
+    int          fill1_ids[$];
+    int          fill0_ids[$];
+    int          all_ids[$];
+    int          last_ids[$];
+    bench_packet b5, b6, c2, g2, g3, g4, refused1, refused0, packet;
+    longint      window_from;
+
+    bring_up(4'b1111, ACK_REFUSING, GAP_TWO);
+
+    // B0 to B4 and G0 to G2 released
+    for (int s = 0; s < 5; s++) begin
+      packet = far_packet(FLOW_TWO_B, s, 8);
+      queue_far(3, packet);
+      before_ids.push_back(packet.id);
+    end
+    for (int s = 0; s < 3; s++) begin
+      packet = far_packet(FLOW_TWO_G, s, 8);
+      queue_far(3, packet);
+      before_ids.push_back(packet.id);
+    end
+    g2 = far[before_ids[$]];
+    wait_windows(2000, "refused_behind_two, earlier sequences");
+    wait_out(before_ids, 500);
+    expect_out(before_ids, "refused_behind_two: B0 to B4 and G0 to G2");
+
+    // G4 and B5 wait on link 2
+    g4 = far_packet(FLOW_TWO_G, 4, 64);
+    b5 = far_packet(FLOW_TWO_B, 5, 64);
+    queue_far(2, g4);
+    queue_far(2, b5);
+    last_steady_cycle = cycle;
+    wait_windows_link(2, 500);
+
+    // link 1: C2, then filler packets until one is refused, with G3 behind it
+    c2 = far_packet(FLOW_TWO_C, 2, 64);
+    queue_far(1, c2);
+    fill_until_refused(1, FLOW_TWO_FILL1, fill1_ids);
+    check(retry_seen[1] > 0, $sformatf("refused_behind_two: link 1 refused for room after %0d packets of 276 bytes",
+                                       fill1_ids.size() - 1));
+    if (retry_seen[1] == 0)
+      return;
+    refused1 = far[fill1_ids[$]];
+    g3 = far_packet(FLOW_TWO_G, 3, 64);
+    queue_far(1, g3);
+    check(window[1].size() == 2 && window[1][0] == refused1.id,
+          $sformatf("refused_behind_two: link 1 refuses %s with G3 behind it", packet_text(refused1.id)));
+
+    // link 0: B6, then filler packets until one is refused
+    b6 = far_packet(FLOW_TWO_B, 6, 64);
+    queue_far(0, b6);
+    fill_until_refused(0, FLOW_TWO_FILL0, fill0_ids);
+    check(retry_seen[0] > 0, $sformatf("refused_behind_two: link 0 refused for room after %0d packets of 276 bytes",
+                                       fill0_ids.size() - 1));
+    if (retry_seen[0] == 0)
+      return;
+    refused0 = far[fill0_ids[$]];
+
+    // one more steady packet, whose release starts the gap window
+    last_steady_cycle = cycle - STEADY_GAP;
+    steady_step(3);
+    last_ids.push_back(steady_flow_ids[$]);
+    wait_out(last_ids, 500);
+    window_from = far[last_ids[0]].out_cycle;
+    expect_reg(REG_GAP_RELEASES, 0, "refused_behind_two: nothing forced during the set-up");
+    $display("link 1 refuses %s since cycle %0d, link 0 refuses %s since cycle %0d, gap window from cycle %0d",
+             packet_text(refused1.id), first_retry_cycle[1], packet_text(refused0.id), first_retry_cycle[0],
+             window_from);
+
+    // everything out, G3 between G2 and G4
+    all_ids.push_back(g3.id);
+    all_ids.push_back(g4.id);
+    all_ids.push_back(b5.id);
+    all_ids.push_back(b6.id);
+    all_ids.push_back(c2.id);
+    foreach (fill1_ids[i]) all_ids.push_back(fill1_ids[i]);
+    foreach (fill0_ids[i]) all_ids.push_back(fill0_ids[i]);
+    foreach (steady_flow_ids[i]) all_ids.push_back(steady_flow_ids[i]);
+    wait_out(all_ids, 5 * GAP_TWO);
+    $display("G2 out at cycle %0d, G3 at %0d, G4 at %0d, C2 at %0d, B5 at %0d, B6 at %0d, %0d and %0d retries on links 1 and 0",
+             g2.out_cycle, g3.out_cycle, g4.out_cycle, c2.out_cycle, b5.out_cycle, b6.out_cycle, retry_seen[1],
+             retry_seen[0]);
+    check(g3.out_cycle >= 0, "refused_behind_two: G3, queued behind the refused packet on link 1, left fabric_out");
+    check(g3.out_cycle > g2.out_cycle && g4.out_cycle > g3.out_cycle,
+          "refused_behind_two: G3 left fabric_out after G2 and before G4");
+    expect_out(all_ids, "refused_behind_two: packets accepted by the design");
+    expect_reg(REG_LATE_DROPS, 0, "refused_behind_two: no late drop");
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (cycle > WATCHDOG) begin
@@ -1769,6 +1951,8 @@ module release_link_tb;
       "refusing_no_head":  case_refusing_no_head();
       "stale_tag":         case_stale_tag();
       "unled_refusal":     case_unled_refusal();
+      "late_head_window":  case_late_head_window();
+      "refused_behind_two": case_refused_behind_two();
       default:             fail($sformatf("unknown case %s", case_name));
     endcase
     wait_cycles(20);

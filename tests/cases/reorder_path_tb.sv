@@ -545,6 +545,7 @@ module reorder_path_tb;
   // would otherwise race inputs changed at the rising edge against the edge that samples them.
   // All four links have the same flight time.
   path_partner partner[4];
+  bit          line_rate = 0;    // every link sends on two cycles in three, all in step
 
   initial
     for (int l = 0; l < 4; l++)
@@ -561,7 +562,13 @@ module reorder_path_tb;
         link_rx_k[l] <= '0;
       end else begin
         partner[l].receive(link_tx_valid[l], link_tx_data[l], link_tx_k[l]);
-        partner[l].transmit(valid, word, k);
+        if (line_rate && cycle % 3 == 2) begin
+          valid = 1'b0;
+          word = '0;
+          k = '0;
+        end else begin
+          partner[l].transmit(valid, word, k);
+        end
         link_rx_valid[l] <= valid;
         link_rx_data[l] <= word;
         link_rx_k[l] <= k;
@@ -644,6 +651,23 @@ module reorder_path_tb;
         fail($sformatf("fabric_out gap: valid low with ready high inside a packet after %0d bytes", out_bytes.size()));
     end
   end
+
+  // RECEIVE LATENCY
+  // From the edge at which the design takes in the end-of-packet symbol to the edge after which
+  // fabric_out_valid is high with the packet's first word. This block sees that word one edge
+  // later, hence the cycle before.
+  longint eop_edge[4] = '{-1, -1, -1, -1};
+  longint first_word_edge[int];
+
+  always @(posedge clk)
+    if (rst_n === 1'b1) begin
+      for (int l = 0; l < 4; l++)
+        if (link_rx_valid[l] === 1'b1 && link_rx_k[l] == 4'b1000 && link_rx_data[l][31:24] == DELIM_PD &&
+            link_rx_data[l][10:8] == S1_EOP)
+          eop_edge[l] = cycle;
+      if (fabric_out_valid === 1'b1 && fabric_out_sop === 1'b1 && !first_word_edge.exists(int'(fabric_out_data[79:64])))
+        first_word_edge[int'(fabric_out_data[79:64])] = cycle - 1;
+    end
 
   // REGISTER ACCESS
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -1059,6 +1083,142 @@ module reorder_path_tb;
       own_reserve_run(holder, (holder + 1) % 4, (holder + 2) % 4);
   endtask
 
+  // LINKS 1 TO 3 IN STEP BESIDE LINK 0
+  // Links 1 to 3 send four packets each of a flow whose sequence 0 is held back, sequence i on
+  // link 1 + (i - 1) mod 3, all starting in one cycle. Link 0 sends one packet of another flow,
+  // next in its flow, delay cycles after them. Sequence 0 follows on link 0 once every link is
+  // idle, and then every packet must leave.
+  localparam int FLOW_BESIDE = 3;
+  localparam int FLOW_NEXT   = 5;
+
+  int beside_base;    // the held-back sequence, where the flow's last point left it
+
+  task automatic beside_three(input int others_length, input bit others_by_sop, input int probe_length,
+                              input int delay, output path_packet probe);
+    path_packet packet;
+    longint     start;
+    start = cycle + 6;
+    beside_base = out_next[FLOW_BESIDE];
+    for (int i = 0; i < 12 && others_length > 0; i++) begin
+      packet = make_packet(FLOW_BESIDE, (beside_base + 1 + i) % 512, others_length);
+      packet.end_by_sop = others_by_sop;
+      packet.not_before = start;
+      partner[1 + i % 3].send(packet);
+    end
+    probe = make_packet(FLOW_NEXT, out_next[FLOW_NEXT], probe_length);
+    probe.not_before = start + delay;
+    partner[0].send(probe);
+    for (int l = 0; l < 4; l++)
+      wait_idle(l, 2000, "beside_three");
+  endtask
+
+  task automatic beside_three_release(input string what);
+    partner[0].send(make_packet(FLOW_BESIDE, beside_base, 8));
+    wait_drained(3000, what);
+    reg_expect(REG_GAP_RELEASES, 0, $sformatf("%s: GAP_RELEASES", what));
+    reg_expect(REG_LATE_DROPS, 0, $sformatf("%s: LATE_DROPS", what));
+  endtask
+
+  // CASE ADMITTED_OVERRUN
+  // Every link at a word a cycle. The first point has 36-byte packets ended by end-of-packet and a
+  // 44-byte packet on link 0 started with them. The others have 36-byte packets ended by the next
+  // start-of-packet and a packet of 52 to 60 bytes on link 0 started 5 or 6 cycles later. Each
+  // point runs once from a reset. Then they run again after a single reset, behind ten runs of the
+  // first point, which hand out every one of the 256 blocks at least once (a point takes about 27),
+  // so these points take blocks that were used before. The run stops at its first failed point,
+  // because a lost packet stalls its flow for every later point.
+  localparam int OVERRUN_HISTORY = 10;
+
+  task automatic admitted_point(input int others_length, input bit others_by_sop, input int probe_length,
+                                input int delay, input string run, output bit failed);
+    path_packet probe;
+    string      what;
+    string      ending;
+    int         errors_before;
+    if (others_by_sop)
+      ending = "ended by start-of-packet";
+    else
+      ending = "ended by end-of-packet";
+    what = $sformatf("admitted_overrun, %s, %0d-byte packets %s, %0d bytes on link 0 %0d cycles later", run,
+                     others_length, ending, probe_length, delay);
+    errors_before = errors;
+    beside_three(others_length, others_by_sop, probe_length, delay, probe);
+    beside_three_release(what);
+    failed = errors != errors_before;
+    $display("%s: %s at cycle %0d, %0d packet-retry on links 1 to 3 so far", what, failed ? "FAILED" : "held", cycle,
+             partner[1].retry_count + partner[2].retry_count + partner[3].retry_count);
+  endtask
+
+  task automatic case_admitted_overrun();
+    int    points[7][4] = '{'{36, 0, 44, 0}, '{36, 1, 52, 5}, '{36, 1, 56, 5}, '{36, 1, 60, 5},
+                            '{36, 1, 52, 6}, '{36, 1, 56, 6}, '{36, 1, 60, 6}};
+    bit    failed;
+    string run;
+
+    // one reset a point
+    foreach (points[p]) begin
+      bring_up(20'h04000);
+      admitted_point(points[p][0], points[p][1], points[p][2], points[p][3], "from a reset", failed);
+    end
+
+    // blocks used before
+    bring_up(20'h04000);
+    failed = 0;
+    for (int i = 0; i < OVERRUN_HISTORY && !failed; i++)
+      admitted_point(points[0][0], points[0][1], points[0][2], points[0][3], $sformatf("history %0d", i + 1), failed);
+    foreach (points[p])
+      if (!failed)
+        admitted_point(points[p][0], points[p][1], points[p][2], points[p][3], "no reset since the history", failed);
+  endtask
+
+  // CASE LATENCY_BESIDE_THREE
+  // Link 0's packet is next in its flow and nothing is queued ahead of it on its link, so its
+  // first word must reach fabric_out within 8 cycles of its end-of-packet, whatever links 1 to 3
+  // bring. The first point is at line rate with 20-byte packets on links 1 to 3 and a 52-byte
+  // packet on link 0, whose end-of-packet comes with that of their second packet. The second has
+  // the same packet alone, and the others come from the same sweep, at line rate and at a word
+  // every cycle.
+  localparam int LATENCY_LIMIT = 8;
+
+  task automatic case_latency_beside_three();
+    path_packet probe;
+    int         points[7][4] = '{'{1, 20, 52, 0}, '{1, 0, 52, 0}, '{1, 20, 36, 5}, '{1, 52, 56, 0},
+                                 '{0, 20, 52, 0}, '{0, 20, 36, 4}, '{0, 52, 52, 1}};
+    string      what;
+    string      rate;
+    longint     latency;
+    longint     probe_eop;
+    int         worst;
+    worst = 0;
+    foreach (points[p]) begin
+      if (points[p][0])
+        rate = "line rate";
+      else
+        rate = "a word every cycle";
+      what = $sformatf("latency_beside_three, %s, %0d-byte packets on links 1 to 3, %0d bytes on link 0 %0d cycles later",
+                       rate, points[p][1], points[p][2], points[p][3]);
+      if (points[p][1] == 0)
+        what = $sformatf("latency_beside_three, %s, %0d bytes on link 0 alone", rate, points[p][2]);
+      bring_up(20'h04000);
+      line_rate = points[p][0];
+      beside_three(points[p][1], 0, points[p][2], points[p][3], probe);
+      probe_eop = eop_edge[0];
+      beside_three_release(what);
+      line_rate = 0;
+      latency = first_word_edge.exists(probe.uid) ? first_word_edge[probe.uid] - probe_eop : -1;
+      $display("%s: receive latency %0d cycles, %0d packet-retry on link 0", what, latency, partner[0].retry_count);
+      if (partner[0].retry_count != 0)
+        fail($sformatf("%s: link 0's packet was answered with packet-retry, so its latency is not bounded", what));
+      else if (latency < 0)
+        fail($sformatf("%s: link 0's packet never reached fabric_out", what));
+      else if (latency > LATENCY_LIMIT)
+        fail($sformatf("%s: receive latency %0d cycles, limit %0d", what, latency, LATENCY_LIMIT));
+      if (latency > worst)
+        worst = int'(latency);
+    end
+    $display("latency_beside_three: worst receive latency %0d cycles", worst);
+  endtask
+
   function automatic void summary();
     int accepted;
     int left;
@@ -1102,6 +1262,8 @@ module reorder_path_tb;
       "close_admission": case_close_admission();
       "discard_blocks": case_discard_blocks();
       "own_reserve": case_own_reserve();
+      "admitted_overrun": case_admitted_overrun();
+      "latency_beside_three": case_latency_beside_three();
       default:      fail($sformatf("unknown case %s", case_name));
     endcase
 
