@@ -85,9 +85,11 @@ R14_CASES_MEND := reorder_path_tb:overrun reorder_path_tb:output_gap reorder_pat
 R14_CASES_REVIEW := release_link_tb:fabric_pause_timeout release_link_tb:refused_chain \
   release_link_tb:stale_tag release_link_tb:unled_refusal
 # Cases for survivors of the mutant check: the answer queue of link 0 under the same rounds as
-# link 1, an expiry while a refusing link has no head, and each link's own reserve beside the
-# blocks of a waiting packet.
-R14_CASES_MUTANT := release_link_tb:answer_backlog_link0 release_link_tb:refusing_no_head reorder_path_tb:own_reserve
+# link 1, an expiry while a refusing link has no head (with a young and with an old candidate),
+# each link's own reserve beside the blocks of a waiting packet, and the next-in-flow latency of
+# every link at sequences of 128 and more.
+R14_CASES_MUTANT := release_link_tb:answer_backlog_link0 release_link_tb:refusing_no_head reorder_path_tb:own_reserve \
+  release_link_tb:refusing_no_head_old reorder_path_tb:latency_high_sequence
 # Cases of the write port's order and refusal, and of the gap window of each head. A forced head
 # whose predecessor waits behind a packet refused on another link is a listed miss: the loop cannot
 # tell it from a head whose predecessor is really lost (Reorder buffer and release).

@@ -114,7 +114,7 @@ reason = "a control symbol's delimiter is character 0, so a link word carries k 
 # loop; each fails on the 1.4 sources without the mends (runs/release14.rst). Of the cases after
 # them, two come from the review of the mends (M2, the acknowledge timer in a fabric pause, and
 # M1, a head that leads a refusing link), two from the release-loop model's counterexamples to
-# the first form of M1's rule, three from survivors of the mutant check, and three from the
+# the first form of M1's rule, five from survivors of the mutant check, and three from the
 # second round of mends (an accepted packet lost at the write port, the receive latency beside
 # three links in step, a head forced while its predecessor was on its way). The case of two
 # refusing links is a listed miss and stays out of these runs, which must pass.
@@ -141,12 +141,12 @@ plusargs = ["+case=pick_down", "+case=lost_finish", "+case=framing", "+case=held
 [[extra_bench]]
 top = "reorder_path_tb"
 files = ["tests/cases/reorder_path_tb.sv"]
-plusargs = ["+case=overrun +seed=1", "+case=output_gap +seed=1", "+case=pool_room +seed=1", "+case=close_admission +seed=1", "+case=discard_blocks +seed=1", "+case=own_reserve +seed=1", "+case=admitted_overrun +seed=1", "+case=latency_beside_three +seed=1"]
+plusargs = ["+case=overrun +seed=1", "+case=output_gap +seed=1", "+case=pool_room +seed=1", "+case=close_admission +seed=1", "+case=discard_blocks +seed=1", "+case=own_reserve +seed=1", "+case=admitted_overrun +seed=1", "+case=latency_beside_three +seed=1", "+case=latency_high_sequence +seed=1"]
 
 [[extra_bench]]
 top = "release_link_tb"
 files = ["tests/cases/release_link_tb.sv"]
-plusargs = ["+case=refused_not_lost +seed=1", "+case=answer_backlog +seed=1", "+case=short_ack_timeout +seed=1", "+case=untracked_flow +seed=1", "+case=fabric_pause_timeout +seed=1", "+case=answer_backlog_link0 +seed=1", "+case=refused_chain +seed=1", "+case=refusing_no_head +seed=1", "+case=stale_tag +seed=1", "+case=unled_refusal +seed=1", "+case=late_head_window +seed=1"]
+plusargs = ["+case=refused_not_lost +seed=1", "+case=answer_backlog +seed=1", "+case=short_ack_timeout +seed=1", "+case=untracked_flow +seed=1", "+case=fabric_pause_timeout +seed=1", "+case=answer_backlog_link0 +seed=1", "+case=refused_chain +seed=1", "+case=refusing_no_head +seed=1", "+case=stale_tag +seed=1", "+case=unled_refusal +seed=1", "+case=late_head_window +seed=1", "+case=refusing_no_head_old +seed=1"]
 
 # POWER
 # Release 1.4 must not give back release 1.3's power recovery: at most 2% above its 46.6 mW on the

@@ -1527,6 +1527,124 @@ module release_link_tb;
     expect_reg(REG_GAP_RELEASES, 1, "GAP_RELEASES counts F2 alone");
   endtask
 
+  // CASE refusing_no_head_old
+  // As refusing_no_head, but C1 comes on link 2 right after the last steady packet and P0 on
+  // link 1 three quarters of a window later. C1 has then been queued at a half mark before P0
+  // releases P1, so it is old at the first expiry after fabric_out lets P1 go. Link 0 has refused
+  // R0 since the timer last cleared and has no head at that expiry, so C1 must still not be forced.
+  localparam int FLOW_AGED_F = 7;
+  localparam int FLOW_AGED_P = 8;
+  localparam int FLOW_AGED_R = 9;
+  localparam int FLOW_AGED_C = 10;
+
+  task automatic case_refusing_no_head_old();
+    int          filling_ids[$];
+    int          all_ids[$];
+    bench_packet p0, p1, r0, c0, c1, packet;
+    longint      deadline;
+    longint      quiet_start;
+    longint      stall_end;
+    int          retries;
+
+    bring_up(4'b1111, ACK_REFUSING, GAP_REFUSING);
+
+    // link 3 fills the shared pool
+    for (int s = 2; s < 2 + FILL_PACKETS; s++) begin
+      packet = far_packet(FLOW_AGED_F, s, 276);
+      queue_far(3, packet);
+      filling_ids.push_back(packet.id);
+    end
+    last_steady_cycle = cycle;
+    deadline = cycle + 8000;
+    while ((window[3].size() > 0 || tx_in_packet[3]) && cycle < deadline) begin
+      steady_step(2);
+      @(negedge clk);
+    end
+    check(window[3].size() == 0 && retry_seen[3] == 0,
+          $sformatf("link 3 took %0d packets of 276 bytes without packet-retry", FILL_PACKETS));
+
+    // P1 on link 0's reserve, then R0 refused for room
+    p1 = far_packet(FLOW_AGED_P, 1, 276);
+    r0 = far_packet(FLOW_AGED_R, 0, 276);
+    c0 = far_packet(FLOW_AGED_C, 0, 64);
+    hold_packet = r0.id;
+    hold_word = HOLD_WORD;
+    queue_far(0, p1);
+    queue_far(0, r0);
+    queue_far(0, c0);
+    deadline = cycle + 2000;
+    while (retry_seen[0] == 0 && cycle < deadline) begin
+      steady_step(2);
+      @(negedge clk);
+    end
+    check(retry_seen[0] > 0 && window[0].size() == 2 && window[0][0] == r0.id,
+          "link 0 took P1 and refused R0 for room");
+    wait_windows_link(2, 500);
+    wait_out(steady_flow_ids, 200);
+    expect_reg(REG_GAP_RELEASES, 0, "nothing forced while the buffer filled");
+
+    // C1 on link 2 ahead of the half mark, no force before the full count
+    quiet_start = far[steady_flow_ids[$]].out_cycle;
+    c1 = far_packet(FLOW_AGED_C, 1, 64);
+    queue_far(2, c1);
+    wait_windows_link(2, 500);
+    while (cycle < quiet_start + GAP_REFUSING * 3 / 4)
+      @(negedge clk);
+    expect_reg(REG_GAP_RELEASES, 0, "nothing forced within the first window after the last steady packet");
+    check(c1.out_cycle < 0, "C1 waits for C0");
+
+    // P0 releases P1, whose first word holds fabric_out while link 0 refuses R0 again
+    stall_cycles = STALL_CYCLES;
+    stall_packet = p1.id;
+    p0 = far_packet(FLOW_AGED_P, 0, 8);
+    queue_far(1, p0);
+    deadline = cycle + 1000;
+    while (stall_start < 0 && cycle < deadline)
+      @(negedge clk);
+    check(stall_start >= 0, "P1 released to fabric_out after P0");
+    if (stall_start < 0)
+      return;
+    check(stall_start < quiet_start + GAP_REFUSING, "P1 released before the gap timer expired");
+    stall_end = stall_start + STALL_CYCLES;
+    wait_cycles(20);
+    retries = retry_seen[0];
+    while (cycle < stall_end)
+      @(negedge clk);
+    check(retry_seen[0] > retries, $sformatf("link 0 refused R0 %0d times while fabric_out held P1 after its release",
+                                             retry_seen[0] - retries));
+    check(window[1].size() == 0, "P0 accepted on link 1");
+
+    // first expiry after the stall, with C1 old and R0 stopped in mid-packet
+    wait_cycles(200);
+    check(hold_since >= 0, "the partner stopped R0 in mid-packet after its admission");
+    while (cycle < stall_end + GAP_REFUSING + GAP_REFUSING / 2)
+      @(negedge clk);
+    $display("C1 accepted at cycle %0d, P1 out at %0d, fabric_out stalled to %0d, R0 stopped since %0d, %0d retries on link 0",
+             c1.last_eop, p1.out_cycle, stall_end, hold_since, retry_seen[0]);
+    check(tx_in_packet[0] && tx_packet[0] == r0.id && tx_position[0] == HOLD_WORD && hold_since >= 0,
+          "R0 still stopped in mid-packet on link 0");
+    expect_reg(REG_GAP_RELEASES, 0, "nothing forced while the refusing link 0 had no head, C1 old");
+    check(c1.out_cycle < 0, "old C1 not forced while its predecessor waited behind the refused packet");
+    hold_packet = -1;
+
+    // R0, C0 and C1 in order, then F2 by the gap timer
+    all_ids.push_back(p0.id);
+    all_ids.push_back(p1.id);
+    all_ids.push_back(r0.id);
+    all_ids.push_back(c0.id);
+    all_ids.push_back(c1.id);
+    wait_out(all_ids, 1000);
+    $display("R0 out at cycle %0d, C0 at %0d, C1 at %0d", r0.out_cycle, c0.out_cycle, c1.out_cycle);
+    check(c0.out_cycle >= 0, "C0, queued behind the refused packet, left fabric_out");
+    check(c0.out_cycle >= 0 && c1.out_cycle > c0.out_cycle, "C0 and C1 left fabric_out in order");
+    foreach (filling_ids[i]) all_ids.push_back(filling_ids[i]);
+    foreach (steady_flow_ids[i]) all_ids.push_back(steady_flow_ids[i]);
+    wait_out(all_ids, GAP_REFUSING + 2000);
+    expect_out(all_ids, "packets accepted by the design");
+    expect_reg(REG_LATE_DROPS, 0, "no late drop");
+    expect_reg(REG_GAP_RELEASES, 1, "GAP_RELEASES counts F2 alone");
+  endtask
+
   // REFUSED TAGS OF LOST PACKETS
   // Flows X and Y start at sequence 0. Link 3 takes flow F from F1 on until the shared pool is
   // short of a maximum packet, so that links 0 and 1 each take one maximum packet on their
@@ -1949,6 +2067,7 @@ module release_link_tb;
       "fabric_pause_timeout": case_fabric_pause_timeout();
       "refused_chain":     case_refused_chain();
       "refusing_no_head":  case_refusing_no_head();
+      "refusing_no_head_old": case_refusing_no_head_old();
       "stale_tag":         case_stale_tag();
       "unled_refusal":     case_unled_refusal();
       "late_head_window":  case_late_head_window();

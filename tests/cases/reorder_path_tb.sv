@@ -1219,6 +1219,83 @@ module reorder_path_tb;
     $display("latency_beside_three: worst receive latency %0d cycles", worst);
   endtask
 
+  // CASE LATENCY_HIGH_SEQUENCE
+  // The bound of latency_beside_three where the flow's next sequence is 128 or more. Short packets
+  // of the flow, spread over the four links, first bring its next sequence to 128. Then each link
+  // in turn sends the flow's next packet through the sweep of latency_beside_three and two more
+  // points, a 24-byte packet beside 32 or 40-byte ones, with the held-back flow on the other three
+  // links and no reset in between.
+  localparam int HIGH_SEQUENCE = 128;
+
+  task automatic latency_high_point(input int link, input int others_length, input int probe_length,
+                                    input int delay, output longint latency);
+    path_packet probe;
+    path_packet packet;
+    longint     start;
+    longint     probe_eop;
+    start = cycle + 6;
+    beside_base = out_next[FLOW_BESIDE];
+    for (int i = 0; i < 12 && others_length > 0; i++) begin
+      packet = make_packet(FLOW_BESIDE, (beside_base + 1 + i) % 512, others_length);
+      packet.not_before = start;
+      partner[(link + 1 + i % 3) % 4].send(packet);
+    end
+    probe = make_packet(FLOW_NEXT, out_next[FLOW_NEXT], probe_length);
+    probe.not_before = start + delay;
+    partner[link].send(probe);
+    for (int l = 0; l < 4; l++)
+      wait_idle(l, 2000, "latency_high_sequence");
+    probe_eop = eop_edge[link];
+    line_rate = 0;
+    if (others_length > 0)
+      partner[link].send(make_packet(FLOW_BESIDE, beside_base, 8));
+    wait_drained(3000, "latency_high_sequence");
+    latency = first_word_edge.exists(probe.uid) ? first_word_edge[probe.uid] - probe_eop : -1;
+  endtask
+
+  task automatic case_latency_high_sequence();
+    int     points[9][4] = '{'{1, 20, 52, 0}, '{1, 0, 52, 0}, '{1, 20, 36, 5}, '{1, 52, 56, 0},
+                             '{0, 20, 52, 0}, '{0, 20, 36, 4}, '{0, 52, 52, 1}, '{0, 32, 24, 0},
+                             '{0, 40, 24, 0}};
+    longint latency;
+    int     retries;
+    int     worst;
+    string  what;
+    bring_up(20'h04000);
+    for (int i = 0; i < HIGH_SEQUENCE; i++)
+      partner[i % 4].send(make_packet(FLOW_NEXT, i, 8));
+    wait_drained(3000, "latency_high_sequence, advancing the flow");
+    if (out_next[FLOW_NEXT] != HIGH_SEQUENCE)
+      fail($sformatf("latency_high_sequence: flow %0d is at sequence %0d after %0d packets", FLOW_NEXT,
+                     out_next[FLOW_NEXT], HIGH_SEQUENCE));
+    worst = 0;
+    for (int link = 0; link < 4; link++)
+      foreach (points[p]) begin
+        what = $sformatf("latency_high_sequence, flow %0d sequence %0d on link %0d, %s, %0d-byte packets beside, %0d bytes %0d cycles later",
+                         FLOW_NEXT, out_next[FLOW_NEXT], link, points[p][0] ? "line rate" : "a word every cycle",
+                         points[p][1], points[p][2], points[p][3]);
+        retries = partner[link].retry_count;
+
+        // same line-rate phase at every point
+        while (cycle % 3 != 0)
+          @(posedge clk);
+        line_rate = points[p][0];
+        latency_high_point(link, points[p][1], points[p][2], points[p][3], latency);
+        $display("%s: receive latency %0d cycles", what, latency);
+        if (partner[link].retry_count != retries)
+          fail($sformatf("%s: the packet was answered with packet-retry, so its latency is not bounded", what));
+        else if (latency < 0)
+          fail($sformatf("%s: the packet never reached fabric_out", what));
+        else if (latency > LATENCY_LIMIT)
+          fail($sformatf("%s: receive latency %0d cycles, limit %0d", what, latency, LATENCY_LIMIT));
+        if (latency > worst)
+          worst = int'(latency);
+      end
+    reg_expect(REG_GAP_RELEASES, 0, "latency_high_sequence: GAP_RELEASES");
+    reg_expect(REG_LATE_DROPS, 0, "latency_high_sequence: LATE_DROPS");
+    $display("latency_high_sequence: worst receive latency %0d cycles", worst);
+  endtask
+
   function automatic void summary();
     int accepted;
     int left;
@@ -1264,6 +1341,7 @@ module reorder_path_tb;
       "own_reserve": case_own_reserve();
       "admitted_overrun": case_admitted_overrun();
       "latency_beside_three": case_latency_beside_three();
+      "latency_high_sequence": case_latency_high_sequence();
       default:      fail($sformatf("unknown case %s", case_name));
     endcase
 
