@@ -413,9 +413,12 @@ views and release check have not been run yet. What changes for software:
   a replay. The reset values keep that margin.
 * An acknowledge count that completes while a packet is still flowing waits for the packet's
   end, so small ``ACK_TIMEOUT`` values no longer cut every packet.
-* Under overload of short packets on all four links, and near the end of the reorder buffer's
-  room, more packets are answered with packet-retry, which ``RETRIES n`` counts. Every answer
-  that a counter counts has been sent.
+* Under overload of short packets on all four links, while three finished lines wait at the
+  reorder write port, and near the end of the reorder buffer's room, more packets are answered
+  with packet-retry, which ``RETRIES n`` counts. Every answer that a counter counts has been
+  sent.
+* The gap timer forces a head only once it has been queued for a whole window, so a lost
+  packet's successor waits at least one window, longer than in release 1.3.
 
 Hand-off files
 --------------
@@ -503,12 +506,16 @@ Open items
        packet waiting at the partner behind one of the refused packets (*Lenzspitze-TRK
        interface*, Reorder buffer and release); review M1's case with one refusing link is mended
      - release-loop model
-   * - gap timer window
-     - the window runs for all heads together, so a head that arrives late in a window can be
-       forced while its predecessor is still on its way on another link, and that predecessor
-       is then dropped as late
-     - release-loop model (``release_loop_skew``)
    * - receive latency under write-port contention
-     - three links in step with one-word-ended short packets can delay a next-in-flow packet to
-       9 or 10 cycles (review M3)
-     - design review of the mends
+     - at a word every cycle on all four links, a next-in-flow packet still takes 9 cycles in
+       rare cases (2 of 672 sweep points, 8 of 16,357 packets of a random run); at line rate the
+       sweeps stay at 8 (``runs/release14.rst``)
+     - sweeps and random runs of the write port
+   * - gap timer and normal releases
+     - a normal release of any flow clears the timer, so a trickle of other flows' releases keeps
+       a lost packet's successor waiting (review N1)
+     - design review of the second round of mends
+   * - packet-retry at line rate
+     - four links in step with 8- to 20-byte packets get packet-retry from the write port's
+       refusal of a held assembler, so such links fall short of line rate (review N2)
+     - design review of the second round of mends

@@ -370,3 +370,267 @@ at its neighbours (in run 7 it sat at x = 2148.00 um with room around it). The n
 widen only where the spacing of the trunk rule holds and otherwise route the trunk again with the
 nets of that area removed; the flow was left as whole run 19 ran it. Release 1.4 is therefore not
 signed off: its power goal and this error stand in ``signoff/pending``.
+
+Write port, gap window and power cuts
+-------------------------------------
+
+Four more faults of the mended RTL showed at the ports: an accepted packet still lost at the
+reorder write port, a head forced while its predecessor was still on its way (the window that
+all heads shared), a packet behind a refused one dropped when two links refused, and a receive
+latency of 9 to 13 cycles beside three links in step (review M3). Each got a case, written from
+the specification before the RTL changed, and each fails on the RTL of whole run 19:
+
+.. code-block:: text
+
+   admitted_overrun: flow 3 sequence 152 (link 3) was answered with packet-accepted and has not
+     left fabric_out after 3000 cycles, nor have 3 packets after it
+   latency_beside_three: line rate, 20-byte packets on links 1 to 3, 52 bytes on link 0:
+     receive latency 12 cycles, limit 8 (six of seven points above 8, worst 13)
+   late_head_window: H1 ended 88 cycles before the expiry, H0 48 cycles after it:
+     LATE_DROPS register 0x0c4 reads 1, expected 0
+   refused_behind_two: G2 out at cycle 405, G3 never, G4 at 9236: LATE_DROPS reads 1
+
+The loss needs a history: every point of ``admitted_overrun`` from a reset passes, and the
+packet is lost once the 256 blocks have all been used once (ten repeats of the first point,
+then 36-byte packets ended by the next start-of-packet beside a 52-byte packet started five
+cycles later).
+
+Mends:
+
+* Write port. The writer now takes first the oldest line of a link that takes in a word needing a
+  line while both of its lines are held, then the lines of an ended packet whose sequence was its
+  flow's expected one in the cycle before (a registered compare of the lookup that the release
+  loop already makes, one flop a link), unless two other links are a word from needing theirs,
+  and only then the earlier order. The port refuses new packets while three finished lines wait
+  over the four links. There is no proof of a bound on a line's wait; the evidence is the
+  sweeps and random runs below.
+* Gap window. The timer keeps counting after it expires and sets a mark every half window. Each
+  link counts its descriptors queued at the last three marks, and only a head that was queued at
+  a mark that two marks have followed since is forced (96 flops behind four gates and one flop).
+  The release-loop model's window race copy (``SKEW_IN_WINDOW`` false) now passes, and a copy
+  with the earlier rule still stops on it (``model/README.rst``).
+* Two refusing links. Not mended: the report's input and a mirror of it, in which the lost
+  packets are the other flow's and wait behind the other refused packet, reach the loop as the
+  same symbols at the same cycles, and each needs a different head forced. The specification
+  states this limit, and ``refused_behind_two`` stays in as a listed miss.
+* Power. Seven registers that loaded every cycle now load only when their value is read later:
+  the distributor's output register, the store's read data (which no longer returns to zero),
+  the transmitter's free-word count and packet flags, and the egress reader's address, read and
+  capture stages (650 flops, 1.33 to 1.40 mW in the split of two trial layouts). A gate on the
+  receiver's input word and received symbol fields was taken out again: the case
+  ``link_stray_word_tb`` (a data word after a stomp) failed with it in Verilator on every seed
+  (``RX_ERRORS reads 00000001, expected 0``), so that cut did change the function.
+
+Probes outside the project measured the write port before and after (a word every cycle and at
+line rate, packets of 20, 36 or 52 bytes on links 1 to 3 ended by end-of-packet or the next
+start-of-packet, link 0's packet of 8 to 60 bytes started 0 to 7 cycles later):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - points
+     - before: lost, above 8 cycles, worst
+     - after: lost, above 8 cycles, worst
+   * - a word every cycle, reset before each point
+     - 672
+     - 0, 345, 13
+     - 0, 0, 8
+   * - line rate, reset before each point
+     - 672
+     - 0, 139, 12
+     - 0, 0, 8
+   * - a word every cycle, no reset between points
+     - 672
+     - 131 (from the first loss on), 356, 13
+     - 0, 2, 9
+   * - line rate, no reset between points
+     - 672
+     - 0, 139, 12
+     - 0, 0, 8
+
+A random run of about 800,000 cycles per seed (rounds of 4 to 24 packets of 8 to 60 bytes on all
+four links, a word every cycle or line rate, flows held back and released) lost one accepted
+packet on the RTL of whole run 19 (seed 3) and none on the mended RTL (seeds 3 and 4). Of the
+packets that were next in their flow with nothing ahead on their link and ``fabric_out`` idle
+through their wait, 8 of 16,357 still took 9 cycles on the mended RTL, against 65 of 8,008 before.
+The latency bound is therefore not met in every case at a word every cycle, and the sweep's two
+points and these eight are listed. The mend also answers packet-retry where the RTL before did
+not: 9 per point with 36-byte packets ended by the next start-of-packet, and 3 in the line-rate
+points of ``latency_beside_three``.
+
+All 33 cases of ``make release14-cases`` give the expected result (32 pass, ``refused_behind_two``
+fails as listed), and the sign-off bench check passes 16 of 16. ``refused_not_lost`` now waits
+two windows and 2,000 cycles for the packets to leave, because a head is forced only once it is
+old.
+
+The specification and plan went through the same review as before (design review, N1 to N6). Two
+high findings stay open: a normal release of another flow clears the timer, so a trickle of
+releases keeps a lost packet's successor waiting without bound (N1, a rule of release 1.1), and
+the refusal of a held assembler answers packet-retry to 8- to 20-byte packets at line rate when
+four links run in step (N2, a rule of the first mends of 1.4).
+
+Layout runs 15 to 21
+~~~~~~~~~~~~~~~~~~~~
+
+Each run is ``make release14-final THREADS=8`` on the sources of this section; power, slack and
+the other sign-off items are the command's ``--only`` runs on that layout, and the own checks
+``make release14-own-checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 40 10 10 10 21
+
+   * - Run
+     - What changed
+     - Power (mW)
+     - Setup (ns)
+     - Hold (ns)
+     - Decided
+   * - 1.4 run 15
+     - the mends and power cuts, with the receiver's input word gated
+     - stopped
+     - +0.031 (flow)
+     - +0.058 (flow)
+     - four leaf buffers named with escapes, which had stopped a trial power run's SPEF read
+   * - 1.4 run 16
+     - ECO names without escapes
+     - 42.315
+     - +0.033
+     - +0.058
+     - slack and electrical PASS; SRAM capture skew 0.164 ns FAIL
+   * - 1.4 run 17
+     - a store's capture buffer only beyond 0.1 ns
+     - not run
+     - n/a
+     - n/a
+     - stopped: the receiver's gate changed the function (below)
+   * - 1.4 run 18
+     - receiver's gate taken out
+     - not run
+     - n/a
+     - n/a
+     - ECO stage failed: 1,051 early-leaf buffers, 1,340 routing violations, 145 overlaps
+   * - 1.4 run 19
+     - tree buffers every 200 um
+     - not run
+     - n/a
+     - n/a
+     - stopped: 4.5 to 4.8 ns of latency at the tree stage, 5.7 ns routed
+   * - 1.4 run 20
+     - tree buffers every 1,000 um
+     - 43.839
+     - +0.048
+     - +0.083
+     - slack, electrical, routing and clocks PASS; trunk check FAIL (one landing)
+   * - 1.4 run 21
+     - refused landings kept clear 10 um to either side
+     - as run 20
+     - +0.048
+     - +0.083
+     - own checks, slack and routing PASS; the layout of whole run 20
+
+Run 15 carried a gate on the receiver's input word and received symbol fields, argued exact
+because every read of the word is qualified by its valid bit. The coverage item of the sign-off
+command ran ``link_stray_word_tb`` in Verilator on that RTL, and the case failed on every seed
+(``ERROR 1 at cycle 156: stomped packet on link 2: RX_ERRORS reads 00000001, expected 0``); with
+the receiver as before it passes on five seeds. The gate was taken out, with its 0.35 to 0.5 mW.
+
+Run 16's power run measured 42.315 mW over a workload of 9,402 cycles, against 8,846 cycles in
+whole run 19. The bench starts from a random state in that run; in the simulator, from reset,
+the same workload takes 9,318 cycles on the RTL of whole run 19 and 9,330 on the mended RTL, so
+the figure is not a change of work. Its own checks failed on the store's capture skew: the ECO
+stage measured ``u_store.u_ram0`` at +0.060 ns from the middle of its capture flops and put a
+buffer in front of the capture root, which left the flops 0.138 to 0.164 ns late. For release
+1.4 a buffer now goes in only beyond 0.1 ns.
+
+Run 18 routed cleanly, but on extracted wires link 3's transmit FIFO entries were clocked at
+2.966 ns, 0.7 ns after the rest: the tree's level-2 net ``clknet_2_0__f_clk`` was 3,547 um long
+with seven loads (1,261 um in whole run 19's layout), and the slew at its loads reached 0.54 to
+0.60 ns. The ECO stage's early-leaf step then delayed 1,051 leaves towards that register, and
+its routing did not close. The same sources at four threads gave the same tree. A distance
+between tree buffers bounds such nets: 200 um put 4.5 ns into the tree (run 19), and 1,000 um gave
+a latency of 1.90 to 2.15 ns at the tree stage, a latest register at 2.785 ns after routing and no
+early-leaf buffer (run 20).
+
+In run 20 the trunk repair refused a landing of ``clknet_0_u_reseq__00426_`` just above the free
+list's macro six times, and each time the router moved the via 3 to 8 um along the macro's edge,
+so one landing stayed under double width. Kept clear 10 um to either side, the landing went up
+to y = 901.74 um in the second round (run 21). Run 21 passes every own check: core clock skew
+0.511 ns and insertion 2.809 ns, SRAM capture skew 0.054 ns, 1,210 trunk nets with 0 pieces off
+Metal4 and Metal5 or under double width, utilization 61.13 %.
+
+Whole runs 20 to 22
+~~~~~~~~~~~~~~~~~~~
+
+Whole run 20 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 80fd353,
+with an empty ``build/`` link and an empty home folder. It rebuilt all four releases (release
+1.4's layout came out as layout run 21, with the same ECO report line by line) and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS srio_trunk: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   whole run srio_trunk: PASS
+   SIGNOFF PASS srio_trunk_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   whole run srio_trunk_eco1: PASS
+   SIGNOFF PASS srio_trunk_lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   whole run srio_trunk_lp: PASS
+
+We stopped it as release 1.4's sign-off began. CI on the same commit had shown that the mutant
+check of 1.4 caught 24 of 30 (80 %, at least 85), and each whole sign-off runs alone. Two cases
+for survivors followed (commit d9030e3), with which CI's mutant check of 1.4 caught 27 of 30.
+
+Whole run 21 is ``make release14-signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+d9030e3, with an empty ``build/`` link and home folder; its builds ran first as ``make
+release14-final lp-final`` and the first layout's floorplan in the same clone. Every item passed
+but goals, whose only failure was the power row of ``signoff/pending``, which had nothing left to
+cover (``nothing fails under the pending row srio_trunk_release14:goals: remove the row``), and
+the own checks, scan shift and reset check passed. Commit 8a6d94d removes the row and changes
+nothing else. Whole run 22 is the same target on the same clone and build, moved to that commit,
+so no stage was rebuilt:
+
+.. code-block:: text
+
+   SIGNOFF PASS srio_trunk_release14: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   whole run srio_trunk_release14: PASS
+
+Release 1.4 against whole run 19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole run 19 (layout run 14)
+     - whole run 22 (layout run 21)
+   * - power, workload, typical
+     - 47.610 mW
+     - 43.839 mW (goal at most 47.5)
+   * - DRC and routing
+     - one Metal4 space
+     - clean
+   * - setup, func, slow; hold, func, fast
+     - +0.053 ns; +0.083 ns
+     - +0.048 ns; +0.083 ns
+   * - synthesized cells
+     - 67,487
+     - 68,887
+   * - cell area, utilization after routing
+     - 1.629 mm2, 61.09 %
+     - 1.631 mm2, 61.13 %
+   * - core clock skew, insertion
+     - 0.475 ns, 2.286 ns
+     - 0.511 ns, 2.809 ns
+   * - SRAM to capture flop skew
+     - 0.137 ns
+     - 0.054 ns
+   * - clock trunks on Metal4 and Metal5, double width
+     - 1,185 nets
+     - 1,210 nets, 7,915 segments
+   * - mutant survivors
+     - 17 and 24 (all), 104, 106 and 107 (control)
+     - 1, 17 and 24 (all), 103, 105 and 106 (control); 27 of 30 caught
+
+Part of the lower power is the workload itself: in the sign-off's Verilator run, which starts
+from a random state, it took 9,402 cycles against 8,846 in whole run 19, for the same 259
+packets. The power cuts account for 1.33 to 1.40 mW in the split of two trial layouts. Not run on
+1.4: the release check, the hand-off views, the kit's extra DRC rules and idle power.

@@ -657,6 +657,34 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 1
      - 1.629 mm2, 61.09%
+   * - whole 20
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 80fd353 (layout run 37, ECO run 8, LP 10, release 1.4 layout run 21); stopped as 1.4's sign-off began
+     - sign-off, SIGNOFF PASS on srio_trunk, srio_trunk_eco1 and srio_trunk_lp, own checks PASS on all three; 1.4 not signed off in this run
+     - +0.063 (1.1)
+     - 0
+     - +0.057 (1.1)
+     - 0
+     - 0
+     - as the three layouts
+   * - whole 21
+     - ``make release14-signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit d9030e3 (release 1.4 layout run 21)
+     - sign-off, SIGNOFF FAIL on srio_trunk_release14 (goals: a pending row with nothing to cover); own checks PASS; power 43.839 mW
+     - +0.048
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1.631 mm2, 61.13%
+   * - whole 22
+     - the same clone and build at commit 8a6d94d (the pending row removed)
+     - sign-off, SIGNOFF PASS on srio_trunk_release14 (29 passed); own checks PASS; power 43.839 mW
+     - +0.048
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 1.631 mm2, 61.13%
+
 Release 1.3 layout runs
 -----------------------
 
@@ -898,3 +926,45 @@ Each row is one build of the release 1.4 copy with the release flow and release 
      - +0.083
      - 0
      - power 47.610 mW; own checks PASS; the layout of whole run 19
+   * - 1.4 run 15
+     - write-port order and refusal, old heads, power cuts with the receiver's word gated
+     - +0.031
+     - +0.058
+     - 0
+     - power run stopped on escaped leaf-buffer names
+   * - 1.4 run 16
+     - ECO buffer names without escapes
+     - +0.031
+     - +0.058
+     - 0
+     - power 42.315 mW; SRAM capture skew 0.164 ns FAIL
+   * - 1.4 run 17
+     - a store's capture buffer only beyond 0.1 ns
+     - n/a
+     - n/a
+     - n/a
+     - stopped: the receiver's gate changed the function
+   * - 1.4 run 18
+     - receiver's gate taken out (64,499 logic cells)
+     - n/a
+     - n/a
+     - 1,340 (ECO)
+     - ECO stage failed after 1,051 early-leaf buffers
+   * - 1.4 run 19
+     - tree buffers every 200 um
+     - n/a
+     - n/a
+     - n/a
+     - stopped: 5.7 ns of insertion
+   * - 1.4 run 20
+     - tree buffers every 1,000 um
+     - +0.047
+     - +0.083
+     - 0
+     - power 43.839 mW; trunk check FAIL on one landing
+   * - 1.4 run 21
+     - refused trunk landings kept clear 10 um to either side
+     - +0.047
+     - +0.083
+     - 0
+     - own checks PASS; the layout of whole run 20
