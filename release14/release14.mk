@@ -95,11 +95,16 @@ R14_CASES_MUTANT := release_link_tb:answer_backlog_link0 release_link_tb:refusin
 # tell it from a head whose predecessor is really lost (Reorder buffer and release).
 R14_CASES_WINDOW := reorder_path_tb:admitted_overrun reorder_path_tb:latency_beside_three release_link_tb:late_head_window
 R14_CASES_MISS := release_link_tb:refused_behind_two
+# Cases of the spare blocks (a line waiting for its block after every block was used once, and
+# the latency that it cost), of the write port at line rate, and of the gap timer beside a
+# trickle of other flows' releases.
+R14_CASES_SUPPLY := reorder_path_tb:spare_wait reorder_path_tb:latency_spare reorder_path_tb:line_rate_retry \
+  release_link_tb:gap_other_flows
 
 .PHONY: release14-cases release14-cases-before
 release14-cases: release14-sources
 	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_FUNCTION) $(R14_CASES_MEND) $(R14_CASES_REVIEW) $(R14_CASES_MUTANT) \
-	  $(R14_CASES_WINDOW) $(R14_CASES_MISS)" CASES_RTL="$(R14_RTL)" CASES_DIR=$(R14_DIR)/cases CASES_FAIL="$(R14_CASES_MISS)"
+	  $(R14_CASES_WINDOW) $(R14_CASES_SUPPLY) $(R14_CASES_MISS)" CASES_RTL="$(R14_RTL)" CASES_DIR=$(R14_DIR)/cases CASES_FAIL="$(R14_CASES_MISS)"
 
 release14-cases-before: release14-before-sources
 	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_MEND)" CASES_RTL="$(R14_BEFORE_RTL)" \

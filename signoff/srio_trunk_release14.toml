@@ -141,12 +141,12 @@ plusargs = ["+case=pick_down", "+case=lost_finish", "+case=framing", "+case=held
 [[extra_bench]]
 top = "reorder_path_tb"
 files = ["tests/cases/reorder_path_tb.sv"]
-plusargs = ["+case=overrun +seed=1", "+case=output_gap +seed=1", "+case=pool_room +seed=1", "+case=close_admission +seed=1", "+case=discard_blocks +seed=1", "+case=own_reserve +seed=1", "+case=admitted_overrun +seed=1", "+case=latency_beside_three +seed=1", "+case=latency_high_sequence +seed=1"]
+plusargs = ["+case=overrun +seed=1", "+case=output_gap +seed=1", "+case=pool_room +seed=1", "+case=close_admission +seed=1", "+case=discard_blocks +seed=1", "+case=own_reserve +seed=1", "+case=admitted_overrun +seed=1", "+case=latency_beside_three +seed=1", "+case=latency_high_sequence +seed=1", "+case=spare_wait +seed=1", "+case=latency_spare +seed=1", "+case=line_rate_retry +seed=1"]
 
 [[extra_bench]]
 top = "release_link_tb"
 files = ["tests/cases/release_link_tb.sv"]
-plusargs = ["+case=refused_not_lost +seed=1", "+case=answer_backlog +seed=1", "+case=short_ack_timeout +seed=1", "+case=untracked_flow +seed=1", "+case=fabric_pause_timeout +seed=1", "+case=answer_backlog_link0 +seed=1", "+case=refused_chain +seed=1", "+case=refusing_no_head +seed=1", "+case=stale_tag +seed=1", "+case=unled_refusal +seed=1", "+case=late_head_window +seed=1", "+case=refusing_no_head_old +seed=1"]
+plusargs = ["+case=refused_not_lost +seed=1", "+case=answer_backlog +seed=1", "+case=short_ack_timeout +seed=1", "+case=untracked_flow +seed=1", "+case=fabric_pause_timeout +seed=1", "+case=answer_backlog_link0 +seed=1", "+case=refused_chain +seed=1", "+case=refusing_no_head +seed=1", "+case=stale_tag +seed=1", "+case=unled_refusal +seed=1", "+case=late_head_window +seed=1", "+case=refusing_no_head_old +seed=1", "+case=gap_other_flows +seed=1"]
 
 # POWER
 # Release 1.4 must not give back release 1.3's power recovery: at most 2% above its 46.6 mW on the

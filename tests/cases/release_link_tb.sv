@@ -1294,8 +1294,9 @@ module release_link_tb;
   endtask
 
   // STEADY FLOW
-  // A short packet of an in-sequence flow every STEADY_GAP cycles is released at once and so
-  // clears the gap timer, which keeps the window from starting while the buffer fills.
+  // A short packet of an in-sequence flow every STEADY_GAP cycles is released at once, so another
+  // flow keeps moving while the buffer fills. These normal releases clear neither the gap count nor
+  // the refusing marks, and a waiting head ages beside them.
   localparam int STEADY_GAP = 300;
 
   int     steady_flow_ids[$];
@@ -1418,9 +1419,10 @@ module release_link_tb;
   // Link 3 takes 25 maximum packets of flow F, whose sequences 0 and 1 were lost, which leaves the
   // shared pool short of a maximum packet. Link 0 then holds P1 on its reserve and refuses R0, and
   // C0 waits behind R0 at the partner. P0 on link 2 lets P1 go, and C1 follows it there as link 2's
-  // head. fabric_out stalls on P1's first word so that link 0 refuses R0 again after the timer last
-  // cleared, and the partner then stops R0 in mid-packet until well after the gap timeout. When
-  // the timer expires link 0 is refusing and has no head, so C1 must not be forced.
+  // head. fabric_out stalls on P1's first word while link 0 refuses R0 again, and the partner then
+  // stops R0 in mid-packet until well after the gap timeout. F2 waits from its arrival, so the
+  // first window ends one gap timeout and the stall after it, whatever the steady flow releases.
+  // Link 0 is then refusing and has no head, so C1 must not be forced.
   localparam int FLOW_HOLD_F  = 14;
   localparam int FLOW_HOLD_P  = 15;
   localparam int FLOW_HOLD_R  = 16;
@@ -1435,6 +1437,7 @@ module release_link_tb;
     bench_packet p0, p1, r0, c0, c1, packet;
     longint      deadline;
     longint      stall_end;
+    longint      first_expiry;
     int          retries;
 
     bring_up(4'b1101, ACK_REFUSING, GAP_REFUSING);
@@ -1496,13 +1499,16 @@ module release_link_tb;
                                              retry_seen[0] - retries));
     check(window[2].size() == 0, "P0 and C1 accepted on link 2");
 
-    // R0 in progress on link 0 with no head there, past the gap timeout
+    // R0 in progress on link 0 with no head there when the first window ends
     wait_cycles(200);
     check(hold_since >= 0, "the partner stopped R0 in mid-packet after its admission");
-    while (cycle < stall_end + GAP_REFUSING + GAP_REFUSING / 2)
+    first_expiry = far[filling_ids[0]].last_eop + GAP_REFUSING + STALL_CYCLES;
+    check(hold_since >= 0 && hold_since < first_expiry,
+          $sformatf("R0 stopped ahead of the first expiry near cycle %0d", first_expiry));
+    while (cycle < first_expiry + GAP_REFUSING / 2)
       @(negedge clk);
-    $display("fabric_out stalled at cycle %0d, R0 stopped at word %0d since cycle %0d, %0d retries on link 0",
-             stall_start, HOLD_WORD, hold_since, retry_seen[0]);
+    $display("fabric_out stalled at cycle %0d, R0 stopped at word %0d since cycle %0d, first expiry near %0d, %0d retries on link 0",
+             stall_start, HOLD_WORD, hold_since, first_expiry, retry_seen[0]);
     check(tx_in_packet[0] && tx_packet[0] == r0.id && tx_position[0] == HOLD_WORD && hold_since >= 0,
           "R0 still stopped in mid-packet on link 0");
     expect_reg(REG_GAP_RELEASES, 0, "nothing forced while the refusing link 0 had no head");
@@ -1519,19 +1525,21 @@ module release_link_tb;
     $display("R0 out at cycle %0d, C0 at %0d, C1 at %0d", r0.out_cycle, c0.out_cycle, c1.out_cycle);
     check(c0.out_cycle >= 0, "C0, queued behind the refused packet, left fabric_out");
     check(c0.out_cycle >= 0 && c1.out_cycle > c0.out_cycle, "C0 and C1 left fabric_out in order");
+    // Link 0 can refuse C0 while R0 ends, and it is then a refusing link without a head at the
+    // next expiry, so F2 may wait one more window.
     foreach (filling_ids[i]) all_ids.push_back(filling_ids[i]);
     foreach (steady_flow_ids[i]) all_ids.push_back(steady_flow_ids[i]);
-    wait_out(all_ids, GAP_REFUSING + 2000);
+    wait_out(all_ids, 2 * GAP_REFUSING + 2000);
     expect_out(all_ids, "packets accepted by the design");
     expect_reg(REG_LATE_DROPS, 0, "no late drop");
     expect_reg(REG_GAP_RELEASES, 1, "GAP_RELEASES counts F2 alone");
   endtask
 
   // CASE refusing_no_head_old
-  // As refusing_no_head, but C1 comes on link 2 right after the last steady packet and P0 on
-  // link 1 three quarters of a window later. C1 has then been queued at a half mark before P0
-  // releases P1, so it is old at the first expiry after fabric_out lets P1 go. Link 0 has refused
-  // R0 since the timer last cleared and has no head at that expiry, so C1 must still not be forced.
+  // As refusing_no_head, but C1 is link 2's head before the fill and P0 comes on link 1. C1 is
+  // queued while the timer is clear and starts the gap count, so the half mark and the full count
+  // follow and C1 is old at the first expiry. Link 0 has refused R0 since the count started and has
+  // no head at that expiry, so C1 must still not be forced.
   localparam int FLOW_AGED_F = 7;
   localparam int FLOW_AGED_P = 8;
   localparam int FLOW_AGED_R = 9;
@@ -1542,11 +1550,16 @@ module release_link_tb;
     int          all_ids[$];
     bench_packet p0, p1, r0, c0, c1, packet;
     longint      deadline;
-    longint      quiet_start;
     longint      stall_end;
+    longint      first_expiry;
     int          retries;
 
     bring_up(4'b1111, ACK_REFUSING, GAP_REFUSING);
+
+    // C1 waits on link 2 from the start
+    c1 = far_packet(FLOW_AGED_C, 1, 64);
+    queue_far(2, c1);
+    wait_windows_link(2, 500);
 
     // link 3 fills the shared pool
     for (int s = 2; s < 2 + FILL_PACKETS; s++) begin
@@ -1557,7 +1570,7 @@ module release_link_tb;
     last_steady_cycle = cycle;
     deadline = cycle + 8000;
     while ((window[3].size() > 0 || tx_in_packet[3]) && cycle < deadline) begin
-      steady_step(2);
+      steady_step(1);
       @(negedge clk);
     end
     check(window[3].size() == 0 && retry_seen[3] == 0,
@@ -1574,23 +1587,14 @@ module release_link_tb;
     queue_far(0, c0);
     deadline = cycle + 2000;
     while (retry_seen[0] == 0 && cycle < deadline) begin
-      steady_step(2);
+      steady_step(1);
       @(negedge clk);
     end
     check(retry_seen[0] > 0 && window[0].size() == 2 && window[0][0] == r0.id,
           "link 0 took P1 and refused R0 for room");
-    wait_windows_link(2, 500);
+    wait_windows_link(1, 500);
     wait_out(steady_flow_ids, 200);
     expect_reg(REG_GAP_RELEASES, 0, "nothing forced while the buffer filled");
-
-    // C1 on link 2 ahead of the half mark, no force before the full count
-    quiet_start = far[steady_flow_ids[$]].out_cycle;
-    c1 = far_packet(FLOW_AGED_C, 1, 64);
-    queue_far(2, c1);
-    wait_windows_link(2, 500);
-    while (cycle < quiet_start + GAP_REFUSING * 3 / 4)
-      @(negedge clk);
-    expect_reg(REG_GAP_RELEASES, 0, "nothing forced within the first window after the last steady packet");
     check(c1.out_cycle < 0, "C1 waits for C0");
 
     // P0 releases P1, whose first word holds fabric_out while link 0 refuses R0 again
@@ -1604,7 +1608,8 @@ module release_link_tb;
     check(stall_start >= 0, "P1 released to fabric_out after P0");
     if (stall_start < 0)
       return;
-    check(stall_start < quiet_start + GAP_REFUSING, "P1 released before the gap timer expired");
+    first_expiry = c1.last_eop + GAP_REFUSING + STALL_CYCLES;
+    check(stall_start < first_expiry - STALL_CYCLES, "P1 released before the gap timer expired");
     stall_end = stall_start + STALL_CYCLES;
     wait_cycles(20);
     retries = retry_seen[0];
@@ -1614,13 +1619,15 @@ module release_link_tb;
                                              retry_seen[0] - retries));
     check(window[1].size() == 0, "P0 accepted on link 1");
 
-    // first expiry after the stall, with C1 old and R0 stopped in mid-packet
+    // first expiry, with C1 old and R0 stopped in mid-packet
     wait_cycles(200);
     check(hold_since >= 0, "the partner stopped R0 in mid-packet after its admission");
-    while (cycle < stall_end + GAP_REFUSING + GAP_REFUSING / 2)
+    check(hold_since >= 0 && hold_since < first_expiry,
+          $sformatf("R0 stopped ahead of the first expiry near cycle %0d", first_expiry));
+    while (cycle < first_expiry + GAP_REFUSING / 2)
       @(negedge clk);
-    $display("C1 accepted at cycle %0d, P1 out at %0d, fabric_out stalled to %0d, R0 stopped since %0d, %0d retries on link 0",
-             c1.last_eop, p1.out_cycle, stall_end, hold_since, retry_seen[0]);
+    $display("C1 accepted at cycle %0d, P1 out at %0d, fabric_out stalled to %0d, R0 stopped since %0d, first expiry near %0d, %0d retries on link 0",
+             c1.last_eop, p1.out_cycle, stall_end, hold_since, first_expiry, retry_seen[0]);
     check(tx_in_packet[0] && tx_packet[0] == r0.id && tx_position[0] == HOLD_WORD && hold_since >= 0,
           "R0 still stopped in mid-packet on link 0");
     expect_reg(REG_GAP_RELEASES, 0, "nothing forced while the refusing link 0 had no head, C1 old");
@@ -1637,9 +1644,11 @@ module release_link_tb;
     $display("R0 out at cycle %0d, C0 at %0d, C1 at %0d", r0.out_cycle, c0.out_cycle, c1.out_cycle);
     check(c0.out_cycle >= 0, "C0, queued behind the refused packet, left fabric_out");
     check(c0.out_cycle >= 0 && c1.out_cycle > c0.out_cycle, "C0 and C1 left fabric_out in order");
+    // Link 0 can refuse C0 while R0 ends, and it is then a refusing link without a head at the
+    // next expiry, so F2 may wait one more window.
     foreach (filling_ids[i]) all_ids.push_back(filling_ids[i]);
     foreach (steady_flow_ids[i]) all_ids.push_back(steady_flow_ids[i]);
-    wait_out(all_ids, GAP_REFUSING + 2000);
+    wait_out(all_ids, 2 * GAP_REFUSING + 2000);
     expect_out(all_ids, "packets accepted by the design");
     expect_reg(REG_LATE_DROPS, 0, "no late drop");
     expect_reg(REG_GAP_RELEASES, 1, "GAP_RELEASES counts F2 alone");
@@ -1748,7 +1757,9 @@ module release_link_tb;
   // Link 1 takes Y0 and refuses X0, which is then lost. Link 0 holds X1 and refuses X2 with Y1
   // behind it, and Y2 arrives on link 1. Link 1 took Y2 after its refusal of X0, so it no longer
   // keeps X0's tag. X1 is then a candidate and link 0's own head, and it must be forced ahead of
-  // Y2, whose predecessor waits behind X2.
+  // Y2, whose predecessor waits behind X2. F1 has waited since the fill, so the timer expires
+  // before X1 is old, and X1 goes first once it is, one to one and a half windows after its
+  // arrival.
   task automatic case_stale_tag();
     int          ids[$];
     bench_packet x0, x1, x2, y0, y1, y2;
@@ -1779,10 +1790,9 @@ module release_link_tb;
       @(negedge clk);
     end
     check(window[1].size() == 0 && retry_seen[1] == retries, "stale_tag: link 1 took Y2 without packet-retry");
-    last_steady();
     expect_reg(REG_GAP_RELEASES, 0, "stale_tag: nothing forced during the set-up");
-    $display("X0 given up at cycle %0d, X2 refused on link 0 since cycle %0d, gap window from cycle %0d",
-             dropped_at, first_retry_cycle[0], window_start);
+    $display("X0 given up at cycle %0d, X2 refused on link 0 since cycle %0d, X1 accepted at cycle %0d",
+             dropped_at, first_retry_cycle[0], x1.last_eop);
 
     // one force, then X2, Y1 and Y2 in order
     ids.push_back(x1.id);
@@ -1794,8 +1804,9 @@ module release_link_tb;
              x2.out_cycle, y1.out_cycle, y2.out_cycle, retry_seen[0]);
     check(x1.out_cycle >= 0 && (y2.out_cycle < 0 || x1.out_cycle < y2.out_cycle),
           "stale_tag: X1, the head of the refusing link 0, forced ahead of Y2");
-    check(x1.out_cycle >= 0 && x1.out_cycle <= window_start + GAP_REFUSING + 200,
-          $sformatf("stale_tag: X1 forced when the first window ended (out %0d cycles into it)", x1.out_cycle - window_start));
+    check(x1.out_cycle >= x1.last_eop + GAP_REFUSING && x1.out_cycle <= x1.last_eop + GAP_REFUSING * 3 / 2 + 200,
+          $sformatf("stale_tag: X1 forced one to one and a half windows after its arrival (out %0d cycles after it)",
+                    x1.out_cycle - x1.last_eop));
     check(x2.out_cycle > x1.out_cycle && x1.out_cycle >= 0, "stale_tag: X2, refused for room, left fabric_out after X1");
     check(y1.out_cycle >= 0, "stale_tag: Y1, queued behind X2 at the partner, left fabric_out");
     check(y1.out_cycle >= 0 && y2.out_cycle > y1.out_cycle, "stale_tag: Y1 and Y2 left fabric_out in order");
@@ -2046,6 +2057,80 @@ module release_link_tb;
     expect_reg(REG_LATE_DROPS, 0, "refused_behind_two: no late drop");
   endtask
 
+  // CASE gap_other_flows
+  // A0 was lost, and A1 and A2 wait on link 0. Every third of a window an 8-byte packet of flow
+  // B, next in its flow, arrives on links 1 to 3 in turn and leaves at once. These releases must
+  // not hold A1 back: it is forced within one and a half windows of its arrival, A2 follows it,
+  // and every packet of B leaves in order.
+  localparam int GAP_OTHERS      = 3526;
+  localparam int OTHERS_SPACING  = 1175;
+  localparam int OTHERS_PACKETS  = 25;
+  localparam int OTHERS_MARGIN   = 100;
+  localparam int FLOW_OTHERS_A   = 24;
+  localparam int FLOW_OTHERS_B   = 25;
+
+  task automatic case_gap_other_flows();
+    int          ids[$];
+    int          b_ids[$];
+    bench_packet a1, a2, packet;
+    longint      arrival, limit, next_at;
+    int          before_a1;
+    int          slow;
+
+    bring_up(4'b1111, 400, GAP_OTHERS);
+
+    // A1 and A2 on link 0
+    a1 = far_packet(FLOW_OTHERS_A, 1, 64);
+    a2 = far_packet(FLOW_OTHERS_A, 2, 64);
+    queue_far(0, a1);
+    queue_far(0, a2);
+    ids.push_back(a1.id);
+    ids.push_back(a2.id);
+    wait_windows_link(0, 500);
+    arrival = a1.last_eop;
+    limit = arrival + GAP_OTHERS + (GAP_OTHERS + 1) / 2 + OTHERS_MARGIN;
+
+    // flow B every third of a window
+    next_at = arrival;
+    for (int k = 0; k < OTHERS_PACKETS; k++) begin
+      next_at += OTHERS_SPACING;
+      while (cycle < next_at)
+        @(negedge clk);
+      packet = far_packet(FLOW_OTHERS_B, k, 8);
+      queue_far(1 + k % 3, packet);
+      ids.push_back(packet.id);
+      b_ids.push_back(packet.id);
+    end
+    wait_windows(500, "gap_other_flows");
+    wait_out(ids, 2 * GAP_OTHERS + 2000);
+
+    before_a1 = 0;
+    slow = 0;
+    foreach (b_ids[i]) begin
+      if (far[b_ids[i]].out_cycle >= 0 && (a1.out_cycle < 0 || far[b_ids[i]].out_cycle < a1.out_cycle))
+        before_a1++;
+      if (far[b_ids[i]].out_cycle < 0 || far[b_ids[i]].out_cycle - far[b_ids[i]].last_eop > OTHERS_MARGIN)
+        slow++;
+    end
+    $display("A1 ended at cycle %0d and left at %0d (%0d cycles later, limit %0d), A2 left at %0d, %0d packets of B released before A1",
+             arrival, a1.out_cycle, a1.out_cycle < 0 ? -1 : a1.out_cycle - arrival, limit - arrival, a2.out_cycle,
+             before_a1);
+    check(a1.out_cycle >= 0 && a1.out_cycle <= limit,
+          $sformatf("gap_other_flows: A1 forced within one and a half windows of its end-of-packet (by cycle %0d), with %0d packets of B released meanwhile",
+                    limit, before_a1));
+    check(a1.out_cycle < 0 || a1.out_cycle - arrival >= GAP_OTHERS,
+          "gap_other_flows: A1 waited at least one window");
+    check(a1.out_cycle >= 0 && a2.out_cycle > a1.out_cycle && a2.out_cycle - a1.out_cycle <= OTHERS_MARGIN,
+          "gap_other_flows: A2 followed A1 on fabric_out");
+    check(slow == 0, $sformatf("gap_other_flows: every packet of B left within %0d cycles of its end-of-packet (%0d did not)",
+                               OTHERS_MARGIN, slow));
+    expect_out(ids, "gap_other_flows: packets accepted by the design");
+    expect_reg(REG_GAP_RELEASES, 1, "gap_other_flows: GAP_RELEASES counts A1 alone");
+    expect_reg(REG_LATE_DROPS, 0, "gap_other_flows: no late drop");
+    for (int l = 0; l < 4; l++)
+      expect_answer_counts(l, "gap_other_flows");
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
     if (cycle > WATCHDOG) begin
@@ -2072,6 +2157,7 @@ module release_link_tb;
       "unled_refusal":     case_unled_refusal();
       "late_head_window":  case_late_head_window();
       "refused_behind_two": case_refused_behind_two();
+      "gap_other_flows":   case_gap_other_flows();
       default:             fail($sformatf("unknown case %s", case_name));
     endcase
     wait_cycles(20);

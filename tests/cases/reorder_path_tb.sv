@@ -1296,6 +1296,203 @@ module reorder_path_tb;
     $display("latency_high_sequence: worst receive latency %0d cycles", worst);
   endtask
 
+  // BLOCK HISTORY
+  // A reset and ten runs of admitted_overrun's first point, which hand out every one of the 256
+  // blocks at least once, so that spare blocks then come from the free-list memory. The packets
+  // of earlier points are taken off the registry, because the reset dropped them.
+  task automatic history_reset(input string what);
+    path_packet probe;
+    bring_up(20'h04000);
+    by_uid.delete();
+    for (int i = 0; i < OVERRUN_HISTORY; i++) begin
+      beside_three(36, 0, 44, 0, probe);
+      beside_three_release($sformatf("%s, history %0d", what, i + 1));
+    end
+  endtask
+
+  function automatic string beside_text(input int others_length, input bit others_by_sop, input int probe_length,
+                                        input int delay);
+    string ending;
+    if (others_by_sop)
+      ending = "start-of-packet";
+    else
+      ending = "end-of-packet";
+    return $sformatf("%0d-byte packets ended by %s, %0d bytes on link 0 %0d cycles later", others_length, ending,
+                     probe_length, delay);
+  endfunction
+
+  // CASE SPARE_WAIT
+  // Behind the block history, links 1 to 3 send four 36-byte packets each of the held-back flow,
+  // in step and ended by end-of-packet, from cycle 0 at a word every cycle. Link 0 sends a 60-byte
+  // packet next in its flow from cycle 7, which the write port refuses, and its partner starts it
+  // again at cycle 22. Link 3's line then waits for a spare block while its last packet comes in,
+  // and every packet answered with packet-accepted must still leave. Neighbouring points follow,
+  // each behind its own reset and history.
+  task automatic spare_point(input int others_length, input bit others_by_sop, input int probe_length,
+                             input int delay, input int resend_at, output path_packet probe);
+    path_packet packet;
+    longint     start;
+    start = cycle + 6;
+    beside_base = out_next[FLOW_BESIDE];
+    for (int i = 0; i < 12; i++) begin
+      packet = make_packet(FLOW_BESIDE, (beside_base + 1 + i) % 512, others_length);
+      packet.end_by_sop = others_by_sop;
+      packet.not_before = start;
+      partner[1 + i % 3].send(packet);
+    end
+    probe = make_packet(FLOW_NEXT, out_next[FLOW_NEXT], probe_length);
+    probe.not_before = start + delay;
+    partner[0].hold_on_retry = 1;
+    partner[0].send(probe);
+
+    // Link 0 holds after its first packet-retry and starts again at cycle resend_at. The hold is
+    // lifted an edge ahead, because the partner sends at the falling edge after it.
+    while (!links_idle() && cycle - start < 2000) begin
+      @(posedge clk);
+      if (partner[0].hold && cycle >= start + resend_at - 1)
+        release_holds();
+    end
+    release_holds();
+    for (int l = 0; l < 4; l++)
+      wait_idle(l, 100, "spare_wait");
+  endtask
+
+  task automatic case_spare_wait();
+    int         points[16][5] = '{'{36, 0, 60, 7, 22}, '{36, 0, 60, 7, 21}, '{36, 0, 60, 7, 23}, '{36, 0, 60, 6, 22},
+                                  '{36, 0, 60, 8, 22}, '{36, 0, 56, 7, 22}, '{36, 0, 64, 7, 22}, '{36, 0, 52, 7, 22},
+                                  '{32, 0, 60, 7, 22}, '{40, 0, 60, 7, 22}, '{36, 1, 60, 7, 22}, '{36, 1, 60, 6, 22},
+                                  '{36, 1, 56, 7, 22}, '{36, 1, 64, 7, 22}, '{32, 1, 60, 7, 22}, '{40, 1, 60, 7, 22}};
+    path_packet probe;
+    string      what;
+    int         errors_before;
+    int         retries;
+    int         lost;
+    lost = 0;
+    foreach (points[p]) begin
+      what = $sformatf("spare_wait, %s, link 0 again at cycle %0d", beside_text(points[p][0], points[p][1],
+                       points[p][2], points[p][3]), points[p][4]);
+      history_reset(what);
+      errors_before = errors;
+      retries = partner[0].retry_count;
+      spare_point(points[p][0], points[p][1], points[p][2], points[p][3], points[p][4], probe);
+      beside_three_release(what);
+      if (errors != errors_before)
+        lost++;
+      $display("%s: %s at cycle %0d, %0d packet-retry on link 0, %0d on links 1 to 3", what,
+               errors != errors_before ? "FAILED" : "held", cycle, partner[0].retry_count - retries,
+               partner[1].retry_count + partner[2].retry_count + partner[3].retry_count);
+    end
+    $display("spare_wait: %0d of %0d points failed", lost, $size(points));
+  endtask
+
+  // CASE LATENCY_SPARE
+  // The bound of latency_beside_three behind the block history, at a word every cycle. The first
+  // point has 36-byte packets ended by end-of-packet on links 1 to 3 and link 0's 36-byte packet
+  // 5 cycles later, the second 20-byte packets with link 0's 36-byte packet started with them.
+  // Neighbouring points follow, each behind its own reset and history.
+  task automatic case_latency_spare();
+    int         points[13][3] = '{'{36, 36, 5}, '{20, 36, 0}, '{36, 36, 4}, '{36, 36, 6}, '{32, 36, 5},
+                                  '{40, 36, 5}, '{36, 32, 5}, '{36, 40, 5}, '{20, 36, 1}, '{16, 36, 0},
+                                  '{24, 36, 0}, '{20, 32, 0}, '{20, 40, 0}};
+    path_packet probe;
+    string      what;
+    int         retries;
+    longint     latency;
+    longint     probe_eop;
+    int         worst;
+    worst = 0;
+    foreach (points[p]) begin
+      what = $sformatf("latency_spare, %s", beside_text(points[p][0], 0, points[p][1], points[p][2]));
+      history_reset(what);
+      retries = partner[0].retry_count;
+      beside_three(points[p][0], 0, points[p][1], points[p][2], probe);
+      probe_eop = eop_edge[0];
+      beside_three_release(what);
+      latency = first_word_edge.exists(probe.uid) ? first_word_edge[probe.uid] - probe_eop : -1;
+      $display("%s: receive latency %0d cycles, %0d packet-retry on link 0", what, latency,
+               partner[0].retry_count - retries);
+      if (partner[0].retry_count != retries)
+        fail($sformatf("%s: link 0's packet was answered with packet-retry, so its latency is not bounded", what));
+      else if (latency < 0)
+        fail($sformatf("%s: link 0's packet never reached fabric_out", what));
+      else if (latency > LATENCY_LIMIT)
+        fail($sformatf("%s: receive latency %0d cycles, limit %0d", what, latency, LATENCY_LIMIT));
+      if (latency > worst)
+        worst = int'(latency);
+    end
+    $display("latency_spare: worst receive latency %0d cycles", worst);
+  endtask
+
+  // CASE LINE_RATE_RETRY
+  // Every link at line rate, all in the same phase, each with a stream of packets of its own
+  // flow, so every packet is next in its flow and the reorder buffer holds only a few. No packet
+  // may then be answered with packet-retry. Four runs have 60 packets a link of one length and
+  // ending, and the last has 200 packets a link of every length from 8 to 276 bytes, every
+  // third ended by the next start-of-packet. fabric_in stays idle, because this bench has no
+  // driver for it nor a partner that answers the design's packets.
+  localparam int FLOW_STREAM     = 8;
+  localparam int STREAM_PACKETS  = 60;
+  localparam int MIXED_PACKETS   = 200;
+
+  task automatic stream_run(input int length, input bit by_sop, input int count, input string what);
+    path_packet packet;
+    longint     start;
+    longint     first;
+    int         retries;
+    bring_up(20'h04000);
+    by_uid.delete();
+    line_rate = 1;
+
+    // one phase for every link
+    while (cycle % 3 != 0)
+      @(posedge clk);
+    start = cycle + 6;
+    for (int l = 0; l < 4; l++)
+      for (int i = 0; i < count; i++) begin
+        if (length > 0) begin
+          packet = make_packet(FLOW_STREAM + l, i, length);
+          packet.end_by_sop = by_sop;
+        end else begin
+          packet = make_packet(FLOW_STREAM + l, i, 8 + 4 * ((i + 17 * l) % 68));
+          packet.end_by_sop = i % 3 == 2;
+        end
+        packet.not_before = start;
+        partner[l].send(packet);
+      end
+    wait_drained(100 * count + 2000, what);
+    line_rate = 0;
+
+    retries = 0;
+    first = -1;
+    for (int l = 0; l < 4; l++) begin
+      retries += partner[l].retry_count;
+      if (partner[l].first_retry >= 0 && (first < 0 || partner[l].first_retry < first))
+        first = partner[l].first_retry;
+    end
+    $display("%s: %0d packet-retry answers of %0d packets (links 0 to 3: %0d %0d %0d %0d), the first %0d cycles after the start, %0d cycles in all",
+             what, retries, 4 * count, partner[0].retry_count, partner[1].retry_count, partner[2].retry_count,
+             partner[3].retry_count, first < 0 ? -1 : first - start, cycle - start);
+    if (retries != 0)
+      fail($sformatf("%s: %0d packet-retry answers at line rate with the buffer nearly empty, expected none", what,
+                     retries));
+    reg_expect(REG_GAP_RELEASES, 0, $sformatf("%s: GAP_RELEASES", what));
+    reg_expect(REG_LATE_DROPS, 0, $sformatf("%s: LATE_DROPS", what));
+  endtask
+
+  task automatic case_line_rate_retry();
+    int    rows[4][2] = '{'{8, 0}, '{16, 0}, '{20, 0}, '{16, 1}};
+    string ending;
+    foreach (rows[r]) begin
+      if (rows[r][1])
+        ending = "the next start-of-packet";
+      else
+        ending = "end-of-packet";
+      stream_run(rows[r][0], rows[r][1], STREAM_PACKETS,
+                 $sformatf("line_rate_retry, %0d-byte packets ended by %s", rows[r][0], ending));
+    end
+    stream_run(0, 0, MIXED_PACKETS, "line_rate_retry, packets of 8 to 276 bytes");
+  endtask
+
   function automatic void summary();
     int accepted;
     int left;
@@ -1342,6 +1539,9 @@ module reorder_path_tb;
       "admitted_overrun": case_admitted_overrun();
       "latency_beside_three": case_latency_beside_three();
       "latency_high_sequence": case_latency_high_sequence();
+      "spare_wait": case_spare_wait();
+      "latency_spare": case_latency_spare();
+      "line_rate_retry": case_line_rate_retry();
       default:      fail($sformatf("unknown case %s", case_name));
     endcase
 
