@@ -25,8 +25,11 @@ worked cases through them after the RTL was written (M1 to M10). M2 was mended i
 the layout, M1 in a second change of the RTL and layout, M3 in a third, and the wording findings in
 the documents. That third change (the write port's order and refusals, and a gap window for each
 head) had the same kind of review, by a reviewer who got the requirements, the plan and the
-specification with the change, and no RTL, bench or run (N1 to N6). N1 and N2 stay open, and the
-wording findings are in the documents.
+specification with the change, and no RTL, bench or run (N1 to N6). N1 and N2 were mended in a
+fourth change of the RTL and layout, with the spare blocks that a line can wait for, and the
+wording findings are in the documents. The fourth change (two spare blocks a link, the write
+port's refusals only above line rate, and a gap timer that other flows' releases do not clear)
+had the same kind of review (P1 to P7). P2, P3 and P7 stay open.
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -562,9 +565,10 @@ buffer manager cycle by cycle), both run by ``make model``.
        loses packets of several flows, each force lets a normal release clear the timer, so k
        stalled flows take about k windows.
      - high
-     - Open. The clear on a normal release dates from release 1.1; forcing now needs an old head,
-       so the clear could go, but that change of the gap rule was not made here.
-     - none
+     - Mended in the fourth change: the timer runs while any head waits and a normal release of
+       another head no longer clears it. Forcing needs an old head, so the clear was not needed.
+       Once an old candidate is chosen, normal releases pause until it is forced.
+     - ``release_link_tb`` (``gap_other_flows``), release-loop model
    * - N2
      - 12-byte packets at line rate on four links in step: the four ending lines are written one a
        cycle, and at the next packet's second word the link whose line is written last holds both
@@ -572,9 +576,11 @@ buffer manager cycle by cycle), both run by ``make model``.
        would not need a third register for five more cycles. 8-byte and 20-byte packets do the
        same, so such links do not carry line rate.
      - high
-     - Open. The refusal of a held assembler dates from the first mends of release 1.4; a refusal
-       judged by the deadline of the newer line was not built.
-     - ``reorder_path_tb`` (``latency_beside_three`` shows 3 packet-retry at line rate)
+     - Mended in the fourth change: the write port's refusals act only while some link takes a
+       word or an end on three cycles in a row. At line rate every link idles one cycle in three
+       and the port writes each burst in time. A refusal judged by each line's deadline was not
+       built.
+     - ``reorder_path_tb`` (``line_rate_retry``)
    * - N3
      - A head that becomes first in the forcing order one cycle before the expiry holds a lost
        packet's successor that is already old for a further window, so the plan's bound of one to
@@ -602,4 +608,57 @@ buffer manager cycle by cycle), both run by ``make model``.
        ``GAP_TIMEOUT`` of 0 or one written below the running count does.
      - low
      - Left as written.
+     - none
+   * - P1
+     - Links 0 to 2 end their seventh maximum packets with ``fabric_out`` held and refill to two
+       spares each, which no admission rule counts, so link 3's seventh packet finds seven blocks
+       and loses its last lines. With three links and one idle, 27 packets and three pairs of
+       spares need 258 blocks.
+     - high
+     - Not a fault of the RTL: a block goes to a link only while it holds fewer than its nine
+       reserved blocks or less than its open packet was promised, so the spares are among the
+       blocks that the pool counts. The rule was missing from the text and is now stated.
+     - ``reorder_path_tb`` (``pool_room``, ``own_reserve``, ``spare_wait``)
+   * - P2
+     - Flow F's successor waits on link 0 with the shared pool nearly full, while flows on links
+       1 and 2 run at line rate, each packet refused for room once and then taken. At each expiry
+       one of those links is refusing and has no head, so nothing is forced and the timer clears,
+       again and again while they run.
+     - high
+     - Open. A refusing link without a head still clears the timer. A rule that counts a link as
+       refusing only until it queues a packet taken in after its refusal was not built.
+     - none
+   * - P3
+     - A young candidate that comes first in the forcing order (a short packet waiting for its
+       long predecessor on another link) keeps an old one further down the order from being
+       forced, for as long as such young heads follow each other.
+     - medium
+     - Open. The order of the candidates was kept as it stood.
+     - none
+   * - P4
+     - The pause of normal releases read as tied to an old first candidate alone, not to the
+       expired timer, so a head old after a clear would stop the trunk.
+     - medium
+     - Wording: the pause acts only while the timer is expired, as the RTL has it.
+     - ``release_link_tb`` (``gap_other_flows``)
+   * - P5
+     - Read as "the last line first", an end line could be written before the older full line of
+       its own packet.
+     - medium
+     - Wording: only the oldest line of a link is a candidate, and a line that completes its
+       packet goes first.
+     - ``reorder_path_tb`` (``latency_spare``)
+   * - P6
+     - "Some link takes a word or an end on three cycles in a row" also reads as any link in each
+       cycle, and a partner whose words come in bursts is not bounded by the text.
+     - low
+     - Wording: one link on each of the last three cycles, packet words and ends only. Bursts
+       above line rate can still see the refusals.
+     - ``reorder_path_tb`` (``line_rate_retry``)
+   * - P7
+     - A predecessor refused for write-port load above line rate keeps no refused tag, and now
+       that other flows' releases do not clear the timer its successor can be forced after a
+       window.
+     - low
+     - Open. The refusals for load happen only above line rate, and the limit is stated here.
      - none

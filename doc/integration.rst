@@ -413,12 +413,14 @@ views and release check have not been run yet. What changes for software:
   a replay. The reset values keep that margin.
 * An acknowledge count that completes while a packet is still flowing waits for the packet's
   end, so small ``ACK_TIMEOUT`` values no longer cut every packet.
-* Under overload of short packets on all four links, while three finished lines wait at the
-  reorder write port, and near the end of the reorder buffer's room, more packets are answered
-  with packet-retry, which ``RETRIES n`` counts. Every answer that a counter counts has been
-  sent.
+* Under overload of short packets on all four links above line rate, while three finished lines
+  wait at the reorder write port, and near the end of the reorder buffer's room, more packets are
+  answered with packet-retry, which ``RETRIES n`` counts. At line rate the write port refuses
+  nothing. Every answer that a counter counts has been sent.
 * The gap timer forces a head only once it has been queued for a whole window, so a lost
-  packet's successor waits at least one window, longer than in release 1.3.
+  packet's successor waits at least one window, longer than in release 1.3, and at most one and
+  a half when it is first in the forcing order. Normal releases of other flows no longer hold it
+  back: the timer runs while any head waits.
 
 Hand-off files
 --------------

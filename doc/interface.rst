@@ -486,8 +486,9 @@ and the room already set aside. A link keeps that room until its next packet sta
 other links cannot use it meanwhile, so a link that stops sending can hold up to nine blocks
 from the others. A packet in progress counts as nine blocks from its admission until its end is
 written, so that links admitting packets in the same cycles can never run the free list dry in
-mid-packet. A link that holds only its spare (the free block that it keeps ready for its next
-line) and the blocks of a discard on their way back admits its next packet on its own reserve.
+mid-packet. A link that holds only its spares (the two free blocks that it keeps ready for its
+next lines) and the blocks of a discard on their way back admits its next packet on its own
+reserve.
 The blocks of a discarded packet go back to the free list from its end, at up to one block
 every two cycles behind the egress reader's frees, which go first, without waiting for its
 link's queue. A second discard
@@ -511,8 +512,9 @@ so a gap timer resolves it. The timer forces a head only when the head has been 
 whole window, so its missing predecessor has been missing at least as long and is not merely on
 its way on another link:
 
-* The timer counts every cycle in which a head is present, no head is eligible and
-  ``fabric_out`` was not stalled (valid high, ready low) in the cycle before. A stall holds it,
+* The timer counts every cycle in which a head is present that is not eligible, whatever the
+  other links release, and ``fabric_out`` was not stalled (valid high, ready low) in the cycle
+  before. A stall holds it,
   because the egress reader then keeps the blocks of released packets and a missing packet may
   be retried for room however long it lasts. The count starts again from 0 after it reaches
   ``GAP_TIMEOUT``.
@@ -528,14 +530,19 @@ its way on another link:
   counted cycles after it is queued, and a head queued at a clear becomes old when the window
   that starts there runs out.
 * When the count first reaches ``GAP_TIMEOUT`` the timer expires, and it stays expired while the
-  count runs on. While it is expired and no head is eligible, one old candidate head is forced at
-  a time, with at least three cycles between forces. Its flow's expected sequence becomes its
-  sequence plus one, and ``GAP_RELEASES`` counts it. A candidate that is not old is never
-  forced.
-* The timer clears on a normal release of an eligible head, in a cycle with no head present, and
-  in a cycle in which it has expired and no head can be forced for a reason other than age (no
-  candidate, a refusing link without a head, or no candidate that leads a refusing link, below).
-  A forced release does not clear it, and neither does a wait for a candidate to become old.
+  count runs on. While it is expired, one old candidate head is forced at a time, with at least
+  three cycles between forces. Its flow's expected sequence becomes its sequence plus one, and
+  ``GAP_RELEASES`` counts it. A candidate that is not old is never forced, and an eligible head is
+  no candidate. While the timer is expired and the first candidate is old, normal releases pause
+  for the few cycles until it is forced, so that eligible heads on other links cannot hold it
+  back.
+* The timer clears in a cycle in which no head waits (every head present is eligible, or none is
+  present), and in a cycle in which it has expired and no head can be forced for a reason other
+  than age (no candidate, a refusing link without a head, or no candidate that leads a refusing
+  link, below). A normal release of another head does not clear it, nor does a forced release or
+  a wait for a candidate to become old. A waiting head therefore ages while other flows move, and
+  a lost packet's successor is forced between one window and one and a half after it is queued
+  when it is first in the forcing order and the timer does not clear meanwhile.
   Every predecessor that has been missing for as long as an old head has waited, and that no link
   is refusing for room, is taken as lost, because the timeout exceeds the acknowledge timeout
   plus a maximum packet, a link-request exchange and a replay.
@@ -1066,20 +1073,28 @@ Where requests meet
           are held,
        #. a line of a packet whose end has arrived and whose sequence was its flow's expected
           sequence in the cycle before, unless two other links hold both lines with the newer
-          one a word or less from full,
+          one a word or less from full, a line that completes such a packet first,
        #. while no line has waited two cycles and no link's second line holds the end of a
           packet of at most one word, a line that ends a packet, the lower sequence first within
           one flow,
        #. otherwise the lines in the order in which they became ready.
 
-       A packet is answered with packet-retry when both lines of its link are held and the newer
-       one has two words or its end, when a line has just filled on all four links, or when
-       three lines that are full or end a packet wait over the four links, so no word of an
-       admitted packet is lost. The refusals show as packet-retry when short packets on three or
-       four links bring close to one line a cycle.
+       While one link has taken a packet word or the end of a packet on each of the last three
+       cycles, a packet is answered with packet-retry when both lines of its link are held and
+       the newer one has two words or its end, when a line has just filled on all four links,
+       or when three lines that are full or end a packet wait over the four links, so no word of
+       an admitted packet is lost. Control symbols other than an end do not count. At line rate,
+       with a link word on two cycles in three, the port keeps up and none of these refusals
+       occurs. The refusals show as packet-retry when short packets on three
+       or four links above line rate bring close to one line a cycle or more.
    * - Free list, allocations and frees
      - Both complete in the cycle they meet. Which block a packet gets is free and not seen at
-       the ports. A block freed in a cycle counts for admission from the next cycle on.
+       the ports. A block freed in a cycle counts for admission from the next cycle on. Each
+       link keeps two free blocks ready for its next lines, refilled one a cycle with a link
+       that has none first. A block goes to a link only within its reserve or the room promised
+       to its open packet, so the spares count among the blocks that the link holds (Reorder
+       buffer and release), and no line of an admitted packet waits long enough for its block
+       to lose a word.
    * - Retransmit store, replay and new packets
      - A write of a new fabric word takes a macro outright and a replay read of the same macro
        waits a cycle. Order within each link is unchanged, so only timing shows.

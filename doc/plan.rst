@@ -139,6 +139,15 @@ block (8 bits), the flow (7), the sequence (9) and the length in halfwords (8). 
 takes two cycles (SRAM read and capture register), which equals the two lines of a block, so the
 egress reader keeps one line a cycle.
 
+Each line assembler keeps two free blocks ready, because a line that starts a block cannot be
+written before its block is there. The buffer manager refills one block a cycle, straight from
+the reader's or walker's frees when one is queued and otherwise by a pop from the free list,
+whose block arrives two cycles later and which waits while the reader or the walker follows a
+block link on the same port. A link without a block goes first. A line that takes a block
+therefore finds the second one at once, and the refill has the time of two lines for the next.
+A block goes to a link only while the link holds fewer than its nine reserved blocks or less than
+its open packet was promised, so the spares count among its blocks for admission.
+
 Demand on each memory port:
 
 .. list-table::
@@ -225,10 +234,15 @@ therefore takes the lines of a packet that is next in its flow, once its end has
 every line but the one that a link needs at once to keep a word, and gives way only while two
 other links are a word from needing theirs. The next-in-flow mark is a registered compare of the
 candidate's sequence with its flow's expected sequence, which the release loop already looks up
-for the descriptor queues, so it costs one flop per link. Besides the refusals of a full
-assembler, the write port refuses new packets while three finished lines wait, so that the lines
-that go ahead cannot starve another link into losing a word (interface specification, *Where
-requests meet*).
+for the descriptor queues, so it costs one flop per link. Among these lines one that completes its
+packet goes first, so that one of two packets ending together can be released at once.
+
+Above line rate the port can be offered more than a line a cycle, so it refuses new packets while
+three finished lines wait, and a link refuses its own while both of its lines stay held, so that
+the lines that go ahead cannot starve another link into losing a word (interface specification,
+*Where requests meet*). These refusals act only while one link has taken a packet word or an end
+on each of the last three cycles. At line rate every link is idle on one cycle in three, a burst of lines on all
+four links is written before any assembler needs a third line, and no packet is refused.
 
 The release loop compares four link heads, so a packet also waits for the packets ahead of it on
 its own link. That wait is reported by the bench as its own figure.
