@@ -312,8 +312,27 @@ foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*P_512x*"] {
     estimate_parasitics -placement
     incr buffers
   }
-  utl::report [format "%s: %d buffers, clock %.3f ns, capture flops %.3f to %.3f ns" \
-    [get_full_name $cell] $buffers [clock_arrival [pin_named $cell ${port}_CLK]] \
+
+  # A macro clock later than its flops delays their branch instead, where a release asks for it,
+  # so that the repairs of the later stages see the change and not only the ECO stage's.
+  set name [string map {. _} [get_full_name $cell]]
+  set root [$block findInst ${name}_capture_root]
+  set branch 0
+  while {[info exists sram_capture_balance] && $sram_capture_balance && $root ne "NULL" &&
+         [clock_arrival [pin_named $cell ${port}_CLK]] > $middle + $sram_clock_step / 2.0 && $branch < 4} {
+    set buffer ${name}_capture_delay_$branch
+    set pin_box [[$root findITerm A] getBBox]
+    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins ${name}_capture_root/A] \
+      -location $location -buffer_name $buffer -net_name ${buffer}_net
+    estimate_parasitics -placement
+    set arrivals [lsort -real [lmap pin [capture_clock_pins $cell] {clock_arrival $pin}]]
+    set middle [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
+    incr branch
+  }
+  utl::report [format "%s: %d buffers, %d on the capture branch, clock %.3f ns, capture flops %.3f to %.3f ns" \
+    [get_full_name $cell] $buffers $branch [clock_arrival [pin_named $cell ${port}_CLK]] \
     [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
