@@ -23,6 +23,7 @@ const
   PAUSES     : true;                            -- false: the only fault is a lost packet
   STALLS     : true;                            -- false: fabric_out_ready stays high
   CHECK_LIVENESS : true;                        -- false: safety only, the liveness property holds trivially
+  WAIT_LIMIT : 0;                               -- cycles a head may wait between forces, 0: not checked
 
   -- Rules as first written, kept to reproduce their counterexamples
   GAP_CHECKS_EARLIER : true;
@@ -33,6 +34,7 @@ const
   LEAD_REQUIRED      : true;                    -- false: a force may lead no refusing link
   AGE_WITHOUT_FORCE  : true;                    -- false: tags age only at a clear with no candidate
   OLD_HEADS          : true;                    -- false: one window for every head (release 1.4)
+  AGE_WHILE_RELEASING: true;                    -- false: a normal release clears the window (release 1.4)
 
   -- Stated limits of the gap rule
   SPLIT_ALLOWED      : true;                    -- false: check forces with two refusing links unled
@@ -116,6 +118,8 @@ var
   tx_seq    : array [flow_t] of seq_t;
   stamped_count : 0..PACKETS;
   faults    : 0..FAULTS;
+  waited    : 0..WAIT_LIMIT;                    -- cycles since no head waited or the last force
+  starved   : boolean;                          -- an old, safe candidate was kept back over a mark
 
 -- FREE LIST
 
@@ -422,6 +426,8 @@ startstate "core reset"
   end;
   stamped_count := 0;
   faults := 0;
+  waited := 0;
+  starved := false;
 end;
 
 -- FAR END
@@ -501,6 +507,13 @@ ruleset ready : boolean do
     any_ready : boolean;
     picked    : boolean;
     pick      : link_t;
+    forced    : boolean;
+    force_link: link_t;
+    chosen    : boolean;
+    hold      : boolean;
+    forceable : boolean;
+    aging     : boolean;
+    head_waits: boolean;
     best      : seq_t;
     ended     : boolean;
     b         : block_t;
@@ -579,31 +592,25 @@ ruleset ready : boolean do
         any_ready := any_ready | eligible[l];
       end;
     end;
-
-    -- NORMAL RELEASE
-    -- A release waits while the reader still holds a queued descriptor.
-    picked := false;
-    if !egress.queued then
-      for k : 0..LINKS-1 do
-        if !picked & eligible[(pointer + k) % LINKS] then
-          picked := true;
-          pick := (pointer + k) % LINKS;
-        end;
-      end;
-      if picked then
-        release(pick);
-        pointer := (pick + 1) % LINKS;
-      end;
+    head_waits := exists l : link_t do heads[l].count > 0 & !eligible[l] end;
+    if AGE_WHILE_RELEASING then
+      aging := head_waits;
+    else
+      aging := any_head & !any_ready;
     end;
-    window_clear := picked | !any_head;
 
     -- GAP TIMER EXPIRED
-    if !picked & any_head & !any_ready & timer_expired() then
+    window_clear := false;
+    forced := false;
+    hold := false;
+    forceable := false;
+    mark := false;
+    if aging & timer_expired() then
       any_candidate := false;
       waiting := false;
       refusers := 0;
       for l : link_t do
-        qualified[l] := candidate(l);
+        qualified[l] := !eligible[l] & candidate(l);
         any_candidate := any_candidate | qualified[l];
         if refusing[l] then
           if heads[l].count = 0 then
@@ -659,8 +666,8 @@ ruleset ready : boolean do
           end;
         end;
 
-      elsif !egress.queued & force_wait = 0 then
-        picked := false;
+      else
+        chosen := false;
         best_group := 3;
         best := SEQS - 1;
         for l : link_t do
@@ -676,18 +683,18 @@ ruleset ready : boolean do
             else
               group := 3;
             end;
-            if !picked | group < best_group | (group = best_group & head_distance(l) < best) then
-              picked := true;
+            if !chosen | group < best_group | (group = best_group & head_distance(l) < best) then
+              chosen := true;
               best_group := group;
               best := head_distance(l);
-              pick := l;
+              force_link := l;
             end;
           end;
         end;
-        split := refusers >= 2 & leading[pick] < refusers;
+        split := refusers >= 2 & leading[force_link] < refusers;
 
         -- The first candidate waits until it is old, without a clear.
-        young := !old_head(pick);
+        young := !old_head(force_link);
 
         -- Every packet on its way arrives within the window, so the force waits for it.
         hold_back := false;
@@ -704,11 +711,14 @@ ruleset ready : boolean do
           end;
         end;
 
-        if hold_back | young then
-          picked := false;
-        else
+        -- A force needs a cycle with no eligible head. An old, safe candidate that eligible heads
+        -- kept back over a mark stops normal releases until it is forced. The wait for a packet
+        -- on its way stands for a window that has not yet run out, so releases go on during it.
+        forceable := !hold_back & !young & safe(force_link);
+        hold := AGE_WHILE_RELEASING & starved & forceable;
+        if !hold_back & !young & !egress.queued & force_wait = 0 & (!any_ready | hold) then
           assert faults > 0 "gap release with nothing lost or paused";
-          d := heads[pick].slot[0];
+          d := heads[force_link].slot[0];
           for p : packet_t do
             if packets[p].stamped & packets[p].flow = d.flow & distance(packets[p].seq, d.flow) < best then
               assert !queued(p) "gap release skips a packet already in the buffer";
@@ -719,10 +729,32 @@ ruleset ready : boolean do
               packets[p].skipped := true;
             end;
           end;
-          release(pick);
+          release(force_link);
+          forced := true;
           force_wait := FORCE_GAP - 1;
         end;
       end;
+    end;
+
+    -- NORMAL RELEASE
+    -- A release waits while the reader still holds a queued descriptor.
+    picked := false;
+    if !egress.queued & !hold then
+      for k : 0..LINKS-1 do
+        if !picked & eligible[(pointer + k) % LINKS] then
+          picked := true;
+          pick := (pointer + k) % LINKS;
+        end;
+      end;
+      if picked then
+        release(pick);
+        pointer := (pick + 1) % LINKS;
+      end;
+    end;
+    if AGE_WHILE_RELEASING then
+      window_clear := window_clear | !aging;
+    else
+      window_clear := window_clear | picked | !any_head;
     end;
 
     -- The gap timer holds while the reader stalls on fabric_out_ready: the blocks it holds can
@@ -736,7 +768,7 @@ ruleset ready : boolean do
         refusing[l] := false;
         if OLD_HEADS then marked[l][0] := queued_on(l); end;
       end;
-    elsif any_head & !any_ready & (OLD_HEADS | gap_count < GAP) & !(GAP_HOLDS & stalled) then
+    elsif aging & (OLD_HEADS | gap_count < GAP) & !(GAP_HOLDS & stalled) then
       gap_count := gap_count + 1;
       mark := false;
       if OLD_HEADS & gap_count = GAP then
@@ -754,7 +786,23 @@ ruleset ready : boolean do
         end;
       end;
     end;
-    if force_wait > 0 & !picked then
+    if window_clear | forced then
+      starved := false;
+    elsif AGE_WHILE_RELEASING & mark & forceable then
+      starved := true;
+    end;
+    -- WAIT LIMIT
+    -- Stalled cycles do not count, because the gap timer holds in them.
+    if WAIT_LIMIT > 0 then
+      if forced | !head_waits then
+        waited := 0;
+      elsif !stalled then
+        assert waited < WAIT_LIMIT "head waits longer than the wait limit";
+        waited := waited + 1;
+      end;
+    end;
+
+    if force_wait > 0 & !picked & !forced then
       force_wait := force_wait - 1;
     end;
 

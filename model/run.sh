@@ -67,6 +67,7 @@ in_buffer="gap release skips a packet already in the buffer"
 late="good packet dropped as late"
 behind_refused="forced release skips a packet held behind a refused one"
 on_its_way="forced release skips a packet on its way"
+long_wait="head waits longer than the wait limit"
 
 status=0
 for model in "$@"; do
@@ -94,8 +95,19 @@ for model in "$@"; do
     derive "$model" "$build/release_loop_skew.m" SKEW_IN_WINDOW=false
     check release_loop_skew "$build/release_loop_skew.m"
 
-    derive "$model" "$build/release_loop_skew_one_window.m" SKEW_IN_WINDOW=false OLD_HEADS=false
+    derive "$model" "$build/release_loop_skew_one_window.m" SKEW_IN_WINDOW=false OLD_HEADS=false \
+      AGE_WHILE_RELEASING=false
     check release_loop_skew_one_window "$build/release_loop_skew_one_window.m" "$on_its_way"
+
+    # WAIT OF A LOST PACKET'S SUCCESSOR
+    # The limit is the longest wait under the present rule at this size without pauses, four
+    # windows and two cycles. With pauses both rules reach 29 cycles, so pauses are left out.
+    derive "$model" "$build/release_loop_wait.m" PAUSES=false WAIT_LIMIT=26
+    check release_loop_wait "$build/release_loop_wait.m"
+
+    # Normal releases of other flows restart the window under the rule before.
+    derive "$build/release_loop_wait.m" "$build/release_loop_wait_1_4.m" AGE_WHILE_RELEASING=false
+    check release_loop_wait_1_4 "$build/release_loop_wait_1_4.m" "$long_wait"
 
     # THREE LINKS
     # The smallest size at which review case M1 arises, cut to stay inside five minutes: one
@@ -121,7 +133,7 @@ for model in "$@"; do
 
     # Review case M1 under the rule of release 1.4 as signed off
     derive "$three" "$build/release_loop_three_1_4.m" DEEP_LINKS=1 LEADS_FIRST=false \
-      LATER_DROPS_TAG=false LEAD_REQUIRED=false AGE_WITHOUT_FORCE=false
+      LATER_DROPS_TAG=false LEAD_REQUIRED=false AGE_WITHOUT_FORCE=false AGE_WHILE_RELEASING=false
     check release_loop_three_1_4 "$build/release_loop_three_1_4.m" "$behind_refused"
 
     # STALE TAGS AND REFUSING LINKS WITHOUT A LEAD
@@ -139,7 +151,7 @@ for model in "$@"; do
 
     # The gap rule of release 1.4 with M1 mended
     derive "$tight" "$build/release_loop_tight_no_mends.m" LATER_DROPS_TAG=false \
-      LEAD_REQUIRED=false AGE_WITHOUT_FORCE=false
+      LEAD_REQUIRED=false AGE_WITHOUT_FORCE=false AGE_WHILE_RELEASING=false
     check release_loop_tight_no_mends "$build/release_loop_tight_no_mends.m" "$behind_refused"
     continue
   fi
