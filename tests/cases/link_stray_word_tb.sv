@@ -102,12 +102,14 @@ module link_stray_word_tb;
   endtask
 
   // LINK 2 WORDS
+  // Driven at the falling edge, because Verilator's flattened model races inputs changed at the
+  // rising edge against the clock gates that they enable.
   task automatic send(input logic [31:0] data, input logic [3:0] k);
-    @(posedge clk);
+    @(negedge clk);
     link_rx_valid[2] <= 1'b1;
     link_rx_data[2]  <= data;
     link_rx_k[2]     <= k;
-    @(posedge clk);
+    @(negedge clk);
     link_rx_valid[2] <= 1'b0;
   endtask
 
