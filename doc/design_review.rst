@@ -567,7 +567,8 @@ buffer manager cycle by cycle), both run by ``make model``.
      - high
      - Mended in the fourth change: the timer runs while any head waits and a normal release of
        another head no longer clears it. Forcing needs an old head, so the clear was not needed.
-       Once an old candidate is chosen, normal releases pause until it is forced.
+       When eligible heads keep an old, safe candidate back over a mark, normal releases pause
+       until it is forced.
      - ``release_link_tb`` (``gap_other_flows``), release-loop model
    * - N2
      - 12-byte packets at line rate on four links in step: the four ending lines are written one a
@@ -639,7 +640,9 @@ buffer manager cycle by cycle), both run by ``make model``.
      - The pause of normal releases read as tied to an old first candidate alone, not to the
        expired timer, so a head old after a clear would stop the trunk.
      - medium
-     - Wording: the pause acts only while the timer is expired, as the RTL has it.
+     - Wording and RTL: a force waits for a cycle with no eligible head, and the pause acts only
+       for an old, safe candidate that eligible heads kept back over a mark while the timer was
+       expired. The first form paused at once and failed two runs of the locked bench.
      - ``release_link_tb`` (``gap_other_flows``)
    * - P5
      - Read as "the last line first", an end line could be written before the older full line of

@@ -508,16 +508,12 @@ Open items
        packet waiting at the partner behind one of the refused packets (*Lenzspitze-TRK
        interface*, Reorder buffer and release); review M1's case with one refusing link is mended
      - release-loop model
-   * - receive latency under write-port contention
-     - at a word every cycle on all four links, a next-in-flow packet still takes 9 cycles in
-       rare cases (2 of 672 sweep points, 8 of 16,357 packets of a random run); at line rate the
-       sweeps stay at 8 (``runs/release14.rst``)
-     - sweeps and random runs of the write port
-   * - gap timer and normal releases
-     - a normal release of any flow clears the timer, so a trickle of other flows' releases keeps
-       a lost packet's successor waiting (review N1)
-     - design review of the second round of mends
-   * - packet-retry at line rate
-     - four links in step with 8- to 20-byte packets get packet-retry from the write port's
-       refusal of a held assembler, so such links fall short of line rate (review N2)
-     - design review of the second round of mends
+   * - gap timer beside refusing links
+     - links that are refused for room and then take their packets can keep clearing the timer at
+       each expiry while a lost packet's successor waits, and a young candidate first in the
+       forcing order holds back an old one (reviews P2 and P3)
+     - design review of the fourth change
+   * - refusals for write-port load
+     - above line rate, a packet refused for the write port's load keeps no refused tag, so its
+       successor can be forced after a window while it is still being offered (review P7)
+     - design review of the fourth change

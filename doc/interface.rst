@@ -530,19 +530,21 @@ its way on another link:
   counted cycles after it is queued, and a head queued at a clear becomes old when the window
   that starts there runs out.
 * When the count first reaches ``GAP_TIMEOUT`` the timer expires, and it stays expired while the
-  count runs on. While it is expired, one old candidate head is forced at a time, with at least
-  three cycles between forces. Its flow's expected sequence becomes its sequence plus one, and
-  ``GAP_RELEASES`` counts it. A candidate that is not old is never forced, and an eligible head is
-  no candidate. While the timer is expired and the first candidate is old, normal releases pause
-  for the few cycles until it is forced, so that eligible heads on other links cannot hold it
-  back.
+  count runs on. While it is expired and no head is eligible, one old candidate head is forced at
+  a time, with at least three cycles between forces. Its flow's expected sequence becomes its
+  sequence plus one, and ``GAP_RELEASES`` counts it. A candidate that is not old is never forced,
+  and an eligible head is no candidate. When eligible heads on other links have kept the first
+  candidate back over a whole mark while it was old and safe (below), normal releases pause for
+  the few cycles until it is forced. An unsafe candidate never pauses them, because its missing
+  predecessor may be queued behind one of those eligible heads.
 * The timer clears in a cycle in which no head waits (every head present is eligible, or none is
   present), and in a cycle in which it has expired and no head can be forced for a reason other
   than age (no candidate, a refusing link without a head, or no candidate that leads a refusing
   link, below). A normal release of another head does not clear it, nor does a forced release or
   a wait for a candidate to become old. A waiting head therefore ages while other flows move, and
   a lost packet's successor is forced between one window and one and a half after it is queued
-  when it is first in the forcing order and the timer does not clear meanwhile.
+  when it is first in the forcing order, the timer does not clear meanwhile and eligible heads
+  leave it a cycle, and at most half a window later when they do not.
   Every predecessor that has been missing for as long as an old head has waited, and that no link
   is refusing for room, is taken as lost, because the timeout exceeds the acknowledge timeout
   plus a maximum packet, a link-request exchange and a replay.

@@ -634,3 +634,171 @@ Part of the lower power is the workload itself: in the sign-off's Verilator run,
 from a random state, it took 9,402 cycles against 8,846 in whole run 19, for the same 259
 packets. The power cuts account for 1.33 to 1.40 mW in the split of two trial layouts. Not run on
 1.4: the release check, the hand-off views, the kit's extra DRC rules and idle power.
+
+Spare blocks, line rate and the gap timer beside other flows
+------------------------------------------------------------
+
+Four more faults of the RTL of whole run 22 showed at the ports: an accepted packet lost while
+its line waited for a free block, once all 256 blocks had been used, a receive latency of 9 cycles
+at a word every cycle from the same wait, packet-retry at line rate from the write port's new
+refusals (review N2), and a lost packet's successor kept waiting without bound by a trickle of
+other flows' releases, each of which cleared the gap timer (review N1). Each got a case written
+from the specification before the RTL changed, and each fails on the RTL of whole run 22:
+
+.. code-block:: text
+
+   spare_wait: flow 3 sequence 142 (link 3) was answered with packet-accepted and has not left
+     fabric_out after 3000 cycles ... spare_wait: 3 of 16 points failed
+   latency_spare: 20-byte packets ..., 36 bytes on link 0 0 cycles later: receive latency 9 cycles
+   line_rate_retry, 8-byte packets ended by end-of-packet: 120 packet-retry answers of 240 packets
+     (16 bytes: 120, 20 bytes: 236, 16 bytes ended by the next start-of-packet: 236; packets of
+     8 to 276 bytes: 21 of 800)
+   gap_other_flows: A1 ended at cycle 366 and left at 33287 (32921 cycles later, limit 5389),
+     25 packets of B released before A1
+
+``spare_wait`` shows the loss only when link 0's partner waits before sending its refused packet
+again, as in the report; with the bench's partner sending at once, no point of the report's sweep
+lost a packet. Of the report's latency cases, case A measured 8 cycles here and case B 9.
+``line_rate_retry`` passes on the sources before the second round, whose refusals did not exist.
+Three cases of the release loop (``refusing_no_head``, ``refusing_no_head_old``, ``stale_tag``)
+had used steady releases of another flow to hold the gap window back, and measured a force from
+the last such release. They keep their checks, with a set-up and timing that follow the age of
+the waiting head.
+
+Mends:
+
+* Spare blocks. Each line assembler keeps two free blocks, refilled one a cycle with a link that
+  has none first. A block goes to a link only while it holds fewer than its nine reserved blocks or
+  less than its open packet was promised, so the spares count among its blocks for admission.
+  ``pool_room`` and ``own_reserve`` (25 and 27 maximum packets) pass unchanged.
+* Write-port order. Among the lines of next-in-flow packets that have ended, a line that completes
+  its packet goes first. A random run showed two such packets ending together, the one whose
+  single line waited behind the other's full line taking 9 cycles.
+* Write-port refusals. They act only while one link has taken a packet word or an end on each of
+  the last three cycles, and the assembler's own busy refusal is gated the same way. Without any
+  port refusal, ``admitted_overrun`` and ``overrun`` lose packets at a word every cycle (three
+  links in step holding both lines when their next packets start), so the refusals stay above
+  line rate.
+* Gap timer. The count runs while any head waits, and only a moment with no head waiting, a
+  restart or an expiry that can force nothing clears it. A head is forced in a cycle with no
+  eligible head. When eligible heads have kept an old first candidate back over a mark and that
+  candidate has no earlier packet of its flow in the descriptor table, normal releases pause until
+  it is forced.
+
+The first form of the gap timer forced beside eligible heads, and paused normal releases as soon
+as the first candidate was old. CI on that RTL (commit 75a5657) failed two runs of the locked
+bench: in ``direct_rx`` the second forced head went ahead of the packets that the first force had
+made eligible (``safe head forced first: position 1 is packet 193 (flow 4 seq 100), expected
+189``), and in ``link_disable``, in Verilator's random start, a head was forced whose predecessor
+was queued behind an eligible head on link 3, so that packet and two more were dropped as late
+(``good packet 142 (flow 26 seq 3, off link 3 at cycle 2587) was not delivered, its flow passed
+it``). The form above passes both, the whole locked bench in Verilator (16 of 16) and every case.
+
+Probes outside the project, on the mended RTL: a line-rate stream probe (four links in step, 60
+packets a link of 8, 16, 20 or 36 bytes or of mixed lengths, ended either way) answered no
+packet-retry, where the RTL of whole run 22 answered up to 236 of 240; eight random runs of 400
+rounds each at line rate or a word every cycle (about 860,000 cycles) lost nothing, and no packet
+that was next in its flow with nothing ahead on its link or on ``fabric_out`` took more than 8
+cycles (the RTL of whole run 22: two such packets of 9 cycles in the same runs). There is no proof
+of the write port's bound above line rate. The review of the change (P1 to P7 in
+``doc/design_review.rst``) left P2, P3 and P7 open.
+
+Layout runs 22 to 27
+~~~~~~~~~~~~~~~~~~~~
+
+Each run is ``make release14-final THREADS=8``; synthesis gave 69,099 cells for runs 22 to 24.
+
+* Run 22 stopped in the ECO stage: ``[WARNING DPL-0005] Overlap check failed (78)`` at the fill
+  check. The stage locked every cell that existed before its repair, the upsized ones too, as the
+  setup repair had resized 194 cells up in place, so detailed placement could not move them off
+  their neighbours. The stage now locks only cells that kept their size.
+* Run 23 completed with no DRC marker, but its final report missed at -0.060 ns setup (link 1's
+  transmitter, from the store's read select to its CRC) and -0.024 ns hold. The tree step had left
+  store 1's macro clock 0.34 ns after its capture flops (``clock 1.972 ns, capture flops 1.624 to
+  1.632 ns``), because it balanced only a macro that is early, and the ECO stage's buffer on the
+  capture branch came after routing and moved 1,240 hold buffers and 9,196 nets.
+* Run 24 delays the capture branch in the tree step where the macro is late (release 1.4's
+  ``sram_capture_balance``): three buffers on store 1, one each on stores 0 and 2. Global routing
+  ended at +0.08 ns, and the final report at -0.0003 ns setup (a bank write data pin behind the
+  writer's grant) and +0.077 ns hold, with no router marker, antenna or wiring fault.
+* Run 25 is the gap timer's second form. No store macro was late this time, and the ECO stage
+  added 405 hold buffers and routed 1,066 nets again. The final report ends at +0.047 ns setup and
+  +0.083 ns hold, with no router marker, antenna or wiring fault. Its sign-off (``make
+  release14-signoff``'s whole run on that build, without ``--record``) passed every item but the
+  power goal: ``fail power_mw: 47.654 (at most 47.5)``. The workload took 8,846 cycles, as in
+  whole run 19 (47.610 mW), against 9,402 in whole run 22, whose 43.839 mW came in part from the
+  longer run; the unit split shows the second round's cuts (distributor and store, about 0.9 mW)
+  spent again on the clock tree (+0.29 mW) and hold buffers (1,827 against 1,272, +0.30 mW).
+* Run 26 gates the receivers' input words and received symbol fields (474 flops were clocked
+  every cycle without a gate, 2.9 mW, the four input words 0.98 mW of it). Power went to 46.869
+  mW, but the final report missed by 0.0014 ns setup, from a spare slot through the admission
+  sums into the gate of the cost registers.
+* Run 27 takes that gate off (the cost registers load every cycle). The final report ends at
+  +0.014 ns setup and +0.056 ns hold, with no router marker, antenna or wiring fault; the ECO stage
+  added 695 hold buffers. Synthesis gave 68,738 cells.
+* Run 28 (not kept) repaired slew once more after the ECO stage's hold repair, as a release 1.4
+  setting. It inserted 56 buffers, but the net below still reached 1.40 ns on the final report,
+  so the setting was taken out again and run 27 stands.
+
+Whole run 23
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit cc2adc6, with an empty
+``build/`` link and home folder, rebuilt all four releases (release 1.4 as layout run 27, the same
+final DEF as that run) and took 2 h 5 min. Releases 1.1 to 1.3 passed, with release 1.3's figures
+unchanged (46.602 mW, +0.099 ns and +0.096 ns), and release 1.4 passed every item but one:
+
+.. code-block:: text
+
+   SIGNOFF PASS srio_trunk: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS srio_trunk_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS srio_trunk_lp: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst load_slew7977/A 1.446 ns (at most 1),
+             load_slew7976/X 1.397 ns (at most 1)
+   SIGNOFF FAIL srio_trunk_release14 (not signed off): 28 passed; failed: electrical
+   check_clock_tree: PASS core_clk skew 0.556 ns insertion 2.705 ns
+   check_macro_skew: PASS 8 macros, worst skew to a capture flop 0.117 ns (limit 0.15 ns)
+   check_trunk_layers: PASS 1211 trunk nets, 7729 segments, 0 off Metal4/Metal5, 0 under double width
+   scan_shift: PASS
+   RESET XCHECK PASS: 13 control outputs known in every cycle after reset
+
+The net runs 790 um from ``load_slew7976``, a repeater on ``egress_data[97]`` that the hold repair
+of the routing stage turned into a delay cell (``sg13g2_dlygate4sd2_1``), to ``load_slew7977``
+beside link 0 and link 2. It stands in ``signoff/pending``. The flow's own final report listed it
+too, and nothing in the flow stops on it. Not run on 1.4: the release check, the hand-off views,
+the kit's extra DRC rules, and idle power, whose bench checks release 1.3's ``ID`` and
+trunk-restart symbols and stops on those of 1.4.
+
+Release 1.4 against whole run 22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole run 22 (layout run 21)
+     - whole run 23 (layout run 27)
+   * - power, workload, typical
+     - 43.839 mW (9,402 workload cycles)
+     - 45.124 mW (goal at most 47.5)
+   * - setup, func, slow; hold, func, fast
+     - +0.048 ns; +0.083 ns
+     - +0.015 ns; +0.074 ns
+   * - slew, capacitance, fanout
+     - met
+     - one net over (above)
+   * - synthesized cells
+     - 68,887
+     - 68,728
+   * - cell area, utilization after routing
+     - 1.631 mm2, 61.13 %
+     - 1.641 mm2, 61.33 %
+   * - core clock skew, insertion
+     - 0.511 ns, 2.809 ns
+     - 0.556 ns, 2.705 ns
+   * - SRAM to capture flop skew
+     - 0.054 ns
+     - 0.117 ns
+   * - mutant survivors
+     - 1, 17 and 24 (all), 103, 105 and 106 (control); 27 of 30 caught
+     - the same; 27 of 30 caught

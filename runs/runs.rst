@@ -684,6 +684,15 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - 1.631 mm2, 61.13%
+   * - whole 23
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit cc2adc6 (layout run 37, ECO run 8, LP 10, release 1.4 layout run 27)
+     - sign-off, SIGNOFF PASS on srio_trunk, srio_trunk_eco1 and srio_trunk_lp; srio_trunk_release14 28 passed, electrical FAIL on one net's slew; own checks PASS on all four; power 45.124 mW (1.4)
+     - +0.015 (1.4)
+     - 0
+     - +0.074 (1.4)
+     - 0
+     - 0
+     - 1.641 mm2, 61.33% (1.4)
 
 Release 1.3 layout runs
 -----------------------
@@ -968,3 +977,45 @@ Each row is one build of the release 1.4 copy with the release flow and release 
      - +0.083
      - 0
      - own checks PASS; the layout of whole run 20
+   * - 1.4 run 22
+     - two spare blocks a link, refusals above line rate, gap timer not cleared by releases
+     - n/a
+     - n/a
+     - n/a
+     - ECO stage stopped: 78 overlaps of upsized locked cells
+   * - 1.4 run 23
+     - ECO locks only cells that kept their size
+     - -0.060
+     - -0.024
+     - 0
+     - store 1's capture buffer only after routing; 1,240 hold buffers in the ECO
+   * - 1.4 run 24
+     - late store clocks balanced on the capture branch in the tree step
+     - -0.0003
+     - +0.077
+     - 0
+     - stopped: the gap timer's first form failed the locked bench
+   * - 1.4 run 25
+     - gap timer forces only with no eligible head or after a mark
+     - +0.047
+     - +0.083
+     - 0
+     - power 47.654 mW FAIL (goal 47.5), every other sign-off item PASS
+   * - 1.4 run 26
+     - receiver input words and symbol fields gated
+     - -0.0014
+     - +0.040
+     - 0
+     - power 46.869 mW; admission cost gate on the worst path
+   * - 1.4 run 27
+     - admission cost registers without a gate
+     - +0.014
+     - +0.056
+     - 0
+     - the layout of whole run 23: electrical FAIL on one net's slew (1.446 ns), all else PASS
+   * - 1.4 run 28
+     - slew repaired again after the ECO's hold repair (not kept)
+     - +0.008
+     - +0.058
+     - 0
+     - the net still at 1.40 ns

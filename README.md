@@ -5,7 +5,7 @@ one 10 Gb/s trunk toward the sister switch, with a distributor that spreads each
 and an egress resequencer that puts the packets back into per-flow order. It is built in IHP SG13G2
 at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life grade.
 
-| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4 (release 1.4 layout run 21) |
+| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4 (release 1.4 layout run 27) |
 |---|---|---|---|
 | ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) | ![release 1.3 layout](runs/layout_lp.png) | ![release 1.4 layout](runs/layout_release14.png) |
 
@@ -18,30 +18,26 @@ an empty home folder, rebuilt layout run 37, ECO run 8 and layout run LP 10 and 
 through all 16 chains and the four-state reset check passing on all three layouts
 (`runs/whole-signoff.rst`). Its first try had been killed for want of memory. The release check
 of 1.3 on that layout gave SIGNOFF PASS (31 passed), and the kit's extra DRC rules found nothing
-on the same GDS.
+on the same GDS. The three releases passed again in whole run 23 (below).
 
-**Release 1.4 passes the sign-off command (whole run 22) at 43.839 mW against its goal of
-47.5 mW. It is not released, and its receive latency still exceeds 8 cycles in rare cases at a
-word every cycle.** It changes the function of 1.3 for a partner or a fabric that misbehaves after an
-upset (early acceptance, the pick of a link that is down, the lost-finish window of review E12,
-the fabric's framing after a core reset), mends nine faults of its first RTL and review M1, and
-in a second round an accepted packet lost at the reorder write port, a head forced while its
-predecessor was still on its way, and the receive latency beside three links in step (review
-M3), with power cuts of registers that loaded every cycle. It is a new layout in release 1.3's
-outline, pins and grid. Whole run 20, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-of commit 80fd353 with an empty `build/` link and an empty home folder, rebuilt all four releases
-and gave SIGNOFF PASS on `srio_trunk` (28 passed), `srio_trunk_eco1` (29 passed) and
-`srio_trunk_lp` (29 passed) with every own check, the scan shift and the reset check passing; it
-was stopped as 1.4's sign-off began, because CI had shown 1.4's mutant check short (24 of 30
-caught). With two cases for those survivors (commit d9030e3), `make release14-signoff` from a
-clean checkout (whole run 21) passed every item but a pending row left with nothing to cover, and
-the same build at commit 8a6d94d, which only removes that row, gave SIGNOFF PASS on
-`srio_trunk_release14` (29 passed; whole run 22), with the own checks, scan shift and reset check
-passing (`runs/release14.rst`). So the four releases
-passed in two runs of the same flow, not in one `make signoff`. Open on 1.4: the case of two
-refusing links (a listed miss), rare receive latencies of 9 cycles at a word every cycle, and
-reviews N1 and N2 (Open, below). The release check, views, idle power and the kit's extra DRC
-rules of 1.4 have not been run.
+**Release 1.4 is not signed off: in whole run 23 it passed every sign-off item but one, a slew of
+1.446 ns against 1.0 ns on one net (`signoff/pending`), at 45.124 mW against its goal of 47.5 mW.
+It is not released.** It changes the function of 1.3 for a partner or a fabric that
+misbehaves after an upset (early acceptance, the pick of a link that is down, the lost-finish
+window of review E12, the fabric's framing after a core reset), mends nine faults of its first RTL
+and review M1, in a second round an accepted packet lost at the reorder write port, a head forced
+while its predecessor was still on its way and the receive latency beside three links in step
+(review M3), and in a third round an accepted packet lost while its line waited for a free block,
+the receive latency that this wait cost, packet-retry at line rate from the write port's refusals
+(review N2) and a lost packet's successor kept waiting by other flows' releases (review N1). It is
+a new layout in release 1.3's outline, pins and grid. Whole run 23, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit cc2adc6 with an empty `build/` link and an
+empty home folder, rebuilt all four releases and gave SIGNOFF PASS on `srio_trunk` (28 passed), `srio_trunk_eco1`
+(29 passed) and `srio_trunk_lp` (29 passed), and on `srio_trunk_release14` 28 passed with the
+electrical check failed on that net, with every own check, the scan shift and the reset check
+passing on all four (`runs/release14.rst`). Open on 1.4: that net's slew, the case of two
+refusing links (a listed miss) and reviews P2, P3 and P7 (Open, below). The release check, the views and
+the kit's extra DRC rules of 1.4 have not been run.
 
 ## Releases
 
@@ -54,7 +50,7 @@ the release's layout with `make`, the layout run, the whole sign-off run and the
 | 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
 | 1.2 | 532590a | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS), again in whole run 11 at commit 871dfea | SIGNOFF PASS, 31 passed, 20 min (own checks PASS in the same run) |
 | 1.3 | e3a751c | layout run LP 10 | whole run 13 (`make signoff`, SIGNOFF PASS on all three configurations, own checks PASS), first in whole run 12 at commit a029559 | SIGNOFF PASS, 31 passed, 24 min (own checks PASS in the same run) |
-| 1.4 | not released | release 1.4 layout run 21 | whole run 22 (`make release14-signoff` at 8a6d94d on the build of whole run 21 at d9030e3: SIGNOFF PASS, 29 passed, own checks PASS); releases 1.1 to 1.3 passed again in whole run 20 at 80fd353 | not run |
+| 1.4 | not released | release 1.4 layout run 27 | whole run 23 (`make signoff` at cc2adc6: 28 passed, electrical FAIL on one net's slew, own checks PASS; releases 1.1 to 1.3 SIGNOFF PASS in the same run) | not run |
 
 ## Targets and results
 
@@ -121,13 +117,16 @@ netlist of more than 1.5 times that (93,000 cells), which every release is well 
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: the receive latency of release 1.4 at a word every cycle, where 2 of 672 sweep points and
-  8 of 16,357 measured packets of a random run still take 9 cycles (`runs/release14.rst`); the
-  gap timer with two links refusing for room and no candidate leading both, which the
-  specification states and the listed miss `refused_behind_two` shows; review N1 (a trickle of
-  normal releases of other flows keeps a lost packet's successor waiting without bound) and N2
-  (packet-retry to short packets at line rate when four links run in step) of the second round of
-  mends (`doc/design_review.rst`); release 1.4's mutant survivors 17 and 24, which change nothing
+- Open: one net of release 1.4's layout over the slew limit, 1.446 ns against 1.0 ns, behind a
+  delay cell that the hold repair put in place of a repeater (`signoff/pending`,
+  `runs/release14.rst`); the gap timer with two links refusing for room and no candidate leading both, which the
+  specification states and the listed miss `refused_behind_two` shows; three findings of the
+  review of release 1.4's fourth change (`doc/design_review.rst`): P2 (links that are refused for
+  room and then take their packets can keep clearing the timer while a lost packet's successor
+  waits), P3 (a young candidate first in the forcing order holds back an old one) and P7 (a
+  packet refused for write-port load above line rate keeps no refused tag); there is no proof of
+  the write port's bound above line rate, only the cases, sweeps and random runs of
+  `runs/release14.rst`; release 1.4's mutant survivors 17 and 24, which change nothing
   at the ports (`runs/release14.rst`); mutant 16, whose property fails on every release through a
   fetch beyond the ingest after a stop, and whose miter gave no answer (`runs/mutants.rst`); a
   fabric word with sop inside an open packet, which stays unsupported (review V7). Releases 1.1 to
@@ -172,16 +171,18 @@ specification and plan state the mended rules (*Reorder buffer and release*, *Li
 *Where requests meet*):
 
 - No word of an admitted packet is lost at the reorder write port: a link that needs a line at
-  once is served first, and new packets are refused with packet-retry while three finished lines
-  wait. The lines of an ended packet that is next in its flow go next, so such a packet's receive
-  latency stays at 8 cycles beside three links in step (review M3), except in the rare cases at a
-  word every cycle listed under Open.
+  once is served first, and above line rate new packets are refused with packet-retry while three
+  finished lines wait. Each link keeps two spare blocks, so no line waits for its block. The lines
+  of an ended packet that is next in its flow go next, the one that completes its packet first,
+  so such a packet's receive latency stays at 8 cycles beside three links in step (review M3).
 - A packet refused for room is not taken as lost by the gap timer: each link keeps the tag of the
   packet it refused (from its first word), and the timer forces first a candidate that leads every
   refusing link, through the links whose descriptors or tags keep the heads from being candidates
   (review M1). Without such a lead nothing is forced, and a tag that its link has left behind is
   dropped. A head is forced only once it has been queued for a whole window (marks every half
-  window), so a predecessor that is still on its way on another link is not skipped.
+  window), so a predecessor that is still on its way on another link is not skipped. The timer
+  runs while any head waits, so normal releases of other flows no longer hold a lost packet's
+  successor back (review N1).
 - Every link answer is sent, however many are due while the PCS stalls.
 - `fabric_out` has no gap inside a packet while discarded blocks return.
 - Admission reaches the stated pool rule (25 maximum packets on one link, 27 on three) and
@@ -191,17 +192,18 @@ specification and plan state the mended rules (*Reorder buffer and release*, *Li
   for its end-of-packet, and the link-response that arrives with an expiry ends the wait.
 - A flow index at or above `FLOWS` is never eligible, so its sequence 0 waits for the gap timer.
 
-Each fault has a directed case, 33 cases in all with those of the change of function, four from
-the review of the mends and the release-loop model, three for mutant survivors and four from the
-second round of mends. `make release14-cases` passes all on 1.4 but `refused_behind_two`, a listed
+Each fault has a directed case, 39 cases in all with those of the change of function, four from
+the review of the mends and the release-loop model, five for mutant survivors, four from the
+second round of mends and four from the third (a line waiting for its block, the latency it
+cost, packet-retry at line rate and the gap timer beside other flows' releases). `make release14-cases` passes all on 1.4 but `refused_behind_two`, a listed
 miss (two refusing links, which no rule on what the loop sees can tell from its mirror). `make
 release14-cases-before` shows each first-round mend's case failing on the 1.4 sources without the
 mends, the four cases of the second round failed on the RTL of whole run 19
 (`runs/release14.rst`), and `make release14-cases-release13` shows the eleven cases of fixed
 defects of the change of function failing on 1.3. A review of the mended rules (M1 to M10 in
 `doc/design_review.rst`) found three faults of high severity: M1 and M2 are mended, and M3 is
-mended but for the rare cases listed under Open. The review of the second round (N1 to N6) found
-two more, N1 and N2, which stay open. The release-loop model (`make model`) checks the mended
+mended. The review of the second round (N1 to N6) found two more, N1 and N2, mended in the third
+round, whose own review (P1 to P7) left P2, P3 and P7 open. The release-loop model (`make model`) checks the mended
 gap-timer rule, including old heads, and stops on M1, on its own two counterexamples and on the
 window race with the earlier rules; writing their cases showed that the refused tag had been
 taken from the packet's second word, which is mended too.
@@ -213,23 +215,23 @@ repair, a distance of 1,000 um between clock-tree buffers, and an SRAM clock buf
 of function on release 1.3's routed layout missed its size goals with three methods
 (`runs/eco2.rst`); its scripts (`eco/eco2.mk`, `tools/eco2.mk`, `eco/eco2_netlist.tcl`,
 `eco/netlist_cut.py`) stay in the tree outside the build and CI, and run at commit 0ada225.
-Release 1.4 layout run 21 in whole runs 21 and 22, against release 1.3 in whole run 20:
+Release 1.4 layout run 27 in whole run 23, against release 1.3 in the same run:
 
 | figure | release 1.3 | release 1.4 |
 |---|---|---|
-| power, workload, typical | 46.6 mW | 43.839 mW (goal at most 47.5) |
+| power, workload, typical | 46.602 mW | 45.124 mW (goal at most 47.5) |
 | DRC and routing check | clean | clean |
-| setup, func, slow; hold, func, fast (sign-off) | +0.099 ns; +0.096 ns | +0.048 ns; +0.083 ns |
-| synthesized cells (size check bars above 93,000) | 61,774 | 68,887 |
-| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.631 mm2, 61.13% |
-| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.511 ns, 2.809 ns |
-| SRAM to capture flop skew | 0.130 ns | 0.054 ns |
-| clock trunks on Metal4/Metal5, double width | 1,145 nets, 7,897 segments | 1,210 nets, 7,915 segments |
+| setup, func, slow; hold, func, fast (sign-off) | +0.099 ns; +0.096 ns | +0.015 ns; +0.074 ns |
+| synthesized cells (size check bars above 93,000) | 61,774 | 68,728 |
+| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.641 mm2, 61.33% |
+| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.556 ns, 2.705 ns |
+| SRAM to capture flop skew | 0.130 ns | 0.117 ns |
+| clock trunks on Metal4/Metal5, double width | 1,145 nets, 7,897 segments | 1,211 nets, 7,729 segments |
 | scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
 | bench: throughput; transmit and receive latency | 100%; 4 and 7 cycles | 100%; 4 and 7 cycles |
 | mutant survivors (whole run) | 16, 23, 103 and 106 | 1, 17 and 24 (all), 103, 105 and 106 (control); 27 of 30 caught |
 
-The ECO figures of whole run 14 stand in `runs/eco2.rst`. Idle power of 1.4 was not measured.
+The ECO figures of whole run 14 stand in `runs/eco2.rst`. Idle power of 1.4 was not measured: the idle bench checks release 1.3's `ID` and trunk-restart symbols and stops on those of 1.4.
 
 ## Release 1.3
 
@@ -398,7 +400,7 @@ about four hours when this record was written, so its result is not known.
 | `make eco1-picture` | `runs/layout_eco1.png`, the ECO placement against the release's |
 | `make eco1-final` | release 1.2: the patch on a copy of the sources, its synthesis, the cone difference and its proof, and the ECO on the routed database of release 1.1, in `build/srio_trunk_eco1` |
 | `make release14-final`, `make release14-signoff`, `make release14-views`, `make release14-picture` | release 1.4: the patched copy (`eco/eco2.patch` and `release14/release14.patch` on release 1.3's sources) built from synthesis to GDS in `build/srio_trunk_release14`, its whole run, its hand-off views named `srio_trunk_release14*`, and `runs/layout_release14.png` |
-| `make release14-cases`, `make release14-cases-before`, `make release14-cases-release13` | release 1.4's 33 directed cases on its RTL (32 pass, and `refused_behind_two` fails as a listed miss), each mend's case on the 1.4 sources without the mends (where it must fail), and the cases of the change of function on release 1.3's RTL (where the cases of fixed defects must fail) |
+| `make release14-cases`, `make release14-cases-before`, `make release14-cases-release13` | release 1.4's 39 directed cases on its RTL (38 pass, and `refused_behind_two` fails as a listed miss), each mend's case on the 1.4 sources without the mends (where it must fail), and the cases of the change of function on release 1.3's RTL (where the cases of fixed defects must fail) |
 | `make views` | the hand-off views of the three releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*` and `srio_trunk_lp*`, in `build/srio_trunk_eco1/views` and `build/srio_trunk_lp/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
 | `make own-checks` | the project's own checks on the final layout (clock trunks, skew, insertion delay, SRAM capture skew, utilization, aging derates) |
 | `make scan-shift`, `make reset-xcheck`, `make link-restart-test` | the scan shift simulation, the four-state reset check and the link restart unit test (`-bad` targets show each failing on a broken input) |
