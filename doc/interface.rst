@@ -475,7 +475,10 @@ The reorder buffer has 256 blocks of two 128-bit lines. Nine blocks are reserved
 and 220 are shared. A packet is admitted at its start, before any data is kept, when a maximum
 packet (9 blocks) fits without taking another link's reserve or the room set aside for another
 link's next packet (below), and the link holds fewer than 53 descriptors, the packet in progress
-included. The decision is taken at the packet's second word.
+included. A descriptor stops counting when its packet is released. Up to five released packets
+can wait while ``fabric_out`` stalls, one packet of a single line in each of the egress reader's
+address, read, capture, skid and output registers. The decision is taken at the packet's second
+word.
 Otherwise the receiver answers packet-retry. A packet is also answered packet-retry while its link's line assembler is full or the write
 port is loaded (*Where requests meet*, reorder write port). While nothing is released, one link alone is admitted 25 maximum
 packets (225 of the 229 blocks left to it), and three links together, the fourth idle, 27.
