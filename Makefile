@@ -59,7 +59,8 @@ $(eval $(call stage,cts,$(LAYOUT)/detail_place.odb flow/report.tcl flow/buffer_t
 $(eval $(call stage,global_route,$(LAYOUT)/cts.odb flow/report.tcl flow/sram_hold.tcl,IN_DB=$(LAYOUT)/cts.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,route,$(LAYOUT)/global_route.odb flow/report.tcl,IN_DB=$(LAYOUT)/global_route.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 $(eval $(call stage,eco,$(LAYOUT)/route.odb $(LAYOUT)/route_rc.spef flow/report.tcl flow/scenes.tcl flow/sram_clock.tcl flow/trunk_access.tcl,IN_DB=$(LAYOUT)/route.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(LAYOUT)/route_rc_slow.spef SPEF_FAST=$(LAYOUT)/route_rc_fast.spef OUT_DIR=$(LAYOUT)))
-$(eval $(call stage,final,$(LAYOUT)/eco.odb flow/report.tcl,IN_DB=$(LAYOUT)/eco.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
+$(eval $(call stage,slew,$(LAYOUT)/eco.odb $(LAYOUT)/eco_rc.spef flow/report.tcl flow/scenes.tcl,IN_DB=$(LAYOUT)/eco.odb CORNERS="slow fast" SCENES=1 SPEF_SLOW=$(LAYOUT)/eco_rc_slow.spef SPEF_FAST=$(LAYOUT)/eco_rc_fast.spef OUT_DIR=$(LAYOUT)))
+$(eval $(call stage,final,$(LAYOUT)/slew.odb flow/report.tcl,IN_DB=$(LAYOUT)/slew.odb CORNERS="slow fast" OUT_DIR=$(LAYOUT)))
 
 # EXTRACTION AND FINAL TIMING
 # Routed layouts are extracted by OpenROAD from their DEF (extract.tcl), and the final timing
@@ -79,6 +80,7 @@ $(LAYOUT)/$(1)_rc.spef: $(LAYOUT)/$(1)_rc.stamp
 endef
 
 $(eval $(call rc,route))
+$(eval $(call rc,eco))
 $(eval $(call rc,final))
 
 TIMING_INPUTS := $(LAYOUT)/final.odb $(LAYOUT)/final_rc.spef flow/timing.tcl flow/scenes.tcl $(FLOW_COMMON)
