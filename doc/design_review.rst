@@ -29,7 +29,11 @@ specification with the change, and no RTL, bench or run (N1 to N6). N1 and N2 we
 fourth change of the RTL and layout, with the spare blocks that a line can wait for, and the
 wording findings are in the documents. The fourth change (two spare blocks a link, the write
 port's refusals only above line rate, and a gap timer that other flows' releases do not clear)
-had the same kind of review (P1 to P7). P2, P3 and P7 stay open.
+had the same kind of review (P1 to P7). P2, P3 and P7 stay open. The fifth change (a head is
+forced only when no other link holds an earlier descriptor of its flow, with a reading of the
+descriptor table for heads that the per-flow bound does not clear) had the same kind of review
+(Q1 to Q9). Q1, Q2, Q3 and Q5 were mended in the RTL before its layout, and the others in the
+text.
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -664,4 +668,68 @@ buffer manager cycle by cycle), both run by ``make model``.
        window.
      - low
      - Open. The refusals for load happen only above line rate, and the limit is stated here.
+     - none
+   * - Q1
+     - A reading that found nothing for head X5 goes stale when X4, its predecessor, is appended
+       to link 2's table afterwards (a replay after the reading), and X5 is then forced past it.
+     - high
+     - RTL and wording: every descriptor appended while the timer is expired is compared with
+       the heads, not only during a reading.
+     - none built for the finding itself; ``release_link_tb`` (``random_forces``) runs the rule
+       under random traffic
+   * - Q2
+     - With every head required to be safe or read for, a head that moves every hundred cycles on
+       another link is never read for, so an old, read head X5 is never forced while that traffic
+       lasts.
+     - high
+     - RTL: only a head that qualifies must be safe or read for, and a head that is neither is no
+       candidate. The timer still does not clear for want of a candidate while such a head is
+       present, so refused tags of lost packets age only once the heads stand still.
+     - none built for the finding itself; ``release_link_tb`` (``random_forces``) runs the rule
+       under random traffic
+   * - Q3
+     - The pause of normal releases still left out unsafe candidates, so a candidate that had
+       been read for was never forced while eligible heads followed each other.
+     - medium
+     - RTL and wording: a candidate that has been read for pauses normal releases as a safe one
+       does.
+     - none
+   * - Q4
+     - A descriptor on its way from the table to the head flops was in neither place by the text,
+       so a safe verdict could come while it moved.
+     - medium
+     - Wording: a descriptor counts in the table until it is in the head flops, as the RTL does.
+     - none
+   * - Q5
+     - A late descriptor appended to the table pulled the bound more than half the circle below
+       later heads, which then read as safe (G263 forced past G204 to G262).
+     - medium
+     - RTL and wording: a late descriptor counts as its flow's expected sequence for the bound, and
+       the table comparison counts only descriptors that are not late.
+     - none
+   * - Q6
+     - A packet answered packet-accepted is not yet queued for two cycles or more, and a force in
+       that time passes it.
+     - low
+     - Wording: the rule and the integration notes speak of queued descriptors. Such a packet was
+       missing for a whole window and is taken as lost.
+     - none
+   * - Q7
+     - The start of a reading and the longest wait for one were not given, and the descriptor
+       table's read port was missing from *Where requests meet*.
+     - medium
+     - Wording: a reading starts at the first slot and takes 256 refill-free cycles, a head is read
+       for within 512, and the port has its row.
+     - none
+   * - Q8
+     - The plan's bound on a lost packet's successor did not include the reading.
+     - low
+     - Plan aligned with the specification.
+     - none (text)
+   * - Q9
+     - The five places where released packets wait do not match the plan's receive latency table,
+       which has no skid register.
+     - low
+     - Left as written. The latency table lists the path of a packet that meets no stall, and the
+       skid register holds a line only while ``fabric_out`` stalls.
      - none

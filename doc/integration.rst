@@ -421,6 +421,10 @@ views and release check have not been run yet. What changes for software:
   packet's successor waits at least one window, longer than in release 1.3, and at most one and
   a half when it is first in the forcing order. Normal releases of other flows no longer hold it
   back: the timer runs while any head waits.
+* A packet whose descriptor is queued is never forced past, so ``LATE_DROPS`` counts only packets
+  that are queued after their flow was forced past them. Before a head whose flow has packets in
+  the descriptor table is forced, the design reads the table for it, which can add up to 512
+  cycles that refills leave free.
 
 Hand-off files
 --------------

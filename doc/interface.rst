@@ -537,9 +537,8 @@ its way on another link:
   a time, with at least three cycles between forces. Its flow's expected sequence becomes its
   sequence plus one, and ``GAP_RELEASES`` counts it. A candidate that is not old is never forced,
   and an eligible head is no candidate. When eligible heads on other links have kept the first
-  candidate back over a whole mark while it was old and safe (below), normal releases pause for
-  the few cycles until it is forced. An unsafe candidate never pauses them, because its missing
-  predecessor may be queued behind one of those eligible heads.
+  candidate back over a whole mark while it was old, normal releases pause for the few cycles
+  until it is forced.
 * The timer clears in a cycle in which no head waits (every head present is eligible, or none is
   present), and in a cycle in which it has expired and no head can be forced for a reason other
   than age (no candidate, a refusing link without a head, or no candidate that leads a refusing
@@ -547,21 +546,39 @@ its way on another link:
   a wait for a candidate to become old. A waiting head therefore ages while other flows move, and
   a lost packet's successor is forced between one window and one and a half after it is queued
   when it is first in the forcing order, the timer does not clear meanwhile and eligible heads
-  leave it a cycle, and at most half a window later when they do not.
+  leave it a cycle, and at most half a window later when they do not. A head that is not safe
+  (below) is forced once the descriptor table has been read for it, which can add up to 512
+  cycles in which no refill reads the table.
   Every predecessor that has been missing for as long as an old head has waited, and that no link
   is refusing for room, is taken as lost, because the timeout exceeds the acknowledge timeout
   plus a maximum packet, a link-request exchange and a replay.
-* A candidate is a head that is not late and whose flow has no descriptor with an earlier
-  sequence among the sixteen held in flops (earlier: the head's sequence minus the descriptor's,
-  modulo 512, is 1 to 255, whether the descriptor is late or not) and no earlier sequence in the
-  refused tag of another link. For each flow the design also keeps the number of its
-  descriptors in the descriptor table and a lower bound on their sequences. A candidate is safe
-  when that number is 0 or the bound is not earlier than its sequence.
+* A candidate is a head that is not late, whose flow has no descriptor with an earlier sequence
+  among the sixteen held in flops (earlier: the head's sequence minus the descriptor's, modulo
+  512, is 1 to 255, whether the descriptor is late or not), no descriptor in the descriptor table
+  of another link with an earlier sequence that is not late, and no earlier sequence in the
+  refused tag of another link. A queued descriptor that is not late is therefore never forced
+  past. A descriptor counts in the table until it is in the head flops.
+* For each flow the design keeps the number of its descriptors in the descriptor table and a
+  lower bound on the sequences among them that are not late. A late descriptor counts as its
+  flow's expected sequence there, and a release of the flow raises the bound to the new expected
+  sequence. A head is safe when that number is 0 or the bound is not earlier than its sequence,
+  and a safe head has no earlier descriptor in the table that is not late. Every other head
+  qualifies only once the table has been read for it. While the timer is expired and a head that
+  is present is neither safe nor read for, the design reads the table slot by slot from its first
+  slot, one slot in each cycle in which no refill of the head flops reads it, and compares every
+  descriptor that it holds, and every descriptor appended while the timer is expired, with the
+  heads. A reading takes 256 such cycles, and its result is known 3 cycles after its last slot.
+  It counts for a head that stayed in place throughout, and it holds until the head moves, or
+  until a link on which it found an earlier descriptor releases or drops its head. A head that
+  moves into place during a reading is read for in the next one, so within 512 such cycles.
+  The timer does not clear for want of a candidate while a head that is present is neither safe
+  nor read for.
 * A link that has answered packet-retry for room since the timer last cleared is a refusing link.
   Its partner holds the refused packet and those behind it, all stamped after the link's queue, so
   the missing predecessors of a head stamped before that link's head are not among them. A head is
   known to be stamped before another link's head when that head is kept from being a candidate by
-  a descriptor or refused tag held on the first head's link, or through a chain of such links. A
+  a descriptor (in flops or in the table) or refused tag held on the first head's link, or through
+  a chain of such links. A
   candidate leads a refusing link when it is that link's head or is known to be stamped before it.
 * Candidates that lead every refusing link with a head come first, then those that lead one of
   them, then safe candidates, then the others, the one with the smallest d first within each
@@ -1100,6 +1117,9 @@ Where requests meet
        to its open packet, so the spares count among the blocks that the link holds (Reorder
        buffer and release), and no line of an admitted packet waits long enough for its block
        to lose a word.
+   * - Descriptor table read port, refills and the reading for the gap timer
+     - A refill of a link's head flops takes the port, and the reading waits for a cycle that no
+       refill needs. Only the time of a forced release shows.
    * - Retransmit store, replay and new packets
      - A write of a new fabric word takes a macro outright and a replay read of the same macro
        waits a cycle. Order within each link is unchanged, so only timing shows.

@@ -116,7 +116,8 @@ reason = "a control symbol's delimiter is character 0, so a link word carries k 
 # M1, a head that leads a refusing link), two from the release-loop model's counterexamples to
 # the first form of M1's rule, five from survivors of the mutant check, and three from the
 # second round of mends (an accepted packet lost at the write port, the receive latency beside
-# three links in step, a head forced while its predecessor was on its way). The case of two
+# three links in step, a head forced while its predecessor was on its way), and the last two check
+# forced heads against descriptors queued in the table. The case of two
 # refusing links is a listed miss and stays out of these runs, which must pass.
 [[extra_bench]]
 top = "link_stray_word_tb"
@@ -146,7 +147,7 @@ plusargs = ["+case=overrun +seed=1", "+case=output_gap +seed=1", "+case=pool_roo
 [[extra_bench]]
 top = "release_link_tb"
 files = ["tests/cases/release_link_tb.sv"]
-plusargs = ["+case=refused_not_lost +seed=1", "+case=answer_backlog +seed=1", "+case=short_ack_timeout +seed=1", "+case=untracked_flow +seed=1", "+case=fabric_pause_timeout +seed=1", "+case=answer_backlog_link0 +seed=1", "+case=refused_chain +seed=1", "+case=refusing_no_head +seed=1", "+case=stale_tag +seed=1", "+case=unled_refusal +seed=1", "+case=late_head_window +seed=1", "+case=refusing_no_head_old +seed=1", "+case=gap_other_flows +seed=1"]
+plusargs = ["+case=refused_not_lost +seed=1", "+case=answer_backlog +seed=1", "+case=short_ack_timeout +seed=1", "+case=untracked_flow +seed=1", "+case=fabric_pause_timeout +seed=1", "+case=answer_backlog_link0 +seed=1", "+case=refused_chain +seed=1", "+case=refusing_no_head +seed=1", "+case=stale_tag +seed=1", "+case=unled_refusal +seed=1", "+case=late_head_window +seed=1", "+case=refusing_no_head_old +seed=1", "+case=gap_other_flows +seed=1", "+case=refused_predecessor +seed=1", "+case=random_forces +seed=1"]
 
 # POWER
 # Release 1.4 must not give back release 1.3's power recovery: at most 2% above its 46.6 mW on the

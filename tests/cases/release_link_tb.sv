@@ -173,6 +173,8 @@ package release_link_bench_pkg;
     int           link_arrivals;
     longint       last_eop;      // end-of-packet sent to the design
     longint       out_cycle;     // end of the packet on fabric_out
+    longint       accept_cycle;  // packet-accepted reached the partner
+    bit           lost;          // never sent, or given up by the partner
   endclass
 
 endpackage
@@ -183,7 +185,7 @@ module release_link_tb;
 
   localparam int     FLOWS            = 32;      // the design's default build, read back below
   localparam int     PARTNER_TIMEOUT  = 300;     // cycles without an answer before the partner asks
-  localparam longint WATCHDOG         = 90000;
+  longint            watchdog         = 90000;
 
   // CLOCKS
   real    period_ns = 8.474;
@@ -338,12 +340,14 @@ module release_link_tb;
     packet.link_arrivals = 0;
     packet.last_eop = -1;
     packet.out_cycle = -1;
+    packet.accept_cycle = -1;
+    packet.lost = 0;
     packet.data.push_back(8'h00);
     packet.data.push_back(8'h05);
     packet.data.push_back({flow[6:0], sequence_number[8]});
     packet.data.push_back(sequence_number[7:0]);
     packet.data.push_back(8'h40 + 8'(flow));
-    packet.data.push_back(8'h11);
+    packet.data.push_back(8'h11 ^ 8'(packet.id >> 12));
     packet.data.push_back({MARK_FAR, 4'(packet.id >> 8)});
     packet.data.push_back(8'(packet.id));
     for (int i = 8; i < length; i++)
@@ -376,6 +380,8 @@ module release_link_tb;
     packet.link_arrivals = 0;
     packet.last_eop = -1;
     packet.out_cycle = -1;
+    packet.accept_cycle = -1;
+    packet.lost = 0;
     packet.data.push_back(8'h00);
     packet.data.push_back(8'h05);
     packet.data.push_back(8'h00);
@@ -395,6 +401,9 @@ module release_link_tb;
     if (data.size() < 8)
       return -1;
     mark = data[6][7:4];
+    // The source byte of a far packet carries the name's upper bits above 4095.
+    if (mark == MARK_FAR)
+      return int'({data[5] ^ 8'h11, data[6][3:0], data[7]});
     return int'({data[6][3:0], data[7]});
   endfunction
 
@@ -428,6 +437,9 @@ module release_link_tb;
   longint      hold_since        = -1;
   int          drop_packet       = -1;               // far packet that the partner gives up at its next packet-retry
   longint      dropped_at        = -1;
+  int          give_up_ppm       = 0;                // share of packet-retry at which the partner gives the packet up
+  int unsigned give_up_state     = 32'h6B43A9B5;
+  int          given_up          = 0;
 
   // transmit side, for the partner's own packets
   int          window [4][$];                 // far packets not yet accepted, oldest first
@@ -465,9 +477,19 @@ module release_link_tb;
     return next_send[link];
   endfunction
 
+  // Give-ups draw from a stream of their own, so that the design's answers do not shift the
+  // traffic drawn from the main one.
+  function automatic bit give_up_draw();
+    give_up_state ^= give_up_state << 13;
+    give_up_state ^= give_up_state >> 17;
+    give_up_state ^= give_up_state << 5;
+    return int'(give_up_state % 1000000) < give_up_ppm;
+  endfunction
+
   // The first count packets of the window are accepted.
   function automatic void accept_front(input int link, input int count);
     for (int i = 0; i < count; i++) begin
+      far[window[link][0]].accept_cycle = cycle;
       void'(window[link].pop_front());
       window_ackid[link] = window_ackid[link] + 5'd1;
       next_send[link]--;
@@ -523,6 +545,12 @@ module release_link_tb;
             drop_packet = -1;
             if (trace)
               $display("trace %0d: link %0d partner gives up the refused packet", cycle, link);
+          end else if (give_up_ppm > 0 && give_up_draw()) begin
+            far[window[link][0]].lost = 1;
+            if (trace)
+              $display("trace %0d: link %0d partner gives up %s", cycle, link, packet_text(window[link][0]));
+            void'(window[link].pop_front());
+            given_up++;
           end
         end
       end
@@ -884,16 +912,18 @@ module release_link_tb;
     end
 
   // FABRIC OUTPUT STALL
-  // fabric_out is held on the first word of one far packet for a number of cycles.
+  // fabric_out is held on the first word of one far packet for a number of cycles, or for as
+  // long as out_held is set.
   int     stall_packet = -1;
   int     stall_cycles = 0;
   longint stall_start  = -1;
+  bit     out_held     = 0;
 
   always @(negedge clk) begin
     if (stall_packet >= 0 && stall_start < 0 && fabric_out_valid && fabric_out_sop &&
         fabric_out_data[79:76] == MARK_FAR && int'(fabric_out_data[75:64]) == stall_packet)
       stall_start = cycle;
-    fabric_out_ready <= !(stall_start >= 0 && cycle < stall_start + stall_cycles);
+    fabric_out_ready <= !(stall_start >= 0 && cycle < stall_start + stall_cycles) && !out_held;
   end
 
   // BRING-UP
@@ -2131,10 +2161,422 @@ module release_link_tb;
       expect_answer_counts(l, "gap_other_flows");
   endtask
 
+  // CASE refused_predecessor
+  // A0 to A2 were lost. Link 0 holds A3 with B5 behind it. Link 2 holds B6, sequence 0 of flows
+  // 4 to 7 and then C2, sixth in its queue and so outside the descriptors held in flops. Link 1
+  // holds C3 and 52 packets of flows 8 to 27, 53 descriptors in all, and refuses the next packet
+  // for room. C3 leads the refusing link 1, but C2 has sat in the buffer since before C3 arrived
+  // and is not missing. A3 must be forced first, and C2 must leave ahead of C3 rather than be
+  // dropped as late.
+  localparam int GAP_ORDER          = 2019;
+  localparam int FLOW_ORDER_A       = 1;
+  localparam int FLOW_ORDER_B       = 2;
+  localparam int FLOW_ORDER_C       = 3;
+  localparam int FLOW_ORDER_SINGLE  = 4;         // flows 4 to 7
+  localparam int FLOW_ORDER_FILL    = 8;         // flows 8 to 27
+  localparam int ORDER_FILL_FLOWS   = 20;
+  localparam int ORDER_FILL_PACKETS = 52;
+  // The refused packet takes the last tracked flow, because a flow at or above FLOWS leaves only
+  // by the gap timer and would add a force.
+  localparam int FLOW_ORDER_REFUSED = FLOWS - 1;
+  localparam int ORDER_DRAIN        = 20000;
+
+  task automatic case_refused_predecessor();
+    int          before_ids[$];
+    int          link2_ids[$];
+    int          link1_ids[$];
+    int          waiting_ids[$];
+    bench_packet a3, b5, b6, c2, c3, refused, packet, first;
+    logic [31:0] gap_releases, late_drops;
+    longint      deadline, full_at, start;
+    int          retries;
+
+    bring_up(4'b1111, ACK_REFUSING, GAP_ORDER);
+
+    // B0 to B4, C0 and C1 released from link 3
+    for (int s = 0; s < 5; s++) begin
+      packet = far_packet(FLOW_ORDER_B, s, 8);
+      queue_far(3, packet);
+      before_ids.push_back(packet.id);
+    end
+    for (int s = 0; s < 2; s++) begin
+      packet = far_packet(FLOW_ORDER_C, s, 8);
+      queue_far(3, packet);
+      before_ids.push_back(packet.id);
+    end
+    wait_windows(1000, "refused_predecessor, earlier sequences");
+    wait_out(before_ids, 500);
+    expect_out(before_ids, "refused_predecessor: B0 to B4, C0 and C1");
+
+    // A3 and B5 on link 0
+    a3 = far_packet(FLOW_ORDER_A, 3, 8);
+    b5 = far_packet(FLOW_ORDER_B, 5, 8);
+    queue_far(0, a3);
+    queue_far(0, b5);
+    wait_windows_link(0, 500);
+    start = a3.last_eop;
+
+    // B6, flows 4 to 7 and C2 on link 2
+    b6 = far_packet(FLOW_ORDER_B, 6, 8);
+    queue_far(2, b6);
+    link2_ids.push_back(b6.id);
+    for (int f = 0; f < 4; f++) begin
+      packet = far_packet(FLOW_ORDER_SINGLE + f, 0, 8);
+      queue_far(2, packet);
+      link2_ids.push_back(packet.id);
+    end
+    c2 = far_packet(FLOW_ORDER_C, 2, 8);
+    queue_far(2, c2);
+    link2_ids.push_back(c2.id);
+    wait_windows_link(2, 500);
+
+    // C3 and 52 packets on link 1, then one packet refused for the descriptor limit
+    c3 = far_packet(FLOW_ORDER_C, 3, 8);
+    queue_far(1, c3);
+    for (int i = 0; i < ORDER_FILL_PACKETS; i++) begin
+      packet = far_packet(FLOW_ORDER_FILL + i % ORDER_FILL_FLOWS, i / ORDER_FILL_FLOWS, 8);
+      queue_far(1, packet);
+      link1_ids.push_back(packet.id);
+    end
+    refused = far_packet(FLOW_ORDER_REFUSED, 0, 8);
+    queue_far(1, refused);
+    deadline = cycle + 2000;
+    while (window[1].size() > 1 && cycle < deadline)
+      @(negedge clk);
+    full_at = cycle;
+    retries = retry_seen[1];
+    while (retry_seen[1] < retries + 2 && cycle < deadline)
+      @(negedge clk);
+    check(window[1].size() == 1 && window[1][0] == refused.id && retry_seen[1] >= retries + 2,
+          $sformatf("refused_predecessor: link 1 took C3 and %0d more packets and refuses %s for room",
+                    ORDER_FILL_PACKETS, packet_text(refused.id)));
+    check(window[0].size() == 0 && window[2].size() == 0 && window[3].size() == 0,
+          "refused_predecessor: every other packet accepted");
+    expect_reg(REG_GAP_RELEASES, 0, "refused_predecessor: nothing forced during the set-up");
+    $display("A3 ended at cycle %0d; from there B5 +%0d, B6 +%0d, C2 +%0d, C3 +%0d, link 1 full by +%0d, %0d retries on link 1 by +%0d",
+             start, b5.last_eop - start, b6.last_eop - start, c2.last_eop - start, c3.last_eop - start,
+             full_at - start, retry_seen[1], cycle - start);
+
+    // every accepted packet out, or the drain limit
+    waiting_ids.push_back(a3.id);
+    waiting_ids.push_back(b5.id);
+    foreach (link2_ids[i]) waiting_ids.push_back(link2_ids[i]);
+    waiting_ids.push_back(c3.id);
+    foreach (link1_ids[i]) waiting_ids.push_back(link1_ids[i]);
+    waiting_ids.push_back(refused.id);
+    wait_out(waiting_ids, ORDER_DRAIN);
+    reg_read(REG_GAP_RELEASES, gap_releases);
+    reg_read(REG_LATE_DROPS, late_drops);
+
+    first = null;
+    foreach (waiting_ids[i])
+      if (far[waiting_ids[i]].out_cycle >= 0 && (first == null || far[waiting_ids[i]].out_cycle < first.out_cycle))
+        first = far[waiting_ids[i]];
+    $display("first out %s at cycle %0d; A3 out at %0d, C2 at %0d, C3 at %0d, %s at %0d; GAP_RELEASES %0d, LATE_DROPS %0d, %0d retries on link 1",
+             first == null ? "none" : packet_text(first.id), first == null ? -1 : first.out_cycle, a3.out_cycle,
+             c2.out_cycle, c3.out_cycle, packet_text(refused.id), refused.out_cycle, gap_releases, late_drops,
+             retry_seen[1]);
+
+    check(c2.out_cycle >= 0,
+          $sformatf("refused_predecessor: C2, in the buffer since before C3 arrived, left fabric_out (LATE_DROPS %0d)",
+                    late_drops));
+    check(c2.out_cycle >= 0 && c3.out_cycle > c2.out_cycle, "refused_predecessor: C2 left fabric_out ahead of C3");
+    check(first == a3, $sformatf("refused_predecessor: A3 forced first of the waiting packets (first out: %s)",
+                                 first == null ? "none" : packet_text(first.id)));
+    check(a3.out_cycle >= 0 && a3.out_cycle - a3.last_eop >= GAP_ORDER,
+          "refused_predecessor: A3 waited at least one window");
+    expect_out(waiting_ids, "refused_predecessor: packets accepted by the design");
+    check(late_drops == 0, $sformatf("refused_predecessor: LATE_DROPS reads %0d, expected 0", late_drops));
+    check(gap_releases == 1, $sformatf("refused_predecessor: GAP_RELEASES reads %0d, expected 1 for A3 alone",
+                                       gap_releases));
+  endtask
+
+  // CASE random_forces
+  // Random legal traffic from a conforming far end on all four links, with a fixed setting and the
+  // seed from +seed. A few packets are never sent or are given up at a packet-retry, far links go
+  // down for a while, and fabric_out stalls for long stretches, so the buffer fills, links refuse
+  // for room and the gap timer forces often. Every accepted packet must leave fabric_out, unless
+  // it was accepted after its flow was forced past it, and LATE_DROPS must count exactly those.
+  localparam int GAP_RANDOM         = 2517;
+  localparam int RANDOM_CYCLES      = 100000;
+  localparam int RANDOM_FLOWS       = 21;
+  localparam int RANDOM_PERMILLE    = 239;       // packets offered per 1000 cycles
+  localparam int RANDOM_LOSS_PPM    = 5000;      // of packets
+  localparam int RANDOM_GIVE_UP_PPM = 1000;      // of packet-retry
+  localparam int RANDOM_OUTAGE_PPM  = 50;        // of cycles
+  localparam int RANDOM_READY_MEAN  = 17000;     // cycles of fabric_out ready
+  localparam int RANDOM_HELD_MEAN   = 5300;      // cycles of fabric_out held
+  localparam int RANDOM_WINDOW      = 31;        // packets the far end holds per link
+  localparam int RANDOM_DRAIN       = 60000;
+  // A packet is legally late when its packet-accepted reached the partner after the packet that
+  // passed it was released. The release is not seen at the ports. It cannot come before the end
+  // of the fifth packet ahead on fabric_out, because at most five released packets wait in the
+  // egress reader, and a margin covers an answer that leaves ahead of its descriptor.
+  localparam int EGRESS_PACKETS     = 5;
+  localparam int ACCEPT_MARGIN      = 50;
+
+  int          random_link_weight [4] = '{7, 5, 8, 3};
+  int unsigned random_state;
+  int          random_flow_total;
+  int          random_sequence [RANDOM_FLOWS];
+  int          random_ids[$];
+  longint      outage_until [4] = '{0, 0, 0, 0};
+  int          never_sent = 0;
+  int          outage_lost = 0;
+
+  function automatic int unsigned draw();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int draw_range(input int low, input int high);
+    return low + int'(draw() % (high - low + 1));
+  endfunction
+
+  function automatic bit draw_ppm(input int ppm);
+    return int'(draw() % 1000000) < ppm;
+  endfunction
+
+  // flow f has weight 1200 / (f + 1)
+  function automatic int pick_flow();
+    int value;
+    value = int'(draw() % random_flow_total);
+    for (int f = 0; f < RANDOM_FLOWS; f++) begin
+      if (value < 1200 / (f + 1))
+        return f;
+      value -= 1200 / (f + 1);
+    end
+    return RANDOM_FLOWS - 1;
+  endfunction
+
+  function automatic int pick_link();
+    int total, value;
+    int weight [4];
+    total = 0;
+    for (int l = 0; l < 4; l++) begin
+      weight[l] = (window[l].size() < RANDOM_WINDOW && cycle >= outage_until[l]) ? random_link_weight[l] : 0;
+      total += weight[l];
+    end
+    if (total == 0)
+      return -1;
+    value = int'(draw() % total);
+    for (int l = 0; l < 4; l++) begin
+      if (value < weight[l])
+        return l;
+      value -= weight[l];
+    end
+    return -1;
+  endfunction
+
+  function automatic int pick_length();
+    int value;
+    value = int'(draw() % 100);
+    if (value < 55)
+      return 8;
+    if (value < 75)
+      return 4 * draw_range(3, 6);
+    if (value < 90)
+      return 4 * draw_range(7, 11);
+    return 4 * draw_range(12, 16);
+  endfunction
+
+  // Each packet takes its flow's next sequence, so a packet never sent leaves a gap.
+  function automatic void random_packet();
+    bench_packet packet;
+    int          flow, link;
+    flow = pick_flow();
+    link = pick_link();
+    if (link < 0)
+      return;
+    packet = far_packet(flow, random_sequence[flow]++, pick_length());
+    random_ids.push_back(packet.id);
+    if (draw_ppm(RANDOM_LOSS_PPM)) begin
+      packet.lost = 1;
+      packet.link = link;
+      never_sent++;
+    end else
+      queue_far(link, packet);
+  endfunction
+
+  // A far link goes down: what it has not yet sent is lost, and it takes nothing until it is back.
+  function automatic void start_outage(input int link, input int length);
+    outage_until[link] = cycle + length;
+    while (window[link].size() > next_send[link]) begin
+      far[window[link][$]].lost = 1;
+      void'(window[link].pop_back());
+      outage_lost++;
+    end
+    $display("far link %0d down at cycle %0d for %0d cycles", link, cycle, length);
+  endfunction
+
+  // accepted packets neither out nor passed on fabric_out by a later sequence of their flow
+  function automatic int unsettled();
+    int count;
+    count = 0;
+    foreach (random_ids[i])
+      if (far[random_ids[i]].accept_cycle >= 0 && far[random_ids[i]].out_cycle < 0 &&
+          last_out_sequence[far[random_ids[i]].flow] < far[random_ids[i]].sequence_number)
+        count++;
+    return count;
+  endfunction
+
+  task automatic case_random_forces();
+    int          seed;
+    int          mean;
+    longint      start, switch_at, deadline;
+    logic [31:0] gap_releases, late_drops;
+    int          out_position[];
+    int          flow_out [RANDOM_FLOWS][$];
+    int          last_sequence [RANDOM_FLOWS];
+    int          accepted, left, forced, legal_late, dropped, missing, unaccepted, lost;
+    int          passer, position;
+    longint      bound;
+    bench_packet packet;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    give_up_state = 32'h6B43A9B5 ^ (32'(seed) * 32'h85EBCA6B);
+    repeat (8) void'(draw());
+    random_flow_total = 0;
+    for (int f = 0; f < RANDOM_FLOWS; f++) begin
+      random_flow_total += 1200 / (f + 1);
+      random_sequence[f] = 0;
+    end
+    watchdog = 60000 + RANDOM_CYCLES + RANDOM_DRAIN;
+    $display("random_forces seed %0d: GAP_TIMEOUT %0d, %0d cycles of traffic, %0d flows, link weights %0d %0d %0d %0d, %0d packets offered per 1000 cycles",
+             seed, GAP_RANDOM, RANDOM_CYCLES, RANDOM_FLOWS, random_link_weight[0], random_link_weight[1],
+             random_link_weight[2], random_link_weight[3], RANDOM_PERMILLE);
+
+    bring_up(4'b1111, 400, GAP_RANDOM);
+    give_up_ppm = RANDOM_GIVE_UP_PPM;
+
+    // traffic
+    start = cycle;
+    switch_at = cycle + draw_range(RANDOM_READY_MEAN / 2, 3 * RANDOM_READY_MEAN / 2);
+    while (cycle < start + RANDOM_CYCLES) begin
+      if (cycle >= switch_at) begin
+        out_held = !out_held;
+        mean = out_held ? RANDOM_HELD_MEAN : RANDOM_READY_MEAN;
+        switch_at = cycle + draw_range(mean / 2, 3 * mean / 2);
+      end
+      if (draw_ppm(RANDOM_OUTAGE_PPM)) begin
+        int link;
+        link = draw_range(0, 3);
+        if (cycle >= outage_until[0] && cycle >= outage_until[1] && cycle >= outage_until[2] &&
+            cycle >= outage_until[3])
+          start_outage(link, draw_range(1000, 8000));
+      end
+      if (int'(draw() % 1000) < RANDOM_PERMILLE)
+        random_packet();
+      @(negedge clk);
+    end
+    out_held = 0;
+
+    // drain, then the last late drops
+    deadline = cycle + RANDOM_DRAIN;
+    while (cycle < deadline && !(windows_empty() && unsettled() == 0))
+      wait_cycles(100);
+    wait_cycles(500);
+    $display("random_forces: traffic from cycle %0d to %0d, drained by %0d", start, start + RANDOM_CYCLES, cycle);
+    reg_read(REG_GAP_RELEASES, gap_releases);
+    reg_read(REG_LATE_DROPS, late_drops);
+
+    // fabric_out by flow, and the releases that skipped a sequence
+    out_position = new[far.size()];
+    foreach (out_position[i])
+      out_position[i] = -1;
+    foreach (last_sequence[f])
+      last_sequence[f] = -1;
+    forced = 0;
+    foreach (out_order[i]) begin
+      packet = far[out_order[i]];
+      out_position[packet.id] = i;
+      if (packet.flow >= RANDOM_FLOWS)
+        continue;
+      flow_out[packet.flow].push_back(packet.id);
+      if (packet.sequence_number != last_sequence[packet.flow] + 1)
+        forced++;
+      last_sequence[packet.flow] = packet.sequence_number;
+    end
+
+    // every packet accounted for
+    accepted = 0;
+    left = 0;
+    legal_late = 0;
+    dropped = 0;
+    missing = 0;
+    unaccepted = 0;
+    lost = 0;
+    foreach (random_ids[i]) begin
+      packet = far[random_ids[i]];
+      if (packet.lost) begin
+        lost++;
+        if (packet.out_cycle >= 0)
+          fail($sformatf("random_forces: %s left fabric_out at cycle %0d, although the far end never sent it or gave it up",
+                         packet_text(packet.id), packet.out_cycle));
+        continue;
+      end
+      if (packet.accept_cycle < 0) begin
+        unaccepted++;
+        if (unaccepted <= 5)
+          fail($sformatf("random_forces: %s on link %0d was never accepted", packet_text(packet.id), packet.link));
+        continue;
+      end
+      accepted++;
+      if (packet.out_cycle >= 0) begin
+        left++;
+        continue;
+      end
+      passer = -1;
+      foreach (flow_out[packet.flow][k])
+        if (passer < 0 && far[flow_out[packet.flow][k]].sequence_number > packet.sequence_number)
+          passer = flow_out[packet.flow][k];
+      if (passer < 0) begin
+        missing++;
+        fail($sformatf("random_forces: %s, accepted on link %0d at cycle %0d, never left fabric_out",
+                       packet_text(packet.id), packet.link, packet.accept_cycle));
+        continue;
+      end
+      position = out_position[passer];
+      bound = position >= EGRESS_PACKETS ? far[out_order[position - EGRESS_PACKETS]].out_cycle : 0;
+      if (packet.accept_cycle > bound - ACCEPT_MARGIN) begin
+        legal_late++;
+        $display("late  %s, accepted on link %0d at cycle %0d, after sequence %0d of its flow could be released (from cycle %0d, out at %0d)",
+                 packet_text(packet.id), packet.link, packet.accept_cycle, far[passer].sequence_number, bound,
+                 far[passer].out_cycle);
+        continue;
+      end
+      dropped++;
+      fail($sformatf("random_forces: %s, accepted on link %0d at cycle %0d, passed in the buffer by sequence %0d (released from cycle %0d on, out at %0d) and never left fabric_out",
+                     packet_text(packet.id), packet.link, packet.accept_cycle, far[passer].sequence_number, bound,
+                     far[passer].out_cycle));
+    end
+    $display("random_forces: %0d packets, %0d lost at the far end (%0d dropped at random, %0d in outages, %0d given up at packet-retry), %0d accepted, %0d out, %0d accepted after a force passed them, %0d passed in the buffer, %0d missing",
+             random_ids.size(), lost, never_sent, outage_lost, given_up, accepted, left, legal_late, dropped, missing);
+    $display("random_forces: %0d releases skipped a sequence, GAP_RELEASES %0d, LATE_DROPS %0d, packet-retry %0d %0d %0d %0d",
+             forced, gap_releases, late_drops, retry_seen[0], retry_seen[1], retry_seen[2], retry_seen[3]);
+
+    check(unaccepted == 0 && accepted + lost == random_ids.size(),
+          $sformatf("random_forces: every packet sent was accepted (%0d of %0d)", accepted, random_ids.size() - lost));
+    check(dropped == 0 && missing == 0,
+          $sformatf("random_forces: every accepted packet left fabric_out except %0d accepted after a force passed them (%0d passed in the buffer, %0d missing)",
+                    legal_late, dropped, missing));
+    check(late_drops == legal_late,
+          $sformatf("random_forces: LATE_DROPS reads %0d, expected %0d", late_drops, legal_late));
+    check(gap_releases == forced,
+          $sformatf("random_forces: GAP_RELEASES reads %0d, expected %0d for the releases that skipped a sequence",
+                    gap_releases, forced));
+    for (int l = 0; l < 4; l++)
+      expect_answer_counts(l, "random_forces");
+  endtask
+
   // WATCHDOG
   always @(posedge clk)
-    if (cycle > WATCHDOG) begin
-      fail($sformatf("watchdog: %0d cycles", WATCHDOG));
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog: %0d cycles", watchdog));
       $display("BENCH FAIL case %s: %0d errors", case_name, errors);
       $fatal(1, "case %s: %s", case_name, first_error);
     end
@@ -2158,6 +2600,8 @@ module release_link_tb;
       "late_head_window":  case_late_head_window();
       "refused_behind_two": case_refused_behind_two();
       "gap_other_flows":   case_gap_other_flows();
+      "refused_predecessor": case_refused_predecessor();
+      "random_forces":     case_random_forces();
       default:             fail($sformatf("unknown case %s", case_name));
     endcase
     wait_cycles(20);
