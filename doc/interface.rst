@@ -581,8 +581,8 @@ its way on another link:
   a chain of such links. A
   candidate leads a refusing link when it is that link's head or is known to be stamped before it.
 * Candidates that lead every refusing link with a head come first, then those that lead one of
-  them, then safe candidates, then the others, the one with the smallest d first within each
-  group, ties to the lower link. The first candidate in this order is forced once it is old.
+  them, then the others. Within each group safe candidates come first, then the one with the
+  smallest d, ties to the lower link. The first candidate in this order is forced once it is old.
   While it is not old yet, nothing is forced, not even an old candidate further down the order,
   and the timer stays expired until a later mark makes it old. While a refusing link has no
   head, or while refusing links have heads and no candidate leads any of them, nothing is forced

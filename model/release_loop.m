@@ -35,6 +35,7 @@ const
   AGE_WITHOUT_FORCE  : true;                    -- false: tags age only at a clear with no candidate
   OLD_HEADS          : true;                    -- false: one window for every head (release 1.4)
   AGE_WHILE_RELEASING: true;                    -- false: a normal release clears the window (release 1.4)
+  TABLE_BLOCKS       : true;                    -- false: the table keeps no head from being a candidate (release 1.4)
 
   -- Stated limits of the gap rule
   SPLIT_ALLOWED      : true;                    -- false: check forces with two refusing links unled
@@ -119,7 +120,7 @@ var
   stamped_count : 0..PACKETS;
   faults    : 0..FAULTS;
   waited    : 0..WAIT_LIMIT;                    -- cycles since no head waited or the last force
-  starved   : boolean;                          -- an old, safe candidate was kept back over a mark
+  starved   : boolean;                          -- an old candidate was kept back over a mark
 
 -- FREE LIST
 
@@ -282,6 +283,21 @@ begin
   return tag[k].valid & packets[tag[k].packet].flow = f & earlier(packets[tag[k].packet].seq, s);
 end;
 
+-- Beyond the head flops or on its way into them, and not late
+function earlier_in_table(k : link_t; f : flow_t; s : seq_t) : boolean;
+begin
+  for i : 0..QUEUE-1 do
+    if i < table[k].count & table[k].slot[i].flow = f & earlier(table[k].slot[i].seq, s)
+       & distance(table[k].slot[i].seq, f) < HALF then
+      return true;
+    end;
+  end;
+  return refill[k].timer > 0 & refill[k].entry.flow = f & earlier(refill[k].entry.seq, s)
+    & distance(refill[k].entry.seq, f) < HALF;
+end;
+
+-- The design learns the table's part only after reading the whole table for the head, which the
+-- model takes as done at once.
 function candidate(l : link_t) : boolean;
 var f : flow_t; s : seq_t;
 begin
@@ -291,6 +307,7 @@ begin
   for k : link_t do
     if GAP_CHECKS_EARLIER & earlier_in_flops(k, f, s) then return false; end;
     if k != l & earlier_in_tag(k, f, s) then return false; end;
+    if TABLE_BLOCKS & k != l & earlier_in_table(k, f, s) then return false; end;
   end;
   return true;
 end;
@@ -527,8 +544,8 @@ ruleset ready : boolean do
     before    : array [link_t] of array [link_t] of boolean;
     leading   : array [link_t] of 0..LINKS;
     refusers  : 0..LINKS;
-    group     : 0..3;
-    best_group: 0..3;
+    group     : 0..5;
+    best_group: 0..5;
     split     : boolean;
     hold_back : boolean;
     young     : boolean;
@@ -627,7 +644,8 @@ ruleset ready : boolean do
         for c : link_t do
           before[a][c] := a != c & heads[a].count > 0 & heads[c].count > 0
             & (earlier_in_flops(a, heads[c].slot[0].flow, heads[c].slot[0].seq)
-               | earlier_in_tag(a, heads[c].slot[0].flow, heads[c].slot[0].seq));
+               | earlier_in_tag(a, heads[c].slot[0].flow, heads[c].slot[0].seq)
+               | (TABLE_BLOCKS & earlier_in_table(a, heads[c].slot[0].flow, heads[c].slot[0].seq)));
         end;
       end;
       for step : 1..LINKS-1 do
@@ -667,22 +685,22 @@ ruleset ready : boolean do
         end;
 
       else
+        -- Leads every refusing link, then one, then none, and safe first within each
         chosen := false;
-        best_group := 3;
+        best_group := 5;
         best := SEQS - 1;
         for l : link_t do
           if qualified[l] then
             if LEADS_FIRST & refusers > 0 & leading[l] = refusers then
               group := 0;
             elsif LEADS_FIRST & leading[l] > 0 then
-              group := 1;
+              group := 2;
             elsif !LEADS_FIRST & refusing[l] then
               group := 0;
-            elsif safe(l) then
-              group := 2;
             else
-              group := 3;
+              group := 4;
             end;
+            if !safe(l) then group := group + 1; end;
             if !chosen | group < best_group | (group = best_group & head_distance(l) < best) then
               chosen := true;
               best_group := group;
@@ -711,10 +729,12 @@ ruleset ready : boolean do
           end;
         end;
 
-        -- A force needs a cycle with no eligible head. An old, safe candidate that eligible heads
-        -- kept back over a mark stops normal releases until it is forced. The wait for a packet
-        -- on its way stands for a window that has not yet run out, so releases go on during it.
-        forceable := !hold_back & !young & safe(force_link);
+        -- A force needs a cycle with no eligible head. An old candidate that eligible heads kept
+        -- back over a mark stops normal releases until it is forced. Without the table check only
+        -- a safe one does, since an unsafe one may wait for a packet queued behind those heads.
+        -- The wait for a packet on its way stands for a window that has not yet run out, so
+        -- releases go on during it.
+        forceable := !hold_back & !young & (TABLE_BLOCKS | safe(force_link));
         hold := AGE_WHILE_RELEASING & starved & forceable;
         if !hold_back & !young & !egress.queued & force_wait = 0 & (!any_ready | hold) then
           assert faults > 0 "gap release with nothing lost or paused";

@@ -153,6 +153,27 @@ for model in "$@"; do
     derive "$tight" "$build/release_loop_tight_no_mends.m" LATER_DROPS_TAG=false \
       LEAD_REQUIRED=false AGE_WITHOUT_FORCE=false AGE_WHILE_RELEASING=false
     check release_loop_tight_no_mends "$build/release_loop_tight_no_mends.m" "$behind_refused"
+
+    # PREDECESSORS BEYOND THE HEAD FLOPS
+    # Two descriptors per link with one head slot, so that a descriptor waits in the table behind
+    # its link's head. Five packets, a second waiting packet at link 0's far end only, and the
+    # liveness property.
+    table=$build/release_loop_table.m
+    derive "$three" "$table" PACKETS=5 QUEUE=2 DEEP_LINKS=1 CHECK_LIVENESS=true
+    check release_loop_table "$table"
+
+    derive "$table" "$build/release_loop_table_1_4.m" TABLE_BLOCKS=false
+    check release_loop_table_1_4 "$build/release_loop_table_1_4.m" "$in_buffer"
+
+    # A second waiting packet at every far end, which lets a stale tag stand in front of an
+    # unsafe head's predecessor
+    derive "$table" "$build/release_loop_table_deep.m" DEEP_LINKS=3
+    check release_loop_table_deep "$build/release_loop_table_deep.m"
+
+    # Six packets fit in five minutes only with a second waiting packet at links 0 and 1 and
+    # without the liveness property.
+    derive "$table" "$build/release_loop_table_six.m" PACKETS=6 DEEP_LINKS=2 CHECK_LIVENESS=false
+    check release_loop_table_six "$build/release_loop_table_six.m"
     continue
   fi
 
