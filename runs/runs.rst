@@ -693,6 +693,15 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - 1.641 mm2, 61.33% (1.4)
+   * - whole 24
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 9732fa7 (layout run 37, ECO run 8, LP 10, release 1.4 layout run 34), 190 minutes
+     - sign-off, SIGNOFF PASS on srio_trunk, srio_trunk_eco1, srio_trunk_lp and srio_trunk_release14 (29 passed); own checks PASS on all four; power 45.635 mW (1.4)
+     - +0.054 (1.4)
+     - 0
+     - +0.073 (1.4)
+     - 0
+     - 0
+     - 1.687 mm2, 62.28% (1.4)
 
 Release 1.3 layout runs
 -----------------------
@@ -1019,3 +1028,39 @@ Each row is one build of the release 1.4 copy with the release flow and release 
      - +0.058
      - 0
      - the net still at 1.40 ns
+   * - 1.4 run 29
+     - run 27 again, from commit a137dac
+     - +0.014
+     - +0.056
+     - 0
+     - electrical FAIL again (1.446 ns); the slew stage by hand on its ECO database leaves no data net over
+   * - 1.4 run 30
+     - first form of the forcing mend (an unsafe head behind every link that may hold its predecessor)
+     - +0.031
+     - +0.075
+     - 0
+     - 69,637 cells; without the slew stage
+   * - 1.4 run 31
+     - the same RTL with the flow's slew stage
+     - +0.031
+     - +0.075
+     - 0
+     - no data net over the limit; sign-off stopped after the placement item, the form still lost packets in the probe
+   * - 1.4 run 32
+     - final form: the table read for heads that the bound does not clear
+     - n/a
+     - n/a
+     - n/a
+     - stopped in the tree step: 71,405 cells, the per-flow raise built in every flow
+   * - 1.4 run 33
+     - the raise made once for the releasing flow
+     - n/a
+     - n/a
+     - n/a
+     - stopped after the ECO stage: 70,607 cells, review Q1 to Q9 changed the RTL
+   * - 1.4 run 34
+     - review findings: appends compared while expired, only the forced head read for, late descriptors left out
+     - +0.054
+     - +0.075
+     - 0
+     - 71,564 cells; no data net over the limit; make release14-signoff: every check PASS but the stale pending row and the record; power 45.635 mW

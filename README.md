@@ -5,7 +5,7 @@ one 10 Gb/s trunk toward the sister switch, with a distributor that spreads each
 and an egress resequencer that puts the packets back into per-flow order. It is built in IHP SG13G2
 at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life grade.
 
-| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4 (release 1.4 layout run 27) |
+| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4 (release 1.4 layout run 34) |
 |---|---|---|---|
 | ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) | ![release 1.3 layout](runs/layout_lp.png) | ![release 1.4 layout](runs/layout_release14.png) |
 
@@ -18,26 +18,28 @@ an empty home folder, rebuilt layout run 37, ECO run 8 and layout run LP 10 and 
 through all 16 chains and the four-state reset check passing on all three layouts
 (`runs/whole-signoff.rst`). Its first try had been killed for want of memory. The release check
 of 1.3 on that layout gave SIGNOFF PASS (31 passed), and the kit's extra DRC rules found nothing
-on the same GDS. The three releases passed again in whole run 23 (below).
+on the same GDS. The three releases passed again in whole run 24 (below).
 
-**Release 1.4 is not signed off: in whole run 23 it passed every sign-off item but one, a slew of
-1.446 ns against 1.0 ns on one net (`signoff/pending`), at 45.124 mW against its goal of 47.5 mW.
-It is not released.** It changes the function of 1.3 for a partner or a fabric that
+**Release 1.4 signs off: SIGNOFF PASS in whole run 24 (29 passed), at 45.635 mW against its goal of 47.5 mW. It is not released.** It changes the function of 1.3 for a partner or a fabric that
 misbehaves after an upset (early acceptance, the pick of a link that is down, the lost-finish
 window of review E12, the fabric's framing after a core reset), mends nine faults of its first RTL
 and review M1, in a second round an accepted packet lost at the reorder write port, a head forced
 while its predecessor was still on its way and the receive latency beside three links in step
-(review M3), and in a third round an accepted packet lost while its line waited for a free block,
+(review M3), in a third round an accepted packet lost while its line waited for a free block,
 the receive latency that this wait cost, packet-retry at line rate from the write port's refusals
-(review N2) and a lost packet's successor kept waiting by other flows' releases (review N1). It is
-a new layout in release 1.3's outline, pins and grid. Whole run 23, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit cc2adc6 with an empty `build/` link and an
-empty home folder, rebuilt all four releases and gave SIGNOFF PASS on `srio_trunk` (28 passed), `srio_trunk_eco1`
-(29 passed) and `srio_trunk_lp` (29 passed), and on `srio_trunk_release14` 28 passed with the
-electrical check failed on that net, with every own check, the scan shift and the reset check
-passing on all four (`runs/release14.rst`). Open on 1.4: that net's slew, the case of two
-refusing links (a listed miss) and reviews P2, P3 and P7 (Open, below). The release check, the views and
-the kit's extra DRC rules of 1.4 have not been run.
+(review N2) and a lost packet's successor kept waiting by other flows' releases (review N1), and
+in a fourth a head forced past a predecessor queued in the descriptor table. It is a new layout in
+release 1.3's outline, pins and grid, and the flow's new slew stage took the one net over the
+slew limit of whole run 23 away. Whole run 24, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 9732fa7 with an empty `build/` link and an
+empty home folder, rebuilt all four releases in 190 minutes and gave SIGNOFF PASS on `srio_trunk`
+(28 passed), `srio_trunk_eco1` (29 passed), `srio_trunk_lp` (29 passed) and
+`srio_trunk_release14` (29 passed), with every own check, the scan shift and the reset check
+passing on all four (`runs/release14.rst`). Open on 1.4: the case of two refusing links (a listed
+miss) and reviews P2, P3 and P7 (Open, below). The release check and idle power of 1.4 have not
+been run.
+The kit's extra DRC rules of 1.4 were started and stopped after 1 h 45 min, unfinished, to leave
+the cores to the whole run. `make release14-views` wrote the 15 hand-off items of 1.4.
 
 ## Releases
 
@@ -50,7 +52,7 @@ the release's layout with `make`, the layout run, the whole sign-off run and the
 | 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
 | 1.2 | 532590a | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS), again in whole run 11 at commit 871dfea | SIGNOFF PASS, 31 passed, 20 min (own checks PASS in the same run) |
 | 1.3 | e3a751c | layout run LP 10 | whole run 13 (`make signoff`, SIGNOFF PASS on all three configurations, own checks PASS), first in whole run 12 at commit a029559 | SIGNOFF PASS, 31 passed, 24 min (own checks PASS in the same run) |
-| 1.4 | not released | release 1.4 layout run 27 | whole run 23 (`make signoff` at cc2adc6: 28 passed, electrical FAIL on one net's slew, own checks PASS; releases 1.1 to 1.3 SIGNOFF PASS in the same run) | not run |
+| 1.4 | not released | release 1.4 layout run 34 | whole run 24 (`make signoff` at 9732fa7: SIGNOFF PASS, 29 passed, own checks PASS; releases 1.1 to 1.3 SIGNOFF PASS in the same run) | not run |
 
 ## Targets and results
 
@@ -117,16 +119,18 @@ netlist of more than 1.5 times that (93,000 cells), which every release is well 
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
-- Open: one net of release 1.4's layout over the slew limit, 1.446 ns against 1.0 ns, behind a
-  delay cell that the hold repair put in place of a repeater (`signoff/pending`,
-  `runs/release14.rst`); the gap timer with two links refusing for room and no candidate leading both, which the
+- Open: the gap timer with two links refusing for room and no candidate leading both, which the
   specification states and the listed miss `refused_behind_two` shows; three findings of the
   review of release 1.4's fourth change (`doc/design_review.rst`): P2 (links that are refused for
   room and then take their packets can keep clearing the timer while a lost packet's successor
   waits), P3 (a young candidate first in the forcing order holds back an old one) and P7 (a
-  packet refused for write-port load above line rate keeps no refused tag); there is no proof of
+  packet refused for write-port load above line rate keeps no refused tag); the timer does not
+  clear for want of a candidate while a head waits for its reading of the descriptor table, so
+  while heads keep moving the refused tags of lost packets do not age (review Q2); there is no proof of
   the write port's bound above line rate, only the cases, sweeps and random runs of
-  `runs/release14.rst`; release 1.4's mutant survivors 17 and 24, which change nothing
+  `runs/release14.rst`; no proof either that no queued packet is forced past, only the cases, the
+  model at its cut sizes and 40 random probe runs (`runs/release14.rst`); release 1.4's mutant
+  survivors 17 and 24, which change nothing
   at the ports (`runs/release14.rst`); mutant 16, whose property fails on every release through a
   fetch beyond the ingest after a stop, and whose miter gave no answer (`runs/mutants.rst`); a
   fabric word with sop inside an open packet, which stays unsupported (review V7). Releases 1.1 to
@@ -191,11 +195,17 @@ specification and plan state the mended rules (*Reorder buffer and release*, *Li
 - A small `ACK_TIMEOUT` no longer cuts every packet: a count completed in a flowing packet waits
   for its end-of-packet, and the link-response that arrives with an expiry ends the wait.
 - A flow index at or above `FLOWS` is never eligible, so its sequence 0 waits for the gap timer.
+- A head is forced only when no other link queues an earlier descriptor of its flow that is not
+  late, in its flops or in its descriptor table. The per-flow bound clears most heads, and while
+  the timer is expired the queues read the table for the others in cycles that refills leave
+  free, up to 512 of them (review Q1 to Q9).
 
-Each fault has a directed case, 39 cases in all with those of the change of function, four from
+Each fault has a directed case, 41 cases in all with those of the change of function, four from
 the review of the mends and the release-loop model, five for mutant survivors, four from the
-second round of mends and four from the third (a line waiting for its block, the latency it
-cost, packet-retry at line rate and the gap timer beside other flows' releases). `make release14-cases` passes all on 1.4 but `refused_behind_two`, a listed
+second round of mends, four from the third (a line waiting for its block, the latency it
+cost, packet-retry at line rate and the gap timer beside other flows' releases) and two from the
+fourth (`refused_predecessor`, the reported case, and `random_forces`, 100,000 cycles of random
+traffic with losses and stalls). `make release14-cases` passes all on 1.4 but `refused_behind_two`, a listed
 miss (two refusing links, which no rule on what the loop sees can tell from its mirror). `make
 release14-cases-before` shows each first-round mend's case failing on the 1.4 sources without the
 mends, the four cases of the second round failed on the RTL of whole run 19
@@ -203,7 +213,8 @@ mends, the four cases of the second round failed on the RTL of whole run 19
 defects of the change of function failing on 1.3. A review of the mended rules (M1 to M10 in
 `doc/design_review.rst`) found three faults of high severity: M1 and M2 are mended, and M3 is
 mended. The review of the second round (N1 to N6) found two more, N1 and N2, mended in the third
-round, whose own review (P1 to P7) left P2, P3 and P7 open. The release-loop model (`make model`) checks the mended
+round, whose own review (P1 to P7) left P2, P3 and P7 open. The fourth round's review (Q1 to Q9)
+came before its layout, and its findings are in the RTL or the text. The release-loop model (`make model`) checks the mended
 gap-timer rule, including old heads, and stops on M1, on its own two counterexamples and on the
 window race with the earlier rules; writing their cases showed that the refused tag had been
 taken from the packet's second word, which is mended too.
@@ -215,21 +226,21 @@ repair, a distance of 1,000 um between clock-tree buffers, and an SRAM clock buf
 of function on release 1.3's routed layout missed its size goals with three methods
 (`runs/eco2.rst`); its scripts (`eco/eco2.mk`, `tools/eco2.mk`, `eco/eco2_netlist.tcl`,
 `eco/netlist_cut.py`) stay in the tree outside the build and CI, and run at commit 0ada225.
-Release 1.4 layout run 27 in whole run 23, against release 1.3 in the same run:
+Release 1.4 layout run 34 in whole run 24, against release 1.3 in the same run:
 
 | figure | release 1.3 | release 1.4 |
 |---|---|---|
-| power, workload, typical | 46.602 mW | 45.124 mW (goal at most 47.5) |
+| power, workload, typical | 46.602 mW | 45.635 mW (goal at most 47.5) |
 | DRC and routing check | clean | clean |
-| setup, func, slow; hold, func, fast (sign-off) | +0.099 ns; +0.096 ns | +0.015 ns; +0.074 ns |
-| synthesized cells (size check bars above 93,000) | 61,774 | 68,728 |
-| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.641 mm2, 61.33% |
-| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.556 ns, 2.705 ns |
-| SRAM to capture flop skew | 0.130 ns | 0.117 ns |
-| clock trunks on Metal4/Metal5, double width | 1,145 nets, 7,897 segments | 1,211 nets, 7,729 segments |
+| setup, func, slow; hold, func, fast (sign-off) | +0.099 ns; +0.096 ns | +0.054 ns; +0.073 ns |
+| synthesized cells (size check bars above 93,000) | 61,774 | 71,554 |
+| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.687 mm2, 62.28% |
+| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.554 ns, 2.610 ns |
+| SRAM to capture flop skew | 0.130 ns | 0.102 ns |
+| clock trunks on Metal4/Metal5, double width | 1,145 nets, 7,897 segments | 1,213 nets, 7,914 segments |
 | scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
 | bench: throughput; transmit and receive latency | 100%; 4 and 7 cycles | 100%; 4 and 7 cycles |
-| mutant survivors (whole run) | 16, 23, 103 and 106 | 1, 17 and 24 (all), 103, 105 and 106 (control); 27 of 30 caught |
+| mutant survivors (whole run) | 16, 23, 103 and 106 | 1, 17 and 24 (all), 102, 104 and 105 (control) |
 
 The ECO figures of whole run 14 stand in `runs/eco2.rst`. Idle power of 1.4 was not measured: the idle bench checks release 1.3's `ID` and trunk-restart symbols and stops on those of 1.4.
 
@@ -391,8 +402,8 @@ about four hours when this record was written, so its result is not known.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1, 1.3 and 1.4 (the copies' floorplan utilization judged on RTL freeze's), equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 RTL, on the RTL before the mends and on the 1.3 RTL, each with its failing run, in seven lanes side by side (25 minutes beside a whole sign-off run, in a clean clone of commit 9016a15 with an empty home folder: 22 steps passed, 0 failed) |
-| `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing and the ECO stage, and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
+| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1, 1.3 and 1.4 (the copies' floorplan utilization judged on RTL freeze's), equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 RTL, on the RTL before the mends and on the 1.3 RTL, each with its failing run, in seven lanes side by side (24 minutes beside a whole sign-off run, in a clean clone of commit 5718b0a with an empty home folder: 22 steps passed, 0 failed) |
+| `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing, the ECO stage and the slew stage (`flow/slew.tcl`, which buffers on release 1.4 any data net that the ECO's rerouting left over the slew limit), and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
 | `make signoff` | from a clean checkout to the GDS of all four releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release`, `eco1-signoff`, `lp-signoff` and `release14-signoff` run one release each). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
 | `make lp-final`, `make lp-signoff`, `make lp-views`, `make lp-picture` | release 1.3: the patched copy built from synthesis to GDS in `build/srio_trunk_lp`, its whole run, its hand-off views named `srio_trunk_lp*`, and `runs/layout_lp.png` |
 | `make lp-bench-check`, `make lp-equivalence-release12` | release 1.3's bench and run list against 1.2's, and its RTL proved against 1.2's (`-bad` targets show each failing on a broken copy) |
@@ -400,7 +411,7 @@ about four hours when this record was written, so its result is not known.
 | `make eco1-picture` | `runs/layout_eco1.png`, the ECO placement against the release's |
 | `make eco1-final` | release 1.2: the patch on a copy of the sources, its synthesis, the cone difference and its proof, and the ECO on the routed database of release 1.1, in `build/srio_trunk_eco1` |
 | `make release14-final`, `make release14-signoff`, `make release14-views`, `make release14-picture` | release 1.4: the patched copy (`eco/eco2.patch` and `release14/release14.patch` on release 1.3's sources) built from synthesis to GDS in `build/srio_trunk_release14`, its whole run, its hand-off views named `srio_trunk_release14*`, and `runs/layout_release14.png` |
-| `make release14-cases`, `make release14-cases-before`, `make release14-cases-release13` | release 1.4's 39 directed cases on its RTL (38 pass, and `refused_behind_two` fails as a listed miss), each mend's case on the 1.4 sources without the mends (where it must fail), and the cases of the change of function on release 1.3's RTL (where the cases of fixed defects must fail) |
+| `make release14-cases`, `make release14-cases-before`, `make release14-cases-release13` | release 1.4's 41 directed cases on its RTL (40 pass, and `refused_behind_two` fails as a listed miss), each mend's case on the 1.4 sources without the mends (where it must fail), and the cases of the change of function on release 1.3's RTL (where the cases of fixed defects must fail) |
 | `make views` | the hand-off views of the three releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*` and `srio_trunk_lp*`, in `build/srio_trunk_eco1/views` and `build/srio_trunk_lp/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
 | `make own-checks` | the project's own checks on the final layout (clock trunks, skew, insertion delay, SRAM capture skew, utilization, aging derates) |
 | `make scan-shift`, `make reset-xcheck`, `make link-restart-test` | the scan shift simulation, the four-state reset check and the link restart unit test (`-bad` targets show each failing on a broken input) |
