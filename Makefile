@@ -246,6 +246,56 @@ include lp/lp.mk
 # RELEASE 1.4
 include release14/release14.mk
 
+# LINK CASES
+# Two port-level cases of the links on the RTL of every release: a link-request that finds the
+# receiver in input-retry-stopped, and the transmit FIFO's room while single-word rows of odd
+# packets wait for the store. On copies of each release with one line of the receiver or of the
+# transmitter's count of words in flight changed, the case of that line must fail.
+LINK_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LINK_CASE_RX := link_request_retry_tb:retry_stopped_request
+LINK_CASE_TX := tx_fifo_room_tb:odd_rows_stalled
+LINK_DIR := $(BUILD)/link_cases
+LINK_RELEASES := 11 12 13 14
+LINK_SRC_11 := .
+LINK_SRC_12 = $(ECO1_SRC)
+LINK_SRC_13 = $(LP_SRC)
+LINK_SRC_14 = $(R14_SRC)
+
+.PHONY: link-cases link-cases-bad
+link-cases: eco1-sources lp-sources release14-sources
+	@failed=""; \
+	  $(foreach release,$(LINK_RELEASES),echo "release $(release):"; \
+	    $(MAKE) --no-print-directory cases-run CASES="$(LINK_CASE_RX) $(LINK_CASE_TX)" \
+	      CASES_RTL="$(addprefix $(LINK_SRC_$(release))/,$(LINK_FILES))" CASES_DIR=$(LINK_DIR)/release$(release) || \
+	      failed="$$failed $(release)";) \
+	  test -z "$$failed" || { echo "link-cases: FAIL on releases$$failed"; exit 1; }; \
+	  echo "link-cases: PASS on releases $(LINK_RELEASES)"
+
+# Each copy is checked to differ from its release in exactly the one line.
+link-cases-bad: eco1-sources lp-sources release14-sources
+	@failed=""; \
+	  for release in $(LINK_RELEASES); do \
+	    case $$release in 11) src=rtl;; 12) src=$(ECO1_SRC)/rtl;; 13) src=$(LP_SRC)/rtl;; 14) src=$(R14_SRC)/rtl;; esac; \
+	    for fault in rx tx; do \
+	      copy=$(LINK_DIR)/bad_$$fault$$release; rm -rf $$copy && mkdir -p $$copy && cp -r $$src $$copy/rtl; \
+	      if [ $$fault = rx ]; then \
+	        sed -i "/end else if (respond) begin/,/end else if (begin_packet)/s/^\( *\)retry_stopped <= 1'b0;/\1;/" \
+	          $$copy/rtl/trk_link_rx.sv; file=trk_link_rx.sv; item="$(LINK_CASE_RX)"; \
+	      else \
+	        sed -i "s/inflight = inflight + (rd_two ? 4'd2 : 4'd1);/inflight = inflight + (rd_two ? 4'd2 : 4'd0);/" \
+	          $$copy/rtl/trk_link_tx.sv; file=trk_link_tx.sv; item="$(LINK_CASE_TX)"; \
+	      fi; \
+	      changed=$$(diff $$src/$$file $$copy/rtl/$$file | grep -c '^>'); \
+	      if [ "$$changed" != 1 ]; then echo "release $$release, $$fault: the copy changed $$changed lines"; \
+	        failed="$$failed $$fault$$release"; continue; fi; \
+	      echo "release $$release, $$fault line changed:"; \
+	      $(MAKE) --no-print-directory cases-run CASES="$$item" CASES_FAIL="$$item" CASES_DIR=$$copy/cases \
+	        CASES_RTL="$(addprefix $$copy/,$(LINK_FILES))" || failed="$$failed $$fault$$release"; \
+	    done; \
+	  done; \
+	  test -z "$$failed" || { echo "link-cases-bad: FAIL,$$failed"; exit 1; }; \
+	  echo "link-cases-bad: PASS, each case failed on its changed line in releases $(LINK_RELEASES)"
+
 # SIGN-OFF
 # Everything from the checkout to the GDS of all four releases, then the sign-off command and
 # the project's own checks on each layout. Release 1.1 is the flow's own layout, release 1.2 the

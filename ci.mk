@@ -9,7 +9,7 @@
 CI_DIR := $(BUILD)/ci
 CI_JOBS ?= 5
 CI_LANES := sources sources-eco1 sources-lp sources-release14 layout layout-lp layout-release14
-CI_LANE_sources := signoff-function
+CI_LANE_sources := signoff-function link-cases
 CI_LANE_sources-eco1 := signoff-function-eco1
 CI_LANE_sources-lp := lp-bench lp-power-up-reset signoff-function-lp
 CI_LANE_sources-release14 := release14-cases release14-cases-before release14-cases-release13 signoff-function-release14
@@ -47,6 +47,12 @@ ci-step-signoff-function:
 # The same checks of the release 1.2 sources, on the copy that the ECO patch makes.
 ci-step-signoff-function-eco1: eco1-sources
 	signoff run signoff/srio_trunk_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(BUILD)/signoff/ci-function-eco1
+
+# The two link cases on the RTL of every release, and on the copies with one line changed, where
+# each must fail.
+ci-step-link-cases:
+	$(MAKE) --no-print-directory link-cases
+	$(MAKE) --no-print-directory link-cases-bad
 
 # The flow through global placement and scan stitching with its constraint, macro, supply,
 # floorplan and scan checks.

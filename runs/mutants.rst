@@ -800,3 +800,81 @@ killed 26 and 95. Survivor 106 writes a packet-table row's length at the packet'
 well as at its end, which is mutant 101 of release 1.3 on this line. Only a release before the
 end could read that length, and release 1.4 releases no packet before its end has been sent, so
 we expect it to be equivalent now; that is argued from the RTL and not proved.
+
+Link faults outside the draw
+----------------------------
+
+Two one-line faults of the link RTL passed every step of CI at commit 1367066 on every release.
+Neither is in the mutant check's draw. Both change what leaves the ports, so each now has a case of
+its own, and CI runs both cases on the RTL of releases 1.1 to 1.4 and on copies of each release
+with the one line changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - line
+     - fault
+     - case
+   * - ``trk_link_rx.sv``, the clear of ``retry_stopped`` on a link-request
+     - the receiver answers a link-request in input-retry-stopped but stays there, and discards
+       every packet until a restart-from-retry
+     - ``link_request_retry_tb`` ``+case=retry_stopped_request``
+   * - ``trk_link_tx.sv``, the count of words in flight toward the transmit FIFO
+     - a single-word row that is granted in the cycle the next row is issued counts as none, so
+       the fetch can ask the 16-entry FIFO for 17 words and the oldest unsent word is overwritten
+     - ``tx_fifo_room_tb`` ``+case=odd_rows_stalled``
+
+The interface answers a link-request/input-status in every receiver state and returns to OK.
+The bench's link partner follows each packet-retry with restart-from-retry, and the fault
+survived every bench run, so no run sent a link-request to a receiver in input-retry-stopped. ``link_request_retry_tb`` drives
+link 0 by hand. It stalls ``fabric_out`` and sends packets of one flow until the design answers
+packet-retry, then sends link-request/input-status instead of restart-from-retry. It checks the
+link-response and ``LINK_STATUS``, and then sends the refused packet again, which must be
+accepted and leave ``fabric_out`` with every packet before it. The run takes about 4,200
+cycles. With the fault, the link-response is right but the receiver stays in
+input-retry-stopped and the packet sent again is never answered::
+
+  ERROR 1 at cycle 3667: after link-response(7): LINK_STATUS 07070000, expected the receiver in OK with expected ackID 7
+  ERROR 2 at cycle 4374: packet 39 sent again after the link-response: no answer on link 0 within 300 cycles, expected packet-accepted(7)
+
+The transmitter's fault needs a packet with an odd number of link words whose last row waits at
+least two cycles for its store grant while the next packet is ready to fetch, with 15 words in
+the FIFO and in flight and no word leaving for the next five cycles. The bench's stalls of
+``linkN_tx_ready`` are mostly single cycles (one cycle in three, or 30% of cycles at random), and
+the fault survived every bench run. ``tx_fifo_room_tb`` sends 3,000 packets from ``fabric_in``, three in four of them
+with an odd number of link words, and mostly short ones, so the store is written nearly every
+cycle while all four links fetch. Each link is stalled for 6 to 40 cycles at a time between runs
+at full or two-thirds rate. A partner on each link accepts every packet. Each packet sent is
+checked for framing and both CRCs, its ackID, its trunk tag, its bytes against the packet
+that entered ``fabric_in``, its order on the link and that it is sent once. The counters are
+checked at the end. The run takes about 29,700 cycles. With the fault, packets leave with good CRCs but wrong bytes::
+
+  ERROR 1 at cycle 509: link 1: packet 10 under ackID 3 (56 bytes) has 4 bytes other than fabric_in sent, first byte 24 (link word 6) 0x48, expected 0x2c
+  ERROR 3 at cycle 680: link 3: packet 34 carries trunk tag 0x0027, expected 0x1a00 (flow 13, sequence 0)
+
+Both cases were run by hand with seeds 1 to 16 on the RTL of every release, and with the faults on
+the 1.1 and 1.4 copies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - case
+     - releases 1.1 to 1.4
+     - 1.1 with the fault
+     - 1.4 with the fault
+   * - ``retry_stopped_request``
+     - 64 of 64 pass
+     - 16 of 16 fail
+     - 16 of 16 fail
+   * - ``odd_rows_stalled``
+     - 64 of 64 pass
+     - 16 of 16 fail
+     - 16 of 16 fail
+
+``make link-cases`` runs both cases with seed 1 on the four releases. ``make link-cases-bad``
+makes a copy of each release, changes the one line, checks that exactly that line differs, and
+passes only when the case of that line fails. CI runs both in its lane of the 1.1 sources. The
+cases are not extra benches of the sign-off configurations, so the mutant check of sign-off
+does not run them.

@@ -116,6 +116,10 @@ netlist of more than 1.5 times that (93,000 cells), which every release is well 
 - Mutant 16 (a flop without reset) is proved equivalent on a unit of the ingress registers.
   Mutant 106 is no longer equivalent since the trunk restart, and the `core_reset` run now fails
   with it (`runs/mutants.rst`).
+- Two one-line faults of the links outside the mutant draw, a receiver that stays in
+  input-retry-stopped after a link-request and a transmit FIFO asked for 17 words, passed every
+  CI step at commit 1367066. Two port-level cases now fail on each of them in every release and
+  pass on the RTL of all four (`runs/mutants.rst`). They run in CI, not in sign-off.
 - `runs/runs.rst` lists every layout and sign-off run; `runs/whole-signoff.rst`,
   `runs/trunk-access.rst`, `runs/trunk-restart.rst`, `runs/correlation.rst`,
   `runs/sram-leaves.rst`, `runs/eco-port-hold.rst` and `runs/mutants.rst` record the deciding ones.
@@ -402,7 +406,7 @@ about four hours when this record was written, so its result is not known.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1, 1.3 and 1.4 (the copies' floorplan utilization judged on RTL freeze's), equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 RTL, on the RTL before the mends and on the 1.3 RTL, each with its failing run, in seven lanes side by side (24 minutes beside a whole sign-off run, in a clean clone of commit 5718b0a with an empty home folder: 22 steps passed, 0 failed) |
+| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1, 1.3 and 1.4 (the copies' floorplan utilization judged on RTL freeze's), equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, the two link cases on the RTL of every release and on copies with their line changed, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 RTL, on the RTL before the mends and on the 1.3 RTL, each with its failing run, in seven lanes side by side (24 minutes beside a whole sign-off run, in a clean clone of commit 5718b0a with an empty home folder: 22 steps passed, 0 failed) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing, the ECO stage and the slew stage (`flow/slew.tcl`, which buffers on release 1.4 any data net that the ECO's rerouting left over the slew limit), and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
 | `make signoff` | from a clean checkout to the GDS of all four releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release`, `eco1-signoff`, `lp-signoff` and `release14-signoff` run one release each). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
 | `make lp-final`, `make lp-signoff`, `make lp-views`, `make lp-picture` | release 1.3: the patched copy built from synthesis to GDS in `build/srio_trunk_lp`, its whole run, its hand-off views named `srio_trunk_lp*`, and `runs/layout_lp.png` |
@@ -415,6 +419,7 @@ about four hours when this record was written, so its result is not known.
 | `make views` | the hand-off views of the three releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*` and `srio_trunk_lp*`, in `build/srio_trunk_eco1/views` and `build/srio_trunk_lp/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
 | `make own-checks` | the project's own checks on the final layout (clock trunks, skew, insertion delay, SRAM capture skew, utilization, aging derates) |
 | `make scan-shift`, `make reset-xcheck`, `make link-restart-test` | the scan shift simulation, the four-state reset check and the link restart unit test (`-bad` targets show each failing on a broken input) |
+| `make link-cases`, `make link-cases-bad` | the two port-level link cases (a link-request in input-retry-stopped, the transmit FIFO's room with odd packets and stalls) on the RTL of releases 1.1 to 1.4, and on copies of each with the receiver's or the transmitter's line changed, where each must fail (`runs/mutants.rst`) |
 | `make model` | the Murphi models of the link protocol and the release loop (outside CI) |
 
 `build/` is a link to a folder under `/var/cache` that each checkout makes by hand; every stage
