@@ -104,11 +104,15 @@ R14_CASES_SUPPLY := reorder_path_tb:spare_wait reorder_path_tb:latency_spare reo
 # waits on another link beyond its head flops, and random traffic with losses and stalls in which
 # no queued packet may be forced past.
 R14_CASES_ORDER := release_link_tb:refused_predecessor release_link_tb:random_forces
+# A lost packet's successor that the bound of its flow does not show safe, forced within one and
+# a half windows: with few descriptors in the table, and with refills reading the table while it
+# waits at a window near the low end of the timeout's range.
+R14_CASES_UNSAFE := release_link_tb:unsafe_successor_window release_link_tb:unsafe_successor_busy
 
 .PHONY: release14-cases release14-cases-before
 release14-cases: release14-sources
 	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_FUNCTION) $(R14_CASES_MEND) $(R14_CASES_REVIEW) $(R14_CASES_MUTANT) \
-	  $(R14_CASES_WINDOW) $(R14_CASES_SUPPLY) $(R14_CASES_ORDER) $(R14_CASES_MISS)" CASES_RTL="$(R14_RTL)" CASES_DIR=$(R14_DIR)/cases CASES_FAIL="$(R14_CASES_MISS)"
+	  $(R14_CASES_WINDOW) $(R14_CASES_SUPPLY) $(R14_CASES_ORDER) $(R14_CASES_UNSAFE) $(R14_CASES_MISS)" CASES_RTL="$(R14_RTL)" CASES_DIR=$(R14_DIR)/cases CASES_FAIL="$(R14_CASES_MISS)"
 
 release14-cases-before: release14-before-sources
 	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_MEND)" CASES_RTL="$(R14_BEFORE_RTL)" \

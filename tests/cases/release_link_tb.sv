@@ -2291,6 +2291,102 @@ module release_link_tb;
                                        gap_releases));
   endtask
 
+  // CASE unsafe_successor_window
+  // A0 has left, and A2 and A3 were lost. fabric_out stalls while link 1 takes nine packets of a
+  // filler flow and then A1, link 3 nine of another filler flow and then A4, and link 0 A5 to A9,
+  // so A9 waits in the descriptor table. Once fabric_out runs again, A1 leaves and A4 heads link
+  // 3 with A9 in the table, and the bound of flow A, raised only to A2, does not show A4 safe. A4
+  // is the only candidate, so it must be forced within one and a half windows of the restart of
+  // fabric_out, which held the timer while A4 waited. The busy form queues 30 more packets of
+  // other flows behind these on each link and takes a window near the low end of the timeout's
+  // range. Those on links 1 and 2 leave while A4 waits, and their refills read the table in most
+  // cycles. +gap sets another window.
+  localparam int GAP_UNSAFE        = 359;
+  localparam int GAP_UNSAFE_BUSY   = 320;
+  localparam int ACK_UNSAFE        = 40;
+  localparam int FLOW_UNSAFE_A     = 1;
+  localparam int FLOW_UNSAFE_FILL  = 10;         // flows 10 and 11
+  localparam int FLOW_UNSAFE_BUSY  = 12;         // flows 12 to 15
+  localparam int UNSAFE_BUSY_DEPTH = 30;
+  localparam int UNSAFE_PIPELINE   = 12;
+
+  task automatic case_unsafe_successor_window(input bit busy);
+    int          ids[$];
+    int          a_ids[$];
+    bench_packet a0, a1, a4, packet;
+    longint      restart, limit;
+    int          gap;
+
+    gap = busy ? GAP_UNSAFE_BUSY : GAP_UNSAFE;
+    void'($value$plusargs("gap=%d", gap));
+    bring_up(4'b1111, ACK_UNSAFE, gap);
+
+    // A0 released
+    a0 = far_packet(FLOW_UNSAFE_A, 0, 8);
+    queue_far(2, a0);
+    ids.push_back(a0.id);
+    wait_windows(500, {case_name, ", A0"});
+    wait_out(ids, 500);
+    expect_out(ids, {case_name, ": A0"});
+
+    // fillers, A1, A4 and A5 to A9 while fabric_out stalls
+    out_held = 1;
+    wait_cycles(20);
+    for (int s = 0; s < 9; s++) begin
+      packet = far_packet(FLOW_UNSAFE_FILL, s, 8);
+      queue_far(1, packet);
+      ids.push_back(packet.id);
+      packet = far_packet(FLOW_UNSAFE_FILL + 1, s, 8);
+      queue_far(3, packet);
+      ids.push_back(packet.id);
+    end
+    a1 = far_packet(FLOW_UNSAFE_A, 1, 8);
+    queue_far(1, a1);
+    a4 = far_packet(FLOW_UNSAFE_A, 4, 8);
+    queue_far(3, a4);
+    ids.push_back(a1.id);
+    ids.push_back(a4.id);
+    a_ids.push_back(a4.id);
+    for (int s = 5; s < 10; s++) begin
+      packet = far_packet(FLOW_UNSAFE_A, s, 8);
+      queue_far(0, packet);
+      ids.push_back(packet.id);
+      a_ids.push_back(packet.id);
+    end
+    if (busy)
+      for (int s = 0; s < UNSAFE_BUSY_DEPTH; s++)
+        for (int l = 0; l < 4; l++) begin
+          packet = far_packet(FLOW_UNSAFE_BUSY + l, s, 8);
+          queue_far(l, packet);
+          ids.push_back(packet.id);
+        end
+    wait_windows(busy ? 4000 : 1000, {case_name, ", set-up"});
+    wait_cycles(30);
+    expect_reg(REG_GAP_RELEASES, 0, {case_name, ": nothing forced during the set-up"});
+
+    // fabric_out runs again
+    out_held = 0;
+    restart = cycle;
+    limit = restart + gap + (gap + 1) / 2 + UNSAFE_PIPELINE;
+    wait_out(ids, 4 * gap);
+    $display("window %0d cycles; fabric_out restarted at cycle %0d; A1 out at +%0d, A4 at +%0d (limit +%0d), A5 at +%0d, A9 at +%0d",
+             gap, restart, a1.out_cycle - restart, a4.out_cycle - restart, limit - restart,
+             far[a_ids[1]].out_cycle - restart, far[a_ids[$]].out_cycle - restart);
+    check(a4.out_cycle >= 0 && a4.out_cycle <= limit,
+          $sformatf("%s: A4 forced within one and a half windows of the restart (by +%0d)", case_name,
+                    limit - restart));
+    check(a4.out_cycle > a1.out_cycle && a4.out_cycle - restart >= gap,
+          {case_name, ": A4 left after A1 and after a whole window"});
+    for (int i = 1; i < a_ids.size(); i++)
+      check(far[a_ids[i]].out_cycle > far[a_ids[i-1]].out_cycle,
+            $sformatf("%s: %s left after %s", case_name, packet_text(a_ids[i]), packet_text(a_ids[i-1])));
+    expect_out(ids, {case_name, ": packets accepted by the design"});
+    expect_reg(REG_GAP_RELEASES, 1, {case_name, ": GAP_RELEASES counts A4 alone"});
+    expect_reg(REG_LATE_DROPS, 0, {case_name, ": no late drop"});
+    for (int l = 0; l < 4; l++)
+      expect_answer_counts(l, case_name);
+  endtask
+
   // CASE random_forces
   // Random legal traffic from a conforming far end on all four links, with a fixed setting and the
   // seed from +seed. A few packets are never sent or are given up at a packet-retry, far links go
@@ -2602,6 +2698,8 @@ module release_link_tb;
       "gap_other_flows":   case_gap_other_flows();
       "refused_predecessor": case_refused_predecessor();
       "random_forces":     case_random_forces();
+      "unsafe_successor_window": case_unsafe_successor_window(0);
+      "unsafe_successor_busy": case_unsafe_successor_window(1);
       default:             fail($sformatf("unknown case %s", case_name));
     endcase
     wait_cycles(20);
