@@ -108,11 +108,18 @@ R14_CASES_ORDER := release_link_tb:refused_predecessor release_link_tb:random_fo
 # a half windows: with few descriptors in the table, and with refills reading the table while it
 # waits at a window near the low end of the timeout's range.
 R14_CASES_UNSAFE := release_link_tb:unsafe_successor_window release_link_tb:unsafe_successor_busy
+# Cases from the review of that mend: a descriptor appended as an empty part of the table opens
+# and three cycles before a force, a refusing link whose refills wait for the reading, and drains
+# of normal traffic past the gap count's half mark.
+R14_CASES_READING := release_link_tb:append_at_part_open release_link_tb:append_before_force \
+  release_link_tb:headless_refusing_link release_link_tb:drain_spanning_flow release_link_tb:drain_after_replay \
+  release_link_tb:drain_during_loss
 
 .PHONY: release14-cases release14-cases-before
 release14-cases: release14-sources
 	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_FUNCTION) $(R14_CASES_MEND) $(R14_CASES_REVIEW) $(R14_CASES_MUTANT) \
-	  $(R14_CASES_WINDOW) $(R14_CASES_SUPPLY) $(R14_CASES_ORDER) $(R14_CASES_UNSAFE) $(R14_CASES_MISS)" CASES_RTL="$(R14_RTL)" CASES_DIR=$(R14_DIR)/cases CASES_FAIL="$(R14_CASES_MISS)"
+	  $(R14_CASES_WINDOW) $(R14_CASES_SUPPLY) $(R14_CASES_ORDER) $(R14_CASES_UNSAFE) $(R14_CASES_READING) \
+	  $(R14_CASES_MISS)" CASES_RTL="$(R14_RTL)" CASES_DIR=$(R14_DIR)/cases CASES_FAIL="$(R14_CASES_MISS)"
 
 release14-cases-before: release14-before-sources
 	@$(MAKE) --no-print-directory cases-run CASES="$(R14_CASES_MEND)" CASES_RTL="$(R14_BEFORE_RTL)" \

@@ -2387,6 +2387,331 @@ module release_link_tb;
       expect_answer_counts(l, case_name);
   endtask
 
+  // CASE append_at_part_open
+  // A0 to A4 and Y0 have left, and A5, Y2 and Y3 are missing. Link 0 holds A6 to A40 and then
+  // Y8, so A6 waits with 31 descriptors of link 0 in the table. While fabric_out stalls, link 3
+  // takes nine packets of a filler flow and then Y1, which passes through the table, so the bound
+  // of flow Y falls to Y1 and rises only to Y2 when Y1 leaves. Y4 to Y7 then fill link 1's head
+  // flops, and Y4 is not safe, so the table is read from link 0 on. A5 reaches link 1 +delay
+  // cycles after Y4 is queued and goes into the table behind Y7. A5 is queued before A6 is forced,
+  // so A6 must not be forced past it: Y4 goes first, and A5 then leaves ahead of A6. With the
+  // default delay of 35 A5 goes into the table in the cycle after the reading opens link 1's part,
+  // which is empty then. The append_before_force form takes a delay of 1906, so that A5 goes into
+  // the table three cycles before A6 is forced.
+  localparam int GAP_OPEN     = 2000;
+  localparam int FLOW_OPEN_A  = 1;
+  localparam int FLOW_OPEN_Y  = 2;
+  localparam int FLOW_OPEN_F  = 10;
+  localparam int OPEN_A_LAST  = 40;
+
+  task automatic case_append_at_part_open(input int default_delay);
+    int          before_ids[$];
+    int          setup_ids[$];
+    int          ids[$];
+    bench_packet a5, a6, y4, packet;
+    logic [31:0] gap_releases, late_drops;
+    int          delay;
+    longint      queued_at;
+
+    delay = default_delay;
+    void'($value$plusargs("delay=%d", delay));
+    bring_up(4'b1111, 400, GAP_OPEN);
+
+    // A0 to A4 and Y0 released
+    for (int s = 0; s < 5; s++) begin
+      packet = far_packet(FLOW_OPEN_A, s, 8);
+      queue_far(3, packet);
+      before_ids.push_back(packet.id);
+    end
+    packet = far_packet(FLOW_OPEN_Y, 0, 8);
+    queue_far(3, packet);
+    before_ids.push_back(packet.id);
+    wait_windows(1000, {case_name, ", earlier sequences"});
+    wait_out(before_ids, 500);
+    expect_out(before_ids, {case_name, ": A0 to A4 and Y0"});
+
+    // A6 to A40 and Y8 on link 0
+    a6 = far_packet(FLOW_OPEN_A, 6, 8);
+    queue_far(0, a6);
+    ids.push_back(a6.id);
+    for (int s = 7; s <= OPEN_A_LAST; s++) begin
+      packet = far_packet(FLOW_OPEN_A, s, 8);
+      queue_far(0, packet);
+      ids.push_back(packet.id);
+    end
+    packet = far_packet(FLOW_OPEN_Y, 8, 8);
+    queue_far(0, packet);
+    ids.push_back(packet.id);
+
+    // fillers and Y1 on link 3 while fabric_out stalls
+    out_held = 1;
+    wait_cycles(20);
+    for (int s = 0; s < 9; s++) begin
+      packet = far_packet(FLOW_OPEN_F, s, 8);
+      queue_far(3, packet);
+      setup_ids.push_back(packet.id);
+    end
+    packet = far_packet(FLOW_OPEN_Y, 1, 8);
+    queue_far(3, packet);
+    setup_ids.push_back(packet.id);
+    wait_windows(2000, {case_name, ", set-up"});
+    wait_cycles(30);
+    out_held = 0;
+    wait_out(setup_ids, 500);
+    expect_out(setup_ids, {case_name, ": fillers and Y1"});
+    wait_cycles(50);
+
+    // Y4 to Y7 on link 1, A5 behind them
+    queued_at = cycle;
+    for (int s = 4; s < 8; s++) begin
+      packet = far_packet(FLOW_OPEN_Y, s, 8);
+      queue_far(1, packet);
+      ids.push_back(packet.id);
+      if (s == 4)
+        y4 = packet;
+    end
+    wait_cycles(delay);
+    a5 = far_packet(FLOW_OPEN_A, 5, 8);
+    queue_far(1, a5);
+    ids.push_back(a5.id);
+    wait_windows(1000, {case_name, ", A5"});
+    if (delay < GAP_OPEN / 2)
+      expect_reg(REG_GAP_RELEASES, 0, {case_name, ": nothing forced before A5 is queued"});
+    $display("Y4 queued at cycle %0d and ended at %0d, A5 queued at %0d and ended at %0d, A6 ended at %0d",
+             queued_at, y4.last_eop, queued_at + delay, a5.last_eop, a6.last_eop);
+
+    // everything out, A5 ahead of A6
+    wait_out(ids, 3 * GAP_OPEN);
+    reg_read(REG_GAP_RELEASES, gap_releases);
+    reg_read(REG_LATE_DROPS, late_drops);
+    $display("A5 out at cycle %0d, A6 at %0d, Y4 at %0d; GAP_RELEASES %0d, LATE_DROPS %0d", a5.out_cycle,
+             a6.out_cycle, y4.out_cycle, gap_releases, late_drops);
+    check(a5.out_cycle >= 0, {case_name, ": A5, queued before A6 was forced, left fabric_out"});
+    check(a5.out_cycle >= 0 && a6.out_cycle > a5.out_cycle, {case_name, ": A5 left fabric_out ahead of A6"});
+    expect_out(ids, {case_name, ": packets accepted by the design"});
+    check(late_drops == 0, $sformatf("%s: LATE_DROPS reads %0d, expected 0", case_name, late_drops));
+    check(gap_releases == 1, $sformatf("%s: GAP_RELEASES reads %0d, expected 1 for Y4 alone", case_name,
+                                       gap_releases));
+  endtask
+
+  // CASE headless_refusing_link
+  // H0 and K0 were lost, and B0 to B4 have left. Link 1 holds H1, 52 packets of flows 8 to 27
+  // with K1 twentieth and B5 fortieth, 53 descriptors in all, and refuses the next packet for
+  // room. Link 2 holds B6, which waits for B5 in the table. H1 is forced once it is old, and link
+  // 1 then releases the packets behind it. Each release of link 1 makes B6 be read for again, and
+  // the expired timer gives that reading priority over refills. K1 follows H1 in the same window
+  // and is first in the forcing order once it heads link 1, so it must be forced within one and a
+  // half windows of its end-of-packet.
+  localparam int GAP_HEADLESS        = 2000;
+  localparam int FLOW_HEADLESS_H     = 1;
+  localparam int FLOW_HEADLESS_B     = 2;
+  localparam int FLOW_HEADLESS_K     = 4;
+  localparam int FLOW_HEADLESS_FILL  = 8;        // flows 8 to 27
+  localparam int HEADLESS_FILL_FLOWS = 20;
+  localparam int HEADLESS_PACKETS    = 52;
+  localparam int HEADLESS_K_AT       = 19;
+  localparam int HEADLESS_B_AT       = 39;
+  localparam int HEADLESS_MARGIN     = 100;
+
+  task automatic case_headless_refusing_link();
+    int          before_ids[$];
+    int          ids[$];
+    bench_packet h1, k1, b5, b6, refused, packet;
+    logic [31:0] gap_releases, late_drops;
+    longint      deadline, limit;
+    int          fill;
+
+    bring_up(4'b1111, ACK_REFUSING, GAP_HEADLESS);
+
+    // B0 to B4 released
+    for (int s = 0; s < 5; s++) begin
+      packet = far_packet(FLOW_HEADLESS_B, s, 8);
+      queue_far(3, packet);
+      before_ids.push_back(packet.id);
+    end
+    wait_windows(1000, "headless_refusing_link, earlier sequences");
+    wait_out(before_ids, 500);
+    expect_out(before_ids, "headless_refusing_link: B0 to B4");
+
+    // B6 on link 2
+    b6 = far_packet(FLOW_HEADLESS_B, 6, 8);
+    queue_far(2, b6);
+    ids.push_back(b6.id);
+
+    // H1, fillers, K1 and B5 on link 1, then one packet refused for the descriptor limit
+    h1 = far_packet(FLOW_HEADLESS_H, 1, 8);
+    queue_far(1, h1);
+    ids.push_back(h1.id);
+    fill = 0;
+    for (int i = 0; i < HEADLESS_PACKETS; i++) begin
+      if (i == HEADLESS_K_AT) begin
+        packet = far_packet(FLOW_HEADLESS_K, 1, 8);
+        k1 = packet;
+      end else if (i == HEADLESS_B_AT) begin
+        packet = far_packet(FLOW_HEADLESS_B, 5, 8);
+        b5 = packet;
+      end else begin
+        packet = far_packet(FLOW_HEADLESS_FILL + fill % HEADLESS_FILL_FLOWS, fill / HEADLESS_FILL_FLOWS, 8);
+        fill++;
+      end
+      queue_far(1, packet);
+      ids.push_back(packet.id);
+    end
+    refused = far_packet(FLOWS - 1, 0, 8);
+    queue_far(1, refused);
+    ids.push_back(refused.id);
+    deadline = cycle + 2000;
+    while ((window[1].size() > 1 || retry_seen[1] < 2) && cycle < deadline)
+      @(negedge clk);
+    check(window[1].size() == 1 && window[1][0] == refused.id && retry_seen[1] >= 2,
+          "headless_refusing_link: link 1 took 53 packets and refuses the next for room");
+    expect_reg(REG_GAP_RELEASES, 0, "headless_refusing_link: nothing forced during the set-up");
+
+    // everything out
+    wait_out(ids, 4 * GAP_HEADLESS);
+    reg_read(REG_GAP_RELEASES, gap_releases);
+    reg_read(REG_LATE_DROPS, late_drops);
+    limit = k1.last_eop + GAP_HEADLESS + (GAP_HEADLESS + 1) / 2 + HEADLESS_MARGIN;
+    $display("H1 ended at cycle %0d and left at %0d (+%0d), K1 ended at %0d and left at %0d (+%0d, limit +%0d), B5 at %0d, B6 at %0d; GAP_RELEASES %0d, LATE_DROPS %0d",
+             h1.last_eop, h1.out_cycle, h1.out_cycle - h1.last_eop, k1.last_eop, k1.out_cycle,
+             k1.out_cycle - k1.last_eop, limit - k1.last_eop, b5.out_cycle, b6.out_cycle, gap_releases, late_drops);
+    check(k1.out_cycle >= 0 && k1.out_cycle <= limit,
+          $sformatf("headless_refusing_link: K1 forced within one and a half windows of its end-of-packet (by cycle %0d)",
+                    limit));
+    check(b5.out_cycle >= 0 && b6.out_cycle > b5.out_cycle, "headless_refusing_link: B5 left ahead of B6");
+    expect_out(ids, "headless_refusing_link: packets accepted by the design");
+    check(late_drops == 0, $sformatf("headless_refusing_link: LATE_DROPS reads %0d, expected 0", late_drops));
+    check(gap_releases == 2, $sformatf("headless_refusing_link: GAP_RELEASES reads %0d, expected 2 for H1 and K1",
+                                       gap_releases));
+  endtask
+
+  // CASE drain_spanning_flow, drain_after_replay, drain_during_loss
+  // Nothing but normal traffic waits: while fabric_out stalls, link 0 takes 48 packets of flow X
+  // and then W0, link 3 takes W1 and 20 packets of flow Y, and links 1 and 2 take packets of 64
+  // bytes. W1 waits for W0 deep in link 0's table, and every head must leave at one fabric word a
+  // cycle once fabric_out runs again, also once the gap count has passed its half mark. In the
+  // replay form W1 has waited 1,300 cycles of a 2,517-cycle window before the stall, with link 0
+  // silent. In the loss form A0 was lost and A1 has waited that long on link 2, and every twelfth
+  // packet on link 0 is an even packet of W, whose odd successor waits on link 3.
+  localparam int FLOW_DRAIN_A   = 1;
+  localparam int FLOW_DRAIN_W   = 2;
+  localparam int FLOW_DRAIN_X   = 3;
+  localparam int FLOW_DRAIN_Y   = 4;
+  localparam int FLOW_DRAIN_L   = 5;
+  localparam int FLOW_DRAIN_U   = 6;
+  localparam int FLOW_DRAIN_V   = 7;
+  localparam int DRAIN_MARGIN   = 60;
+
+  task automatic case_drain(input int gap, input int count_long, input int waited, input bit lost,
+                            input int chain);
+    int          ids[$];
+    int          odd_ids[$];
+    bench_packet lead, w0, w1, a1, packet;
+    int          words, w_seq, x_seq;
+    longint      restart, last_out;
+
+    bring_up(4'b1111, 40, gap);
+
+    // the wait before the stall
+    if (lost) begin
+      a1 = far_packet(FLOW_DRAIN_A, 1, 8);
+      queue_far(2, a1);
+      ids.push_back(a1.id);
+      wait_windows_link(2, 500);
+      wait_cycles(waited);
+    end else if (waited > 0) begin
+      w1 = far_packet(FLOW_DRAIN_W, 1, 8);
+      queue_far(3, w1);
+      ids.push_back(w1.id);
+      wait_windows_link(3, 500);
+      wait_cycles(waited);
+    end
+
+    // a lead packet stalls fabric_out, which holds the gap count during the fill
+    out_held = 1;
+    lead = far_packet(FLOW_DRAIN_L, 0, 8);
+    queue_far(1, lead);
+    ids.push_back(lead.id);
+    while (!fabric_out_valid)
+      @(negedge clk);
+
+    // link 0: X with even packets of W among them, W0 first
+    w_seq = 0;
+    x_seq = 0;
+    for (int s = 0; s < 48; s++) begin
+      if (chain > 0 && s % chain == chain - 1) begin
+        packet = far_packet(FLOW_DRAIN_W, w_seq, 8);
+        if (w_seq == 0)
+          w0 = packet;
+        else
+          odd_ids.push_back(w_seq + 1);
+        w_seq += 2;
+      end else begin
+        packet = far_packet(FLOW_DRAIN_X, x_seq++, 8);
+      end
+      queue_far(0, packet);
+      ids.push_back(packet.id);
+    end
+    if (chain == 0) begin
+      w0 = far_packet(FLOW_DRAIN_W, 0, 8);
+      queue_far(0, w0);
+      ids.push_back(w0.id);
+    end
+
+    // link 3: W1 and the odd packets of W, then Y
+    if (lost || waited == 0) begin
+      w1 = far_packet(FLOW_DRAIN_W, 1, 8);
+      queue_far(3, w1);
+      ids.push_back(w1.id);
+    end
+    foreach (odd_ids[i]) begin
+      packet = far_packet(FLOW_DRAIN_W, odd_ids[i], 8);
+      queue_far(3, packet);
+      ids.push_back(packet.id);
+    end
+    for (int s = 0; s < 20; s++) begin
+      packet = far_packet(FLOW_DRAIN_Y, s, 8);
+      queue_far(3, packet);
+      ids.push_back(packet.id);
+    end
+
+    // links 1 and 2: 64-byte packets
+    for (int s = 0; s < count_long; s++) begin
+      packet = far_packet(FLOW_DRAIN_U, s, 64);
+      queue_far(1, packet);
+      ids.push_back(packet.id);
+      packet = far_packet(FLOW_DRAIN_V, s, 64);
+      queue_far(lost ? 1 : 2, packet);
+      ids.push_back(packet.id);
+    end
+    wait_windows(8000, {case_name, ", fill"});
+    wait_cycles(50);
+    for (int l = 0; l < 4; l++)
+      check(retry_seen[l] == 0, $sformatf("%s: link %0d refused nothing during the fill", case_name, l));
+
+    // drain, A1 aside
+    words = 0;
+    foreach (ids[i])
+      if (!(lost && ids[i] == a1.id))
+        words += (far[ids[i]].data.size() + 15) / 16;
+    restart = cycle;
+    out_held = 0;
+    wait_out(ids, 20 * words + 4 * gap);
+    last_out = 0;
+    foreach (ids[i])
+      if (far[ids[i]].out_cycle > last_out && !(lost && ids[i] == a1.id))
+        last_out = far[ids[i]].out_cycle;
+    $display("%s: GAP_TIMEOUT %0d, %0d packets, %0d fabric words, drained in %0d cycles; W0 out at +%0d, W1 at +%0d",
+             case_name, gap, ids.size(), words, last_out - restart, w0.out_cycle - restart, w1.out_cycle - restart);
+    expect_out(ids, {case_name, ": packets accepted by the design"});
+    check(w1.out_cycle > w0.out_cycle, {case_name, ": W1 left after W0"});
+    expect_reg(REG_GAP_RELEASES, lost ? 1 : 0, {case_name, ": GAP_RELEASES counts A1 alone where A0 was lost"});
+    expect_reg(REG_LATE_DROPS, 0, {case_name, ": no late drop"});
+    check(last_out - restart <= words + DRAIN_MARGIN,
+          $sformatf("%s: %0d fabric words drained at one a cycle, within %0d cycles (took %0d)", case_name, words,
+                    words + DRAIN_MARGIN, last_out - restart));
+  endtask
+
   // CASE random_forces
   // Random legal traffic from a conforming far end on all four links, with a fixed setting and the
   // seed from +seed. A few packets are never sent or are given up at a packet-retry, far links go
@@ -2700,6 +3025,12 @@ module release_link_tb;
       "random_forces":     case_random_forces();
       "unsafe_successor_window": case_unsafe_successor_window(0);
       "unsafe_successor_busy": case_unsafe_successor_window(1);
+      "append_at_part_open": case_append_at_part_open(35);
+      "append_before_force": case_append_at_part_open(1906);
+      "headless_refusing_link": case_headless_refusing_link();
+      "drain_spanning_flow": case_drain(320, 30, 0, 0, 0);
+      "drain_after_replay": case_drain(2517, 24, 1300, 0, 0);
+      "drain_during_loss": case_drain(2517, 24, 1300, 1, 12);
       default:             fail($sformatf("unknown case %s", case_name));
     endcase
     wait_cycles(20);
