@@ -33,7 +33,12 @@ had the same kind of review (P1 to P7). P2, P3 and P7 stay open. The fifth chang
 forced only when no other link holds an earlier descriptor of its flow, with a reading of the
 descriptor table for heads that the per-flow bound does not clear) had the same kind of review
 (Q1 to Q9). Q1, Q2, Q3 and Q5 were mended in the RTL before its layout, and the others in the
-text.
+text. The sixth change (the table read for a head that the bound does not clear from its first
+waiting cycle, link by link, ahead of refills from the timer's half mark) was reviewed by two
+reviewers who got the requirements, the specification and plan with the change, the change as a
+diff, and the RTL and the directed bench to run cases on, one looking for order and safety, the
+other for the stated figures (S1 to S5). All five were mended before the layout, S1 to S4 in the
+RTL, each with its case.
 
 Bench runs are named by their plusarg (``+test=fill``). The Murphi models are
 ``link_reseq.m`` (link protocol with resequencing) and ``release_loop.m`` (release loop and
@@ -732,4 +737,47 @@ buffer manager cycle by cycle), both run by ``make model``.
      - low
      - Left as written. The latency table lists the path of a packet that meets no stall, and the
        skid register holds a line only while ``fabric_out`` stalls.
+     - none
+   * - S1
+     - A descriptor appended to a link's empty part of the table in the cycle after the reading
+       opened that part was not read, and its compare reached the loop ahead of the part's begin,
+       which cleared it. The part then ended with nothing found, and the head behind it was forced
+       past it. A5 was dropped as late.
+     - high
+     - RTL: a part does not end in the cycle after it opens.
+     - ``release_link_tb`` (``append_at_part_open``)
+   * - S2
+     - A descriptor appended to the table up to three cycles before a force was forced past,
+       because its compare reached the registered choice only after the force had been chosen.
+       The RTL before the change fails the same way.
+     - high
+     - RTL: an append to the table holds the force back in the next cycle, and in the two after it
+       when it comes before a head. Wording: an append in the cycle of a force counts as queued
+       after it.
+     - ``release_link_tb`` (``append_before_force``)
+   * - S3
+     - With the timer expired, refills waited for the reading on every link, so a refusing link
+       with 48 descriptors in its table ran out of heads. The timer took that for a refusing link
+       without a head and cleared, and the next head was forced 770 cycles beyond one and a half
+       windows.
+     - medium
+     - RTL and wording: refills that a link needs to keep two descriptors in its head flops and on
+       their way go ahead of the reading.
+     - ``release_link_tb`` (``headless_refusing_link``)
+   * - S4
+     - Past the half mark, a head whose earlier descriptor the reading had found was read for
+       again at every release of that link, and the round included links that no head needed,
+       so refills waited again and again. Drains of normal traffic ran at 0.36 to 0.78 fabric
+       words a cycle, and releases paused for up to 479 cycles against the 260 stated.
+     - medium
+     - RTL and wording: only a waiting head that nothing is known to come before gives the reading
+       priority, a release drops a head's result for its link only when it is of the head's flow
+       and earlier, and the reading skips links that no head needs.
+     - ``release_link_tb`` (``drain_spanning_flow``, ``drain_after_replay``,
+       ``drain_during_loss``)
+   * - S5
+     - A head's result is known 4 cycles after its last part ends, not 3, and a link's part of the
+       table can hold more than the 49 descriptors that the figure of 260 cycles assumed.
+     - low
+     - Wording: 4 cycles, and at most 280 cycles with the table full.
      - none

@@ -423,8 +423,11 @@ views and release check have not been run yet. What changes for software:
   back: the timer runs while any head waits.
 * A packet whose descriptor is queued is never forced past, so ``LATE_DROPS`` counts only packets
   that are queued after their flow was forced past them. Before a head whose flow has packets in
-  the descriptor table is forced, the design reads the table for it, which can add up to 512
-  cycles that refills leave free.
+  the descriptor table is forced, the design reads the table for it while it waits. From the gap
+  timer's half mark on, refills of the head flops wait for that reading while it can still make
+  the head a candidate, for at most 280 cycles with the table full, but never leave a link with
+  fewer than two descriptors in its head flops and on their way, so releases slow down there and
+  do not stop.
 
 Hand-off files
 --------------

@@ -546,9 +546,9 @@ its way on another link:
   a wait for a candidate to become old. A waiting head therefore ages while other flows move, and
   a lost packet's successor is forced between one window and one and a half after it is queued
   when it is first in the forcing order, the timer does not clear meanwhile and eligible heads
-  leave it a cycle, and at most half a window later when they do not. A head that is not safe
-  (below) is forced once the descriptor table has been read for it, which can add up to 512
-  cycles in which no refill reads the table.
+  leave it a cycle, and at most half a window later when they do not. This holds for a head that
+  is not safe (below) too, because the table is read for it while it waits, once it has been in
+  place for a reading before it becomes old.
   Every predecessor that has been missing for as long as an old head has waited, and that no link
   is refusing for room, is taken as lost, because the timeout exceeds the acknowledge timeout
   plus a maximum packet, a link-request exchange and a replay.
@@ -557,22 +557,30 @@ its way on another link:
   512, is 1 to 255, whether the descriptor is late or not), no descriptor in the descriptor table
   of another link with an earlier sequence that is not late, and no earlier sequence in the
   refused tag of another link. A queued descriptor that is not late is therefore never forced
-  past. A descriptor counts in the table until it is in the head flops.
+  past. A descriptor counts in the table until it is in the head flops, and one appended in the
+  cycle of a force counts as queued after it.
 * For each flow the design keeps the number of its descriptors in the descriptor table and a
   lower bound on the sequences among them that are not late. A late descriptor counts as its
   flow's expected sequence there, and a release of the flow raises the bound to the new expected
   sequence. A head is safe when that number is 0 or the bound is not earlier than its sequence,
   and a safe head has no earlier descriptor in the table that is not late. Every other head
-  qualifies only once the table has been read for it. While the timer is expired and a head that
-  is present is neither safe nor read for, the design reads the table slot by slot from its first
-  slot, one slot in each cycle in which no refill of the head flops reads it, and compares every
-  descriptor that it holds, and every descriptor appended while the timer is expired, with the
-  heads. A reading takes 256 such cycles, and its result is known 3 cycles after its last slot.
-  It counts for a head that stayed in place throughout, and it holds until the head moves, or
-  until a link on which it found an earlier descriptor releases or drops its head. A head that
-  moves into place during a reading is read for in the next one, so within 512 such cycles.
-  The timer does not clear for want of a candidate while a head that is present is neither safe
-  nor read for.
+  qualifies only once the table has been read for it.
+* While a head waits and a head that is present is neither safe nor read for, the design reads
+  the table link by link in turn, each link's part from its oldest descriptor to its newest, and
+  skips a link whose part no such head needs. It reads one descriptor in each cycle that no refill
+  of the head flops needs. From the cycle after the count reaches half of ``GAP_TIMEOUT``, and
+  while the timer is expired, refills wait for the reading instead while a waiting head that no
+  descriptor or tag is known to come before is neither safe nor read for, except those that a
+  link needs to keep two descriptors in its head flops or on their way. Every descriptor read, and
+  every descriptor appended meanwhile, is compared with the heads. A head is read for once the
+  part of each other link has been read from its start to its end while the head stayed in place,
+  and its result is known 4 cycles after the end of the last part. A part takes two cycles more
+  than the link has descriptors in the table, and three when it has none, so a head that stays is
+  read for within a round of the four links and one more part, at most 280 cycles that the port
+  gives the reading with the table full. The result holds until the head moves. A link on which
+  it found an earlier descriptor is read again once that link releases or drops a descriptor of
+  the head's flow that comes before the head. The timer does not clear for want of a candidate
+  while a head that is present is neither safe nor read for.
 * A link that has answered packet-retry for room since the timer last cleared is a refusing link.
   Its partner holds the refused packet and those behind it, all stamped after the link's queue, so
   the missing predecessors of a head stamped before that link's head are not among them. A head is
@@ -1119,7 +1127,10 @@ Where requests meet
        to lose a word.
    * - Descriptor table read port, refills and the reading for the gap timer
      - A refill of a link's head flops takes the port, and the reading waits for a cycle that no
-       refill needs. Only the time of a forced release shows.
+       refill needs. From the gap timer's half mark on, and while it is expired, the reading for a
+       head that it can still make a candidate goes first, and refills wait for it unless a link
+       would keep fewer than two descriptors in its head flops and on their way. Only the time of
+       releases shows.
    * - Retransmit store, replay and new packets
      - A write of a new fabric word takes a macro outright and a replay read of the same macro
        waits a cycle. Order within each link is unchanged, so only timing shows.

@@ -63,12 +63,13 @@ half window, and each link counts its descriptors queued at the last three marks
 leaves in order, the first of them are the heads that have waited a whole window. The counts
 take 96 flops behind four clock gates, and a lost packet's successor waits at least one window,
 and at most one and a half when it is first in the forcing order and the timer does not clear
-meanwhile, plus up to 512 cycles that refills leave free when its flow has packets in the
-descriptor table. A head is forced only when no other link holds an earlier packet of its flow
-that is not late. The head flops show this for the first four descriptors of each queue, and a
-per-flow count and lower bound of the table's sequences clear most heads at once. For the others,
-the expired timer has the queues read the whole descriptor table, one slot in each cycle that
-refills leave free, and a head qualifies only once such a reading has found nothing before it.
+meanwhile. A head is forced only when no other link holds an earlier packet of its flow that is
+not late. The head flops show this for the first four descriptors of each queue, and a per-flow
+count and lower bound of the table's sequences clear most heads at once. For the others, the
+queues read the descriptors that the table holds, link by link, from the first cycle in which
+such a head waits, in cycles that refills leave free and from the timer's half mark on ahead of
+refills. A head qualifies only once such a reading has found nothing before it, and one that has
+been in place for a reading before it is old is forced in the same window as a safe one.
 A queued packet therefore never loses its place to a force. When two links refuse for room, the
 forced head can still skip a packet held behind one of the refused ones, which no rule on what
 this end sees can avoid (interface specification, *Reorder buffer and release*).
