@@ -24,6 +24,8 @@ const
   STALLS     : true;                            -- false: fabric_out_ready stays high
   CHECK_LIVENESS : true;                        -- false: safety only, the liveness property holds trivially
   WAIT_LIMIT : 0;                               -- cycles a head may wait between forces, 0: not checked
+  READ_CYCLES: 2;                               -- cycles of a table reading for a head that is not safe
+  WORST_BOUND: false;                           -- true: a head whose flow has a descriptor in the table is never safe
 
   -- Rules as first written, kept to reproduce their counterexamples
   GAP_CHECKS_EARLIER : true;
@@ -36,6 +38,7 @@ const
   OLD_HEADS          : true;                    -- false: one window for every head (release 1.4)
   AGE_WHILE_RELEASING: true;                    -- false: a normal release clears the window (release 1.4)
   TABLE_BLOCKS       : true;                    -- false: the table keeps no head from being a candidate (release 1.4)
+  READ_AT_EXPIRY     : false;                   -- true: the table is read only while the timer is expired
 
   -- Stated limits of the gap rule
   SPLIT_ALLOWED      : true;                    -- false: check forces with two refusing links unled
@@ -121,6 +124,10 @@ var
   faults    : 0..FAULTS;
   waited    : 0..WAIT_LIMIT;                    -- cycles since no head waited or the last force
   starved   : boolean;                          -- an old candidate was kept back over a mark
+  bound     : array [flow_t] of seq_t;          -- lower bound of the flow's sequences in the table
+  in_table  : array [flow_t] of 0..LINKS * QUEUE; -- descriptors of the flow in the table or on their way out
+  read_packet : array [link_t] of packet_t;     -- head that the table reading is for
+  read_left : array [link_t] of 0..READ_CYCLES; -- cycles until the reading for the head is done
 
 -- FREE LIST
 
@@ -296,8 +303,30 @@ begin
     & distance(refill[k].entry.seq, f) < HALF;
 end;
 
--- The design learns the table's part only after reading the whole table for the head, which the
--- model takes as done at once.
+-- A descriptor of the flow in the table or on its way out of it, late or not
+function flow_held(f : flow_t) : boolean;
+begin
+  return in_table[f] > 0;
+end;
+
+-- By the flow's count and bound alone, as the design sees it
+function safe_bound(l : link_t) : boolean;
+var f : flow_t;
+begin
+  f := heads[l].slot[0].flow;
+  if !flow_held(f) then return true; end;
+  if WORST_BOUND then return false; end;
+  return (bound[f] + SEQS - heads[l].slot[0].seq) % SEQS < HALF;
+end;
+
+-- Safe by the bound, or the table has been read for the head
+function known(l : link_t) : boolean;
+begin
+  return safe_bound(l) | read_left[l] = 0;
+end;
+
+-- The design learns the table's part for a head that is not safe by a reading of READ_CYCLES
+-- cycles while the head stays, whose result the model takes as exact.
 function candidate(l : link_t) : boolean;
 var f : flow_t; s : seq_t;
 begin
@@ -309,6 +338,7 @@ begin
     if k != l & earlier_in_tag(k, f, s) then return false; end;
     if TABLE_BLOCKS & k != l & earlier_in_table(k, f, s) then return false; end;
   end;
+  if TABLE_BLOCKS & !known(l) then return false; end;
   return true;
 end;
 
@@ -377,6 +407,9 @@ begin
   end;
   packets[d.packet].released := true;
   expected[d.flow] := (d.seq + 1) % SEQS;
+  if !isundefined(bound[d.flow]) then
+    if earlier(bound[d.flow], expected[d.flow]) then bound[d.flow] := expected[d.flow]; end;
+  end;
   egress.queued := true;
   egress.next := d;
   pop_head(l);
@@ -445,6 +478,10 @@ startstate "core reset"
   faults := 0;
   waited := 0;
   starved := false;
+  undefine bound;
+  for f : flow_t do in_table[f] := 0; end;
+  undefine read_packet;
+  for l : link_t do read_left[l] := READ_CYCLES; end;
 end;
 
 -- FAR END
@@ -552,8 +589,27 @@ ruleset ready : boolean do
     mark      : boolean;
     leader    : boolean;
     unled     : boolean;
+    all_known : boolean;
+    reading   : boolean;
+    late_seq  : seq_t;
   begin
     stalled := egress.busy & !ready;
+
+    -- The bound never shows a head safe that a table descriptor comes before.
+    if QUEUE > HEADS then
+      for l : link_t do
+        if heads[l].count > 0 then
+          for k : link_t do
+            if k != l & in_table[heads[l].slot[0].flow] > 0 then
+              if safe_bound(l) then
+                assert !earlier_in_table(k, heads[l].slot[0].flow, heads[l].slot[0].seq)
+                  "bound shows a head safe with an earlier descriptor in the table";
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
 
     -- EGRESS READER, one line a cycle
     if egress.busy & ready then
@@ -615,6 +671,7 @@ ruleset ready : boolean do
     else
       aging := any_head & !any_ready;
     end;
+    reading := head_waits & (!READ_AT_EXPIRY | timer_expired());
 
     -- GAP TIMER EXPIRED
     window_clear := false;
@@ -674,7 +731,9 @@ ruleset ready : boolean do
       end;
       unled := LEAD_REQUIRED & refusers > 0 & !leader;
 
-      if !any_candidate | unled | waiting then
+      -- No candidate ends an expiry only once every head is safe or has been read for.
+      all_known := forall l : link_t do heads[l].count = 0 | known(l) end;
+      if ((!any_candidate | unled) & all_known) | waiting then
         window_clear := true;
         if AGE_WITHOUT_FORCE | !any_candidate | unled then
           for l : link_t do
@@ -684,7 +743,7 @@ ruleset ready : boolean do
           end;
         end;
 
-      else
+      elsif any_candidate & !unled then
         -- Leads every refusing link, then one, then none, and safe first within each
         chosen := false;
         best_group := 5;
@@ -700,7 +759,7 @@ ruleset ready : boolean do
             else
               group := 4;
             end;
-            if !safe(l) then group := group + 1; end;
+            if !safe_bound(l) then group := group + 1; end;
             if !chosen | group < best_group | (group = best_group & head_distance(l) < best) then
               chosen := true;
               best_group := group;
@@ -734,7 +793,7 @@ ruleset ready : boolean do
         -- a safe one does, since an unsafe one may wait for a packet queued behind those heads.
         -- The wait for a packet on its way stands for a window that has not yet run out, so
         -- releases go on during it.
-        forceable := !hold_back & !young & (TABLE_BLOCKS | safe(force_link));
+        forceable := !hold_back & !young & (TABLE_BLOCKS | safe(force_link)) & known(force_link);
         hold := AGE_WHILE_RELEASING & starved & forceable;
         if !hold_back & !young & !egress.queued & force_wait = 0 & (!any_ready | hold) then
           assert faults > 0 "gap release with nothing lost or paused";
@@ -811,6 +870,20 @@ ruleset ready : boolean do
     elsif AGE_WHILE_RELEASING & mark & forceable then
       starved := true;
     end;
+    -- The reading for a head runs on while a head waits, or with READ_AT_EXPIRY while the timer
+    -- is also expired, and starts again otherwise.
+    if QUEUE > HEADS then
+      for l : link_t do
+        if !isundefined(read_packet[l]) then
+          if !reading then
+            read_left[l] := READ_CYCLES;
+          elsif read_left[l] > 0 then
+            read_left[l] := read_left[l] - 1;
+          end;
+        end;
+      end;
+    end;
+
     -- WAIT LIMIT
     -- Stalled cycles do not count, because the gap timer holds in them.
     if WAIT_LIMIT > 0 then
@@ -830,6 +903,7 @@ ruleset ready : boolean do
     read_used := false;
     for l : link_t do
       if refill[l].timer = 1 then
+        in_table[refill[l].entry.flow] := in_table[refill[l].entry.flow] - 1;
         heads[l].slot[heads[l].count] := refill[l].entry;
         heads[l].count := heads[l].count + 1;
         undefine refill[l].entry;
@@ -903,6 +977,18 @@ ruleset ready : boolean do
           heads[l].slot[heads[l].count] := d;
           heads[l].count := heads[l].count + 1;
         else
+          -- A late descriptor counts as its flow's expected sequence in the bound.
+          if earlier(d.seq, expected[d.flow]) then
+            late_seq := expected[d.flow];
+          else
+            late_seq := d.seq;
+          end;
+          if !flow_held(d.flow) then
+            bound[d.flow] := late_seq;
+          elsif earlier(late_seq, bound[d.flow]) then
+            bound[d.flow] := late_seq;
+          end;
+          in_table[d.flow] := in_table[d.flow] + 1;
           table[l].slot[table[l].count] := d;
           table[l].count := table[l].count + 1;
         end;
@@ -917,6 +1003,29 @@ ruleset ready : boolean do
         undefine rx[l].line;
         undefine rx[l].first;
         undefine rx[l].current;
+      end;
+    end;
+
+    -- The bound of a flow with nothing in the table is not read. A head that has moved into
+    -- place, or that the bound no longer shows safe, starts a new reading.
+    if QUEUE > HEADS then
+      for f : flow_t do
+        if !flow_held(f) then undefine bound[f]; end;
+      end;
+      for l : link_t do
+        if heads[l].count = 0 then
+          undefine read_packet[l];
+          read_left[l] := READ_CYCLES;
+        elsif safe_bound(l) then
+          undefine read_packet[l];
+          read_left[l] := READ_CYCLES;
+        elsif isundefined(read_packet[l]) then
+          read_packet[l] := heads[l].slot[0].packet;
+          read_left[l] := READ_CYCLES;
+        elsif read_packet[l] != heads[l].slot[0].packet then
+          read_packet[l] := heads[l].slot[0].packet;
+          read_left[l] := READ_CYCLES;
+        end;
       end;
     end;
   end;

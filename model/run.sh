@@ -170,10 +170,26 @@ for model in "$@"; do
     derive "$table" "$build/release_loop_table_deep.m" DEEP_LINKS=3
     check release_loop_table_deep "$build/release_loop_table_deep.m"
 
-    # Six packets fit in five minutes only with a second waiting packet at links 0 and 1 and
+    # Six packets fit in five minutes only with a second waiting packet at link 0 alone and
     # without the liveness property.
-    derive "$table" "$build/release_loop_table_six.m" PACKETS=6 DEEP_LINKS=2 CHECK_LIVENESS=false
+    derive "$table" "$build/release_loop_table_six.m" PACKETS=6 DEEP_LINKS=1 CHECK_LIVENESS=false
     check release_loop_table_six "$build/release_loop_table_six.m"
+
+    # READING OF THE TABLE FOR A HEAD THAT IS NOT SAFE
+    # Two links with one head slot each, so that descriptors wait in the table, a reading longer
+    # than half a window, and every head whose flow has a descriptor in the table taken as not
+    # safe, the most that a stale bound can hold back. The wait limit is that of the wait copy,
+    # which no head exceeds when the reading starts in the first waiting cycle. A reading that
+    # starts only once the timer has expired keeps heads waiting up to 32 cycles.
+    read=$build/release_loop_read.m
+    derive "$model" "$read" HEADS=1 READ_CYCLES=4 WORST_BOUND=true
+    check release_loop_read "$read"
+
+    derive "$read" "$build/release_loop_read_wait.m" PAUSES=false WAIT_LIMIT=26 CHECK_LIVENESS=false
+    check release_loop_read_wait "$build/release_loop_read_wait.m"
+
+    derive "$build/release_loop_read_wait.m" "$build/release_loop_read_wait_1_4.m" READ_AT_EXPIRY=true
+    check release_loop_read_wait_1_4 "$build/release_loop_read_wait_1_4.m" "$long_wait"
     continue
   fi
 
