@@ -2395,9 +2395,9 @@ module release_link_tb;
   // flops, and Y4 is not safe, so the table is read from link 0 on. A5 reaches link 1 +delay
   // cycles after Y4 is queued and goes into the table behind Y7. A5 is queued before A6 is forced,
   // so A6 must not be forced past it: Y4 goes first, and A5 then leaves ahead of A6. With the
-  // default delay of 35 A5 goes into the table in the cycle after the reading opens link 1's part,
-  // which is empty then. The append_before_force form takes a delay of 1906, so that A5 goes into
-  // the table three cycles before A6 is forced.
+  // default delay of 35 A5 goes into the table as the reading passes link 1's part, which is empty
+  // then. The append_before_force form takes a delay of 1906, so that A5 goes into the table three
+  // cycles before A6 is forced.
   localparam int GAP_OPEN     = 2000;
   localparam int FLOW_OPEN_A  = 1;
   localparam int FLOW_OPEN_Y  = 2;
@@ -2498,10 +2498,10 @@ module release_link_tb;
   // H0 and K0 were lost, and B0 to B4 have left. Link 1 holds H1, 52 packets of flows 8 to 27
   // with K1 twentieth and B5 fortieth, 53 descriptors in all, and refuses the next packet for
   // room. Link 2 holds B6, which waits for B5 in the table. H1 is forced once it is old, and link
-  // 1 then releases the packets behind it. Each release of link 1 makes B6 be read for again, and
-  // the expired timer gives that reading priority over refills. K1 follows H1 in the same window
-  // and is first in the forcing order once it heads link 1, so it must be forced within one and a
-  // half windows of its end-of-packet.
+  // 1 then releases the packets behind it while the reading for B6 can take the table's port ahead
+  // of refills, so link 1 must keep heads to release. K1 follows H1 in the same window and is first
+  // in the forcing order once it heads link 1, so it must be forced within one and a half windows
+  // of its end-of-packet.
   localparam int GAP_HEADLESS        = 2000;
   localparam int FLOW_HEADLESS_H     = 1;
   localparam int FLOW_HEADLESS_B     = 2;
