@@ -702,6 +702,15 @@ standard-cell area after routing, without fill and macros, and the core utilizat
      - 0
      - 0
      - 1.687 mm2, 62.28% (1.4)
+   * - whole 25
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 729af26 (layout run 37, ECO run 8, LP 10, release 1.4 layout run 35), 213 minutes; a first start at be2fa86 was stopped after 32 minutes
+     - sign-off, SIGNOFF PASS on srio_trunk, srio_trunk_eco1, srio_trunk_lp and srio_trunk_release14 (29 passed); own checks PASS on all four; power 46.039 mW (1.4)
+     - +0.020 (1.4)
+     - 0
+     - +0.079 (1.4)
+     - 0
+     - 0
+     - 1.686 mm2, 62.25% (1.4)
 
 Release 1.3 layout runs
 -----------------------
@@ -1064,3 +1073,9 @@ Each row is one build of the release 1.4 copy with the release flow and release 
      - +0.075
      - 0
      - 71,564 cells; no data net over the limit; make release14-signoff: every check PASS but the stale pending row and the record; power 45.635 mW
+   * - 1.4 run 35
+     - the table read for unsafe heads from their first waiting cycle, with the review's findings S1 to S5 (commit 729af26), built in whole run 25
+     - +0.020
+     - +0.079
+     - 0
+     - 72,347 cells; SIGNOFF PASS in whole run 25; power 46.039 mW

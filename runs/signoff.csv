@@ -65,17 +65,17 @@ srio_trunk_release14,bench_link_tx_pct,100
 srio_trunk_release14,bench_rx_latency_cycles,7
 srio_trunk_release14,bench_rx_link_wait_cycles,88
 srio_trunk_release14,bench_tx_latency_cycles,4
-srio_trunk_release14,cell_area_um2,1.68694e+06
+srio_trunk_release14,cell_area_um2,1.6857e+06
 srio_trunk_release14,core_area_um2,4.88733e+06
 srio_trunk_release14,die_area_um2,4.98407e+06
 srio_trunk_release14,die_aspect_ratio,1.29999
 srio_trunk_release14,excepted_endpoints,10
 srio_trunk_release14,exceptions,6
-srio_trunk_release14,hold_slack_ns,0.072975
+srio_trunk_release14,hold_slack_ns,0.078662
 srio_trunk_release14,max_delays_ns,4.2
 srio_trunk_release14,period_ns,8.474
-srio_trunk_release14,power_mw,45.6354
-srio_trunk_release14,setup_slack_ns,0.054198
-srio_trunk_release14,synth_cells,71554
-srio_trunk_release14,timed_endpoints,66518
-srio_trunk_release14,wire_length_um,6.94049e+06
+srio_trunk_release14,power_mw,46.0392
+srio_trunk_release14,setup_slack_ns,0.019955
+srio_trunk_release14,synth_cells,72347
+srio_trunk_release14,timed_endpoints,66672
+srio_trunk_release14,wire_length_um,6.81681e+06

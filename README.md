@@ -5,7 +5,7 @@ one 10 Gb/s trunk toward the sister switch, with a distributor that spreads each
 and an egress resequencer that puts the packets back into per-flow order. It is built in IHP SG13G2
 at 118 MHz as one flat block with ten SRAM macros, for a fifteen-year long-life grade.
 
-| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4 (release 1.4 layout run 34) |
+| release 1.1 (layout run 37) | release 1.2 (ECO run 8: new cells red, resized or moved orange) | release 1.3 (layout run LP 10) | release 1.4 (release 1.4 layout run 35) |
 |---|---|---|---|
 | ![release 1.1 layout](runs/layout.png) | ![release 1.2 ECO layout](runs/layout_eco1.png) | ![release 1.3 layout](runs/layout_lp.png) | ![release 1.4 layout](runs/layout_release14.png) |
 
@@ -18,9 +18,9 @@ an empty home folder, rebuilt layout run 37, ECO run 8 and layout run LP 10 and 
 through all 16 chains and the four-state reset check passing on all three layouts
 (`runs/whole-signoff.rst`). Its first try had been killed for want of memory. The release check
 of 1.3 on that layout gave SIGNOFF PASS (31 passed), and the kit's extra DRC rules found nothing
-on the same GDS. The three releases passed again in whole run 24 (below).
+on the same GDS. The three releases passed again in whole runs 24 and 25 (below).
 
-**Release 1.4 signs off: SIGNOFF PASS in whole run 24 (29 passed), at 45.635 mW against its goal of 47.5 mW. It is not released.** It changes the function of 1.3 for a partner or a fabric that
+**Release 1.4 signs off: SIGNOFF PASS in whole run 25 (29 passed), at 46.039 mW against its goal of 47.5 mW. It is not released.** It changes the function of 1.3 for a partner or a fabric that
 misbehaves after an upset (early acceptance, the pick of a link that is down, the lost-finish
 window of review E12, the fabric's framing after a core reset), mends nine faults of its first RTL
 and review M1, in a second round an accepted packet lost at the reorder write port, a head forced
@@ -28,18 +28,19 @@ while its predecessor was still on its way and the receive latency beside three 
 (review M3), in a third round an accepted packet lost while its line waited for a free block,
 the receive latency that this wait cost, packet-retry at line rate from the write port's refusals
 (review N2) and a lost packet's successor kept waiting by other flows' releases (review N1), and
-in a fourth a head forced past a predecessor queued in the descriptor table. It is a new layout in
-release 1.3's outline, pins and grid, and the flow's new slew stage took the one net over the
-slew limit of whole run 23 away. Whole run 24, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 9732fa7 with an empty `build/` link and an
-empty home folder, rebuilt all four releases in 190 minutes and gave SIGNOFF PASS on `srio_trunk`
+in a fourth a head forced past a predecessor queued in the descriptor table, and in a fifth a lost
+packet's successor that the per-flow bound does not clear forced later than one and a half
+windows, with the four faults that the review of that mend found. It is a new layout in release
+1.3's outline, pins and grid. Whole run 25, `make signoff SIGNOFF_FLAGS=--record THREADS=8` from a
+clean checkout of commit 729af26 with an empty `build/` link and an empty home folder, rebuilt all
+four releases (release 1.4 as layout run 35) in 213 minutes and gave SIGNOFF PASS on `srio_trunk`
 (28 passed), `srio_trunk_eco1` (29 passed), `srio_trunk_lp` (29 passed) and
 `srio_trunk_release14` (29 passed), with every own check, the scan shift and the reset check
 passing on all four (`runs/release14.rst`). Open on 1.4: the case of two refusing links (a listed
-miss) and reviews P2, P3 and P7 (Open, below). The release check and idle power of 1.4 have not
-been run.
-The kit's extra DRC rules of 1.4 were started and stopped after 1 h 45 min, unfinished, to leave
-the cores to the whole run. `make release14-views` wrote the 15 hand-off items of 1.4.
+miss), reviews P2, P3 and P7, and a successor that moves into place too late for its reading
+(Open, below). The release check and idle power of 1.4 have not been run, nor the kit's extra DRC
+rules on layout run 35; on layout run 34 they were stopped after 1 h 45 min, unfinished. `make
+release14-views` wrote the 15 hand-off items of layout run 35 in the clean clone of whole run 25.
 
 ## Releases
 
@@ -52,7 +53,7 @@ the release's layout with `make`, the layout run, the whole sign-off run and the
 | 1.1 | c38532e | layout run 37 | whole run 7 (SIGNOFF PASS, own checks PASS), again in whole run 8 at commit fc7affe | SIGNOFF PASS, 30 passed, 45 min |
 | 1.2 | 532590a | ECO run 8 on layout run 37 | whole run 10 (`make signoff`, SIGNOFF PASS on both configurations, own checks PASS), again in whole run 11 at commit 871dfea | SIGNOFF PASS, 31 passed, 20 min (own checks PASS in the same run) |
 | 1.3 | e3a751c | layout run LP 10 | whole run 13 (`make signoff`, SIGNOFF PASS on all three configurations, own checks PASS), first in whole run 12 at commit a029559 | SIGNOFF PASS, 31 passed, 24 min (own checks PASS in the same run) |
-| 1.4 | not released | release 1.4 layout run 34 | whole run 24 (`make signoff` at 9732fa7: SIGNOFF PASS, 29 passed, own checks PASS; releases 1.1 to 1.3 SIGNOFF PASS in the same run) | not run |
+| 1.4 | not released | release 1.4 layout run 35 | whole run 25 (`make signoff` at 729af26: SIGNOFF PASS, 29 passed, own checks PASS; releases 1.1 to 1.3 SIGNOFF PASS in the same run) | not run |
 
 ## Targets and results
 
@@ -130,19 +131,24 @@ netlist of more than 1.5 times that (93,000 cells), which every release is well 
   waits), P3 (a young candidate first in the forcing order holds back an old one) and P7 (a
   packet refused for write-port load above line rate keeps no refused tag); the timer does not
   clear for want of a candidate while a head waits for its reading of the descriptor table, so
-  while heads keep moving the refused tags of lost packets do not age (review Q2); there is no proof of
+  while heads keep moving the refused tags of lost packets do not age (review Q2); a lost
+  packet's successor that moves into place less than a reading before it is old, or whose reading
+  gets only free cycles of the table's port until the half mark with the table nearly full and
+  the timeout near the low end of its range, can be forced later than one and a half windows by
+  up to one reading (280 cycles of the port), which no case shows; there is no proof of
   the write port's bound above line rate, only the cases, sweeps and random runs of
   `runs/release14.rst`; no proof either that no queued packet is forced past, only the cases, the
-  model at its cut sizes and 40 random probe runs (`runs/release14.rst`); release 1.4's mutant
-  survivors 17 and 24, which change nothing
+  model at its cut sizes, 40 random probe runs and `random_forces` with 16 seeds
+  (`runs/release14.rst`); release 1.4's mutant survivors 17 and 24, which change nothing
   at the ports (`runs/release14.rst`); mutant 16, whose property fails on every release through a
   fetch beyond the ingest after a stop, and whose miter gave no answer (`runs/mutants.rst`); a
   fabric word with sop inside an open packet, which stays unsupported (review V7). Releases 1.1 to
   1.3 keep the weaknesses that 1.4 fixes: early acceptance by a partner outside the protocol,
   review E5 and E12, and the fabric's framing after a core reset that cut a packet. The cases of
   the nine faults mended in 1.4 were not run on 1.1 to 1.3. The model's reset of both ends runs on
-  one link only, and the release-loop model checks the mended gap-timer rule only at cut sizes
-  (`model/README.rst`).
+  one link only, and the release-loop model checks the mended gap-timer rule only at cut sizes,
+  with the table reading as a fixed number of cycles and without its port, its order by link or
+  the registered choice (`model/README.rst`).
 - The block is one level, so flat timing across a hierarchy does not apply.
 
 ## Release 1.4
@@ -200,27 +206,35 @@ specification and plan state the mended rules (*Reorder buffer and release*, *Li
   for its end-of-packet, and the link-response that arrives with an expiry ends the wait.
 - A flow index at or above `FLOWS` is never eligible, so its sequence 0 waits for the gap timer.
 - A head is forced only when no other link queues an earlier descriptor of its flow that is not
-  late, in its flops or in its descriptor table. The per-flow bound clears most heads, and while
-  the timer is expired the queues read the table for the others in cycles that refills leave
-  free, up to 512 of them (review Q1 to Q9).
+  late, in its flops or in its descriptor table. The per-flow bound clears most heads (review Q1
+  to Q9). For the others the queues read the table from the first cycle in which such a head
+  waits, over the descriptors that it holds and from the timer's half mark on ahead of refills,
+  so a lost packet's successor is again forced within one and a half windows of its queueing when
+  it has been in place for a reading (review S1 to S5).
 
-Each fault has a directed case, 41 cases in all with those of the change of function, four from
-the review of the mends and the release-loop model, five for mutant survivors, four from the
+Each fault has a directed case. Besides those of the change of function there are four from the
+review of the mends and the release-loop model, five for mutant survivors, four from the
 second round of mends, four from the third (a line waiting for its block, the latency it
 cost, packet-retry at line rate and the gap timer beside other flows' releases) and two from the
 fourth (`refused_predecessor`, the reported case, and `random_forces`, 100,000 cycles of random
-traffic with losses and stalls). `make release14-cases` passes all on 1.4 but `refused_behind_two`, a listed
+traffic with losses and stalls), and eight from the fifth (`unsafe_successor_window`, the
+reported case, `unsafe_successor_busy` with refills reading the table, and six from its review),
+49 in all. `make release14-cases` passes all on 1.4 but `refused_behind_two`, a listed
 miss (two refusing links, which no rule on what the loop sees can tell from its mirror). `make
 release14-cases-before` shows each first-round mend's case failing on the 1.4 sources without the
-mends, the four cases of the second round failed on the RTL of whole run 19
-(`runs/release14.rst`), and `make release14-cases-release13` shows the eleven cases of fixed
+mends, the four cases of the second round failed on the RTL of whole run 19, the two reported
+cases of the fifth failed on the RTL of whole run 24 (`runs/release14.rst`), and `make release14-cases-release13` shows the eleven cases of fixed
 defects of the change of function failing on 1.3. A review of the mended rules (M1 to M10 in
 `doc/design_review.rst`) found three faults of high severity: M1 and M2 are mended, and M3 is
 mended. The review of the second round (N1 to N6) found two more, N1 and N2, mended in the third
 round, whose own review (P1 to P7) left P2, P3 and P7 open. The fourth round's review (Q1 to Q9)
-came before its layout, and its findings are in the RTL or the text. The release-loop model (`make model`) checks the mended
-gap-timer rule, including old heads, and stops on M1, on its own two counterexamples and on the
-window race with the earlier rules; writing their cases showed that the refused tag had been
+came before its layout, and its findings are in the RTL or the text. The fifth round's review
+(S1 to S5) ran cases on its first RTL and found two ways to force a queued descriptor past, one
+of them older than the round, a refusing link left without heads and drains slowed by the
+reading; all are mended before the layout. The release-loop model (`make model`) checks the mended
+gap-timer rule, including old heads, the per-flow bound and a table reading longer than half a
+window, and stops on M1, on its own two counterexamples, on the window race and on a reading that
+starts only at the expiry with the earlier rules; writing their cases showed that the refused tag had been
 taken from the packet's second word, which is mended too.
 
 Release 1.4 is laid out afresh by the release flow with release 1.3's settings and its own
@@ -230,18 +244,18 @@ repair, a distance of 1,000 um between clock-tree buffers, and an SRAM clock buf
 of function on release 1.3's routed layout missed its size goals with three methods
 (`runs/eco2.rst`); its scripts (`eco/eco2.mk`, `tools/eco2.mk`, `eco/eco2_netlist.tcl`,
 `eco/netlist_cut.py`) stay in the tree outside the build and CI, and run at commit 0ada225.
-Release 1.4 layout run 34 in whole run 24, against release 1.3 in the same run:
+Release 1.4 layout run 35 in whole run 25, against release 1.3 in the same run:
 
 | figure | release 1.3 | release 1.4 |
 |---|---|---|
-| power, workload, typical | 46.602 mW | 45.635 mW (goal at most 47.5) |
+| power, workload, typical | 46.602 mW | 46.039 mW (goal at most 47.5) |
 | DRC and routing check | clean | clean |
-| setup, func, slow; hold, func, fast (sign-off) | +0.099 ns; +0.096 ns | +0.054 ns; +0.073 ns |
-| synthesized cells (size check bars above 93,000) | 61,774 | 71,554 |
-| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.687 mm2, 62.28% |
-| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.554 ns, 2.610 ns |
-| SRAM to capture flop skew | 0.130 ns | 0.102 ns |
-| clock trunks on Metal4/Metal5, double width | 1,145 nets, 7,897 segments | 1,213 nets, 7,914 segments |
+| setup, func, slow; hold, func, fast (sign-off) | +0.099 ns; +0.096 ns | +0.020 ns; +0.079 ns |
+| synthesized cells (size check bars above 93,000) | 61,774 | 72,347 |
+| cell area, utilization after routing | 1.527 mm2, 59.00% | 1.686 mm2, 62.25% |
+| core clock skew, insertion | 0.494 ns, 2.317 ns | 0.505 ns, 2.703 ns |
+| SRAM to capture flop skew | 0.130 ns | 0.085 ns |
+| clock trunks on Metal4/Metal5, double width | 1,145 nets, 7,897 segments | 1,240 nets, 8,226 segments |
 | scan shift, reset check | 16 of 16 chains, 13 of 13 outputs | 16 of 16 chains, 13 of 13 outputs |
 | bench: throughput; transmit and receive latency | 100%; 4 and 7 cycles | 100%; 4 and 7 cycles |
 | mutant survivors (whole run) | 16, 23, 103 and 106 | 1, 17 and 24 (all), 102, 104 and 105 (control) |
@@ -406,7 +420,7 @@ about four hours when this record was written, so its result is not known.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1, 1.3 and 1.4 (the copies' floorplan utilization judged on RTL freeze's), equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, the two link cases on the RTL of every release and on copies with their line changed, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 RTL, on the RTL before the mends and on the 1.3 RTL, each with its failing run, in seven lanes side by side (29 minutes in a clean clone of commit d73ffba with an empty home folder: 23 steps passed, 0 failed) |
+| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1, 1.3 and 1.4 (the copies' floorplan utilization judged on RTL freeze's), equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, the two link cases on the RTL of every release and on copies with their line changed, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 RTL, on the RTL before the mends and on the 1.3 RTL, each with its failing run, in seven lanes side by side (38 minutes in a clean clone of commit 78a6637 with an empty home folder, beside whole run 25: 23 steps passed, 0 failed) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing, the ECO stage and the slew stage (`flow/slew.tcl`, which buffers on release 1.4 any data net that the ECO's rerouting left over the slew limit), and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
 | `make signoff` | from a clean checkout to the GDS of all four releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release`, `eco1-signoff`, `lp-signoff` and `release14-signoff` run one release each). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
 | `make lp-final`, `make lp-signoff`, `make lp-views`, `make lp-picture` | release 1.3: the patched copy built from synthesis to GDS in `build/srio_trunk_lp`, its whole run, its hand-off views named `srio_trunk_lp*`, and `runs/layout_lp.png` |
@@ -415,7 +429,7 @@ about four hours when this record was written, so its result is not known.
 | `make eco1-picture` | `runs/layout_eco1.png`, the ECO placement against the release's |
 | `make eco1-final` | release 1.2: the patch on a copy of the sources, its synthesis, the cone difference and its proof, and the ECO on the routed database of release 1.1, in `build/srio_trunk_eco1` |
 | `make release14-final`, `make release14-signoff`, `make release14-views`, `make release14-picture` | release 1.4: the patched copy (`eco/eco2.patch` and `release14/release14.patch` on release 1.3's sources) built from synthesis to GDS in `build/srio_trunk_release14`, its whole run, its hand-off views named `srio_trunk_release14*`, and `runs/layout_release14.png` |
-| `make release14-cases`, `make release14-cases-before`, `make release14-cases-release13` | release 1.4's 41 directed cases on its RTL (40 pass, and `refused_behind_two` fails as a listed miss), each mend's case on the 1.4 sources without the mends (where it must fail), and the cases of the change of function on release 1.3's RTL (where the cases of fixed defects must fail) |
+| `make release14-cases`, `make release14-cases-before`, `make release14-cases-release13` | release 1.4's 49 directed cases on its RTL (48 pass, and `refused_behind_two` fails as a listed miss), each mend's case on the 1.4 sources without the mends (where it must fail), and the cases of the change of function on release 1.3's RTL (where the cases of fixed defects must fail) |
 | `make views` | the hand-off views of the three releases, in `build/srio_trunk/views` and, named `srio_trunk_eco1*` and `srio_trunk_lp*`, in `build/srio_trunk_eco1/views` and `build/srio_trunk_lp/views`: GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlists, the SDC of each mode, the aging and layer scripts and the trunk-layer report (`doc/integration.rst`) |
 | `make own-checks` | the project's own checks on the final layout (clock trunks, skew, insertion delay, SRAM capture skew, utilization, aging derates) |
 | `make scan-shift`, `make reset-xcheck`, `make link-restart-test` | the scan shift simulation, the four-state reset check and the link restart unit test (`-bad` targets show each failing on a broken input) |
