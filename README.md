@@ -420,7 +420,7 @@ about four hours when this record was written, so its result is not known.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1, 1.3 and 1.4 (the copies' floorplan utilization judged on RTL freeze's), equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, the two link cases on the RTL of every release and on copies with their line changed, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 RTL, on the RTL before the mends and on the 1.3 RTL, each with its failing run, in seven lanes side by side (38 minutes in a clean clone of commit 78a6637 with an empty home folder, beside whole run 25: 23 steps passed, 0 failed) |
+| `make ci` | the test command: sign-off checks of each release's sources (lock, design, bench, mutants, coverage), the flow through global placement with its checks for releases 1.1, 1.3 and 1.4 (the copies' floorplan utilization judged on RTL freeze's), equivalence of those netlists, the early sign-off runs, the four-state reset check, the scan shift check, the link restart unit test, the two link cases on the RTL of every release and on copies with their line changed, for release 1.3 the same-bench check, the reset from random starts and the proof against the 1.2 RTL, and for release 1.4 its directed cases on the 1.4 RTL, on the RTL before the mends and on the 1.3 RTL, each with its failing run, in seven lanes side by side (30 minutes in a clean clone of commit 3fbfc9a with an empty home folder: 23 steps passed, 0 failed) |
 | `make synth`, `make place`, `make route`, `make final` | synthesis, layout through detailed placement, routing, the ECO stage and the slew stage (`flow/slew.tcl`, which buffers on release 1.4 any data net that the ECO's rerouting left over the slew limit), and the final database, DEF, SPEF and GDS in `build/srio_trunk/final` |
 | `make signoff` | from a clean checkout to the GDS of all four releases, then for each the sign-off command (`SIGNOFF_FLAGS=--record` records its figures) and the project's own checks, the scan shift and the reset check on the final netlist (`signoff-release`, `eco1-signoff`, `lp-signoff` and `release14-signoff` run one release each). Each release's run writes `build/signoff/whole*` and `build/signoff/whole*_own` and reads verdicts only there; it exits 0 only on SIGNOFF PASS with every own check passing, and names the parts that failed |
 | `make lp-final`, `make lp-signoff`, `make lp-views`, `make lp-picture` | release 1.3: the patched copy built from synthesis to GDS in `build/srio_trunk_lp`, its whole run, its hand-off views named `srio_trunk_lp*`, and `runs/layout_lp.png` |
